@@ -1,0 +1,81 @@
+=========================================
+DMC frame controller: design review
+=========================================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the
+requirements and the plan. Each finding below is a concrete case that broke the plan, with its severity, the fix
+now in the specification, and the bench run (``+test=NAME``) or layout run that covers it. A second review of
+the plan added cases C1 to C6.
+
+1. Findings
+===========
+
+The table lists every finding in the order it was raised.
+
+=====  ========  ===========================================================  ==========================================================  ================================
+Case   Severity  Failing case                                                 Fix                                                         Cover
+=====  ========  ===========================================================  ==========================================================  ================================
+R1     serious   Both channels stream 16-burst writes; a single-port buffer  Two write macros per channel on opposite phases take        bench ``writes``, ``workload``
+                 writes every other cycle, so each channel gets one write     alternate bursts; the write-data port takes a beat a cycle  (column gap figure)
+                 column every 4 cycles
+R2     serious   ACT to bank 0 picked in cycle 10; bank 1's flags come from   Registered rank legality vector, precomputed for each       bench ``bank``; DRAM model on
+                 cycle-10 timers, so its ACT breaks ACT-to-ACT spacing        outcome and selected late                                   every run
+R3     serious   A 16-burst write to bank 2 row 0x100 col 0, then a read of  Same class, same bank and row, either a write: the younger  bench ``order``
+                 col 5; no dependency, the read returns stale data            entry depends on the older
+R4     serious   Auto-precharge closes bank 5 in cycle t while an entry for   An inserted entry takes its row-hit bit from the bank       bench ``bank``; pick model
+                 bank 5 is inserted with a stale row-hit bit and never        state after that cycle's pick
+                 issues
+R5     serious   Reads of ID 5 on A and then B; B returns first under the     Per-class table of reads in flight by ID hash holds a       bench ``ids``
+                 same ID                                                      read whose hash is in flight on the other channel;
+                                                                              ``rr_last`` and ``rr_err`` added
+R6     moderate  A critical read accepted in the last cycles of a critical    Carry-over for critical entries near the slot end           bench ``crit_latency``
+                 slot waits for the next critical slot
+R7     moderate  A read stream keeps turnaround open; an older write never    An entry held only by turnaround is passed by at most 8     bench ``turnaround``
+                 issues and writes block ``st_req``                           column commands of the other direction
+R8     minor     A 16-burst descriptor at column 56 runs past the page        Bursts wrap to column 0 of the same row                     bench ``order``
+R9     serious   Core reset with bank 3 open: ACT into an open bank, old      Precharge-all with timers at maximum after release; core    bench ``reset_core``
+                 reads return after release, a ready completes a handshake    reset synchronized into the read lanes; minimum length
+                 in reset                                                     covers read latency; readies gated by the reset
+R10    serious   rx reset mid-read: unsynchronized clear of the core FIFO     rx reset synchronized into the core; the read side follows  bench ``reset_rx``,
+                 side, Gray pointer jump, reads never return                  the synchronized write pointer; outstanding reads           ``reset_all``; sign-off
+                                                                              complete with ``rr_err``                                    crossings
+R11    serious   Template macros hold X at power-up and the lane goes X;      Run enable clear at reset; two frames per macro, switched   bench ``template``;
+                 rewriting a running frame walks into unwritten entries       at a frame boundary                                         four-state reset simulation
+R12    serious   Lane clocks checked with 8 ps setup uncertainty instead of   Lane clocks take the full 25/8 ps                           sign-off timing of the TX ports;
+                 25 ps                                                                                                                    lane table
+R13    moderate  In shift the cfg divider shifts data and the gate drops      Gate test enable is ``scan_en``; divider takes the          scan shift simulation; bench
+                 scan clock pulses; with the divider in reset cfg flops       asynchronous core reset and the gate passes every edge      ``reset_core``
+                 never reset                                                  while it is held
+R14    minor     A critical write with 3 in its bursts field: one beat        The field is ignored on the critical port; one beat         bench ``order``
+                 taken, four sent, later writes land wrong
+R15    serious   TX data path trails its clock path by 39 to 68 ps at SS      Lane flops, gate, matched delay and port buffers of a lane  sign-off output timing; lane
+                                                                              on one leaf net in one threshold flavour                    table at SS and FF
+R16    serious   rx insertion through a scan mux and one buffer is over       No mux on the rx trees; rx chains shift on their own pins   rx insertion and spread script
+                 100 ps
+R17    serious   Combinational ready on the request ports; 58 ps budget       Two-entry register slices on every fabric port              placed and sign-off timing of
+                                                                                                                                          the fabric ports
+R18    moderate  The core tree had no budget; stock SRAM clock spread of      Stage budget of 360 ps, LVT or SLVT clock cells, SRAM       core insertion and skew script
+                 165 ps                                                       clock pins on the register tree
+R19    moderate  A leaf-level cfg gate breaks 450 ps once core latency        The cfg gate is on the trunk with its own subtree           cfg insertion figure; hold at FF
+                 passes 350 ps
+R20    minor     The basis of 62% utilization was unstated                    Core sized from the routed first full pass, cells and       utilization script
+                                                                              macros over the core
+C1     serious   Streaming write W waits for 16 free beats; later critical    Writes reserve buffer space strictly in acceptance order    bench ``writes``; ordering model
+                 writes take every freed beat; W's data is first on the       across both ports
+                 port, so the port deadlocks
+C2     serious   Back-to-back bursts of one entry at 2-cycle spacing break    Same-bank-group column timer (TIMING_CCDL, 4); the window   bench ``bank``, ``workload``;
+                 same-bank-group column spacing at this data rate             alternates bank groups to keep one column every 2 cycles    DRAM model
+C3     serious   rx reset asserts asynchronously into running core flops;     rx reset synchronized into ``core_clk`` on both edges;      bench ``reset_rx``,
+                 some see it and some do not, a read is never completed       FIFO pointers are never reset by it                         ``reset_all``
+C4     serious   A short rx reset: old read data arrives after release and    Minimum rx reset of 64 cycles covers read latency,          bench ``reset_rx``
+                 is returned for a new read                                   synchronizers and pipeline; reads blocked during it
+C5     moderate  Critical reads accepted in the last two cycles of a slot     Carry-over decided by the acceptance cycle; every critical  bench ``crit_latency``
+                 are inserted after it and not carried; an ACT near the end   entry whose ACT issued carries until its column command
+                 leaves its column command stranded
+C6     moderate  Single-burst writes alternating A, B: each buffer writes     One-beat holding register in front of each write macro      bench ``writes``
+                 only on its phase, so the port takes two beats in three
+                 cycles
+=====  ========  ===========================================================  ==========================================================  ================================
+
+Static IR drop was not part of the reviews, since the plan gave no feed points. The plan now feeds VDD and VSS
+at assumed bump sites on a 50 um grid, and sign-off's IR check covers it.

@@ -1,0 +1,381 @@
+=====================================
+DMC frame controller: specification
+=====================================
+
+1. Design
+=========
+
+``dmc`` is the frame controller of one LPDDR5X x32 subsystem of an automotive vision SoC. It serves two x16
+channels, A and B, from two fabric request ports, and drives each channel's PHY through source-synchronous
+lanes. Streaming engines and critical cores share the DRAM through a frame template: each channel walks a list
+of slots, long bank-interleaved slots for streaming traffic and short closed-page slots for critical traffic,
+with refresh slots between them. The block is implemented flat on ASAP7 at 1.2 GHz (``core_clk`` period
+0.833 ns) with 18 SRAM macros. Ports, descriptors, registers and ordering rules are given in the DMC interface
+document, which this specification assumes.
+
+The sizing parameter ``WINDOW_ENTRIES`` sets the scheduling window of each channel (12 to 32 entries, 32 by
+default). It is set once, after the first synthesis.
+
+2. Data flow
+============
+
+A descriptor is accepted into its port's two-entry register slice. The ingress decodes the slice head, checks
+room in its queue and in its buffer, reserves the buffer space and pushes it into one of eight descriptor
+queues, by channel, class and direction. Each channel's window takes descriptors from the heads of its four
+queues and holds them, decoded, until all their bursts have issued. The compositor of the channel picks one
+command a cycle from the window against the bank and rank timers, within the slot that the frame sequencer
+presents. The command transmitter encodes the pick onto the command lane and sends write data from the write
+buffer ``WL`` cycles later. Read data comes back on the read lanes, crosses into ``core_clk`` through an
+asynchronous FIFO and is written into the reorder buffer slot that the read reserved. The read-return arbiter
+returns bursts from the four reorder buffers in acceptance order within each channel and class.
+
+The units are listed below, one module a file.
+
+==================  =====  ================================================================================
+Module              Count  Function
+==================  =====  ================================================================================
+dmc_ingress         1      Register slices of the request ports, decode, reservations, sequence numbers,
+                           write acceptance order, read-ID table
+dmc_wd_steer        1      Write-data slice; steers beats in acceptance order to the write buffers
+dmc_desc_queue      8      SRAM FIFO of one channel, class and direction, with a bypass when empty
+dmc_window          2      Entries, age, same-bank-row and dependency matrices, insertion
+dmc_bank_state      2      Open rows and timers of 16 banks, rank timers, legality flags
+dmc_compositor      2      Pick loop: readiness, oldest-ready select, command output, state update
+dmc_frame_seq       2      Template memory and slot sequencing
+dmc_wbuf            2      Two write-buffer macros of a channel with their holding registers
+dmc_cmd_tx          2      Command lane, write lanes with write DBI, lane clock gates
+dmc_rx              2      Read capture on ``rx_clk``, read DBI, asynchronous FIFO into ``core_clk``
+dmc_reorder         2      In-flight read list and the two reorder buffers of a channel
+dmc_rr_arb          1      Round-robin return over the four reorder buffers, with a two-entry slice
+dmc_cfg             1      AXI4-Lite slave and registers on ``cfg_clk``
+dmc_clk_rst         1      Core root clock select, ``cfg_clk`` gate, reset synchronizers
+==================  =====  ================================================================================
+
+SRAMs, clock gates, the clock select and synchronizers are used only through the wrappers ``dmc_sram_256x64``,
+``dmc_sram_128x64``, ``dmc_sram_64x256``, ``dmc_clk_gate``, ``dmc_clk_mux``, ``dmc_sync`` and
+``dmc_reset_sync``. Shared types and constants are in ``dmc_pkg``.
+
+3. Latency
+==========
+
+A critical read to an idle bank, accepted in a critical slot with empty queues and no other traffic, moves as
+the table shows. Cycle 0 is the acceptance.
+
+=====  ==========================================================================
+Cycle  Event
+=====  ==========================================================================
+0      ``cr_req`` handshake; the descriptor enters the register slice
+1      Decoded and reserved; pushed into the empty critical queue's head register
+2      Inserted into the window with its row-hit bit and matrices
+3      Picked; ACT1 registered at the compositor output
+4      Encoded and registered in the command-lane output flops
+5      ACT1 at the command-lane pins
+=====  ==========================================================================
+
+The latency is therefore 5 cycles against a limit of 8. Insertion happens two cycles after acceptance, so the
+carry-over rule of section 4.5 looks at the cycle of acceptance.
+
+4. Scheduling
+=============
+
+4.1 Queues and insertion
+------------------------
+
+Each queue is a FIFO in one single-port macro (256 entries for streaming, 128 for critical) with a head
+register and one prefetch register in flip-flops. A push into an empty queue goes straight to the head register.
+The macro writes in even cycles and reads in odd cycles of a free-running phase, so a queue takes a push every
+cycle for two cycles and one every two cycles when sustained.
+
+A queue entry (``queue_entry_t``) holds bank, row, column, bursts minus one, buffer slot, sequence number and
+ID. The ingress gives each descriptor an 11-bit sequence number counted per channel and class. The window
+inserts at most one descriptor a cycle: a critical one when any is waiting and an entry is free, else a
+streaming one while fewer than ``WINDOW_ENTRIES - 4`` streaming entries are valid. Between the read and the
+write queue of one class it takes the head with the older sequence number (modulo 2048).
+
+4.2 Window
+----------
+
+Each entry holds its bank (one-hot), row, next column, bursts left, class, direction, buffer slot, ID,
+write-data-ready bit, carry-over bit and row-hit bit. Three matrices relate the entries: age (row i has bit j
+set when i is older than j), same bank and row, and dependency (i waits for j). All three are written at
+insertion from comparisons of the new descriptor with every valid entry. A dependency is set when the entries
+are in the same class with the same bank and row and either is a write. A dependency bit clears when the older
+entry retires, which is when its last column command issues.
+
+A new entry's row-hit bit is taken from the bank state after the pick of its own insertion cycle: an ACT in
+that cycle to its bank and row sets it, a PRE or an auto-precharge to its bank clears it, and otherwise it
+compares its row with the bank's open row. An ACT sets the row-hit bit of every entry in the same-bank-row row
+of the picked entry; a PRE, PREA or auto-precharge clears the bits of every entry of that bank.
+
+A write entry is ready for its column commands once all its beats are in the write buffer. The write buffer
+reports each write whose beats are complete by the slot of its first burst.
+
+4.3 Pick loop
+-------------
+
+The pick loop is one core cycle. The bank state keeps registered legality flags: per bank ACT, column and PRE
+allowed, and per rank ACT (row-to-row spacing and the four-activate window), read, write (turnaround and
+column spacing), per bank group column allowed, and refresh allowed. In each cycle the next value of every flag
+is computed both for no pick and for each kind of pick on each bank, and the pick selects among them late.
+Every timer is at least two cycles, so a flag that a pick affects is always clear in the next cycle.
+
+Each entry's readiness is an AND-OR of its one-hot bank with the bank flags, the rank and bank-group flags, its
+row-hit bit, its slot eligibility, its write-data-ready bit and its dependencies. Two oldest-ready selects run
+in parallel over the age matrix: column commands to open rows, and row commands (ACT to a closed bank, PRE of a
+bank whose open row no valid entry hits). A column command wins. A PRE is only picked for a bank with no row hit
+pending in the window.
+
+An ACT takes two command-lane slots. ACT1 goes out at the pick and ACT2 in the next slot that carries no column
+command. While ACT2 is pending, no row command is picked.
+
+A streaming entry issues its bursts back to back, one column command per pick, advancing its column (modulo 64)
+and its buffer slot. Column commands on a channel are at least two cycles apart, and four apart within one bank
+group (TIMING_CCDL), so a channel reaches one column command every two cycles only by alternating bank groups.
+An older entry held only by read/write turnaround is passed by at most 8 column commands of the other direction,
+after which that direction is masked until the waiting direction issues.
+
+4.4 Slots
+---------
+
+The frame sequencer presents the current slot's kind and bank mask and counts its remaining cycles. It reads the
+next template entry ahead from its macro, so slots follow each other without a gap. Streaming entries are
+eligible in streaming slots and critical entries in critical slots, each only for the slot's banks. Critical
+column commands carry auto-precharge. In a refresh slot the compositor issues PREA once every bank's PRE timer
+allows it, and REFA once every bank is closed and its ACT timer has expired; then nothing until the slot ends.
+
+4.5 Carry-over
+--------------
+
+A critical entry gets the carry-over bit when it was accepted in the last 8 cycles of a critical slot (it is
+inserted up to 2 cycles after the slot ends), or when its ACT issued in a critical slot and its column command has
+not. A carried entry is eligible in every slot, and the slots after it leave its bank alone: other entries of
+that bank are not eligible until it retires.
+
+5. Memories
+===========
+
+All 18 macros are single-port ASAP7 fakeram views on ``core_clk``. Each macro writes on one phase of a two-cycle
+rhythm and reads on the other. The read data of a macro is valid only in the cycle after the read, so it is
+registered there.
+
+=============================  ================  =====  ==========================================
+Use                            Macro             Count  Instances
+=============================  ================  =====  ==========================================
+Streaming descriptor queues    fakeram_256x64    4      u_q_{a,b}_st_{rd,wr}/u_ram/u_macro
+Critical descriptor queues     fakeram7_128x64   4      u_q_{a,b}_cr_{rd,wr}/u_ram/u_macro
+Frame templates                fakeram7_128x64   2      u_seq_{a,b}/u_ram/u_macro
+Write buffers                  fakeram7_64x256   4      u_wbuf_{a,b}/u_ram_{even,odd}/u_macro
+Reorder buffers                fakeram7_64x256   4      u_rob_{a,b}/u_ram_{st,cr}/u_macro
+=============================  ================  =====  ==========================================
+
+Each channel's write buffer has 128 burst slots: slot s lives in the even macro when s is even and in the odd
+macro otherwise, at address ``s >> 1``. The even macro writes in even cycles and the odd macro in odd cycles. A
+one-beat holding register in front of each macro lets the steering write a beat in either phase, so the
+write-data port takes one beat every cycle even when writes alternate between channels. Slots are reserved
+at the ingress in acceptance order from an allocation pointer, and must be free for all the bursts of a
+descriptor; they are freed out of order, when the burst's data has been read for its write command.
+
+Each reorder buffer has 64 slots, reserved in acceptance order and freed in order when returned. The reorder
+unit keeps a list of issued reads in command order (class, slot, ID, last), so that each returning burst is
+written into its slot; a slot holds its ID, last and error bits in flip-flops.
+
+The SRAM timing views are typical-only. Every figure that depends on them is an estimate, and they take a 10%
+derate in timing.
+
+6. PHY lanes
+============
+
+The compositor registers one command a cycle (``DES`` when it picks nothing). The command transmitter encodes it
+into the command word of the DMC interface document, section 7, and registers it in the lane's output flops.
+For a write, it reads the burst from the write buffer and sends it ``WL`` cycles after the command, with write
+DBI. Each lane's output flops, clock gate and forwarded-clock buffer sit on one leaf of the core tree, in one
+threshold flavour, so data leads its clock by a few picoseconds at both corners.
+
+The read lanes are captured on ``rx_clk_X`` by flops at their pins, decoded for DBI, assembled into 256-bit
+bursts and written into an eight-burst asynchronous FIFO. Its pointers cross in Gray code through two-flop
+synchronizers. The core side reads one burst at a time into the reorder unit.
+
+7. DRAM timing
+==============
+
+The timing registers and their reset values are given in the DMC interface document, section 5. The reset
+values correspond to an LPDDR5X device at this clock, rounded up to whole core cycles:
+
+=========  =======  ======  ==========================================
+Register   ns       Cycles  Rule
+=========  =======  ======  ==========================================
+RCD        18       22      ACT to column command
+RP         18       22      PRE to ACT
+RAS        42       51      ACT to PRE
+RRD        5        6       ACT to ACT
+FAW        20       24      four ACTs
+WTR        --       24      write to read, including write latency and burst
+RTW        --       14      read to write
+WR         --       53      write to PRE, including write latency and burst
+RTP        7.5      9       read to PRE
+RFC        280      336     refresh to ACT
+CCDL       --       4       column to column in one bank group
+WL         --       10      write command to data
+=========  =======  ======  ==========================================
+
+An auto-precharge counts as a PRE at the earliest cycle its bank's PRE timer allows after the column command.
+
+8. Clocks and modes
+===================
+
+The clocks are listed below, with these names in the constraints.
+
+==============================  ==================================================  ========
+Clock                           Source                                              Period
+==============================  ==================================================  ========
+core_clk                        Port, south edge centre                             0.833 ns
+cfg_clk                         Clock gate on the core root, enabled every other    1.666 ns
+                                cycle (``u_clk_rst/u_cfg_gate``)
+tx_clk_{a,b}_{ca,wd0,wd1}       Output ports, generated from the lane clock gates   0.833 ns
+rx_clk_a, rx_clk_b              Ports                                               0.833 ns
+scan_clk                        Port, through the core root select in shift mode    10 ns
+==============================  ==================================================  ========
+
+``cfg_clk`` is synchronous to ``core_clk``, and paths between them are timed both ways without exceptions.
+The divider flop that enables the ``cfg_clk`` gate takes the asynchronous core reset, and the gate passes
+every core edge while it is held, so ``cfg_clk`` flops see edges during reset. The gate's test enable is
+``scan_en``. The read-lane clocks are asynchronous to ``core_clk`` and to each other.
+
+The modes are ``func`` (``scan_mode`` 0, ``scan_en`` 0) and ``shift`` (both 1). In shift, the core and
+``cfg_clk`` flops form 14 chains clocked by ``scan_clk`` through the root select, and each channel's read-lane
+flops form one chain clocked from its own ``rx_clk`` pin. Synchronizer flops are not on the chains. Scan
+outputs are gated by ``scan_mode``.
+
+9. Resets
+=========
+
+``core_rst_n`` resets the ``core_clk`` and ``cfg_clk`` logic and the lane logic. It asserts asynchronously in
+the core and is released through a synchronizer. It is also synchronized into both read-lane domains, where it
+resets the capture logic and the FIFO write side. ``rx_rst_X_n`` resets the capture logic of channel X in its
+own domain (asserted asynchronously, released through a synchronizer) and is synchronized into ``core_clk``
+on both edges, so core logic sees its assertion at a clock edge. It never resets a FIFO pointer.
+
+Every port's ready is its register ANDed with the synchronized core reset, so no port accepts a transfer in
+reset. All other flops take a synchronous reset.
+
+A core reset alone discards every descriptor and data burst in the block; the command lanes drive deselect and
+the lane clocks stop; the read lanes drop data until released. After release, the bank state is unknown: each
+channel, once its run enable is set, loads every timer with its register value, issues PREA when the PRE and
+refresh timers have expired, and only then issues other commands.
+
+A read-lane reset of channel X alone stops channel X's read column commands while the core sees it; every read
+of channel X already issued and not yet returned completes on the read-return port with ``rr_err`` set; read
+data arriving during the reset is dropped, and the core side of the FIFO keeps its read pointer equal to the
+synchronized write pointer. Writes and channel Y continue.
+
+The minimum lengths below cover every pipeline and handshake the reset must clear. A read command that issues
+just before a read-lane reset reaches the core has its data back within 48 cycles (DMC interface document,
+section 3.3), plus 4 cycles of synchronizer and 3 of command pipeline, so 64 cycles leave no stale burst after
+the release.
+
+============  =======================================================================
+Reset         Minimum assertion
+============  =======================================================================
+core_rst_n    64 cycles of ``core_clk``, and 64 cycles of each ``rx_clk`` that runs
+rx_rst_X_n    64 cycles of ``rx_clk_X`` and 64 cycles of ``core_clk``
+============  =======================================================================
+
+10. Unit interfaces
+===================
+
+The signals between the unit groups are listed here; the rest stay inside a group. Every one is active high
+and synchronous to ``core_clk`` unless noted. X is ``a`` or ``b``.
+
+10.1 Descriptor queues to window
+--------------------------------
+
+For each of the four queues of a channel (``st_rd``, ``st_wr``, ``cr_rd``, ``cr_wr``):
+
+=====================  ======  =====================================================================
+Signal                 Bits    Meaning
+=====================  ======  =====================================================================
+head_valid             1       The head register holds an entry (from a register)
+head                   64      ``queue_entry_t`` of the head (from a register)
+pop                    1       The window takes the head this cycle
+=====================  ======  =====================================================================
+
+10.2 Write buffer to window
+---------------------------
+
+=====================  ======  =====================================================================
+wr_done_valid          1       A write's last beat was written in this cycle (from a register)
+wr_done_slot           7       The first slot of that write
+wr_done_map            128     Bit s set: the write whose first slot is s has all its beats (register)
+=====================  ======  =====================================================================
+
+10.3 Compositor to command transmitter
+--------------------------------------
+
+A registered command, one a cycle:
+
+=====================  ======  =====================================================================
+cmd_op                 4       ``opcode_t``; ``OP_DES`` when nothing is picked
+cmd_bank               4       Bank of ACT1, RD, RDA, WR, WRA, PRE
+cmd_row                18      Row of ACT1 and ACT2
+cmd_col                6       Column of RD, RDA, WR, WRA
+cmd_wslot              7       Write-buffer slot of WR and WRA
+=====================  ======  =====================================================================
+
+10.4 Compositor to reorder
+--------------------------
+
+=====================  ======  =====================================================================
+rd_issue_valid         1       A read column command is registered at the compositor output
+rd_issue_class         1       0 streaming, 1 critical
+rd_issue_slot          6       Reorder slot
+rd_issue_id            12      ID of the descriptor
+rd_issue_last          1       Last burst of the descriptor
+=====================  ======  =====================================================================
+
+10.5 Command transmitter and write buffer
+-----------------------------------------
+
+=====================  ======  =====================================================================
+wbuf_rd_req            1       Read slot ``wbuf_rd_slot`` (from cmd_tx); at most one every two cycles
+wbuf_rd_slot           7       Slot
+wbuf_rd_valid          1       Data of the oldest request, 2 or 3 cycles after it (from wbuf)
+wbuf_rd_data           256     Data
+=====================  ======  =====================================================================
+
+10.6 Read lanes to reorder
+--------------------------
+
+=====================  ======  =====================================================================
+rx_burst_valid         1       One read burst from the FIFO (from a register), at most one every 2 cycles
+rx_burst_data          256     The burst, DBI already removed
+rx_reset_core          1       The channel's read-lane reset as seen in ``core_clk`` (synchronized)
+=====================  ======  =====================================================================
+
+10.7 Configuration to the channels
+----------------------------------
+
+Registers on ``cfg_clk`` drive ``core_clk`` logic directly, since the clocks are synchronous.
+
+=====================  ======  =====================================================================
+run                    1       CTRL.RUN_X
+frame_sel              1       FRAME.SEL_X
+timing                 108     ``timing_t``
+frame_active           1       To cfg: the frame being walked
+ready                  1       To cfg: initial precharge done
+tmpl_req               1       Toggles once for each template write (cfg_clk register)
+tmpl_channel           1       Held with the toggle until the next one
+tmpl_index             7       Entry
+tmpl_data              64      Entry data
+=====================  ======  =====================================================================
+
+The frame sequencer performs a template write in the first write phase after it sees ``tmpl_req`` differ from
+its own copy, and then updates the copy. The configuration port takes at least three ``cfg_clk`` cycles
+between two template writes, so no write is lost.
+
+10.8 Clocks and resets
+----------------------
+
+``dmc_clk_rst`` gives the core root clock ``clk_core`` (the select output), ``cfg_clk``, and the resets
+``rst_core`` (synchronous, active high, released two core cycles after ``core_rst_n``), ``rst_rx_X`` in each
+``rx_clk_X`` domain (core or read-lane reset), ``rst_rx_fifo_X`` in each ``rx_clk_X`` domain (core reset only),
+and ``rx_reset_core_X`` (the read-lane reset synchronized into ``core_clk``).

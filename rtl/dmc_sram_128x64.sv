@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------
+// dmc_sram_128x64.sv    Single-port 128x64 SRAM wrapper
+// ----------------------------------------------------------------------
+
+module dmc_sram_128x64 (
+    input  logic         clk,
+    input  logic         enable,
+    input  logic         write,
+    input  logic [6:0]   addr,
+    input  logic [63:0]  wdata,
+    output logic [63:0]  rdata
+);
+
+    fakeram7_128x64 u_macro (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
