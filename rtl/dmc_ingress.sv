@@ -1,0 +1,376 @@
+// ----------------------------------------------------------------------
+// dmc_ingress.sv    Request slices, decode and reservations
+// ----------------------------------------------------------------------
+
+module dmc_ingress
+    import dmc_pkg::*;
+(
+    input  logic                  clk,
+    input  logic                  rst,
+    input  logic                  rst_n_sync,
+
+    // Request ports
+    input  logic                  st_req_valid,
+    output logic                  st_req_ready,
+    input  logic [63:0]           st_req_desc,
+    input  logic                  cr_req_valid,
+    output logic                  cr_req_ready,
+    input  logic [63:0]           cr_req_desc,
+
+    // Descriptor queues, index {channel, class, write}
+    input  logic [7:0]            queue_room,
+    output logic [7:0]            queue_push,
+    output queue_entry_t          st_entry,
+    output queue_entry_t          cr_entry,
+
+    // Write order to the steering
+    output logic                  rsv_valid,
+    output logic                  rsv_channel,
+    output logic [3:0]            rsv_len,
+    input  logic                  order_room,
+
+    // Freed write-buffer slots
+    input  logic                  wbuf_free_valid_a,
+    input  logic [WSLOT_BITS-1:0] wbuf_free_slot_a,
+    input  logic                  wbuf_free_valid_b,
+    input  logic [WSLOT_BITS-1:0] wbuf_free_slot_b,
+
+    // Freed reorder slots, index class
+    input  logic [1:0]            rob_free_a,
+    input  logic [1:0]            rob_free_b,
+
+    // Last beats taken on the read-return port
+    input  logic                  rr_done_valid,
+    input  logic                  rr_done_class,
+    input  logic [ID_BITS-1:0]    rr_done_id
+);
+
+    // ------------------------------------------------------------------
+    // Register slices, port 0 streaming, port 1 critical
+    // ------------------------------------------------------------------
+    // The slices keep only the fields in use
+    logic [45:0] st_head;
+    logic [41:0] cr_head;
+    logic [1:0]  head_valid;
+    logic [1:0]  take;
+
+    dmc_reg_slice #(
+        .WIDTH (46)
+    ) u_st_slice (
+        .clk           (clk),
+        .rst           (rst),
+        .rst_n_sync    (rst_n_sync),
+        .in_valid      (st_req_valid),
+        .in_ready      (st_req_ready),
+        .in_data       (st_req_desc[63:18]),
+        .in_allow_next (1'b1),
+        .out_valid     (head_valid[0]),
+        .out_ready     (take[0]),
+        .out_data      (st_head)
+    );
+
+    dmc_reg_slice #(
+        .WIDTH (42)
+    ) u_cr_slice (
+        .clk           (clk),
+        .rst           (rst),
+        .rst_n_sync    (rst_n_sync),
+        .in_valid      (cr_req_valid),
+        .in_ready      (cr_req_ready),
+        .in_data       ({cr_req_desc[63:34], cr_req_desc[29:18]}),
+        .in_allow_next (1'b1),
+        .out_valid     (head_valid[1]),
+        .out_ready     (take[1]),
+        .out_data      (cr_head)
+    );
+
+    // ------------------------------------------------------------------
+    // Decode
+    // ------------------------------------------------------------------
+    logic [1:0]          write;
+    logic [1:0]          channel;
+    logic [3:0]          bank    [2];
+    logic [ROW_BITS-1:0] row     [2];
+    logic [COL_BITS-1:0] col     [2];
+    logic [3:0]          len     [2];
+    logic [ID_BITS-1:0]  id      [2];
+    logic [3:0]          id_hash [2];
+
+    assign {write[0], channel[0], bank[0], row[0], col[0], len[0], id[0]} = st_head;
+    assign {write[1], channel[1], bank[1], row[1], col[1], id[1]}         = cr_head;
+    assign len[1] = 4'd0;
+
+    for (genvar p = 0; p < 2; p++) begin : g_hash
+        assign id_hash[p] = id[p][3:0] ^ id[p][7:4] ^ id[p][11:8];
+    end
+
+    // ------------------------------------------------------------------
+    // Write acceptance order
+    // ------------------------------------------------------------------
+    // One bit a write held in the slices, 1 for the critical port
+    logic [3:0] order;
+    logic [2:0] order_count;
+    logic       st_write_in;
+    logic       cr_write_in;
+    logic       write_take;
+
+    assign st_write_in = st_req_valid & st_req_ready & st_req_desc[63];
+    assign cr_write_in = cr_req_valid & cr_req_ready & cr_req_desc[63];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            order_count <= '0;
+        end else begin
+            order_count <= order_count - 3'(write_take) + 3'(st_write_in) + 3'(cr_write_in);
+        end
+    end
+
+    // Same-cycle acceptance puts the critical write first
+    always_ff @(posedge clk) begin
+        logic [3:0] shifted;
+        logic [2:0] fill;
+        shifted = write_take ? {1'b0, order[3:1]} : order;
+        fill    = order_count - 3'(write_take);
+        if (cr_write_in) begin
+            shifted[fill[1:0]] = 1'b1;
+            fill               = fill + 1'b1;
+        end
+        if (st_write_in) begin
+            shifted[fill[1:0]] = 1'b0;
+        end
+        order <= shifted;
+    end
+
+    // ------------------------------------------------------------------
+    // Write-buffer space, per channel
+    // ------------------------------------------------------------------
+    // The free window is rotated one cycle late from the busy map and
+    // then shifted by the reservation of that cycle
+    logic [WSLOT_BITS-1:0] wbuf_ptr    [2];
+    logic [127:0]          wbuf_busy   [2];
+    logic [31:0]           wbuf_window [2];
+    logic [4:0]            wbuf_shift  [2];
+    logic [15:0]           wbuf_free   [2];
+    logic [15:0]           need        [2];
+    logic [1:0]            wbuf_ok;
+    logic                  write_channel;
+    logic [3:0]            write_len;
+    logic [1:0]            write_take_channel;
+
+    for (genvar c = 0; c < 2; c++) begin : g_wbuf_window
+        assign wbuf_free[c] = 16'(wbuf_window[c] >> wbuf_shift[c]);
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_wbuf_ok
+        assign need[p]    = 16'((17'd2 << len[p]) - 17'd1);
+        assign wbuf_ok[p] = &(wbuf_free[channel[p]] | ~need[p]);
+    end
+
+    assign write_take    = |(take & write);
+    assign write_channel = order[0] ? channel[1] : channel[0];
+    assign write_len     = order[0] ? 4'd0 : len[0];
+
+    for (genvar c = 0; c < 2; c++) begin : g_wbuf
+        logic [255:0]          range_wide;
+        logic [127:0]          range_mask;
+        logic                  freed_valid;
+        logic [WSLOT_BITS-1:0] freed_slot;
+        logic [127:0]          freed_mask;
+
+        assign write_take_channel[c] = write_take & (write_channel == c[0]);
+
+        assign range_wide = {240'd0, 16'((17'd2 << write_len) - 17'd1)} << wbuf_ptr[c];
+        assign range_mask = range_wide[127:0] | range_wide[255:128];
+
+        assign freed_valid = c ? wbuf_free_valid_b : wbuf_free_valid_a;
+        assign freed_slot  = c ? wbuf_free_slot_b : wbuf_free_slot_a;
+        assign freed_mask  = freed_valid ? (128'd1 << freed_slot) : '0;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                wbuf_ptr[c]    <= '0;
+                wbuf_busy[c]   <= '0;
+                wbuf_window[c] <= '0;
+                wbuf_shift[c]  <= '0;
+            end else begin
+                wbuf_window[c] <= 32'({~wbuf_busy[c], ~wbuf_busy[c]} >> wbuf_ptr[c]);
+                if (write_take_channel[c]) begin
+                    wbuf_ptr[c]   <= wbuf_ptr[c] + 7'(write_len) + 7'd1;
+                    wbuf_shift[c] <= 5'(write_len) + 5'd1;
+                    wbuf_busy[c]  <= (wbuf_busy[c] & ~freed_mask) | range_mask;
+                end else begin
+                    wbuf_shift[c] <= '0;
+                    wbuf_busy[c]  <= wbuf_busy[c] & ~freed_mask;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Reorder space and sequence numbers, index {channel, class}
+    // ------------------------------------------------------------------
+    logic [RSLOT_BITS-1:0] rob_ptr  [4];
+    logic [RSLOT_BITS:0]   rob_room [4];
+    logic [SEQ_BITS-1:0]   seq      [4];
+    logic [1:0]            rob_ok;
+
+    for (genvar p = 0; p < 2; p++) begin : g_rob_ok
+        assign rob_ok[p] = rob_room[{channel[p], p[0]}] > (RSLOT_BITS+1)'(len[p]);
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : g_rob
+        localparam int CLS = q % 2;
+        logic                take_here;
+        logic                read_here;
+        logic                freed;
+        logic [RSLOT_BITS:0] room_base;
+
+        assign take_here = take[CLS] & (channel[CLS] == q[1]);
+        assign read_here = take_here & ~write[CLS];
+        assign freed     = q[1] ? rob_free_b[CLS] : rob_free_a[CLS];
+        assign room_base = rob_room[q] + (RSLOT_BITS+1)'(freed);
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                rob_ptr[q]  <= '0;
+                rob_room[q] <= (RSLOT_BITS+1)'(64);
+                seq[q]      <= '0;
+            end else begin
+                if (read_here) begin
+                    rob_ptr[q]  <= rob_ptr[q] + RSLOT_BITS'(len[CLS]) + 1'b1;
+                    rob_room[q] <= room_base - (RSLOT_BITS+1)'(len[CLS]) - 1'b1;
+                end else begin
+                    rob_room[q] <= room_base;
+                end
+                if (take_here) begin
+                    seq[q] <= seq[q] + 1'b1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Read-ID table, per class and hash bucket
+    // ------------------------------------------------------------------
+    // A new read enters the table one cycle after its reservation and is
+    // checked from the pending event meanwhile
+    logic [6:0] id_count   [2][16];
+    logic       id_channel [2][16];
+    logic [1:0] inc_valid;
+    logic [3:0] inc_hash   [2];
+    logic [1:0] inc_channel;
+    logic [3:0] dec_hash;
+    logic [1:0] id_blocked;
+
+    assign dec_hash = rr_done_id[3:0] ^ rr_done_id[7:4] ^ rr_done_id[11:8];
+
+    for (genvar p = 0; p < 2; p++) begin : g_id_check
+        logic table_busy;
+        logic pending_busy;
+        assign table_busy   = (id_count[p][id_hash[p]] != '0) & (id_channel[p][id_hash[p]] != channel[p]);
+        assign pending_busy = inc_valid[p] & (inc_hash[p] == id_hash[p]) & (inc_channel[p] != channel[p]);
+        assign id_blocked[p] = table_busy | pending_busy;
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_id_class
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                inc_valid[k] <= 1'b0;
+            end else begin
+                inc_valid[k] <= take[k] & ~write[k];
+            end
+            inc_hash[k]    <= id_hash[k];
+            inc_channel[k] <= channel[k];
+        end
+
+        for (genvar b = 0; b < 16; b++) begin : g_bucket
+            logic inc;
+            logic dec;
+            assign inc = inc_valid[k] & (inc_hash[k] == 4'(b));
+            assign dec = rr_done_valid & (rr_done_class == k[0]) & (dec_hash == 4'(b));
+
+            always_ff @(posedge clk) begin
+                if (rst) begin
+                    id_count[k][b] <= '0;
+                end else begin
+                    id_count[k][b] <= id_count[k][b] + 7'(inc) - 7'(dec);
+                end
+                if (inc) begin
+                    id_channel[k][b] <= inc_channel[k];
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Acceptance
+    // ------------------------------------------------------------------
+    for (genvar p = 0; p < 2; p++) begin : g_take
+        logic room_here;
+        logic write_ok;
+        logic read_ok;
+        assign room_here = queue_room[{channel[p], p[0], write[p]}];
+        assign write_ok  = wbuf_ok[p] & (order_count != '0) & (order[0] == p[0]) & order_room;
+        assign read_ok   = rob_ok[p] & ~id_blocked[p];
+        assign take[p]   = head_valid[p] & room_here & (write[p] ? write_ok : read_ok);
+    end
+
+    always_comb begin
+        queue_push = '0;
+        queue_push[{channel[0], 1'b0, write[0]}] = take[0];
+        queue_push[{channel[1], 1'b1, write[1]}] = take[1];
+    end
+
+    // ------------------------------------------------------------------
+    // Queue entries
+    // ------------------------------------------------------------------
+    function automatic queue_entry_t make_entry(
+        input logic [ID_BITS-1:0]    entry_id,
+        input logic [SEQ_BITS-1:0]   entry_seq,
+        input logic [WSLOT_BITS-1:0] entry_slot,
+        input logic [3:0]            entry_len,
+        input logic [COL_BITS-1:0]   entry_col,
+        input logic [ROW_BITS-1:0]   entry_row,
+        input logic [3:0]            entry_bank
+    );
+        queue_entry_t entry;
+        entry.unused = 2'b00;
+        entry.id     = entry_id;
+        entry.seq    = entry_seq;
+        entry.slot   = entry_slot;
+        entry.len    = entry_len;
+        entry.col    = entry_col;
+        entry.row    = entry_row;
+        entry.bank   = entry_bank;
+        return entry;
+    endfunction
+
+    logic [WSLOT_BITS-1:0] slot [2];
+
+    for (genvar p = 0; p < 2; p++) begin : g_slot
+        assign slot[p] = write[p] ? wbuf_ptr[channel[p]] : {1'b0, rob_ptr[{channel[p], p[0]}]};
+    end
+
+    assign st_entry = make_entry(id[0], seq[{channel[0], 1'b0}], slot[0], len[0], col[0], row[0], bank[0]);
+    assign cr_entry = make_entry(id[1], seq[{channel[1], 1'b1}], slot[1], len[1], col[1], row[1], bank[1]);
+
+    // ------------------------------------------------------------------
+    // Reservation to the steering
+    // ------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            rsv_valid <= 1'b0;
+        end else begin
+            rsv_valid <= write_take;
+        end
+        rsv_channel <= write_channel;
+        rsv_len     <= write_len;
+    end
+
+    // ------------------------------------------------------------------
+    // Protocol
+    // ------------------------------------------------------------------
+    assert property (@(posedge clk) disable iff (rst) ~(take[0] & write[0] & take[1] & write[1]));
+    assert property (@(posedge clk) disable iff (rst) ~(head_valid[0] & write[0]) | (order_count != '0));
+
+endmodule

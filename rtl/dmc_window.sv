@@ -1,0 +1,341 @@
+// ----------------------------------------------------------------------
+// dmc_window.sv    Scheduling window of one channel
+// ----------------------------------------------------------------------
+
+module dmc_window
+    import dmc_pkg::*;
+#(
+    parameter int WINDOW_ENTRIES = 32
+) (
+    input  logic                                          clk,
+    input  logic                                          rst,
+
+    // Queue heads
+    input  logic                                          st_rd_head_valid,
+    input  queue_entry_t                                  st_rd_head,
+    output logic                                          st_rd_pop,
+    input  logic                                          st_wr_head_valid,
+    input  queue_entry_t                                  st_wr_head,
+    output logic                                          st_wr_pop,
+    input  logic                                          cr_rd_head_valid,
+    input  queue_entry_t                                  cr_rd_head,
+    output logic                                          cr_rd_pop,
+    input  logic                                          cr_wr_head_valid,
+    input  queue_entry_t                                  cr_wr_head,
+    output logic                                          cr_wr_pop,
+
+    // Write buffer
+    input  logic                                          wr_done_valid,
+    input  logic [WSLOT_BITS-1:0]                         wr_done_slot,
+    input  logic [(1 << WSLOT_BITS)-1:0]                  wr_done_map,
+
+    // Frame sequencer
+    input  logic                                          carry_open,
+    input  logic                                          crit_slot_ended,
+
+    // Bank state and registered command
+    input  logic [BANKS-1:0]                              bank_open,
+    input  logic [BANKS-1:0][ROW_BITS-1:0]                open_row,
+    input  opcode_t                                       cmd_op,
+    input  logic [3:0]                                    cmd_bank,
+    input  logic [ROW_BITS-1:0]                           cmd_row,
+
+    // Picks of this cycle
+    input  logic [WINDOW_ENTRIES-1:0]                     col_sel,
+    input  logic [WINDOW_ENTRIES-1:0]                     act_sel,
+    input  logic [BANKS-1:0]                              close_bank,
+
+    // Entries
+    output logic [WINDOW_ENTRIES-1:0]                     entry_valid,
+    output logic [WINDOW_ENTRIES-1:0]                     entry_crit,
+    output logic [WINDOW_ENTRIES-1:0]                     entry_write,
+    output logic [WINDOW_ENTRIES-1:0]                     entry_carry,
+    output logic [WINDOW_ENTRIES-1:0]                     entry_rowhit,
+    output logic [WINDOW_ENTRIES-1:0]                     entry_col_ok,
+    output logic [WINDOW_ENTRIES-1:0]                     entry_last,
+    output logic [WINDOW_ENTRIES-1:0][BANKS-1:0]          entry_bank,
+    output logic [WINDOW_ENTRIES-1:0][ROW_BITS-1:0]       entry_row,
+    output logic [WINDOW_ENTRIES-1:0][COL_BITS-1:0]       entry_col,
+    output logic [WINDOW_ENTRIES-1:0][WSLOT_BITS-1:0]     entry_slot,
+    output logic [WINDOW_ENTRIES-1:0][ID_BITS-1:0]        entry_id,
+    output logic [WINDOW_ENTRIES-1:0][WINDOW_ENTRIES-1:0] entry_older,
+    output logic [BANKS-1:0]                              carry_bank,
+    output logic [BANKS-1:0]                              hit_st,
+    output logic [BANKS-1:0]                              hit_cr
+);
+
+    localparam int N          = WINDOW_ENTRIES;
+    localparam int COUNT_BITS = $clog2(N + 1);
+    localparam int ST_LIMIT   = N - 4;
+
+    function automatic logic seq_older(input logic [SEQ_BITS-1:0] a, input logic [SEQ_BITS-1:0] b);
+        logic [SEQ_BITS-1:0] diff;
+        diff = a - b;
+        return diff[SEQ_BITS-1];
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Entry registers
+    // ------------------------------------------------------------------
+    logic [N-1:0]                 valid_q;
+    logic [N-1:0]                 crit_q;
+    logic [N-1:0]                 write_q;
+    logic [N-1:0]                 carry_q;
+    logic [N-1:0]                 rowhit_q;
+    logic [N-1:0]                 wok_q;
+    logic [N-1:0][BANKS-1:0]      bank_q;
+    logic [N-1:0][ROW_BITS-1:0]   row_q;
+    logic [N-1:0][COL_BITS-1:0]   col_q;
+    logic [N-1:0][3:0]            len_q;
+    logic [N-1:0][WSLOT_BITS-1:0] slot_q;
+    logic [N-1:0][ID_BITS-1:0]    id_q;
+
+    logic [N-1:0]                 act_q;
+    logic [BANKS-1:0]             close_q;
+    logic                         st_room;
+
+    logic [N-1:0][N-1:0]          same_row;
+    logic [N-1:0][N-1:0]          conflict;
+
+    // ------------------------------------------------------------------
+    // Head choice
+    // ------------------------------------------------------------------
+    logic         cr_any;
+    logic         st_any;
+    logic         cr_rd_first;
+    logic         st_rd_first;
+    logic         free_any;
+    logic         insert_cr;
+    logic         insert_st;
+    logic [N-1:0] free;
+    logic [N-1:0] ins_hot;
+
+    assign cr_any      = cr_rd_head_valid | cr_wr_head_valid;
+    assign st_any      = st_rd_head_valid | st_wr_head_valid;
+    assign cr_rd_first = cr_rd_head_valid & (~cr_wr_head_valid | seq_older(cr_rd_head.seq, cr_wr_head.seq));
+    assign st_rd_first = st_rd_head_valid & (~st_wr_head_valid | seq_older(st_rd_head.seq, st_wr_head.seq));
+
+    assign free      = ~valid_q;
+    assign free_any  = |free;
+    assign insert_cr = free_any & cr_any;
+    assign insert_st = free_any & ~cr_any & st_any & st_room;
+    assign ins_hot   = free & (~free + 1'b1) & {N{insert_cr | insert_st}};
+
+    assign cr_rd_pop = insert_cr & cr_rd_first;
+    assign cr_wr_pop = insert_cr & ~cr_rd_first;
+    assign st_rd_pop = insert_st & st_rd_first;
+    assign st_wr_pop = insert_st & ~st_rd_first;
+
+    // ------------------------------------------------------------------
+    // New entry
+    // ------------------------------------------------------------------
+    /* verilator lint_off UNUSEDSIGNAL */
+    queue_entry_t          new_entry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                  new_crit;
+    logic                  new_write;
+    logic [BANKS-1:0]      new_bank;
+    logic [ROW_BITS-1:0]   ref_row;
+    logic                  new_rowhit;
+    logic                  new_wok;
+    logic                  new_carry;
+    logic [N-1:0]          new_match;
+    logic [N-1:0]          new_conflict;
+
+    always_comb begin
+        if (cr_any) begin
+            new_entry = cr_rd_first ? cr_rd_head : cr_wr_head;
+        end else begin
+            new_entry = st_rd_first ? st_rd_head : st_wr_head;
+        end
+    end
+
+    assign new_crit  = cr_any;
+    assign new_write = cr_any ? ~cr_rd_first : ~st_rd_first;
+    assign new_bank  = BANKS'(1) << new_entry.bank;
+
+    // An ACT registered last cycle is not yet in the open-row table
+    assign ref_row    = (cmd_op == OP_ACT1 && cmd_bank == new_entry.bank) ? cmd_row : open_row[new_entry.bank];
+    assign new_rowhit = bank_open[new_entry.bank] & (ref_row == new_entry.row);
+
+    assign new_wok   = ~new_write | wr_done_map[new_entry.slot] | (wr_done_valid & (wr_done_slot == new_entry.slot));
+    assign new_carry = new_crit & carry_open;
+
+    always_comb begin
+        for (int j = 0; j < N; j++) begin
+            new_match[j]    = (|(bank_q[j] & new_bank)) & (row_q[j] == new_entry.row);
+            new_conflict[j] = new_match[j] & (crit_q[j] == new_crit) & (write_q[j] | new_write);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Pair matrices, one bit a pair
+    // ------------------------------------------------------------------
+    // entry_older[i][j] is set when entry j is older than entry i
+    for (genvar i = 0; i < N; i++) begin : g_row
+        assign entry_older[i][i] = 1'b0;
+        assign same_row[i][i]    = 1'b1;
+        assign conflict[i][i]    = 1'b0;
+
+        for (genvar j = i + 1; j < N; j++) begin : g_pair
+            logic i_older;
+            logic same;
+            logic depend;
+
+            always_ff @(posedge clk) begin
+                if (ins_hot[i]) begin
+                    i_older <= 1'b0;
+                    same    <= new_match[j];
+                    depend  <= new_conflict[j];
+                end else if (ins_hot[j]) begin
+                    i_older <= 1'b1;
+                    same    <= new_match[i];
+                    depend  <= new_conflict[i];
+                end
+            end
+
+            assign entry_older[j][i] = i_older;
+            assign entry_older[i][j] = ~i_older;
+            assign same_row[i][j]    = same;
+            assign same_row[j][i]    = same;
+            assign conflict[i][j]    = depend;
+            assign conflict[j][i]    = depend;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Row-hit, dependency and retirement
+    // ------------------------------------------------------------------
+    // Row-hit updates land one cycle after their pick. Every timer is at
+    // least two cycles and a row pick masks row commands for a cycle, so
+    // the stale bit cannot be acted on.
+    logic [N-1:0] dep_blocked;
+    logic [N-1:0] row_set;
+    logic [N-1:0] row_clear;
+    logic [N-1:0] rowhit_kept;
+    logic [N-1:0] last;
+    logic [N-1:0] retire;
+
+    always_comb begin
+        for (int i = 0; i < N; i++) begin
+            dep_blocked[i] = |(valid_q & conflict[i] & entry_older[i]);
+            row_set[i]     = |(act_q & same_row[i]);
+            row_clear[i]   = |(bank_q[i] & close_q);
+            rowhit_kept[i] = (rowhit_q[i] & ~row_clear[i]) | row_set[i];
+            last[i]        = (len_q[i] == 4'd0);
+        end
+    end
+
+    assign retire = col_sel & last;
+
+    // ------------------------------------------------------------------
+    // Entry update
+    // ------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            valid_q <= '0;
+            act_q   <= '0;
+            close_q <= '0;
+        end else begin
+            valid_q <= ins_hot | (valid_q & ~retire);
+            act_q   <= act_sel;
+            close_q <= close_bank;
+        end
+    end
+
+    for (genvar i = 0; i < N; i++) begin : g_entry
+        always_ff @(posedge clk) begin
+            if (ins_hot[i]) begin
+                crit_q[i]   <= new_crit;
+                write_q[i]  <= new_write;
+                carry_q[i]  <= new_carry;
+                rowhit_q[i] <= new_rowhit;
+                wok_q[i]    <= new_wok;
+                bank_q[i]   <= new_bank;
+                row_q[i]    <= new_entry.row;
+                col_q[i]    <= new_entry.col;
+                len_q[i]    <= new_entry.len;
+                slot_q[i]   <= new_entry.slot;
+                id_q[i]     <= new_entry.id;
+            end else begin
+                carry_q[i]  <= carry_q[i] | (crit_slot_ended & crit_q[i] & rowhit_kept[i]);
+                rowhit_q[i] <= rowhit_kept[i];
+                wok_q[i]    <= wok_q[i] | (wr_done_valid & (wr_done_slot == slot_q[i]));
+                if (col_sel[i]) begin
+                    col_q[i]  <= col_q[i] + 1'b1;
+                    len_q[i]  <= len_q[i] - 1'b1;
+                    slot_q[i] <= slot_q[i] + 1'b1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Bank summaries and streaming room
+    // ------------------------------------------------------------------
+    // A fresh insertion blocks a PRE of its bank for a cycle whether or
+    // not it hits, which keeps the row compare out of this path.
+    logic [BANKS-1:0]      carry_bank_next;
+    logic [BANKS-1:0]      hit_st_next;
+    logic [BANKS-1:0]      hit_cr_next;
+    logic [N-1:0]          st_valid;
+    logic [COUNT_BITS-1:0] st_count;
+
+    assign st_valid = valid_q & ~crit_q;
+
+    always_comb begin
+        carry_bank_next = {BANKS{insert_cr & carry_open}} & new_bank;
+        hit_st_next     = {BANKS{insert_st}} & new_bank;
+        hit_cr_next     = {BANKS{insert_cr}} & new_bank;
+        st_count        = COUNT_BITS'(insert_st);
+        for (int i = 0; i < N; i++) begin
+            carry_bank_next = carry_bank_next | ({BANKS{valid_q[i] & carry_q[i]}} & bank_q[i]);
+            hit_st_next     = hit_st_next | ({BANKS{valid_q[i] & ~crit_q[i] & rowhit_kept[i]}} & bank_q[i]);
+            hit_cr_next     = hit_cr_next | ({BANKS{valid_q[i] & crit_q[i] & rowhit_kept[i]}} & bank_q[i]);
+            st_count        = st_count + COUNT_BITS'(st_valid[i]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            carry_bank <= '0;
+            hit_st     <= '0;
+            hit_cr     <= '0;
+            st_room    <= 1'b1;
+        end else begin
+            carry_bank <= carry_bank_next;
+            hit_st     <= hit_st_next;
+            hit_cr     <= hit_cr_next;
+            st_room    <= (st_count < COUNT_BITS'(ST_LIMIT));
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------
+    assign entry_valid  = valid_q;
+    assign entry_crit   = crit_q;
+    assign entry_write  = write_q;
+    assign entry_carry  = carry_q;
+    assign entry_rowhit = rowhit_q;
+    assign entry_col_ok = valid_q & rowhit_q & wok_q & ~dep_blocked;
+    assign entry_last   = last;
+    assign entry_bank   = bank_q;
+    assign entry_row    = row_q;
+    assign entry_col    = col_q;
+    assign entry_slot   = slot_q;
+    assign entry_id     = id_q;
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+    a_crit_rd_single: assert property (@(posedge clk) disable iff (rst)
+        cr_rd_head_valid |-> cr_rd_head.len == 4'd0);
+
+    a_crit_wr_single: assert property (@(posedge clk) disable iff (rst)
+        cr_wr_head_valid |-> cr_wr_head.len == 4'd0);
+
+    a_col_valid: assert property (@(posedge clk) disable iff (rst)
+        (col_sel & ~valid_q) == '0);
+
+endmodule
