@@ -1,0 +1,1334 @@
+// ----------------------------------------------------------------------
+// dmc_tb.sv    Self-checking top-level testbench of the DMC
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dmc_tb;
+
+    import dmc_ref_pkg::*;
+
+    // ------------------------------------------------------------------
+    // Ports of the design
+    // ------------------------------------------------------------------
+
+    logic         core_clk;
+    logic         core_rst_n;
+    logic         rx_clk_a;
+    logic         rx_clk_b;
+    logic         rx_rst_a_n;
+    logic         rx_rst_b_n;
+    logic         scan_clk;
+    logic         scan_mode;
+    logic         scan_en;
+    logic [15:0]  scan_in;
+    logic [15:0]  scan_out;
+
+    logic         st_req_valid;
+    logic         st_req_ready;
+    logic [63:0]  st_req_desc;
+    logic         cr_req_valid;
+    logic         cr_req_ready;
+    logic [63:0]  cr_req_desc;
+    logic         wd_valid;
+    logic         wd_ready;
+    logic [255:0] wd_data;
+    logic         rr_valid;
+    logic         rr_ready;
+    logic [255:0] rr_data;
+    logic [11:0]  rr_id;
+    logic         rr_class;
+    logic         rr_last;
+    logic         rr_err;
+
+    logic         axi_awvalid;
+    logic         axi_awready;
+    logic [11:0]  axi_awaddr;
+    logic         axi_wvalid;
+    logic         axi_wready;
+    logic [31:0]  axi_wdata;
+    logic [3:0]   axi_wstrb;
+    logic         axi_bvalid;
+    logic         axi_bready;
+    logic [1:0]   axi_bresp;
+    logic         axi_arvalid;
+    logic         axi_arready;
+    logic [11:0]  axi_araddr;
+    logic         axi_rvalid;
+    logic         axi_rready;
+    logic [31:0]  axi_rdata;
+    logic [1:0]   axi_rresp;
+    logic         axi_phase;
+
+    logic         tx_clk_a_ca,  tx_clk_b_ca;
+    logic [15:0]  tx_a_ca,      tx_b_ca;
+    logic         tx_clk_a_wd0, tx_clk_b_wd0;
+    logic [63:0]  tx_a_wd0_dq,  tx_b_wd0_dq;
+    logic [7:0]   tx_a_wd0_dmi, tx_b_wd0_dmi;
+    logic         tx_a_wd0_en,  tx_b_wd0_en;
+    logic         tx_clk_a_wd1, tx_clk_b_wd1;
+    logic [63:0]  tx_a_wd1_dq,  tx_b_wd1_dq;
+    logic [7:0]   tx_a_wd1_dmi, tx_b_wd1_dmi;
+    logic         tx_a_wd1_en,  tx_b_wd1_en;
+    logic [63:0]  rx_a_rd0_dq,  rx_b_rd0_dq;
+    logic [7:0]   rx_a_rd0_dbi, rx_b_rd0_dbi;
+    logic [63:0]  rx_a_rd1_dq,  rx_b_rd1_dq;
+    logic [7:0]   rx_a_rd1_dbi, rx_b_rd1_dbi;
+    logic         rx_a_rd_valid, rx_b_rd_valid;
+
+    dmc dut (.*);
+
+    // ------------------------------------------------------------------
+    // Channel models
+    // ------------------------------------------------------------------
+
+    dmc_dram_model #(.CHANNEL(0)) u_dram_a (
+        .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
+        .ca         (tx_a_ca),
+        .tx_clk_ca  (tx_clk_a_ca),
+        .tx_clk_wd0 (tx_clk_a_wd0),
+        .tx_clk_wd1 (tx_clk_a_wd1),
+        .wd0_dq     (tx_a_wd0_dq),
+        .wd0_dmi    (tx_a_wd0_dmi),
+        .wd0_en     (tx_a_wd0_en),
+        .wd1_dq     (tx_a_wd1_dq),
+        .wd1_dmi    (tx_a_wd1_dmi),
+        .wd1_en     (tx_a_wd1_en),
+        .rx_clk     (rx_clk_a),
+        .rx_rst_n   (rx_rst_a_n),
+        .rd0_dq     (rx_a_rd0_dq),
+        .rd0_dbi    (rx_a_rd0_dbi),
+        .rd1_dq     (rx_a_rd1_dq),
+        .rd1_dbi    (rx_a_rd1_dbi),
+        .rd_valid   (rx_a_rd_valid)
+    );
+
+    dmc_dram_model #(.CHANNEL(1)) u_dram_b (
+        .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
+        .ca         (tx_b_ca),
+        .tx_clk_ca  (tx_clk_b_ca),
+        .tx_clk_wd0 (tx_clk_b_wd0),
+        .tx_clk_wd1 (tx_clk_b_wd1),
+        .wd0_dq     (tx_b_wd0_dq),
+        .wd0_dmi    (tx_b_wd0_dmi),
+        .wd0_en     (tx_b_wd0_en),
+        .wd1_dq     (tx_b_wd1_dq),
+        .wd1_dmi    (tx_b_wd1_dmi),
+        .wd1_en     (tx_b_wd1_en),
+        .rx_clk     (rx_clk_b),
+        .rx_rst_n   (rx_rst_b_n),
+        .rd0_dq     (rx_b_rd0_dq),
+        .rd0_dbi    (rx_b_rd0_dbi),
+        .rd1_dq     (rx_b_rd1_dq),
+        .rd1_dbi    (rx_b_rd1_dbi),
+        .rd_valid   (rx_b_rd_valid)
+    );
+
+    // ------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------
+
+    real period_ns = 0.833;
+
+    // Edges are placed on an exact grid and rounded to the time precision,
+    // so the mean period stays exact for periods finer than a picosecond.
+    initial begin
+        real edge_time;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        core_period_ns = period_ns;
+        core_clk  = 0;
+        edge_time = 0.0;
+        forever begin
+            edge_time += period_ns / 2.0;
+            #(edge_time - $realtime);
+            core_clk = ~core_clk;
+        end
+    end
+
+    initial begin
+        automatic real edge_time = 0.117;
+        rx_clk_a = 0;
+        forever begin
+            #(edge_time - $realtime);
+            rx_clk_a = ~rx_clk_a;
+            edge_time += 0.8330 / 2.0;
+        end
+    end
+
+    initial begin
+        automatic real edge_time = 0.291;
+        rx_clk_b = 0;
+        forever begin
+            #(edge_time - $realtime);
+            rx_clk_b = ~rx_clk_b;
+            edge_time += 0.8337 / 2.0;
+        end
+    end
+
+    always @(posedge core_clk) now_cycle++;
+
+    int rx_edges [2] = '{0, 0};
+    always @(posedge rx_clk_a) rx_edges[0]++;
+    always @(posedge rx_clk_b) rx_edges[1]++;
+
+    // ------------------------------------------------------------------
+    // Fabric agents
+    // ------------------------------------------------------------------
+
+    // Port 0 is the streaming request port and port 1 the critical one.
+    dmc_desc req_queue [2][$];
+    longint  req_not_before [2][$];
+    dmc_desc req_current [2];
+    bit      req_busy [2] = '{0, 0};
+    bit      early_beats = 0;
+    longint  req_taken [2] = '{0, 0};
+    longint  req_last_accept [2] = '{0, 0};
+
+    int      rr_ready_percent = 100;
+    int      wd_stall_percent = 0;
+    longint  wd_hold_until = 0;
+    longint  wd_taken = 0;
+    longint  wd_cycles [$];
+    bit      wd_log = 0;
+    longint  rr_taken = 0;
+    longint  rr_errors = 0;
+
+    bit      checks_on = 0;
+    longint  reset_release = -1;
+    int      reset_seen = 0;
+
+    bit           rr_hold = 0;
+    logic [271:0] rr_held;
+
+    function automatic logic [63:0] present(int port);
+        dmc_desc d;
+        if (!req_busy[port] && req_queue[port].size() != 0 && now_cycle >= req_not_before[port][0]) begin
+            req_current[port] = req_queue[port].pop_front();
+            void'(req_not_before[port].pop_front());
+            req_busy[port] = 1;
+            if (early_beats && req_current[port].write) model.queue_beats_early(req_current[port]);
+        end
+        return req_busy[port] ? req_current[port].raw : {$urandom, $urandom};
+    endfunction
+
+    function automatic void request_step(int port, logic ready);
+        logic [63:0] raw = present(port);
+        if (port == 0) begin
+            st_req_valid = req_busy[0];
+            st_req_desc  = raw;
+        end else begin
+            cr_req_valid = req_busy[1];
+            cr_req_desc  = raw;
+        end
+        if (req_busy[port] && ready === 1'b1) begin
+            model.accept(req_current[port], now_cycle, early_beats && req_current[port].write);
+            if (verbose) $display("%0d: %s port took %h", now_cycle, port ? "critical" : "streaming",
+                                  req_current[port].raw);
+            req_busy[port] = 0;
+            req_taken[port]++;
+            req_last_accept[port] = now_cycle;
+        end
+    endfunction
+
+    function automatic void write_data_step();
+        if (!wd_valid && (model.beats.size() == 0 || now_cycle < wd_hold_until ||
+                          $urandom_range(99) < wd_stall_percent)) begin
+            wd_valid = 0;
+            wd_data  = {8{$urandom}};
+            return;
+        end
+        if (model.beats.size() == 0) begin
+            wd_valid = 0;
+            return;
+        end
+        wd_valid = 1;
+        wd_data  = model.beats[0].data;
+        if (wd_ready === 1'b1) begin
+            model.beat_taken(now_cycle);
+            if (verbose) $display("%0d: write beat taken", now_cycle);
+            wd_taken++;
+            if (wd_log) wd_cycles.push_back(now_cycle);
+        end
+    endfunction
+
+    function automatic void read_return_step();
+        logic [271:0] now_beat = {rr_data, rr_id, rr_class, rr_last, rr_err};
+        if (rr_hold && (rr_valid !== 1'b1 || now_beat !== rr_held))
+            fail("read-return beat changed or withdrawn before it was taken");
+        rr_ready = $urandom_range(99) < rr_ready_percent;
+        rr_hold  = 0;
+        if (rr_valid === 1'b1) begin
+            if (rr_ready) begin
+                if (verbose) $display("%0d: read return id %03x class %0d last %0d err %0d", now_cycle, rr_id,
+                                      rr_class, rr_last, rr_err);
+                model.read_return(rr_id, rr_class, rr_last, rr_err, rr_data, now_cycle);
+                rr_taken++;
+                if (rr_err) rr_errors++;
+            end else begin
+                rr_hold = 1;
+                rr_held = now_beat;
+            end
+        end
+    endfunction
+
+    // Readies and valids must be known once reset has acted, and low in reset
+    function automatic void check_ports();
+        if (core_rst_n !== 1'b1) begin
+            reset_seen++;
+            if (reset_seen >= 2 && (st_req_ready !== 1'b0 || cr_req_ready !== 1'b0 || wd_ready !== 1'b0 ||
+                                    axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+                fail($sformatf("a port is ready in core reset (st %b cr %b wd %b aw %b w %b ar %b)", st_req_ready,
+                               cr_req_ready, wd_ready, axi_awready, axi_wready, axi_arready));
+            if (reset_seen >= 3 && rr_valid !== 1'b0) fail("read-return valid in core reset");
+            if (reset_seen >= 3) checks_on = 1;
+            return;
+        end
+        reset_seen = 0;
+        if (!checks_on) return;
+        if ($isunknown({st_req_ready, cr_req_ready, wd_ready, rr_valid, axi_awready, axi_wready, axi_arready,
+                        axi_bvalid, axi_rvalid, axi_phase}))
+            fail("unknown on a ready, valid or axi_phase output");
+        if (rr_valid === 1'b1 && $isunknown({rr_id, rr_class, rr_last, rr_err}))
+            fail("unknown on the read-return sideband");
+        if (scan_out !== 16'h0000) fail($sformatf("scan_out %04x with scan_mode clear", scan_out));
+    endfunction
+
+    always @(negedge core_clk) begin
+        automatic logic st_ready = st_req_ready;
+        automatic logic cr_ready = cr_req_ready;
+        check_ports();
+        if (core_rst_n !== 1'b1) begin
+            st_ready = 0;
+            cr_ready = 0;
+        end
+        read_return_step();
+        write_data_step();
+        request_step(1, cr_ready);
+        request_step(0, st_ready);
+    end
+
+    // ------------------------------------------------------------------
+    // Request helpers
+    // ------------------------------------------------------------------
+
+    function automatic dmc_desc send(bit critical, bit write, bit channel, int bank, int row, int column,
+                                     int bursts, int id, longint not_before = 0);
+        dmc_desc d = model.decode(make_desc(write, channel, 4'(bank), 18'(row), 6'(column), 4'(bursts - 1),
+                                            12'(id)), critical);
+        req_queue[critical].push_back(d);
+        req_not_before[critical].push_back(not_before);
+        return d;
+    endfunction
+
+    function automatic bit requests_idle();
+        return req_queue[0].size() == 0 && req_queue[1].size() == 0 && !req_busy[0] && !req_busy[1];
+    endfunction
+
+    task automatic tick(int count = 1);
+        repeat (count) @(negedge core_clk);
+        #(period_ns / 4.0);
+    endtask
+
+    task automatic wait_drained(int limit, string what);
+        longint start = now_cycle;
+        while (!(requests_idle() && model.drained())) begin
+            tick();
+            if (now_cycle - start > limit) begin
+                fail($sformatf("%s: traffic not drained after %0d cycles", what, limit));
+                model.report_outstanding();
+                finish_run();
+            end
+        end
+    endtask
+
+    task automatic wait_queue_below(int port, int count);
+        while (req_queue[port].size() >= count) tick();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Configuration master
+    // ------------------------------------------------------------------
+
+    // The slave runs on cfg_clk; axi_phase changes at every cfg_clk edge, and
+    // each step below returns at the falling edge that follows one.
+    task automatic cfg_edge();
+        logic phase;
+        @(negedge core_clk);
+        phase = axi_phase;
+        do @(negedge core_clk); while (axi_phase === phase);
+    endtask
+
+    task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, output logic [1:0] resp,
+                             input int order = 0);
+        bit   aw_done = 0;
+        bit   w_done  = 0;
+        logic aw_ready_seen;
+        logic w_ready_seen;
+        logic b_valid_seen;
+        int   steps = 0;
+        cfg_edge();
+        axi_awaddr  = addr;
+        axi_wdata   = data;
+        axi_wstrb   = strb;
+        axi_awvalid = (order != 2);
+        axi_wvalid  = (order != 1);
+        while (!(aw_done && w_done)) begin
+            aw_ready_seen = axi_awready;
+            w_ready_seen  = axi_wready;
+            cfg_edge();
+            if (axi_awvalid && aw_ready_seen === 1'b1) begin aw_done = 1; axi_awvalid = 0; end
+            if (axi_wvalid && w_ready_seen === 1'b1)   begin w_done = 1;  axi_wvalid = 0;  end
+            steps++;
+            if (order == 1 && aw_done && !w_done) axi_wvalid = 1;
+            if (order == 2 && !aw_done && !axi_awvalid && (w_done || steps >= 3)) axi_awvalid = 1;
+            if (steps > 200) begin
+                fail($sformatf("configuration write to %03x not taken", addr));
+                finish_run();
+            end
+        end
+        axi_bready = 1;
+        do begin
+            b_valid_seen = axi_bvalid;
+            resp         = axi_bresp;
+            cfg_edge();
+            if (++steps > 400) begin
+                fail($sformatf("configuration write to %03x got no response", addr));
+                finish_run();
+            end
+        end while (b_valid_seen !== 1'b1);
+        axi_bready = 0;
+    endtask
+
+    task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+        logic ar_ready_seen;
+        logic r_valid_seen;
+        int   steps = 0;
+        cfg_edge();
+        axi_araddr  = addr;
+        axi_arvalid = 1;
+        do begin
+            ar_ready_seen = axi_arready;
+            cfg_edge();
+            if (++steps > 200) begin
+                fail($sformatf("configuration read of %03x not taken", addr));
+                finish_run();
+            end
+        end while (ar_ready_seen !== 1'b1);
+        axi_arvalid = 0;
+        axi_rready  = 1;
+        do begin
+            r_valid_seen = axi_rvalid;
+            data         = axi_rdata;
+            resp         = axi_rresp;
+            cfg_edge();
+            if (++steps > 400) begin
+                fail($sformatf("configuration read of %03x got no data", addr));
+                finish_run();
+            end
+        end while (r_valid_seen !== 1'b1);
+        axi_rready = 0;
+    endtask
+
+    task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+        logic [1:0] resp;
+        axi_write(addr, data, 4'hf, resp);
+        if (resp !== 2'b00) fail($sformatf("write to register %03x got response %0d", addr, resp));
+    endtask
+
+    task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+        logic [1:0] resp;
+        axi_read(addr, data, resp);
+        if (resp !== 2'b00) fail($sformatf("read of register %03x got response %0d", addr, resp));
+    endtask
+
+    task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, string what);
+        logic [31:0] data;
+        reg_read(addr, data);
+        if (data !== expected) fail($sformatf("%s: register %03x reads %08x, expected %08x", what, addr, data,
+                                              expected));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Bring-up
+    // ------------------------------------------------------------------
+
+    task automatic program_frame(int channel, int frame, slot_t slots [$]);
+        frames[channel][frame] = slots;
+        foreach (slots[i]) begin
+            reg_write(REG_TMPL_ADDR, {24'h0, 1'(channel), 7'(64 * frame + i)});
+            reg_write(REG_TMPL_LO, template_entry(slots[i], i == slots.size() - 1)[31:0]);
+            reg_write(REG_TMPL_HI, template_entry(slots[i], i == slots.size() - 1)[63:32]);
+        end
+    endtask
+
+    // A channel being started is marked before the write, so that its model
+    // expects PREA first; one being stopped is marked once the write is done.
+    task automatic set_run(bit run_a, bit run_b);
+        bit run [2] = '{run_a, run_b};
+        for (int ch = 0; ch < 2; ch++)
+            if (run[ch] != run_state[ch]) begin
+                run_state[ch]   = run[ch];
+                run_changed[ch] = now_cycle;
+                if (!run[ch]) run_state[ch] = 1;
+            end
+        reg_write(REG_CTRL, {30'h0, run_b, run_a});
+        for (int ch = 0; ch < 2; ch++)
+            if (!run[ch] && run_state[ch]) begin
+                run_state[ch]   = 0;
+                run_changed[ch] = now_cycle;
+            end
+    endtask
+
+    task automatic set_timing(int values [TIMING_COUNT]);
+        for (int i = 0; i < TIMING_COUNT; i++) begin
+            reg_write(REG_TIMING + 12'(4 * i), values[i]);
+            timing[i] = values[i];
+        end
+    endtask
+
+    task automatic start(slot_t slots_a [$], slot_t slots_b [$]);
+        program_frame(0, 0, slots_a);
+        program_frame(1, 0, slots_b);
+        set_run(1, 1);
+    endtask
+
+    function automatic slot_t slot(int kind, int banks, int length);
+        slot_t s;
+        s.kind   = kind;
+        s.banks  = 16'(banks);
+        s.length = length;
+        return s;
+    endfunction
+
+    // Minimum reset: 64 cycles of core_clk and of both read-lane clocks
+    task automatic hold_reset(int cycles);
+        longint start_cycle = now_cycle;
+        int     start_a = rx_edges[0];
+        int     start_b = rx_edges[1];
+        while (now_cycle - start_cycle < cycles || rx_edges[0] - start_a < cycles || rx_edges[1] - start_b < cycles)
+            @(negedge core_clk);
+    endtask
+
+    task automatic clear_agents();
+        for (int port = 0; port < 2; port++) begin
+            req_queue[port].delete();
+            req_not_before[port].delete();
+            req_busy[port] = 0;
+        end
+        wd_valid = 0;
+    endtask
+
+    dmc_desc first_st;
+    dmc_desc first_cr;
+
+    task automatic core_reset(int cycles, bit with_rx = 0);
+        core_rst_n = 0;
+        if (with_rx) begin
+            rx_rst_a_n = 0;
+            rx_rst_b_n = 0;
+            rx_reset_start[0].push_back(now_cycle);
+            rx_reset_start[1].push_back(now_cycle);
+        end
+        model.core_reset();
+        clear_agents();
+        for (int ch = 0; ch < 2; ch++) begin
+            run_state[ch]   = 0;
+            run_changed[ch] = now_cycle;
+            sel_state[ch]   = 0;
+        end
+        timing = TIMING_RESET;
+
+        // Accesses offered through the release, the write with its beat
+        early_beats = 1;
+        first_st = send(0, 0, 0, 3, 16'h0a00 + $urandom_range(255), 1, 2, stream_id(0, 1));
+        first_cr = send(1, 1, 1, 4, 16'h0b00 + $urandom_range(255), 2, 1, crit_id(1, 1));
+
+        hold_reset(cycles);
+        #(period_ns / 4.0);
+        core_rst_n = 1;
+        if (with_rx) begin
+            rx_rst_a_n = 1;
+            rx_rst_b_n = 1;
+            rx_reset_end[0].push_back(now_cycle);
+            rx_reset_end[1].push_back(now_cycle);
+        end
+        reset_release = now_cycle;
+
+        // Configuration access at the first cfg_clk edge after the release
+        reg_expect(REG_ID, ID_VALUE, "first access after core reset");
+    endtask
+
+    task automatic rx_reset(int channel, int cycles);
+        if (channel) rx_rst_b_n = 0; else rx_rst_a_n = 0;
+        rx_reset_start[channel].push_back(now_cycle);
+        hold_reset(cycles);
+        @(negedge (channel ? rx_clk_b : rx_clk_a));
+        if (channel) rx_rst_b_n = 1; else rx_rst_a_n = 1;
+        rx_reset_end[channel].push_back(now_cycle);
+    endtask
+
+    // ------------------------------------------------------------------
+    // End of run
+    // ------------------------------------------------------------------
+
+    string test_name = "workload";
+    longint watchdog_cycles = 60000;
+
+    task automatic finish_run();
+        $display("FIGURE cycles %0d", now_cycle);
+        $display("read beats %0d (%0d with error), write beats %0d, commands A %0d/%0d columns B %0d/%0d columns",
+                 rr_taken, rr_errors, wd_taken, u_dram_a.column_count, u_dram_a.act_count,
+                 u_dram_b.column_count, u_dram_b.act_count);
+        if (error_count != 0) $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+        else                  $display("BENCH PASS");
+        $finish;
+    endtask
+
+    initial begin
+        #1;
+        while (now_cycle < watchdog_cycles) @(negedge core_clk);
+        fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+        model.report_outstanding();
+        finish_run();
+    end
+
+    // ------------------------------------------------------------------
+    // Shared traffic patterns
+    // ------------------------------------------------------------------
+
+    localparam int ALL_BANKS = 16'hffff;
+
+    // The two upper nibbles are equal, so the ID hash is the low nibble: streaming
+    // reads of A hash to 0-3 and of B to 4-7, critical reads to 8-11 and 12-15.
+    function automatic int stream_id(int channel, int n);
+        return ((n & 15) << 8) | ((n & 15) << 4) | (channel ? 4 : 0) | (n & 3);
+    endfunction
+
+    function automatic int crit_id(int channel, int n);
+        return ((n & 15) << 8) | ((n & 15) << 4) | (channel ? 12 : 8) | (n & 3);
+    endfunction
+
+    // Mixed traffic on both channels with random banks, rows and sizes
+    task automatic random_traffic(int count, int row_base, int rows, bit critical_too);
+        for (int n = 0; n < count; n++) begin
+            int ch   = $urandom_range(1);
+            int bank = $urandom_range(15);
+            int row  = row_base + $urandom_range(rows - 1);
+            if (critical_too && $urandom_range(3) == 0)
+                void'(send(1, $urandom_range(1), ch, bank, row, $urandom_range(63), 1, crit_id(ch, n)));
+            else
+                void'(send(0, $urandom_range(1), ch, bank, row, $urandom_range(63), $urandom_range(1, 16),
+                           stream_id(ch, n)));
+            if (n % 8 == 7) wait_queue_below(0, 4);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 1: workload
+    // ------------------------------------------------------------------
+
+    task automatic test_workload();
+        slot_t frame [$];
+        int    sent = 0;
+        int    crit = 0;
+        int    read_banks [4]  = '{0, 4, 1, 5};
+        int    write_banks [4] = '{8, 12, 9, 13};
+        int    crit_banks [8]  = '{2, 3, 6, 7, 10, 11, 14, 15};
+
+        frame = '{slot(KIND_STREAM, 16'h3333, 600), slot(KIND_CRIT, 16'hcccc, 40),
+                  slot(KIND_STREAM, 16'h3333, 600), slot(KIND_CRIT, 16'hcccc, 40),
+                  slot(KIND_REFRESH, ALL_BANKS, 120)};
+        check_slots = 1;
+        start(frame, frame);
+        measure_gap = 1;
+
+        // Channel A streams reads and channel B writes, one row per bank so that
+        // rows stay open. A direction change inside a slot costs the DRAM's
+        // turnaround time, which the turnaround run measures on its own.
+        for (int n = 0; n < 100; n++) begin
+            for (int ch = 0; ch < 2; ch++) begin
+                bit write = ch;
+                int bank  = write ? write_banks[(n / 2) % 4] : read_banks[(n / 2) % 4];
+                void'(send(0, write, ch, bank, 16'h0400 + bank, $urandom_range(63), 16, stream_id(ch, n)));
+            end
+            if (n % 3 == 0) begin
+                int ch = crit % 2;
+                void'(send(1, crit % 4 >= 2, ch, crit_banks[$urandom_range(7)], 16'h0800 + $urandom_range(255),
+                           $urandom_range(63), 1, crit_id(ch, crit), now_cycle + 30));
+                crit++;
+            end
+            wait_queue_below(0, 8);
+        end
+        wait_drained(40000, "workload");
+        measure_gap = 0;
+
+        $display("FIGURE stream_col_gap_cycles %0d", u_dram_a.max_gap > u_dram_b.max_gap ?
+                 u_dram_a.max_gap : u_dram_b.max_gap);
+        $display("FIGURE stream_col_cmds %0d", u_dram_a.stream_column_count + u_dram_b.stream_column_count);
+        $display("column gaps measured: A %0d, B %0d", u_dram_a.gaps_counted, u_dram_b.gaps_counted);
+        if (u_dram_a.stream_column_count + u_dram_b.stream_column_count < 1000)
+            fail("fewer than 1000 column commands in streaming slots");
+        if (u_dram_a.refa_count == 0 || u_dram_b.refa_count == 0) fail("no refresh in the workload");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 2: critical read latency
+    // ------------------------------------------------------------------
+
+    localparam int LAT_STREAM = 65;
+    localparam int LAT_CRIT   = 32;
+    localparam int LAT_PERIOD = LAT_STREAM + LAT_CRIT;
+
+    task automatic test_crit_latency();
+        slot_t  frame [$];
+        longint crit_start [2];
+        int     offsets [$] = '{1, 2, 3, 4, 5, 6, 7, 8, 12, 20, 32};
+        int     worst = 0;
+
+        frame = '{slot(KIND_STREAM, 16'h00ff, LAT_STREAM), slot(KIND_CRIT, 16'hff00, LAT_CRIT)};
+        start(frame, frame);
+
+        // Slot phase from a dense streaming read stream on both channels
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        for (int n = 0; n < 14; n++)
+            for (int ch = 0; ch < 2; ch++)
+                void'(send(0, 0, ch, n % 2 ? 4 : 0, 16'h0100, 0, 16, stream_id(ch, n)));
+        wait_drained(8000, "latency calibration");
+        cmd_log_enable = 0;
+
+        for (int ch = 0; ch < 2; ch++) begin
+            longint last_col = -1;
+            longint phase [$];
+            longint reference;
+            longint low = 0;
+            longint high = 0;
+            foreach (cmd_log[i]) begin
+                if (cmd_log[i].channel != ch || cmd_log[i].op != OP_RD) continue;
+                if (last_col >= 0 && cmd_log[i].cycle - last_col > 20) phase.push_back(last_col - 1);
+                last_col = cmd_log[i].cycle;
+            end
+            if (phase.size() < 3) begin
+                fail($sformatf("latency calibration: channel %s streaming slots not seen", ch ? "B" : "A"));
+                return;
+            end
+            reference = phase[0];
+            foreach (phase[i]) begin
+                longint delta = (phase[i] - reference) % LAT_PERIOD;
+                if (delta < 0) delta += LAT_PERIOD;
+                if (delta > LAT_PERIOD / 2) delta -= LAT_PERIOD;
+                if (delta < low) low = delta;
+                if (delta > high) high = delta;
+            end
+            if (high - low > 1)
+                fail($sformatf("channel %s streaming slot ends vary by %0d cycles", ch ? "B" : "A", high - low));
+            crit_start[ch] = reference + high;
+            $display("channel %s critical slot starts at cycle %0d (mod %0d)", ch ? "B" : "A",
+                     crit_start[ch] % LAT_PERIOD, LAT_PERIOD);
+        end
+
+        // One read a frame, to an idle bank, accepted at a set distance from the slot end
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        foreach (offsets[i]) begin
+            for (int ch = 0; ch < 2; ch++) begin
+                longint target = crit_start[ch] + LAT_CRIT - offsets[i];
+                int     bank   = 8 + (2 * i + ch) % 8;
+                longint act = -1;
+                dmc_desc d;
+                while (target < now_cycle + 4) target += LAT_PERIOD;
+                d = send(1, 0, ch, bank, 16'h0200 + i, i, 1, crit_id(ch, i), target);
+                while (!(requests_idle() && d.accept_cycle != 0)) tick();
+                wait_drained(2000, "latency case");
+                foreach (cmd_log[k])
+                    if (act < 0 && cmd_log[k].channel == ch && cmd_log[k].op == OP_ACT1 &&
+                        cmd_log[k].bank == bank && cmd_log[k].cycle >= d.accept_cycle)
+                        act = cmd_log[k].cycle;
+                if (d.accept_cycle != target)
+                    fail($sformatf("latency case: read accepted at %0d, offered at %0d", d.accept_cycle, target));
+                if (act < 0) fail("latency case: no ACT1 seen");
+                else begin
+                    $display("channel %s accepted %0d cycles before the slot end: ACT1 after %0d cycles",
+                             ch ? "B" : "A", offsets[i], act - d.accept_cycle);
+                    if (act - d.accept_cycle > worst) worst = act - d.accept_cycle;
+                end
+            end
+        end
+        cmd_log_enable = 0;
+        $display("FIGURE crit_rd_latency_cycles %0d", worst);
+        if (worst > 8) fail($sformatf("critical read latency %0d cycles, limit 8", worst));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 3: ordering
+    // ------------------------------------------------------------------
+
+    task automatic test_order();
+        slot_t frame [$];
+        frame = '{slot(KIND_STREAM, ALL_BANKS, 96), slot(KIND_CRIT, ALL_BANKS, 48)};
+        start(frame, frame);
+
+        for (int pass = 0; pass < 3; pass++) begin
+            for (int ch = 0; ch < 2; ch++) begin
+                int row = 16'h1000 + 16 * pass;
+                int id  = ch ? 12'h011 : 12'h022;
+
+                // Read after write and write after read inside ranges
+                void'(send(0, 1, ch, 2, row, 0, 16, id));
+                void'(send(0, 0, ch, 2, row, 5, 1, id));
+                void'(send(0, 0, ch, 3, row, 10, 8, id));
+                void'(send(0, 1, ch, 3, row, 12, 4, id));
+                void'(send(0, 0, ch, 3, row, 12, 4, id));
+                void'(send(0, 0, ch, 10, row, 5, 1, id));
+                void'(send(0, 1, ch, 10, row, 0, 16, id));
+                void'(send(0, 0, ch, 10, row, 0, 16, id));
+
+                // Page wrap
+                void'(send(0, 1, ch, 6, row + 1, 56, 16, id));
+                void'(send(0, 0, ch, 6, row + 1, 60, 16, id));
+
+                // Critical descriptors with a nonzero bursts field
+                begin
+                    dmc_desc w = model.decode(make_desc(1, ch, 5, 18'(row + 2), 7, 4'd3, 12'(id + 8)), 1);
+                    dmc_desc r = model.decode(make_desc(0, ch, 5, 18'(row + 2), 7, 4'd9, 12'(id + 8)), 1);
+                    req_queue[1].push_back(w);
+                    req_not_before[1].push_back(0);
+                    req_queue[1].push_back(r);
+                    req_not_before[1].push_back(0);
+                end
+                void'(send(1, 0, ch, 5, row + 2, 8, 1, id + 8));
+
+                // One address in both classes, outstanding together
+                void'(send(0, 1, ch, 7, row + 3, 3, 4, id));
+                void'(send(1, 0, ch, 7, row + 3, 4, 1, id + 8));
+                void'(send(1, 1, ch, 9, row + 4, 0, 1, id + 8));
+                void'(send(0, 0, ch, 9, row + 4, 0, 2, id));
+
+                // Same row, other rows of the bank in between
+                void'(send(0, 1, ch, 11, row, 20, 3, id));
+                void'(send(0, 0, ch, 11, row + 5, 20, 3, id));
+                void'(send(0, 0, ch, 11, row, 21, 2, id));
+            end
+            wait_drained(8000, "order");
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 4: IDs across channels
+    // ------------------------------------------------------------------
+
+    task automatic test_ids();
+        slot_t frame [$];
+        frame = '{slot(KIND_STREAM, ALL_BANKS, 80), slot(KIND_CRIT, ALL_BANKS, 40)};
+        start(frame, frame);
+        rr_ready_percent = 70;
+
+        // Open the row of channel B first
+        void'(send(0, 0, 1, 1, 16'h0200, 0, 1, 12'h123));
+        wait_drained(3000, "ids setup");
+
+        for (int n = 0; n < 12; n++) begin
+            void'(send(0, 0, 0, 2, 16'h0300 + n, n, 1 + n % 4, 12'h005));
+            void'(send(0, 0, 1, 1, 16'h0200, n, 1 + n % 3, n % 3 == 2 ? 12'h050 : 12'h005));
+            void'(send(1, 0, 0, 3, 16'h0400 + n, n, 1, 12'h007));
+            void'(send(1, 0, 1, 4, 16'h0500, n, 1, n % 2 ? 12'h070 : 12'h007));
+            void'(send(0, 0, n % 2, 6 + n % 2, 16'h0600, n, 2, 12'h009 + 16 * n));
+        end
+        wait_drained(10000, "ids");
+        rr_ready_percent = 100;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 5: writes
+    // ------------------------------------------------------------------
+
+    task automatic test_writes();
+        slot_t  frame [$];
+        longint start_cycle;
+        longint span;
+        frame = '{slot(KIND_STREAM, ALL_BANKS, 300), slot(KIND_CRIT, ALL_BANKS, 40)};
+        start(frame, frame);
+
+        // Both channels stream 16-burst writes at once
+        measure_gap = 1;
+        for (int n = 0; n < 24; n++)
+            for (int ch = 0; ch < 2; ch++)
+                void'(send(0, 1, ch, n % 2 ? 12 : 8, 16'h0300, 16 * (n % 4), 16, stream_id(ch, n)));
+        wait_drained(6000, "dual write stream");
+        measure_gap = 0;
+        $display("FIGURE write_col_gap_cycles %0d", u_dram_a.max_gap > u_dram_b.max_gap ?
+                 u_dram_a.max_gap : u_dram_b.max_gap);
+        if (u_dram_a.max_gap > 2 || u_dram_b.max_gap > 2 || u_dram_a.gaps_counted < 100 ||
+            u_dram_b.gaps_counted < 100)
+            fail($sformatf("write streams: column gap A %0d (%0d gaps), B %0d (%0d gaps), expected 2",
+                           u_dram_a.max_gap, u_dram_a.gaps_counted, u_dram_b.max_gap, u_dram_b.gaps_counted));
+
+        // A streaming write waits for buffer space while critical writes follow
+        wd_hold_until = now_cycle + 400;
+        for (int n = 0; n < 9; n++) void'(send(0, 1, 0, n % 2 ? 13 : 9, 16'h0310, 0, 16, stream_id(0, n)));
+        for (int n = 0; n < 6; n++) void'(send(1, 1, n % 2, 2 + n, 16'h0320, n, 1, crit_id(n % 2, n)));
+        void'(send(0, 0, 1, 3, 16'h0330, 0, 4, stream_id(1, 1)));
+        wait_drained(6000, "write waiting for buffer space");
+
+        // Single-burst writes alternating between channels
+        wd_log = 1;
+        wd_cycles.delete();
+        for (int n = 0; n < 200; n++)
+            void'(send(0, 1, n % 2, (n / 2) % 2 ? 12 : 8, 16'h0340, (n / 4) % 64, 1, stream_id(n % 2, n)));
+        wait_drained(6000, "alternating single writes");
+        wd_log = 0;
+        if (wd_cycles.size() < 181) begin
+            fail($sformatf("alternating writes: only %0d beats taken", wd_cycles.size()));
+            return;
+        end
+        span = wd_cycles[180] - wd_cycles[20];
+        $display("FIGURE alternating_write_cycles %0d", span);
+        if (span > 168) fail($sformatf("alternating writes: 160 beats took %0d cycles", span));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 6: bank state
+    // ------------------------------------------------------------------
+
+    task automatic test_bank();
+        slot_t frame [$];
+        frame = '{slot(KIND_STREAM, ALL_BANKS, 64), slot(KIND_CRIT, ALL_BANKS, 32)};
+        start(frame, frame);
+
+        // ACTs to many closed banks at once
+        for (int pass = 0; pass < 3; pass++) begin
+            for (int bank = 0; bank < 8; bank++)
+                for (int ch = 0; ch < 2; ch++)
+                    void'(send(0, 0, ch, bank + 8 * (pass % 2), 16'h0700 + pass, bank, 1, stream_id(ch, bank)));
+            for (int bank = 0; bank < 8; bank++)
+                void'(send(1, bank % 2, bank % 2, 2 * bank + 1, 16'h0710 + pass, bank, 1, crit_id(bank % 2, bank)));
+            wait_drained(3000, "ACT burst");
+        end
+
+        // Insertion in the cycle of an ACT, a PRE and an auto-precharge to the same bank
+        for (int delay = 0; delay < 16; delay++) begin
+            for (int ch = 0; ch < 2; ch++) begin
+                void'(send(1, 0, ch, 5, 16'h0020, 1, 1, crit_id(ch, 0)));
+                void'(send(0, 0, ch, 6, 16'h0030, 1, 2, stream_id(ch, 0)));
+                void'(send(0, 0, ch, 6, 16'h0031, 2, 1, stream_id(ch, 0)));
+            end
+            tick(delay);
+            for (int ch = 0; ch < 2; ch++) begin
+                void'(send(1, 0, ch, 5, 16'h0021 + delay % 2, 3, 1, crit_id(ch, 0)));
+                void'(send(0, 0, ch, 5, 16'h0020, 4, 1, stream_id(ch, 0)));
+                void'(send(0, 0, ch, 6, 16'h0030, 5, 1, stream_id(ch, 0)));
+                void'(send(0, 1, ch, 6, 16'h0031, 6, 1, stream_id(ch, 0)));
+            end
+            wait_drained(2000, $sformatf("insertion sweep, delay %0d", delay));
+        end
+
+        // One entry's back-to-back bursts in one bank group
+        void'(send(0, 0, 0, 9, 16'h0050, 0, 16, stream_id(0, 1)));
+        void'(send(0, 1, 1, 9, 16'h0050, 0, 16, stream_id(1, 1)));
+        wait_drained(2000, "single entry bursts");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 7: read/write turnaround
+    // ------------------------------------------------------------------
+
+    // Counts the bursts of younger stream entries that issue after the odd entry
+    // is ready and before it issues.
+    task automatic turnaround_case(bit stream_write, output longint passed, output longint waited);
+        dmc_desc stream [$];
+        dmc_desc odd;
+        longint  ready;
+        longint  issue;
+        passed = 0;
+        for (int n = 0; n < 40; n++) begin
+            stream.push_back(send(0, stream_write, 0, n % 2 ? 4 : 0, 16'h0900, 0, 16, stream_id(0, n)));
+            if (n == 12) odd = send(0, !stream_write, 0, 10, 16'h0910, 0, 1, stream_id(0, 2));
+            wait_queue_below(0, 2);
+        end
+        wait_drained(8000, "turnaround");
+        ready = odd.write ? odd.ready_cycle : odd.accept_cycle;
+        issue = odd.burst[0].issue_cycle;
+        foreach (stream[i])
+            if (stream[i].serial > odd.serial)
+                foreach (stream[i].burst[k])
+                    if (stream[i].burst[k].issue_cycle > ready + 8 && stream[i].burst[k].issue_cycle < issue)
+                        passed++;
+        waited = issue - ready;
+    endtask
+
+    task automatic test_turnaround();
+        slot_t  frame [$];
+        longint passed;
+        longint waited;
+        longint worst = 0;
+        frame = '{slot(KIND_STREAM, ALL_BANKS, 2000)};
+        start(frame, frame);
+        void'(send(0, 1, 0, 10, 16'h0910, 0, 1, stream_id(0, 3)));
+        wait_drained(2000, "turnaround setup");
+
+        for (int dir = 0; dir < 2; dir++) begin
+            turnaround_case(dir, passed, waited);
+            $display("%s stream: the %s waited %0d cycles, passed by %0d column commands",
+                     dir ? "write" : "read", dir ? "read" : "write", waited, passed);
+            if (passed > 10) fail($sformatf("turnaround: %0d column commands passed the waiting entry", passed));
+            if (waited > worst) worst = waited;
+        end
+        $display("FIGURE turnaround_wait_cycles %0d", worst);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Runs 8 to 10: resets
+    // ------------------------------------------------------------------
+
+    slot_t reset_frame [$];
+
+    task automatic restart_after_core_reset();
+        logic [31:0] data;
+        while (!requests_idle()) tick();
+        early_beats = 0;
+        $display("after core reset: streaming taken %0d, critical taken %0d cycles after release",
+                 first_st.accept_cycle - reset_release, first_cr.accept_cycle - reset_release);
+        if (first_st.accept_cycle - reset_release > 8 || first_cr.accept_cycle - reset_release > 8)
+            fail("request ports not ready within 8 cycles of the core reset release");
+        reg_read(REG_CTRL, data);
+        if (data !== 0) fail("CTRL not cleared by the core reset");
+        start(reset_frame, reset_frame);
+    endtask
+
+    task automatic test_reset_core();
+        reset_frame = '{slot(KIND_STREAM, ALL_BANKS, 96), slot(KIND_CRIT, ALL_BANKS, 32)};
+        start(reset_frame, reset_frame);
+        for (int pass = 0; pass < 3; pass++) begin
+            fork
+                random_traffic(60, 16'h0c00 + 64 * pass, 4, 1);
+            join_none
+            tick(300 + 97 * pass);
+            disable fork;
+            core_reset(64);
+            restart_after_core_reset();
+            random_traffic(30, 16'h0d00 + 64 * pass, 4, 1);
+            wait_drained(8000, "after core reset");
+        end
+    endtask
+
+    task automatic check_no_reads(int channel, longint from, longint to);
+        foreach (cmd_log[i])
+            if (cmd_log[i].channel == channel && cmd_log[i].op inside {OP_RD, OP_RDA} &&
+                cmd_log[i].cycle >= from && cmd_log[i].cycle <= to)
+                fail($sformatf("channel %s read command at %0d during its read-lane reset", channel ? "B" : "A",
+                               cmd_log[i].cycle));
+    endtask
+
+    task automatic wait_read_command(int channel);
+        int seen = cmd_log.size();
+        longint start_cycle = now_cycle;
+        forever begin
+            tick();
+            for (int i = seen; i < cmd_log.size(); i++)
+                if (cmd_log[i].channel == channel && cmd_log[i].op inside {OP_RD, OP_RDA}) return;
+            seen = cmd_log.size();
+            if (now_cycle - start_cycle > 3000) begin
+                fail("no read command to time a reset against");
+                return;
+            end
+        end
+    endtask
+
+    task automatic rx_reset_case(int channel, int offset, bit check_status);
+        longint asserted;
+        longint released;
+        longint writes_before;
+        logic [31:0] status;
+        begin
+            wait_read_command(channel);
+            tick(offset);
+            asserted = now_cycle;
+            writes_before = channel ? u_dram_b.write_count : u_dram_a.write_count;
+            fork
+                rx_reset(channel, 64);
+                if (check_status) begin
+                    tick(20);
+                    reg_read(REG_STATUS, status);
+                    if (status[4 + channel] !== 1'b1)
+                        fail($sformatf("STATUS %08x does not show the read-lane reset of channel %s", status,
+                                       channel ? "B" : "A"));
+                end
+            join
+            released = now_cycle;
+            for (int n = 0; n < 4; n++)
+                void'(send(0, 0, channel, 12 + n, 16'h0e00 + offset, n, 2, stream_id(channel, n)));
+            void'(send(1, 0, channel, 2, 16'h0e80 + offset, 0, 1, crit_id(channel, 0)));
+            check_no_reads(channel, asserted + 8, released);
+            if (check_status && (channel ? u_dram_b.write_count : u_dram_a.write_count) == writes_before)
+                fail($sformatf("no writes on channel %s during its read-lane reset", channel ? "B" : "A"));
+        end
+    endtask
+
+    task automatic reads_and_writes(int count, int row);
+        for (int n = 0; n < count; n++)
+            for (int ch = 0; ch < 2; ch++) begin
+                void'(send(0, 0, ch, n % 8, row + n % 3, 4 * n, 4, stream_id(ch, n)));
+                void'(send(0, 1, ch, 8 + n % 8, row, 4 * n, 4, stream_id(ch, n)));
+                if (n % 4 == 0) void'(send(1, 0, ch, 2 + n % 8, row + 7, n, 1, crit_id(ch, n)));
+            end
+    endtask
+
+    task automatic test_reset_rx();
+        int offsets [$] = '{0, 6, 12, 18, 21, 24};
+        reset_frame = '{slot(KIND_STREAM, ALL_BANKS, 96), slot(KIND_CRIT, ALL_BANKS, 32)};
+        start(reset_frame, reset_frame);
+        rr_ready_percent = 80;
+        cmd_log_enable = 1;
+        foreach (offsets[i]) begin
+            for (int ch = 0; ch < 2; ch++) begin
+                reads_and_writes(12, 16'h0f00 + 8 * i);
+                rx_reset_case(ch, offsets[i], i < 2);
+                wait_drained(6000, "after read-lane reset");
+            end
+        end
+        cmd_log_enable = 0;
+        if (rr_errors == 0) fail("no read completed with rr_err");
+    endtask
+
+    task automatic test_reset_all();
+        reset_frame = '{slot(KIND_STREAM, ALL_BANKS, 96), slot(KIND_CRIT, ALL_BANKS, 32)};
+        start(reset_frame, reset_frame);
+        cmd_log_enable = 1;
+
+        // Read-lane resets swept over a burst's transfer into the core
+        for (int offset = 16; offset < 30; offset++) begin
+            int ch = offset % 2;
+            reads_and_writes(4, 16'h1100 + offset);
+            rx_reset_case(ch, offset, 0);
+            wait_drained(6000, "after swept read-lane reset");
+        end
+
+        // Core reset alone and with both read-lane resets
+        for (int n = 0; n < 6; n++) begin
+            reads_and_writes(4, 16'h1200 + 8 * n);
+            wait_read_command(n % 2);
+            tick(18 + 2 * n);
+            core_reset(64, n % 2);
+            restart_after_core_reset();
+            reads_and_writes(3, 16'h1280 + 8 * n);
+            wait_drained(8000, "after core reset");
+        end
+        cmd_log_enable = 0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 11: template
+    // ------------------------------------------------------------------
+
+    task automatic wait_active(int channel, bit frame);
+        logic [31:0] data;
+        longint start_cycle = now_cycle;
+        do begin
+            reg_read(REG_FRAME, data);
+            if (now_cycle - start_cycle > 2000) begin
+                fail($sformatf("channel %s: ACTIVE does not follow SEL", channel ? "B" : "A"));
+                return;
+            end
+        end while (data[8 + channel] !== frame);
+        if (data[channel] !== frame) fail("FRAME.SEL reads back wrong");
+    endtask
+
+    task automatic test_template();
+        slot_t frame0 [$];
+        slot_t frame1 [$];
+        longint stop;
+        // Each frame places its critical and later streaming slots outside the
+        // RFC shadow of its refresh slot, or their ACTs could never issue.
+        frame0 = '{slot(KIND_REFRESH, ALL_BANKS, 120), slot(KIND_STREAM, ALL_BANKS, 500),
+                   slot(KIND_CRIT, ALL_BANKS, 40), slot(KIND_IDLE, ALL_BANKS, 20)};
+        frame1 = '{slot(KIND_REFRESH, ALL_BANKS, 100), slot(KIND_STREAM, 16'h0f0f, 500),
+                   slot(KIND_CRIT, ALL_BANKS, 48), slot(KIND_STREAM, 16'hf0f0, 300)};
+        check_slots = 1;
+        check_refresh_slots = 1;
+        start(frame0, frame0);
+        random_traffic(40, 16'h1400, 3, 1);
+        wait_drained(8000, "frame 0");
+
+        // Rewrite the idle frame while frame 0 runs, then switch
+        fork
+            random_traffic(30, 16'h1410, 3, 1);
+            begin
+                program_frame(0, 1, frame1);
+                program_frame(1, 1, frame1);
+            end
+        join
+        wait_drained(8000, "frame 0 with template writes");
+        if (refresh_slots_seen[0] < 2 || refresh_slots_seen[1] < 2) fail("refresh slots not seen");
+        check_slots = 0;
+        check_refresh_slots = 0;
+        reg_write(REG_FRAME, 32'h3);
+        sel_state = '{1, 1};
+        if (verbose) $display("%0d: frame 1 selected", now_cycle);
+        wait_active(0, 1);
+        wait_active(1, 1);
+        random_traffic(40, 16'h1420, 3, 1);
+        wait_drained(8000, "frame 1");
+
+        // Back to frame 0 while traffic runs
+        fork
+            random_traffic(30, 16'h1430, 3, 1);
+            begin
+                reg_write(REG_FRAME, 32'h0);
+                sel_state = '{0, 0};
+                wait_active(0, 0);
+                wait_active(1, 0);
+            end
+        join
+        wait_drained(8000, "frame 0 again");
+
+        // Nothing issues while RUN is clear, and PREA comes first once set
+        tick(20);
+        set_run(0, 1);
+        for (int n = 0; n < 8; n++) void'(send(0, n % 2, 0, n, 16'h1440, n, 4, stream_id(0, n)));
+        void'(send(1, 0, 0, 9, 16'h1441, 0, 1, crit_id(0, 1)));
+        tick(400);
+        stop = u_dram_a.column_count;
+        if (model.pending[0].size() == 0) fail("channel A traffic issued while RUN_A was clear");
+        set_run(1, 1);
+        wait_drained(8000, "after RUN set again");
+        if (u_dram_a.column_count == stop) fail("channel A did not resume");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 12: configuration port and timing registers
+    // ------------------------------------------------------------------
+
+    task automatic test_errors();
+        slot_t       frame [$];
+        logic [31:0] data;
+        logic [1:0]  resp;
+        logic [11:0] unmapped [$] = '{12'h01c, 12'h050, 12'h054, 12'h100, 12'h7fc, 12'hffc};
+        int          timing_a [TIMING_COUNT] = '{12, 14, 30, 4, 20, 30, 9, 40, 6, 120, 6, 6};
+        int          timing_b [TIMING_COUNT] = '{8, 6, 18, 2, 9, 21, 18, 26, 3, 60, 2, 15};
+
+        // Reset values
+        reg_expect(REG_ID, ID_VALUE, "reset value");
+        reg_expect(REG_CTRL, 0, "reset value");
+        reg_expect(REG_FRAME, 0, "reset value");
+        reg_expect(REG_STATUS, 0, "reset value");
+        reg_expect(REG_TMPL_ADDR, 0, "reset value");
+        reg_expect(REG_TMPL_LO, 0, "reset value");
+        reg_expect(REG_TMPL_HI, 0, "reset value");
+        for (int i = 0; i < TIMING_COUNT; i++)
+            reg_expect(REG_TIMING + 12'(4 * i), TIMING_RESET[i], "reset value");
+
+        // Unmapped addresses
+        foreach (unmapped[i]) begin
+            axi_read(unmapped[i], data, resp);
+            if (resp !== 2'b10) fail($sformatf("read of unmapped %03x got response %0d", unmapped[i], resp));
+            axi_write(unmapped[i], 32'hffffffff, 4'hf, resp, i % 3);
+            if (resp !== 2'b10) fail($sformatf("write to unmapped %03x got response %0d", unmapped[i], resp));
+        end
+        reg_expect(REG_CTRL, 0, "after unmapped writes");
+        reg_expect(REG_TMPL_LO, 0, "after unmapped writes");
+
+        // Byte strobes, and address and data in either order
+        axi_write(REG_TMPL_LO, 32'h11223344, 4'b0101, resp, 1);
+        reg_expect(REG_TMPL_LO, 32'h00220044, "strobes 0101");
+        axi_write(REG_TMPL_LO, 32'haabbccdd, 4'b1010, resp, 2);
+        reg_expect(REG_TMPL_LO, 32'haa22cc44, "strobes 1010");
+        axi_write(REG_TMPL_HI, 32'h55667788, 4'b0000, resp, 0);
+        reg_expect(REG_TMPL_HI, 32'h0, "strobes 0000");
+        axi_write(REG_TIMING + 4 * T_RRD, 32'hffffff07, 4'b0001, resp, 2);
+        reg_expect(REG_TIMING + 4 * T_RRD, 32'h7, "timing strobe 0001");
+        axi_write(REG_TIMING + 4 * T_RRD, 32'h00000100, 4'b0010, resp, 1);
+        reg_expect(REG_TIMING + 4 * T_RRD, 32'h107, "timing strobe 0010");
+        axi_write(REG_FRAME, 32'hffffffff, 4'b0010, resp, 0);
+        reg_expect(REG_FRAME, 32'h0, "ACTIVE is read-only");
+        axi_write(REG_ID, 32'h0, 4'hf, resp, 0);
+        reg_expect(REG_ID, ID_VALUE, "ID is read-only");
+        reg_write(REG_TIMING + 4 * T_RRD, TIMING_RESET[T_RRD]);
+
+        // Other legal timing values, checked by the channel models
+        frame = '{slot(KIND_REFRESH, ALL_BANKS, 80), slot(KIND_STREAM, ALL_BANKS, 200),
+                  slot(KIND_CRIT, ALL_BANKS, 40)};
+        set_timing(timing_a);
+        for (int i = 0; i < TIMING_COUNT; i++) reg_expect(REG_TIMING + 12'(4 * i), timing_a[i], "timing");
+        start(frame, frame);
+        reg_read(REG_STATUS, data);
+        random_traffic(50, 16'h1600, 2, 1);
+        wait_drained(10000, "timing set A");
+        reg_expect(REG_STATUS, 32'h3, "READY after the initial precharge");
+
+        tick(20);
+        set_run(0, 0);
+        tick(100);
+        set_timing(timing_b);
+        set_run(1, 1);
+        random_traffic(50, 16'h1610, 2, 1);
+        wait_drained(10000, "timing set B");
+        if (u_dram_a.refa_count == 0) fail("no refresh with the short timing set");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Main
+    // ------------------------------------------------------------------
+
+    initial begin
+        core_rst_n  = 0;
+        rx_rst_a_n  = 0;
+        rx_rst_b_n  = 0;
+        scan_clk    = 0;
+        scan_mode   = 0;
+        scan_en     = 0;
+        scan_in     = '0;
+        st_req_valid = 0;
+        st_req_desc  = '0;
+        cr_req_valid = 0;
+        cr_req_desc  = '0;
+        wd_valid    = 0;
+        wd_data     = '0;
+        rr_ready    = 0;
+        axi_awvalid = 0;
+        axi_awaddr  = '0;
+        axi_wvalid  = 0;
+        axi_wdata   = '0;
+        axi_wstrb   = '0;
+        axi_bready  = 0;
+        axi_arvalid = 0;
+        axi_araddr  = '0;
+        axi_rready  = 0;
+
+        void'($value$plusargs("test=%s", test_name));
+        verbose = $test$plusargs("verbose");
+        if (test_name inside {"workload", "reset_all"}) watchdog_cycles = 120000;
+        $display("run %s, core_clk period %.4f ns", test_name, period_ns);
+
+        hold_reset(70);
+        #(period_ns / 4.0);
+        core_rst_n = 1;
+        rx_rst_a_n = 1;
+        rx_rst_b_n = 1;
+        reset_release = now_cycle;
+        tick(4);
+
+        case (test_name)
+            "workload":     test_workload();
+            "crit_latency": test_crit_latency();
+            "order":        test_order();
+            "ids":          test_ids();
+            "writes":       test_writes();
+            "bank":         test_bank();
+            "turnaround":   test_turnaround();
+            "reset_core":   test_reset_core();
+            "reset_rx":     test_reset_rx();
+            "reset_all":    test_reset_all();
+            "template":     test_template();
+            "errors":       test_errors();
+            default:        fail($sformatf("unknown run %s", test_name));
+        endcase
+
+        wait_drained(20000, "final drain");
+        tick(60);
+        if (!model.drained()) model.report_outstanding();
+        finish_run();
+    end
+
+endmodule

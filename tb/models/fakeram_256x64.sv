@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------
+// fakeram_256x64.sv    Behavioural model of the fakeram_256x64 macro
+// ----------------------------------------------------------------------
+
+module fakeram_256x64 (
+    output reg [63:0] rd_out,
+    input      [7:0] addr_in,
+    input             we_in,
+    input      [63:0] wd_in,
+    input             clk,
+    input             ce_in
+);
+
+    reg [63:0] mem [0:255];
+
+    // Read data is valid only in the cycle after an enabled access
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
