@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------
+# place.tcl    Global placement, scan stitch, repair, legal placement
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+# The platform's clock wire value is far above M5's, where the tree runs
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# Chains follow the placement just made; the new output gates are placed by
+# their last flop and legalized below
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# scan_en and scan_mode are held by case analysis in the functional
+# constraints, so their nets are buffered only when asked for
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+
+# ----------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db  $results_dir/3_place.odb
+write_def $results_dir/3_place.def
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+array set flavour {L 0 R 0 SL 0}
+set cell_count 0
+set cell_area 0.0
+set used_area 0.0
+set dbu [[ord::get_db_block] getDefUnits]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set used_area [expr {$used_area + $area}]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_75t_(L|R|SL)$} [$master getName] -> vt]} {
+        incr flavour($vt)
+    }
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+set summary [open $reports_dir/3_place_summary.rpt w]
+puts $summary [format "%-13s %10d" cells $cell_count]
+puts $summary [format "%-13s %10.1f um2" cell_area $cell_area]
+puts $summary [format "%-13s %10.1f %%" utilization [expr {100 * $used_area / $core_area}]]
+foreach vt {L R SL} {
+    puts $summary [format "%-13s %10d  %5.1f %%" ${vt}VT_cells $flavour($vt) [expr {100.0 * $flavour($vt) / $cell_count}]]
+}
+foreach {corner kind} {slow max slow min fast min} {
+    set label [expr {$kind eq "max" ? "setup" : "hold"}]
+    puts $summary [format "%-6s %-6s worst %9.1f ps  tns %11.1f ps" $corner $label \
+        [worst_slack -$kind -corner $corner] [total_negative_slack -$kind -corner $corner]]
+}
+close $summary
+
+report_checks -corner slow -path_delay max -group_path_count 20 -format end > $reports_dir/3_place_setup_ends.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 > $reports_dir/3_place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 > $reports_dir/3_place_hold.rpt
+report_design_area > $reports_dir/3_place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/3_place_drv.rpt

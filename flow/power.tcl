@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------
+# power.tcl    Taps, supply grid to M9 and bump feed points
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+# Rows are cut one halo away from the macros; each row piece, the short ones
+# beside macros included, starts and ends with a tap.
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master $tap_master \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Bump sites
+# ----------------------------------------------------------------------
+
+# Assumed bumps on a 50 um grid over the block, VSS offset from VDD by half a
+# pitch both ways. The first VDD bump sits a quarter pitch into the core, so
+# the M8 and M9 straps of each net run every full pitch and alternate with
+# the other net every half pitch, passing through every bump.
+set bump_offset      [expr {$bump_pitch / 4.0}]
+set top_width        1.6
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$bump_pitch / 2.0 - $top_width}] \
+    -pitch $bump_pitch -offset [expr {$bump_offset - $top_width / 2.0}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$bump_pitch / 2.0 - $top_width}] \
+    -pitch $bump_pitch -offset [expr {$bump_offset - $top_width / 2.0}] -starts_with POWER
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays between M6 and M7, and between M8 and M9, break the
+# cut spacing rules of the kit, so their cut pitch is set by hand
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------
+
+# The SRAM supply pins are M4 bars across the whole view; the core's M5
+# straps pass over them and take vias down
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "supply net $net has shapes or pins off the grid"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Feed points
+# ----------------------------------------------------------------------
+
+# One VDD and one VSS point a bump, on the M9 strap of its net where the M8
+# strap crosses it nearest the bump site, written as lines for the static IR
+# sources of the sign-off configuration
+set block    [ord::get_db_block]
+set dbu      [$block getDefUnits]
+set core_box [$block getCoreArea]
+set box_x0   [expr {double([$core_box xMin]) / $dbu}]
+set box_y0   [expr {double([$core_box yMin]) / $dbu}]
+set box_x1   [expr {double([$core_box xMax]) / $dbu}]
+set box_y1   [expr {double([$core_box yMax]) / $dbu}]
+
+proc strap_centres {net layer} {
+    set centres {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+                continue
+            }
+            set box [expr {$layer eq "M9" ? [list [$wire xMin] [$wire xMax]] : [list [$wire yMin] [$wire yMax]]}]
+            lappend centres [expr {([lindex $box 0] + [lindex $box 1]) / 2.0 / $::dbu}]
+        }
+    }
+    return [lsort -real -unique $centres]
+}
+
+proc nearest {value centres} {
+    set best [lindex $centres 0]
+    foreach centre $centres {
+        if {abs($centre - $value) < abs($best - $value)} {
+            set best $centre
+        }
+    }
+    return $best
+}
+
+set feed_lines {}
+foreach {net shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2.0}]] {
+    set columns [strap_centres $net M9]
+    set rows    [strap_centres $net M8]
+    set points {}
+    for {set x [expr {$box_x0 + $bump_offset + $shift}]} {$x < $box_x1} {set x [expr {$x + $bump_pitch}]} {
+        for {set y [expr {$box_y0 + $bump_offset + $shift}]} {$y < $box_y1} {set y [expr {$y + $bump_pitch}]} {
+            set strap_x [nearest $x $columns]
+            set strap_y [nearest $y $rows]
+            if {abs($strap_x - $x) > $top_width || abs($strap_y - $y) > $top_width} {
+                error [format "no %s strap crossing at the bump site %.2f %.2f" $net $x $y]
+            }
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $strap_y]
+        }
+    }
+    lappend feed_lines "sources.$net = \[[join $points {, }]\]"
+}
+set file [open $results_dir/power_sources.toml w]
+puts $file [join $feed_lines \n]
+close $file
