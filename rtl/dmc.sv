@@ -5,7 +5,7 @@
 module dmc
     import dmc_pkg::*;
 #(
-    parameter int WINDOW_ENTRIES = 32
+    parameter int WINDOW_ENTRIES = 12
 ) (
     input  logic          core_clk,
     input  logic          core_rst_n,
@@ -90,6 +90,7 @@ module dmc
 
     logic clk_core;
     logic cfg_clk;
+    logic rst_n_cfg;
     logic rst_core;
     logic rst_n_sync;
     logic rst_rx_a;
@@ -111,6 +112,7 @@ module dmc
         .rx_rst_b_n      (rx_rst_b_n),
         .clk_core        (clk_core),
         .cfg_clk         (cfg_clk),
+        .rst_n_cfg       (rst_n_cfg),
         .rst_core        (rst_core),
         .rst_rx_a        (rst_rx_a),
         .rst_rx_fifo_a   (rst_rx_fifo_a),
@@ -146,6 +148,7 @@ module dmc
     dmc_cfg u_cfg (
         .clk             (cfg_clk),
         .rst             (rst_core),
+        .rst_n_port      (rst_n_cfg),
         .axi_awvalid     (axi_awvalid),
         .axi_awready     (axi_awready),
         .axi_awaddr      (axi_awaddr),

@@ -7,6 +7,7 @@ module dmc_cfg
 (
     input  logic          clk,
     input  logic          rst,
+    input  logic          rst_n_port,
 
     // AXI4-Lite slave
     input  logic          axi_awvalid,
@@ -287,9 +288,9 @@ module dmc_cfg
     // ------------------------------------------------------------------
 
     // Readies drop as soon as the core reset asserts, before any edge
-    assign axi_awready = aw_ready & ~rst;
-    assign axi_wready  = w_ready & ~rst;
-    assign axi_arready = ar_ready & ~rst;
+    assign axi_awready = aw_ready & rst_n_port;
+    assign axi_wready  = w_ready & rst_n_port;
+    assign axi_arready = ar_ready & rst_n_port;
     assign axi_bvalid  = b_valid;
     assign axi_bresp   = b_resp;
     assign axi_rvalid  = r_valid;

@@ -20,6 +20,7 @@ module dmc_clk_rst (
 
     output logic clk_core,
     output logic cfg_clk,
+    output logic rst_n_cfg,
     output logic rst_core,
     output logic rst_rx_a,
     output logic rst_rx_fifo_a,
@@ -74,6 +75,14 @@ module dmc_clk_rst (
         .enable      (cfg_enable),
         .test_enable (scan_en),
         .gated_clk   (cfg_clk)
+    );
+
+    // The AXI readies leave the block on cfg_clk, so their reset gate is
+    // released on a cfg_clk edge; a core_clk copy would leave 3 ps there
+    dmc_reset_sync u_cfg_rst_sync (
+        .clk         (cfg_clk),
+        .rst_n_async (core_rst_n),
+        .rst_n_sync  (rst_n_cfg)
     );
 
     // ------------------------------------------------------------------
