@@ -642,11 +642,11 @@ module dmc_tb;
                   slot(KIND_REFRESH, ALL_BANKS, 120)};
         check_slots = 1;
         start(frame, frame);
-        measure_gap = 1;
 
         // Channel A streams reads and channel B writes, one row per bank so that
         // rows stay open. A direction change inside a slot costs the DRAM's
-        // turnaround time, which the turnaround run measures on its own.
+        // turnaround time, which the turnaround run measures on its own, so
+        // critical traffic follows the direction of its channel's stream.
         for (int n = 0; n < 100; n++) begin
             for (int ch = 0; ch < 2; ch++) begin
                 bit write = ch;
@@ -655,10 +655,12 @@ module dmc_tb;
             end
             if (n % 3 == 0) begin
                 int ch = crit % 2;
-                void'(send(1, crit % 4 >= 2, ch, crit_banks[$urandom_range(7)], 16'h0800 + $urandom_range(255),
+                void'(send(1, ch, ch, crit_banks[$urandom_range(7)], 16'h0800 + $urandom_range(255),
                            $urandom_range(63), 1, crit_id(ch, crit), now_cycle + 30));
                 crit++;
             end
+            // Sustained figures start once every stream bank has been opened
+            if (n == 24) measure_gap = 1;
             wait_queue_below(0, 8);
         end
         wait_drained(40000, "workload");
