@@ -179,7 +179,8 @@ Each byte whose data has more than four bits set is sent inverted, with its ``dm
 
 A read burst arrives in two consecutive ``rx_clk_X`` cycles with ``rd_valid`` high, in the same bit order.
 A byte whose ``dbi`` bit is set arrives inverted. Bursts arrive in the order of the read commands on the
-channel. The PHY returns each burst at most 48 core cycles after its read command leaves the command lane.
+channel. The PHY returns each burst at most 48 core cycles after its read command leaves the command lane, and
+never faster than the read commands left, since the read FIFO has no flow control.
 
 4. Ordering and shared resources
 ================================
@@ -198,7 +199,8 @@ of one address, both outstanding, can take effect in either order.
 
 The write-data port serves both channels in acceptance order (section 3.1). Each channel has buffer space for 128
 bursts, shared by both classes. A write descriptor that finds too little space waits at its slice and blocks
-the write descriptors accepted after it on both ports.
+the write descriptors accepted after it on both ports. A write also waits at its slice while 32 earlier writes
+still wait for their data.
 
 4.3 IDs across channels
 -----------------------
@@ -221,7 +223,8 @@ DMC specification, section 9.
 ============
 
 The registers are 32 bits wide at word addresses. A write to an address not listed, or a read from one, gets
-SLVERR and has no effect. Byte strobes select the bytes written. Fields not listed read as zero. Timing
+SLVERR and has no effect; such a read returns zero. Writes to read-only registers and fields get OKAY and change
+nothing. STATUS bits show the present state. Byte strobes select the bytes written. Fields not listed read as zero. Timing
 registers may be changed only while both run enables are clear.
 
 ==========  ===============  ======  ===========  =============================================================
@@ -253,7 +256,8 @@ Every timing value is in core cycles between the two commands on the command lan
 distance allowed. Column commands on one channel are always at least two cycles apart. A timing register
 holds values from 2 to 511 (TIMING_WL from 4 to 15); other values give undefined timing.
 
-Writing TMPL_HI stores ``{TMPL_HI, TMPL_LO}`` into the entry that TMPL_ADDR names. The template is written
+Writing TMPL_HI stores ``{TMPL_HI, TMPL_LO}`` into the entry that TMPL_ADDR names, whatever its strobes. A core
+reset does not clear the template memory, and software writes both frames after power-up. The template is written
 only; reads of TMPL_LO and TMPL_HI return the values last written to them.
 
 6. Frame template
@@ -271,9 +275,9 @@ Bits     Field     Meaning
 15:0     length    Slot length in core cycles (values below 16 count as 16)
 =======  ========  ==============================================================
 
-While RUN_X is clear, channel X issues no command and its command lane carries deselect. When RUN_X is set,
-the channel first precharges all banks (READY_X is then set) and then walks the frame that SEL_X names from
-its first entry. A change of SEL_X takes effect at the next frame boundary, when ACTIVE_X follows it. Software
+While RUN_X is clear, channel X issues no command and its command lane carries deselect. Each time RUN_X is set,
+the channel first loads its timers, precharges all banks (READY_X is then set) and then walks the frame that SEL_X names from
+its first entry. A change of SEL_X takes effect at the next frame boundary, when ACTIVE_X follows it; a change in the last four cycles of a frame takes effect one frame later. Software
 writes the frame that is not active and then changes SEL_X.
 
 In a streaming slot, streaming requests to the slot's banks issue, keeping rows open. In a critical slot,

@@ -83,8 +83,9 @@ carry-over rule of section 4.5 looks at the cycle of acceptance.
 
 Each queue is a FIFO in one single-port macro (256 entries for streaming, 128 for critical) with a head
 register and one prefetch register in flip-flops. A push into an empty queue goes straight to the head register.
-The macro writes in even cycles and reads in odd cycles of a free-running phase, so a queue takes a push every
-cycle for two cycles and one every two cycles when sustained.
+The macro writes in even cycles and reads in odd cycles of a free-running phase, so a queue takes three pushes
+back to back and one every two cycles when sustained. Its room output is registered and counts the descriptor
+being pushed, so it is conservative by two entries.
 
 A queue entry (``queue_entry_t``) holds bank, row, column, bursts minus one, buffer slot, sequence number and
 ID. The ingress gives each descriptor an 11-bit sequence number counted per channel and class. The window
@@ -105,7 +106,10 @@ entry retires, which is when its last column command issues.
 A new entry's row-hit bit is taken from the bank state after the pick of its own insertion cycle: an ACT in
 that cycle to its bank and row sets it, a PRE or an auto-precharge to its bank clears it, and otherwise it
 compares its row with the bank's open row. An ACT sets the row-hit bit of every entry in the same-bank-row row
-of the picked entry; a PRE, PREA or auto-precharge clears the bits of every entry of that bank.
+of the picked entry; a PRE, PREA or auto-precharge clears the bits of every entry of that bank. These updates
+land one cycle after the pick, which is safe because a row command is never picked in the cycle after another
+and every timer is at least two cycles; this keeps the matrices out of the pick loop. Each matrix stores one
+flip-flop per pair of entries.
 
 A write entry is ready for its column commands once all its beats are in the write buffer. The write buffer
 reports each write whose beats are complete by the slot of its first burst.
@@ -122,8 +126,8 @@ Every timer is at least two cycles, so a flag that a pick affects is always clea
 Each entry's readiness is an AND-OR of its one-hot bank with the bank flags, the rank and bank-group flags, its
 row-hit bit, its slot eligibility, its write-data-ready bit and its dependencies. Two oldest-ready selects run
 in parallel over the age matrix: column commands to open rows, and row commands (ACT to a closed bank, PRE of a
-bank whose open row no valid entry hits). A column command wins. A PRE is only picked for a bank with no row hit
-pending in the window.
+bank whose open row no valid entry of the same class hits). A column command wins. Row commands are not held
+back by missing write data or by dependencies, so an ACT can be early; column commands wait for both.
 
 An ACT takes two command-lane slots. ACT1 goes out at the pick and ACT2 in the next slot that carries no column
 command. While ACT2 is pending, no row command is picked.
@@ -131,8 +135,9 @@ command. While ACT2 is pending, no row command is picked.
 A streaming entry issues its bursts back to back, one column command per pick, advancing its column (modulo 64)
 and its buffer slot. Column commands on a channel are at least two cycles apart, and four apart within one bank
 group (TIMING_CCDL), so a channel reaches one column command every two cycles only by alternating bank groups.
-An older entry held only by read/write turnaround is passed by at most 8 column commands of the other direction,
-after which that direction is masked until the waiting direction issues.
+An entry held only by read/write turnaround is passed by at most 8 column commands of the other direction, after
+which that direction is masked until the waiting direction issues or nothing waits. The count does not look at
+age, so it also bounds the wait of a younger entry. Reads do not count as waiting during a read-lane reset.
 
 4.4 Slots
 ---------
@@ -146,10 +151,31 @@ allows it, and REFA once every bank is closed and its ACT timer has expired; the
 4.5 Carry-over
 --------------
 
-A critical entry gets the carry-over bit when it was accepted in the last 8 cycles of a critical slot (it is
-inserted up to 2 cycles after the slot ends), or when its ACT issued in a critical slot and its column command has
-not. A carried entry is eligible in every slot, and the slots after it leave its bank alone: other entries of
-that bank are not eligible until it retires.
+A critical entry gets the carry-over bit when it is inserted while its critical slot has 10 cycles or fewer
+left, or in the 2 cycles after a critical slot ends, which covers every acceptance in the last 8 cycles of the
+slot. At the end of a critical slot, every critical entry with a row hit (its ACT has issued, its column command
+has not) also gets the bit. A carried entry is eligible in streaming, critical and idle slots, and waits through
+refresh slots. The slots after it leave its bank alone: other entries of that bank are not eligible until it
+retires.
+
+4.6 Template rules
+------------------
+
+Software must program frames that let every entry make progress. A refresh slot blocks ACTs for TIMING_RFC
+cycles after its REFA, so the slots of that time issue only to rows already open. A streaming slot must be at
+least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is the number of critical
+entries that can carry over onto one bank, or a streaming entry on a bank that carried entries use can starve.
+The protocol model shows this bound at small timing values.
+
+4.7 Known limits
+----------------
+
+Two liveness rules found by the pick model are not built yet. First, every critical entry still in the window
+at the end of a critical slot should carry over, not only those with an open row, so that a critical entry whose
+bank was busy during a short slot cannot wait for more than two frames. Second, a PRE for an older entry can be
+held off without bound by younger row hits to the same bank in the same class, because each hit restarts the
+bank's PRE timer; the rule needed is a limit on the hits that may pass an older entry waiting for another row
+of that bank. The sign-off pending list carries both.
 
 5. Memories
 ===========
@@ -161,8 +187,8 @@ registered there.
 =============================  ================  =====  ==========================================
 Use                            Macro             Count  Instances
 =============================  ================  =====  ==========================================
-Streaming descriptor queues    fakeram_256x64    4      u_q_{a,b}_st_{rd,wr}/u_ram/u_macro
-Critical descriptor queues     fakeram7_128x64   4      u_q_{a,b}_cr_{rd,wr}/u_ram/u_macro
+Streaming descriptor queues    fakeram_256x64    4      u_q_{a,b}_st_{rd,wr}/g_ram_256/u_ram/u_macro
+Critical descriptor queues     fakeram7_128x64   4      u_q_{a,b}_cr_{rd,wr}/g_ram_128/u_ram/u_macro
 Frame templates                fakeram7_128x64   2      u_seq_{a,b}/u_ram/u_macro
 Write buffers                  fakeram7_64x256   4      u_wbuf_{a,b}/u_ram_{even,odd}/u_macro
 Reorder buffers                fakeram7_64x256   4      u_rob_{a,b}/u_ram_{st,cr}/u_macro
@@ -267,6 +293,12 @@ A read-lane reset of channel X alone stops channel X's read column commands whil
 of channel X already issued and not yet returned completes on the read-return port with ``rr_err`` set; read
 data arriving during the reset is dropped, and the core side of the FIFO keeps its read pointer equal to the
 synchronized write pointer. Writes and channel Y continue.
+
+The ``cfg_clk`` logic takes ``rst_core``, which is synchronous to it. The AXI4-Lite readies are gated by a
+second reset synchronizer clocked by ``cfg_clk``, since a gate released on a ``core_clk`` edge would leave only
+3 ps for the 830 ps output budget. During a read-lane reset, the listed reads complete with ``rr_err`` one a
+cycle, at most 32 of them, well inside the minimum length. A read-lane clock that does not run through a core
+reset must start while its read-lane reset is asserted, or the FIFO write pointer leaves reset late.
 
 The minimum lengths below cover every pipeline and handshake the reset must clear. A read command that issues
 just before a read-lane reset reaches the core has its data back within 48 cycles (DMC interface document,
