@@ -117,3 +117,11 @@ check-floorplan-selftest:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,22 @@
+==========
+Flow runs
+==========
+
+Each run that decided something is listed below, newest last, with its record. Figures are at the SS corner
+with 5% derates and 25/8 ps uncertainty, from the flow's own reports. WNS is the worst setup slack over every
+path group except the TX lane outputs, whose forwarded clocks are ideal until the clock tree is built; the TX
+figure is given on its own. Hold is the worst at FF. Area is standard-cell area without macros.
+
+=========================  ===============  ========  =========  =========  ========  =======  ========  ==========
+Run                        Stage reached    Cells     WNS (ps)   TNS (ns)   TX (ps)   Hold     Overflow  Area (um2)
+=========================  ===============  ========  =========  =========  ========  =======  ========  ==========
+trial_32                   placement        143,544   -121       -27.5      -89       -11.3    --        21,410
+trial_12                   placement        100,395   +56        0          -89       -11.2    --        15,656
+=========================  ===============  ========  =========  =========  ========  =======  ========  ==========
+
+No run has reached global or detailed routing yet, so overflow and router DRC counts are not available.
+
+Records:
+
+* ``trial_32.rst``: first placement at 32 window entries.
+* ``trial_12.rst``: placement at 12 window entries with the AXI4-Lite ready fix.

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci.sh    Checks run at every landing
+# ----------------------------------------------------------------------
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# Each step logs to its own file and counts as one test
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "    passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "    FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+        tail -n 40 "$log_dir/$name.log" | sed 's/^/    | /'
+    fi
+}
+
+# Function: lock, design, bench and mutants
+step function  signoff run signoff/dmc.toml --only lock,design,bench,mutants --out build/ci/function
+
+# Flow at full size, as far as it goes
+step flow      make place
+
+# Constraints and taps on the placed layout
+step early     signoff run signoff/dmc.toml --early build/dmc/place/dmc.def --out build/ci/early
+
+# Floorplan and scan targets, and the check's own bad input
+step floorplan make check-floorplan
+step selftest  make check-floorplan-selftest
+
+# Equivalence of the last netlist with the RTL
+step equiv     make equiv
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
