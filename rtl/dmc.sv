@@ -196,6 +196,7 @@ module dmc
     logic                  rsv_valid;
     logic                  rsv_channel;
     logic [3:0]            rsv_len;
+    logic [WSLOT_BITS-1:0] rsv_slot;
     logic                  order_room;
     logic                  wbuf_free_valid_a;
     logic [WSLOT_BITS-1:0] wbuf_free_slot_a;
@@ -224,6 +225,7 @@ module dmc
         .rsv_valid         (rsv_valid),
         .rsv_channel       (rsv_channel),
         .rsv_len           (rsv_len),
+        .rsv_slot          (rsv_slot),
         .order_room        (order_room),
         .wbuf_free_valid_a (wbuf_free_valid_a),
         .wbuf_free_slot_a  (wbuf_free_slot_a),
@@ -255,6 +257,7 @@ module dmc
         .rsv_valid    (rsv_valid),
         .rsv_channel  (rsv_channel),
         .rsv_len      (rsv_len),
+        .rsv_slot     (rsv_slot),
         .order_room   (order_room),
         .hold_ready_a (hold_ready_a),
         .hold_ready_b (hold_ready_b),

@@ -27,6 +27,7 @@ module dmc_ingress
     output logic                  rsv_valid,
     output logic                  rsv_channel,
     output logic [3:0]            rsv_len,
+    output logic [WSLOT_BITS-1:0] rsv_slot,
     input  logic                  order_room,
 
     // Freed write-buffer slots
@@ -145,8 +146,9 @@ module dmc_ingress
     // Write-buffer space, per channel
     // ------------------------------------------------------------------
     // The free window is rotated one cycle late from the busy map and
-    // then shifted by the reservation of that cycle
+    // then shifted by the reservation or step of that cycle
     logic [WSLOT_BITS-1:0] wbuf_ptr    [2];
+    logic [127:0]          crit_busy   [2];
     logic [127:0]          wbuf_busy   [2];
     logic [31:0]           wbuf_window [2];
     logic [4:0]            wbuf_shift  [2];
@@ -156,6 +158,8 @@ module dmc_ingress
     logic                  write_channel;
     logic [3:0]            write_len;
     logic [1:0]            write_take_channel;
+    logic                  head_write;
+    logic [15:0]           head_need;
 
     for (genvar c = 0; c < 2; c++) begin : g_wbuf_window
         assign wbuf_free[c] = 16'(wbuf_window[c] >> wbuf_shift[c]);
@@ -169,6 +173,8 @@ module dmc_ingress
     assign write_take    = |(take & write);
     assign write_channel = order[0] ? channel[1] : channel[0];
     assign write_len     = order[0] ? 4'd0 : len[0];
+    assign head_write    = (order_count != '0) & head_valid[order[0]] & write[order[0]];
+    assign head_need     = order[0] ? need[1] : need[0];
 
     for (genvar c = 0; c < 2; c++) begin : g_wbuf
         logic [255:0]          range_wide;
@@ -176,6 +182,13 @@ module dmc_ingress
         logic                  freed_valid;
         logic [WSLOT_BITS-1:0] freed_slot;
         logic [127:0]          freed_mask;
+        logic [15:0]           blocked;
+        logic [15:0]           first_busy;
+        logic [3:0]            first_index;
+        logic                  step_check;
+        logic [3:0]            step_index;
+        logic [WSLOT_BITS-1:0] step_slot;
+        logic                  step;
 
         assign write_take_channel[c] = write_take & (write_channel == c[0]);
 
@@ -186,21 +199,55 @@ module dmc_ingress
         assign freed_slot  = c ? wbuf_free_slot_b : wbuf_free_slot_a;
         assign freed_mask  = freed_valid ? (128'd1 << freed_slot) : '0;
 
+        // Step over a held critical slot
+        // A critical write can hold its slot until the next critical slot,
+        // longer than the streaming writes take to wrap the buffer. When
+        // the first busy slot in the way of the waiting write is such a
+        // slot, the pointer steps past it. The check is registered to keep
+        // the slot lookup off the reservation path.
+        assign blocked    = ~wbuf_free[c] & head_need;
+        assign first_busy = blocked & (~blocked + 16'd1);
+        assign step_slot  = wbuf_ptr[c] + 7'(step_index);
+        assign step       = step_check & crit_busy[c][step_slot] & ~write_take_channel[c];
+
+        always_comb begin
+            first_index = '0;
+            for (int k = 0; k < 16; k++) begin
+                first_index = first_index | ({4{first_busy[k]}} & 4'(k));
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            step_index <= first_index;
+        end
+
         always_ff @(posedge clk) begin
             if (rst) begin
                 wbuf_ptr[c]    <= '0;
                 wbuf_busy[c]   <= '0;
+                crit_busy[c]   <= '0;
                 wbuf_window[c] <= '0;
                 wbuf_shift[c]  <= '0;
+                step_check     <= 1'b0;
             end else begin
                 wbuf_window[c] <= 32'({~wbuf_busy[c], ~wbuf_busy[c]} >> wbuf_ptr[c]);
+                step_check     <= head_write & (write_channel == c[0]) & (|blocked) & ~step;
                 if (write_take_channel[c]) begin
                     wbuf_ptr[c]   <= wbuf_ptr[c] + 7'(write_len) + 7'd1;
                     wbuf_shift[c] <= 5'(write_len) + 5'd1;
                     wbuf_busy[c]  <= (wbuf_busy[c] & ~freed_mask) | range_mask;
+                end else if (step) begin
+                    wbuf_ptr[c]   <= step_slot + 7'd1;
+                    wbuf_shift[c] <= 5'(step_index) + 5'd1;
+                    wbuf_busy[c]  <= wbuf_busy[c] & ~freed_mask;
                 end else begin
                     wbuf_shift[c] <= '0;
                     wbuf_busy[c]  <= wbuf_busy[c] & ~freed_mask;
+                end
+                if (write_take_channel[c] & order[0]) begin
+                    crit_busy[c] <= (crit_busy[c] & ~freed_mask) | range_mask;
+                end else begin
+                    crit_busy[c] <= crit_busy[c] & ~freed_mask;
                 end
             end
         end
@@ -365,6 +412,7 @@ module dmc_ingress
         end
         rsv_channel <= write_channel;
         rsv_len     <= write_len;
+        rsv_slot    <= wbuf_ptr[write_channel];
     end
 
     // ------------------------------------------------------------------

@@ -18,6 +18,7 @@ module dmc_wd_steer
     input  logic                  rsv_valid,
     input  logic                  rsv_channel,
     input  logic [3:0]            rsv_len,
+    input  logic [WSLOT_BITS-1:0] rsv_slot,
     output logic                  order_room,
 
     // Beats to the write buffers
@@ -80,7 +81,7 @@ module dmc_wd_steer
     // ------------------------------------------------------------------
     // Order FIFO of reserved writes
     // ------------------------------------------------------------------
-    logic [4:0]            order_mem [ORDER_DEPTH];
+    logic [WSLOT_BITS+4:0] order_mem [ORDER_DEPTH];
     logic [ORDER_BITS-1:0] order_wr_ptr;
     logic [ORDER_BITS-1:0] order_rd_ptr;
     logic [ORDER_BITS:0]   order_count;
@@ -88,7 +89,7 @@ module dmc_wd_steer
 
     always_ff @(posedge clk) begin
         if (rsv_valid) begin
-            order_mem[order_wr_ptr] <= {rsv_channel, rsv_len};
+            order_mem[order_wr_ptr] <= {rsv_channel, rsv_len, rsv_slot};
         end
     end
 
@@ -119,15 +120,15 @@ module dmc_wd_steer
     logic [3:0]            cur_len;
     logic [3:0]            beat_index;
     logic [WSLOT_BITS-1:0] cur_first;
-    logic [WSLOT_BITS-1:0] slot_ptr [2];
+    logic [WSLOT_BITS-1:0] cur_slot;
     logic                  cur_ready;
     logic                  cur_done;
 
-    assign beat_slot  = slot_ptr[cur_channel];
+    assign beat_slot  = cur_slot;
     assign cur_ready  = cur_channel ? hold_ready_b[beat_slot[0]] : hold_ready_a[beat_slot[0]];
     assign head_take  = head_valid & cur_valid & cur_ready;
     assign beat_last  = (beat_index == cur_len);
-    assign beat_first = (beat_index == 4'd0) ? beat_slot : cur_first;
+    assign beat_first = cur_first;
     assign cur_done   = head_take & beat_last;
     assign order_pop  = (cur_done | ~cur_valid) & (order_count != '0);
 
@@ -136,27 +137,26 @@ module dmc_wd_steer
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            cur_valid   <= 1'b0;
-            beat_index  <= '0;
-            slot_ptr[0] <= '0;
-            slot_ptr[1] <= '0;
+            cur_valid  <= 1'b0;
+            beat_index <= '0;
         end else begin
             if (cur_done | ~cur_valid) begin
                 cur_valid <= order_count != '0;
             end
             if (head_take) begin
-                beat_index            <= beat_last ? 4'd0 : beat_index + 1'b1;
-                slot_ptr[cur_channel] <= beat_slot + 1'b1;
+                beat_index <= beat_last ? 4'd0 : beat_index + 1'b1;
             end
         end
     end
 
+    // The first slot comes with the reservation, since the allocation
+    // pointer can step over slots held by critical writes
     always_ff @(posedge clk) begin
         if (order_pop) begin
-            {cur_channel, cur_len} <= order_mem[order_rd_ptr];
-        end
-        if (head_take & (beat_index == 4'd0)) begin
-            cur_first <= beat_slot;
+            {cur_channel, cur_len, cur_first} <= order_mem[order_rd_ptr];
+            cur_slot                          <= order_mem[order_rd_ptr][WSLOT_BITS-1:0];
+        end else if (head_take) begin
+            cur_slot <= cur_slot + 1'b1;
         end
     end
 
