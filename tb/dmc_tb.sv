@@ -650,8 +650,9 @@ module dmc_tb;
         for (int n = 0; n < 100; n++) begin
             for (int ch = 0; ch < 2; ch++) begin
                 bit write = ch;
-                int bank  = write ? write_banks[(n / 2) % 4] : read_banks[(n / 2) % 4];
-                void'(send(0, write, ch, bank, 16'h0400 + bank, $urandom_range(63), 16, stream_id(ch, n)));
+                int bank  = write ? write_banks[n % 4] : read_banks[n % 4];
+                int  bursts = 16;
+                void'(send(0, write, ch, bank, 16'h0400 + bank, $urandom_range(63), bursts, stream_id(ch, n)));
             end
             if (n % 3 == 0) begin
                 int ch = crit % 2;
@@ -659,12 +660,13 @@ module dmc_tb;
                            $urandom_range(63), 1, crit_id(ch, crit), now_cycle + 30));
                 crit++;
             end
-            // Sustained figures start once every stream bank has been opened
+            // Sustained figures run from the point where every stream bank has been
+            // opened to the point where the senders stop, leaving out the drain
             if (n == 24) measure_gap = 1;
+            if (n == 96) measure_gap = 0;
             wait_queue_below(0, 8);
         end
         wait_drained(40000, "workload");
-        measure_gap = 0;
 
         $display("FIGURE stream_col_gap_cycles %0d", u_dram_a.max_gap > u_dram_b.max_gap ?
                  u_dram_a.max_gap : u_dram_b.max_gap);
