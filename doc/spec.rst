@@ -199,9 +199,14 @@ macro otherwise, at address ``s >> 1``. The even macro writes in even cycles and
 one-beat holding register in front of each macro lets the steering write a beat in either phase, so the
 write-data port takes one beat every cycle even when writes alternate between channels. Slots are reserved
 at the ingress in acceptance order from an allocation pointer, and must be free for all the bursts of a
-descriptor; they are freed out of order, when the burst's data has been read for its write command.
+descriptor; they are freed out of order, when the burst's data has been read for its write command. A critical
+write can hold a slot until the next critical slot; when the first busy slot in the way of the waiting write is
+such a slot, the pointer steps past it, and the skipped slots are reused at the next wrap.
 
-Each reorder buffer has 64 slots, reserved in acceptance order and freed in order when returned. The reorder
+Each reorder buffer has 64 slots, reserved in acceptance order and freed in order when returned. A read burst
+holds its slot for about 41 cycles from its pick to its return. At one read column command every two cycles,
+about 21 slots are in flight, which leaves 43 for reads in the window: two 16-burst reads in different bank
+groups fit beside those in flight, and a third waits at its port until slots return. The reorder
 unit keeps a list of issued reads in command order (class, slot, ID, last), so that each returning burst is
 written into its slot; a slot holds its ID, last and error bits in flip-flops.
 
