@@ -57,7 +57,8 @@ puts "synthesis: [llength $sync_insts] synchronizer instances kept"
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist unchanged
+synthesize -effort medium -stages $out_dir/stages
 write_netlist $netlist
 
 # The layout's scan steps keep these out of the chains

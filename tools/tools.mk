@@ -15,3 +15,5 @@ tool-versions:
 	@laypnr -version
 	@poppy --version
 	@eqcheck --version
+
+include tools/equiv.mk
