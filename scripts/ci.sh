@@ -29,8 +29,8 @@ step() {
     fi
 }
 
-# Function: lock, design, bench and mutants
-step function  signoff run signoff/dmc.toml --only lock,design,bench,mutants --out build/ci/function
+# Function: lock, design, bench, coverage and mutants
+step function  signoff run signoff/dmc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Flow at full size, as far as it goes
 step flow      make place
