@@ -317,13 +317,49 @@ core_rst_n    64 cycles of ``core_clk``, and 64 cycles of each ``rx_clk`` that r
 rx_rst_X_n    64 cycles of ``rx_clk_X`` and 64 cycles of ``core_clk``
 ============  =======================================================================
 
-10. Unit interfaces
+10. Floorplan
+=============
+
+The outline is rectangular, 1.6:1 wide, sized so that standard cells and macros fill 62% of the core. The core
+area is the synthesized cell area times 1.15 for the clock tree, repair buffers and taps, plus the exact growth
+of the flip-flops into scan flip-flops, plus 17,425 um2 of macros, over 0.62. At ``WINDOW_ENTRIES`` of 12 this
+gives a core of 298.3 x 186.3 um (13,394 um2 of cells and 1,643 um2 of scan growth); placement then reads 59.9%,
+before the clock tree. The outline is fixed at RTL freeze from the routed first full pass.
+
+Channel A fills the west half and channel B the east half, mirrored about the vertical centre line. The regions
+below follow the data flow: lanes at their pins, buffers between the lanes and the core logic, queues between
+the fabric pins and the windows.
+
+========================  ==========================================================================
+Region                    Contents
+========================  ==========================================================================
+South band, 20 um         Lane logic at its pins, free of macros. Each half from the outer edge to the
+                          centre: read lanes with ``rx_clk``, write lanes 0 and 1 with their clocks, the
+                          command lane with its clock; ``core_clk`` at the centre
+Outer columns             Reorder buffers (streaming below, critical above), flush with the west (A) and
+                          east (B) edges over the south band
+South, inside             Write buffers, even and odd, side by side over the write lanes
+North edge                Descriptor queues in two columns and the template in a third, per half, facing
+                          the centre
+North centre              Fabric pins over 30% of the core width; ingress, steering and read return below
+Centre of each half       Window, bank state and compositor
+West edge                 AXI4-Lite, resets and scan pins above the reorder column
+========================  ==========================================================================
+
+Every macro is flush with the core edge or the south band, and its pin edge faces the logic it serves. Each macro
+has a 1.08 um keep-out. The channel in front of a pin edge is at least 8 um wide, enough for its 64 or 256 data
+pins on M4 and the hold buffers of its inputs; the channels between the reorder column and the write buffers and
+between the write-buffer pairs are at least 14 um and carry soft placement blockages, so the placer does not crowd
+their mouths. Signals route on M1 to M7; the supply grid runs up to M9, where the chip grid lands, with straps on
+M8 and M9 under an assumed bump pattern of 50 um for each rail, VSS offset by half a pitch.
+
+11. Unit interfaces
 ===================
 
 The signals between the unit groups are listed here; the rest stay inside a group. Every one is active high
 and synchronous to ``core_clk`` unless noted. X is ``a`` or ``b``.
 
-10.1 Descriptor queues to window
+11.1 Descriptor queues to window
 --------------------------------
 
 For each of the four queues of a channel (``st_rd``, ``st_wr``, ``cr_rd``, ``cr_wr``):
@@ -336,7 +372,7 @@ head                   64      ``queue_entry_t`` of the head (from a register)
 pop                    1       The window takes the head this cycle
 =====================  ======  =====================================================================
 
-10.2 Write buffer to window
+11.2 Write buffer to window
 ---------------------------
 
 =====================  ======  =====================================================================
@@ -345,7 +381,7 @@ wr_done_slot           7       The first slot of that write
 wr_done_map            128     Bit s set: the write whose first slot is s has all its beats (register)
 =====================  ======  =====================================================================
 
-10.3 Compositor to command transmitter
+11.3 Compositor to command transmitter
 --------------------------------------
 
 A registered command, one a cycle:
@@ -358,7 +394,7 @@ cmd_col                6       Column of RD, RDA, WR, WRA
 cmd_wslot              7       Write-buffer slot of WR and WRA
 =====================  ======  =====================================================================
 
-10.4 Compositor to reorder
+11.4 Compositor to reorder
 --------------------------
 
 =====================  ======  =====================================================================
@@ -369,7 +405,7 @@ rd_issue_id            12      ID of the descriptor
 rd_issue_last          1       Last burst of the descriptor
 =====================  ======  =====================================================================
 
-10.5 Command transmitter and write buffer
+11.5 Command transmitter and write buffer
 -----------------------------------------
 
 =====================  ======  =====================================================================
@@ -379,7 +415,7 @@ wbuf_rd_valid          1       Data of the oldest request, 2 or 3 cycles after i
 wbuf_rd_data           256     Data
 =====================  ======  =====================================================================
 
-10.6 Read lanes to reorder
+11.6 Read lanes to reorder
 --------------------------
 
 =====================  ======  =====================================================================
@@ -388,7 +424,7 @@ rx_burst_data          256     The burst, DBI already removed
 rx_reset_core          1       The channel's read-lane reset as seen in ``core_clk`` (synchronized)
 =====================  ======  =====================================================================
 
-10.7 Configuration to the channels
+11.7 Configuration to the channels
 ----------------------------------
 
 Registers on ``cfg_clk`` drive ``core_clk`` logic directly, since the clocks are synchronous.
@@ -409,7 +445,7 @@ The frame sequencer performs a template write in the first write phase after it 
 its own copy, and then updates the copy. The configuration port takes at least three ``cfg_clk`` cycles
 between two template writes, so no write is lost.
 
-10.8 Clocks and resets
+11.8 Clocks and resets
 ----------------------
 
 ``dmc_clk_rst`` gives the core root clock ``clk_core`` (the select output), ``cfg_clk``, and the resets
