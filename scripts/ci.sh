@@ -36,7 +36,7 @@ step function  signoff run signoff/dmc.toml --only lock,design,bench,coverage,mu
 step flow      make place
 
 # Constraints and taps on the placed layout
-step early     signoff run signoff/dmc.toml --early build/dmc/place/dmc.def --out build/ci/early
+step early     signoff run signoff/dmc.toml --early build/dmc/3_place.def --out build/ci/early
 
 # Floorplan and scan targets, and the check's own bad input
 step floorplan make check-floorplan
