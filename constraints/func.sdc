@@ -94,7 +94,11 @@ foreach channel {a b} {
 # Every lane bit must land within 30 ps of its lane clock edge at the pins.
 # The window is an output delay of -30 ps (max) and 30 ps (min) checked on
 # the edge that launches the data, which with the uncertainty leaves data
-# between 22 ps early and 5 ps late.
+# between 22 ps early and 5 ps late. The lanes are edge-aligned by their
+# definition: the PHY takes each word with the forwarded edge that launched
+# it, which is the same-edge relation that the multicycles below state.
+# Data and lane clock leave one leaf of the core tree, so no other edge
+# pairs them.
 foreach channel {a b} {
     foreach lane {ca wd0 wd1} {
         set lane_clock tx_clk_${channel}_${lane}
