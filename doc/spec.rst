@@ -127,7 +127,9 @@ Each entry's readiness is an AND-OR of its one-hot bank with the bank flags, the
 row-hit bit, its slot eligibility, its write-data-ready bit and its dependencies. Two oldest-ready selects run
 in parallel over the age matrix: column commands to open rows, and row commands (ACT to a closed bank, PRE of a
 bank whose open row no valid entry of the same class hits). A column command wins. Row commands are not held
-back by missing write data or by dependencies, so an ACT can be early; column commands wait for both.
+back by missing write data or by dependencies, so an ACT can be early; column commands wait for both. A hit
+masked by the row-hit limit below does not hold a PRE back, and neither does a hit that waits on a dependency,
+because the older entry it waits for holds the PRE unless it is masked itself.
 
 An ACT takes two command-lane slots. ACT1 goes out at the pick and ACT2 in the next slot that carries no column
 command. While ACT2 is pending, no row command is picked.
@@ -138,6 +140,17 @@ group (TIMING_CCDL), so a channel reaches one column command every two cycles on
 An entry held only by read/write turnaround is passed by at most 8 column commands of the other direction, after
 which that direction is masked until the waiting direction issues or nothing waits. The count does not look at
 age, so it also bounds the wait of a younger entry. Reads do not count as waiting during a read-lane reset.
+
+Row hits that pass an entry waiting for another row of their bank are limited in a similar way. A streaming
+entry is marked at insertion when a streaming entry for another row of its bank is in the window, and the mark
+clears when its own ACT issues. A column command of a marked entry counts as a pass of its bank while a
+streaming entry waits there for another row. After 8 passes, the column commands of marked entries to that
+bank are masked until the bank closes. The waiting entry is then held back only by hits older than itself, so
+its PRE issues once they have retired. A mark can outlive the entry that set it, so an entry older than the
+waiting one is occasionally masked too and loses its row, which costs bandwidth but not progress. Critical
+column commands carry auto-precharge and close their bank, so the limit applies to streaming entries only. The
+passes are counted from the registered command, one cycle after the pick. This is early enough because a
+column pick clears every column flag for one cycle.
 
 4.4 Slots
 ---------
@@ -153,8 +166,9 @@ allows it, and REFA once every bank is closed and its ACT timer has expired; the
 
 A critical entry gets the carry-over bit when it is inserted while its critical slot has 10 cycles or fewer
 left, or in the 2 cycles after a critical slot ends, which covers every acceptance in the last 8 cycles of the
-slot. At the end of a critical slot, every critical entry with a row hit (its ACT has issued, its column command
-has not) also gets the bit. A carried entry is eligible in streaming, critical and idle slots, and waits through
+slot. At the end of a critical slot, every critical entry still in the window also gets the bit, whether or not
+its bank was open or in the slot's bank mask. The bit is set in the first cycle of the next slot and takes effect
+from its second cycle. A carried entry is eligible in streaming, critical and idle slots, and waits through
 refresh slots. The slots after it leave its bank alone: other entries of that bank are not eligible until it
 retires.
 
@@ -166,16 +180,6 @@ cycles after its REFA, so the slots of that time issue only to rows already open
 least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is the number of critical
 entries that can carry over onto one bank, or a streaming entry on a bank that carried entries use can starve.
 The protocol model shows this bound at small timing values.
-
-4.7 Known limits
-----------------
-
-Two liveness rules found by the pick model are not built yet. First, every critical entry still in the window
-at the end of a critical slot should carry over, not only those with an open row, so that a critical entry whose
-bank was busy during a short slot cannot wait for more than two frames. Second, a PRE for an older entry can be
-held off without bound by younger row hits to the same bank in the same class, because each hit restarts the
-bank's PRE timer; the rule needed is a limit on the hits that may pass an older entry waiting for another row
-of that bank. The sign-off pending list carries both.
 
 5. Memories
 ===========

@@ -67,6 +67,7 @@ module dmc_window
     localparam int N          = WINDOW_ENTRIES;
     localparam int COUNT_BITS = $clog2(N + 1);
     localparam int ST_LIMIT   = N - 4;
+    localparam int HIT_BITS   = 3;
 
     function automatic logic seq_older(input logic [SEQ_BITS-1:0] a, input logic [SEQ_BITS-1:0] b);
         logic [SEQ_BITS-1:0] diff;
@@ -83,6 +84,7 @@ module dmc_window
     logic [N-1:0]                 carry_q;
     logic [N-1:0]                 rowhit_q;
     logic [N-1:0]                 wok_q;
+    logic [N-1:0]                 behind_q;
     logic [N-1:0][BANKS-1:0]      bank_q;
     logic [N-1:0][ROW_BITS-1:0]   row_q;
     logic [N-1:0][COL_BITS-1:0]   col_q;
@@ -139,8 +141,10 @@ module dmc_window
     logic                  new_rowhit;
     logic                  new_wok;
     logic                  new_carry;
+    logic [N-1:0]          new_same_bank;
     logic [N-1:0]          new_match;
     logic [N-1:0]          new_conflict;
+    logic                  new_behind;
 
     always_comb begin
         if (cr_any) begin
@@ -163,10 +167,14 @@ module dmc_window
 
     always_comb begin
         for (int j = 0; j < N; j++) begin
-            new_match[j]    = (|(bank_q[j] & new_bank)) & (row_q[j] == new_entry.row);
-            new_conflict[j] = new_match[j] & (crit_q[j] == new_crit) & (write_q[j] | new_write);
+            new_same_bank[j] = |(bank_q[j] & new_bank);
+            new_match[j]     = new_same_bank[j] & (row_q[j] == new_entry.row);
+            new_conflict[j]  = new_match[j] & (crit_q[j] == new_crit) & (write_q[j] | new_write);
         end
     end
+
+    // A streaming entry behind an older streaming entry for another row
+    assign new_behind = ~new_crit & (|(valid_q & ~crit_q & new_same_bank & ~new_match));
 
     // ------------------------------------------------------------------
     // Pair matrices, one bit a pair
@@ -209,12 +217,14 @@ module dmc_window
     // Row-hit updates land one cycle after their pick. Every timer is at
     // least two cycles and a row pick masks row commands for a cycle, so
     // the stale bit cannot be acted on.
-    logic [N-1:0] dep_blocked;
-    logic [N-1:0] row_set;
-    logic [N-1:0] row_clear;
-    logic [N-1:0] rowhit_kept;
-    logic [N-1:0] last;
-    logic [N-1:0] retire;
+    logic [N-1:0]     dep_blocked;
+    logic [N-1:0]     row_set;
+    logic [N-1:0]     row_clear;
+    logic [N-1:0]     rowhit_kept;
+    logic [N-1:0]     last;
+    logic [N-1:0]     retire;
+    logic [N-1:0]     hit_masked;
+    logic [BANKS-1:0] hit_block;
 
     always_comb begin
         for (int i = 0; i < N; i++) begin
@@ -223,6 +233,7 @@ module dmc_window
             row_clear[i]   = |(bank_q[i] & close_q);
             rowhit_kept[i] = (rowhit_q[i] & ~row_clear[i]) | row_set[i];
             last[i]        = (len_q[i] == 4'd0);
+            hit_masked[i]  = behind_q[i] & (|(bank_q[i] & hit_block));
         end
     end
 
@@ -251,6 +262,7 @@ module dmc_window
                 carry_q[i]  <= new_carry;
                 rowhit_q[i] <= new_rowhit;
                 wok_q[i]    <= new_wok;
+                behind_q[i] <= new_behind;
                 bank_q[i]   <= new_bank;
                 row_q[i]    <= new_entry.row;
                 col_q[i]    <= new_entry.col;
@@ -258,7 +270,8 @@ module dmc_window
                 slot_q[i]   <= new_entry.slot;
                 id_q[i]     <= new_entry.id;
             end else begin
-                carry_q[i]  <= carry_q[i] | (crit_slot_ended & crit_q[i] & rowhit_kept[i]);
+                carry_q[i]  <= carry_q[i] | (crit_slot_ended & crit_q[i]);
+                behind_q[i] <= behind_q[i] & ~act_q[i];
                 rowhit_q[i] <= rowhit_kept[i];
                 wok_q[i]    <= wok_q[i] | (wr_done_valid & (wr_done_slot == slot_q[i]));
                 if (col_sel[i]) begin
@@ -266,6 +279,44 @@ module dmc_window
                     len_q[i]  <= len_q[i] - 1'b1;
                     slot_q[i] <= slot_q[i] + 1'b1;
                 end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Row hits passing a waiting entry
+    // ------------------------------------------------------------------
+    // Counted from the registered command, one cycle after the pick. A
+    // column pick clears every column flag for a cycle, so the mask still
+    // lands before the next column command can be picked.
+    logic                           pass_col_q;
+    logic [BANKS-1:0]               miss_st;
+    logic [BANKS-1:0]               pass_bank;
+    logic [BANKS-1:0][HIT_BITS-1:0] hit_passes;
+
+    always_comb begin
+        miss_st = '0;
+        for (int i = 0; i < N; i++) begin
+            miss_st = miss_st | ({BANKS{valid_q[i] & ~crit_q[i] & ~rowhit_kept[i]}} & bank_q[i]);
+        end
+        miss_st   = miss_st & bank_open;
+        pass_bank = miss_st & ({BANKS{pass_col_q}} & (BANKS'(1) << cmd_bank));
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pass_col_q <= 1'b0;
+            hit_passes <= '0;
+            hit_block  <= '0;
+        end else begin
+            pass_col_q <= |(col_sel & behind_q);
+            for (int b = 0; b < BANKS; b++) begin
+                if (~miss_st[b]) begin
+                    hit_passes[b] <= '0;
+                end else if (pass_bank[b]) begin
+                    hit_passes[b] <= hit_passes[b] + 1'b1;
+                end
+                hit_block[b] <= miss_st[b] & (hit_block[b] | (pass_bank[b] & (&hit_passes[b])));
             end
         end
     end
@@ -289,8 +340,8 @@ module dmc_window
         hit_cr_next     = {BANKS{insert_cr}} & new_bank;
         st_count        = COUNT_BITS'(insert_st);
         for (int i = 0; i < N; i++) begin
-            carry_bank_next = carry_bank_next | ({BANKS{valid_q[i] & carry_q[i]}} & bank_q[i]);
-            hit_st_next     = hit_st_next | ({BANKS{valid_q[i] & ~crit_q[i] & rowhit_kept[i]}} & bank_q[i]);
+            carry_bank_next = carry_bank_next | ({BANKS{valid_q[i] & (carry_q[i] | (crit_slot_ended & crit_q[i]))}} & bank_q[i]);
+            hit_st_next     = hit_st_next | ({BANKS{valid_q[i] & ~crit_q[i] & rowhit_kept[i] & ~hit_masked[i] & ~dep_blocked[i]}} & bank_q[i]);
             hit_cr_next     = hit_cr_next | ({BANKS{valid_q[i] & crit_q[i] & rowhit_kept[i]}} & bank_q[i]);
             st_count        = st_count + COUNT_BITS'(st_valid[i]);
         end
@@ -318,7 +369,7 @@ module dmc_window
     assign entry_write  = write_q;
     assign entry_carry  = carry_q;
     assign entry_rowhit = rowhit_q;
-    assign entry_col_ok = valid_q & rowhit_q & wok_q & ~dep_blocked;
+    assign entry_col_ok = valid_q & rowhit_q & wok_q & ~dep_blocked & ~hit_masked;
     assign entry_last   = last;
     assign entry_bank   = bank_q;
     assign entry_row    = row_q;
@@ -337,5 +388,8 @@ module dmc_window
 
     a_col_valid: assert property (@(posedge clk) disable iff (rst)
         (col_sel & ~valid_q) == '0);
+
+    a_col_unmasked: assert property (@(posedge clk) disable iff (rst)
+        (col_sel & hit_masked) == '0);
 
 endmodule
