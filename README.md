@@ -48,8 +48,7 @@ the self-checking testbench (all twelve runs pass, in Verilator and in four stat
 modes (the early sign-off run passes its constraint checks), the floorplan, power grid, scan insertion into 16
 chains and placement.
 
-Open: two liveness rules that the pick model found and the RTL
-does not have yet (DMC specification, section 4.7); the size over plan; the clock tree, routing, GDS, IR drop,
+Open: the size over plan; the clock tree, routing, GDS, IR drop,
 the lane table and the whole sign-off run; and the five surviving mutants, which need better tests.
 
 ## Building
