@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# Makefile    Build of the dmc block from RTL to placement
+# Makefile    Build of the dmc block from RTL to GDS
 # ----------------------------------------------------------------------
 
 DESIGN         ?= dmc
@@ -14,18 +14,20 @@ NETLIST         = $(SYNTH_DIR)/$(DESIGN).v
 
 RUN_PICTURE     = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -no_init -exit
 RUN_CHECK       = taskset -c $(CPUS) openroad -no_init -exit
+RUN_STREAM      = taskset -c $(CPUS) klayout -zz
 
 all: place
 
 include tools/tools.mk
 -include model/model.mk tb/tb.mk
+-include scripts/scan_shift/scan.mk
 
 export FLOW_HOME
 export FLOW_DIR    := $(CURDIR)/flow
 export RESULTS_DIR := $(abspath $(BUILD_DIR))
 export REPORTS_DIR := $(abspath $(REPORTS_DIR))
 
-.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place cts route final corner-report check-floorplan check-floorplan-selftest clean FORCE
 
 # ----------------------------------------------------------------------
 # Content keys
@@ -44,6 +46,12 @@ FLOORPLAN_INPUTS  = $(NETLIST) $(SYNTH_DIR)/sync_instances.txt $(SDC_FILE) \
                     flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl
 PLACE_INPUTS      = $(BUILD_DIR)/2_floorplan.odb $(SYNTH_DIR)/sync_instances.txt $(SDC_FILE) \
                     flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+LAYOUT_COMMON     = $(SDC_FILE) constraints/common.sdc flow/settings.tcl flow/setup.tcl \
+                    flow/clock_plan.tcl flow/report.tcl
+CTS_INPUTS        = $(BUILD_DIR)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl
+GRT_INPUTS        = $(BUILD_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl
+ROUTE_INPUTS      = $(BUILD_DIR)/5_1_grt.odb $(LAYOUT_COMMON) flow/route.tcl
+FINAL_INPUTS      = $(BUILD_DIR)/5_route.odb flow/settings.tcl flow/final.tcl flow/gds_merge.py flow/image.tcl
 
 $(BUILD_DIR)/synth.key: FORCE
 	$(call content_key,$(SYNTH_INPUTS))
@@ -53,6 +61,18 @@ $(BUILD_DIR)/floorplan.key: $(NETLIST) FORCE
 
 $(BUILD_DIR)/place.key: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call content_key,$(PLACE_INPUTS))
+
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/3_place.odb FORCE
+	$(call content_key,$(CTS_INPUTS))
+
+$(BUILD_DIR)/grt.key: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call content_key,$(GRT_INPUTS))
+
+$(BUILD_DIR)/route.key: $(BUILD_DIR)/5_1_grt.odb FORCE
+	$(call content_key,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/5_route.odb FORCE
+	$(call content_key,$(FINAL_INPUTS))
 
 # ----------------------------------------------------------------------
 # Stages
@@ -88,13 +108,68 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb
 	    $(RUN_PICTURE) flow/image.tcl > $(LOGS_DIR)/3_place_image.log 2>&1
 	@test -s $@
 
-cts route final:
-	@echo "stage $@ is not written yet"
-	@exit 1
+cts: $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.key
+	@mkdir -p $(LOGS_DIR)
+	START_DB=$(abspath $(BUILD_DIR)/3_place.odb) SDC_FILE=$(abspath $(SDC_FILE)) \
+	    $(RUN_LAYOUT) flow/cts.tcl > $(LOGS_DIR)/4_cts.log 2>&1 || { tail -20 $(LOGS_DIR)/4_cts.log; exit 1; }
+	@grep -E "^(lane delay|rx tree):" $(LOGS_DIR)/4_cts.log
+	@cat $(REPORTS_DIR)/4_cts_summary.rpt
+
+# Global route and its repair are saved apart, so that detailed routing
+# can restart from them
+route: $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.key
+	@mkdir -p $(LOGS_DIR)
+	START_DB=$(abspath $(BUILD_DIR)/4_cts.odb) SDC_FILE=$(abspath $(SDC_FILE)) ROUTE_STEP=global \
+	    $(RUN_LAYOUT) flow/route.tcl > $(LOGS_DIR)/5_1_grt.log 2>&1 || { tail -20 $(LOGS_DIR)/5_1_grt.log; exit 1; }
+	@cat $(REPORTS_DIR)/5_1_grt_summary.rpt
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key
+	@mkdir -p $(LOGS_DIR)
+	START_DB=$(abspath $(BUILD_DIR)/5_1_grt.odb) SDC_FILE=$(abspath $(SDC_FILE)) ROUTE_STEP=detail \
+	    $(RUN_LAYOUT) flow/route.tcl > $(LOGS_DIR)/5_2_route.log 2>&1 || { tail -20 $(LOGS_DIR)/5_2_route.log; exit 1; }
+	@cat $(REPORTS_DIR)/5_route_summary.rpt
+
+# Stream merge: cell layouts from the platform, the SRAM macros as their
+# LEF outlines
+FINAL_DIR       = $(BUILD_DIR)/final
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+MACRO_MASTERS   = fakeram_256x64 fakeram7_128x64 fakeram7_64x256
+STREAM_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS      = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+final: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
+$(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/final.key
+	@mkdir -p $(LOGS_DIR)
+	START_DB=$(abspath $(BUILD_DIR)/5_route.odb) FINAL_DIR=$(abspath $(FINAL_DIR)) \
+	    $(RUN_LAYOUT) flow/final.tcl > $(LOGS_DIR)/6_final.log 2>&1 || { tail -20 $(LOGS_DIR)/6_final.log; exit 1; }
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
+	$(RUN_STREAM) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(abspath $<) -rd top=$(DESIGN) \
+	    -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" -rd allow_empty="$(MACRO_MASTERS)" \
+	    -rd out_file=$(abspath $@) \
+	    -r flow/gds_merge.py > $(LOGS_DIR)/6_gds.log 2>&1 || { tail -20 $(LOGS_DIR)/6_gds.log; exit 1; }
+	@grep "^gds merge:" $(LOGS_DIR)/6_gds.log
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def
+	IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) \
+	    $(RUN_PICTURE) flow/image.tcl > $(LOGS_DIR)/6_image.log 2>&1
+	@test -s $@
 
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
+
+# Clocks and lane windows of the routed block, one corner loaded at a time
+corner-report: $(BUILD_DIR)/5_route.odb
+	@for corner in slow fast; do \
+	    CORNER=$$corner START_DB=$(abspath $<) SDC_FILE=$(abspath $(SDC_FILE)) \
+	        $(RUN_LAYOUT) flow/corner_report.tcl > $(LOGS_DIR)/corner_$$corner.log 2>&1 || exit 1; \
+	    echo "== $$corner"; cat $(REPORTS_DIR)/corner_$$corner.rpt; \
+	done
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	CHECK_DEF=$(abspath $(BUILD_DIR)/3_place.def) SYNC_LIST=$(abspath $(SYNTH_DIR)/sync_instances.txt) \

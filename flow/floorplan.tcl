@@ -114,7 +114,7 @@ if {$rob_chan < $pin_channel_min || $wbuf_chan < $wide_channel_min} {
 set wbuf_even_x [snap_up [expr {$wide_w + $rob_chan}] $site_width]
 set wbuf_odd_x  [snap_up [expr {$wbuf_even_x + $wide_w + $wbuf_chan}] $site_width]
 set south_y     [snap_up $south_band $row_height]
-set stack_y     [expr {$south_y + $wide_h}]
+set stack_y     [snap_up [expr {$south_y + $wide_h + $stack_gap}] $row_height]
 
 place_pair u_rob_@.u_ram_st* 0.0 $south_y MY
 place_pair u_rob_@.u_ram_cr* 0.0 $stack_y MY
@@ -131,12 +131,14 @@ set top_queue  [expr {$core_h - $queue_h}]
 set top_small  [expr {$core_h - $small_h}]
 
 place_pair u_q_@_st_rd* $column1_x $top_queue MY
-place_pair u_q_@_cr_rd* $column1_x [expr {$top_queue - $small_h}] MY
+set stack_small [snap_down [expr {$top_queue - $small_h - $stack_gap}] $row_height]
+
+place_pair u_q_@_cr_rd* $column1_x $stack_small MY
 place_pair u_q_@_st_wr* $column2_x $top_queue MY
-place_pair u_q_@_cr_wr* $column2_x [expr {$top_queue - $small_h}] MY
+place_pair u_q_@_cr_wr* $column2_x $stack_small MY
 place_pair u_seq_@.*    $column3_x $top_small MY
 
-# Stacked macros abut; any other pair must stand clear
+# Stacked macros stand one gap apart; any other pair must stand clear
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -74,6 +74,10 @@ set pin_channel_min  8.0
 set wide_channel_min 14.0
 set centre_gap_min   14.0
 
+# Between stacked macros: the lower macro's top-edge M4 and the upper macro's
+# bottom pin break M4 spacing when they abut
+set stack_gap        0.27
+
 # North centre span for the fabric pins, as a share of the core width
 set fabric_span      0.30
 

@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------
+# route.tcl    Global route and repair, or detailed route and fill
+# ----------------------------------------------------------------------
+
+# Port delays follow the built tree
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_plan.tcl
+source [file dirname [info script]]/report.tcl
+
+# M1 holds the cells' pins and rails, and the router reaches them from M2
+set route_layers     M2-M7
+set clock_layers     M4-M7
+set layer_adjustment 0.25
+set route_hold_margin 5.0
+# Every flavour has its own implant, so each gets fill of its own
+set fill_masters {}
+foreach vt {L R SL} {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_masters ${name}_ASAP7_75t_$vt
+    }
+}
+
+set_routing_layers -signal $route_layers -clock $clock_layers
+set_global_routing_layer_adjustment $route_layers $layer_adjustment
+
+# Lane cells keep their sizes, so the lane match stands
+foreach channel {a b} {
+    foreach lane {ca wd0 wd1} {
+        lassign [lane_cells $channel $lane] flops drivers
+        set names [concat [list lane_leaf_${channel}_${lane} u_tx_${channel}.u_gate_${lane}.u_icg] \
+            [lmap inst [concat $flops $drivers] {$inst getName}]]
+        set_dont_touch [get_cells $names]
+        set_dont_touch [get_cells -quiet lane_delay_${channel}_${lane}_*]
+        set_dont_touch [get_nets -of_objects [get_ports tx_${channel}_${lane}*]]
+    }
+}
+
+if {$::env(ROUTE_STEP) eq "global"} {
+
+    # ------------------------------------------------------------------
+    # Global route
+    # ------------------------------------------------------------------
+
+    global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    stage_report 5_1_grt_before
+
+    # ------------------------------------------------------------------
+    # Repair on the global routes
+    # ------------------------------------------------------------------
+
+    global_route -start_incremental
+    repair_design
+    set_dont_touch [lane_flop_nets]
+    repair_timing -setup -setup_margin $setup_margin
+    unset_dont_touch [lane_flop_nets]
+    repair_timing -hold -hold_margin $route_hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_after.rpt
+
+    estimate_parasitics -global_routing
+    write_db $results_dir/5_1_grt.odb
+    stage_report 5_1_grt
+
+} else {
+
+    # ------------------------------------------------------------------
+    # Detailed route
+    # ------------------------------------------------------------------
+
+    detailed_route \
+        -output_drc $reports_dir/5_2_route_drc.rpt \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -spread_off_track \
+        -verbose 1
+
+    # ------------------------------------------------------------------
+    # Fill
+    # ------------------------------------------------------------------
+
+    filler_placement $fill_masters
+    check_placement -verbose
+
+    write_db  $results_dir/5_route.odb
+    write_def $results_dir/5_route.def
+
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    stage_report 5_route
+}
