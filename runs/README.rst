@@ -12,11 +12,14 @@ Run                        Stage reached    Cells     WNS (ps)   TNS (ns)   TX (
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 trial_32                   placement        143,544   -121       -27.5      -89       -11.3    --        21,410
 trial_12                   placement        100,395   +56        0          -89       -11.2    --        15,656
+route_12                   detailed route   120,087   -1.0       -0.001     -35.6     -0.3     0         --
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
-No run has reached global or detailed routing yet, so overflow and router DRC counts are not available.
+The routed figures are one corner per session on extracted parasitics (flow/corner_report.tcl). The router left
+no DRC violation in ``route_12``, and global routing left no edge short of tracks.
 
 Records:
 
 * ``trial_32.rst``: first placement at 32 window entries.
 * ``trial_12.rst``: placement at 12 window entries with the AXI4-Lite ready fix.
+* ``route_12.rst``: first pass through the clock tree, routing and GDS.
