@@ -184,12 +184,49 @@ proc even_lane_bits {channel lane} {
     puts [format "lane bits: %-8s %d bits rebuilt" ${channel}_${lane} $index]
 }
 
+# Lane flops also feed scan and core logic. Those loads move behind a
+# buffer of their own, so the flop to pin net keeps two pins and hold
+# repair of the other paths never lands in the lane
+proc split_lane_taps {channel lane drivers} {
+    set block [ord::get_db_block]
+    set index 0
+    foreach inst $drivers {
+        set net [[$inst findITerm A] getNet]
+        set source [net_driver $net]
+        if {$source eq "NULL" || ![[[$source getInst] getMaster] isSequential]} {
+            continue
+        }
+        set others {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $source && [$iterm getInst] ne $inst} {
+                lappend others $iterm
+            }
+        }
+        if {[llength $others] == 0 && [llength [$net getBTerms]] == 0} {
+            continue
+        }
+        set tap_net [odb::dbNet_create $block lane_tap_${channel}_${lane}_$index]
+        set tap [odb::dbInst_create $block [master_of BUFx2_ASAP7_75t_R] lane_tap_buf_${channel}_${lane}_$index]
+        [$tap findITerm A] connect $net
+        [$tap findITerm Y] connect $tap_net
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+        lassign [inst_centre [$source getInst]] x y
+        place_at $tap $x $y
+        incr index
+    }
+    puts [format "lane taps: %-8s %d flop nets split" ${channel}_${lane} $index]
+}
+
 # One buffer drives the lane's clock gate and its output flops, so the
 # forwarded clock and the lane data share every tree stage above it
 proc build_lane_leaf {channel lane} {
     set block [ord::get_db_block]
     even_lane_bits $channel $lane
     lassign [lane_cells $channel $lane] flops drivers
+    split_lane_taps $channel $lane $drivers
     set gate [$block findInst u_tx_${channel}.u_gate_${lane}.u_icg]
     set sinks [concat [lmap flop $flops {$flop findITerm CLK}] [list [$gate findITerm CLK]]]
     set root_net [[lindex $sinks 0] getNet]
@@ -314,8 +351,70 @@ proc match_lane_delay {channel lane} {
         [lindex $best_chain end] [lmap slack $best_slacks {format %.1f $slack}]]
 }
 
-# Nets from the lane flops into their pin cells; setup repair would buffer
-# them and break the match, while hold repair of scan paths needs them
+# The lane leaf reaches its far flops several ps late, which alone closes
+# the window at SS, so each pin cell is sized to bring its bit to the
+# lane's median arrival at SS
+proc even_lane_arrivals {channel lane} {
+    lassign $::lane_parts($channel,$lane) leaf gate flops drivers
+    set bits {}
+    foreach inst $drivers {
+        set net [[$inst findITerm Y] getNet]
+        foreach bterm [$net getBTerms] {
+            lappend bits $inst [get_ports [list [$bterm getName]]]
+        }
+    }
+    estimate_parasitics -placement
+
+    set early {}
+    foreach {inst port} $bits {
+        lappend early [bit_earliness $port]
+    }
+    set sorted [lsort -real $early]
+    set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set spread_before [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+
+    set after {}
+    foreach {inst port} $bits {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(INV|BUF)x[0-9]+_} $master -> kind]} {
+            lappend after [bit_earliness $port]
+            continue
+        }
+        set sizes [expr {$kind eq "INV" ? {1 2 3 4 5 6 8} : {2 3 4 5 6f}}]
+        set best $master
+        set best_error inf
+        set best_value 0
+        foreach size $sizes {
+            set candidate ${kind}x${size}_ASAP7_75t_$::lane_vt
+            $inst swapMaster [master_of $candidate]
+            set value [bit_earliness $port]
+            set error [expr {abs($value - $target)}]
+            if {$error < $best_error} {
+                set best $candidate
+                set best_error $error
+                set best_value $value
+            }
+        }
+        $inst swapMaster [master_of $best]
+        lappend after $best_value
+    }
+    set sorted [lsort -real $after]
+    puts [format "lane bits: %-8s SS spread %.1f ps, sized %.1f ps" ${channel}_${lane} \
+        $spread_before [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
+# Setup less hold slack of one pin at SS, in ps; larger is earlier data
+proc bit_earliness {port} {
+    set slacks {}
+    foreach kind {max min} {
+        set path [lindex [find_timing_paths -to $port -corner slow -path_delay $kind] 0]
+        lappend slacks [expr {[$path slack] * 1e12}]
+    }
+    return [expr {[lindex $slacks 0] - [lindex $slacks 1]}]
+}
+
+# Nets from the lane flops into their pin cells; any repair buffer there
+# breaks the match
 proc lane_flop_nets {} {
     set nets {}
     foreach channel {a b} {
@@ -337,6 +436,7 @@ proc keep_lane {channel lane} {
     set_dont_touch [get_nets [list lane_clk_${channel}_${lane} lane_gclk_${channel}_${lane} tx_clk_${channel}_${lane}]]
     set_dont_touch [get_nets -quiet lane_chain_${channel}_${lane}_*]
     set_dont_touch [get_nets -of_objects [get_ports tx_${channel}_${lane}*]]
+    set_dont_touch [get_nets [lmap inst $drivers {[[$inst findITerm A] getNet] getName}]]
 }
 
 # ----------------------------------------------------------------------
@@ -399,7 +499,7 @@ proc build_rx_tree {channel} {
     set sorted [lsort -command {apply {{a b} {
         expr {[lindex [inst_centre [$a getInst]] 0] - [lindex [inst_centre [$b getInst]] 0]}
     }}} $capture_pins]
-    set leaf_size 37
+    set leaf_size 25
     set index 0
     for {set first 0} {$first < [llength $sorted]} {incr first $leaf_size} {
         set group [lrange $sorted $first [expr {$first + $leaf_size - 1}]]

@@ -6,6 +6,11 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_plan.tcl
 source [file dirname [info script]]/report.tcl
 
+# A run may be held to fewer threads than its cores
+if {[info exists ::env(LAYOUT_THREADS)]} {
+    set_thread_count $::env(LAYOUT_THREADS)
+}
+
 # The platform's clock wire value is far above M5's, where the tree runs
 set_wire_rc -clock -layer M5
 
@@ -67,8 +72,9 @@ foreach channel {a b} {
 set clock_buffers [lmap size {4 6f 8 12 16f} {string cat BUFx${size}_ASAP7_75t_L}]
 
 # Lane and rx capture leaves are single buffers, built above; the tree
-# sees only their inputs
-set_cts_config -skip_nets [concat [lmap net $lane_leaf_nets {$net getName}] $rx_fixed_nets]
+# sees only their inputs. The rx ports drive their port buffers directly,
+# since a root buffer there costs about 28 ps of rx insertion at SS
+set_cts_config -skip_nets [concat [lmap net $lane_leaf_nets {$net getName}] $rx_fixed_nets rx_clk_a rx_clk_b]
 
 clock_tree_synthesis \
     -root_buf     BUFx16f_ASAP7_75t_L \
@@ -93,6 +99,8 @@ estimate_parasitics -placement
 foreach channel {a b} {
     foreach lane {ca wd0 wd1} {
         match_lane_delay $channel $lane
+        even_lane_arrivals $channel $lane
+        match_lane_delay $channel $lane
         keep_lane $channel $lane
     }
 }
@@ -107,9 +115,7 @@ stage_report 4_cts_tree
 set hold_margin 5.0
 
 repair_design
-set_dont_touch [lane_flop_nets]
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_touch [lane_flop_nets]
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

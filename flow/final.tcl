@@ -9,6 +9,11 @@ file mkdir $final_dir
 
 read_db $::env(START_DB)
 
+# Cells added by the tree, repair and fill after the grid was built
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
 write_def $final_dir/$design_top.def
 
 # Fill, decap and tap cells carry no logic

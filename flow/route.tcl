@@ -8,6 +8,11 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_plan.tcl
 source [file dirname [info script]]/report.tcl
 
+# A run may be held to fewer threads than its cores
+if {[info exists ::env(LAYOUT_THREADS)]} {
+    set_thread_count $::env(LAYOUT_THREADS)
+}
+
 # M1 holds the cells' pins and rails, and the router reaches them from M2
 set route_layers     M2-M7
 set clock_layers     M4-M7
@@ -35,6 +40,7 @@ foreach channel {a b} {
         set_dont_touch [get_nets -of_objects [get_ports tx_${channel}_${lane}*]]
     }
 }
+set_dont_touch [lane_flop_nets]
 
 if {$::env(ROUTE_STEP) eq "global"} {
 
@@ -52,9 +58,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
     global_route -start_incremental
     repair_design
-    set_dont_touch [lane_flop_nets]
     repair_timing -setup -setup_margin $setup_margin
-    unset_dont_touch [lane_flop_nets]
     repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_after.rpt
