@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# write_netlist.tcl    Verilog netlist of the placed design
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/../../flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(SCAN_DEF)
+
+write_verilog $::env(SCAN_NETLIST)
