@@ -50,6 +50,7 @@ module dmc_dram_model
     longint      last_col = LONG_AGO;
     longint      last_col_group [4];
     longint      last_refa = LONG_AGO;
+    longint      last_row_cmd [16];
 
     bit          act1_pending = 0;
     longint      act1_time;
@@ -72,6 +73,7 @@ module dmc_dram_model
     longint      act_count = 0;
     longint      refa_count = 0;
     longint      prea_count = 0;
+    longint      prea_in_rfc = 0;
     longint      max_gap = 0;
     longint      gaps_counted = 0;
 
@@ -83,6 +85,7 @@ module dmc_dram_model
             pre_time[b]  = LONG_AGO;
             rd_time[b]   = LONG_AGO;
             wr_time[b]   = LONG_AGO;
+            last_row_cmd[b] = LONG_AGO;
         end
         for (int g = 0; g < 4; g++) last_col_group[g] = LONG_AGO;
     end
@@ -106,6 +109,7 @@ module dmc_dram_model
     longint slot_start = 0;
     longint slot_end = 0;
     longint slot_serial = 0;
+    longint slot_edges [$];
     longint refresh_start [$];
     longint refresh_end [$];
     longint prea_times [$];
@@ -158,6 +162,7 @@ module dmc_dram_model
         slot_start = t;
         if (slots_on) slot_end = t + slot_length(slot_frame, 0);
         slot_serial++;
+        slot_edges.push_back(t);
     endfunction
 
     function automatic void slots_advance(longint t);
@@ -179,6 +184,7 @@ module dmc_dram_model
             slot_start = slot_end;
             slot_end   = slot_start + slot_length(slot_frame, slot_index);
             slot_serial++;
+            slot_edges.push_back(slot_start);
         end
     endfunction
 
@@ -187,6 +193,13 @@ module dmc_dram_model
         if (!slots_on) return 0;
         slot = current_slot();
         return slot.kind == kind && t >= slot_start + GUARD && t < slot_end - GUARD;
+    endfunction
+
+    // Slot edges near an interval, where a command may wait for its slot
+    function automatic bit edge_near(longint from, longint to);
+        foreach (slot_edges[i])
+            if (slot_edges[i] >= from - GUARD && slot_edges[i] <= to + GUARD) return 1;
+        return 0;
     endfunction
 
     function automatic bit slot_is(int kind);
@@ -346,6 +359,19 @@ module dmc_dram_model
             need_prea = 0;
         end
         if (cmd_log_enable) cmd_log.push_back('{t, CHANNEL, op, bank, col});
+
+        // Row commands of one bank never come in consecutive cycles; PREA and
+        // REFA count as commands to every bank
+        if (op inside {OP_ACT1, OP_PRE, OP_PREA, OP_REFA})
+            for (int b = 0; b < 16; b++)
+                if (b == bank || op inside {OP_PREA, OP_REFA}) begin
+                    if (t - last_row_cmd[b] < 2) begin
+                        fail($sformatf("channel %s row command %0d to bank %0d in the cycle after another", NAME, op,
+                                       b));
+                        break;
+                    end
+                    last_row_cmd[b] = t;
+                end
         if (verbose) $display("%0d: channel %s command %0d word %04x", t, NAME, op, word);
 
         case (op)
@@ -446,6 +472,7 @@ module dmc_dram_model
                         bank_open[b] = 0;
                         pre_time[b]  = t;
                     end
+                if (t - last_refa < timing[T_RFC]) prea_in_rfc++;
                 if (need_prea) begin
                     need_prea = 0;
                     slots_start(t + 1);
@@ -463,6 +490,7 @@ module dmc_dram_model
                     if (bank_open[b]) fail($sformatf("channel %s REFA with bank %0d open", NAME, b));
                     check_spacing(t, pre_time[b], timing[T_RP], "REFA after PRE (RP)", b);
                 end
+                check_spacing(t, last_refa, timing[T_RFC], "REFA after REFA (RFC)", 0);
                 if (check_slots && inside_other_slot(t, KIND_REFRESH))
                     fail($sformatf("channel %s REFA outside a refresh slot", NAME));
                 last_refa = t;
@@ -493,6 +521,7 @@ module dmc_dram_model
                 write_queue.delete();
             end
             act1_pending = 0;
+            for (int b = 0; b < 16; b++) last_row_cmd[b] = LONG_AGO;
             need_prea = 1;
             last_run = 0;
             slots_on = 0;

@@ -187,6 +187,9 @@ module dmc_tb;
     longint  req_last_accept [2] = '{0, 0};
 
     int      rr_ready_percent = 100;
+    bit      rr_stalls = 0;
+    int      rr_phase = 0;
+    int      rr_phase_left = 0;
     int      wd_stall_percent = 0;
     longint  wd_hold_until = 0;
     longint  wd_taken = 0;
@@ -253,11 +256,26 @@ module dmc_tb;
         end
     endfunction
 
+    // Long stalls, single-cycle gaps, sparse gaps and full rate, in random phases
+    function automatic logic stall_pattern();
+        if (rr_phase_left == 0) begin
+            rr_phase      = $urandom_range(3);
+            rr_phase_left = rr_phase == 0 ? $urandom_range(30, 250) : $urandom_range(8, 60);
+        end
+        rr_phase_left--;
+        case (rr_phase)
+            0:       return 0;
+            1:       return rr_phase_left % 2;
+            2:       return $urandom_range(5) != 0;
+            default: return 1;
+        endcase
+    endfunction
+
     function automatic void read_return_step();
         logic [271:0] now_beat = {rr_data, rr_id, rr_class, rr_last, rr_err};
         if (rr_hold && (rr_valid !== 1'b1 || now_beat !== rr_held))
             fail("read-return beat changed or withdrawn before it was taken");
-        rr_ready = $urandom_range(99) < rr_ready_percent;
+        rr_ready = rr_stalls ? stall_pattern() : $urandom_range(99) < rr_ready_percent;
         rr_hold  = 0;
         if (rr_valid === 1'b1) begin
             if (rr_ready) begin
@@ -626,6 +644,127 @@ module dmc_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Bank close timing
+    // ------------------------------------------------------------------
+
+    // With a request to another row waiting, a bank must close as soon as its
+    // timers allow. A PRE, or the ACT after an auto-precharge, may come at most
+    // CLOSE_SLACK cycles after the earliest cycle the timers allow.
+    localparam int     CLOSE_SLACK = 4;
+    localparam longint UNKNOWN = -1;
+
+    function automatic void check_close_timing(int channel, longint from, string what, inout int measured,
+                                               inout int worst);
+        longint act_at [16];
+        longint col_at [16];
+        bit     col_write [16];
+        longint closed_at [16];
+        longint acts [$];
+        foreach (act_at[b]) begin
+            act_at[b]    = UNKNOWN;
+            col_at[b]    = UNKNOWN;
+            closed_at[b] = UNKNOWN;
+        end
+
+        foreach (cmd_log[i]) begin
+            cmd_log_t c = cmd_log[i];
+            int       b = c.bank;
+            longint   earliest = UNKNOWN;
+            if (c.channel != channel || c.cycle < from) continue;
+            case (c.op)
+                OP_ACT1: begin
+                    if (closed_at[b] != UNKNOWN) begin
+                        earliest = closed_at[b] + timing[T_RP];
+                        if (acts.size() != 0 && acts[$] + timing[T_RRD] > earliest)
+                            earliest = acts[$] + timing[T_RRD];
+                        if (acts.size() >= 4 && acts[acts.size() - 4] + timing[T_FAW] > earliest)
+                            earliest = acts[acts.size() - 4] + timing[T_FAW];
+                    end
+                    act_at[b]    = c.cycle;
+                    col_at[b]    = UNKNOWN;
+                    closed_at[b] = UNKNOWN;
+                    acts.push_back(c.cycle);
+                end
+                OP_RD, OP_RDA, OP_WR, OP_WRA: begin
+                    col_at[b]    = c.cycle;
+                    col_write[b] = c.op inside {OP_WR, OP_WRA};
+                    if (c.op inside {OP_RDA, OP_WRA} && act_at[b] != UNKNOWN) begin
+                        closed_at[b] = c.cycle + (col_write[b] ? timing[T_WR] : timing[T_RTP]);
+                        if (act_at[b] + timing[T_RAS] > closed_at[b]) closed_at[b] = act_at[b] + timing[T_RAS];
+                        act_at[b] = UNKNOWN;
+                    end
+                end
+                OP_PRE: begin
+                    if (act_at[b] != UNKNOWN && col_at[b] != UNKNOWN) begin
+                        earliest = col_at[b] + (col_write[b] ? timing[T_WR] : timing[T_RTP]);
+                        if (act_at[b] + timing[T_RAS] > earliest) earliest = act_at[b] + timing[T_RAS];
+                    end
+                    act_at[b] = UNKNOWN;
+                end
+                OP_PREA, OP_REFA:
+                    foreach (act_at[k]) begin
+                        act_at[k]    = UNKNOWN;
+                        closed_at[k] = UNKNOWN;
+                    end
+                default: ;
+            endcase
+
+            // Cases next to a slot edge may wait for their slot
+            if (earliest != UNKNOWN && !(channel ? u_dram_b.edge_near(earliest, c.cycle) :
+                                                   u_dram_a.edge_near(earliest, c.cycle))) begin
+                measured++;
+                if (c.cycle - earliest > worst) worst = c.cycle - earliest;
+                if (c.cycle - earliest > CLOSE_SLACK)
+                    fail($sformatf("%s: channel %s bank %0d %s at %0d, %0d cycles after the timers allowed it", what,
+                                   channel ? "B" : "A", b, c.op == OP_PRE ? "PRE" : "ACT after auto-precharge",
+                                   c.cycle, c.cycle - earliest));
+            end
+        end
+    endfunction
+
+    // Pairs of requests to two rows of one bank, four banks in four bank groups
+    // at a time, in a frame of one long critical and one long streaming slot
+    task automatic close_timing_rounds(string what);
+        slot_t frame [$];
+        int    measured = 0;
+        int    worst = 0;
+        frame = '{slot(KIND_CRIT, ALL_BANKS, 2000), slot(KIND_STREAM, ALL_BANKS, 2000)};
+        set_run(0, 0);
+        program_frame(0, 1, frame);
+        program_frame(1, 1, frame);
+        reg_write(REG_FRAME, 32'h3);
+        sel_state = '{1, 1};
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        set_run(1, 1);
+
+        for (int critical = 1; critical >= 0; critical--)
+            for (int write = 0; write < 2; write++)
+                for (int group = 0; group < 4; group++) begin
+                    longint from = now_cycle;
+                    for (int ch = 0; ch < 2; ch++)
+                        for (int k = 0; k < 4; k++) begin
+                            int bank = group + 4 * k;
+                            int row  = 16'h2000 + 8 * bank + 4 * critical + 2 * write;
+                            int n    = 4 * group + k;
+                            for (int r = 0; r < 2; r++)
+                                void'(send(critical, write, ch, bank, row + r, 8 * k + r, 1,
+                                           critical ? crit_id(ch, n) : stream_id(ch, n)));
+                        end
+                    wait_drained(6000, what);
+                    for (int ch = 0; ch < 2; ch++) check_close_timing(ch, from, what, measured, worst);
+                end
+
+        cmd_log_enable = 0;
+        cmd_log.delete();
+        $display("%s: %0d bank closes measured, latest %0d cycles after the timers allowed", what, measured, worst);
+        if (measured < 100) fail($sformatf("%s: only %0d bank closes measured", what, measured));
+        set_run(0, 0);
+        reg_write(REG_FRAME, 32'h0);
+        sel_state = '{0, 0};
+    endtask
+
+    // ------------------------------------------------------------------
     // Run 1: workload
     // ------------------------------------------------------------------
 
@@ -684,12 +823,14 @@ module dmc_tb;
     localparam int LAT_STREAM = 65;
     localparam int LAT_CRIT   = 32;
     localparam int LAT_PERIOD = LAT_STREAM + LAT_CRIT;
+    localparam int LAT_PIPELINE = 5;
 
     task automatic test_crit_latency();
         slot_t  frame [$];
         longint crit_start [2];
         int     offsets [$] = '{1, 2, 3, 4, 5, 6, 7, 8, 12, 20, 32};
         int     worst = 0;
+        int     worst_write = 0;
 
         frame = '{slot(KIND_STREAM, 16'h00ff, LAT_STREAM), slot(KIND_CRIT, 16'hff00, LAT_CRIT)};
         start(frame, frame);
@@ -733,35 +874,45 @@ module dmc_tb;
                      crit_start[ch] % LAT_PERIOD, LAT_PERIOD);
         end
 
-        // One read a frame, to an idle bank, accepted at a set distance from the slot end
+        // One read, then one write, a frame, to an idle bank, accepted at a set
+        // distance from the slot end. Both take the pipeline of the specification
+        // (ACT1 at the pins 5 cycles after acceptance) from an empty queue.
         cmd_log.delete();
         cmd_log_enable = 1;
         foreach (offsets[i]) begin
             for (int ch = 0; ch < 2; ch++) begin
-                longint target = crit_start[ch] + LAT_CRIT - offsets[i];
-                int     bank   = 8 + (2 * i + ch) % 8;
-                longint act = -1;
-                dmc_desc d;
-                while (target < now_cycle + 4) target += LAT_PERIOD;
-                d = send(1, 0, ch, bank, 16'h0200 + i, i, 1, crit_id(ch, i), target);
-                while (!(requests_idle() && d.accept_cycle != 0)) tick();
-                wait_drained(2000, "latency case");
-                foreach (cmd_log[k])
-                    if (act < 0 && cmd_log[k].channel == ch && cmd_log[k].op == OP_ACT1 &&
-                        cmd_log[k].bank == bank && cmd_log[k].cycle >= d.accept_cycle)
-                        act = cmd_log[k].cycle;
-                if (d.accept_cycle != target)
-                    fail($sformatf("latency case: read accepted at %0d, offered at %0d", d.accept_cycle, target));
-                if (act < 0) fail("latency case: no ACT1 seen");
-                else begin
-                    $display("channel %s accepted %0d cycles before the slot end: ACT1 after %0d cycles",
-                             ch ? "B" : "A", offsets[i], act - d.accept_cycle);
-                    if (act - d.accept_cycle > worst) worst = act - d.accept_cycle;
+                for (int write = 0; write < 2; write++) begin
+                    longint target = crit_start[ch] + LAT_CRIT - offsets[i];
+                    int     bank   = 8 + (2 * i + ch + 4 * write) % 8;
+                    longint act = -1;
+                    dmc_desc d;
+                    while (target < now_cycle + 4) target += LAT_PERIOD;
+                    d = send(1, write, ch, bank, 16'h0200 + i, i, 1, crit_id(ch, i), target);
+                    while (!(requests_idle() && d.accept_cycle != 0)) tick();
+                    wait_drained(2000, "latency case");
+                    foreach (cmd_log[k])
+                        if (act < 0 && cmd_log[k].channel == ch && cmd_log[k].op == OP_ACT1 &&
+                            cmd_log[k].bank == bank && cmd_log[k].cycle >= d.accept_cycle)
+                            act = cmd_log[k].cycle;
+                    if (d.accept_cycle != target)
+                        fail($sformatf("latency case: accepted at %0d, offered at %0d", d.accept_cycle, target));
+                    if (act < 0) fail("latency case: no ACT1 seen");
+                    else begin
+                        $display("channel %s %s accepted %0d cycles before the slot end: ACT1 after %0d cycles",
+                                 ch ? "B" : "A", write ? "write" : "read", offsets[i], act - d.accept_cycle);
+                        if (!write && act - d.accept_cycle > worst) worst = act - d.accept_cycle;
+                        if (write && act - d.accept_cycle > worst_write) worst_write = act - d.accept_cycle;
+                        if (act - d.accept_cycle > LAT_PIPELINE)
+                            fail($sformatf("channel %s critical %s: ACT1 %0d cycles after acceptance, expected %0d",
+                                           ch ? "B" : "A", write ? "write" : "read", act - d.accept_cycle,
+                                           LAT_PIPELINE));
+                    end
                 end
             end
         end
         cmd_log_enable = 0;
         $display("FIGURE crit_rd_latency_cycles %0d", worst);
+        $display("FIGURE crit_wr_latency_cycles %0d", worst_write);
         if (worst > 8) fail($sformatf("critical read latency %0d cycles, limit 8", worst));
     endtask
 
@@ -817,6 +968,33 @@ module dmc_tb;
             end
             wait_drained(8000, "order");
         end
+
+        deep_queues();
+    endtask
+
+    // Many more critical requests than the window holds and the short critical
+    // slots drain, so that they wait in the queue memories, with a streaming
+    // request beside each. Few locations are used, so the order rules are
+    // checked through the queues. The last round trickles into empty queues.
+    task automatic deep_queues();
+        int counts [2][2] = '{'{50, 80}, '{40, 40}};   // [channel][write]
+        for (int round = 0; round < 3; round++) begin
+            int crit [$];
+            for (int ch = 0; ch < 2; ch++)
+                for (int write = 0; write < 2; write++)
+                    repeat (round == 2 ? 6 : counts[ch][write] / (round + 1)) crit.push_back(2 * ch + write);
+            crit.shuffle();
+            foreach (crit[i]) begin
+                int     ch      = crit[i] / 2;
+                int     stream  = i % 2;
+                longint offered = round == 2 ? now_cycle + 40 * i : 0;
+                void'(send(1, crit[i] % 2, ch, $urandom_range(15), 16'h3000 + $urandom_range(3), $urandom_range(7),
+                           1, crit_id(ch, i), offered));
+                void'(send(0, $urandom_range(1), stream, $urandom_range(7), 16'h3100 + $urandom_range(1),
+                           $urandom_range(15), $urandom_range(1, 2), stream_id(stream, i), offered));
+            end
+            wait_drained(30000, $sformatf("deep queues, round %0d", round));
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -842,6 +1020,20 @@ module dmc_tb;
         end
         wait_drained(10000, "ids");
         rr_ready_percent = 100;
+
+        // Read-return stalls while both classes of both channels return, with
+        // critical reads to many banks so that several wait in the reorder buffer
+        rr_stalls = 1;
+        for (int round = 0; round < 3; round++) begin
+            for (int n = 0; n < 24; n++)
+                for (int ch = 0; ch < 2; ch++) begin
+                    void'(send(0, 0, ch, n % 8, 16'h0800 + round, 4 * n, 1 + (n + round) % 8, stream_id(ch, n)));
+                    void'(send(1, 0, ch, 8 + n % 8, 16'h0810 + n, n, 1, crit_id(ch, n)));
+                    if (n % 6 == 0) void'(send(1, 1, ch, 8 + (n + 3) % 8, 16'h0810 + n, n, 1, crit_id(ch, n)));
+                end
+            wait_drained(20000, "read-return stalls");
+        end
+        rr_stalls = 0;
     endtask
 
     // ------------------------------------------------------------------
@@ -932,6 +1124,9 @@ module dmc_tb;
         void'(send(0, 0, 0, 9, 16'h0050, 0, 16, stream_id(0, 1)));
         void'(send(0, 1, 1, 9, 16'h0050, 0, 16, stream_id(1, 1)));
         wait_drained(2000, "single entry bursts");
+
+        // Every bank closes as soon as its timers allow
+        close_timing_rounds("bank close timing");
     endtask
 
     // ------------------------------------------------------------------
@@ -1198,6 +1393,45 @@ module dmc_tb;
         set_run(1, 1);
         wait_drained(8000, "after RUN set again");
         if (u_dram_a.column_count == stop) fail("channel A did not resume");
+
+        // Refresh slots back to back, the first swept in length so that its REFA
+        // falls at each cycle near its end, and one pair across the frame wrap.
+        // Idle slots let each RFC run out before the next pair.
+        refresh_pairs();
+    endtask
+
+    task automatic refresh_pairs();
+        slot_t  frame [$];
+        longint refas [2];
+        longint length = 0;
+        frame = '{slot(KIND_REFRESH, ALL_BANKS, 360), slot(KIND_IDLE, ALL_BANKS, 340)};
+        for (int first = 19; first <= 30; first++)
+            frame = {frame, slot(KIND_REFRESH, ALL_BANKS, first), slot(KIND_REFRESH, ALL_BANKS, 360),
+                     slot(KIND_IDLE, ALL_BANKS, 340)};
+        frame.push_back(slot(KIND_REFRESH, ALL_BANKS, 18));
+        foreach (frame[i]) length += frame[i].length;
+
+        tick(20);
+        set_run(0, 0);
+        program_frame(0, 1, frame);
+        program_frame(1, 1, frame);
+        reg_write(REG_FRAME, 32'h3);
+        sel_state = '{1, 1};
+        refas = '{u_dram_a.refa_count, u_dram_b.refa_count};
+        set_run(1, 1);
+        tick(length + 800);
+        set_run(0, 0);
+
+        $display("refresh pairs: REFA A %0d, B %0d; PREA within TIMING_RFC of a REFA: A %0d, B %0d",
+                 u_dram_a.refa_count - refas[0], u_dram_b.refa_count - refas[1], u_dram_a.prea_in_rfc,
+                 u_dram_b.prea_in_rfc);
+        // A first slot shorter than PREA to REFA leaves its REFA to the slot after
+        // it, so only the 13 long slots and the first slots of 23 cycles or more count
+        if (u_dram_a.refa_count - refas[0] < 21 || u_dram_b.refa_count - refas[1] < 21)
+            fail("refresh pairs: a refresh slot without REFA");
+        reg_write(REG_FRAME, 32'h0);
+        sel_state = '{0, 0};
+        set_run(1, 1);
     endtask
 
     // ------------------------------------------------------------------
@@ -1211,6 +1445,7 @@ module dmc_tb;
         logic [11:0] unmapped [$] = '{12'h01c, 12'h050, 12'h054, 12'h100, 12'h7fc, 12'hffc};
         int          timing_a [TIMING_COUNT] = '{12, 14, 30, 4, 20, 30, 9, 40, 6, 120, 6, 6};
         int          timing_b [TIMING_COUNT] = '{8, 6, 18, 2, 9, 21, 18, 26, 3, 60, 2, 15};
+        int          timing_c [TIMING_COUNT] = '{6, 10, 180, 4, 16, 20, 12, 36, 3, 150, 4, 8};
 
         // Reset values
         reg_expect(REG_ID, ID_VALUE, "reset value");
@@ -1269,6 +1504,21 @@ module dmc_tb;
         random_traffic(50, 16'h1610, 2, 1);
         wait_drained(10000, "timing set B");
         if (u_dram_a.refa_count == 0) fail("no refresh with the short timing set");
+
+        // A long RAS against a short RTP, so that a read soon after its ACT
+        // leaves most of RAS to run before the bank may close
+        tick(20);
+        set_run(0, 0);
+        tick(100);
+        set_timing(timing_c);
+        close_timing_rounds("long RAS close timing");
+        frame = '{slot(KIND_REFRESH, ALL_BANKS, 240), slot(KIND_STREAM, ALL_BANKS, 700),
+                  slot(KIND_CRIT, ALL_BANKS, 300)};
+        program_frame(0, 0, frame);
+        program_frame(1, 0, frame);
+        set_run(1, 1);
+        random_traffic(50, 16'h1620, 2, 1);
+        wait_drained(12000, "timing set C");
     endtask
 
     // ------------------------------------------------------------------
