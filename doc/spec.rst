@@ -107,7 +107,7 @@ A new entry's row-hit bit is taken from the bank state after the pick of its own
 that cycle to its bank and row sets it, a PRE or an auto-precharge to its bank clears it, and otherwise it
 compares its row with the bank's open row. An ACT sets the row-hit bit of every entry in the same-bank-row row
 of the picked entry; a PRE, PREA or auto-precharge clears the bits of every entry of that bank. These updates
-land one cycle after the pick, which is safe because a row command is never picked in the cycle after another
+land one cycle after the pick, which is safe because no row command to the same bank is picked in the cycle after another
 and every timer is at least two cycles; this keeps the matrices out of the pick loop. Each matrix stores one
 flip-flop per pair of entries.
 
