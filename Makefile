@@ -200,3 +200,17 @@ clean:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The whole sign-off from a clean checkout: the layout to GDS, the project's
+# own checks, then the sign-off command. It runs outside CI.
+.PHONY: signoff
+signoff: final
+	$(MAKE) corner-report
+	$(MAKE) check-floorplan
+	$(MAKE) scan-sim
+	$(MAKE) equiv EQUIV_DB=$(abspath $(BUILD_DIR)/5_route.odb)
+	signoff run signoff/dmc.toml -j 4
