@@ -12,7 +12,8 @@ Run                        Stage reached    Cells     WNS (ps)   TNS (ns)   TX (
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 trial_32                   placement        143,544   -121       -27.5      -89       -11.3    --        21,410
 trial_12                   placement        100,395   +56        0          -89       -11.2    --        15,656
-route_12                   detailed route   120,087   -1.0       -0.001     -35.6     -0.3     0         --
+route_12                   detailed route   120,087   -1.0       -0.001     -35.6     +4.0     0         --
+route_12 (04aa53a)         GDS              120,087   +4.3       0          -4.0      -0.3     0         --
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
 The routed figures are one corner per session on extracted parasitics (flow/corner_report.tcl). The router left

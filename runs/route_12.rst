@@ -41,3 +41,39 @@ tx b_wd1        -33.5 / +2.1           -8.3 / +4.5
 On the earlier RTL the same scripts brought every lane within 5.4 ps of its window at SS. Here the write lanes
 and channel B's command lane lost about 30 ps of setup, so the matched delay chosen at the clock tree no longer
 fits the routed data paths; the cause is under study. core_clk misses by 1 ps on two endpoints at SS.
+
+Second pass: lanes kept out of hold repair
+==========================================
+
+The lanes lost their setup at the hold repair after global routing, which put a buffer of about 39 ps between
+lane flops and their pin inverters. Commit 04aa53a keeps every flop-to-pin net out of repair (each lane flop's
+other load moves behind a buffer of its own), sizes each bit's pin cell towards the lane's median arrival, and
+lets the rx trees skip the tree builder's root buffer. The router again left no violation.
+
+Lane table, routed and extracted, one corner per session (flow/corner_report.tcl). A TX figure is the slack of
+the lane's worst bit against the window of 30 ps with 25/8 ps uncertainty, setup / hold; an RX figure gives the
+capture-flop insertion range and spread, and the worst setup / hold slack of the lane group.
+
+==========  =======================  =======================
+Lane        SS (ps)                  FF (ps)
+==========  =======================  =======================
+tx a_ca     -0.2 / +1.3              +6.2 / +6.1
+tx a_wd0    -3.0 / -3.6              +3.0 / +2.7
+tx a_wd1    -1.3 / -3.6              +3.8 / +4.8
+tx b_ca     +0.7 / +0.6              +5.0 / +7.0
+tx b_wd0    -4.0 / -0.5              +3.9 / +4.2
+tx b_wd1    -2.8 / -2.2              +3.6 / +2.4
+rx a        66.3 to 80.9, 14.6;      41.1 to 53.0, 11.9;
+            +282.2 / +34.1           +376.5 / +11.3
+rx b        62.5 to 74.6, 12.1;      +382.5 / +9.9
+            +306.5 / +30.8
+==========  =======================  =======================
+
+Other groups: core_clk +4.3 / +18.7 ps at SS and +150.6 / -0.3 ps at FF; cfg_clk +233.3 / +34.3 and
++518.0 / +10.5. core_clk insertion is 228 to 327 ps at SS with the SRAM clock pins, and cfg_clk 234 to 285 ps.
+
+The sign-off run on this layout confirmed the TX misses (output setup -3.9 ps and output hold -4.5 ps at SS, met at
+FF) and found two more: hold in shift from ``scan_in[0]`` into the first flop of one chain (-50 ps, 3 endpoints)
+and 275 input ports with no port buffer. core_clk hold at FF passed there. Lock, design, size, placement,
+structure, grid, crossings, LVS, equivalence, coverage, parasitics, corners and macros passed; the remaining
+checks had not finished when this record was written.
