@@ -160,6 +160,8 @@ next template entry ahead from its macro, so slots follow each other without a g
 eligible in streaming slots and critical entries in critical slots, each only for the slot's banks. Critical
 column commands carry auto-precharge. In a refresh slot the compositor issues PREA once every bank's PRE timer
 allows it, and REFA once every bank is closed and its ACT timer has expired; then nothing until the slot ends.
+A REFA loads every bank's PRE timer with TIMING_RFC, so the PREA of a refresh slot that follows waits for the
+all-bank refresh before it to end.
 
 4.5 Carry-over
 --------------
@@ -175,10 +177,13 @@ retires.
 4.6 Template rules
 ------------------
 
-Software must program frames that let every entry make progress. A refresh slot blocks ACTs for TIMING_RFC
-cycles after its REFA, so the slots of that time issue only to rows already open. A streaming slot must be at
-least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is the number of critical
-entries that can carry over onto one bank, or a streaming entry on a bank that carried entries use can starve.
+Software must program frames that let every entry make progress. A REFA leaves every bank closed and blocks ACT and
+PREA for TIMING_RFC cycles, so the slots of that time issue no command. A refresh slot issues its REFA no sooner
+than TIMING_RFC + TIMING_RP cycles, plus the command pipeline, after the previous REFA. A refresh slot that ends
+before then issues no REFA, and nothing reports the lost refresh, so frames must space refresh slots further apart.
+A streaming slot must be at least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is the
+number of critical entries that can carry over onto one bank, or a streaming entry on a bank that carried entries
+use can starve.
 The protocol model shows this bound at small timing values.
 
 5. Memories

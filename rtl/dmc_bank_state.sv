@@ -129,8 +129,11 @@ module dmc_bank_state
                     act_cnt[b] <= act_dec[b];
                 end
 
+                // The device takes no PREA while an all-bank refresh runs
                 if (init) begin
                     pre_cnt[b] <= init_wait;
+                end else if (refa) begin
+                    pre_cnt[b] <= timing.trfc;
                 end else if (act_bank[b]) begin
                     pre_cnt[b] <= timing.tras;
                 end else if (col_bank[b]) begin

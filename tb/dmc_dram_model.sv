@@ -473,6 +473,7 @@ module dmc_dram_model
                         pre_time[b]  = t;
                     end
                 if (t - last_refa < timing[T_RFC]) prea_in_rfc++;
+                check_spacing(t, last_refa, timing[T_RFC], "PREA after REFA (RFC)", 0);
                 if (need_prea) begin
                     need_prea = 0;
                     slots_start(t + 1);

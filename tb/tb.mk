@@ -5,6 +5,7 @@
 TB_BUILD   := build/tb
 TB_TOP     := dmc_tb
 TB_PERIOD  := 0.833
+TB_JOBS    ?= 4
 TB_RUNS    := workload crit_latency order ids writes bank turnaround \
               reset_core reset_rx reset_all template errors
 
@@ -42,7 +43,7 @@ TB_VL_DIR := $(TB_BUILD)/verilator
 TB_VL_BIN := $(TB_VL_DIR)/V$(TB_TOP)
 
 $(TB_VL_BIN): $(TB_FILES)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --top-module $(TB_TOP) -Mdir $(TB_VL_DIR) $(TB_FILES) > $(TB_BUILD)/verilator_build.log 2>&1 \
 	  || (tail -40 $(TB_BUILD)/verilator_build.log; exit 1)
 
@@ -58,6 +59,42 @@ bench: $(TB_VL_BIN)
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------
+# Refresh check self-test
+# ----------------------------------------------------------------------
+
+# The bank state is rebuilt without the PRE timer load at REFA. The template
+# run must then fail, and only on the PREA spacing after REFA.
+TB_MUTANT_DIR := $(TB_BUILD)/refresh_selftest
+TB_MUTANT_RTL := $(TB_MUTANT_DIR)/dmc_bank_state.sv
+TB_MUTANT_BIN := $(TB_MUTANT_DIR)/verilator/V$(TB_TOP)
+TB_MUTANT_LOG := $(TB_MUTANT_DIR)/template.log
+
+$(TB_MUTANT_RTL): rtl/dmc_bank_state.sv
+	mkdir -p $(TB_MUTANT_DIR)
+	sed '/end else if (refa) begin/{N;/pre_cnt\[b\] <= timing\.trfc;/d;}' $< > $@
+	@grep -q 'pre_cnt\[b\] <= timing\.trfc;' $< && ! grep -q 'pre_cnt\[b\] <= timing\.trfc;' $@ \
+	  || { echo "refresh self-test: REFA load of the PRE timer not found in $<"; rm -f $@; exit 1; }
+
+$(TB_MUTANT_BIN): $(patsubst rtl/dmc_bank_state.sv,$(TB_MUTANT_RTL),$(TB_FILES))
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module $(TB_TOP) -Mdir $(TB_MUTANT_DIR)/verilator $^ > $(TB_MUTANT_DIR)/verilator_build.log 2>&1 \
+	  || (tail -40 $(TB_MUTANT_DIR)/verilator_build.log; exit 1)
+
+.PHONY: bench-refresh-selftest
+bench-refresh-selftest: $(TB_MUTANT_BIN)
+	@$(TB_MUTANT_BIN) +test=template +period_ns=$(TB_PERIOD) > $(TB_MUTANT_LOG) 2>&1; \
+	grep 'PREA within TIMING_RFC' $(TB_MUTANT_LOG); \
+	last=$$(grep -v '^- ' $(TB_MUTANT_LOG) | tail -1); \
+	echo "mutant: $$last"; \
+	case "$$last" in "BENCH FAIL template:"*) ;; \
+	  *) echo "FAIL the template run did not fail without the REFA load of the PRE timer"; exit 1;; esac; \
+	grep -q 'BENCH FAIL cycle .*PREA after REFA (RFC)' $(TB_MUTANT_LOG) \
+	  || { echo "FAIL no PREA after REFA error in $(TB_MUTANT_LOG)"; exit 1; }; \
+	if grep 'BENCH FAIL cycle' $(TB_MUTANT_LOG) | grep -v 'PREA after REFA (RFC)'; then \
+	  echo "FAIL errors other than PREA after REFA in $(TB_MUTANT_LOG)"; exit 1; fi; \
+	echo "ok   the template run fails on PREA after REFA (RFC) only"
 
 # Four-state runs with the simulator
 include tools/bench.mk
