@@ -2,8 +2,8 @@
 # equiv.mk    Equivalence of the last layout netlist to the RTL
 # ----------------------------------------------------------------------
 
-# The placed database is the last one until routing is written
-EQUIV_DB        ?= $(BUILD_DIR)/3_place.odb
+# The lane ECO writes the last database of the layout
+EQUIV_DB        ?= $(BUILD_DIR)/5_3_eco.odb
 EQUIV_DIR        = $(BUILD_DIR)/equiv
 EQUIV_NETLIST    = $(EQUIV_DIR)/layout.v
 EQUIV_LIBERTY    = $(EQUIV_DIR)/liberty.txt

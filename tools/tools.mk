@@ -17,3 +17,4 @@ tool-versions:
 	@eqcheck --version
 
 include tools/equiv.mk
+include tools/reset_x.mk
