@@ -6,6 +6,12 @@
 # short paths only
 set lane_vt          SL
 set lane_leaf_master BUFx12_ASAP7_75t_$lane_vt
+set lane_wide_leaf   BUFx24_ASAP7_75t_$lane_vt
+
+# The weakest scan flop spends about 70 ps from clock to QN at SS, and the
+# window's derates on that alone leave a write lane bit no room, so lane
+# flops take the strongest one
+set lane_flop_master SDFHx4_ASAP7_75t_$lane_vt
 set rx_vt            SL
 
 proc master_of {name} {
@@ -233,7 +239,8 @@ proc build_lane_leaf {channel lane} {
 
     set leaf_net [odb::dbNet_create $block lane_clk_${channel}_${lane}]
     $leaf_net setSigType CLOCK
-    set leaf [odb::dbInst_create $block [master_of $::lane_leaf_master] lane_leaf_${channel}_${lane}]
+    set leaf_master [expr {[llength $sinks] > 32 ? $::lane_wide_leaf : $::lane_leaf_master}]
+    set leaf [odb::dbInst_create $block [master_of $leaf_master] lane_leaf_${channel}_${lane}]
     [$leaf findITerm A] connect $root_net
     [$leaf findITerm Y] connect $leaf_net
     set sum_x 0
@@ -263,7 +270,10 @@ proc build_lane_leaf {channel lane} {
             $inst swapMaster [master_of $wanted]
         }
     }
-    foreach inst [concat $flops [list $gate]] {
+    foreach inst $flops {
+        $inst swapMaster [master_of $::lane_flop_master]
+    }
+    foreach inst [list $gate] {
         set master [[$inst getMaster] getName]
         regsub {_75t_(L|R|SL)$} $master _75t_$::lane_vt wanted
         if {$wanted ne $master} {
@@ -380,7 +390,7 @@ proc even_lane_arrivals {channel lane} {
             lappend after [bit_earliness $port]
             continue
         }
-        set sizes [expr {$kind eq "INV" ? {1 2 3 4 5 6 8} : {2 3 4 5 6f}}]
+        set sizes [expr {$kind eq "INV" ? {1 2 3 4 5 6 8 11 13} : {2 3 4 5 6f}}]
         set best $master
         set best_error inf
         set best_value 0
@@ -449,27 +459,16 @@ proc build_rx_tree {channel} {
     set block [ord::get_db_block]
     set port_net [$block findNet rx_clk_$channel]
 
+    # The capture registers by name: port buffers and repair put cells of
+    # their own between the pins and the flops
     set capture {}
-    foreach bterm [$block getBTerms] {
-        if {![string match rx_${channel}_* [$bterm getName]]} {
-            continue
+    foreach inst [$block getInsts] {
+        if {[string match u_rx_${channel}.capture_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lappend capture $inst
         }
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isSequential]} {
-                lappend capture $inst
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    foreach load [[$output getNet] getITerms] {
-                        if {[[[$load getInst] getMaster] isSequential] && [$load isInputSignal]} {
-                            lappend capture [$load getInst]
-                        }
-                    }
-                }
-            }
-        }
+    }
+    if {[llength $capture] == 0} {
+        error "no capture flops u_rx_${channel}.capture_*"
     }
     set capture [lsort -unique $capture]
 

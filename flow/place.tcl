@@ -18,6 +18,26 @@ global_placement -timing_driven -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl
 
 # ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every input that switches meets a buffer first. The scan ports are held
+# by case analysis in the functional constraints, which the port command
+# skips, so they get theirs one by one beside the pin.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+
+set port_index 0
+foreach port [get_ports {scan_mode scan_en scan_clk scan_in[*]}] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    set box   [$bterm getBBox]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
+    set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+        -location [list $x $y] -buffer_name scan_port_buf_$port_index -net_name scan_port_net_$port_index
+    incr port_index
+}
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 

@@ -25,6 +25,14 @@ proc group_slacks {group corner kind} {
     return [list $worst $total [llength $paths]]
 }
 
+# Slack in ps, or a dash where no path is timed
+proc slack_text {value} {
+    if {$value eq "nan"} {
+        return "-"
+    }
+    return [format %.1f $value]
+}
+
 proc stage_report {stage} {
     set reports $::reports_dir
     set out [open $reports/${stage}_summary.rpt w]
@@ -35,7 +43,7 @@ proc stage_report {stage} {
         foreach {corner kind} {slow max fast max slow min fast min} {
             set label [expr {$kind eq "max" ? "setup" : "hold"}]
             lassign [group_slacks $group $corner $kind] worst total count
-            puts $out [format "%-14s %-6s %-6s %9.1f %11.1f %7d" $group $corner $label $worst $total $count]
+            puts $out [format "%-14s %-6s %-6s %9s %11.1f %7d" $group $corner $label [slack_text $worst] $total $count]
         }
     }
 
@@ -46,7 +54,7 @@ proc stage_report {stage} {
         foreach lane {ca wd0 wd1} {
             foreach corner {slow fast} {
                 lassign [lane_window $channel $lane $corner] setup hold
-                puts $out [format "%-8s %-6s %9.1f %9.1f" ${channel}_${lane} $corner $setup $hold]
+                puts $out [format "%-8s %-6s %9s %9s" ${channel}_${lane} $corner [slack_text $setup] [slack_text $hold]]
             }
         }
     }

@@ -56,6 +56,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # Repair on the global routes
     # ------------------------------------------------------------------
 
+    # Lane window paths leave the repair, as after the tree
+    set_false_path -to [get_ports tx_*]
+
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin

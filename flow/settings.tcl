@@ -41,6 +41,7 @@ set macro_lefs       [lmap master $macro_masters {string cat $lef_dir/$master.le
 # DFFHQx4 has no scan twin; the rest are barred by the platform
 set platform_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set dont_use         [concat $platform_dont_use DFFHQx4*]
+set hold_cells       {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
 
 # Sequential cells of the faster and slower flavours are kept out of mapping
 set synth_dont_use   [concat $dont_use *DFF*_75t_R *DFF*_75t_SL *DHL*_75t_R *DHL*_75t_SL *DLL*_75t_R *DLL*_75t_SL]

@@ -51,3 +51,7 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $dont_use
+
+# The platform's bar on *xp* cells also takes the hold buffers, which give
+# several times the delay of the smallest buffer in the same area
+unset_dont_use [get_lib_cells $hold_cells]
