@@ -21,13 +21,15 @@ all: place
 include tools/tools.mk
 -include model/model.mk tb/tb.mk
 -include scripts/scan_shift/scan.mk
+-include scripts/figures/figures.mk
+-include flow/views.mk
 
 export FLOW_HOME
 export FLOW_DIR    := $(CURDIR)/flow
 export RESULTS_DIR := $(abspath $(BUILD_DIR))
 export REPORTS_DIR := $(abspath $(REPORTS_DIR))
 
-.PHONY: all synth floorplan place cts route final corner-report check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place cts route eco final check-floorplan check-floorplan-selftest clean FORCE
 
 # ----------------------------------------------------------------------
 # Content keys
@@ -48,10 +50,11 @@ PLACE_INPUTS      = $(BUILD_DIR)/2_floorplan.odb $(SYNTH_DIR)/sync_instances.txt
                     flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 LAYOUT_COMMON     = $(SDC_FILE) constraints/common.sdc flow/settings.tcl flow/setup.tcl \
                     flow/clock_plan.tcl flow/report.tcl
-CTS_INPUTS        = $(BUILD_DIR)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl
+CTS_INPUTS        = $(BUILD_DIR)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
 GRT_INPUTS        = $(BUILD_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl
 ROUTE_INPUTS      = $(BUILD_DIR)/5_1_grt.odb $(LAYOUT_COMMON) flow/route.tcl
-FINAL_INPUTS      = $(BUILD_DIR)/5_route.odb flow/settings.tcl flow/final.tcl flow/gds_merge.py flow/image.tcl
+ECO_INPUTS        = $(BUILD_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl
+FINAL_INPUTS      = $(BUILD_DIR)/5_3_eco.odb flow/settings.tcl flow/final.tcl flow/gds_merge.py flow/image.tcl
 
 $(BUILD_DIR)/synth.key: FORCE
 	$(call content_key,$(SYNTH_INPUTS))
@@ -71,8 +74,18 @@ $(BUILD_DIR)/grt.key: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/route.key: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call content_key,$(ROUTE_INPUTS))
 
-$(BUILD_DIR)/final.key: $(BUILD_DIR)/5_route.odb FORCE
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/5_route.odb FORCE
+	$(call content_key,$(ECO_INPUTS))
+
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/5_3_eco.odb FORCE
 	$(call content_key,$(FINAL_INPUTS))
+
+# The router writes every violation it leaves to its report, so a report
+# that is missing or holds anything fails the stage
+define router_clean
+	@test -f $(1) || { echo "missing router report $(1)"; exit 1; }
+	@test ! -s $(1) || { echo "router violations in $(1):"; grep -c "violation" $(1); exit 1; }
+endef
 
 # ----------------------------------------------------------------------
 # Stages
@@ -113,8 +126,11 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.key
 	@mkdir -p $(LOGS_DIR)
 	START_DB=$(abspath $(BUILD_DIR)/3_place.odb) SDC_FILE=$(abspath $(SDC_FILE)) \
 	    $(RUN_LAYOUT) flow/cts.tcl > $(LOGS_DIR)/4_cts.log 2>&1 || { tail -20 $(LOGS_DIR)/4_cts.log; exit 1; }
-	@grep -E "^(lane delay|rx tree):" $(LOGS_DIR)/4_cts.log
+	@grep -E "^(lane delay|lane bits|rx tree):" $(LOGS_DIR)/4_cts.log
 	@cat $(REPORTS_DIR)/4_cts_summary.rpt
+	START_DB=$(abspath $(BUILD_DIR)/4_1_cts.odb) SDC_FILE=$(abspath constraints/shift.sdc) \
+	    $(RUN_LAYOUT) flow/shift_hold.tcl > $(LOGS_DIR)/4_2_shift_hold.log 2>&1 || { tail -20 $(LOGS_DIR)/4_2_shift_hold.log; exit 1; }
+	@grep -E "^worst slack" $(LOGS_DIR)/4_2_shift_hold.log
 
 # Global route and its repair are saved apart, so that detailed routing
 # can restart from them
@@ -130,6 +146,16 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key
 	START_DB=$(abspath $(BUILD_DIR)/5_1_grt.odb) SDC_FILE=$(abspath $(SDC_FILE)) ROUTE_STEP=detail \
 	    $(RUN_LAYOUT) flow/route.tcl > $(LOGS_DIR)/5_2_route.log 2>&1 || { tail -20 $(LOGS_DIR)/5_2_route.log; exit 1; }
 	@cat $(REPORTS_DIR)/5_route_summary.rpt
+	$(call router_clean,$(REPORTS_DIR)/5_2_route_drc.rpt)
+
+# Lane bits centred on the routed wires, the last change to the layout
+eco: $(BUILD_DIR)/5_3_eco.odb
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.key
+	@mkdir -p $(LOGS_DIR)
+	START_DB=$(abspath $(BUILD_DIR)/5_route.odb) SDC_FILE=$(abspath $(SDC_FILE)) \
+	    $(RUN_LAYOUT) flow/eco.tcl > $(LOGS_DIR)/5_3_eco.log 2>&1 || { tail -20 $(LOGS_DIR)/5_3_eco.log; exit 1; }
+	@grep "^lane eco:" $(LOGS_DIR)/5_3_eco.log
+	$(call router_clean,$(REPORTS_DIR)/5_3_eco_drc.rpt)
 
 # Stream merge: cell layouts from the platform, the SRAM macros as their
 # LEF outlines
@@ -144,7 +170,7 @@ STREAM_GDS      = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 final: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).png
 $(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/final.key
 	@mkdir -p $(LOGS_DIR)
-	START_DB=$(abspath $(BUILD_DIR)/5_route.odb) FINAL_DIR=$(abspath $(FINAL_DIR)) \
+	START_DB=$(abspath $(BUILD_DIR)/5_3_eco.odb) FINAL_DIR=$(abspath $(FINAL_DIR)) \
 	    $(RUN_LAYOUT) flow/final.tcl > $(LOGS_DIR)/6_final.log 2>&1 || { tail -20 $(LOGS_DIR)/6_final.log; exit 1; }
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
@@ -162,14 +188,6 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
-
-# Clocks and lane windows of the routed block, one corner loaded at a time
-corner-report: $(BUILD_DIR)/5_route.odb
-	@for corner in slow fast; do \
-	    CORNER=$$corner START_DB=$(abspath $<) SDC_FILE=$(abspath $(SDC_FILE)) \
-	        $(RUN_LAYOUT) flow/corner_report.tcl > $(LOGS_DIR)/corner_$$corner.log 2>&1 || exit 1; \
-	    echo "== $$corner"; cat $(REPORTS_DIR)/corner_$$corner.rpt; \
-	done
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	CHECK_DEF=$(abspath $(BUILD_DIR)/3_place.def) SYNC_LIST=$(abspath $(SYNTH_DIR)/sync_instances.txt) \
@@ -206,11 +224,18 @@ ci:
 # ----------------------------------------------------------------------
 
 # The whole sign-off from a clean checkout: the layout to GDS, the project's
-# own checks, then the sign-off command. It runs outside CI.
+# own checks, then the sign-off command. Every check runs even after one
+# fails, and the target fails if any did. It runs outside CI.
+SIGNOFF_CHECKS = figures figures-selftest check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
+                 reset-x reset-x-selftest bench-refresh-selftest views equiv
+
 .PHONY: signoff
 signoff: final
-	$(MAKE) corner-report
-	$(MAKE) check-floorplan
-	$(MAKE) scan-sim
-	$(MAKE) equiv EQUIV_DB=$(abspath $(BUILD_DIR)/5_route.odb)
-	signoff run signoff/dmc.toml -j 4
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "=== sign-off"; \
+	signoff run signoff/dmc.toml -j 4 || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

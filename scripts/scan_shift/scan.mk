@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------
-# scan.mk    Scan shift simulation of the placed netlist
+# scan.mk    Scan shift simulation of the final netlist
 # ----------------------------------------------------------------------
 
 SCAN_DIR        = build/scan_sim
 SCAN_CPUS      ?= 8-11
-SCAN_DEF        = $(BUILD_DIR)/3_place.def
+SCAN_DEF        = $(BUILD_DIR)/final/$(DESIGN).def
 SCAN_REPORT     = $(BUILD_DIR)/reports/scan_chains.rpt
 SCAN_CELLS      = $(SCAN_DIR)/cells
 SCAN_RUN        = SCAN_CPUS=$(SCAN_CPUS) bash scripts/scan_shift/run_scan.sh
@@ -19,7 +19,7 @@ SCAN_SWAP       = --first 3 100 --second 14 700
 # Inputs
 # ----------------------------------------------------------------------
 
-# The placement is read as it stands and never rebuilt from here
+# The final layout, with the hold buffers of shift and the port buffers
 $(SCAN_DIR)/dmc.v: $(SCAN_DEF) scripts/scan_shift/write_netlist.tcl
 	@mkdir -p $(SCAN_DIR)
 	SCAN_DEF=$(abspath $(SCAN_DEF)) SCAN_NETLIST=$(abspath $@) \

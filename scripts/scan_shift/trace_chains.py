@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# trace_chains.py    Scan chains traced through the placed netlist
+# trace_chains.py    Scan chains traced through the layout netlist
 # ----------------------------------------------------------------------
 
 import argparse

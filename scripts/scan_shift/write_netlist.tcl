@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# write_netlist.tcl    Verilog netlist of the placed design
+# write_netlist.tcl    Verilog netlist of a layout DEF
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/../../flow/settings.tcl
