@@ -32,18 +32,23 @@ step() {
 # Function: lock, design, bench, coverage and mutants
 step function  signoff run signoff/dmc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Flow at full size, as far as it goes
-step flow      make place
+# Four-state reset check and its bad input
+step reset_x   make reset-x
+step reset_bad make reset-x-selftest
 
-# Constraints and taps on the placed layout
-step early     signoff run signoff/dmc.toml --early build/dmc/3_place.def --out build/ci/early
+# Flow at full size to GDS; a stage fails on any router violation
+step flow      make final
+
+# Layout checks of sign-off on the routed block: placement, macros, supply
+# nets, routing, constraints and slack, with the pending list applied
+step layout    signoff run signoff/dmc.toml --only placement,macros,grid,routing,constrained,sdc,slack --out build/ci/layout
 
 # Floorplan and scan targets, and the check's own bad input
 step floorplan make check-floorplan
 step selftest  make check-floorplan-selftest
 
 # Equivalence of the last netlist with the RTL
-step equiv     make equiv
+step equiv     make equiv EQUIV_DB=$PWD/build/dmc/5_3_eco.odb
 
 echo
 if [ "$failed" -gt 0 ]; then
