@@ -14,7 +14,10 @@ with refresh slots between them. The block is implemented flat on ASAP7 at 1.2 G
 document, which this specification assumes.
 
 The sizing parameter ``WINDOW_ENTRIES`` sets the scheduling window of each channel (12 to 32 entries, 32 by
-default). It is set once, after the first synthesis.
+default). It is set once, after the first synthesis, and is 12 in this implementation.
+
+The RTL is frozen at commit 58c2f32. A later change to it needs a reason from a report, a review or a failing
+test.
 
 2. Data flow
 ============
@@ -329,11 +332,11 @@ rx_rst_X_n    64 cycles of ``rx_clk_X`` and 64 cycles of ``core_clk``
 10. Floorplan
 =============
 
-The outline is rectangular, 1.6:1 wide, sized so that standard cells and macros fill 62% of the core. The core
-area is the synthesized cell area times 1.15 for the clock tree, repair buffers and taps, plus the exact growth
-of the flip-flops into scan flip-flops, plus 17,425 um2 of macros, over 0.62. At ``WINDOW_ENTRIES`` of 12 this
-gives a core of 298.3 x 186.3 um (13,394 um2 of cells and 1,643 um2 of scan growth); placement then reads 59.9%,
-before the clock tree. The outline is fixed at RTL freeze from the routed first full pass.
+The outline is rectangular and 1.6:1 wide. Until RTL freeze the core was sized from the synthesized cell area,
+times 1.15 for the clock tree, repair buffers and taps, plus the growth of the flip-flops into scan flip-flops and
+17,425 um2 of macros, over 0.62. At RTL freeze the outline was fixed from the routed pass of the frozen RTL, whose
+cells, taps and macros cover 34,753 um2. The core of 299.484 x 187.110 um (5,546 sites by 693 rows) holds them at
+62.0%, and the die adds 1.08 um on each side, 301.644 x 189.270 um (57,092 um2).
 
 Channel A fills the west half and channel B the east half, mirrored about the vertical centre line. The regions
 below follow the data flow: lanes at their pins, buffers between the lanes and the core logic, queues between

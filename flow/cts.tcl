@@ -119,9 +119,12 @@ set_false_path -to [get_ports tx_*]
 
 set hold_margin 5.0
 
-repair_design
+repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The hold cells are weak, and some drive loads past the slew limit
+repair_design -case_ports -slew_margin 10
 
 detailed_placement
 check_placement -verbose

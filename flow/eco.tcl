@@ -156,6 +156,7 @@ foreach vt {L R SL} {
 # Rounds of sizing, legal placement and routing. A resized cell can move
 # and its wires change, so each round sizes on the wires of the last.
 set eco_rounds 3
+set eco_margin 0.5
 set drc_report $reports_dir/5_3_eco_drc.rpt
 file delete -force $drc_report
 close [open $drc_report w]
@@ -222,7 +223,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     check_placement -verbose
 
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-    puts "lane eco: round $round routed, SS slacks [lmap slack [lane_slacks] {format %.1f $slack}]"
+    set slacks [lane_slacks]
+    puts "lane eco: round $round routed, SS slacks [lmap slack $slacks {format %.1f $slack}]"
+
+    # Further rounds only trade equal sizes once every lane has its margin
+    if {[tcl::mathfunc::min {*}$slacks] >= $eco_margin} {
+        break
+    }
 }
 
 # ----------------------------------------------------------------------

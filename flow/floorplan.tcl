@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------
-# Outline from the netlist area
+# Outline
 # ----------------------------------------------------------------------
 
 set cell_area  0.0
@@ -30,13 +30,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The netlist's area gives an estimate; the frozen outline is used
 set core_area  [expr {($cell_area * $cell_growth + $scan_area + $macro_area) / $target_util}]
 set sites      [expr {2 * round(sqrt($core_area * $aspect) / $site_width / 2)}]
 set rows       [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set core_w     [expr {$sites * $site_width}]
-set core_h     [expr {$rows * $row_height}]
-puts [format "floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.2f x %.2f um (first estimate %.0f x %.0f)" \
-    $cell_area $scan_area $macro_area $core_w $core_h $first_width $first_height]
+set estimate_w [expr {$sites * $site_width}]
+set estimate_h [expr {$rows * $row_height}]
+set core_w     $core_width
+set core_h     $core_height
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.3f x %.3f um (estimate %.2f x %.2f)" \
+    $cell_area $scan_area $macro_area $core_w $core_h $estimate_w $estimate_h]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

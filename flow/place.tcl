@@ -37,6 +37,32 @@ foreach port [get_ports {scan_mode scan_en scan_clk scan_in[*]}] {
     incr port_index
 }
 
+# Outputs driven straight from a register or gate get a buffer too. Lane
+# pins are left to the lane leaves, which rebuild each bit with one inverter.
+set port_index 0
+foreach port [get_ports * -filter "direction == output"] {
+    set name [get_full_name $port]
+    if {[string match tx_* $name]} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+        -location [list $x $y] -buffer_name out_port_buf_$port_index -net_name out_port_net_$port_index
+    incr port_index
+}
+puts "port buffers: $port_index outputs"
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------

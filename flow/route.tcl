@@ -59,10 +59,16 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # Lane window paths leave the repair, as after the tree
     set_false_path -to [get_ports tx_*]
 
+    # Routed wires add slew to what global routes show, so a tenth of each
+    # limit is kept in hand. The scan enables are held by case analysis in
+    # these constraints and are repaired too.
     global_route -start_incremental
-    repair_design
+    repair_design -case_ports -slew_margin 10
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $route_hold_margin
+
+    # Slew of the weak hold cells
+    repair_design -case_ports -slew_margin 10
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_after.rpt
 

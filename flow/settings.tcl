@@ -59,11 +59,16 @@ set core_margin      1.08
 
 set target_util      0.62
 set aspect           1.6
-set first_width      270.0
-set first_height     170.0
+
+# Outline frozen with the RTL. The routed pass of the frozen RTL placed
+# 34,753 um2 of cells, taps and macros, which fill 62% of this core at
+# 1.6:1 (5,546 sites by 693 rows).
+set core_width       299.484
+set core_height      187.110
 
 # Growth of the synthesized cell area up to routing (tree, repair, taps);
-# scan is added exactly from the flop count
+# scan is added exactly from the flop count. It gives the estimate that
+# the floorplan prints beside the frozen outline.
 set cell_growth      1.15
 
 # Lane logic band along the south edge, free of macros
