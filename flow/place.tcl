@@ -37,6 +37,10 @@ foreach port [get_ports {scan_mode scan_en scan_clk scan_in[*]}] {
     incr port_index
 }
 
+# Hold repair would otherwise trade these for delay cells too weak to drive
+# the enable trees
+set_dont_touch [get_cells scan_port_buf_*]
+
 # Outputs driven straight from a register or gate get a buffer too. Lane
 # pins are left to the lane leaves, which rebuild each bit with one inverter.
 set port_index 0

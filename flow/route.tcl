@@ -17,7 +17,8 @@ if {[info exists ::env(LAYOUT_THREADS)]} {
 set route_layers     M2-M7
 set clock_layers     M4-M7
 set layer_adjustment 0.25
-set route_hold_margin 5.0
+# Detailed routing took up to 8 ps from hold into the SRAM inputs at FF
+set route_hold_margin 10.0
 # Every flavour has its own implant, so each gets fill of its own
 set fill_masters {}
 foreach vt {L R SL} {
@@ -69,6 +70,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
     # Slew of the weak hold cells
     repair_design -case_ports -slew_margin 10
+
+    # Case analysis leaves the scan enable trees untimed, so their slews go
+    # unseen; it is lifted for one more repair, which then sees them
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_after.rpt
 
