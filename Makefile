@@ -45,7 +45,7 @@ endef
 
 SYNTH_INPUTS      = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/settings.tcl
 FLOORPLAN_INPUTS  = $(NETLIST) $(SYNTH_DIR)/sync_instances.txt $(SDC_FILE) \
-                    flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl
+                    flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/power.tcl flow/bump_sites.tcl flow/scan_swap.tcl
 PLACE_INPUTS      = $(BUILD_DIR)/2_floorplan.odb $(SYNTH_DIR)/sync_instances.txt $(SDC_FILE) \
                     flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 LAYOUT_COMMON     = $(SDC_FILE) constraints/common.sdc flow/settings.tcl flow/setup.tcl \
