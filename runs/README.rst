@@ -14,13 +14,18 @@ trial_32                   placement        143,544   -121       -27.5      -89 
 trial_12                   placement        100,395   +56        0          -89       -11.2    --        15,656
 route_12                   detailed route   120,087   -1.0       -0.001     -35.6     +4.0     0         --
 route_12 (04aa53a)         GDS              120,087   +4.3       0          -4.0      -0.3     0         --
+freeze_12 (3900a03)        GDS              114,045   +5.5       0          +1.2      +5.1     0         17,093
+freeze_12 (5d6828a)        GDS              114,858   +3.2       0          +0.6      +7.1     0         17,127
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
-The routed figures are one corner per session on extracted parasitics (flow/corner_report.tcl). The router left
-no DRC violation in ``route_12``, and global routing left no edge short of tracks.
+The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report
+script of that commit); those of ``freeze_12`` come from the flow's routed report for WNS and hold, and from
+``make figures`` for the TX lanes and area. The router left no DRC violation in any routed run, and global
+routing left no edge short of tracks. The cells of ``freeze_12`` are standard cells without taps.
 
 Records:
 
 * ``trial_32.rst``: first placement at 32 window entries.
 * ``trial_12.rst``: placement at 12 window entries with the AXI4-Lite ready fix.
 * ``route_12.rst``: first pass through the clock tree, routing and GDS.
+* ``freeze_12.rst``: the routed passes of the frozen RTL, the lane ECO, and the whole sign-off run.
