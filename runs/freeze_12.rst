@@ -91,8 +91,8 @@ routing, LVS, equivalence, crossings, grid, macros and power passed. Three check
 
 * rtl: 1,132 registers of the ingress, descriptor queues, reorder buffers and windows differ from the RTL one
   by one, while ``make equiv`` proves the final netlist equal to the RTL at every output with registers not
-  paired. These modules are now listed under ``[[retimed]]``; a re-run of the check had not finished when this
-  record was written.
+  paired. With these modules listed under ``[[retimed]]`` the check alone (``--only rtl``) passes on the same
+  layout, 2,495 of its 57,844 compare points resting on 20,000 random cycles.
 * ir: 4.87% on VDD at an SRAM and 4.31% on VSS, against 3%, with one feed point a bump. The feed points in the
   configuration were found to be those of an earlier outline. With the points of this outline, five along the
   M9 strap under each 16 um pad, a re-run (``--only power,ir``) gave 4.87% on VDD and 6.42% on VSS: the drop is

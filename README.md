@@ -69,10 +69,11 @@ the RTL.
 
 Open:
 
-- rtl: 1,132 registers of the ingress, descriptor queues, reorder buffers and windows have next states that
-  differ from the RTL one by one, while the equivalence check of the final netlist proves every output equal
-  with registers not paired. They are now listed under `[[retimed]]`; the re-run of this check with that entry
-  had not finished when this was written.
+- rtl failed in the whole run: 1,132 registers of the ingress, descriptor queues, reorder buffers and windows
+  have next states that differ from the RTL one by one, while the equivalence check of the final netlist proves
+  every output equal with registers not paired. They are now listed under `[[retimed]]`, and the re-run of this
+  check alone (`--only rtl`, same layout) passes, with 2,495 of 57,844 compare points resting on 20,000 random
+  cycles rather than a proof. A whole run with that entry is still to come.
 - ir: static drop 4.87% on VDD and 6.42% on VSS against 3%, with feed points under each assumed bump. The top
   grid has one 1.6 um strap per net every 50 um on M8 and M9; a denser top grid is the next step.
 - gatesim: from the all-ones and one random start, every bench run fails at cycle 0 on a read return that the
