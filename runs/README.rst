@@ -29,3 +29,5 @@ Records:
 * ``trial_12.rst``: placement at 12 window entries with the AXI4-Lite ready fix.
 * ``route_12.rst``: first pass through the clock tree, routing and GDS.
 * ``freeze_12.rst``: the routed passes of the frozen RTL, the lane ECO, and the whole sign-off run.
+
+``signoff.csv`` holds the figures of the whole sign-off run of ``freeze_12``, written by ``signoff run --record``.

@@ -85,9 +85,10 @@ at the smallest window (pending row ``cell_count``).
 Sign-off
 ========
 
-The whole sign-off run on the layout of commit 5d6828a (``signoff run signoff/dmc.toml -j 4 --record``) is
-excerpted in ``freeze_12/signoff.txt``. Slack passed in func and shift at SS, TT and FF, and electrical,
-routing, LVS, equivalence, crossings, grid, macros and power passed. Three checks failed:
+The whole sign-off run on the layout of commit 5d6828a (``signoff run signoff/dmc.toml -j 4 --record``, about
+1 hour 50 minutes) is excerpted in ``freeze_12/signoff.txt``; its figures are in ``signoff.csv``, written by that run.
+It ended SIGNOFF FAIL with 20 checks passed: slack in func and shift at SS, TT and FF, electrical, routing, DRC,
+LVS, equivalence, crossings, grid, macros, power, bench, coverage and mutants among them. These failed:
 
 * rtl: 1,132 registers of the ingress, descriptor queues, reorder buffers and windows differ from the RTL one
   by one, while ``make equiv`` proves the final netlist equal to the RTL at every output with registers not
@@ -100,6 +101,7 @@ routing, LVS, equivalence, crossings, grid, macros and power passed. Three check
   frozen core.
 * gatesim: every run fails at cycle 0 from the all-ones start and from random seed 2, on a read return that
   the read-return valid shows from its power-up value before the core reset reaches its register.
+* goals: the longest streaming column gap of the workload run is 4 cycles against 2.
+* clocks, sdc, constrained and exceptions ended in a time-out of their shared timing audit after 60 minutes.
 
-drc, clocks, mutants, sdc, constrained, exceptions, goals, faults, levels and record had not finished when this
-record was written; their verdicts on this layout are unknown.
+Every miss stands in the pending list with its figure and cause.

@@ -39,9 +39,13 @@ step reset_bad make reset-x-selftest
 # Flow at full size to GDS; a stage fails on any router violation
 step flow      make final
 
+# Constraints and taps on the placed layout. On the routed block the same
+# constraint audit runs for over an hour, so CI takes it here.
+step early     signoff run signoff/dmc.toml --early build/dmc/3_place.def --out build/ci/early
+
 # Layout checks of sign-off on the routed block: placement, macros, supply
-# nets, routing, constraints and slack, with the pending list applied
-step layout    signoff run signoff/dmc.toml --only placement,macros,grid,routing,constrained,sdc,slack --out build/ci/layout
+# nets, routing and slack, with the pending list applied
+step layout    signoff run signoff/dmc.toml --only placement,macros,grid,routing,slack --out build/ci/layout
 
 # Floorplan and scan targets, and the check's own bad input
 step floorplan make check-floorplan

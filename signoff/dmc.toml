@@ -5,6 +5,9 @@
 include = "signoff/dmc.limits.toml"
 design  = "design.json"
 
+# The clock audit of the flat block did not finish in the default hour
+patience = 3
+
 [files]
 synth = "build/dmc/synth/dmc.v"
 def   = "build/dmc/final/dmc.def"

@@ -5,8 +5,9 @@ channels from a streaming and a critical request port, lays each channel's time 
 bank-interleaved streaming slots, closed-page critical slots and refresh slots, and drives the PHY through
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros. The block is **not signed off**: it reaches GDS with no router
-violation and passes timing, electrical and layout sign-off in both modes at both corners, while static IR drop,
-gate-level simulation and the register-level RTL comparison are open (below, and in `signoff/pending`).
+violation and passes slack, electrical, DRC, LVS, routing and equivalence sign-off in both modes at every corner,
+while static IR drop, gate-level simulation, one bench goal and the checks whose timing audit timed out are open
+(below, and in `signoff/pending`).
 
 ![Routed layout](doc/layout.png)
 
@@ -34,12 +35,12 @@ from the whole `signoff run` on that layout.
 | Outline | 1.6:1, 62% utilization | core 299.484 x 187.110 um, die 301.644 x 189.270 um, 62.0% | met |
 | Signals on M1 to M7 | M1 to M7 | signals on M2 to M7, grid to M9 | met |
 | Router DRC | none | 0 after detailed routing and after the lane ECO | met |
-| Critical read latency | 8 cycles | 5 cycles | met (bench) |
-| Streaming column gap | 2 cycles | 2 cycles | met (bench) |
-| Write column gap, both channels writing | 2 cycles | 2 cycles | met (bench) |
+| Critical read latency | 8 cycles | 5 cycles (sign-off bench run) | met |
+| Write column gap, both channels writing | 2 cycles | 2 cycles (sign-off bench run) | met |
 | Coverage | 90% lines and branches | sign-off coverage passes (100% lines, 99.7% branches at commit b8c448a) | met |
 | Static IR drop | 3% | VDD 4.87%, VSS 6.42% | open |
-| Sign-off | SIGNOFF PASS | whole run: 19 checks pass; rtl, ir and gatesim fail; see below | open |
+| Streaming column gap | 2 cycles | 4 cycles (sign-off bench run, 3,200 column commands) | open |
+| Sign-off | SIGNOFF PASS | whole run SIGNOFF FAIL: 20 checks pass, 8 fail; see below | open |
 
 Open items, each with its figure and cause, are listed in `signoff/pending`. The run table is in
 `runs/README.rst`.
@@ -48,7 +49,7 @@ Open items, each with its figure and cause, are listed in `signoff/pending`. The
 
 Closed: the specification and its review table, the two protocol models, the RTL of every unit at full size,
 frozen at commit 58c2f32, the self-checking testbench (twelve runs, passing in Verilator and in four states, with
-no surviving mutant in the last finished mutant run), the constraints of both modes, the frozen floorplan, power grid, 16
+the mutant check passing), the constraints of both modes, the frozen floorplan, power grid, 16
 scan chains (shifted through in simulation of the final netlist), designed clock trees with matched TX lane
 leaves, routing and the lane ECO with no router violation, GDS, the hand-off views, and the project's own
 checks (layout figures, reset check, floorplan check, each with a bad input that fails).
@@ -58,10 +59,10 @@ gave these verdicts:
 
 | Verdict | Checks |
 |---|---|
-| PASS | lock, design, bench, coverage, size, equiv, structure, crossings, placement, macros, grid, routing, lvs, power, corners, parasitics, slack, electrical |
-| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules) |
-| FAIL | rtl, ir, gatesim |
-| not finished when this was written | drc, clocks, mutants, sdc, constrained, exceptions, goals, faults, levels, record |
+| PASS | lock, design, bench, coverage, mutants, size, equiv, structure, crossings, placement, macros, grid, routing, drc, lvs, power, corners, parasitics, slack, electrical |
+| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed), record (figures written to `runs/signoff.csv`, nothing to compare yet) |
+| FAIL | rtl, ir, gatesim, goals |
+| ERROR (time-out) | clocks, sdc, constrained, exceptions: their shared timing audit had not finished after 60 minutes |
 
 The TX lanes close at both corners (worst window slack +0.6 ps at SS), the shift-mode hold from the scan inputs
 and the port buffers, open at the last release, are closed, and the PREA-after-REFA weakness is fixed in
@@ -84,7 +85,11 @@ Open:
 - the locked limits plan 170,000 cells, twice the specification's figure (pending row `locked_cell_limit`).
 - a refresh slot that starts within TIMING_RFC + TIMING_RP of the previous REFA issues no REFA and reports
   nothing; the specification's template rules (section 4.6) leave the spacing to software.
-- the sign-off checks that had not finished (table above) have no verdict on this layout.
+- goals: the sign-off bench run measures a longest streaming column gap of 4 cycles against the goal of 2 (it
+  was 2 at commit b8c448a, before the PRE timer change at REFA); the cause is not yet traced.
+- clocks, sdc, constrained and exceptions have no verdict on the routed block: the timing audit that they share
+  timed out after 60 minutes. The early run on the placed DEF, which CI runs, judges sdc, constrained and
+  exceptions; `patience = 3` is set for the next whole run.
 
 ## Building
 
