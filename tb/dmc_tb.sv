@@ -271,8 +271,16 @@ module dmc_tb;
         endcase
     endfunction
 
+    // While core_rst_n is low the host takes no beat: rr_valid is a flop with a synchronous reset, so it keeps
+    // its power-up value until the synchronized reset reaches it (check_ports holds it low from the third edge),
+    // and a reset may withdraw a beat that was on offer.
     function automatic void read_return_step();
         logic [271:0] now_beat = {rr_data, rr_id, rr_class, rr_last, rr_err};
+        if (core_rst_n !== 1'b1) begin
+            rr_ready = 0;
+            rr_hold  = 0;
+            return;
+        end
         if (rr_hold && (rr_valid !== 1'b1 || now_beat !== rr_held))
             fail("read-return beat changed or withdrawn before it was taken");
         rr_ready = rr_stalls ? stall_pattern() : $urandom_range(99) < rr_ready_percent;
