@@ -207,6 +207,7 @@ package dmc_ref_pkg;
         longint       serial;
         longint       accept_cycle;
         longint       ready_cycle;    // write: cycle its last beat was taken
+        longint       room_cycle = -1; // read: first cycle its bursts fit in the reorder slots
         int           issued_count;
         int           beats_taken;
         dmc_burst     burst [$];

@@ -215,6 +215,23 @@ module dmc_dram_model
     // the window, so a gap is never blamed on an entry the window cannot hold.
     localparam int WINDOW_STREAM = 8;
 
+    // A streaming read waits at its port until its bursts fit beside the
+    // unreturned bursts of older reads in the 64 reorder slots of its channel
+    // and class (DMC specification, section 5), so it is taken as held only
+    // from 8 cycles after that point. Slots free in order as bursts return.
+    localparam int ROB_SLOTS = 64;
+
+    function automatic void reorder_room_step(longint t);
+        int used = 0;
+        for (int k = 0; k < model.return_desc[CHANNEL][0].size(); k++) begin
+            dmc_desc d = model.return_desc[CHANNEL][0][k];
+            used++;
+            if (used > ROB_SLOTS) break;
+            if (k + 1 == model.return_desc[CHANNEL][0].size() || model.return_desc[CHANNEL][0][k + 1] != d)
+                if (d.room_cycle < 0) d.room_cycle = t;
+        end
+    endfunction
+
     function automatic bit row_hit_ready(longint t);
         int     seen = 0;
         slot_t  slot;
@@ -228,6 +245,7 @@ module dmc_dram_model
             if (seen++ >= WINDOW_STREAM) break;
             if (d.accept_cycle > t - 8) continue;
             if (d.write && (d.ready_cycle < 0 || d.ready_cycle > t - 8)) continue;
+            if (!d.write && (d.room_cycle < 0 || d.room_cycle > t - 8)) continue;
             if (!slot.banks[d.bank] || !bank_open[d.bank] || open_row[d.bank] != d.row) continue;
             if (t - act_time[d.bank] < timing[T_RCD]) continue;
             if (t - last_col_group[d.bank[3:2]] < timing[T_CCDL]) continue;
@@ -539,6 +557,7 @@ module dmc_dram_model
 
             slots_advance(t);
             check_refresh(t);
+            reorder_room_step(t);
             ready = row_hit_ready(t);
 
             if (!run && t - run_changed[CHANNEL] > 8 && ca !== 16'h0000)
