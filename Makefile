@@ -105,7 +105,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.key
 	@mkdir -p $(LOGS_DIR)
 	NETLIST=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC_FILE)) \
 	    $(RUN_LAYOUT) flow/floorplan.tcl > $(LOGS_DIR)/2_floorplan.log 2>&1 || { tail -20 $(LOGS_DIR)/2_floorplan.log; exit 1; }
-	@grep -E "^(floorplan|scan swap):" $(LOGS_DIR)/2_floorplan.log
+	@grep -E "^(floorplan|scan swap|bump sites):" $(LOGS_DIR)/2_floorplan.log
 
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.key

@@ -44,27 +44,41 @@ proc nearest {value centres} {
     return $best
 }
 
+# A site inside the core must have the M8 and M9 straps of its net crossing
+# at it. A site just outside the core whose pad still reaches over it, as the
+# north row of VSS bumps does on this outline, lands on the M9 strap under it,
+# and only the part of the pad over the core feeds it.
 set feed_lines {}
 foreach {net shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2.0}]] {
     set columns [strap_centres $net M9]
     set rows    [strap_centres $net M8]
     set points {}
+    set sites  0
     for {set x [expr {$box_x0 + $bump_offset + $shift}]} {$x < $box_x1} {set x [expr {$x + $bump_pitch}]} {
-        for {set y [expr {$box_y0 + $bump_offset + $shift}]} {$y < $box_y1} {set y [expr {$y + $bump_pitch}]} {
+        for {set y [expr {$box_y0 + $bump_offset + $shift}]} {$y - $pad_size / 2.0 < $box_y1} {set y [expr {$y + $bump_pitch}]} {
             set strap_x [nearest $x $columns]
-            set strap_y [nearest $y $rows]
-            if {abs($strap_x - $x) > $top_width || abs($strap_y - $y) > $top_width} {
-                error [format "no %s strap crossing at the bump site %.2f %.2f" $net $x $y]
+            if {abs($strap_x - $x) > $top_width} {
+                error [format "no %s M9 strap under the bump site %.2f %.2f" $net $x $y]
             }
+            if {$y < $box_y1} {
+                set strap_y [nearest $y $rows]
+                if {abs($strap_y - $y) > $top_width} {
+                    error [format "no %s strap crossing at the bump site %.2f %.2f" $net $x $y]
+                }
+            } else {
+                set strap_y $y
+            }
+            incr sites
 
             # The M9 straps run north to south, so the pad covers a length of one
             for {set offset [expr {-$pad_size / 2.0}]} {$offset <= $pad_size / 2.0} {set offset [expr {$offset + $pad_step}]} {
                 set point_y [expr {$strap_y + $offset}]
-                if {$point_y > $die_y0 && $point_y < $die_y1} {
+                if {$point_y > $box_y0 && $point_y < $box_y1} {
                     lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
                 }
             }
         }
     }
+    puts [format "bump sites: %s %d sites, %d feed points" $net $sites [llength $points]]
     lappend feed_lines "sources.$net = \[[join $points {, }]\]"
 }

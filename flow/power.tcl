@@ -28,11 +28,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------
 
 # Assumed bumps on a 50 um grid over the block, VSS offset from VDD by half a
-# pitch both ways. The first VDD bump sits a quarter pitch into the core, so
-# the M8 and M9 straps of each net run every full pitch and alternate with
-# the other net every half pitch, passing through every bump.
+# pitch both ways. The first VDD bump sits a quarter pitch into the core.
+# M8 and M9 carry no signals, so each net has a 2 um strap (the layers' widest)
+# every fifth of the bump pitch, the two nets alternating every tenth; the
+# straps of each net pass through its bumps. A bump's current then spreads
+# over a mesh on both top layers instead of one strap pair per 50 um, and M7
+# carries it at most half a top pitch.
 set bump_offset      [expr {$bump_pitch / 4.0}]
-set top_width        1.6
+set top_width        2.0
+set top_pitch        [expr {$bump_pitch / 5.0}]
+set top_offset       [expr {fmod($bump_offset, $top_pitch) - $top_width / 2.0}]
 
 # ----------------------------------------------------------------------
 # Core grid
@@ -44,10 +49,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$bump_pitch / 2.0 - $top_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_offset - $top_width / 2.0}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$bump_pitch / 2.0 - $top_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_offset - $top_width / 2.0}] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$top_pitch / 2.0 - $top_width}] \
+    -pitch $top_pitch -offset $top_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$top_pitch / 2.0 - $top_width}] \
+    -pitch $top_pitch -offset $top_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
