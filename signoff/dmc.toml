@@ -123,8 +123,9 @@ reason    = "synthesis re-encodes these registers, whose next states then differ
 
 # Feed points under the assumed bumps, 50 um apart for each rail with VSS
 # offset by half a pitch: five points 4 um apart along the M9 strap under
-# each 16 um pad. Written by flow/bump_sites.tcl into
-# build/dmc/power_sources.toml at the floorplan, and copied here.
+# each 16 um pad, and for the north row of VSS bumps, whose pads reach 7.6 um
+# over the core, the two points over the core. Written by flow/bump_sites.tcl
+# into build/dmc/power_sources.toml at the floorplan, and copied here.
 [power]
-sources.VDD = [["M9", 12.780, 4.780], ["M9", 12.780, 8.780], ["M9", 12.780, 12.780], ["M9", 12.780, 16.780], ["M9", 12.780, 20.780], ["M9", 12.780, 54.780], ["M9", 12.780, 58.780], ["M9", 12.780, 62.780], ["M9", 12.780, 66.780], ["M9", 12.780, 70.780], ["M9", 12.780, 104.780], ["M9", 12.780, 108.780], ["M9", 12.780, 112.780], ["M9", 12.780, 116.780], ["M9", 12.780, 120.780], ["M9", 12.780, 154.780], ["M9", 12.780, 158.780], ["M9", 12.780, 162.780], ["M9", 12.780, 166.780], ["M9", 12.780, 170.780], ["M9", 62.780, 4.780], ["M9", 62.780, 8.780], ["M9", 62.780, 12.780], ["M9", 62.780, 16.780], ["M9", 62.780, 20.780], ["M9", 62.780, 54.780], ["M9", 62.780, 58.780], ["M9", 62.780, 62.780], ["M9", 62.780, 66.780], ["M9", 62.780, 70.780], ["M9", 62.780, 104.780], ["M9", 62.780, 108.780], ["M9", 62.780, 112.780], ["M9", 62.780, 116.780], ["M9", 62.780, 120.780], ["M9", 62.780, 154.780], ["M9", 62.780, 158.780], ["M9", 62.780, 162.780], ["M9", 62.780, 166.780], ["M9", 62.780, 170.780], ["M9", 112.780, 4.780], ["M9", 112.780, 8.780], ["M9", 112.780, 12.780], ["M9", 112.780, 16.780], ["M9", 112.780, 20.780], ["M9", 112.780, 54.780], ["M9", 112.780, 58.780], ["M9", 112.780, 62.780], ["M9", 112.780, 66.780], ["M9", 112.780, 70.780], ["M9", 112.780, 104.780], ["M9", 112.780, 108.780], ["M9", 112.780, 112.780], ["M9", 112.780, 116.780], ["M9", 112.780, 120.780], ["M9", 112.780, 154.780], ["M9", 112.780, 158.780], ["M9", 112.780, 162.780], ["M9", 112.780, 166.780], ["M9", 112.780, 170.780], ["M9", 162.780, 4.780], ["M9", 162.780, 8.780], ["M9", 162.780, 12.780], ["M9", 162.780, 16.780], ["M9", 162.780, 20.780], ["M9", 162.780, 54.780], ["M9", 162.780, 58.780], ["M9", 162.780, 62.780], ["M9", 162.780, 66.780], ["M9", 162.780, 70.780], ["M9", 162.780, 104.780], ["M9", 162.780, 108.780], ["M9", 162.780, 112.780], ["M9", 162.780, 116.780], ["M9", 162.780, 120.780], ["M9", 162.780, 154.780], ["M9", 162.780, 158.780], ["M9", 162.780, 162.780], ["M9", 162.780, 166.780], ["M9", 162.780, 170.780], ["M9", 212.780, 4.780], ["M9", 212.780, 8.780], ["M9", 212.780, 12.780], ["M9", 212.780, 16.780], ["M9", 212.780, 20.780], ["M9", 212.780, 54.780], ["M9", 212.780, 58.780], ["M9", 212.780, 62.780], ["M9", 212.780, 66.780], ["M9", 212.780, 70.780], ["M9", 212.780, 104.780], ["M9", 212.780, 108.780], ["M9", 212.780, 112.780], ["M9", 212.780, 116.780], ["M9", 212.780, 120.780], ["M9", 212.780, 154.780], ["M9", 212.780, 158.780], ["M9", 212.780, 162.780], ["M9", 212.780, 166.780], ["M9", 212.780, 170.780], ["M9", 262.780, 4.780], ["M9", 262.780, 8.780], ["M9", 262.780, 12.780], ["M9", 262.780, 16.780], ["M9", 262.780, 20.780], ["M9", 262.780, 54.780], ["M9", 262.780, 58.780], ["M9", 262.780, 62.780], ["M9", 262.780, 66.780], ["M9", 262.780, 70.780], ["M9", 262.780, 104.780], ["M9", 262.780, 108.780], ["M9", 262.780, 112.780], ["M9", 262.780, 116.780], ["M9", 262.780, 120.780], ["M9", 262.780, 154.780], ["M9", 262.780, 158.780], ["M9", 262.780, 162.780], ["M9", 262.780, 166.780], ["M9", 262.780, 170.780]]
-sources.VSS = [["M9", 37.780, 29.780], ["M9", 37.780, 33.780], ["M9", 37.780, 37.780], ["M9", 37.780, 41.780], ["M9", 37.780, 45.780], ["M9", 37.780, 79.780], ["M9", 37.780, 83.780], ["M9", 37.780, 87.780], ["M9", 37.780, 91.780], ["M9", 37.780, 95.780], ["M9", 37.780, 129.780], ["M9", 37.780, 133.780], ["M9", 37.780, 137.780], ["M9", 37.780, 141.780], ["M9", 37.780, 145.780], ["M9", 87.780, 29.780], ["M9", 87.780, 33.780], ["M9", 87.780, 37.780], ["M9", 87.780, 41.780], ["M9", 87.780, 45.780], ["M9", 87.780, 79.780], ["M9", 87.780, 83.780], ["M9", 87.780, 87.780], ["M9", 87.780, 91.780], ["M9", 87.780, 95.780], ["M9", 87.780, 129.780], ["M9", 87.780, 133.780], ["M9", 87.780, 137.780], ["M9", 87.780, 141.780], ["M9", 87.780, 145.780], ["M9", 137.780, 29.780], ["M9", 137.780, 33.780], ["M9", 137.780, 37.780], ["M9", 137.780, 41.780], ["M9", 137.780, 45.780], ["M9", 137.780, 79.780], ["M9", 137.780, 83.780], ["M9", 137.780, 87.780], ["M9", 137.780, 91.780], ["M9", 137.780, 95.780], ["M9", 137.780, 129.780], ["M9", 137.780, 133.780], ["M9", 137.780, 137.780], ["M9", 137.780, 141.780], ["M9", 137.780, 145.780], ["M9", 187.780, 29.780], ["M9", 187.780, 33.780], ["M9", 187.780, 37.780], ["M9", 187.780, 41.780], ["M9", 187.780, 45.780], ["M9", 187.780, 79.780], ["M9", 187.780, 83.780], ["M9", 187.780, 87.780], ["M9", 187.780, 91.780], ["M9", 187.780, 95.780], ["M9", 187.780, 129.780], ["M9", 187.780, 133.780], ["M9", 187.780, 137.780], ["M9", 187.780, 141.780], ["M9", 187.780, 145.780], ["M9", 237.780, 29.780], ["M9", 237.780, 33.780], ["M9", 237.780, 37.780], ["M9", 237.780, 41.780], ["M9", 237.780, 45.780], ["M9", 237.780, 79.780], ["M9", 237.780, 83.780], ["M9", 237.780, 87.780], ["M9", 237.780, 91.780], ["M9", 237.780, 95.780], ["M9", 237.780, 129.780], ["M9", 237.780, 133.780], ["M9", 237.780, 137.780], ["M9", 237.780, 141.780], ["M9", 237.780, 145.780], ["M9", 287.780, 29.780], ["M9", 287.780, 33.780], ["M9", 287.780, 37.780], ["M9", 287.780, 41.780], ["M9", 287.780, 45.780], ["M9", 287.780, 79.780], ["M9", 287.780, 83.780], ["M9", 287.780, 87.780], ["M9", 287.780, 91.780], ["M9", 287.780, 95.780], ["M9", 287.780, 129.780], ["M9", 287.780, 133.780], ["M9", 287.780, 137.780], ["M9", 287.780, 141.780], ["M9", 287.780, 145.780]]
+sources.VDD = [["M9", 12.580, 4.580], ["M9", 12.580, 8.580], ["M9", 12.580, 12.580], ["M9", 12.580, 16.580], ["M9", 12.580, 20.580], ["M9", 12.580, 54.580], ["M9", 12.580, 58.580], ["M9", 12.580, 62.580], ["M9", 12.580, 66.580], ["M9", 12.580, 70.580], ["M9", 12.580, 104.580], ["M9", 12.580, 108.580], ["M9", 12.580, 112.580], ["M9", 12.580, 116.580], ["M9", 12.580, 120.580], ["M9", 12.580, 154.580], ["M9", 12.580, 158.580], ["M9", 12.580, 162.580], ["M9", 12.580, 166.580], ["M9", 12.580, 170.580], ["M9", 62.580, 4.580], ["M9", 62.580, 8.580], ["M9", 62.580, 12.580], ["M9", 62.580, 16.580], ["M9", 62.580, 20.580], ["M9", 62.580, 54.580], ["M9", 62.580, 58.580], ["M9", 62.580, 62.580], ["M9", 62.580, 66.580], ["M9", 62.580, 70.580], ["M9", 62.580, 104.580], ["M9", 62.580, 108.580], ["M9", 62.580, 112.580], ["M9", 62.580, 116.580], ["M9", 62.580, 120.580], ["M9", 62.580, 154.580], ["M9", 62.580, 158.580], ["M9", 62.580, 162.580], ["M9", 62.580, 166.580], ["M9", 62.580, 170.580], ["M9", 112.580, 4.580], ["M9", 112.580, 8.580], ["M9", 112.580, 12.580], ["M9", 112.580, 16.580], ["M9", 112.580, 20.580], ["M9", 112.580, 54.580], ["M9", 112.580, 58.580], ["M9", 112.580, 62.580], ["M9", 112.580, 66.580], ["M9", 112.580, 70.580], ["M9", 112.580, 104.580], ["M9", 112.580, 108.580], ["M9", 112.580, 112.580], ["M9", 112.580, 116.580], ["M9", 112.580, 120.580], ["M9", 112.580, 154.580], ["M9", 112.580, 158.580], ["M9", 112.580, 162.580], ["M9", 112.580, 166.580], ["M9", 112.580, 170.580], ["M9", 162.580, 4.580], ["M9", 162.580, 8.580], ["M9", 162.580, 12.580], ["M9", 162.580, 16.580], ["M9", 162.580, 20.580], ["M9", 162.580, 54.580], ["M9", 162.580, 58.580], ["M9", 162.580, 62.580], ["M9", 162.580, 66.580], ["M9", 162.580, 70.580], ["M9", 162.580, 104.580], ["M9", 162.580, 108.580], ["M9", 162.580, 112.580], ["M9", 162.580, 116.580], ["M9", 162.580, 120.580], ["M9", 162.580, 154.580], ["M9", 162.580, 158.580], ["M9", 162.580, 162.580], ["M9", 162.580, 166.580], ["M9", 162.580, 170.580], ["M9", 212.580, 4.580], ["M9", 212.580, 8.580], ["M9", 212.580, 12.580], ["M9", 212.580, 16.580], ["M9", 212.580, 20.580], ["M9", 212.580, 54.580], ["M9", 212.580, 58.580], ["M9", 212.580, 62.580], ["M9", 212.580, 66.580], ["M9", 212.580, 70.580], ["M9", 212.580, 104.580], ["M9", 212.580, 108.580], ["M9", 212.580, 112.580], ["M9", 212.580, 116.580], ["M9", 212.580, 120.580], ["M9", 212.580, 154.580], ["M9", 212.580, 158.580], ["M9", 212.580, 162.580], ["M9", 212.580, 166.580], ["M9", 212.580, 170.580], ["M9", 262.580, 4.580], ["M9", 262.580, 8.580], ["M9", 262.580, 12.580], ["M9", 262.580, 16.580], ["M9", 262.580, 20.580], ["M9", 262.580, 54.580], ["M9", 262.580, 58.580], ["M9", 262.580, 62.580], ["M9", 262.580, 66.580], ["M9", 262.580, 70.580], ["M9", 262.580, 104.580], ["M9", 262.580, 108.580], ["M9", 262.580, 112.580], ["M9", 262.580, 116.580], ["M9", 262.580, 120.580], ["M9", 262.580, 154.580], ["M9", 262.580, 158.580], ["M9", 262.580, 162.580], ["M9", 262.580, 166.580], ["M9", 262.580, 170.580]]
+sources.VSS = [["M9", 37.580, 29.580], ["M9", 37.580, 33.580], ["M9", 37.580, 37.580], ["M9", 37.580, 41.580], ["M9", 37.580, 45.580], ["M9", 37.580, 79.580], ["M9", 37.580, 83.580], ["M9", 37.580, 87.580], ["M9", 37.580, 91.580], ["M9", 37.580, 95.580], ["M9", 37.580, 129.580], ["M9", 37.580, 133.580], ["M9", 37.580, 137.580], ["M9", 37.580, 141.580], ["M9", 37.580, 145.580], ["M9", 37.580, 180.580], ["M9", 37.580, 184.580], ["M9", 87.580, 29.580], ["M9", 87.580, 33.580], ["M9", 87.580, 37.580], ["M9", 87.580, 41.580], ["M9", 87.580, 45.580], ["M9", 87.580, 79.580], ["M9", 87.580, 83.580], ["M9", 87.580, 87.580], ["M9", 87.580, 91.580], ["M9", 87.580, 95.580], ["M9", 87.580, 129.580], ["M9", 87.580, 133.580], ["M9", 87.580, 137.580], ["M9", 87.580, 141.580], ["M9", 87.580, 145.580], ["M9", 87.580, 180.580], ["M9", 87.580, 184.580], ["M9", 137.580, 29.580], ["M9", 137.580, 33.580], ["M9", 137.580, 37.580], ["M9", 137.580, 41.580], ["M9", 137.580, 45.580], ["M9", 137.580, 79.580], ["M9", 137.580, 83.580], ["M9", 137.580, 87.580], ["M9", 137.580, 91.580], ["M9", 137.580, 95.580], ["M9", 137.580, 129.580], ["M9", 137.580, 133.580], ["M9", 137.580, 137.580], ["M9", 137.580, 141.580], ["M9", 137.580, 145.580], ["M9", 137.580, 180.580], ["M9", 137.580, 184.580], ["M9", 187.580, 29.580], ["M9", 187.580, 33.580], ["M9", 187.580, 37.580], ["M9", 187.580, 41.580], ["M9", 187.580, 45.580], ["M9", 187.580, 79.580], ["M9", 187.580, 83.580], ["M9", 187.580, 87.580], ["M9", 187.580, 91.580], ["M9", 187.580, 95.580], ["M9", 187.580, 129.580], ["M9", 187.580, 133.580], ["M9", 187.580, 137.580], ["M9", 187.580, 141.580], ["M9", 187.580, 145.580], ["M9", 187.580, 180.580], ["M9", 187.580, 184.580], ["M9", 237.580, 29.580], ["M9", 237.580, 33.580], ["M9", 237.580, 37.580], ["M9", 237.580, 41.580], ["M9", 237.580, 45.580], ["M9", 237.580, 79.580], ["M9", 237.580, 83.580], ["M9", 237.580, 87.580], ["M9", 237.580, 91.580], ["M9", 237.580, 95.580], ["M9", 237.580, 129.580], ["M9", 237.580, 133.580], ["M9", 237.580, 137.580], ["M9", 237.580, 141.580], ["M9", 237.580, 145.580], ["M9", 237.580, 180.580], ["M9", 237.580, 184.580], ["M9", 287.580, 29.580], ["M9", 287.580, 33.580], ["M9", 287.580, 37.580], ["M9", 287.580, 41.580], ["M9", 287.580, 45.580], ["M9", 287.580, 79.580], ["M9", 287.580, 83.580], ["M9", 287.580, 87.580], ["M9", 287.580, 91.580], ["M9", 287.580, 95.580], ["M9", 287.580, 129.580], ["M9", 287.580, 133.580], ["M9", 287.580, 137.580], ["M9", 287.580, 141.580], ["M9", 287.580, 145.580], ["M9", 287.580, 180.580], ["M9", 287.580, 184.580]]
