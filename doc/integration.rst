@@ -44,7 +44,7 @@ South  M5     Read and write lanes, their clocks and ``core_clk``
 West   M4     AXI4-Lite, resets and scan
 =====  =====  ==================================================================
 
-VDD and VSS are pins on the M9 straps at a 50 um pitch, with VSS offset by half a pitch. Every metal layer from
+VDD and VSS are pins on the M9 straps, 2 um wide, one of each rail every 10 um, alternating every 5 um. Every metal layer from
 M1 to M9 is obstructed over the whole block, so no chip wire can cross it.
 
 1.2 Timing models
@@ -109,8 +109,10 @@ of each running read-lane clock for ``core_rst_n``, and 64 cycles of its read-la
 
 The supply grid reaches M9. The block's static IR drop is judged with each SRAM at 3 mW and with VDD and VSS fed
 at assumed bump sites on a 50 um grid per rail over the block, VSS offset by half a pitch; the chip grid must land
-on the M8 and M9 straps at those sites. The chip's own grid drop adds to the block's, so the 3% limit per rail is
-shared between the levels.
+on the M9 straps at those sites. The north row of VSS sites lies 0.4 um beyond the core, and only the part of
+those pads over the core feeds the block. The chip's own grid drop adds to the block's, so the 3% limit per rail
+is shared between the levels: on the layout built from commit aef9b27 the sign-off IR check gives 2.02% on VDD
+and 2.06% on VSS at 174 mW, which leaves about 0.9% of each rail to the chip grid.
 
 6. Test
 =======

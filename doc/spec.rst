@@ -362,8 +362,10 @@ Every macro is flush with the core edge or the south band, and its pin edge face
 has a 1.08 um keep-out. The channel in front of a pin edge is at least 8 um wide, enough for its 64 or 256 data
 pins on M4 and the hold buffers of its inputs; the channels between the reorder column and the write buffers and
 between the write-buffer pairs are at least 14 um and carry soft placement blockages, so the placer does not crowd
-their mouths. Signals route on M1 to M7; the supply grid runs up to M9, where the chip grid lands, with straps on
-M8 and M9 under an assumed bump pattern of 50 um for each rail, VSS offset by half a pitch.
+their mouths. Signals route on M1 to M7; the supply grid runs up to M9, where the chip grid lands. Bumps are
+assumed on a 50 um pattern for each rail, VSS offset by half a pitch. M8 and M9 carry only the grid: each rail
+has a 2 um strap every 10 um on both layers, the rails alternating every 5 um, with a strap of each rail through
+each of its bump sites, so a bump's current spreads over the top mesh before it turns down to M7.
 
 11. Unit interfaces
 ===================
