@@ -85,6 +85,18 @@ to     = ["u_rx_a.rx_burst_data", "u_rx_b.rx_burst_data"]
 reason = "FIFO words, loaded into rx_burst_data only by rd_pop, which follows from the synchronized write pointer (u_rx_X.g_wr_sync), so a word is read at least two core cycles after it was written"
 
 # ----------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------
+
+# The read-lane capture flops sit at their pins on the short branch of each
+# rx tree (port buffer and at most two levels, 62 to 81 ps at SS), while the
+# FIFO write side hangs on the deeper branch, so the domain's mean arrival
+# (about 116 ps at SS) lies 35 to 56 ps after them
+[[timing.offset]]
+name   = ["u_rx_a.capture_*", "u_rx_b.capture_*"]
+reason = "the read lanes are timed from the rx clock edge at the pins (RX lanes in the limits, against the pin), so their capture flops are clocked early on purpose, within the 100 ps insertion and 20 ps spread of the specification, and their port budgets do not count from the mean arrival"
+
+# ----------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------
 
