@@ -284,6 +284,12 @@ The divider flop that enables the ``cfg_clk`` gate takes the asynchronous core r
 every core edge while it is held, so ``cfg_clk`` flops see edges during reset. The gate's test enable is
 ``scan_en``. The read-lane clocks are asynchronous to ``core_clk`` and to each other.
 
+Each ``rx_clk`` tree has two branches from its port buffer and no mux. The capture flops of the lane sit at
+their pins, one leaf buffer below the port buffer (within 100 ps at SS, spread within 20 ps a lane), since the
+read lanes are timed from the ``rx_clk`` edge at the pins. The FIFO write side, about 2,050 flops a channel,
+hangs below a buffer of its own with a built tree under it, so the capture flops arrive 35 to 60 ps before the
+mean arrival of their domain at SS; the sign-off configuration lists them as clocked apart for pin timing.
+
 The modes are ``func`` (``scan_mode`` 0, ``scan_en`` 0) and ``shift`` (both 1). In shift, the core and
 ``cfg_clk`` flops form 14 chains clocked by ``scan_clk`` through the root select, and each channel's read-lane
 flops form one chain clocked from its own ``rx_clk`` pin. Synchronizer flops are not on the chains. Scan
