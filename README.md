@@ -8,7 +8,7 @@ flat on ASAP7 at 1.2 GHz with 18 SRAM macros. The block is **not signed off**: i
 violation, and the last whole sign-off run passed 27 checks, among them slack and electrical in both modes at
 every corner, static IR drop, gate-level simulation, DRC, LVS, equivalence and the bench goals. It failed one,
 clocks, on the read-lane capture flops, which are clocked early on purpose for pin timing; they are now listed
-as such, and the result of that check's re-run is below.
+as such in the sign-off configuration (below).
 
 ![Routed layout](doc/layout.png)
 
