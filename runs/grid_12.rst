@@ -99,4 +99,7 @@ The audit that clocks, sdc, constrained and exceptions share, which had timed ou
 ``freeze_12`` layout, finished within the tripled time-out: it searches from each of the 1,345 ports one by
 one, before and after the exceptions, on the routed block with its parasitics.
 
-The clocks check has not yet been run again with the ``[[timing.offset]]`` entry.
+With the ``[[timing.offset]]`` entry (commit a8f59f1) the clocks check run alone on the same layout
+(``signoff run signoff/dmc.toml --only clocks -j 4``, 2 hours 17 minutes, excerpt in
+``grid_12/signoff_clocks.txt``) passes 19 of 19 items, with 290 listed registers not held to the mean
+arrival. A whole run with that entry is still to come.

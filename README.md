@@ -8,7 +8,7 @@ flat on ASAP7 at 1.2 GHz with 18 SRAM macros. The block is **not signed off**: i
 violation, and the last whole sign-off run passed 27 checks, among them slack and electrical in both modes at
 every corner, static IR drop, gate-level simulation, DRC, LVS, equivalence and the bench goals. It failed one,
 clocks, on the read-lane capture flops, which are clocked early on purpose for pin timing; they are now listed
-as such in the sign-off configuration (below).
+as such in the sign-off configuration, and that check alone then passes (below).
 
 ![Routed layout](doc/layout.png)
 
@@ -76,7 +76,8 @@ Open:
   mean arrival of their rx domain, against 41.65 ps (5% of the period). They sit on the short branch of the rx
   tree at their pins, within the 100 ps insertion and 20 ps spread targets, while the FIFO write side hangs
   deeper; the read lanes are timed from the rx clock edge at the pins. The capture flops are now listed under
-  `[[timing.offset]]` with that reason; the clocks check has not yet been run again with that entry.
+  `[[timing.offset]]` with that reason, and the clocks check run again alone with that entry (`--only clocks`,
+  same layout, `runs/grid_12/signoff_clocks.txt`) passes, 19 of 19 items. A whole run with it is still to come.
 - the block is 35% over its planned 85,000 cells at the smallest window: 19,731 of the 114,858 standard cells
   are inverters on the QN-only scan flops and 9,472 are hold buffers (pending row `cell_count`).
 - the locked limits plan 170,000 cells, twice the specification's figure (pending row `locked_cell_limit`).
