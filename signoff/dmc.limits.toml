@@ -113,3 +113,10 @@ min    = 1000
 [[goal]]
 figure = "bench_crit_rd_latency_cycles"
 max    = 8
+
+# Outline fixed at RTL freeze: 1.6:1 at 62% utilization of the frozen RTL's
+# routed cells and macros, die 301.644 x 189.270 um
+[[goal]]
+figure = "die_area_um2"
+min    = 57090
+max    = 57095
