@@ -19,7 +19,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_slang -top $design_top {*}$::env(RTL_FILES)
+# Bits of unpacked arrays are named as sign-off's RTL reader names them: by
+# first index and bit position, counted from the last element (an ascending
+# array [16] puts element 15 at bit 0). With the default naming by element,
+# u_ingress.id_channel[0][0] was bucket 0 in the netlist and bucket 15 in the
+# reader, u_ingress.id_count[k][b][i] had no partner, and the registers that
+# read them were reported as differing (runs/rtl_names.rst)
+read_rtl -arrays bits -top $design_top {*}$::env(RTL_FILES)
 link_design
 
 # Kit cells and synchronizers stay as written. Hierarchical cells carry no
@@ -46,7 +52,9 @@ foreach name [lsort -unique $sync_names] {
         if {$local ne $name || ![get_property $inst is_hierarchical] || $path in $sync_insts} {
             continue
         }
-        set stages [get_cells -quiet -hierarchical [string map {[ \\[ ] \\]} $path].stage*]
+        # The last stage takes the name of the port that it drives
+        set stages [get_cells -quiet -hierarchical -filter {ref_name == register} \
+                        [string map {[ \\[ ] \\]} $path].*]
         if {[llength $stages] == 2} {
             lappend sync_insts $path
             set_dont_touch [list $inst]
@@ -60,6 +68,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # The stages guide the equivalence check and leave the netlist unchanged
 synthesize -effort medium -stages $out_dir/stages
 write_netlist $netlist
+write_register_record $out_dir/registers.tsv
 
 # The layout's scan steps keep these out of the chains
 set file [open $out_dir/sync_instances.txt w]
