@@ -52,7 +52,7 @@ LAYOUT_COMMON     = $(SDC_FILE) constraints/common.sdc flow/settings.tcl flow/se
                     flow/clock_plan.tcl flow/report.tcl
 CTS_INPUTS        = $(BUILD_DIR)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
 GRT_INPUTS        = $(BUILD_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl
-ROUTE_INPUTS      = $(BUILD_DIR)/5_1_grt.odb $(LAYOUT_COMMON) flow/route.tcl
+ROUTE_INPUTS      = $(BUILD_DIR)/5_1_grt.odb $(LAYOUT_COMMON) flow/route.tcl tools/routed_repair.tcl
 ECO_INPUTS        = $(BUILD_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl
 FINAL_INPUTS      = $(BUILD_DIR)/5_3_eco.odb flow/settings.tcl flow/final.tcl flow/gds_merge.py flow/image.tcl
 
@@ -147,6 +147,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key
 	    $(RUN_LAYOUT) flow/route.tcl > $(LOGS_DIR)/5_2_route.log 2>&1 || { tail -20 $(LOGS_DIR)/5_2_route.log; exit 1; }
 	@cat $(REPORTS_DIR)/5_route_summary.rpt
 	$(call router_clean,$(REPORTS_DIR)/5_2_route_drc.rpt)
+	$(call router_clean,$(REPORTS_DIR)/5_2_repair_drc.rpt)
 
 # Lane bits centred on the routed wires, the last change to the layout
 eco: $(BUILD_DIR)/5_3_eco.odb

@@ -97,6 +97,21 @@ if {$::env(ROUTE_STEP) eq "global"} {
         -verbose 1
 
     # ------------------------------------------------------------------
+    # Repair on extracted wires
+    # ------------------------------------------------------------------
+
+    # Detailed routes can move a core path by tens of ps from its global
+    # route, and a hold cell put in for FF can then cost the same end its
+    # setup at SS. Both corners are repaired together on the extracted
+    # wires, and the touched nets are routed again. The lane windows stay
+    # with the lane ECO.
+    set_false_path -to [get_ports tx_*]
+    set routed_setup_margin 3.0
+    set routed_hold_margin  3.0
+    set routed_drc_report   $reports_dir/5_2_repair_drc.rpt
+    source $::env(ROUTED_REPAIR_SCRIPT)
+
+    # ------------------------------------------------------------------
     # Fill
     # ------------------------------------------------------------------
 
