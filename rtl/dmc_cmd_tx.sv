@@ -119,9 +119,9 @@ module dmc_cmd_tx
     // WL - 3 cycles after the command. Its data returns 2 or 3 cycles
     // later, and the first beat enters the lane flops 3 cycles after the
     // request, so it reaches the pins WL cycles after the command.
-    logic                    cmd_write;
-    logic [DELAY_STAGES-1:0] delay_valid;
-    logic [WSLOT_BITS-1:0]   delay_slot [DELAY_STAGES];
+    logic                                    cmd_write;
+    logic [DELAY_STAGES-1:0]                 delay_valid;
+    logic [DELAY_STAGES-1:0][WSLOT_BITS-1:0] delay_slot;
 
     assign cmd_write = cmd_op == OP_WR || cmd_op == OP_WRA;
 
