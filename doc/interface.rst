@@ -217,10 +217,13 @@ No port accepts a transfer while the logic behind it is in reset. A core reset d
 data burst held in the block, and no read accepted before it returns. The readies drop as soon as
 ``core_rst_n`` asserts. The valids (``rr_valid``, ``axi_bvalid``, ``axi_rvalid``) come from flops with a
 synchronous reset: they hold their power-up value until the first edge of their clock in the core reset, and are
-low after it; a host takes no transfer while ``core_rst_n`` is low. A read-lane reset of channel X completes
-every read of channel X that has issued to the DRAM and not yet returned, with ``rr_err`` set and zero data;
-reads that have not issued wait until the reset has ended. Writes continue. Minimum reset lengths are in the
-DMC specification, section 9.
+low after it; a host takes no transfer while ``core_rst_n`` is low. A configuration access that the port has
+taken but not answered when ``core_rst_n`` asserts gets no response. The configuration port takes new accesses
+within 8 core cycles of the release, and its read-write registers read their reset values (section 5).
+
+A read-lane reset of channel X completes every read of channel X that has issued to the DRAM and not yet
+returned, with ``rr_err`` set and zero data; reads that have not issued wait until the reset has ended. Writes
+continue. Minimum reset lengths are in the DMC specification, section 9.
 
 5. Registers
 ============

@@ -94,6 +94,9 @@ package dmc_ref_pkg;
     bit     measure_gap = 0;
     int     refresh_slots_seen [2] = '{0, 0};
 
+    // Bank of the streaming descriptor on offer at the request port, [channel], -1 for none
+    int     stream_offer_bank [2] = '{-1, -1};
+
     // Run state as software sees it, with the cycle of its last change
     bit     run_state [2]     = '{0, 0};
     longint run_changed [2]   = '{0, 0};

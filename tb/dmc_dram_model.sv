@@ -76,6 +76,9 @@ module dmc_dram_model
     longint      prea_in_rfc = 0;
     longint      max_gap = 0;
     longint      gaps_counted = 0;
+    longint      max_gap_all = 0;
+    longint      max_gap_all_cycle = -1;
+    longint      gaps_all_counted = 0;
 
     initial begin
         for (int b = 0; b < 16; b++) begin
@@ -265,6 +268,19 @@ module dmc_dram_model
     longint gap_prev_col = LONG_AGO;
     longint gap_prev_serial = -1;
     bit     gap_ready_all = 0;
+    bit     gap_work_all = 0;
+
+    // Streaming work of the channel for the slot's banks, offered at the
+    // request port or accepted with bursts left, without the held rule
+    function automatic bit stream_work();
+        slot_t slot;
+        if (!slot_is(KIND_STREAM)) return 0;
+        slot = current_slot();
+        if (stream_offer_bank[CHANNEL] >= 0 && slot.banks[stream_offer_bank[CHANNEL]]) return 1;
+        foreach (model.pending[CHANNEL][i])
+            if (!model.pending[CHANNEL][i].critical && slot.banks[model.pending[CHANNEL][i].bank]) return 1;
+        return 0;
+    endfunction
 
     // ------------------------------------------------------------------
     // Write lanes
@@ -530,6 +546,7 @@ module dmc_dram_model
     always @(negedge core_clk) begin
         automatic longint t = now_cycle;
         automatic bit     ready;
+        automatic bit     work;
         automatic bit     run = run_state[CHANNEL];
 
         if (core_rst_n !== 1'b1) begin
@@ -559,6 +576,7 @@ module dmc_dram_model
             check_refresh(t);
             reorder_room_step(t);
             ready = row_hit_ready(t);
+            work  = stream_work();
 
             if (!run && t - run_changed[CHANNEL] > 8 && ca !== 16'h0000)
                 fail($sformatf("channel %s command %04x while RUN is clear", NAME, ca));
@@ -567,19 +585,30 @@ module dmc_dram_model
 
             if (ca[3:0] inside {OP_RD, OP_RDA, OP_WR, OP_WRA}) begin
                 if (measure_gap && gap_prev_serial == slot_serial && slot_interior(gap_prev_col, KIND_STREAM) &&
-                    slot_interior(t, KIND_STREAM) && gap_ready_all) begin
-                    gaps_counted++;
-                    if (t - gap_prev_col > max_gap) max_gap = t - gap_prev_col;
-                    if (t - gap_prev_col > 2 && gap_report < 10) begin
-                        gap_report++;
-                        $display("channel %s column gap of %0d cycles at %0d", NAME, t - gap_prev_col, t);
+                    slot_interior(t, KIND_STREAM)) begin
+                    if (gap_ready_all) begin
+                        gaps_counted++;
+                        if (t - gap_prev_col > max_gap) max_gap = t - gap_prev_col;
+                        if (t - gap_prev_col > 2 && gap_report < 10) begin
+                            gap_report++;
+                            $display("channel %s column gap of %0d cycles at %0d", NAME, t - gap_prev_col, t);
+                        end
+                    end
+                    if (gap_work_all) begin
+                        gaps_all_counted++;
+                        if (t - gap_prev_col > max_gap_all) begin
+                            max_gap_all       = t - gap_prev_col;
+                            max_gap_all_cycle = t;
+                        end
                     end
                 end
                 gap_prev_col    = t;
                 gap_prev_serial = slot_serial;
                 gap_ready_all   = 1;
-            end else if (t >= gap_prev_col + 2) begin
-                gap_ready_all &= ready;
+                gap_work_all    = 1;
+            end else begin
+                if (t >= gap_prev_col + 2) gap_ready_all &= ready;
+                gap_work_all &= work;
             end
 
             check_write_lanes(t, 1);

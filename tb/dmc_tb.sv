@@ -221,6 +221,8 @@ module dmc_tb;
         if (port == 0) begin
             st_req_valid = req_busy[0];
             st_req_desc  = raw;
+            stream_offer_bank = '{-1, -1};
+            if (req_busy[0]) stream_offer_bank[req_current[0].channel] = req_current[0].bank;
         end else begin
             cr_req_valid = req_busy[1];
             cr_req_desc  = raw;
@@ -308,6 +310,9 @@ module dmc_tb;
                 fail($sformatf("a port is ready in core reset (st %b cr %b wd %b aw %b w %b ar %b)", st_req_ready,
                                cr_req_ready, wd_ready, axi_awready, axi_wready, axi_arready));
             if (reset_seen >= 3 && rr_valid !== 1'b0) fail("read-return valid in core reset");
+            if (reset_seen >= 3 && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+                fail($sformatf("configuration response valid in core reset (bvalid %b rvalid %b)", axi_bvalid,
+                               axi_rvalid));
             if (reset_seen >= 3) checks_on = 1;
             return;
         end
@@ -549,7 +554,7 @@ module dmc_tb;
     dmc_desc first_st;
     dmc_desc first_cr;
 
-    task automatic core_reset(int cycles, bit with_rx = 0);
+    task automatic core_reset(int cycles, bit with_rx = 0, bit cfg_dropped = 0);
         core_rst_n = 0;
         if (with_rx) begin
             rx_rst_a_n = 0;
@@ -581,6 +586,7 @@ module dmc_tb;
             rx_reset_end[1].push_back(now_cycle);
         end
         reset_release = now_cycle;
+        if (cfg_dropped) check_cfg_port_after_reset();
 
         // Configuration access at the first cfg_clk edge after the release
         reg_expect(REG_ID, ID_VALUE, "first access after core reset");
@@ -817,8 +823,13 @@ module dmc_tb;
 
         $display("FIGURE stream_col_gap_cycles %0d", u_dram_a.max_gap > u_dram_b.max_gap ?
                  u_dram_a.max_gap : u_dram_b.max_gap);
+        $display("FIGURE stream_col_gap_all_cycles %0d", u_dram_a.max_gap_all > u_dram_b.max_gap_all ?
+                 u_dram_a.max_gap_all : u_dram_b.max_gap_all);
         $display("FIGURE stream_col_cmds %0d", u_dram_a.stream_column_count + u_dram_b.stream_column_count);
         $display("column gaps measured: A %0d, B %0d", u_dram_a.gaps_counted, u_dram_b.gaps_counted);
+        $display("column gaps with streaming work: A %0d, longest %0d at %0d; B %0d, longest %0d at %0d",
+                 u_dram_a.gaps_all_counted, u_dram_a.max_gap_all, u_dram_a.max_gap_all_cycle,
+                 u_dram_b.gaps_all_counted, u_dram_b.max_gap_all, u_dram_b.max_gap_all_cycle);
         if (u_dram_a.stream_column_count + u_dram_b.stream_column_count < 1000)
             fail("fewer than 1000 column commands in streaming slots");
         if (u_dram_a.refa_count == 0 || u_dram_b.refa_count == 0) fail("no refresh in the workload");
@@ -1191,6 +1202,56 @@ module dmc_tb;
 
     slot_t reset_frame [$];
 
+    // A write and a read are taken by the configuration port, and their
+    // responses are left waiting with bready and rready low.
+    task automatic cfg_responses_waiting(logic [11:0] write_addr, logic [31:0] data, logic [11:0] read_addr);
+        logic aw_ready_seen;
+        logic w_ready_seen;
+        logic ar_ready_seen;
+        logic b_valid_seen;
+        logic r_valid_seen;
+        int   steps = 0;
+        cfg_edge();
+        axi_awaddr  = write_addr;
+        axi_wdata   = data;
+        axi_wstrb   = 4'hf;
+        axi_araddr  = read_addr;
+        axi_awvalid = 1;
+        axi_wvalid  = 1;
+        axi_arvalid = 1;
+        do begin
+            aw_ready_seen = axi_awready;
+            w_ready_seen  = axi_wready;
+            ar_ready_seen = axi_arready;
+            b_valid_seen  = axi_bvalid;
+            r_valid_seen  = axi_rvalid;
+            cfg_edge();
+            if (axi_awvalid && aw_ready_seen === 1'b1) axi_awvalid = 0;
+            if (axi_wvalid && w_ready_seen === 1'b1)   axi_wvalid  = 0;
+            if (axi_arvalid && ar_ready_seen === 1'b1) axi_arvalid = 0;
+            if (++steps > 200) begin
+                fail("configuration write and read not answered before the core reset");
+                finish_run();
+            end
+        end while (axi_awvalid || axi_wvalid || axi_arvalid || b_valid_seen !== 1'b1 || r_valid_seen !== 1'b1);
+    endtask
+
+    // After a core reset the port answers nothing it took before, and takes
+    // accesses again by CFG_READY_CYCLES after the release.
+    localparam int CFG_READY_CYCLES = 8;
+
+    task automatic check_cfg_port_after_reset();
+        for (int n = 0; n <= CFG_READY_CYCLES; n++) begin
+            if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+                fail($sformatf("configuration response %0d cycles after the core reset (bvalid %b rvalid %b)", n,
+                               axi_bvalid, axi_rvalid));
+            if (n == CFG_READY_CYCLES && {axi_awready, axi_wready, axi_arready} !== 3'b111)
+                fail($sformatf("configuration port not ready %0d cycles after the core reset (aw %b w %b ar %b)",
+                               n, axi_awready, axi_wready, axi_arready));
+            if (n < CFG_READY_CYCLES) @(negedge core_clk);
+        end
+    endtask
+
     task automatic restart_after_core_reset();
         logic [31:0] data;
         while (!requests_idle()) tick();
@@ -1213,7 +1274,13 @@ module dmc_tb;
             join_none
             tick(300 + 97 * pass);
             disable fork;
-            core_reset(64);
+
+            // Configuration responses dropped by the reset
+            cfg_responses_waiting(REG_TMPL_LO, 32'ha5a50000 | pass, REG_TMPL_ADDR);
+            core_reset(64, 0, 1);
+            reg_expect(REG_TMPL_LO, 0, "after core reset");
+            reg_expect(REG_TMPL_HI, 0, "after core reset");
+            reg_expect(REG_TMPL_ADDR, 0, "after core reset");
             restart_after_core_reset();
             random_traffic(30, 16'h0d00 + 64 * pass, 4, 1);
             wait_drained(8000, "after core reset");
