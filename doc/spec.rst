@@ -17,7 +17,51 @@ The sizing parameter ``WINDOW_ENTRIES`` sets the scheduling window of each chann
 default). It is set once, after the first synthesis, and is 12 in this implementation.
 
 The RTL is frozen at commit 58c2f32. A later change to it needs a reason from a report, a review or a failing
-test.
+test. One change has been made since: the slot register of the command transmitter's write delay line became
+a packed array (commit d8c5093), because the register-by-register comparison with the RTL could not pair the
+rows of the unpacked array, which synthesis had joined. Its function is unchanged.
+
+1.1 Size
+--------
+
+The requirements estimate about 85,000 placed cells. Trial synthesis gave 127,226 cells at 32 window entries,
+105,022 at 20 and 92,581 at 12, so even at the bottom of the range the block is above the estimate. The planned
+size is therefore corrected to the count at 12 entries: about 97,000 synthesized standard cells, and about
+114,000 after layout. The layout adds one output inverter to each of the 23,170 flops, because every ASAP7 scan
+flop has only an inverted output, and about 9,000 hold buffers. Neither the design nor its function is padded
+or cut to meet the estimate.
+
+The synthesized cells are given by unit in the following table, from ``make synth-units``. That run optimises
+the logic across the unit borders and then groups the cells back into the units, so its total (95,532 standard
+cells) is within 1.2% of the flat netlist's (96,702). Logic that could not be placed in one unit is counted
+under the top level. Macros are not counted.
+
+==================  =========  ==========  ======  ========
+Unit                Instances  Cells       Share   Flops
+==================  =========  ==========  ======  ========
+dmc_reorder         2          22,690      23.8%   5,970
+dmc_rx              2          16,183      16.9%   4,926
+dmc_window          2          11,153      11.7%   2,360
+dmc_bank_state      2          9,622       10.1%   1,828
+Top level           1          7,167       7.5%    0
+dmc_desc_queue      8          6,412       6.7%    1,808
+dmc_wbuf            2          5,436       5.7%    1,908
+dmc_ingress         1          5,153       5.4%    994
+dmc_reg_slice       4          3,900       4.1%    1,242
+dmc_cmd_tx          2          3,426       3.6%    1,038
+dmc_wd_steer        1          1,694       1.8%    434
+dmc_cfg             1          967         1.0%    273
+dmc_compositor      2          848         0.9%    150
+dmc_frame_seq       2          693         0.7%    214
+Wrappers, others    --         188         0.2%    25
+Total                          95,532              23,170
+==================  =========  ==========  ======  ========
+
+The estimate was lowest where bursts are held in flops. The read capture path keeps its eight-burst FIFO of
+256-bit words in flops (about 2,050 flops a channel). Each reorder unit keeps its in-flight read list, the ID
+and state bits of the 64 slots of each class, and a 256-bit holding register ahead of its macros in flops. Together these two units take 41% of the cells and
+47% of the flops. The window's matrices grow with the square of ``WINDOW_ENTRIES`` and are already at their
+smallest.
 
 2. Data flow
 ============
@@ -289,6 +333,13 @@ their pins, one leaf buffer below the port buffer (within 100 ps at SS, spread w
 read lanes are timed from the ``rx_clk`` edge at the pins. The FIFO write side, about 2,050 flops a channel,
 hangs below a buffer of its own with a built tree under it, so the capture flops arrive 35 to 60 ps before the
 mean arrival of their domain at SS; the sign-off configuration lists them as clocked apart for pin timing.
+
+The rx insertion limit of 100 ps and the spread limit of 20 ps apply to the capture flops alone. They bound
+where the capture edge lies against the ``rx_clk`` edge at the pins, against which the PHY's read data is
+budgeted (140 ps to 420 ps after the clock, DMC integration notes, section 3). The FIFO write side takes its
+data from the capture flops in the same domain and passes it to ``core_clk`` only through Gray pointers and
+held words, so its insertion moves no port timing. It is reported by ``make figures`` beside the capture
+flops' figure and has no limit of its own.
 
 The modes are ``func`` (``scan_mode`` 0, ``scan_en`` 0) and ``shift`` (both 1). In shift, the core and
 ``cfg_clk`` flops form 14 chains clocked by ``scan_clk`` through the root select, and each channel's read-lane

@@ -117,19 +117,6 @@ names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "the registers are at word addresses and address bits 1:0 are ignored (DMC interface, section 1.3)"
 
 # ----------------------------------------------------------------------
-# Registers that synthesis encodes its own way
-# ----------------------------------------------------------------------
-
-# The register-by-register comparison with the RTL finds 1,132 registers of
-# these modules whose next states differ; the equivalence check of the final
-# netlist against the RTL (make equiv, registers not paired) proves every
-# output equal
-[[retimed]]
-registers = ["u_ingress.*", "u_q_a_st_rd.*", "u_q_a_cr_rd.*", "u_q_b_st_rd.*", "u_q_b_cr_rd.*",
-             "u_q_a_st_wr.*", "u_q_b_st_wr.*", "u_q_b_cr_wr.*", "u_rob_a.*", "u_rob_b.*", "u_win_a.*", "u_win_b.*"]
-reason    = "synthesis re-encodes these registers, whose next states then differ from the RTL one by one, while the final netlist is proved equal to the RTL at every output by the equivalence check with registers not paired"
-
-# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
