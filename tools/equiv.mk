@@ -29,7 +29,7 @@ equiv-inputs: $(EQUIV_DB)
 	    taskset -c $(EQUIV_CPUS) laypnr -exit tools/equiv_netlist.tcl > $(LOGS_DIR)/equiv_netlist.log 2>&1 \
 	    || { tail -20 $(LOGS_DIR)/equiv_netlist.log; exit 1; }
 	taskset -c $(EQUIV_CPUS) gatesyn ref --top $(DESIGN) --threads $(EQUIV_THREADS) \
-	    $$(sed 's/^/--lib /' $(EQUIV_LIBERTY)) --remove-port scan_out \
+	    $$(sed 's/^/--lib /' $(EQUIV_LIBERTY)) --remove-port scan_out --names slang \
 	    --findings $(EQUIV_REF_DIR)/findings.txt -o $(EQUIV_REF_DIR)/ref.v $(RTL_FILES) \
 	    > $(LOGS_DIR)/equiv_ref.log 2>&1 || { tail -20 $(LOGS_DIR)/equiv_ref.log; exit 1; }
 
