@@ -22,7 +22,10 @@ include tools/tools.mk
 -include model/model.mk tb/tb.mk
 -include scripts/scan_shift/scan.mk
 -include scripts/figures/figures.mk
+-include scripts/lanes/lanes.mk
+-include scripts/hold/hold.mk
 -include flow/views.mk
+-include scripts/views_check/views_check.mk
 
 export FLOW_HOME
 export FLOW_DIR    := $(CURDIR)/flow
@@ -228,7 +231,7 @@ ci:
 # own checks, then the sign-off command. Every check runs even after one
 # fails, and the target fails if any did. It runs outside CI.
 SIGNOFF_CHECKS = figures figures-selftest check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
-                 reset-x reset-x-selftest bench-refresh-selftest views equiv
+                 reset-x reset-x-selftest bench-refresh-selftest views views-sdc-check views-sdc-check-selftest equiv
 
 .PHONY: signoff
 signoff: final

@@ -5,13 +5,17 @@
 VIEWS_DB         ?= $(BUILD_DIR)/5_3_eco.odb
 VIEWS_DIR         = $(BUILD_DIR)/views
 VIEWS_SDC_DIR     = $(BUILD_DIR)/views_sdc
+VIEWS_RAW_DIR     = $(BUILD_DIR)/views_raw
 VIEWS_CHECK_DIR   = $(BUILD_DIR)/views_check
 VIEWS_CORNERS     = slow fast
+VIEWS_MODES       = func shift
+SHIFT_SDC_FILE    = constraints/shift.sdc
 
 VIEWS_SDC         = $(VIEWS_SDC_DIR)/$(notdir $(SDC_FILE))
 VIEWS_CONSTRAINTS = $(wildcard $(dir $(SDC_FILE))*.sdc)
 VIEWS_LIBS        = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-VIEWS_FILES       = $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc $(DESIGN)_shift.sdc \
+VIEWS_BLOCK_SDCS  = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEWS_FILES       = $(DESIGN).lef $(DESIGN).v $(notdir $(VIEWS_BLOCK_SDCS)) \
                     $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
 
 .PHONY: views
@@ -20,7 +24,7 @@ VIEWS_FILES       = $(DESIGN).lef $(DESIGN).v $(DESIGN).sdc $(DESIGN)_shift.sdc 
 # layout stages, so a database given in VIEWS_DB needs no flow behind it
 $(BUILD_DIR)/views.key: FORCE
 	@test -s $(VIEWS_DB) || { echo "missing routed database $(VIEWS_DB)"; exit 1; }
-	$(call content_key,$(VIEWS_DB) $(VIEWS_CONSTRAINTS) flow/settings.tcl flow/views.tcl)
+	$(call content_key,$(VIEWS_DB) $(VIEWS_CONSTRAINTS) flow/settings.tcl flow/views.tcl flow/views_sdc.tcl)
 
 # ----------------------------------------------------------------------
 # Constraints for the timing models
@@ -39,22 +43,43 @@ $(VIEWS_SDC): $(BUILD_DIR)/views.key
 # Views, one session a corner
 # ----------------------------------------------------------------------
 
-# The slow session also writes the abstract, the netlist and the block's
-# constraints
+# The slow session also writes the abstract and the netlist
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_SDC)
 	@mkdir -p $(LOGS_DIR)
-	CORNER=$* VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	    VIEWS_SDC=$(abspath $(VIEWS_SDC)) SDC_FILE=$(abspath $(SDC_FILE)) SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) \
+	CORNER=$* VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
 	    $(RUN_LAYOUT) flow/views.tcl > $(LOGS_DIR)/7_views_$*.log 2>&1 \
 	    || { tail -20 $(LOGS_DIR)/7_views_$*.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
+# Block constraints, one session a mode and corner
+# ----------------------------------------------------------------------
+
+# Each reads the corner's SPEF, which the session of its model writes. The
+# port delays come out as numbers, since the reference registers that the
+# constraints name are no part of the chip's netlist.
+define views_sdc
+	@mkdir -p $(LOGS_DIR) $(VIEWS_RAW_DIR)
+	MODE=$(1) CORNER=$(2) MODE_SDC=$(abspath $(3)) VIEWS_DB=$(abspath $(VIEWS_DB)) \
+	    VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_RAW_DIR=$(abspath $(VIEWS_RAW_DIR)) \
+	    $(RUN_LAYOUT) flow/views_sdc.tcl > $(LOGS_DIR)/7_views_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(LOGS_DIR)/7_views_$(1)_$(2).log; rm -f $@; exit 1; }
+	@grep "^views sdc: [a-z]" $(LOGS_DIR)/7_views_$(1)_$(2).log
+endef
+
+$(VIEWS_DIR)/$(DESIGN)_func_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.lib
+	$(call views_sdc,func,$*,$(SDC_FILE))
+
+$(VIEWS_DIR)/$(DESIGN)_shift_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.lib
+	$(call views_sdc,shift,$*,$(SHIFT_SDC_FILE))
 
 # ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
 
-# Every view must be there and name the block, and the abstract and each
-# model must hold every bit of every port of the netlist
-views: $(VIEWS_LIBS)
+# Every view must be there and name the block, the constraints must stand
+# alone, and the abstract and each model must hold every bit of every port
+# of the netlist
+views: $(VIEWS_LIBS) $(VIEWS_BLOCK_SDCS)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@cd $(VIEWS_DIR) && for file in $(VIEWS_FILES); do \
 	    test -s $$file || { echo "views: $$file missing or empty"; exit 1; }; \
@@ -62,12 +87,18 @@ views: $(VIEWS_LIBS)
 	@cd $(VIEWS_DIR) && \
 	    grep -q '^MACRO $(DESIGN)$$'             $(DESIGN).lef && \
 	    grep -q '^module $(DESIGN) '             $(DESIGN).v && \
-	    grep -q '^current_design $(DESIGN)$$'    $(DESIGN).sdc && \
-	    grep -q '^current_design $(DESIGN)$$'    $(DESIGN)_shift.sdc && \
+	    for sdc in $(notdir $(VIEWS_BLOCK_SDCS)); do \
+	        grep -q '^current_design $(DESIGN)$$'    $$sdc || exit 1; \
+	    done && \
 	    for corner in $(VIEWS_CORNERS); do \
 	        grep -q '^  cell ("$(DESIGN)")'      $(DESIGN)_$$corner.lib && \
 	        grep -q '^\*DESIGN "$(DESIGN)"'      $(DESIGN)_$$corner.spef || exit 1; \
 	    done || { echo "views: a view does not name $(DESIGN)"; exit 1; }
+	@cd $(VIEWS_DIR) && if grep -nE -- '-reference_pin|\$$::|^[[:space:]]*(source|proc|set|if|foreach|namespace)[[:space:]]' \
+	        $(notdir $(VIEWS_BLOCK_SDCS)) > $(abspath $(VIEWS_CHECK_DIR))/sdc_flow_lines.txt; then \
+	    head -5 $(abspath $(VIEWS_CHECK_DIR))/sdc_flow_lines.txt; \
+	    echo "views: the constraints above depend on the flow"; exit 1; \
+	fi
 	@awk '/^ *(input|output|inout) / { \
 	        name = $$NF; sub(/;$$/, "", name); \
 	        if ($$2 !~ /^\[/) { print name; next } \

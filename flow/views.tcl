@@ -50,7 +50,7 @@ write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_nam
     $views_dir/${design_top}_$corner.lib
 
 # ----------------------------------------------------------------------
-# Abstract, netlist and block constraints
+# Abstract and netlist
 # ----------------------------------------------------------------------
 
 # These do not depend on the corner and are written by the slow session
@@ -65,17 +65,4 @@ if {$corner eq "slow"} {
         }
     }
     write_verilog -remove_cells $physical_masters $views_dir/$design_top.v
-
-    # The block's SDC keeps the port drivers. A new mode replaces the default
-    # one and drops its constraints, so the complete set is read afresh.
-    set_mode func
-    read_sdc $::env(SDC_FILE)
-    source [file dirname [info script]]/settings.tcl
-    write_sdc $views_dir/$design_top.sdc
-
-    # Scan shift constraints in a mode of their own
-    set_mode shift
-    read_sdc $::env(SHIFT_SDC_FILE)
-    source [file dirname [info script]]/settings.tcl
-    write_sdc $views_dir/${design_top}_shift.sdc
 }
