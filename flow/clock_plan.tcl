@@ -91,13 +91,16 @@ proc attach_sram_clocks {} {
             }
         }
     }
+    # One macro a leaf: a small leaf that took two macro pins 50 um apart
+    # drove its flops with 83 ps of slew at TT
+    set taken {}
     foreach {iterm old_net} $::sram_clock_nets {
         lassign [inst_centre [$iterm getInst]] x y
         regsub -all {[^A-Za-z0-9_]} $old_net _ tree
         set best NULL
         set best_distance inf
         foreach {net centre} $leaves {
-            if {![string match *_$tree [$net getName]]} {
+            if {![string match *_$tree [$net getName]] || [lsearch -exact $taken $net] >= 0} {
                 continue
             }
             lassign $centre cx cy
@@ -109,6 +112,13 @@ proc attach_sram_clocks {} {
         }
         if {$best eq "NULL"} {
             set best [[ord::get_db_block] findNet $old_net]
+        } else {
+            lappend taken $best
+
+            # The macro's pin and wire load the leaf, which was sized for
+            # its flops alone
+            set leaf [[net_driver $best] getInst]
+            $leaf swapMaster [master_of BUFx16f_ASAP7_75t_L]
         }
         $iterm connect $best
         puts [format "sram clock: %-40s on %s (%.1f um)" [[$iterm getInst] getName] [$best getName] \
