@@ -9,26 +9,32 @@ the DMC specification.
 1. Views
 ========
 
-The hand-off views are written by ``make views`` from the database of the lane ECO into ``build/dmc/views/``,
-and the GDS by ``make final``. The timing models are made in one run for each corner with only that corner's
-libraries loaded, because with both loaded the fast model takes the slow corner's clock-to-output delays. The
-views are listed in the following table.
+The hand-off views are written by ``make views`` from the routed database of the lane ECO into
+``build/dmc/views/``, without another flow run, and the GDS by ``make final``. The timing models are made in one
+session for each corner with only that corner's libraries loaded, because with both loaded the fast model takes
+the slow corner's clock-to-output delays. The constraints are written in one session for each mode and corner.
+The views are listed in the following table.
 
-==================  ===============================================================
-File                Content
-==================  ===============================================================
-``dmc.lef``         Abstract with outline, pins and obstructions
-``dmc_slow.lib``    Timing model at SS
-``dmc_fast.lib``    Timing model at FF
-``dmc_slow.spef``   Parasitics of the routed nets for SS
-``dmc_fast.spef``   Parasitics of the routed nets for FF
-``dmc.v``           Final netlist without fill, decap and tap cells
-``dmc.sdc``         Functional-mode constraints after the clock tree
-``dmc_shift.sdc``   Shift-mode constraints after the clock tree
-==================  ===============================================================
+======================  ===============================================================
+File                    Content
+======================  ===============================================================
+``dmc.lef``             Abstract with outline, pins and obstructions
+``dmc_slow.lib``        Timing model at SS
+``dmc_fast.lib``        Timing model at FF
+``dmc_slow.spef``       Parasitics of the routed nets for SS
+``dmc_fast.spef``       Parasitics of the routed nets for FF
+``dmc.v``               Final netlist without fill, decap and tap cells
+``dmc_func_slow.sdc``   Functional-mode constraints after the clock tree, SS
+``dmc_func_fast.sdc``   Functional-mode constraints after the clock tree, FF
+``dmc_shift_slow.sdc``  Shift-mode constraints after the clock tree, SS
+``dmc_shift_fast.sdc``  Shift-mode constraints after the clock tree, FF
+======================  ===============================================================
 
-Timing figures that depend on the SRAM macros rest on their typical-only views with a 10% derate and are
-estimates.
+The tables of this section come from the layout built from commit aef9b27, through ``make views`` and
+``make views-sdc-check``. On the layout built from commit d8c5093 the same check passes all 82 items, with every
+fresh slack within 0.001 ps of the flow's and every model arc within 0.7 ps of flat timing with the derate
+(``runs/closure_12/views_sdc_check.rpt``). Timing figures that depend on the SRAM macros rest on their typical-only views with a
+10% derate and are estimates. They are marked (est.) below.
 
 1.1 Abstract
 ------------
@@ -44,8 +50,8 @@ South  M5     Read and write lanes, their clocks and ``core_clk``
 West   M4     AXI4-Lite, resets and scan
 =====  =====  ==================================================================
 
-VDD and VSS are pins on the M9 straps, 2 um wide, one of each rail every 10 um, alternating every 5 um. Every metal layer from
-M1 to M9 is obstructed over the whole block, so no chip wire can cross it.
+VDD and VSS are pins on the M9 straps, 2 um wide, one of each rail every 10 um, alternating every 5 um. Every
+metal layer from M1 to M9 is obstructed over the whole block, so no chip wire can cross it.
 
 1.2 Timing models
 -----------------
@@ -56,7 +62,39 @@ driver into each of its arcs. Port delays and loads are not part of a model, and
 ``core_clk``, ``rx_clk_a`` or ``rx_clk_b`` at the pins.
 
 The setup and hold checks at the inputs include the block's derates (5% on cells and 10% on the SRAM macros).
-The delay arcs to the outputs do not, so the chip's own cell derate applies to them.
+The delay arcs to the outputs do not, so the chip must apply its own cell derate to them. With 5% applied, they
+match flat timing of the block.
+
+Each model was timed in a wrapper with propagated clocks, ideal input edges and the 5 fF load of the block's
+constraints, and compared with flat timing of the routed block on the same SPEF and constraints. The following
+table gives, for each arc, the edge with the larger value (the smaller for the minimum delay). Model delays to the
+outputs are given as written and with the 5% derate, and the difference is taken with the derate. No path of these
+arcs starts or ends at an SRAM macro.
+
+================  ========  ===========  ======  ==========  ==========  =========  ==========
+Port              Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
+================  ========  ===========  ======  ==========  ==========  =========  ==========
+``cr_req_valid``  core_clk  setup, fall  SS      90.080      90.080      90.039     +0.041
+``cr_req_valid``  core_clk  hold, fall   SS      149.530     149.530     149.528    +0.002
+``rx_a_rd0_dq``   rx_clk_a  setup, rise  SS      2.950       2.950       2.949      +0.001
+``rx_a_rd0_dq``   rx_clk_a  hold, fall   SS      37.420      37.420      37.416     +0.004
+``rr_valid``      core_clk  max, rise    SS      498.692     523.626     523.126    +0.500
+``rr_valid``      core_clk  min, fall    SS      461.039     437.987     438.007    -0.020
+``tx_a_ca``       core_clk  max, rise    SS      314.710     330.445     330.393    +0.052
+``tx_a_ca``       core_clk  min, fall    SS      300.311     285.296     285.369    -0.073
+``cr_req_valid``  core_clk  setup, fall  FF      9.470       9.470       9.445      +0.025
+``cr_req_valid``  core_clk  hold, fall   FF      116.930     116.930     116.927    +0.003
+``rx_a_rd0_dq``   rx_clk_a  setup, rise  FF      -6.750      -6.750      -6.752     +0.002
+``rx_a_rd0_dq``   rx_clk_a  hold, fall   FF      32.200      32.200      32.196     +0.004
+``rr_valid``      core_clk  max, rise    FF      275.899     289.694     289.432    +0.262
+``rr_valid``      core_clk  min, fall    FF      263.087     249.933     249.942    -0.009
+``tx_a_ca``       core_clk  max, fall    FF      193.597     203.277     203.219    +0.058
+``tx_a_ca``       core_clk  min, rise    FF      185.801     176.511     176.641    -0.130
+================  ========  ===========  ======  ==========  ==========  =========  ==========
+
+The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. Over both edges of every arc (32 values) the largest
+difference is 0.731 ps (``rr_valid``, maximum fall delay at SS). Without the derate, the model's maximum delays
+to the outputs are 15 ps to 25 ps shorter than flat timing at SS, and its minimum delays 15 ps to 24 ps longer.
 
 ``cfg_clk`` is made inside the block, so the AXI4-Lite inputs are checked against ``core_clk``. The chip
 therefore times them over one ``core_clk`` period, which is stricter than the ``cfg_clk`` relation of section 2
@@ -67,56 +105,252 @@ model writer leaves out exceptions that end at ports.
 In the functional mode ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are held low, so the models
 carry no timing through them and the ``scan_out`` pins have no arcs.
 
-1.3 Parasitics, netlist and constraints
----------------------------------------
+1.3 Parasitics and netlist
+--------------------------
 
 Both SPEF files hold the same extraction, because the PDK's extraction rules describe one process corner. The
-netlist contains the standard cells and SRAM macros of the layout. The SDC files are the two modes as the block
-was signed off. Their clocks are propagated, and their port delays refer to the clock pin of the register closest
-to the mean clock arrival at SS (``-reference_pin``), with the BUFx4 drivers and 5 fF loads of section 3.
+netlist contains the standard cells and SRAM macros of the layout.
 
-``make views`` ends with a check that every view is present, is not empty and names ``dmc``, and that the
-abstract and both models hold every bit of every port of the netlist.
+1.4 Constraints
+---------------
+
+The SDC files are the two modes as the block was signed off, written by the timer after the clock tree with
+propagated clocks, the BUFx4 drivers and 5 fF loads of section 3, and the block's derates. They source no script
+and use no variable. The project's constraints count each port budget from the clock arrival at the register
+nearest the mean arrival (``-reference_pin``), which the chip's netlist does not name. The written files give
+each such delay as a number instead, so that a file holds for one corner only.
+
+* An input delay is the budget plus the clock arrival at the reference register, late for ``-max`` and early
+  for ``-min``.
+* An output delay is the budget less that arrival, early for ``-max`` and late for ``-min``. The timer credits
+  the clock path that a port's launching register shares with the reference register, and the number carries
+  that credit too, so that every port keeps the slack it has against the reference register. The credit is up
+  to 41.0 ps at SS and 21.4 ps at FF in the functional mode, and 49.3 ps and 23.1 ps in shift.
+* The delays of the AXI4-Lite ports against ``cfg_clk`` are marked ``-source_latency_included``, because the
+  arrival already holds the ``core_clk`` path up to the clock gate.
+
+The reference registers and their arrivals are given in the following table.
+
+=====  ========  ======  ===========  ==========  ==========================================
+Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
+=====  ========  ======  ===========  ==========  ==========================================
+func   core_clk  SS      242.065      284.907     ``u_ingress.u_cr_slice.out_data[9]``
+func   cfg_clk   SS      244.868      286.115     ``u_cfg.wr_data[2]``
+func   core_clk  FF      151.324      176.529     ``u_rob_a.g_class[0].slot_last[51]``
+func   cfg_clk   FF      152.521      176.520     ``u_cfg.tmpl_hi[14]``
+shift  scan_clk  SS      301.164      350.698     ``u_wd_steer.u_slice.out_data[98]``
+shift  rx_clk_a  SS      108.035      130.260     ``u_rx_a.fifo_data[2][100]``
+shift  rx_clk_b  SS      113.163      136.553     ``u_rx_b.fifo_data[0][151]``
+shift  scan_clk  FF      171.895      199.858     ``u_wd_steer.order_mem[20][0]``
+shift  rx_clk_a  FF      75.218       89.496      ``u_rx_a.fifo_data[2][100]``
+shift  rx_clk_b  FF      80.293       95.505      ``u_rx_b.fifo_data[0][151]``
+=====  ========  ======  ===========  ==========  ==========================================
+
+Each file was read once into a new session of the layout tool on ``dmc.v``, the SPEF and the Liberty of its corner
+alone, and timed there. The flow's figures come from the routed database with the project's constraints, read
+after the extracted parasitics as sign-off reads them, one corner to a session. The worst slacks of each clock
+are given in the following table. No clock's worst path starts or ends at an SRAM macro.
+
+=====  ================  ======  ===========  ===========  ==========  ==========
+Mode   Clock             Corner  Setup flow   Setup fresh  Hold flow   Hold fresh
+=====  ================  ======  ===========  ===========  ==========  ==========
+func   ``core_clk``      SS      11.299       11.299       17.528      17.528
+func   ``cfg_clk``       SS      188.726      188.726      33.110      33.110
+func   ``rx_clk_a``      SS      269.796      269.796      33.875      33.875
+func   ``rx_clk_b``      SS      223.146      223.147      34.397      34.397
+func   ``tx_clk_a_ca``   SS      3.697        3.697        3.905       3.905
+func   ``tx_clk_a_wd0``  SS      1.949        1.949        1.948       1.948
+func   ``tx_clk_a_wd1``  SS      2.215        2.215        1.903       1.903
+func   ``tx_clk_b_ca``   SS      3.187        3.187        2.834       2.834
+func   ``tx_clk_b_wd0``  SS      1.531        1.531        1.987       1.987
+func   ``tx_clk_b_wd1``  SS      1.479        1.479        2.335       2.335
+func   ``core_clk``      FF      154.967      154.967      6.159       6.159
+func   ``cfg_clk``       FF      491.314      491.314      12.240      12.240
+func   ``rx_clk_a``      FF      363.395      363.395      11.014      11.014
+func   ``rx_clk_b``      FF      371.331      371.331      11.734      11.734
+func   ``tx_clk_a_ca``   FF      4.995        4.995        9.251       9.251
+func   ``tx_clk_a_wd0``  FF      2.876        2.876        6.681       6.681
+func   ``tx_clk_a_wd1``  FF      3.021        3.021        8.109       8.109
+func   ``tx_clk_b_ca``   FF      3.901        3.901        10.367      10.367
+func   ``tx_clk_b_wd0``  FF      3.124        3.124        5.656       5.656
+func   ``tx_clk_b_wd1``  FF      3.571        3.571        5.676       5.676
+shift  ``scan_clk``      SS      835.775      835.776      14.694      14.694
+shift  ``rx_clk_a``      SS      5756.282     5756.282     33.875      33.875
+shift  ``rx_clk_b``      SS      5526.342     5526.342     34.397      34.397
+shift  ``scan_clk``      FF      884.329      884.329      3.168       3.168
+shift  ``rx_clk_a``      FF      5858.497     5858.497     11.014      11.014
+shift  ``rx_clk_b``      FF      5736.396     5736.396     11.734      11.734
+=====  ================  ======  ===========  ===========  ==========  ==========
+
+All slacks are in ps. The worst setup slack of ``core_clk`` is that of a forwarded lane clock pin
+(``tx_clk_a_wd1`` at SS, ``tx_clk_b_wd1`` at FF), which carries a zero output delay against ``core_clk`` only so
+that it does not count as unconstrained. Over every port of the netlist the worst setup and hold slack of the fresh
+session is also within 0.001 ps of the flow's, in both modes and at both corners.
+
+The paths into and out of the SRAM macros rest on their typical-only views. Their worst slacks are given in the
+following table.
+
+=====  ======  =====================  ====================  =====================  ====================
+Mode   Corner  Into, setup (est.)     Into, hold (est.)     Out of, setup (est.)   Out of, hold (est.)
+=====  ======  =====================  ====================  =====================  ====================
+func   SS      88.8                   84.4                  283.8                  198.0
+func   FF      431.1                  12.5                  416.1                  195.0
+shift  SS      9255.8                 84.4                  9450.8                 198.0
+shift  FF      9598.1                 12.5                  9583.1                 195.0
+=====  ======  =====================  ====================  =====================  ====================
+
+OpenROAD 26Q2 reads each file on ``dmc.v`` with no warning. Its own timer gives other slacks, as a run of the
+check with the fresh sessions timed in OpenROAD showed, so the comparison is made in the layout tool. The clock
+slacks agreed within 0.41 ps except in three places. OpenROAD takes the worst ``core_clk`` setup from a register
+path (24.3 ps at SS), since it does not time the lane clock pins against ``core_clk``. In shift, ``scan_clk`` hold
+was 1.5 ps lower at SS. Its groups for asynchronous and path-delay checks are kept apart, where the layout tool
+reports one figure for them. At the ports, OpenROAD credits the ``core_clk`` path up to the ``cfg_clk`` gate to
+the numeric AXI4-Lite delays (27.6 ps at SS), so those ports show up to 31.8 ps more slack than at sign-off. Other
+port slacks differed by up to 15.5 ps in the functional mode, and the lane clock pins, which are data in shift,
+by up to 5.0 ns there.
+
+1.5 Checks
+----------
+
+``make views`` ends with a check that every view is present, is not empty and names ``dmc``, that no SDC holds a
+reference pin, a sourced script, a variable or a procedure, and that the abstract and both models hold every bit
+of every port of the netlist. ``make views-sdc-check`` compares the constraints and the models with flat timing
+as above, and fails on any difference over 1.0 ps or on any error or unknown object in either tool's reading of
+an SDC.
 
 2. Clocks
 =========
 
-``core_clk`` enters at the centre of the south edge and must be balanced with the PHY and fabric trees: the
-block's insertion delay is planned at no more than 380 ps at SS, with 60 ps of skew at its registers. ``cfg_clk``
-is made inside the block. The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk``
-edges that are ``cfg_clk`` edges; its ports are budgeted at 830 ps against ``cfg_clk``. The read-lane clocks come
-from the PHY on the south edge and are asynchronous. ``scan_clk`` is used only in shift mode, and ``scan_clk`` and
-``scan_in`` must be held low outside test, since the functional constraints hold them there.
+``core_clk`` enters at the centre of the south edge. ``cfg_clk`` is made inside the block by a clock gate on the
+core root that is enabled every other cycle. The read-lane clocks ``rx_clk_a`` and ``rx_clk_b`` come from the PHY
+on the south edge and are asynchronous to ``core_clk`` and to each other. ``scan_clk`` is used only in shift mode,
+and ``scan_clk`` and ``scan_in`` must be held low outside test, since the functional constraints hold them there.
+
+The chip's trees must balance to the insertion delays in the following table, measured by ``make figures`` on the
+layout built from commit d8c5093 (run ``closure_12``), from the clock pin to the clock pins of the sinks.
+
+=============================  ===================  ===================  ========  ==============================
+Clock                          SS (ps)              FF (ps)              Limit     Sinks
+=============================  ===================  ===================  ========  ==============================
+``core_clk``                   272.5 to 345.2       167.6 to 216.9       380       18,507 flops and 18 SRAM macros
+``cfg_clk``                    275.6 to 293.7       169.5 to 183.7       450       275 flops
+``rx_clk_a``, capture flops    65.1 to 74.8         41.3 to 48.0         100       145 flops
+``rx_clk_b``, capture flops    65.7 to 81.1         40.0 to 53.9         100       145 flops
+``rx_clk_a``, whole domain     65.1 to 158.8        41.3 to 105.2        --        2,206 flops
+``rx_clk_b``, whole domain     65.7 to 142.9        40.0 to 102.1        --        2,206 flops
+=============================  ===================  ===================  ========  ==============================
+
+The register skew of ``core_clk`` is 44.8 ps at SS and 22.5 ps at FF against 60 ps. The SRAM clock pins arrive
+later than the registers, up to the maximum in the table, and are counted in the insertion but not in that skew. The limits of the rx clocks bind the
+capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The forwarded
+lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 343.9 ps to 362.1 ps after ``core_clk`` at SS and
+213.7 ps to 228.7 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
+arrival, skew and window.
+
+The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
+``cfg_clk`` edges. Its ports are budgeted at 830 ps against ``cfg_clk``.
 
 3. Ports
 ========
 
-The fabric ports on the north edge are budgeted at 375 ps of input and output delay against the mean clock arrival
-at the block's registers, for an adjacent router. Every ready and valid leaves the block from a register through a
-port buffer, and every input meets a port buffer first. The TX lanes leave edge-aligned with their forwarded clocks
-within 30 ps at the pins; the PHY deskews up to 100 ps between lanes. The RX lanes are expected 140 ps to 420 ps
-after their clock at the pins. Each port is timed with a BUFx4 driver and a 5 fF load.
+The pins lie on three edges (section 1.1). The budgets that the chip must keep are listed in the following table.
+
+==========================  =================================================================================
+Ports                       Budget
+==========================  =================================================================================
+Fabric ports, north         375 ps of input and output delay against the mean clock arrival at the block's
+                            registers, for an adjacent router; hold input delay 0
+AXI4-Lite, west             830 ps against ``cfg_clk``
+TX lanes, south             each bit edge-aligned with its forwarded clock within 30 ps at the pins; lanes
+                            within 100 ps of each other, which the PHY deskews
+RX lanes, south             data 140 ps to 420 ps after its ``rx_clk`` at the pins
+Resets, scan                asynchronous or static, not timed in the functional mode
+==========================  =================================================================================
+
+Every ready and valid leaves the block from a register through a port buffer, and every input meets a port buffer
+first. Each port is timed with a BUFx4 driver and a 5 fF load.
 
 4. Resets
 =========
 
-Each reset must be held for the minimum length of the DMC specification, section 9: 64 cycles of ``core_clk`` and
-of each running read-lane clock for ``core_rst_n``, and 64 cycles of its read-lane clock and of ``core_clk`` for
-``rx_rst_X_n``. A read-lane clock that stops during a core reset must restart while its read-lane reset is held.
+Each reset must be held for the minimum length in the following table (DMC specification, section 9).
+
+============  ====================================================================  ==================================
+Reset         Minimum assertion                                                     Effect when asserted alone
+============  ====================================================================  ==================================
+core_rst_n    64 cycles of ``core_clk``, and 64 cycles of each ``rx_clk`` that      Every descriptor and burst in the
+              runs                                                                  block is dropped; command lanes
+                                                                                    drive deselect and the lane clocks
+                                                                                    stop; configuration registers
+                                                                                    return to reset values and
+                                                                                    unanswered AXI4-Lite accesses get
+                                                                                    no response
+rx_rst_X_n    64 cycles of ``rx_clk_X`` and 64 cycles of ``core_clk``               Channel X stops read commands;
+                                                                                    reads in flight complete with
+                                                                                    ``rr_err``; read data is dropped;
+                                                                                    writes and the other channel go on
+============  ====================================================================  ==================================
+
+After a core reset, each channel loads its timers once its run enable is set and issues PREA before any other
+command, because the bank state is unknown. A read-lane clock that stops during a core reset must restart while
+its read-lane reset is held.
 
 5. Power
 ========
 
-The supply grid reaches M9. The block's static IR drop is judged with each SRAM at 3 mW and with VDD and VSS fed
-at assumed bump sites on a 50 um grid per rail over the block, VSS offset by half a pitch; the chip grid must land
-on the M9 straps at those sites. The north row of VSS sites lies 0.4 um beyond the core, and only the part of
-those pads over the core feeds the block. The chip's own grid drop adds to the block's, so the 3% limit per rail
-is shared between the levels: on the layout built from commit aef9b27 the sign-off IR check gives 2.02% on VDD
-and 2.06% on VSS at 174 mW, which leaves about 0.9% of each rail to the chip grid.
+The supply grid reaches M9, where each rail has a 2 um strap every 10 um on M8 and M9. The block's static IR drop
+is judged with each SRAM at 3 mW (an estimate) and with VDD and VSS fed at assumed bump sites on a 50 um grid per
+rail over the block, VSS offset by half a pitch. The chip grid must land on the M9 straps at those sites. The
+north row of VSS sites lies 0.4 um beyond the core, and only the part of those pads over the core feeds the
+block. The chip's own grid drop adds to the block's, so the 3% limit per rail is shared between the levels.
+On the layout built from commit d8c5093 the sign-off IR check gives 1.99% on VDD and 2.03% on VSS at 174.1 mW,
+which leaves about 1% of each rail to the chip grid. These figures are estimates, because the SRAM power is
+taken as 3 mW a macro.
 
 6. Test
 =======
 
-The block has 16 scan chains: 14 on ``scan_clk`` through the core root select, and one on each read-lane clock,
-shifted from its own pin at the scan rate. ``scan_out`` is held low while ``scan_mode`` is 0. Synchronizer and
-reset-synchronizer flops are not on the chains.
+The block has 16 scan chains, listed in the following table from the layout built from commit d8c5093. The core
+chains shift on ``scan_clk`` through the core root select, and each read-lane chain shifts on its own ``rx_clk``
+pin at the scan rate. ``scan_out`` is held low while ``scan_mode`` is 0. Synchronizer and reset-synchronizer flops
+are not on the chains, and the block has no compression or test points.
+
+=============  ==============  ============  ======================================
+Chain          Ports           Clock         Flops
+=============  ==============  ============  ======================================
+0 to 13        ``scan_in[n]``, ``scan_clk``  1,339 or 1,340 each (18,756 in all)
+               ``scan_out[n]``
+14             ``[14]``        ``rx_clk_a``  2,202
+15             ``[15]``        ``rx_clk_b``  2,202
+=============  ==============  ============  ======================================
+
+In shift mode (``scan_mode`` and ``scan_en`` high) the chip drives ``scan_clk`` at up to 100 MHz and both read-lane
+clocks at the same rate. ``make scan-sim`` shifts a pattern through every chain of the final netlist.
+
+7. Template programming
+=======================
+
+Software programs each channel's frame template through the AXI4-Lite port (DMC interface document). The rules
+below keep every entry making progress (DMC specification, section 4.6).
+
+* Refresh slots must be spaced by more than TIMING_RFC + TIMING_RP cycles plus the command pipeline. A refresh slot
+  that ends before that after the previous REFA issues no REFA, and the block reports nothing, so software must
+  keep the spacing.
+* No command issues during the TIMING_RFC cycles after a REFA, so those slots carry no traffic.
+* A streaming slot must be at least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is
+  the number of critical entries that can carry over onto one bank.
+
+8. Known weaknesses
+===================
+
+The following behaviours are known and are not changed in this release.
+
+* A refresh slot placed too soon after the previous REFA loses its refresh without a report (section 7).
+* After an all-bank refresh, a read can wait at its port until its bursts fit in the 64 reorder slots of its
+  channel and class, and while it waits it holds the port for both channels. The bench's second streaming gap
+  figure, which counts such waits, is 6 cycles against 2 for the goal figure. In that run the 6-cycle gaps were
+  row-activate waits after a carried-over critical column, not reorder waits.
+* The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
+  estimate, and so is the SRAM power of 3 mW a macro.
+* About 7% of the standard cells are hold buffers, most of them on scan links between flops on different clock
+  leaves and before the SRAM inputs, whose library hold time is 50 ps (``runs/closure_12.rst``).
