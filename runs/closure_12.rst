@@ -154,3 +154,7 @@ passes all 17 figures (core_clk insertion 271.4 to 318.4 ps, register skew 29.3 
 clock-pin slew is 58.5 ps, with no pin over 60 ps; the same session on the layout of d8c5093 gave 83.2 ps at
 ``u_rob_b.hold_data[106]/CLK`` and 4 pins over, as the sign-off run did. The whole sign-off run on this layout
 has not been made; the two slew items are in the pending list until it is.
+
+On the layout of commit 14b9938 the project's checks pass (``equiv`` EQUIVALENT, ``scan-sim``,
+``check-floorplan``), and ``signoff run --only slack,electrical`` passes both checks (48 and 13 items; worst setup
++0.4 ps at a TX lane pin, worst hold +0.9 ps).

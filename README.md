@@ -87,8 +87,9 @@ Open:
   built, two SRAM clock pins 50 um apart were moved onto one BUFx8 leaf that had been sized for four flops, whose
   other sinks then saw 82.9 ps of slew. Commit 14b9938 gives each macro a leaf of its own at BUFx16f. Its layout
   was built (router 0 violations, `make figures` 17 of 17, core_clk insertion 318.4 ps and register skew 29.3 ps
-  at SS) and timed at TT on the extracted wires in a session of its own, outside sign-off: worst clock-pin slew
-  58.5 ps, no pin over 60 ps. The whole sign-off run on that layout is the next step; every other figure in this
+  at SS; `equiv`, `scan-sim` and `check-floorplan` pass; `signoff run --only slack,electrical` passes, worst
+  setup +0.4 ps, hold +0.9 ps) and timed at TT on the extracted wires in a session of its own, outside sign-off:
+  worst clock-pin slew 58.5 ps, no pin over 60 ps. The whole sign-off run on that layout is the next step; every other figure in this
   README is from the layout of d8c5093.
 - release 1.0 is not declared: it needs the whole run above to pass, then `make signoff` from a clean checkout
   and `signoff run signoff/dmc.toml --release`, neither run yet.
