@@ -89,8 +89,8 @@ Open:
   was built (router 0 violations, `make figures` 17 of 17, core_clk insertion 318.4 ps and register skew 29.3 ps
   at SS; `equiv`, `scan-sim` and `check-floorplan` pass; `signoff run --only slack,electrical` passes, worst
   setup +0.4 ps, hold +0.9 ps) and timed at TT on the extracted wires in a session of its own, outside sign-off:
-  worst clock-pin slew 58.5 ps, no pin over 60 ps. The whole sign-off run on that layout is the next step; every other figure in this
-  README is from the layout of d8c5093.
+  worst clock-pin slew 58.5 ps, no pin over 60 ps. The whole sign-off run on that layout is the next step; every
+  other figure in this README is from the layout of d8c5093.
 - release 1.0 is not declared: it needs the whole run above to pass, then `make signoff` from a clean checkout
   and `signoff run signoff/dmc.toml --release`, neither run yet.
 - hold buffers are 8.0% of the standard cells (9,201). The two large classes have clear causes and fixes,
