@@ -229,7 +229,9 @@ ci:
 
 # The whole sign-off from a clean checkout: the layout to GDS, the project's
 # own checks, then the sign-off command. Every check runs even after one
-# fails, and the target fails if any did. It runs outside CI.
+# fails, and the target fails if any did. It runs outside CI. SIGNOFF_ARGS
+# passes options to the sign-off command, such as --release or --record.
+SIGNOFF_ARGS  ?=
 SIGNOFF_CHECKS = figures figures-selftest check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
                  reset-x reset-x-selftest bench-refresh-selftest views views-sdc-check views-sdc-check-selftest equiv
 
@@ -241,5 +243,5 @@ signoff: final
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	echo "=== sign-off"; \
-	signoff run signoff/dmc.toml -j 4 || failed="$$failed sign-off"; \
+	signoff run signoff/dmc.toml -j 4 $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
