@@ -230,7 +230,9 @@ ci:
 # The whole sign-off from a clean checkout: the layout to GDS, the project's
 # own checks, then the sign-off command. Every check runs even after one
 # fails, and the target fails if any did. It runs outside CI. SIGNOFF_ARGS
-# passes options to the sign-off command, such as --release or --record.
+# passes options to the sign-off command, such as --release. The command
+# writes runs/signoff.csv (--record) only in a run of its own, never
+# together with --release.
 SIGNOFF_ARGS  ?=
 SIGNOFF_CHECKS = figures figures-selftest check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
                  reset-x reset-x-selftest bench-refresh-selftest views views-sdc-check views-sdc-check-selftest equiv
