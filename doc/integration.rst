@@ -30,11 +30,11 @@ File                    Content
 ``dmc_shift_fast.sdc``  Shift-mode constraints after the clock tree, FF
 ======================  ===============================================================
 
-The tables of this section come from the layout built from commit aef9b27, through ``make views`` and
-``make views-sdc-check``. On the layout built from commit d8c5093 the same check passes all 82 items, with every
-fresh slack within 0.001 ps of the flow's and every model arc within 0.7 ps of flat timing with the derate
-(``runs/closure_12/views_sdc_check.rpt``). Timing figures that depend on the SRAM macros rest on their typical-only views with a
-10% derate and are estimates. They are marked (est.) below.
+The tables of this section come from the layout built from commit c535dda by ``make signoff`` from a clean checkout
+(run ``release_1_0``), through ``make views`` and ``make views-sdc-check``, which passed all 82 items: every fresh
+slack within 0.001 ps of the flow's and every model arc within 0.82 ps of flat timing with the derate
+(``runs/release_1_0/views_sdc_check.rpt``). Timing figures that depend on the SRAM macros rest on their
+typical-only views with a 10% derate and are estimates. They are marked (est.) below.
 
 1.1 Abstract
 ------------
@@ -74,27 +74,27 @@ arcs starts or ends at an SRAM macro.
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
 Port              Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
-``cr_req_valid``  core_clk  setup, fall  SS      90.080      90.080      90.039     +0.041
-``cr_req_valid``  core_clk  hold, fall   SS      149.530     149.530     149.528    +0.002
-``rx_a_rd0_dq``   rx_clk_a  setup, rise  SS      2.950       2.950       2.949      +0.001
-``rx_a_rd0_dq``   rx_clk_a  hold, fall   SS      37.420      37.420      37.416     +0.004
-``rr_valid``      core_clk  max, rise    SS      498.692     523.626     523.126    +0.500
-``rr_valid``      core_clk  min, fall    SS      461.039     437.987     438.007    -0.020
-``tx_a_ca``       core_clk  max, rise    SS      314.710     330.445     330.393    +0.052
-``tx_a_ca``       core_clk  min, fall    SS      300.311     285.296     285.369    -0.073
-``cr_req_valid``  core_clk  setup, fall  FF      9.470       9.470       9.445      +0.025
-``cr_req_valid``  core_clk  hold, fall   FF      116.930     116.930     116.927    +0.003
-``rx_a_rd0_dq``   rx_clk_a  setup, rise  FF      -6.750      -6.750      -6.752     +0.002
-``rx_a_rd0_dq``   rx_clk_a  hold, fall   FF      32.200      32.200      32.196     +0.004
-``rr_valid``      core_clk  max, rise    FF      275.899     289.694     289.432    +0.262
-``rr_valid``      core_clk  min, fall    FF      263.087     249.933     249.942    -0.009
-``tx_a_ca``       core_clk  max, fall    FF      193.597     203.277     203.219    +0.058
-``tx_a_ca``       core_clk  min, rise    FF      185.801     176.511     176.641    -0.130
+``cr_req_valid``  core_clk  setup, rise  SS      65.530      65.530      65.522     +0.008
+``cr_req_valid``  core_clk  hold, fall   SS      150.940     150.940     150.939    +0.001
+``rx_a_rd0_dq``   rx_clk_a  setup, rise  SS      4.090       4.090       4.092      -0.002
+``rx_a_rd0_dq``   rx_clk_a  hold, fall   SS      37.720      37.720      37.720     +0.000
+``rr_valid``      core_clk  max, fall    SS      522.949     549.097     548.281    +0.816
+``rr_valid``      core_clk  min, rise    SS      489.366     464.897     464.966    -0.069
+``tx_a_ca``       core_clk  max, rise    SS      306.117     321.423     321.360    +0.063
+``tx_a_ca``       core_clk  min, fall    SS      290.476     275.952     276.013    -0.061
+``cr_req_valid``  core_clk  setup, fall  FF      11.040      11.040      11.041     -0.001
+``cr_req_valid``  core_clk  hold, fall   FF      108.620     108.620     108.625    -0.005
+``rx_a_rd0_dq``   rx_clk_a  setup, rise  FF      -6.960      -6.960      -6.965     +0.005
+``rx_a_rd0_dq``   rx_clk_a  hold, fall   FF      32.250      32.250      32.250     +0.000
+``rr_valid``      core_clk  max, fall    FF      289.666     304.149     303.781    +0.368
+``rr_valid``      core_clk  min, rise    FF      275.334     261.567     261.657    -0.090
+``tx_a_ca``       core_clk  max, fall    FF      191.253     200.816     200.608    +0.208
+``tx_a_ca``       core_clk  min, rise    FF      182.135     173.028     173.029    -0.001
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
 
 The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. Over both edges of every arc (32 values) the largest
-difference is 0.731 ps (``rr_valid``, maximum fall delay at SS). Without the derate, the model's maximum delays
-to the outputs are 15 ps to 25 ps shorter than flat timing at SS, and its minimum delays 15 ps to 24 ps longer.
+difference is 0.816 ps (``rr_valid``, maximum fall delay at SS). Without the derate, the model's maximum delays
+to the outputs are 15 ps to 25 ps shorter than flat timing at SS, and its minimum delays 15 ps to 25 ps longer.
 
 ``cfg_clk`` is made inside the block, so the AXI4-Lite inputs are checked against ``core_clk``. The chip
 therefore times them over one ``core_clk`` period, which is stricter than the ``cfg_clk`` relation of section 2
@@ -125,7 +125,7 @@ each such delay as a number instead, so that a file holds for one corner only.
 * An output delay is the budget less that arrival, early for ``-max`` and late for ``-min``. The timer credits
   the clock path that a port's launching register shares with the reference register, and the number carries
   that credit too, so that every port keeps the slack it has against the reference register. The credit is up
-  to 41.0 ps at SS and 21.4 ps at FF in the functional mode, and 49.3 ps and 23.1 ps in shift.
+  to 41.3 ps at SS and 20.0 ps at FF in the functional mode, and 27.6 ps and 14.6 ps in shift.
 * The delays of the AXI4-Lite ports against ``cfg_clk`` are marked ``-source_latency_included``, because the
   arrival already holds the ``core_clk`` path up to the clock gate.
 
@@ -134,16 +134,16 @@ The reference registers and their arrivals are given in the following table.
 =====  ========  ======  ===========  ==========  ==========================================
 Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
 =====  ========  ======  ===========  ==========  ==========================================
-func   core_clk  SS      242.065      284.907     ``u_ingress.u_cr_slice.out_data[9]``
-func   cfg_clk   SS      244.868      286.115     ``u_cfg.wr_data[2]``
-func   core_clk  FF      151.324      176.529     ``u_rob_a.g_class[0].slot_last[51]``
-func   cfg_clk   FF      152.521      176.520     ``u_cfg.tmpl_hi[14]``
-shift  scan_clk  SS      301.164      350.698     ``u_wd_steer.u_slice.out_data[98]``
-shift  rx_clk_a  SS      108.035      130.260     ``u_rx_a.fifo_data[2][100]``
-shift  rx_clk_b  SS      113.163      136.553     ``u_rx_b.fifo_data[0][151]``
-shift  scan_clk  FF      171.895      199.858     ``u_wd_steer.order_mem[20][0]``
-shift  rx_clk_a  FF      75.218       89.496      ``u_rx_a.fifo_data[2][100]``
-shift  rx_clk_b  FF      80.293       95.505      ``u_rx_b.fifo_data[0][151]``
+func   core_clk  SS      240.696      282.426     ``u_wbuf_b.free_slot[1]``
+func   cfg_clk   SS      244.006      284.557     ``u_cfg.timing[33]``
+func   core_clk  FF      149.479      174.522     ``u_rob_b.g_class[1].slot_id[8][8]``
+func   cfg_clk   FF      151.746      176.462     ``u_cfg.timing[36]``
+shift  scan_clk  SS      303.206      353.944     ``u_win_a.g_row[5].g_pair[11].i_older``
+shift  rx_clk_a  SS      123.246      146.221     ``u_rx_a.fifo_data[5][70]``
+shift  rx_clk_b  SS      103.130      123.566     ``u_rx_b.fifo_data[3][16]``
+shift  scan_clk  FF      172.297      200.668     ``u_win_a.len_q[21]``
+shift  rx_clk_a  FF      79.924       93.579      ``u_rx_a.second_beat``
+shift  rx_clk_b  FF      67.782       80.008      ``u_rx_b.fifo_data[3][16]``
 =====  ========  ======  ===========  ==========  ==========================================
 
 Each file was read once into a new session of the layout tool on ``dmc.v``, the SPEF and the Liberty of its corner
@@ -151,63 +151,64 @@ alone, and timed there. The flow's figures come from the routed database with th
 after the extracted parasitics as sign-off reads them, one corner to a session. The worst slacks of each clock
 are given in the following table. No clock's worst path starts or ends at an SRAM macro.
 
-=====  ================  ======  ===========  ===========  ==========  ==========
-Mode   Clock             Corner  Setup flow   Setup fresh  Hold flow   Hold fresh
-=====  ================  ======  ===========  ===========  ==========  ==========
-func   ``core_clk``      SS      11.299       11.299       17.528      17.528
-func   ``cfg_clk``       SS      188.726      188.726      33.110      33.110
-func   ``rx_clk_a``      SS      269.796      269.796      33.875      33.875
-func   ``rx_clk_b``      SS      223.146      223.147      34.397      34.397
-func   ``tx_clk_a_ca``   SS      3.697        3.697        3.905       3.905
-func   ``tx_clk_a_wd0``  SS      1.949        1.949        1.948       1.948
-func   ``tx_clk_a_wd1``  SS      2.215        2.215        1.903       1.903
-func   ``tx_clk_b_ca``   SS      3.187        3.187        2.834       2.834
-func   ``tx_clk_b_wd0``  SS      1.531        1.531        1.987       1.987
-func   ``tx_clk_b_wd1``  SS      1.479        1.479        2.335       2.335
-func   ``core_clk``      FF      154.967      154.967      6.159       6.159
-func   ``cfg_clk``       FF      491.314      491.314      12.240      12.240
-func   ``rx_clk_a``      FF      363.395      363.395      11.014      11.014
-func   ``rx_clk_b``      FF      371.331      371.331      11.734      11.734
-func   ``tx_clk_a_ca``   FF      4.995        4.995        9.251       9.251
-func   ``tx_clk_a_wd0``  FF      2.876        2.876        6.681       6.681
-func   ``tx_clk_a_wd1``  FF      3.021        3.021        8.109       8.109
-func   ``tx_clk_b_ca``   FF      3.901        3.901        10.367      10.367
-func   ``tx_clk_b_wd0``  FF      3.124        3.124        5.656       5.656
-func   ``tx_clk_b_wd1``  FF      3.571        3.571        5.676       5.676
-shift  ``scan_clk``      SS      835.775      835.776      14.694      14.694
-shift  ``rx_clk_a``      SS      5756.282     5756.282     33.875      33.875
-shift  ``rx_clk_b``      SS      5526.342     5526.342     34.397      34.397
-shift  ``scan_clk``      FF      884.329      884.329      3.168       3.168
-shift  ``rx_clk_a``      FF      5858.497     5858.497     11.014      11.014
-shift  ``rx_clk_b``      FF      5736.396     5736.396     11.734      11.734
-=====  ================  ======  ===========  ===========  ==========  ==========
+=====  ================  ======  ==========  ===========  =========  ==========
+Mode   Clock             Corner  Setup flow  Setup fresh  Hold flow  Hold fresh
+=====  ================  ======  ==========  ===========  =========  ==========
+func   ``core_clk``      SS      8.378       8.378        25.167     25.167
+func   ``cfg_clk``       SS      217.129     217.129      33.486     33.486
+func   ``rx_clk_a``      SS      256.380     256.380      31.079     31.079
+func   ``rx_clk_b``      SS      260.691     260.691      33.241     33.241
+func   ``tx_clk_a_ca``   SS      4.436       4.436        4.184      4.184
+func   ``tx_clk_a_wd0``  SS      1.135       1.135        0.973      0.973
+func   ``tx_clk_a_wd1``  SS      1.368       1.368        1.320      1.320
+func   ``tx_clk_b_ca``   SS      2.636       2.636        2.736      2.736
+func   ``tx_clk_b_wd0``  SS      0.895       0.895        0.838      0.838
+func   ``tx_clk_b_wd1``  SS      0.295       0.295        1.194      1.194
+func   ``core_clk``      FF      153.232     153.232      8.196      8.196
+func   ``cfg_clk``       FF      507.652     507.652      11.024     11.024
+func   ``rx_clk_a``      FF      363.038     363.038      10.437     10.437
+func   ``rx_clk_b``      FF      368.985     368.985      11.248     11.248
+func   ``tx_clk_a_ca``   FF      5.716       5.716        9.756      9.756
+func   ``tx_clk_a_wd0``  FF      1.914       1.914        7.442      7.442
+func   ``tx_clk_a_wd1``  FF      3.906       3.906        6.562      6.562
+func   ``tx_clk_b_ca``   FF      3.934       3.934        10.068     10.068
+func   ``tx_clk_b_wd0``  FF      4.349       4.349        3.567      3.567
+func   ``tx_clk_b_wd1``  FF      3.792       3.792        4.252      4.252
+shift  ``scan_clk``      SS      829.875     829.875      13.955     13.955
+shift  ``rx_clk_a``      SS      5747.992    5747.992     31.079     31.079
+shift  ``rx_clk_b``      SS      5594.960    5594.960     33.241     33.241
+shift  ``scan_clk``      FF      877.188     877.188      5.586      5.586
+shift  ``rx_clk_a``      FF      5856.458    5856.458     10.437     10.437
+shift  ``rx_clk_b``      FF      5769.332    5769.332     11.248     11.248
+=====  ================  ======  ==========  ===========  =========  ==========
 
 All slacks are in ps. The worst setup slack of ``core_clk`` is that of a forwarded lane clock pin
-(``tx_clk_a_wd1`` at SS, ``tx_clk_b_wd1`` at FF), which carries a zero output delay against ``core_clk`` only so
+(``tx_clk_b_wd1`` at both corners), which carries a zero output delay against ``core_clk`` only so
 that it does not count as unconstrained. Over every port of the netlist the worst setup and hold slack of the fresh
 session is also within 0.001 ps of the flow's, in both modes and at both corners.
 
 The paths into and out of the SRAM macros rest on their typical-only views. Their worst slacks are given in the
 following table.
 
-=====  ======  =====================  ====================  =====================  ====================
-Mode   Corner  Into, setup (est.)     Into, hold (est.)     Out of, setup (est.)   Out of, hold (est.)
-=====  ======  =====================  ====================  =====================  ====================
-func   SS      88.8                   84.4                  283.8                  198.0
-func   FF      431.1                  12.5                  416.1                  195.0
-shift  SS      9255.8                 84.4                  9450.8                 198.0
-shift  FF      9598.1                 12.5                  9583.1                 195.0
-=====  ======  =====================  ====================  =====================  ====================
+=====  ======  ==================  =================  ====================  ===================
+Mode   Corner  Into, setup (est.)  Into, hold (est.)  Out of, setup (est.)  Out of, hold (est.)
+=====  ======  ==================  =================  ====================  ===================
+func   SS      90.7                81.0               279.8                 189.6
+func   FF      447.0               15.9               419.4                 184.9
+shift  SS      9257.7              81.0               9446.8                189.6
+shift  FF      9614.0              15.9               9586.4                184.9
+=====  ======  ==================  =================  ====================  ===================
 
-OpenROAD 26Q2 reads each file on ``dmc.v`` with no warning. Its own timer gives other slacks, as a run of the
-check with the fresh sessions timed in OpenROAD showed, so the comparison is made in the layout tool. The clock
-slacks agreed within 0.41 ps except in three places. OpenROAD takes the worst ``core_clk`` setup from a register
-path (24.3 ps at SS), since it does not time the lane clock pins against ``core_clk``. In shift, ``scan_clk`` hold
-was 1.5 ps lower at SS. Its groups for asynchronous and path-delay checks are kept apart, where the layout tool
-reports one figure for them. At the ports, OpenROAD credits the ``core_clk`` path up to the ``cfg_clk`` gate to
-the numeric AXI4-Lite delays (27.6 ps at SS), so those ports show up to 31.8 ps more slack than at sign-off. Other
-port slacks differed by up to 15.5 ps in the functional mode, and the lane clock pins, which are data in shift,
-by up to 5.0 ns there.
+OpenROAD 26Q2 reads each file on ``dmc.v`` with no error, no unknown object and no warning on the SDC (the check's
+OpenROAD read on this layout; its only warnings, STA-1212, are on the kit's Liberty files). Its own timer gives
+other slacks, as a run of the check with the fresh sessions timed in OpenROAD showed on the layout built from
+commit aef9b27, so the comparison is made in the layout tool. In that run the clock slacks agreed within 0.41 ps
+except in three places. OpenROAD takes the worst ``core_clk`` setup from a register path (24.3 ps at SS), since it
+does not time the lane clock pins against ``core_clk``. In shift, ``scan_clk`` hold was 1.5 ps lower at SS. Its
+groups for asynchronous and path-delay checks are kept apart, where the layout tool reports one figure for them. At
+the ports, OpenROAD credits the ``core_clk`` path up to the ``cfg_clk`` gate to the numeric AXI4-Lite delays (27.6 ps
+at SS), so those ports show up to 31.8 ps more slack than at sign-off. Other port slacks differed by up to 15.5 ps
+in the functional mode, and the lane clock pins, which are data in shift, by up to 5.0 ns there.
 
 1.5 Checks
 ----------
@@ -227,24 +228,26 @@ on the south edge and are asynchronous to ``core_clk`` and to each other. ``scan
 and ``scan_clk`` and ``scan_in`` must be held low outside test, since the functional constraints hold them there.
 
 The chip's trees must balance to the insertion delays in the following table, measured by ``make figures`` on the
-layout built from commit d8c5093 (run ``closure_12``), from the clock pin to the clock pins of the sinks.
+layout built from commit c535dda (run ``release_1_0``), from the clock pin to the clock pins of the sinks.
 
 =============================  ===================  ===================  ========  ==============================
 Clock                          SS (ps)              FF (ps)              Limit     Sinks
 =============================  ===================  ===================  ========  ==============================
-``core_clk``                   272.5 to 345.2       167.6 to 216.9       380       18,507 flops and 18 SRAM macros
-``cfg_clk``                    275.6 to 293.7       169.5 to 183.7       450       275 flops
-``rx_clk_a``, capture flops    65.1 to 74.8         41.3 to 48.0         100       145 flops
+``core_clk``                   271.4 to 318.4       167.5 to 201.7       380       18,507 flops and 18 SRAM macros
+``cfg_clk``                    275.9 to 289.6       169.6 to 180.7       450       275 flops
+``rx_clk_a``, capture flops    65.5 to 75.2         41.5 to 48.2         100       145 flops
 ``rx_clk_b``, capture flops    65.7 to 81.1         40.0 to 53.9         100       145 flops
-``rx_clk_a``, whole domain     65.1 to 158.8        41.3 to 105.2        --        2,206 flops
-``rx_clk_b``, whole domain     65.7 to 142.9        40.0 to 102.1        --        2,206 flops
+``rx_clk_a``, whole domain     65.5 to 159.6        41.5 to 105.8        --        2,206 flops
+``rx_clk_b``, whole domain     65.7 to 142.4        40.0 to 101.8        --        2,206 flops
 =============================  ===================  ===================  ========  ==============================
 
-The register skew of ``core_clk`` is 44.8 ps at SS and 22.5 ps at FF against 60 ps. The SRAM clock pins arrive
-later than the registers, up to the maximum in the table, and are counted in the insertion but not in that skew. The limits of the rx clocks bind the
-capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The forwarded
-lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 343.9 ps to 362.1 ps after ``core_clk`` at SS and
-213.7 ps to 228.7 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
+The register skew of ``core_clk`` is 29.3 ps at SS and 20.0 ps at FF against 60 ps. The SRAM clock pins arrive
+later than the registers, up to the maximum in the table (47.0 ps over the earliest register at SS), and are
+counted in the insertion but not in that skew. Each SRAM clock pin hangs on a leaf of the register tree of its own,
+driven by a BUFx16f, so that the macro's pin load does not slow the slew at other sinks. The limits of the rx
+clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
+forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 342.5 ps to 363.0 ps after ``core_clk`` at SS
+and 212.5 ps to 228.4 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
 arrival, skew and window.
 
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
@@ -310,7 +313,7 @@ taken as 3 mW a macro.
 6. Test
 =======
 
-The block has 16 scan chains, listed in the following table from the layout built from commit d8c5093. The core
+The block has 16 scan chains, listed in the following table from the layout built from commit c535dda. The core
 chains shift on ``scan_clk`` through the core root select, and each read-lane chain shifts on its own ``rx_clk``
 pin at the scan rate. ``scan_out`` is held low while ``scan_mode`` is 0. Synchronizer and reset-synchronizer flops
 are not on the chains, and the block has no compression or test points.
@@ -352,5 +355,6 @@ The following behaviours are known and are not changed in this release.
   row-activate waits after a carried-over critical column, not reorder waits.
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
-* About 7% of the standard cells are hold buffers, most of them on scan links between flops on different clock
-  leaves and before the SRAM inputs, whose library hold time is 50 ps (``runs/closure_12.rst``).
+* About 7% of the standard cells are hold buffers (7,993 of 114,420), most of them on scan links between flops
+  on different clock leaves and before the SRAM inputs, whose library hold time is 50 ps
+  (``runs/release_1_0.rst``).
