@@ -4,7 +4,8 @@ DMC frame controller: integration notes
 
 The ``dmc`` block is handed to chip integration as a flat hard block of one level. These notes give what the
 chip must provide and what it can rely on. Ports and registers are in the DMC interface document and behaviour in
-the DMC specification.
+the DMC specification. They describe release 1.0, whose layout was built from commit c535dda and signed off with
+the release bars (SIGNOFF PASS, run ``release_1_0``).
 
 1. Views
 ========
@@ -303,12 +304,12 @@ its read-lane reset is held.
 
 The supply grid reaches M9, where each rail has a 2 um strap every 10 um on M8 and M9. The block's static IR drop
 is judged with each SRAM at 3 mW (an estimate) and with VDD and VSS fed at assumed bump sites on a 50 um grid per
-rail over the block, VSS offset by half a pitch. The chip grid must land on the M9 straps at those sites. The
-north row of VSS sites lies 0.4 um beyond the core, and only the part of those pads over the core feeds the
-block. The chip's own grid drop adds to the block's, so the 3% limit per rail is shared between the levels.
-On the layout built from commit d8c5093 the sign-off IR check gives 1.99% on VDD and 2.03% on VSS at 174.1 mW,
-which leaves about 1% of each rail to the chip grid. These figures are estimates, because the SRAM power is
-taken as 3 mW a macro.
+rail over the block, VSS offset by half a pitch. The chip grid must land on the M9 straps at those sites. The north
+row of VSS sites lies 0.4 um beyond the core, and only the part of those pads over the core feeds the block. The
+chip's own grid drop adds to the block's, so the 3% limit per rail is shared between the levels. On the layout of
+release 1.0 (commit c535dda) the sign-off IR check gives 1.99% on VDD and 2.03% on VSS at 174.1 mW, which leaves
+about 1% of each rail to the chip grid. These figures are estimates, because the SRAM power is taken as 3 mW a
+macro.
 
 6. Test
 =======

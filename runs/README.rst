@@ -18,12 +18,14 @@ freeze_12 (3900a03)        GDS              114,045   +5.5       0          +1.2
 freeze_12 (5d6828a)        GDS              114,858   +3.2       0          +0.6      +7.1     0         17,127
 grid_12 (aef9b27)          GDS              114,858   +11.4      0          +1.5      +6.2     0         17,178
 closure_12 (d8c5093)       GDS              115,634   +39.3      0          +1.0      +9.0     0         17,115
+release_1_0 (c535dda)      GDS              114,420   +24.7      0          +0.3      +8.2     0         17,004
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
-The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report
-script of that commit); those of ``freeze_12``, ``grid_12`` and ``closure_12`` come from the flow's routed report for WNS and
-hold, and from ``make figures`` for the TX lanes and area. The router left no DRC violation in any routed run, and
-global routing left no edge short of tracks. The cells of ``freeze_12`` are standard cells without taps.
+The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report script
+of that commit); those of ``freeze_12``, ``grid_12``, ``closure_12`` and ``release_1_0`` come from the flow's
+routed report for WNS and hold, and from ``make figures`` for the TX lanes and area. The router left no DRC
+violation in any routed run, and global routing left no edge short of tracks. The cells of ``freeze_12`` are
+standard cells without taps.
 
 Records:
 
@@ -34,5 +36,8 @@ Records:
 * ``grid_12.rst``: the M8/M9 supply mesh, the bench's reset and reorder-slot rules, and the whole sign-off run.
 * ``closure_12.rst``: register pairing with the RTL, the routed repair, hold buffers by class, and the whole
   sign-off run.
+* ``release_1_0.rst``: ``make signoff`` from a clean checkout, the lane table and hold buffers of that build, and
+  the release sign-off run.
 
-``signoff.csv`` holds the figures of the whole sign-off run of ``grid_12``, written by ``signoff run --record``.
+``signoff.csv`` holds the figures of the whole sign-off run of ``closure_12`` on the layout of d8c5093, written
+by ``signoff run --record``; the release run of ``release_1_0`` found each of its own within 2% of them.

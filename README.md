@@ -6,41 +6,43 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-The block is **not signed off**. It reaches GDS with no router violation, and the last whole sign-off run, on
-the layout built from commit d8c5093, passed 27 checks, among them the register-by-register comparison with the
-RTL (with no register listed), slack and electrical in both modes at every corner, static IR drop, gate-level
-simulation, DRC, LVS, equivalence, the mutants and the bench goals. It failed one, clocks, on 4 clock pins whose
-slew at TT was 82.9 ps against 60 ps. The cause is fixed in commit 14b9938, whose layout has been built and
-measured but not yet judged by a whole sign-off run (below).
+**Release 1.0 is signed off.** `make signoff` from a clean checkout of commit c535dda, with `build/` empty,
+rebuilt the layout from the RTL to GDS and passed every project check in 31 minutes; its last step stopped at the
+command line, since the sign-off command takes `--record` and `--release` only in separate runs. The sign-off
+command with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) was then run on that build and
+ended **SIGNOFF PASS**, with 29 checks passed, nothing pending and nothing failed (run `release_1_0`,
+`runs/release_1_0.rst`, output in `runs/release_1_0/signoff.txt`). Commits after c535dda change only this README,
+`doc/`, `runs/` and a comment in the Makefile: the flow reads none of them, and sign-off reads only
+`runs/signoff.csv`, the record of figures that each run is compared with.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout built from commit d8c5093, drawn by `flow/image.tcl` and reduced to 900
+The picture is the routed layout of release 1.0 (commit c535dda), drawn by `flow/image.tcl` and reduced to 900
 pixels: reorder buffers on the west (A) and east (B) edges, write buffers over the south lanes, descriptor
 queues and templates on the north edge.
 
 ## Targets and results
 
 The RTL was frozen at commit 58c2f32 and changed once since, at commit d8c5093 (a packed array, no change of
-function; DMC specification, section 1). The outline is fixed in `flow/settings.tcl`. Every layout figure comes
-from the layout built from commit d8c5093 (run `closure_12`, `runs/closure_12.rst`): `make figures` times it one
-corner per session on extracted parasitics with 5% derates and 25/8 ps uncertainty. The sign-off verdicts come
-from the whole `signoff run` on that layout with the configuration of commit 3193c50 (run `full5`, excerpt in
-`runs/closure_12/signoff.txt`, figures in `runs/signoff.csv`). Figures that rest on the SRAM models (typical-only
-timing with a 10% derate, 3 mW a macro) are estimates.
+function; DMC specification, section 1). The outline is fixed in `flow/settings.tcl`. Every figure below comes
+from run `release_1_0`, the layout built from commit c535dda by `make signoff` from a clean checkout: layout
+figures from its `make figures` step, which times the layout one corner per session on extracted parasitics with
+5% derates and 25/8 ps uncertainty; verdicts and sign-off figures from the release sign-off run on that build.
+Figures that rest on the SRAM models (typical-only timing with a 10% derate, 3 mW a macro) are estimates.
 
-| Target | Limit | Measured | Status |
+| Target | Limit | Measured (run `release_1_0`) | Status |
 |---|---|---|---|
-| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +0.7 ps at a TX lane pin, register paths +48.1 ps; worst hold +1.0 ps); flow report core_clk +39.3 ps setup at SS, +9.0 ps hold at FF (estimates: SRAM paths) | met |
-| TX lanes, bit to clock | within 30 ps at SS and FF | worst window slack +1.0 ps at SS, +3.4 ps at FF | met |
-| TX lanes, between lanes | 100 ps | 18.2 ps at SS, 15.0 ps at FF | met |
-| RX lanes | capture spread 20 ps, insertion 100 ps | spread 9.7 / 15.4 ps, insertion 74.8 / 81.1 ps at SS; setup +318.4 ps, hold +76.8 ps | met |
-| RX domain, whole | reported, no limit | insertion 65.1 to 158.8 ps (A), 65.7 to 142.9 ps (B) at SS | -- |
-| core_clk insertion, skew | 380 ps, 60 ps | 272.5 to 345.2 ps and 44.8 ps at SS, SRAM clock pins in the insertion | met |
-| cfg_clk insertion | 450 ps | 275.6 to 293.7 ps at SS | met |
-| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 96,917 synthesized, 115,634 standard cells routed (scan-flop output inverters and hold buffers); by unit in the DMC specification, section 1.1 | corrected |
-| SLVT share | at most 32% | 7.6% of standard cells | met |
-| Outline | 1.6:1, 62% utilization | core 299.484 x 187.110 um, die 301.644 x 189.270 um (57,092 um2), 62.0% | met |
+| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +0.4 ps at a TX lane pin, register paths +44.3 ps; worst hold +0.9 ps at a TX lane pin, register paths +7.3 ps); flow report core_clk +24.7 ps setup at SS, +8.2 ps hold at FF (estimates: SRAM paths) | met |
+| TX lanes, bit to clock | within 30 ps at SS and FF | worst window slack +0.3 ps at SS, +1.9 ps at FF | met |
+| TX lanes, between lanes | 100 ps | 20.5 ps at SS, 15.9 ps at FF | met |
+| RX lanes | capture spread 20 ps, insertion 100 ps | spread 9.7 / 15.4 ps, insertion 75.2 / 81.1 ps at SS; setup +317.0 ps, hold +76.8 ps | met |
+| RX domain, whole | reported, no limit | insertion 65.5 to 159.6 ps (A), 65.7 to 142.4 ps (B) at SS | -- |
+| core_clk insertion, skew | 380 ps, 60 ps | 271.4 to 318.4 ps and 29.3 ps at SS, SRAM clock pins in the insertion | met |
+| cfg_clk insertion | 450 ps | 275.9 to 289.6 ps at SS | met |
+| Clock slew | 60 ps at TT (sign-off) | 58.6 ps worst clock pin, none over | met |
+| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 96,917 synthesized, 114,420 standard cells routed (scan-flop output inverters and hold buffers); by unit in the DMC specification, section 1.1 | corrected |
+| SLVT share | at most 32% | 6.9% of standard cells | met |
+| Outline | 1.6:1, 62% utilization | core 299.484 x 187.110 um, die 301.644 x 189.270 um (57,092 um2), 61.8% | met |
 | Signals on M1 to M7 | M1 to M7 | signals on M2 to M7, grid to M9 | met |
 | Router DRC | none | 0 after detailed routing, after the routed repair and after the lane ECO | met |
 | Static IR drop | 3% | VDD 1.99%, VSS 2.03% at 174.1 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
@@ -48,7 +50,7 @@ timing with a 10% derate, 3 mW a macro) are estimates.
 | Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (sign-off bench run); 6 cycles when every wait in a streaming slot is counted, a read waiting at its port included (`bench_stream_col_gap_all_cycles`) | met |
 | Write column gap, both channels writing | 2 cycles | 2 cycles (sign-off bench run) | met |
 | Coverage | 90% lines and branches | 100% of 997 lines, 99.8% of 402 branches (sign-off coverage) | met |
-| Sign-off | SIGNOFF PASS | whole run SIGNOFF FAIL: 27 checks pass, clocks fails on clock slew at TT (4 pins); fix built, not yet judged | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed | met |
 
 The planned size is corrected, not missed: the requirements estimate about 85,000 placed cells, and even at 12
 window entries, the bottom of the range, synthesis gives about 97,000. The DMC specification (section 1.1) gives
@@ -59,44 +61,44 @@ planned size because synthesis settings alone move the count by half.
 
 Closed: the specification and its review table, the two protocol models, the RTL of every unit at full size
 (frozen, with one change of form since), the self-checking testbench (twelve runs, passing in Verilator, in four
-states and on the synthesized and final netlists, with the mutant check passing and the last survivor now
-caught), the constraints of both modes, the frozen floorplan, the supply grid with its M8/M9 mesh, 16 scan
-chains (shifted through in simulation of the final netlist), designed clock trees with matched TX lane leaves,
+states and on the synthesized and final netlists, with the mutant check passing), the constraints of both modes,
+the frozen floorplan, the supply grid with its M8/M9 mesh, 16 scan chains (shifted through in simulation of the
+final netlist), designed clock trees with matched TX lane leaves and a leaf of its own for each SRAM clock pin,
 routing with a repair on the extracted wires and the lane ECO with no router violation, GDS, the hand-off views
 with standalone constraints per mode and corner, the lane table (`doc/lanes.rst`, every lane within its budget),
-and the project's own checks (layout figures, lane table, views against flat timing, reset check, floorplan
-check, scan shift simulation, equivalence, each with a bad input that fails).
+the integration notes (`doc/integration.rst`), and the project's own checks (layout figures, lane table, views
+against flat timing, reset check, floorplan check, scan shift simulation, equivalence, each with a bad input that
+fails).
 
-The whole sign-off run on the layout built from commit d8c5093 (`signoff run signoff/dmc.toml -j 4 --record`,
-2 hours 28 minutes; excerpt in `runs/closure_12/signoff.txt`) gave these verdicts:
+The release sign-off run on the build of commit c535dda (`signoff run signoff/dmc.toml -j 4 --release`, 1 hour
+25 minutes; output in `runs/release_1_0/signoff.txt`) gave these verdicts:
 
 | Verdict | Checks |
 |---|---|
-| PASS | lock, size, placement, design, structure, grid, lvs, crossings, equiv, coverage, rtl, bench, macros, parasitics, electrical, slack, corners, power, ir, routing, gatesim, drc, mutants, exceptions, constrained, sdc, goals |
-| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed), record (figures written to `runs/signoff.csv`, nothing to compare yet) |
-| FAIL | clocks: 17 of 19 items; slew at TT in func and shift, 82.9 ps against 60 ps on 4 clock pins |
+| PASS | lock, size, placement, design, structure, grid, equiv, crossings, lvs, rtl, electrical, parasitics, slack, corners, coverage, bench, power, routing, macros, ir, gatesim, drc, mutants, exceptions, clocks, constrained, sdc, goals, record |
+| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed) |
+| FAIL | none |
 
-Since the previous whole run, the rtl check passes with no register under `[[retimed]]`: synthesis names the
-bits of unpacked arrays as the check's RTL reader does, and the write delay line is a packed array
-(`runs/closure_12.rst`). The route stage repairs both corners on the extracted wires. The bench catches the
-mutant that held off the synchronized core reset.
+What sign-off ran and what it did not, as its notes say: the DRC deck ran 258 rules on 118 of the die's 589
+windows (another `--seed` draws others), and 107,666 markers in 17 rules that stock blocks break too are not
+judged; LVS traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck, and took the SRAMs
+as their LEF pins; the crossing search skipped the shift mode, which only shifts the chains; equivalence and the
+rtl comparison held `scan_en` and `scan_mode` at 0; power comes from a run without cell delays, so glitch power is
+left out; the exceptions check notes that the two multicycle statements of `constraints/func.sdc` (lines 111
+and 114) are not proved by sign-off (listed below).
 
-Open:
+There is no pending list (`signoff/pending`): the two clock-slew rows of the previous run (82.9 ps at TT on the
+layout of d8c5093, two SRAM clock pins on one BUFx8 leaf) were removed once commit 14b9938 gave each macro a
+leaf of its own, and the release run passed clocks at 58.6 ps.
 
-- clocks, slew at TT (pending rows `dmc:clocks:slew/func/TT` and `dmc:clocks:slew/shift/TT`): after the tree was
-  built, two SRAM clock pins 50 um apart were moved onto one BUFx8 leaf that had been sized for four flops, whose
-  other sinks then saw 82.9 ps of slew. Commit 14b9938 gives each macro a leaf of its own at BUFx16f. Its layout
-  was built (router 0 violations, `make figures` 17 of 17, core_clk insertion 318.4 ps and register skew 29.3 ps
-  at SS; `equiv`, `scan-sim` and `check-floorplan` pass; `signoff run --only slack,electrical` passes, worst
-  setup +0.4 ps, hold +0.9 ps) and timed at TT on the extracted wires in a session of its own, outside sign-off:
-  worst clock-pin slew 58.5 ps, no pin over 60 ps. The whole sign-off run on that layout is the next step; every
-  other figure in this README is from the layout of d8c5093.
-- release 1.0 is not declared: it needs the whole run above to pass, then `make signoff` from a clean checkout
-  and `signoff run signoff/dmc.toml --release`, neither run yet.
-- hold buffers are 8.0% of the standard cells (9,201). The two large classes have clear causes and fixes,
-  recorded for area recovery after release (`runs/closure_12.rst`): 5,044 before SRAM inputs (50 ps library
-  hold time, macro clock pins later than their launching registers) and 3,118 on scan links between flops on
-  different clock leaves (chains stitched before the tree).
+Open, listed weaknesses that do not fail a check:
+
+- hold buffers are 7.0% of the standard cells (7,993, `make hold-report` on the release build). The two large
+  classes have clear causes and fixes, recorded for area recovery after release (`runs/closure_12.rst`,
+  `runs/release_1_0.rst`): 4,332 before SRAM inputs (50 ps library hold time, macro clock pins later than their
+  launching registers; about 3,100 could go with the macro clock pins one level up the tree) and 2,862 on scan
+  links between flops on different clock leaves (chains stitched before the tree; about 2,644 could go with the
+  chains ordered by leaf).
 - a refresh slot that starts within TIMING_RFC + TIMING_RP of the previous REFA issues no REFA and reports
   nothing; the specification's template rules (section 4.6) leave the spacing to software.
 - streaming after an all-bank refresh: a read waits at its port until its bursts fit in the 64 reorder slots of
@@ -104,6 +106,13 @@ Open:
   a read in the window was ready (2 cycles); the figure that counts every wait in a streaming slot is 6 cycles,
   and its 6-cycle gaps in that run were row-activate waits after a carried-over critical column.
 - the SRAM views are typical-only, so every figure that rests on them is an estimate.
+- one branch of the RTL is not covered by the bench: the clamp of a template slot shorter than the minimum slot
+  length (`rtl/dmc_frame_seq.sv`, line 150), since no run programs such a slot.
+- the TX lane window is set by two multicycle statements (setup on the launching edge, hold one edge earlier)
+  from `core_clk` data to the forwarded lane clocks (`constraints/func.sdc`, lines 111 and 114). Sign-off notes
+  them as needing the project's proof or assertion. The reason is stated beside them: the PHY takes each word with
+  the forwarded edge that launched it, and data and lane clock leave one leaf of the core tree. The bench's DRAM
+  model takes each word in that relation, but no assertion or proof checks the timing relation itself.
 
 ## Building
 
@@ -127,7 +136,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the synthesis, layout, simulation and 
 | `make equiv` | equivalence of the final netlist with the RTL |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make model` | the Murphi models (outside CI, about 10 minutes) |
-| `make signoff` | all of the above with their self-tests, then the whole sign-off run (outside CI, about three hours) |
+| `make signoff` | `make final`, then `figures`, `check-floorplan`, `scan-sim`, `reset-x`, the bench's refresh self-test, `views`, `views-sdc-check` and `equiv`, each with its self-test where it has one, then the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars (outside CI; 31 minutes to the sign-off step and 1 hour 25 minutes for it in run `release_1_0`) |
 | `make ci` | the CI checks; this is the test command that `.ci/run` calls |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
@@ -142,6 +151,6 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the synthesis, layout, simulation and 
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/`, `scripts/` | layout flow by stage, lane ECO, views; floorplan check, layout figures, lane table, hold buffer report, scan shift simulation |
 | `tools/` | everything that names a tool: make include, synthesis script, versions |
-| `signoff/` | sign-off configuration and locked limits (a `pending` list holds open items when there are any) |
+| `signoff/` | sign-off configuration and locked limits (a `pending` list would hold open items; release 1.0 has none) |
 | `runs/` | run table and records |
 | `tests/cases/` | the project's own bad inputs |
