@@ -39,5 +39,5 @@ Records:
 * ``release_1_0.rst``: ``make signoff`` from a clean checkout, the lane table and hold buffers of that build, and
   the release sign-off run.
 
-``signoff.csv`` holds the figures of the whole sign-off run of ``closure_12`` on the layout of d8c5093, written
-by ``signoff run --record``; the release run of ``release_1_0`` found each of its own within 2% of them.
+``signoff.csv`` holds the figures of the layout of release 1.0, written by ``make signoff SIGNOFF_ARGS=--record``
+from a clean checkout of commit e6961bc (run ``release_1_0``).

@@ -81,13 +81,21 @@ nothing to judge.
   run on the layout of d8c5093 (cell area 17,004 against 17,115 um2, wire length 987,821 against 991,899 um,
   power 174.07 against 174.11 mW).
 
-The figures in ``signoff.csv`` are still those of the run on the layout of d8c5093; the release run compared its
-own with them and found every one within 2%.
+The release run compared its figures with ``signoff.csv`` as it then stood, from the run on the layout of
+d8c5093, and found every one within 2%.
 
 Make signoff from a clean checkout of the documented commit
 ===========================================================
 
-``make signoff CPUS=0-7 SIGNOFF_ARGS=--record`` runs from a clean checkout of commit e6961bc (the release
-commit with the lane table and integration notes of this build), with ``build/`` an empty folder. Its layout
-equals that of c535dda: the DEF and the synthesized netlist are byte-identical, and the GDS differs only in the
-date fields of its library and structure records (1,764 bytes).
+``make signoff CPUS=0-7 SIGNOFF_ARGS=--record`` ran from a clean checkout of commit e6961bc (c535dda with the
+lane table, integration notes and picture of this build and a Makefile comment), with ``build/`` an empty folder,
+in 1 hour 49 minutes, and exited 0 (excerpt in ``release_1_0/make_signoff_record.txt``). Its layout equals that
+of c535dda: the DEF and the synthesized netlist are byte-identical, the GDS differs only in the date fields of
+its library and structure records (1,764 bytes), the reports of ``make figures`` and ``make views-sdc-check``
+are identical but for the path of the database, and every project check passed again.
+
+Its sign-off step, ``signoff run signoff/dmc.toml -j 4 --record``, ended **SIGNOFF PASS**: the same 28 checks
+passed as in the release run, record was N/A (it wrote the figures and compared none), and every figure equalled
+the release run's but the bench's simulation time. It wrote ``signoff.csv``: against the run on d8c5093, cell
+area 17,003.8 um2 (17,115.1), wire length 987,821 um (991,899), power 174.068 mW (174.107), setup slack
++0.433 ps (+0.721) and hold slack +0.905 ps (+1.03); the other 18 figures are unchanged.

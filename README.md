@@ -6,14 +6,22 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.0 is signed off.** `make signoff` from a clean checkout of commit c535dda, with `build/` empty,
-rebuilt the layout from the RTL to GDS and passed every project check in 31 minutes; its last step stopped at the
-command line, since the sign-off command takes `--record` and `--release` only in separate runs. The sign-off
-command with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) was then run on that build and
-ended **SIGNOFF PASS**, with 29 checks passed, nothing pending and nothing failed (run `release_1_0`,
-`runs/release_1_0.rst`, output in `runs/release_1_0/signoff.txt`). Commits after c535dda change only this README,
-`doc/`, `runs/` and a comment in the Makefile: the flow reads none of them, and sign-off reads only
-`runs/signoff.csv`, the record of figures that each run is compared with.
+**Release 1.0 is signed off.** Its layout was built from commit c535dda; later commits change only this
+README, `doc/`, `runs/` and a comment in the Makefile, so the flow builds the same layout from any of them. Two
+whole sign-off runs passed on it (run `release_1_0`, `runs/release_1_0.rst`):
+
+- `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit e6961bc, with `build/` empty, rebuilt the
+  layout from the RTL to GDS, passed every project check, and ended **SIGNOFF PASS** (28 checks passed, nothing
+  pending, nothing failed; 1 hour 49 minutes; `runs/release_1_0/make_signoff_record.txt`). It wrote
+  `runs/signoff.csv`.
+- the sign-off command with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) on the build that
+  `make signoff` made from a clean checkout of commit c535dda ended **SIGNOFF PASS** (29 checks passed, the
+  figures within 2% of the record; `runs/release_1_0/signoff.txt`). That `make signoff` had passed every project
+  check, and its own sign-off step had stopped at the command line, since the command takes `--record` and
+  `--release` only in separate runs.
+
+The two builds are the same layout: their DEF and synthesized netlists are byte-identical, every layout figure
+and sign-off figure agrees (but the bench's simulation time), and the GDS files differ only in their record dates.
 
 ![Routed layout](doc/layout.png)
 
@@ -25,7 +33,7 @@ queues and templates on the north edge.
 
 The RTL was frozen at commit 58c2f32 and changed once since, at commit d8c5093 (a packed array, no change of
 function; DMC specification, section 1). The outline is fixed in `flow/settings.tcl`. Every figure below comes
-from run `release_1_0`, the layout built from commit c535dda by `make signoff` from a clean checkout: layout
+from run `release_1_0`, the layout of release 1.0 built by `make signoff` from a clean checkout: layout
 figures from its `make figures` step, which times the layout one corner per session on extracted parasitics with
 5% derates and 25/8 ps uncertainty; verdicts and sign-off figures from the release sign-off run on that build.
 Figures that rest on the SRAM models (typical-only timing with a 10% derate, 3 mW a macro) are estimates.
@@ -50,7 +58,7 @@ Figures that rest on the SRAM models (typical-only timing with a 10% derate, 3 m
 | Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (sign-off bench run); 6 cycles when every wait in a streaming slot is counted, a read waiting at its port included (`bench_stream_col_gap_all_cycles`) | met |
 | Write column gap, both channels writing | 2 cycles | 2 cycles (sign-off bench run) | met |
 | Coverage | 90% lines and branches | 100% of 997 lines, 99.8% of 402 branches (sign-off coverage) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 checks passed), and SIGNOFF PASS from `make signoff` on a clean checkout (28 passed, record written) | met |
 
 The planned size is corrected, not missed: the requirements estimate about 85,000 placed cells, and even at 12
 window entries, the bottom of the range, synthesis gives about 97,000. The DMC specification (section 1.1) gives
@@ -71,7 +79,8 @@ against flat timing, reset check, floorplan check, scan shift simulation, equiva
 fails).
 
 The release sign-off run on the build of commit c535dda (`signoff run signoff/dmc.toml -j 4 --release`, 1 hour
-25 minutes; output in `runs/release_1_0/signoff.txt`) gave these verdicts:
+25 minutes; output in `runs/release_1_0/signoff.txt`) gave these verdicts. The recording run of `make signoff`
+on commit e6961bc gave the same, except that record was N/A there (it wrote the figures, and compared none).
 
 | Verdict | Checks |
 |---|---|
@@ -136,7 +145,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the synthesis, layout, simulation and 
 | `make equiv` | equivalence of the final netlist with the RTL |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make model` | the Murphi models (outside CI, about 10 minutes) |
-| `make signoff` | `make final`, then `figures`, `check-floorplan`, `scan-sim`, `reset-x`, the bench's refresh self-test, `views`, `views-sdc-check` and `equiv`, each with its self-test where it has one, then the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars (outside CI; 31 minutes to the sign-off step and 1 hour 25 minutes for it in run `release_1_0`) |
+| `make signoff` | `make final`, then `figures`, `check-floorplan`, `scan-sim`, `reset-x`, the bench's refresh self-test, `views`, `views-sdc-check` and `equiv`, each with its self-test where it has one, then the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars (outside CI; 1 hour 49 minutes from an empty `build/` in run `release_1_0`) |
 | `make ci` | the CI checks; this is the test command that `.ci/run` calls |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
