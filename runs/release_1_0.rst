@@ -32,12 +32,12 @@ layout from the RTL to GDS and ran every project check of the target; all passed
   two models, two SPEF files, LEF and netlist), ``views-sdc-check`` (82 of 82, ``release_1_0/views_sdc_check.rpt``)
   and ``equiv`` (EQUIVALENT), with each self-test failing its bad input as it should.
 
-The figures equal those of the layout built from commit 14b9938 in the previous session (``closure_12.rst``), as
-the flow runs at a fixed thread count.
+The figures equal those of the layout built earlier from commit 14b9938 (``closure_12.rst``), as the flow runs
+at a fixed thread count.
 
 The sign-off step of that target stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the
 record; write it in a run of your own``: the command takes ``--record`` only without ``--release``. The Makefile
-now says so (commit a26c9a8). The sign-off command was then run by hand on the same build, as below.
+now says so (commit a26c9a8). The sign-off command was then run on its own on the same build, as below.
 
 On the same build, ``make lanes`` wrote ``doc/lanes.rst`` (every lane within its budget) and ``make hold-report``
 wrote ``release_1_0/hold_classes.rpt``. Neither is part of the ``make signoff`` target.

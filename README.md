@@ -6,9 +6,10 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.0 is signed off.** Its layout was built from commit c535dda; later commits change only this
-README, `doc/`, `runs/` and a comment in the Makefile, so the flow builds the same layout from any of them. Two
-whole sign-off runs passed on it (run `release_1_0`, `runs/release_1_0.rst`):
+**Release 1.0 is commit e6961bc, signed off.** Its layout is the one that commit c535dda builds: the commits
+from c535dda on change only this README, `doc/`, `runs/` and a comment in the Makefile, so the flow builds the
+same layout from any of them, and the commits after e6961bc complete the release documents and record. Two whole
+sign-off runs passed on that layout (run `release_1_0`, `runs/release_1_0.rst`):
 
 - `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit e6961bc, with `build/` empty, rebuilt the
   layout from the RTL to GDS, passed every project check, and ended **SIGNOFF PASS** (28 checks passed, nothing
