@@ -244,6 +244,8 @@ Address     Name             Access  Reset        Fields
 0x010       TMPL_ADDR        RW      0            7 channel (0 A, 1 B); 6:0 entry (frame 0 is 0 to 63, frame 1 is 64 to 127)
 0x014       TMPL_LO          RW      0            Template entry bits 31:0
 0x018       TMPL_HI          RW      0            Template entry bits 63:32; a write stores the entry
+0x01c       REFRESH          RW      0x30000      3:0 OWED_A, 11:8 OWED_B: refresh debt (RO);
+                                                  16 LOST_A, 17 LOST_B: lost refresh (write 1 to clear)
 0x020       TIMING_RCD       RW      22           8:0 ACT to column command, same bank
 0x024       TIMING_RP        RW      22           8:0 PRE to ACT, same bank
 0x028       TIMING_RAS       RW      51           8:0 ACT to PRE, same bank
@@ -265,6 +267,12 @@ holds values from 2 to 511 (TIMING_WL from 4 to 15); other values give undefined
 Writing TMPL_HI stores ``{TMPL_HI, TMPL_LO}`` into the entry that TMPL_ADDR names, whatever its strobes. A core
 reset does not clear the template memory, and software writes both frames after power-up. The template is written
 only; reads of TMPL_LO and TMPL_HI return the values last written to them.
+
+REFRESH reads both channels' refresh debt and lost-refresh bits (DMC specification, section 4.7). The fields
+are core_clk registers read directly by the configuration port. Writing 1 to LOST_A or LOST_B clears that bit,
+writing 0 leaves it, and a bit that is set again in the cycle of the clear stays set. A core reset sets both lost
+bits, and a lost bit stays set while its channel's run enable is clear. REFRESH is new in release 1.1: release
+1.0 answers 0x01c with SLVERR, which tells software which release it runs on.
 
 6. Frame template
 =================

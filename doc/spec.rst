@@ -225,13 +225,47 @@ retires.
 ------------------
 
 Software must program frames that let every entry make progress. A REFA leaves every bank closed and blocks ACT and
-PREA for TIMING_RFC cycles, so the slots of that time issue no command. A refresh slot issues its REFA no sooner
-than TIMING_RFC + TIMING_RP cycles, plus the command pipeline, after the previous REFA. A refresh slot that ends
-before then issues no REFA, and nothing reports the lost refresh, so frames must space refresh slots further apart.
+PREA for TIMING_RFC cycles, so the slots of that time issue no command. A refresh slot issues its first REFA no
+sooner than TIMING_RFC + TIMING_RP cycles, plus the command pipeline, after the previous REFA. A frame places one
+refresh slot for each tREFI of the device (shorter intervals when the device is hot), because the refresh debt of
+section 4.7 counts tREFI intervals.
+
+In release 1.0 a refresh slot that ends before its first REFA issues no REFA and nothing reports the lost
+refresh, so frames must space refresh slots further apart. Release 1.1 owes that refresh instead (section 4.7).
 A streaming slot must be at least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is the
 number of critical entries that can carry over onto one bank, or a streaming entry on a bank that carried entries
 use can starve.
 The protocol model shows this bound at small timing values.
+
+4.7 Refresh postponement
+------------------------
+
+Release 1.1 keeps a refresh debt for each channel, from 0 to 8, which is the number of all-bank refreshes that
+the device may have postponed. The first cycle of each refresh slot adds one to the debt and each REFA takes one
+off. A refresh slot that ends before its first REFA therefore leaves one refresh owed.
+
+After a REFA, a refresh slot issues another REFA when the debt is still above zero and more than TIMING_RFC
+cycles of the slot are left at the REFA's pick. The extra REFA follows the previous one after TIMING_RFC cycles,
+with no PREA between them, since every bank is still closed. Its refresh thus ends inside the slot, so the
+slot after it keeps its latency (section 3). A slot without that room issues nothing more until it ends, as
+in release 1.0, and the debt is repaid in later refresh slots. The first REFA of a slot is issued as in 1.0.
+
+A refresh slot that starts with the debt at 8 cannot postpone its refresh further. That refresh is lost, the
+debt stays at 8 and the channel's lost-refresh bit is set. The bit is sticky and is cleared by software
+(register REFRESH in the DMC interface document, section 5), and a set in the same cycle as a clear wins.
+
+The device keeps its data and its need for refresh through a core reset, while the block forgets the debt. A
+core reset therefore clears both debts and sets both lost bits. While a channel's run enable is clear, its
+debt is held at zero and its lost bit is set. Software clears the bits once it has brought the device to a
+known refresh state.
+
+The debt acts only on the next state of the refresh state machine, whose states and encoding are those of
+release 1.0 (PREA, REFA, done). The PREA and REFA terms that feed the bank state and the pick loop are
+unchanged, so the pick loop and its timing stay as in release 1.0. The state machine leaves REFA for done at
+the first cycle in which an extra REFA would no longer have its room. The room is a registered compare of the
+sequencer's remaining slot cycles with TIMING_RFC + 2, which covers the register and the state's own cycle. The
+sum is registered too, since TIMING_RFC is a ``cfg_clk`` register and the compare must fit one ``core_clk``
+cycle.
 
 5. Memories
 ===========
