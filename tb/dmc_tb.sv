@@ -4,6 +4,114 @@
 
 `timescale 1ns/1ps
 
+// ======================================================================
+// Same-edge check of one transmit lane
+// ======================================================================
+
+module dmc_lane_check
+    import dmc_ref_pkg::*;
+#(
+    parameter string NAME  = "a_ca",
+    parameter int    WIDTH = 16
+) (
+    input  logic             core_clk,
+    input  logic             checking,
+    input  logic             lane_clk,
+    input  logic [WIDTH-1:0] lane_word
+);
+
+    // A word may change only with a rising edge of its lane clock, and the
+    // lane clock may rise only with core_clk, so every word leaves on the edge
+    // the PHY takes it with. A word may also change once the lane clock has
+    // stopped (RUN clear, core reset), but never one edge before it rises.
+
+    realtime          core_rises [$];
+    realtime          lane_rises [$];
+    realtime          lane_unchecked [$];
+    realtime          changes [$];
+    logic [WIDTH-1:0] last_word;
+    longint           words = 0;
+    longint           stopped = 0;
+    longint           errors = 0;
+
+    // ------------------------------------------------------------------
+    // Edges and changes
+    // ------------------------------------------------------------------
+
+    always @(posedge core_clk) begin
+        core_rises.push_back($realtime);
+        if (core_rises.size() > 4) void'(core_rises.pop_front());
+    end
+
+    always @(posedge lane_clk) begin
+        if (checking) begin
+            lane_rises.push_back($realtime);
+            lane_unchecked.push_back($realtime);
+            if (lane_rises.size() > 4) void'(lane_rises.pop_front());
+        end
+    end
+
+    always @(lane_word) begin
+        if (checking && !$isunknown({last_word, lane_word})) changes.push_back($realtime);
+        last_word = lane_word;
+    end
+
+    // ------------------------------------------------------------------
+    // Check
+    // ------------------------------------------------------------------
+
+    function automatic void lane_fail(string message);
+        errors++;
+        fail($sformatf("lane %s: %s", NAME, message));
+    endfunction
+
+    function automatic bit listed(realtime at, realtime times [$]);
+        foreach (times[i]) if (times[i] == at) return 1;
+        return 0;
+    endfunction
+
+    function automatic realtime next_core_rise(realtime at);
+        foreach (core_rises[i]) if (core_rises[i] > at) return core_rises[i];
+        return -1.0;
+    endfunction
+
+    // The order of processes inside one time step is not defined, so events
+    // are judged at a later falling edge of core_clk. A change without a lane
+    // edge waits there until the next core_clk edge has passed.
+    always @(negedge core_clk) begin
+        automatic realtime now = $realtime;
+        automatic realtime at;
+        automatic realtime next;
+
+        while (changes.size() != 0 && changes[0] < now) begin
+            at = changes[0];
+            if (!listed(at, core_rises)) begin
+                lane_fail($sformatf("word changed at %.3f ns off a core_clk edge", at));
+            end else if (!listed(at, lane_rises)) begin
+                next = next_core_rise(at);
+                if (next < 0.0 || next >= now) break;
+                if (listed(next, lane_rises))
+                    lane_fail($sformatf("word changed at %.3f ns, one edge before tx_clk_%s rose", at, NAME));
+                else
+                    stopped++;
+            end
+            void'(changes.pop_front());
+            words++;
+        end
+
+        while (lane_unchecked.size() != 0 && lane_unchecked[0] < now) begin
+            at = lane_unchecked.pop_front();
+            if (!listed(at, core_rises))
+                lane_fail($sformatf("tx_clk_%s rose at %.3f ns off a core_clk edge", NAME, at));
+        end
+    end
+
+endmodule
+
+// ======================================================================
+// Testbench
+// ======================================================================
+
 module dmc_tb;
 
     import dmc_ref_pkg::*;
@@ -341,6 +449,52 @@ module dmc_tb;
     end
 
     // ------------------------------------------------------------------
+    // Transmit lane edges
+    // ------------------------------------------------------------------
+
+    dmc_lane_check #(.NAME("a_ca"), .WIDTH(16)) u_lane_a_ca (
+        .core_clk   (core_clk),
+        .checking   (checks_on),
+        .lane_clk   (tx_clk_a_ca),
+        .lane_word  (tx_a_ca)
+    );
+
+    dmc_lane_check #(.NAME("a_wd0"), .WIDTH(73)) u_lane_a_wd0 (
+        .core_clk   (core_clk),
+        .checking   (checks_on),
+        .lane_clk   (tx_clk_a_wd0),
+        .lane_word  ({tx_a_wd0_en, tx_a_wd0_dmi, tx_a_wd0_dq})
+    );
+
+    dmc_lane_check #(.NAME("a_wd1"), .WIDTH(73)) u_lane_a_wd1 (
+        .core_clk   (core_clk),
+        .checking   (checks_on),
+        .lane_clk   (tx_clk_a_wd1),
+        .lane_word  ({tx_a_wd1_en, tx_a_wd1_dmi, tx_a_wd1_dq})
+    );
+
+    dmc_lane_check #(.NAME("b_ca"), .WIDTH(16)) u_lane_b_ca (
+        .core_clk   (core_clk),
+        .checking   (checks_on),
+        .lane_clk   (tx_clk_b_ca),
+        .lane_word  (tx_b_ca)
+    );
+
+    dmc_lane_check #(.NAME("b_wd0"), .WIDTH(73)) u_lane_b_wd0 (
+        .core_clk   (core_clk),
+        .checking   (checks_on),
+        .lane_clk   (tx_clk_b_wd0),
+        .lane_word  ({tx_b_wd0_en, tx_b_wd0_dmi, tx_b_wd0_dq})
+    );
+
+    dmc_lane_check #(.NAME("b_wd1"), .WIDTH(73)) u_lane_b_wd1 (
+        .core_clk   (core_clk),
+        .checking   (checks_on),
+        .lane_clk   (tx_clk_b_wd1),
+        .lane_word  ({tx_b_wd1_en, tx_b_wd1_dmi, tx_b_wd1_dq})
+    );
+
+    // ------------------------------------------------------------------
     // Request helpers
     // ------------------------------------------------------------------
 
@@ -609,10 +763,19 @@ module dmc_tb;
     longint watchdog_cycles = 60000;
 
     task automatic finish_run();
+        longint lane_words = u_lane_a_ca.words + u_lane_a_wd0.words + u_lane_a_wd1.words +
+                             u_lane_b_ca.words + u_lane_b_wd0.words + u_lane_b_wd1.words;
+        longint lane_stopped = u_lane_a_ca.stopped + u_lane_a_wd0.stopped + u_lane_a_wd1.stopped +
+                               u_lane_b_ca.stopped + u_lane_b_wd0.stopped + u_lane_b_wd1.stopped;
+        longint lane_errors = u_lane_a_ca.errors + u_lane_a_wd0.errors + u_lane_a_wd1.errors +
+                              u_lane_b_ca.errors + u_lane_b_wd0.errors + u_lane_b_wd1.errors;
         $display("FIGURE cycles %0d", now_cycle);
         $display("read beats %0d (%0d with error), write beats %0d, commands A %0d/%0d columns B %0d/%0d columns",
                  rr_taken, rr_errors, wd_taken, u_dram_a.column_count, u_dram_a.act_count,
                  u_dram_b.column_count, u_dram_b.act_count);
+        if (lane_words == 0) fail("no lane word changed in the run");
+        $display("lane words %0d (%0d after their clock stopped), %0d errors off their clock edges", lane_words,
+                 lane_stopped, lane_errors);
         if (error_count != 0) $display("BENCH FAIL %s: %0d errors", test_name, error_count);
         else                  $display("BENCH PASS");
         $finish;
@@ -1473,6 +1636,8 @@ module dmc_tb;
         // falls at each cycle near its end, and one pair across the frame wrap.
         // Idle slots let each RFC run out before the next pair.
         refresh_pairs();
+
+        short_slots();
     endtask
 
     task automatic refresh_pairs();
@@ -1504,6 +1669,86 @@ module dmc_tb;
         // it, so only the 13 long slots and the first slots of 23 cycles or more count
         if (u_dram_a.refa_count - refas[0] < 21 || u_dram_b.refa_count - refas[1] < 21)
             fail("refresh pairs: a refresh slot without REFA");
+        reg_write(REG_FRAME, 32'h0);
+        sel_state = '{0, 0};
+        set_run(1, 1);
+    endtask
+
+    // Template lengths below 16 count as 16. The frame holds streaming slots
+    // of length 3 and 0, each followed by an idle slot (length 0, then 40), so
+    // streaming column commands come in windows of at most 16 cycles whose
+    // starts are 32 and 56 cycles apart in turn.
+    localparam int MIN_SLOT     = 16;
+    localparam int LONG_IDLE    = 40;
+    localparam int WARM_WINDOWS = 3;
+
+    task automatic short_slots();
+        slot_t  frame [$];
+        longint expected [2] = '{2 * MIN_SLOT, MIN_SLOT + LONG_IDLE};
+        frame = '{slot(KIND_STREAM, ALL_BANKS, 3), slot(KIND_IDLE, ALL_BANKS, 0),
+                  slot(KIND_STREAM, ALL_BANKS, 0), slot(KIND_IDLE, ALL_BANKS, LONG_IDLE)};
+
+        tick(20);
+        set_run(0, 0);
+        program_frame(0, 1, frame);
+        program_frame(1, 1, frame);
+        reg_write(REG_FRAME, 32'h3);
+        sel_state = '{1, 1};
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        check_slots = 1;
+        set_run(1, 1);
+
+        // Reads to one row in each of two bank groups
+        for (int n = 0; n < 24; n++)
+            for (int ch = 0; ch < 2; ch++)
+                void'(send(0, 0, ch, n % 2 ? 4 : 0, 16'h1800, 16 * (n % 4), 16, stream_id(ch, n)));
+        wait_drained(8000, "short slots");
+        cmd_log_enable = 0;
+        check_slots = 0;
+
+        for (int ch = 0; ch < 2; ch++) begin
+            string  name = ch ? "B" : "A";
+            longint first [$];
+            longint last [$];
+            longint widest = 0;
+            int     turn = -1;
+            int     spaced = 0;
+
+            // Windows of read commands, split at gaps of more than 8 cycles
+            foreach (cmd_log[i]) begin
+                if (cmd_log[i].channel != ch || cmd_log[i].op != OP_RD) continue;
+                if (last.size() == 0 || cmd_log[i].cycle - last[$] > 8) begin
+                    first.push_back(cmd_log[i].cycle);
+                    last.push_back(cmd_log[i].cycle);
+                end else begin
+                    last[$] = cmd_log[i].cycle;
+                end
+            end
+
+            // The first windows wait for their ACTs, so their starts are left out
+            foreach (first[k]) begin
+                longint gap;
+                if (last[k] - first[k] + 1 > widest) widest = last[k] - first[k] + 1;
+                if (k <= WARM_WINDOWS) continue;
+                gap  = first[k] - first[k - 1];
+                turn = turn < 0 ? gap > (expected[0] + expected[1]) / 2 : 1 - turn;
+                if (verbose) $display("short slots: channel %s window %0d to %0d, %0d after the one before", name,
+                                      first[k], last[k], gap);
+                if (gap != expected[turn])
+                    fail($sformatf("short slots: channel %s window at %0d starts %0d cycles after the last, not %0d",
+                                   name, first[k], gap, expected[turn]));
+                spaced++;
+            end
+
+            $display("short slots: channel %s, %0d streaming windows, %0d spacings checked, widest %0d cycles", name,
+                     first.size(), spaced, widest);
+            if (widest > MIN_SLOT) fail($sformatf("short slots: channel %s window of %0d cycles", name, widest));
+            if (spaced < 20) fail($sformatf("short slots: channel %s only %0d window spacings", name, spaced));
+        end
+
+        cmd_log.delete();
+        set_run(0, 0);
         reg_write(REG_FRAME, 32'h0);
         sel_state = '{0, 0};
         set_run(1, 1);

@@ -96,6 +96,48 @@ bench-refresh-selftest: $(TB_MUTANT_BIN)
 	  echo "FAIL errors other than PREA after REFA in $(TB_MUTANT_LOG)"; exit 1; fi; \
 	echo "ok   the template run fails on PREA after REFA (RFC) only"
 
+# ----------------------------------------------------------------------
+# Lane edge check self-test
+# ----------------------------------------------------------------------
+
+# The command lane flops of the transmitter are moved to the falling edge of
+# the core clock, so the words of lane ca no longer leave on the edge of
+# tx_clk_*_ca. One run must then fail, and only on the lane edge check.
+TB_LANE_DIR := $(TB_BUILD)/lane_selftest
+TB_LANE_RTL := $(TB_LANE_DIR)/dmc_cmd_tx.sv
+TB_LANE_BIN := $(TB_LANE_DIR)/verilator/V$(TB_TOP)
+TB_LANE_RUN := writes
+TB_LANE_LOG := $(TB_LANE_DIR)/$(TB_LANE_RUN).log
+
+$(TB_LANE_RTL): rtl/dmc_cmd_tx.sv
+	mkdir -p $(TB_LANE_DIR)
+	sed '/^    always_ff @(posedge clk) begin$$/{N;N;/tx_ca <= .0;/s/posedge clk/negedge clk/;}' $< > $@
+	@[ "$$(diff $< $@ | grep -c '^[<>]')" = 2 ] && grep -A2 'always_ff @(negedge clk)' $@ | grep -q "tx_ca <= '0;" \
+	  || { echo "lane self-test: command lane flops not found in $<"; rm -f $@; exit 1; }
+
+$(TB_LANE_BIN): $(patsubst rtl/dmc_cmd_tx.sv,$(TB_LANE_RTL),$(TB_FILES))
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module $(TB_TOP) -Mdir $(TB_LANE_DIR)/verilator $^ > $(TB_LANE_DIR)/verilator_build.log 2>&1 \
+	  || (tail -40 $(TB_LANE_DIR)/verilator_build.log; exit 1)
+
+.PHONY: bench-lane-selftest
+bench-lane-selftest: $(TB_LANE_BIN)
+	@$(TB_LANE_BIN) +test=$(TB_LANE_RUN) +period_ns=$(TB_PERIOD) > $(TB_LANE_LOG) 2>&1; \
+	grep -m 3 'BENCH FAIL cycle' $(TB_LANE_LOG); \
+	grep '^lane words' $(TB_LANE_LOG); \
+	last=$$(grep -v '^- ' $(TB_LANE_LOG) | tail -1); \
+	echo "mutant: $$last"; \
+	case "$$last" in "BENCH FAIL $(TB_LANE_RUN):"*) ;; \
+	  *) echo "FAIL the $(TB_LANE_RUN) run did not fail with the command lane on the falling edge"; exit 1;; esac; \
+	grep -q 'BENCH FAIL cycle .*: lane [ab]_ca: ' $(TB_LANE_LOG) \
+	  || { echo "FAIL no command lane edge error in $(TB_LANE_LOG)"; exit 1; }; \
+	if grep 'BENCH FAIL cycle' $(TB_LANE_LOG) | grep -v ': lane [ab]_ca: '; then \
+	  echo "FAIL errors other than the command lane edge in $(TB_LANE_LOG)"; exit 1; fi; \
+	total=$$(echo "$$last" | sed -n 's/.*: \([0-9]*\) errors$$/\1/p'); \
+	grep -q "^lane words .*, $$total errors off their clock edges$$" $(TB_LANE_LOG) \
+	  || { echo "FAIL the run counts errors beyond the lane edge check in $(TB_LANE_LOG)"; exit 1; }; \
+	echo "ok   the $(TB_LANE_RUN) run fails on the command lane edges only"
+
 # Four-state runs with the simulator
 include tools/bench.mk
 bench-sim: bench-sim-runs
