@@ -232,13 +232,16 @@ ci:
 # fails, and the target fails if any did. It runs outside CI. SIGNOFF_ARGS
 # passes options to the sign-off command, such as --release. The command
 # writes runs/signoff.csv (--record) only in a run of its own, never
-# together with --release.
+# together with --release. make signoff signs off release 1.1 (eco/eco.mk),
+# and make signoff-1.0 the release 1.0 layout alone.
 SIGNOFF_ARGS  ?=
 SIGNOFF_CHECKS = figures figures-selftest check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
                  reset-x reset-x-selftest bench-refresh-selftest views views-sdc-check views-sdc-check-selftest equiv
 
-.PHONY: signoff
-signoff: final
+.PHONY: signoff signoff-1.0
+signoff: signoff-1.1
+
+signoff-1.0: final
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "=== $$check"; \
@@ -247,3 +250,6 @@ signoff: final
 	echo "=== sign-off"; \
 	signoff run signoff/dmc.toml -j 4 $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Release 1.1
+include eco/eco.mk

@@ -77,5 +77,38 @@ C6     moderate  Single-burst writes alternating A, B: each buffer writes     On
                  cycles
 =====  ========  ===========================================================  ==========================================================  ================================
 
+2. Release 1.1
+==============
+
+The plan of release 1.1 (refresh postponement as a functional ECO on the routed release 1.0 database) was
+reviewed the same way before work on it began, and release 1.0 was read as a block hand-off. The table lists
+their findings. Runs named ``release_1_1`` are recorded in ``runs/release_1_1.rst``.
+
+=====  ========  ===========================================================  ==========================================================  ================================
+Case   Severity  Failing case                                                 Fix                                                         Cover
+=====  ========  ===========================================================  ==========================================================  ================================
+E1     serious   The debt ANDed into the PREA and REFA terms changes the      The debt acts only on the next state of the refresh state   ECO cell count against its
+                 next state of every bank timer and legality flag, so the     machine (release encoding); PREA and REFA are unchanged     target; changed-register list
+                 patch cone takes in the one-cycle pick loop                                                                              (``release_1_1``)
+E2     serious   A core reset with 6 refreshes owed and the lost bit set      A core reset sets both lost bits, and a cleared run         bench ``refresh_reset``
+                 restarts with debt 0 and the bit clear, so eight more        enable sets its channel's bit
+                 postponements go unreported
+E3     serious   A 400-cycle refresh slot with debt 2 issues its second REFA  An extra REFA only while more than TIMING_RFC cycles of     bench ``refresh_crit``
+                 near cycle 360; its RFC holds every ACT into the next        the slot are left
+                 critical slot, which misses its 8-cycle latency
+E4     serious   Setup repair upsizes a start cell among locked neighbours,   Repair by new buffers and by resizing new cells; start      sign-off ``frozen`` of
+                 detailed placement moves it, the frozen placement fails      cells locked and kept from repair                           ``dmc_1_1``
+E5     serious   The ECO's detailed route moves the core_clk trunk near the   Changed nets routed with clock and lane nets held as        ``make eco-figures``, lane table
+                 new cells; the insertion that integration balances against   special nets; clock and lane figures held within 2 ps of   of the ECO layout
+                 shifts with no check failing                                 release 1.0
+M1     moderate  A lane clock gate moved off the leaf of its data flops by a  Bench check of the same-edge relation at the pins of every  every bench run;
+                 later tree leaves the TX lane multicycles assumed            lane                                                        ``make bench-lane-selftest``
+M2     minor     The clamp of a template slot shorter than the minimum is     The ``template`` run programs slots of length 3 and 0       bench ``template``; coverage
+                 never run
+=====  ========  ===========================================================  ==========================================================  ================================
+
+The postponement depth of eight counts tREFI intervals, not slots, so the template rule of one refresh slot per
+tREFI stays (DMC specification, section 4.6).
+
 Static IR drop was not part of the reviews, since the plan gave no feed points. The plan now feeds VDD and VSS
 at assumed bump sites on a 50 um grid, and sign-off's IR check covers it.

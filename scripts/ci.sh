@@ -32,6 +32,10 @@ step() {
 # Function: lock, design, bench, coverage and mutants
 step function  signoff run signoff/dmc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
+# Release 1.1: the patched copy, and its lock, design and bench
+step eco_src      make eco-src
+step eco_function signoff run signoff/dmc_1_1.toml --only lock,design,bench --out build/ci/eco_function
+
 # Four-state reset check and its bad input
 step reset_x   make reset-x
 step reset_bad make reset-x-selftest

@@ -1,0 +1,4 @@
+refresh_owed
+refresh_lost
+refresh_reset
+refresh_crit

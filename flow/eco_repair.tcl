@@ -1,0 +1,180 @@
+# ----------------------------------------------------------------------
+# eco_repair.tcl    Timing repair of the ECO cones on routed wires
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_plan.tcl
+
+if {[info exists ::env(LAYOUT_THREADS)]} {
+    set_thread_count $::env(LAYOUT_THREADS)
+}
+
+set block [ord::get_db_block]
+
+# Cells the ECO has added so far
+set new_names {}
+set handle [open $::env(ECO_INSERT_REPORT)]
+foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] eq "added"} {
+        dict set new_names [lindex $line 1] 1
+    }
+}
+close $handle
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Fill comes out first, so that buffers and larger cells find room
+set fill_count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
+        odb::dbInst_destroy $inst
+        incr fill_count
+    }
+}
+
+# As in the first round, start cells keep their sizes and places, and
+# start nets that reach no new cell keep their loads. The lane windows
+# stay as released.
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] || [string match eco_clkleaf_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    set touched 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $new_names [[$iterm getInst] getName]]} {
+            set touched 1
+            break
+        }
+    }
+    if {!$touched && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+    }
+}
+set_false_path -to [get_ports tx_*]
+
+
+array set start_master {}
+array set start_place {}
+foreach name [dict keys $new_names] {
+    set inst [$block findInst $name]
+    set start_master($name) [[$inst getMaster] getName]
+    set start_place($name) [$inst getLocation]
+}
+
+set repair_options {-skip_cell_moves -skip_placing_again}
+repair_timing -setup -setup_margin 3.0 {*}$repair_options
+repair_timing -hold -hold_margin 3.0 {*}$repair_options
+
+set resized 0
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists start_master($name)]} {
+        if {[[$inst getMaster] getName] ne $start_master($name)} {
+            incr resized
+            dict set changed $name 1
+        }
+    } elseif {![$inst isDoNotTouch]} {
+        dict set new_names $name 1
+        dict set changed $name 1
+    }
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+# ----------------------------------------------------------------------
+# Placement and fill
+# ----------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]]} {
+        lappend locked [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
+foreach name [array names start_place] {
+    if {[[$block findInst $name] getLocation] ne $start_place($name)} {
+        dict set changed $name 1
+    }
+}
+
+# The floorplan check reads the placement without fill, as after placement
+write_def $::env(RESULTS_DIR)/eco_3_placed.def
+
+set fill_masters {}
+foreach vt {L R SL} {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_masters ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+
+# ----------------------------------------------------------------------
+# Nets routed again
+# ----------------------------------------------------------------------
+
+# Nets on a cell that this round added, resized or moved lose their
+# wires, so that its pins are reached again, and are routed with the
+# others of the ECO. Nets of the first round that kept their cells keep
+# their wires, the tree net of a new clock leaf among them.
+set touched_nets {}
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set touched 0
+    set moved 0
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $new_names $name]} {
+            set touched 1
+        }
+        if {[dict exists $changed $name]} {
+            set moved 1
+        }
+    }
+    if {$touched} {
+        lappend touched_nets [$net getName]
+    }
+    if {$moved && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+set out [open $::env(RESULTS_DIR)/eco_3_touched_nets.txt w]
+puts $out [join [lsort $touched_nets] \n]
+close $out
+
+set out [open $reports_dir/eco_repair.rpt w]
+puts $out [format "%-24s %8d" cells_new [dict size $new_names]]
+puts $out [format "%-24s %8d" new_cells_resized $resized]
+puts $out [format "%-24s %8d" nets_touched [llength $touched_nets]]
+puts $out [format "%-24s %8d" nets_cleared $cleared]
+puts $out ""
+foreach name [lsort [dict keys $new_names]] {
+    puts $out "added   $name [[[$block findInst $name] getMaster] getName]"
+}
+close $out
+puts "eco repair: [dict size $new_names] new cells, [dict size $changed] added, resized or moved, $cleared nets cleared"
+
+write_db  $::env(RESULTS_DIR)/eco_3_repaired.odb
+write_def $::env(RESULTS_DIR)/eco_3_repaired.def
