@@ -24,7 +24,7 @@ ECO_ENV         = RESULTS_DIR=$(abspath $(ECO_DIR)) REPORTS_DIR=$(abspath $(ECO_
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_DIR)))
 
 .PHONY: eco-src eco-synth eco-insert eco-route eco-final eco-bench eco-bench-release eco-figures \
-        eco-figures-selftest eco-lanes eco-check-floorplan eco-scan-sim eco-reset-x eco-views \
+        eco-figures-selftest eco-lanes eco-check-floorplan eco-check-floorplan-selftest eco-scan-sim eco-reset-x eco-views \
         eco-views-sdc-check eco-equiv eco-except signoff-1.1
 
 # ----------------------------------------------------------------------
@@ -62,7 +62,7 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/l
 
 ECO_INSERT_INPUTS = $(ECO_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/registers.tsv eco/registers.txt \
                     $(ECO_START_DB) $(ECO_START_V) $(SYNTH_DIR)/registers.tsv $(LAYOUT_COMMON) \
-                    flow/eco_cones.py flow/eco_insert.tcl
+                    flow/eco_cones.py flow/eco_insert.tcl flow/eco_halos.tcl
 
 $(ECO_DIR)/insert.key: eco-synth final FORCE
 	@mkdir -p $(ECO_DIR)
@@ -121,7 +121,7 @@ $(ECO_DIR)/eco_2_routed.odb: $(ECO_DIR)/eco_1_placed.odb $(ECO_ROUTE_SCRIPTS)
 
 # Setup and hold of the new cones on extracted wires: new buffers and new
 # cells resized, then their nets routed again
-$(ECO_DIR)/eco_3_repaired.odb: $(ECO_DIR)/eco_2_routed.odb flow/eco_repair.tcl
+$(ECO_DIR)/eco_3_repaired.odb: $(ECO_DIR)/eco_2_routed.odb flow/eco_repair.tcl flow/eco_halos.tcl
 	$(ECO_ENV) START_DB=$(abspath $<) SDC_FILE=$(abspath $(SDC_FILE)) ECO_INSERT_REPORT=$(abspath $(ECO_REPORTS)/eco_insert.rpt) \
 	    $(RUN_LAYOUT) flow/eco_repair.tcl > $(ECO_LOGS)/eco_3_repair.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_3_repair.log; exit 1; }
 	@grep "^eco repair:" $(ECO_LOGS)/eco_3_repair.log
@@ -163,15 +163,21 @@ eco-bench: $(ECO_SRC)/.patched
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/tb.mk bench TB_BUILD=$(abspath $(ECO_DIR))/tb \
 	    TB_RUNS="$(ECO_BENCH_RUNS)"
 
-# The first new run on the release RTL, with the 1.1 bench: it must fail
+# The first new run on the release RTL, with the 1.1 bench: it must fail,
+# and on its own checks, not on the build
+ECO_FIRST_RUN = $(firstword $(shell cat eco/bench_runs.txt))
+ECO_RELEASE_BENCH = $(ECO_DIR)/release_rtl
 eco-bench-release: $(ECO_SRC)/.patched
-	@rm -rf $(ECO_DIR)/release_rtl
-	@mkdir -p $(ECO_DIR)/release_rtl
-	cp -r rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_DIR)/release_rtl/
-	@if $(MAKE) --no-print-directory -C $(ECO_DIR)/release_rtl -f tb/tb.mk bench TB_BUILD=$(abspath $(ECO_DIR))/release_rtl/build \
-	    TB_RUNS="$(firstword $(shell cat eco/bench_runs.txt))"; then \
-	    echo "FAIL the first new run passed on the release RTL"; exit 1; \
-	else echo "ok   the first new run fails on the release RTL"; fi
+	@rm -rf $(ECO_RELEASE_BENCH)
+	@mkdir -p $(ECO_RELEASE_BENCH)
+	cp -r rtl tools $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_RELEASE_BENCH)/
+	-$(MAKE) --no-print-directory -C $(ECO_RELEASE_BENCH) -f tb/tb.mk bench TB_BUILD=$(abspath $(ECO_RELEASE_BENCH))/build \
+	    TB_RUNS="$(ECO_FIRST_RUN)"
+	@test -s $(ECO_RELEASE_BENCH)/build/$(ECO_FIRST_RUN).log || { echo "FAIL $(ECO_FIRST_RUN) did not run"; exit 1; }
+	@grep -m 3 "BENCH FAIL cycle" $(ECO_RELEASE_BENCH)/build/$(ECO_FIRST_RUN).log || true
+	@grep -q "^BENCH FAIL $(ECO_FIRST_RUN):" $(ECO_RELEASE_BENCH)/build/$(ECO_FIRST_RUN).log \
+	    || { echo "FAIL $(ECO_FIRST_RUN) did not fail on the release RTL"; exit 1; }
+	@echo "ok   $(ECO_FIRST_RUN) fails on the release RTL"
 
 # Clock and lane figures of the ECO layout, each within 2 ps of release 1.0
 ECO_FIGURES_DIR = $(ECO_DIR)/figures
@@ -203,12 +209,41 @@ eco-lanes: $(ECO_DB)
 	$(MAKE) --no-print-directory lanes LANES_DB=$(abspath $(ECO_DB)) LANES_DIR=$(ECO_DIR)/lanes \
 	    LANES_DOC=$(ECO_DIR)/lanes/lanes.rst LANES_SOURCE="$(LANES_SOURCE)"
 
-# The ECO's placement before fill, as the release check reads it
-eco-check-floorplan: $(ECO_DB)
-	CHECK_DEF=$(abspath $(ECO_DIR)/eco_3_placed.def) SYNC_LIST=$(abspath $(SYNTH_DIR)/sync_instances.txt) \
-	    $(RUN_CHECK) scripts/check_floorplan.tcl
+# The floorplan check is written for the placed database; on a routed one,
+# fill left out, it also counts tree and repair cells in the macro halos,
+# and the top macros, which the tree step moved 18 nm onto the track grid.
+# The ECO layout must give no miss that the routed release layout does not.
+ECO_FLOORPLAN_DIR = $(ECO_DIR)/floorplan
+define eco_floorplan_misses
+	@python3 flow/def_without_fill.py $(1) $(2).def
+	CHECK_DEF=$(abspath $(2).def) SYNC_LIST=$(abspath $(SYNTH_DIR)/sync_instances.txt) \
+	    $(RUN_CHECK) scripts/check_floorplan.tcl > $(2).log 2>&1 || true
+	@grep -q "^check_floorplan:" $(2).log || { echo "the floorplan check did not finish on $(1)"; tail -5 $(2).log; exit 1; }
+	@grep "^MISS" $(2).log | sort > $(2).txt || true
+endef
 
-# The chains are those of release 1.0; the new flops are not on them
+eco-check-floorplan: $(ECO_FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(ECO_FLOORPLAN_DIR)
+	$(call eco_floorplan_misses,$(ECO_START_DEF),$(ECO_FLOORPLAN_DIR)/release)
+	$(call eco_floorplan_misses,$<,$(ECO_FLOORPLAN_DIR)/eco)
+	@echo "release 1.0 routed layout: $$(wc -l < $(ECO_FLOORPLAN_DIR)/release.txt) misses of a placement check"
+	@if comm -13 $(ECO_FLOORPLAN_DIR)/release.txt $(ECO_FLOORPLAN_DIR)/eco.txt | grep .; then \
+	    echo "FAIL the ECO layout gives the misses above, which release 1.0 does not"; exit 1; fi
+	@echo "ok   the ECO layout gives no floorplan miss beyond release 1.0's"
+
+# One new cell moved into the halo of a macro must give a new miss
+eco-check-floorplan-selftest: $(ECO_FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(ECO_FLOORPLAN_DIR)
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    print(re.sub(r'(- eco_cell_0 \S+ \+ PLACED \( )\d+ \d+( \))', r'\g<1>39090 170000\2', text, count=1), end='')" \
+	    $< > $(ECO_FLOORPLAN_DIR)/bad_layout.def
+	@! cmp -s $< $(ECO_FLOORPLAN_DIR)/bad_layout.def || { echo "self-test: eco_cell_0 not found in $<"; exit 1; }
+	@test -s $(ECO_FLOORPLAN_DIR)/release.txt || { echo "run eco-check-floorplan first"; exit 1; }
+	$(call eco_floorplan_misses,$(ECO_FLOORPLAN_DIR)/bad_layout.def,$(ECO_FLOORPLAN_DIR)/bad)
+	@comm -13 $(ECO_FLOORPLAN_DIR)/release.txt $(ECO_FLOORPLAN_DIR)/bad.txt | grep -q "^MISS halo" \
+	    || { echo "FAIL a new cell in a macro halo gave no new miss"; exit 1; }
+	@echo "ok   a new cell moved into a macro halo gives a new miss"
+
 eco-scan-sim: $(ECO_FINAL_DIR)/$(DESIGN).def
 	$(MAKE) --no-print-directory scan-sim SCAN_DEF=$< SCAN_DIR=$(ECO_DIR)/scan_sim
 
@@ -231,7 +266,8 @@ eco-equiv: $(ECO_DB)
 
 # Release 1.0's database and the ECO to GDS, the project's checks on the
 # ECO layout, then the sign-off command on the ECO configuration
-ECO_SIGNOFF_CHECKS = eco-bench-release eco-figures eco-figures-selftest eco-lanes eco-check-floorplan eco-scan-sim \
+ECO_SIGNOFF_CHECKS = eco-bench-release bench-lane-selftest eco-figures eco-figures-selftest eco-lanes eco-check-floorplan \
+                     eco-check-floorplan-selftest eco-scan-sim \
                      eco-reset-x eco-views eco-views-sdc-check eco-equiv
 
 signoff-1.1: eco-final

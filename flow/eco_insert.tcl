@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_plan.tcl
+source [file dirname [info script]]/eco_halos.tcl
 source $::env(ECO_CONES)
 
 if {[info exists ::env(LAYOUT_THREADS)]} {
@@ -387,7 +388,9 @@ proc unlock_start_cells {locked} {
 }
 
 set locked [lock_start_cells]
+set halos [add_macro_halos $block]
 detailed_placement
+remove_macro_halos $halos
 unlock_start_cells $locked
 
 set moved 0.0
@@ -446,7 +449,9 @@ foreach net [$block getNets] {
 }
 
 set locked [lock_start_cells]
+set halos [add_macro_halos $block]
 detailed_placement
+remove_macro_halos $halos
 unlock_start_cells $locked
 set fill_masters {}
 foreach vt {L R SL} {

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_plan.tcl
+source [file dirname [info script]]/eco_halos.tcl
 
 if {[info exists ::env(LAYOUT_THREADS)]} {
     set_thread_count $::env(LAYOUT_THREADS)
@@ -105,7 +106,9 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+set halos [add_macro_halos $block]
 detailed_placement
+remove_macro_halos $halos
 foreach entry $locked {
     lassign $entry inst status
     $inst setPlacementStatus $status
