@@ -19,6 +19,7 @@ freeze_12 (5d6828a)        GDS              114,858   +3.2       0          +0.6
 grid_12 (aef9b27)          GDS              114,858   +11.4      0          +1.5      +6.2     0         17,178
 closure_12 (d8c5093)       GDS              115,634   +39.3      0          +1.0      +9.0     0         17,115
 release_1_0 (c535dda)      GDS              114,420   +24.7      0          +0.3      +8.2     0         17,004
+release_1_1 (f827cae)      GDS (ECO)        114,878   +2.6       0          +0.3      +8.2     0         17,048
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
 The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report script
@@ -41,3 +42,5 @@ Records:
 
 ``signoff.csv`` holds the figures of the layout of release 1.0, written by ``make signoff SIGNOFF_ARGS=--record``
 from a clean checkout of commit e6961bc (run ``release_1_0``).
+* ``release_1_1.rst``: the refresh debt ECO on the release 1.0 database, its clock and lane figures against
+  release 1.0 run by run, and the partial sign-off runs of the ECO configuration.

@@ -24,6 +24,20 @@ sign-off runs passed on that layout (run `release_1_0`, `runs/release_1_0.rst`):
 The two builds are the same layout: their DEF and synthesized netlists are byte-identical, every layout figure
 and sign-off figure agrees (but the bench's simulation time), and the GDS files differ only in their record dates.
 
+**Release 1.1 is in progress and not signed off.** It adds refresh postponement (DMC specification, section
+4.7) as a functional ECO on the routed release 1.0 database: `make eco-final` (`eco/eco.mk`) patches a copy
+of the RTL and bench (`eco/`), synthesizes it with the release script, copies the changed registers' cones
+into the database, and routes the changed nets with the clock and lane nets held. On the ECO layout (commit
+f827cae, run `release_1_1`, `runs/release_1_1.rst`) 541 cells were added, 83 removed and none moved; every
+clock and lane figure is within 0.7 ps of release 1.0; the 16 bench runs pass on the patched RTL and the
+first new run fails on the release RTL. Partial sign-off runs of `signoff/dmc_1_1.toml` passed 20 checks,
+frozen and slack among them, and failed three, which stand in `signoff/pending`: the bench has 16 runs
+where sign-off takes at most 12, 53 new ECO nets have no parasitics at TT and FF, and power and IR drop
+stop on the parasitics. The project's own equivalence run of the ECO layout against the RTL was
+inconclusive. No whole sign-off of the ECO configuration has ended, and `make signoff`, which now signs off
+release 1.1, has not run from a clean checkout; `make signoff-1.0` signs off release 1.0 alone, which
+these changes leave as built.
+
 ![Routed layout](doc/layout.png)
 
 The picture is the routed layout of release 1.0 (commit c535dda), drawn by `flow/image.tcl` and reduced to 900
@@ -97,7 +111,8 @@ rtl comparison held `scan_en` and `scan_mode` at 0; power comes from a run witho
 left out; the exceptions check notes that the two multicycle statements of `constraints/func.sdc` (lines 111
 and 114) are not proved by sign-off (listed below).
 
-There is no pending list (`signoff/pending`): the two clock-slew rows of the previous run (82.9 ps at TT on the
+The pending list (`signoff/pending`) holds no row of release 1.0's configuration, only the four misses of the
+release 1.1 configuration named above. The two clock-slew rows of the previous run (82.9 ps at TT on the
 layout of d8c5093, two SRAM clock pins on one BUFx8 leaf) were removed once commit 14b9938 gave each macro a
 leaf of its own, and the release run passed clocks at 58.6 ps.
 
@@ -110,14 +125,25 @@ Open, listed weaknesses that do not fail a check:
   links between flops on different clock leaves (chains stitched before the tree; about 2,644 could go with the
   chains ordered by leaf).
 - a refresh slot that starts within TIMING_RFC + TIMING_RP of the previous REFA issues no REFA and reports
-  nothing; the specification's template rules (section 4.6) leave the spacing to software.
+  nothing in release 1.0; release 1.1 owes and repays it (DMC specification, section 4.7), not yet signed off.
 - streaming after an all-bank refresh: a read waits at its port until its bursts fit in the 64 reorder slots of
   its channel and class, and holds the port for both channels meanwhile. The goal figure counts only gaps where
   a read in the window was ready (2 cycles); the figure that counts every wait in a streaming slot is 6 cycles,
   and its 6-cycle gaps in that run were row-activate waits after a carried-over critical column.
 - the SRAM views are typical-only, so every figure that rests on them is an estimate.
-- one branch of the RTL is not covered by the bench: the clamp of a template slot shorter than the minimum slot
-  length (`rtl/dmc_frame_seq.sv`, line 150), since no run programs such a slot.
+- the clamp of a template slot shorter than the minimum is now run by the `template` run (slots of length 3
+  and 0, checked from the command lane); sign-off coverage has not been run again since.
+- the two TX-lane multicycle statements (`constraints/func.sdc`, lines 111 and 114) now have a bench check of
+  the same-edge relation at the pins of all six lanes in every run, which `make bench-lane-selftest` shows
+  failing on a transmitter copy with the command-lane flops on the falling edge. The check found that a
+  word can leave after its lane clock has stopped: when RUN is cleared while a write's data is still due,
+  that data reaches the write lanes with no forwarded edge (runs `bank` and `errors`), so the PHY never
+  takes it. The interface document does not forbid that order; it is listed here, not fixed.
+- the tree step of the release flow moved the six top-row macros 18 nm up onto the track grid, so they
+  reach 18 nm past the core's top edge (inside the die). The floorplan check reads the placed database and
+  did not see it; sign-off's macros check passes.
+- the project's floorplan check is written for the placed database; on the routed ECO it is run against
+  the routed release layout (no new miss), not on its own.
 - the TX lane window is set by two multicycle statements (setup on the launching edge, hold one edge earlier)
   from `core_clk` data to the forwarded lane clocks (`constraints/func.sdc`, lines 111 and 114). Sign-off notes
   them as needing the project's proof or assertion. The reason is stated beside them: the PHY takes each word with
@@ -144,10 +170,13 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the synthesis, layout, simulation and 
 | `make scan-sim` | a shift through all 16 scan chains of the final netlist |
 | `make reset-x` | a four-state simulation in which no control output is unknown after reset |
 | `make equiv` | equivalence of the final netlist with the RTL |
-| `make bench` | the twelve testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator; `make bench-lane-selftest` shows the TX lane check failing on a bad transmitter |
 | `make model` | the Murphi models (outside CI, about 10 minutes) |
-| `make signoff` | `make final`, then `figures`, `check-floorplan`, `scan-sim`, `reset-x`, the bench's refresh self-test, `views`, `views-sdc-check` and `equiv`, each with its self-test where it has one, then the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars (outside CI; 1 hour 49 minutes from an empty `build/` in run `release_1_0`) |
-| `make ci` | the CI checks; this is the test command that `.ci/run` calls |
+| `make eco-final` | release 1.1: the patched copy, its synthesis, the ECO on the release database in two route rounds, final DEF, netlist, GDS and picture under `build/dmc_1_1/` (about 5 minutes after `make final`) |
+| `make eco-figures`, `eco-lanes`, `eco-check-floorplan`, `eco-scan-sim`, `eco-views`, `eco-equiv`, `eco-bench`, `eco-bench-release` | the project's checks on the ECO layout and the 1.1 bench (`eco/eco.mk`) |
+| `make signoff` | release 1.1: `make eco-final`, the checks above with their self-tests, then the whole sign-off of `signoff/dmc_1_1.toml` (not yet run from a clean checkout) |
+| `make signoff-1.0` | `make final`, then `figures`, `check-floorplan`, `scan-sim`, `reset-x`, the bench's refresh self-test, `views`, `views-sdc-check` and `equiv`, each with its self-test where it has one, then the whole sign-off run; `SIGNOFF_ARGS=--release` applies the release bars (outside CI; 1 hour 49 minutes from an empty `build/` in run `release_1_0`) |
+| `make ci` | the CI checks; this is the test command that `.ci/run` calls. It runs the ECO configuration's lock, design and bench; the ECO stage itself is left out, since its bench build takes about 10 minutes more and CI already takes about 26 |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
 
