@@ -180,7 +180,10 @@ set new_insts {}
 foreach entry $eco_cells {
     lassign $entry name master pins
     if {[lsearch -exact -index 0 $eco_new_registers $name] >= 0 || [lsearch -exact $eco_new_registers $name] >= 0} {
-        set inst_name $name
+        # Stored as the release database stores a register of the netlist:
+        # brackets that are not a bus index carry a backslash, so that
+        # parasitics written from the database name the same instance
+        set inst_name [string map {[ \\[ ] \\]} $name]
     } else {
         set inst_name "eco_cell_$cell_index"
         incr cell_index
@@ -253,7 +256,7 @@ foreach entry $eco_old_registers {
 add_global_connection -net VDD -inst_pattern {eco_.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {eco_.*} -pin_pattern {^VSS$} -ground
 foreach entry $eco_new_registers {
-    set pattern [string map {. \\. [ \\[ ] \\] $ \\$} $entry]
+    set pattern [regsub -all {[^A-Za-z0-9_]} [string map {[ \\[ ] \\]} $entry] {\\&}]
     add_global_connection -net VDD -inst_pattern "^$pattern\$" -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern "^$pattern\$" -pin_pattern {^VSS$} -ground
 }

@@ -17,8 +17,10 @@ set block [ord::get_db_block]
 set new_names {}
 set handle [open $::env(ECO_INSERT_REPORT)]
 foreach line [split [read $handle] \n] {
-    if {[lindex $line 0] eq "added"} {
-        dict set new_names [lindex $line 1] 1
+    # Fields as written: a name's backslashes are its own, not list quoting
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "added"} {
+        dict set new_names [lindex $fields 1] 1
     }
 }
 close $handle
