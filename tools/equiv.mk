@@ -52,3 +52,36 @@ equiv-selftest: equiv-inputs
 	else \
 	    echo "FAIL faulty netlist ended with status $$status"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# Two steps, for a layout that is not the plain result of its RTL's
+# synthesis (a functional ECO): the RTL against its synthesized netlist,
+# with the stages of that synthesis, then that netlist against the
+# layout's netlist, registers paired by name. Each step passes only on
+# exit 0.
+# ----------------------------------------------------------------------
+
+EQUIV_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: equiv-two-step equiv-two-step-selftest
+
+equiv-two-step: equiv-inputs
+	@echo "== step 1: RTL against the synthesized netlist"
+	$(RUN_EQUIV) $(EQUIV_DIR)/synth $(EQUIV_SYNTH_NETLIST) $(EQUIV_REF_DIR) $(EQUIV_LIBERTY) $(EQUIV_STAGES)
+	@echo "== step 2: synthesized netlist against the layout netlist"
+	EQUIV_GOLDEN=$(EQUIV_SYNTH_NETLIST) $(RUN_EQUIV) $(EQUIV_DIR)/layout $(EQUIV_NETLIST) $(EQUIV_REF_DIR) \
+	    $(EQUIV_LIBERTY) -
+
+# The second step must find one gate of the layout netlist turned from XOR
+# to XNOR, as a difference and not as a run without an answer.
+equiv-two-step-selftest: equiv-inputs
+	sed '0,/^ XOR2x2_ASAP7_75t_R /s// XNOR2x2_ASAP7_75t_R /' $(EQUIV_NETLIST) > $(EQUIV_DIR)/faulty.v
+	@! cmp -s $(EQUIV_NETLIST) $(EQUIV_DIR)/faulty.v || { echo "equiv-two-step-selftest: no gate was changed"; exit 1; }
+	@status=0; \
+	EQUIV_GOLDEN=$(EQUIV_SYNTH_NETLIST) $(RUN_EQUIV) $(EQUIV_DIR)/selftest $(EQUIV_DIR)/faulty.v $(EQUIV_REF_DIR) \
+	    $(EQUIV_LIBERTY) - || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/selftest/run.log; then \
+	    echo "ok   faulty layout netlist fails the second step"; \
+	else \
+	    echo "FAIL faulty layout netlist ended with status $$status"; exit 1; \
+	fi
