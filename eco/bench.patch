@@ -1,6 +1,38 @@
+diff -ruN a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
+--- a/model/dmc_ref_pkg.sv	2026-12-24 14:44:06.487871953 +0000
++++ b/model/dmc_ref_pkg.sv	2026-12-24 14:44:06.495013216 +0000
+@@ -17,9 +17,11 @@
+     localparam logic [11:0] REG_TMPL_ADDR = 12'h010;
+     localparam logic [11:0] REG_TMPL_LO   = 12'h014;
+     localparam logic [11:0] REG_TMPL_HI   = 12'h018;
++    localparam logic [11:0] REG_REFRESH   = 12'h01c;
+     localparam logic [11:0] REG_TIMING    = 12'h020;
+ 
+     localparam logic [31:0] ID_VALUE = 32'h444d4301;
++    localparam logic [31:0] REFRESH_RESET = 32'h00030000;
+ 
+     // Timing register order, as at REG_TIMING + 4 * index
+     localparam int T_RCD  = 0;
+@@ -68,6 +70,16 @@
+         int          length;
+     } slot_t;
+ 
++    // One refresh slot as a channel model saw it
++    typedef struct {
++        longint start;
++        longint stop;
++        int     debt;
++        bit     lost;
++        int     preas;
++        int     refas;
++    } refresh_slot_t;
++
+     function automatic logic [63:0] template_entry(slot_t slot, bit last);
+         logic [63:0] entry;
+         entry         = '0;
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-24 07:19:45.768991392 +0000
-+++ b/tb/README.rst	2026-12-24 07:19:45.773401682 +0000
+--- a/tb/README.rst	2026-12-24 14:44:06.441845040 +0000
++++ b/tb/README.rst	2026-12-24 14:55:03.027611660 +0000
 @@ -83,7 +83,8 @@
                      and streaming requests do not.
  PRE, PREA           RAS, WR and RTP for every open bank. PRE only to an open bank. PREA RFC
@@ -27,7 +59,20 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  5. Transmit lane edges
  ======================
-@@ -175,11 +177,12 @@
+@@ -125,7 +127,11 @@
+ 
+ Each run ends with a drain check: every accepted descriptor has issued, every read has returned and every
+ write beat has been taken. A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with a count.
+-The runs are listed below.
++The runs are listed below. Release 1.1 adds four parts on refresh debt to three of the twelve runs, each
++part after a core reset whose two offered accesses drain in a frame of one streaming and one critical
++slot, with both run enables then cleared: ``refresh_owed`` and ``refresh_lost`` follow the template run,
++``refresh_reset`` the reset_core run and ``refresh_crit`` the crit_latency run. The parts are described
++after the table.
+ 
+ ==============  ======================================================================  ===============
+ Run             Stimulus and checks                                                     Covers
+@@ -175,11 +181,12 @@
                  writes continue, STATUS shows the reset, new reads are correct.
  reset_all       Read-lane resets swept over 14 cycles of a burst's transfer, core       R9, R10
                  resets alone and with both read-lane resets.
@@ -45,35 +90,40 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                  Prints the count of PREAs within ``TIMING_RFC`` of a REFA, which
                  must be zero. Last, a frame of a streaming slot of length 3, an
                  idle slot of length 0, a streaming slot of length 0 and an idle
-@@ -191,6 +194,27 @@
-                 strobes, address and data in either order, read-only fields, traffic
-                 under three other legal sets of timing values, the third with RAS
+@@ -193,6 +200,32 @@
                  180 and RTP 3, with bank close timing.
+ ==============  ======================================================================  ===============
+ 
++==============  ======================================================================  ===============
++Part (run)      Stimulus and checks                                                     Covers
++==============  ======================================================================  ===============
 +refresh_owed    A refresh slot within ``TIMING_RFC`` of the REFA before it owes its     Release 1.1
-+                refresh, and a 1100-cycle refresh slot repays it with extra REFAs:
++(template)      refresh, and a 1100-cycle refresh slot repays it with extra REFAs:
 +                one owed on A and two on B, twice. REFRESH reads the debt, then zero.
 +                REFAs per refresh slot 1, 0, 2 on A and 1, 0, 0, 3 on B.
 +refresh_lost    Debt rising by one a frame to 8 on both channels, read every frame;     Release 1.1
-+                the lost bits set by the frame that starts with 8, cleared by writing
++(template)      the lost bits set by the frame that starts with 8, cleared by writing
 +                1, kept by writing 0 or without byte 2, cleared one channel at a
 +                time. Clears swept from 3 cycles before the set of A to 2 after it,
 +                with B's set one cycle after A's; a clear in the cycle of a set
 +                leaves the bit set, on each channel.
 +refresh_reset   RUN_A cleared inside a refresh slot after its REFA with refresh owed:   Release 1.1
-+                OWED_A reads zero and LOST_A stays set through a clear while RUN_A is
++(reset_core)    OWED_A reads zero and LOST_A stays set through a clear while RUN_A is
 +                clear. Both restarted, then a core reset in the same place: REFRESH
 +                reads its reset value and keeps it through a clear. The debt counts
 +                from zero after each restart, with the lost bits still set.
 +refresh_crit    Refresh slots owing one refresh with too little room for an extra       Release 1.1, R6
-+                REFA, with exactly ``TIMING_RFC`` cycles left at its pick, and with
++(crit_latency)  REFA, with exactly ``TIMING_RFC`` cycles left at its pick, and with
 +                one more, each followed by a critical slot that takes a critical read
 +                to an idle bank. Only the last repays the debt, and every read has
 +                ACT1 at most 8 cycles after acceptance. At the reset timing and with
 +                RFC 150 and RP 12.
- ==============  ======================================================================  ===============
- 
++==============  ======================================================================  ===============
++
  7. Frames, refresh and bank close timing
-@@ -214,6 +238,34 @@
+ ========================================
+ 
+@@ -214,6 +247,34 @@
  cycles of that time plus RP, RRD and FAW. Cases within 8 cycles of a slot edge are not counted, and at
  least 100 cases must be measured.
  
@@ -103,14 +153,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +a REFRESH write with address and data together at a ``cfg_clk`` edge. A lost-bit clear is taken to act 4
 +cycles after the ``cfg_clk`` edge that takes the write, counted at the command-lane pins like the slot
 +edges. The DMC specification does not give this delay, and the value is the one the block shows. The
-+``refresh_lost`` run needs it to place a clear in the cycle of a set.
++``refresh_lost`` part needs it to place a clear in the cycle of a set.
 +
  8. Figures
  ==========
  
 diff -ruN a/tb/dmc_dram_model.sv b/tb/dmc_dram_model.sv
---- a/tb/dmc_dram_model.sv	2026-12-24 07:19:45.768162250 +0000
-+++ b/tb/dmc_dram_model.sv	2026-12-24 07:19:45.773338633 +0000
+--- a/tb/dmc_dram_model.sv	2026-12-24 14:44:06.452979111 +0000
++++ b/tb/dmc_dram_model.sv	2026-12-24 14:44:06.493350793 +0000
 @@ -102,45 +102,224 @@
      // Slot tracking
      // ------------------------------------------------------------------
@@ -456,8 +506,8 @@ diff -ruN a/tb/dmc_dram_model.sv b/tb/dmc_dram_model.sv
              if (ca[3:0] inside {OP_RD, OP_RDA, OP_WR, OP_WRA}) begin
                  if (measure_gap && gap_prev_serial == slot_serial && slot_interior(gap_prev_col, KIND_STREAM) &&
 diff -ruN a/tb/dmc_tb.sv b/tb/dmc_tb.sv
---- a/tb/dmc_tb.sv	2026-12-24 07:19:45.768276193 +0000
-+++ b/tb/dmc_tb.sv	2026-12-24 07:19:45.772700218 +0000
+--- a/tb/dmc_tb.sv	2026-12-24 14:44:06.464983070 +0000
++++ b/tb/dmc_tb.sv	2026-12-24 14:44:13.358161372 +0000
 @@ -1658,9 +1658,11 @@
          reg_write(REG_FRAME, 32'h3);
          sel_state = '{1, 1};
@@ -487,12 +537,37 @@ diff -ruN a/tb/dmc_tb.sv b/tb/dmc_tb.sv
          for (int i = 0; i < TIMING_COUNT; i++)
              reg_expect(REG_TIMING + 12'(4 * i), TIMING_RESET[i], "reset value");
  
-@@ -1842,6 +1845,344 @@
+@@ -1842,6 +1845,369 @@
      endtask
  
      // ------------------------------------------------------------------
-+    // Runs 13 to 16: refresh debt
++    // Release 1.1 refresh debt: parts of the runs template (refresh_owed,
++    // refresh_lost), reset_core (refresh_reset) and crit_latency
++    // (refresh_crit), each started from a core reset
 +    // ------------------------------------------------------------------
++
++    // A core reset between two parts of one run. The two accesses that the
++    // reset task offers drain in a frame that serves them, then both run
++    // enables are cleared, so that the next part starts as a run does: no
++    // traffic, reset timing, frame 0 selected, the lost bits set.
++    task automatic refresh_restart(string part);
++        slot_t frame [$];
++        check_slots         = 0;
++        check_refresh_slots = 0;
++        cmd_log_enable      = 0;
++        cmd_log.delete();
++        wait_drained(20000, $sformatf("before part %s", part));
++        set_run(0, 0);
++        core_reset(64);
++        while (!requests_idle()) tick();
++        early_beats = 0;
++        frame = '{slot(KIND_STREAM, ALL_BANKS, 96), slot(KIND_CRIT, ALL_BANKS, 32)};
++        start(frame, frame);
++        wait_drained(8000, $sformatf("core reset before part %s", part));
++        set_run(0, 0);
++        tick(40);
++        $display("%0d: part %s", now_cycle, part);
++    endtask
 +
 +    // A lost-bit clear acts LOST_CLEAR_LAG command-lane cycles after the
 +    // cfg_clk edge that takes the REFRESH write.
@@ -832,59 +907,37 @@ diff -ruN a/tb/dmc_tb.sv b/tb/dmc_tb.sv
      // Main
      // ------------------------------------------------------------------
  
-@@ -1896,6 +2237,10 @@
+@@ -1885,16 +2251,30 @@
+ 
+         case (test_name)
+             "workload":     test_workload();
+-            "crit_latency": test_crit_latency();
++            "crit_latency": begin
++                test_crit_latency();
++                refresh_restart("refresh_crit");
++                test_refresh_crit();
++            end
+             "order":        test_order();
+             "ids":          test_ids();
+             "writes":       test_writes();
+             "bank":         test_bank();
+             "turnaround":   test_turnaround();
+-            "reset_core":   test_reset_core();
++            "reset_core":   begin
++                test_reset_core();
++                refresh_restart("refresh_reset");
++                test_refresh_reset();
++            end
+             "reset_rx":     test_reset_rx();
              "reset_all":    test_reset_all();
-             "template":     test_template();
+-            "template":     test_template();
++            "template":     begin
++                test_template();
++                refresh_restart("refresh_owed");
++                test_refresh_owed();
++                refresh_restart("refresh_lost");
++                test_refresh_lost();
++            end
              "errors":       test_errors();
-+            "refresh_owed":  test_refresh_owed();
-+            "refresh_lost":  test_refresh_lost();
-+            "refresh_reset": test_refresh_reset();
-+            "refresh_crit":  test_refresh_crit();
              default:        fail($sformatf("unknown run %s", test_name));
          endcase
- 
-diff -ruN a/tb/tb.mk b/tb/tb.mk
---- a/tb/tb.mk	2026-12-24 07:19:45.768822086 +0000
-+++ b/tb/tb.mk	2026-12-24 07:19:45.772831664 +0000
-@@ -7,7 +7,8 @@
- TB_PERIOD  := 0.833
- TB_JOBS    ?= 4
- TB_RUNS    := workload crit_latency order ids writes bank turnaround \
--              reset_core reset_rx reset_all template errors
-+              reset_core reset_rx reset_all template errors \
-+              refresh_owed refresh_lost refresh_reset refresh_crit
- 
- TB_RTL     := rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(wildcard rtl/*.sv))
- TB_SOURCES := model/dmc_ref_pkg.sv tb/dmc_dram_model.sv tb/dmc_tb.sv
-diff -ruN a/model/dmc_ref_pkg.sv b/model/dmc_ref_pkg.sv
---- a/model/dmc_ref_pkg.sv	2026-12-24 07:19:45.769253403 +0000
-+++ b/model/dmc_ref_pkg.sv	2026-12-24 07:19:45.773971429 +0000
-@@ -17,9 +17,11 @@
-     localparam logic [11:0] REG_TMPL_ADDR = 12'h010;
-     localparam logic [11:0] REG_TMPL_LO   = 12'h014;
-     localparam logic [11:0] REG_TMPL_HI   = 12'h018;
-+    localparam logic [11:0] REG_REFRESH   = 12'h01c;
-     localparam logic [11:0] REG_TIMING    = 12'h020;
- 
-     localparam logic [31:0] ID_VALUE = 32'h444d4301;
-+    localparam logic [31:0] REFRESH_RESET = 32'h00030000;
- 
-     // Timing register order, as at REG_TIMING + 4 * index
-     localparam int T_RCD  = 0;
-@@ -68,6 +70,16 @@
-         int          length;
-     } slot_t;
- 
-+    // One refresh slot as a channel model saw it
-+    typedef struct {
-+        longint start;
-+        longint stop;
-+        int     debt;
-+        bit     lost;
-+        int     preas;
-+        int     refas;
-+    } refresh_slot_t;
-+
-     function automatic logic [63:0] template_entry(slot_t slot, bit last);
-         logic [63:0] entry;
-         entry         = '0;

@@ -1,4 +1,3 @@
-refresh_owed
-refresh_lost
-refresh_reset
-refresh_crit
+template
+reset_core
+crit_latency

@@ -89,11 +89,7 @@
       "+test=reset_rx",
       "+test=reset_all",
       "+test=template",
-      "+test=errors",
-      "+test=refresh_owed",
-      "+test=refresh_lost",
-      "+test=refresh_reset",
-      "+test=refresh_crit"
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",

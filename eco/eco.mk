@@ -25,7 +25,7 @@ ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_DIR)))
 
 .PHONY: eco-src eco-synth eco-insert eco-route eco-final eco-bench eco-bench-release eco-figures \
         eco-figures-selftest eco-lanes eco-check-floorplan eco-check-floorplan-selftest eco-scan-sim eco-reset-x eco-views \
-        eco-views-sdc-check eco-equiv eco-except signoff-1.1
+        eco-views-sdc-check eco-equiv eco-equiv-selftest eco-except signoff-1.1
 
 # ----------------------------------------------------------------------
 # Patched copy
@@ -157,14 +157,15 @@ $(ECO_FINAL_DIR)/$(DESIGN).png: $(ECO_FINAL_DIR)/$(DESIGN).def
 
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)"
 
-# The bench on the patched copy: every release run and the new ones
-ECO_BENCH_RUNS = $(TB_RUNS) $(shell cat eco/bench_runs.txt 2>/dev/null)
+# The bench on the patched copy: the twelve runs of the release, three of
+# which (eco/bench_runs.txt) go on with the refresh parts of release 1.1
+ECO_BENCH_RUNS = $(TB_RUNS)
 eco-bench: $(ECO_SRC)/.patched
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/tb.mk bench TB_BUILD=$(abspath $(ECO_DIR))/tb \
 	    TB_RUNS="$(ECO_BENCH_RUNS)"
 
-# The first new run on the release RTL, with the 1.1 bench: it must fail,
-# and on its own checks, not on the build
+# The first run with refresh parts, on the release RTL with the 1.1 bench:
+# it must fail, and on its own checks, not on the build
 ECO_FIRST_RUN = $(firstword $(shell cat eco/bench_runs.txt))
 ECO_RELEASE_BENCH = $(ECO_DIR)/release_rtl
 eco-bench-release: $(ECO_SRC)/.patched
@@ -257,8 +258,15 @@ eco-views: $(ECO_DB)
 eco-views-sdc-check: $(ECO_DB)
 	$(ECO_MAKE) views-sdc-check VIEWS_DB=$(abspath $(ECO_DB))
 
+# In two steps: the patched RTL against the ECO's synthesized netlist, then
+# that netlist against the layout's. A single run of the RTL against the
+# layout ended without an answer (no register pairing), since most of the
+# layout comes from release 1.0's synthesis, not from the stages of this one.
 eco-equiv: $(ECO_DB)
-	$(ECO_MAKE) equiv EQUIV_DB=$(abspath $(ECO_DB))
+	$(ECO_MAKE) equiv-two-step EQUIV_DB=$(abspath $(ECO_DB))
+
+eco-equiv-selftest: $(ECO_DB)
+	$(ECO_MAKE) equiv-two-step-selftest EQUIV_DB=$(abspath $(ECO_DB))
 
 # ----------------------------------------------------------------------
 # Sign-off of release 1.1
@@ -268,7 +276,7 @@ eco-equiv: $(ECO_DB)
 # ECO layout, then the sign-off command on the ECO configuration
 ECO_SIGNOFF_CHECKS = eco-bench-release bench-lane-selftest eco-figures eco-figures-selftest eco-lanes eco-check-floorplan \
                      eco-check-floorplan-selftest eco-scan-sim \
-                     eco-reset-x eco-views eco-views-sdc-check eco-equiv
+                     eco-reset-x eco-views eco-views-sdc-check eco-equiv eco-equiv-selftest
 
 signoff-1.1: eco-final
 	@failed=""; \
