@@ -22,3 +22,26 @@ dmc,setup_slack_ns,0.000433
 dmc,synth_cells,96917
 dmc,timed_endpoints,99718
 dmc,wire_length_um,987821
+dmc_1_1,bench_alternating_write_cycles,160
+dmc_1_1,bench_crit_rd_latency_cycles,5
+dmc_1_1,bench_crit_wr_latency_cycles,5
+dmc_1_1,bench_cycles,5562
+dmc_1_1,bench_stream_col_cmds,3200
+dmc_1_1,bench_stream_col_gap_all_cycles,6
+dmc_1_1,bench_stream_col_gap_cycles,2
+dmc_1_1,bench_turnaround_wait_cycles,95
+dmc_1_1,bench_write_col_gap_cycles,2
+dmc_1_1,cell_area_um2,17047.9
+dmc_1_1,core_area_um2,56036.5
+dmc_1_1,die_area_um2,57092.2
+dmc_1_1,excepted_endpoints,2784
+dmc_1_1,exceptions,13
+dmc_1_1,hold_slack_ns,0.000906
+dmc_1_1,max_delays_ns,0.833
+dmc_1_1,multicycles,-1
+dmc_1_1,period_ns,0.833
+dmc_1_1,power_mw,174.205
+dmc_1_1,setup_slack_ns,0.000433
+dmc_1_1,synth_cells,97441
+dmc_1_1,timed_endpoints,99798
+dmc_1_1,wire_length_um,996988
