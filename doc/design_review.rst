@@ -91,10 +91,10 @@ E1     serious   The debt ANDed into the PREA and REFA terms changes the      Th
                  next state of every bank timer and legality flag, so the     machine (release encoding); PREA and REFA are unchanged     target; changed-register list
                  patch cone takes in the one-cycle pick loop                                                                              (``release_1_1``)
 E2     serious   A core reset with 6 refreshes owed and the lost bit set      A core reset sets both lost bits, and a cleared run         bench ``refresh_reset``
-                 restarts with debt 0 and the bit clear, so eight more        enable sets its channel's bit
+                 restarts with debt 0 and the bit clear, so eight more        enable sets its channel's bit                               (run ``reset_core``)
                  postponements go unreported
 E3     serious   A 400-cycle refresh slot with debt 2 issues its second REFA  An extra REFA only while more than TIMING_RFC cycles of     bench ``refresh_crit``
-                 near cycle 360; its RFC holds every ACT into the next        the slot are left
+                 near cycle 360; its RFC holds every ACT into the next        the slot are left                                           (run ``crit_latency``)
                  critical slot, which misses its 8-cycle latency
 E4     serious   Setup repair upsizes a start cell among locked neighbours,   Repair by new buffers and by resizing new cells; start      sign-off ``frozen`` of
                  detailed placement moves it, the frozen placement fails      cells locked and kept from repair                           ``dmc_1_1``

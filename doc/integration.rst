@@ -4,14 +4,27 @@ DMC frame controller: integration notes
 
 The ``dmc`` block is handed to chip integration as a flat hard block of one level. These notes give what the
 chip must provide and what it can rely on. Ports and registers are in the DMC interface document and behaviour in
-the DMC specification. They describe release 1.0, whose layout was built from commit c535dda and signed off with
-the release bars (SIGNOFF PASS, run ``release_1_0``).
+the DMC specification. They describe release 1.1: the routed layout of release 1.0 (commit c535dda) with the
+refresh-debt ECO of ``eco/`` applied, built by ``make eco-final`` (run ``release_1_1``, ``runs/release_1_1.rst``).
+Release 1.0's notes are those of commit e6961bc.
+
+For the chip, release 1.1 changes the following and nothing else.
+
+* Pins, pin order, outline, abstract and power grid are those of release 1.0, and no cell of release 1.0 has moved.
+  The ECO added cells in free sites, removed 83 dead gates and rerouted only the nets it changed.
+* The register map gains REFRESH at ``0x01c`` (refresh debt and lost-refresh bits of both channels), and a refresh
+  slot that starts too soon after the previous REFA now owes its refresh instead of losing it (DMC
+  specification, section 4.7; section 7 below).
+* The timing views, SPEF, netlist and constraints are written again from the ECO layout. Every clock and lane
+  figure of section 2 is within 2 ps of release 1.0.
+* The 40 new registers of the ECO are not on the scan chains (section 6).
 
 1. Views
 ========
 
-The hand-off views are written by ``make views`` from the routed database of the lane ECO into
-``build/dmc/views/``, without another flow run, and the GDS by ``make final``. The timing models are made in one
+The hand-off views are written by ``make eco-views`` from the routed database of the refresh ECO into
+``build/dmc_1_1/views/``, without another flow run, and the GDS by ``make eco-final``. (``make views`` still writes
+release 1.0's views from its own database into ``build/dmc/views/``.) The timing models are made in one
 session for each corner with only that corner's libraries loaded, because with both loaded the fast model takes
 the slow corner's clock-to-output delays. The constraints are written in one session for each mode and corner.
 The views are listed in the following table.
@@ -31,10 +44,9 @@ File                    Content
 ``dmc_shift_fast.sdc``  Shift-mode constraints after the clock tree, FF
 ======================  ===============================================================
 
-The tables of this section come from the layout built from commit c535dda by ``make signoff`` from a clean checkout
-(run ``release_1_0``), through ``make views`` and ``make views-sdc-check``, which passed all 82 items: every fresh
-slack within 0.001 ps of the flow's and every model arc within 0.82 ps of flat timing with the derate
-(``runs/release_1_0/views_sdc_check.rpt``). Timing figures that depend on the SRAM macros rest on their
+The tables of this section come from the ECO layout (run ``release_1_1``), through ``make eco-views`` and
+``make eco-views-sdc-check``, which passed all 82 items: every fresh slack within 0.001 ps of the flow's and every
+model arc within 0.82 ps of flat timing with the derate (``runs/release_1_1/views_sdc_check.rpt``). Timing figures that depend on the SRAM macros rest on their
 typical-only views with a 10% derate and are estimates. They are marked (est.) below.
 
 1.1 Abstract
@@ -75,26 +87,26 @@ arcs starts or ends at an SRAM macro.
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
 Port              Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
-``cr_req_valid``  core_clk  setup, rise  SS      65.530      65.530      65.522     +0.008
-``cr_req_valid``  core_clk  hold, fall   SS      150.940     150.940     150.939    +0.001
+``cr_req_valid``  core_clk  setup, rise  SS      65.630      65.630      65.614     +0.016
+``cr_req_valid``  core_clk  hold, fall   SS      150.910     150.910     150.906    +0.004
 ``rx_a_rd0_dq``   rx_clk_a  setup, rise  SS      4.090       4.090       4.092      -0.002
 ``rx_a_rd0_dq``   rx_clk_a  hold, fall   SS      37.720      37.720      37.720     +0.000
-``rr_valid``      core_clk  max, fall    SS      522.949     549.097     548.281    +0.816
-``rr_valid``      core_clk  min, rise    SS      489.366     464.897     464.966    -0.069
-``tx_a_ca``       core_clk  max, rise    SS      306.117     321.423     321.360    +0.063
-``tx_a_ca``       core_clk  min, fall    SS      290.476     275.952     276.013    -0.061
-``cr_req_valid``  core_clk  setup, fall  FF      11.040      11.040      11.041     -0.001
-``cr_req_valid``  core_clk  hold, fall   FF      108.620     108.620     108.625    -0.005
+``rr_valid``      core_clk  max, fall    SS      523.028     549.179     548.360    +0.819
+``rr_valid``      core_clk  min, rise    SS      489.438     464.966     465.034    -0.068
+``tx_a_ca``       core_clk  max, rise    SS      306.157     321.465     321.402    +0.063
+``tx_a_ca``       core_clk  min, fall    SS      290.516     275.990     276.052    -0.062
+``cr_req_valid``  core_clk  setup, fall  FF      11.080      11.080      11.082     -0.002
+``cr_req_valid``  core_clk  hold, fall   FF      108.590     108.590     108.586    +0.004
 ``rx_a_rd0_dq``   rx_clk_a  setup, rise  FF      -6.960      -6.960      -6.965     +0.005
 ``rx_a_rd0_dq``   rx_clk_a  hold, fall   FF      32.250      32.250      32.250     +0.000
-``rr_valid``      core_clk  max, fall    FF      289.666     304.149     303.781    +0.368
-``rr_valid``      core_clk  min, rise    FF      275.334     261.567     261.657    -0.090
-``tx_a_ca``       core_clk  max, fall    FF      191.253     200.816     200.608    +0.208
-``tx_a_ca``       core_clk  min, rise    FF      182.135     173.028     173.029    -0.001
+``rr_valid``      core_clk  max, fall    FF      289.700     304.185     303.818    +0.367
+``rr_valid``      core_clk  min, rise    FF      275.370     261.602     261.690    -0.088
+``tx_a_ca``       core_clk  max, fall    FF      191.275     200.839     200.631    +0.208
+``tx_a_ca``       core_clk  min, rise    FF      182.162     173.054     173.052    +0.002
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
 
 The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. Over both edges of every arc (32 values) the largest
-difference is 0.816 ps (``rr_valid``, maximum fall delay at SS). Without the derate, the model's maximum delays
+difference is 0.819 ps (``rr_valid``, maximum fall delay at SS). Without the derate, the model's maximum delays
 to the outputs are 15 ps to 25 ps shorter than flat timing at SS, and its minimum delays 15 ps to 25 ps longer.
 
 ``cfg_clk`` is made inside the block, so the AXI4-Lite inputs are checked against ``core_clk``. The chip
@@ -126,7 +138,7 @@ each such delay as a number instead, so that a file holds for one corner only.
 * An output delay is the budget less that arrival, early for ``-max`` and late for ``-min``. The timer credits
   the clock path that a port's launching register shares with the reference register, and the number carries
   that credit too, so that every port keeps the slack it has against the reference register. The credit is up
-  to 41.3 ps at SS and 20.0 ps at FF in the functional mode, and 27.6 ps and 14.6 ps in shift.
+  to 34.8 ps at SS and 20.0 ps at FF in the functional mode, and 41.6 ps and 18.7 ps in shift.
 * The delays of the AXI4-Lite ports against ``cfg_clk`` are marked ``-source_latency_included``, because the
   arrival already holds the ``core_clk`` path up to the clock gate.
 
@@ -135,14 +147,14 @@ The reference registers and their arrivals are given in the following table.
 =====  ========  ======  ===========  ==========  ==========================================
 Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
 =====  ========  ======  ===========  ==========  ==========================================
-func   core_clk  SS      240.696      282.426     ``u_wbuf_b.free_slot[1]``
-func   cfg_clk   SS      244.006      284.557     ``u_cfg.timing[33]``
-func   core_clk  FF      149.479      174.522     ``u_rob_b.g_class[1].slot_id[8][8]``
-func   cfg_clk   FF      151.746      176.462     ``u_cfg.timing[36]``
-shift  scan_clk  SS      303.206      353.944     ``u_win_a.g_row[5].g_pair[11].i_older``
-shift  rx_clk_a  SS      123.246      146.221     ``u_rx_a.fifo_data[5][70]``
+func   core_clk  SS      240.225      283.193     ``u_wbuf_a.wr_done_slot[3]``
+func   cfg_clk   SS      244.031      286.206     ``u_cfg.timing[36]``
+func   core_clk  FF      149.567      174.608     ``u_win_a.entry_row[70]``
+func   cfg_clk   FF      152.155      176.942     ``u_cfg.timing[38]``
+shift  scan_clk  SS      303.835      353.618     ``u_win_b.wok_q[4]``
+shift  rx_clk_a  SS      123.273      146.260     ``u_rx_a.fifo_data[1][70]``
 shift  rx_clk_b  SS      103.130      123.566     ``u_rx_b.fifo_data[3][16]``
-shift  scan_clk  FF      172.297      200.668     ``u_win_a.len_q[21]``
+shift  scan_clk  FF      172.648      200.497     ``u_rob_b.head_data[52]``
 shift  rx_clk_a  FF      79.924       93.579      ``u_rx_a.second_beat``
 shift  rx_clk_b  FF      67.782       80.008      ``u_rx_b.fifo_data[3][16]``
 =====  ========  ======  ===========  ==========  ==========================================
@@ -155,9 +167,9 @@ are given in the following table. No clock's worst path starts or ends at an SRA
 =====  ================  ======  ==========  ===========  =========  ==========
 Mode   Clock             Corner  Setup flow  Setup fresh  Hold flow  Hold fresh
 =====  ================  ======  ==========  ===========  =========  ==========
-func   ``core_clk``      SS      8.378       8.378        25.167     25.167
-func   ``cfg_clk``       SS      217.129     217.129      33.486     33.486
-func   ``rx_clk_a``      SS      256.380     256.380      31.079     31.079
+func   ``core_clk``      SS      8.369       8.369        25.167     25.167
+func   ``cfg_clk``       SS      43.970      43.970       33.522     33.522
+func   ``rx_clk_a``      SS      256.413     256.413      31.079     31.079
 func   ``rx_clk_b``      SS      260.691     260.691      33.241     33.241
 func   ``tx_clk_a_ca``   SS      4.436       4.436        4.184      4.184
 func   ``tx_clk_a_wd0``  SS      1.135       1.135        0.973      0.973
@@ -165,9 +177,9 @@ func   ``tx_clk_a_wd1``  SS      1.368       1.368        1.320      1.320
 func   ``tx_clk_b_ca``   SS      2.636       2.636        2.736      2.736
 func   ``tx_clk_b_wd0``  SS      0.895       0.895        0.838      0.838
 func   ``tx_clk_b_wd1``  SS      0.295       0.295        1.194      1.194
-func   ``core_clk``      FF      153.232     153.232      8.196      8.196
-func   ``cfg_clk``       FF      507.652     507.652      11.024     11.024
-func   ``rx_clk_a``      FF      363.038     363.038      10.437     10.437
+func   ``core_clk``      FF      153.230     153.230      8.196      8.196
+func   ``cfg_clk``       FF      446.370     446.370      10.261     10.261
+func   ``rx_clk_a``      FF      363.038     363.038      10.395     10.395
 func   ``rx_clk_b``      FF      368.985     368.985      11.248     11.248
 func   ``tx_clk_a_ca``   FF      5.716       5.716        9.756      9.756
 func   ``tx_clk_a_wd0``  FF      1.914       1.914        7.442      7.442
@@ -175,12 +187,12 @@ func   ``tx_clk_a_wd1``  FF      3.906       3.906        6.562      6.562
 func   ``tx_clk_b_ca``   FF      3.934       3.934        10.068     10.068
 func   ``tx_clk_b_wd0``  FF      4.349       4.349        3.567      3.567
 func   ``tx_clk_b_wd1``  FF      3.792       3.792        4.252      4.252
-shift  ``scan_clk``      SS      829.875     829.875      13.955     13.955
-shift  ``rx_clk_a``      SS      5747.992    5747.992     31.079     31.079
-shift  ``rx_clk_b``      SS      5594.960    5594.960     33.241     33.241
-shift  ``scan_clk``      FF      877.188     877.188      5.586      5.586
-shift  ``rx_clk_a``      FF      5856.458    5856.458     10.437     10.437
-shift  ``rx_clk_b``      FF      5769.332    5769.332     11.248     11.248
+shift  ``scan_clk``      SS      834.218     834.218      8.702      8.702
+shift  ``rx_clk_a``      SS      5747.733    5747.733     31.079     31.079
+shift  ``rx_clk_b``      SS      5594.884    5594.884     33.241     33.241
+shift  ``scan_clk``      FF      877.539     877.540      7.098      7.098
+shift  ``rx_clk_a``      FF      5856.458    5856.458     10.395     10.395
+shift  ``rx_clk_b``      FF      5768.489    5768.490     11.248     11.248
 =====  ================  ======  ==========  ===========  =========  ==========
 
 All slacks are in ps. The worst setup slack of ``core_clk`` is that of a forwarded lane clock pin
@@ -228,22 +240,23 @@ core root that is enabled every other cycle. The read-lane clocks ``rx_clk_a`` a
 on the south edge and are asynchronous to ``core_clk`` and to each other. ``scan_clk`` is used only in shift mode,
 and ``scan_clk`` and ``scan_in`` must be held low outside test, since the functional constraints hold them there.
 
-The chip's trees must balance to the insertion delays in the following table, measured by ``make figures`` on the
-layout built from commit c535dda (run ``release_1_0``), from the clock pin to the clock pins of the sinks.
+The chip's trees must balance to the insertion delays in the following table, measured by ``make eco-figures`` on
+the ECO layout (run ``release_1_1``), from the clock pin to the clock pins of the sinks. Each lies within 1.9 ps of
+release 1.0's.
 
 =============================  ===================  ===================  ========  ==============================
 Clock                          SS (ps)              FF (ps)              Limit     Sinks
 =============================  ===================  ===================  ========  ==============================
-``core_clk``                   271.4 to 318.4       167.5 to 201.7       380       18,507 flops and 18 SRAM macros
-``cfg_clk``                    275.9 to 289.6       169.6 to 180.7       450       275 flops
+``core_clk``                   271.4 to 318.4       167.5 to 201.7       380       18,545 flops and 18 SRAM macros
+``cfg_clk``                    276.8 to 291.5       170.1 to 182.3       450       277 flops
 ``rx_clk_a``, capture flops    65.5 to 75.2         41.5 to 48.2         100       145 flops
 ``rx_clk_b``, capture flops    65.7 to 81.1         40.0 to 53.9         100       145 flops
-``rx_clk_a``, whole domain     65.5 to 159.6        41.5 to 105.8        --        2,206 flops
+``rx_clk_a``, whole domain     65.5 to 159.7        41.5 to 105.9        --        2,206 flops
 ``rx_clk_b``, whole domain     65.7 to 142.4        40.0 to 101.8        --        2,206 flops
 =============================  ===================  ===================  ========  ==============================
 
-The register skew of ``core_clk`` is 29.3 ps at SS and 20.0 ps at FF against 60 ps. The SRAM clock pins arrive
-later than the registers, up to the maximum in the table (47.0 ps over the earliest register at SS), and are
+The register skew of ``core_clk`` is 29.2 ps at SS and 20.1 ps at FF against 60 ps. The SRAM clock pins arrive
+later than the registers, up to the maximum in the table (46.9 ps over the earliest register at SS), and are
 counted in the insertion but not in that skew. Each SRAM clock pin hangs on a leaf of the register tree of its own,
 driven by a BUFx16f, so that the macro's pin load does not slow the slew at other sinks. The limits of the rx
 clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
@@ -314,10 +327,13 @@ macro.
 6. Test
 =======
 
-The block has 16 scan chains, listed in the following table from the layout built from commit c535dda. The core
-chains shift on ``scan_clk`` through the core root select, and each read-lane chain shifts on its own ``rx_clk``
-pin at the scan rate. ``scan_out`` is held low while ``scan_mode`` is 0. Synchronizer and reset-synchronizer flops
-are not on the chains, and the block has no compression or test points.
+The block has 16 scan chains, listed in the following table from the layout built from commit c535dda; the ECO
+left them as they were (``make eco-scan-sim`` shifts through all of them on the ECO layout). The core chains shift
+on ``scan_clk`` through the core root select, and each read-lane chain shifts on its own ``rx_clk`` pin at the scan
+rate. ``scan_out`` is held low while ``scan_mode`` is 0. Synchronizer and reset-synchronizer flops are not on the
+chains, and the block has no compression or test points. The 40 registers that the ECO added (refresh debt,
+lost bits, their clear toggles and the registered ``TIMING_RFC + 2`` of each channel) are plain flops off the
+chains: stuck-at faults in their cones are not covered by scan test in release 1.1.
 
 =============  ==============  ============  ======================================
 Chain          Ports           Clock         Flops
@@ -337,9 +353,13 @@ clocks at the same rate. ``make scan-sim`` shifts a pattern through every chain 
 Software programs each channel's frame template through the AXI4-Lite port (DMC interface document). The rules
 below keep every entry making progress (DMC specification, section 4.6).
 
-* Refresh slots must be spaced by more than TIMING_RFC + TIMING_RP cycles plus the command pipeline. A refresh slot
-  that ends before that after the previous REFA issues no REFA, and the block reports nothing, so software must
-  keep the spacing.
+* A frame places one refresh slot for each tREFI of the device (shorter intervals when the device is hot),
+  because the refresh debt counts tREFI intervals (DMC specification, sections 4.6 and 4.7).
+* A refresh slot that ends before TIMING_RFC + TIMING_RP cycles, plus the command pipeline, after the previous
+  REFA owes its refresh, and a later refresh slot with more than TIMING_RFC cycles left after a REFA repays it.
+  At a debt of 8 a refresh is lost and REFRESH.LOST_X is set; software reads REFRESH, clears the bits by writing
+  1 once the device is in a known refresh state (after a core reset and after clearing a run enable both bits
+  are set), and should keep the debt well below 8. Release 1.0 lost such a refresh without a report.
 * No command issues during the TIMING_RFC cycles after a REFA, so those slots carry no traffic.
 * A streaming slot must be at least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is
   the number of critical entries that can carry over onto one bank.
@@ -349,7 +369,11 @@ below keep every entry making progress (DMC specification, section 4.6).
 
 The following behaviours are known and are not changed in this release.
 
-* A refresh slot placed too soon after the previous REFA loses its refresh without a report (section 7).
+* The 40 registers added by the ECO are not on the scan chains (section 6).
+* When a run enable is cleared while a write's data is still due, that data reaches the write lanes after their
+  forwarded clocks have stopped, so the PHY never takes it. The interface document does not forbid that order:
+  software should let writes drain before it clears a run enable. The bench's TX lane check shows it in the
+  ``bank`` and ``errors`` runs.
 * After an all-bank refresh, a read can wait at its port until its bursts fit in the 64 reorder slots of its
   channel and class, and while it waits it holds the port for both channels. The bench's second streaming gap
   figure, which counts such waits, is 6 cycles against 2 for the goal figure. In that run the 6-cycle gaps were
