@@ -58,6 +58,12 @@ step selftest  make check-floorplan-selftest
 # Equivalence of the last netlist with the RTL
 step equiv     make equiv EQUIV_DB=$PWD/build/dmc/5_3_eco.odb
 
+# Release 1.1: the ECO on the routed release database to GDS, and the
+# frozen check of sign-off (pins, pin order, outline and placement of
+# release 1.0 kept, every removed cell listed)
+step eco_flow   make eco-final
+step eco_frozen signoff run signoff/dmc_1_1.toml --only frozen --out build/ci/eco_frozen
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
