@@ -20,13 +20,16 @@ grid_12 (aef9b27)          GDS              114,858   +11.4      0          +1.5
 closure_12 (d8c5093)       GDS              115,634   +39.3      0          +1.0      +9.0     0         17,115
 release_1_0 (c535dda)      GDS              114,420   +24.7      0          +0.3      +8.2     0         17,004
 release_1_1 (f827cae)      GDS (ECO)        114,878   +2.6       0          +0.3      +8.2     0         17,048
+release_1_1 (63038df)      GDS (ECO)        114,877   +10.7      0          +0.3      +8.2     0         17,048
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
 The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report script
 of that commit); those of ``freeze_12``, ``grid_12``, ``closure_12`` and ``release_1_0`` come from the flow's
 routed report for WNS and hold, and from ``make figures`` for the TX lanes and area. The router left no DRC
 violation in any routed run, and global routing left no edge short of tracks. The cells of ``freeze_12`` are
-standard cells without taps.
+standard cells without taps. The ``release_1_1`` rows take WNS and hold from the ECO's report on extracted wires
+(``eco_4``, register paths, the lane clock pins left out as above), and cells and area from the sign-off run of
+that layout.
 
 Records:
 
@@ -40,7 +43,9 @@ Records:
 * ``release_1_0.rst``: ``make signoff`` from a clean checkout, the lane table and hold buffers of that build, and
   the release sign-off run.
 
-``signoff.csv`` holds the figures of the layout of release 1.0, written by ``make signoff SIGNOFF_ARGS=--record``
-from a clean checkout of commit e6961bc (run ``release_1_0``).
+``signoff.csv`` holds the figures of the layout of release 1.0 (rows ``dmc``), written by ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of commit e6961bc (run ``release_1_0``), and those of the ECO
+layout of release 1.1 (rows ``dmc_1_1``), written by the whole sign-off run with ``--record`` at commit 63038df
+(run ``release_1_1``).
 * ``release_1_1.rst``: the refresh debt ECO on the release 1.0 database, its clock and lane figures against
-  release 1.0 run by run, and the partial sign-off runs of the ECO configuration.
+  release 1.0 run by run, the project's checks, and the sign-off runs of the ECO configuration.
