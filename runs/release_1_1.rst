@@ -138,6 +138,18 @@ cycles). The refresh parts now follow three of the twelve runs, each after a cor
 accesses drain in a frame of one streaming and one critical slot, both run enables then cleared. The
 template run takes 38,661 cycles, reset_core 10,797 and crit_latency 17,204 on the patched RTL.
 
+Two mutants of the new logic cannot be caught by any bench, by reasoning on the patched compositor. Neither
+was among the 50 mutants that the release run of section 5 drew (one of those was in the new logic, ``~run``
+inverted in the debt's reset, caught by reset_core), and no run of the project's has tried them; they are
+listed, not tested:
+
+- ``refa_again`` without its ``rfc_room`` term: after a REFA with more than one refresh owed and no room,
+  the state machine goes to REFA instead of done, and leaves it at the next cycle (``slot_refa`` set,
+  ``rfc_room`` clear). No REFA can issue in that cycle, because the bank timers block every REFA for
+  ``TIMING_RFC`` cycles after one.
+- ``ref_lost`` reset to 0 instead of 1: the core reset also clears CTRL, so the cleared run enable sets the
+  bit in the first cycle after the reset, before any REFRESH read can reach it.
+
 5. Sign-off
 ===========
 
