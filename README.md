@@ -155,6 +155,9 @@ Open, listed weaknesses that do not fail a check:
   nothing in release 1.0; release 1.1 owes and repays it (DMC specification, section 4.7).
 - the 40 registers that the release 1.1 ECO added are not on the scan chains, so scan test does not cover
   their cones (DMC integration notes, section 6).
+- two mutants of the release 1.1 refresh logic (`refa_again` without its room term, `ref_lost` reset to 0)
+  are equivalent by reasoning, so no bench can catch them; neither has been run (`runs/release_1_1.rst`,
+  section 4).
 - streaming after an all-bank refresh: a read waits at its port until its bursts fit in the 64 reorder slots of
   its channel and class, and holds the port for both channels meanwhile. The goal figure counts only gaps where
   a read in the window was ready (2 cycles); the figure that counts every wait in a streaming slot is 6 cycles,
