@@ -80,6 +80,21 @@ def connections(header):
 # Held nets
 # ----------------------------------------------------------------------
 
+def is_transmit(name, members, net_of, masters, depth=0):
+    """A net that reaches a tx_ pin, itself or through repeaters"""
+    for inst, pin in members[name]:
+        if inst == "PIN" and pin.startswith("tx_"):
+            return True
+    if depth > 8:
+        return False
+    for inst, pin in members[name]:
+        if pin == "A" and REPEATER.match(masters.get(inst, "")):
+            target = net_of.get((inst, "Y"))
+            if target and is_transmit(target, members, net_of, masters, depth + 1):
+                return True
+    return False
+
+
 def select_held(lines, sections):
     """Clock nets, lane pin nets and the repeater nets behind the pins"""
     nets, _ = read_entries(lines, sections["NETS"])
@@ -117,6 +132,7 @@ def select_held(lines, sections):
                 todo.append((target, side))
 
     held = clock | pin_nets | chain
+    select_held.transmit = {name for name in pin_nets | chain if name not in clock and is_transmit(name, members, net_of, masters)}
     return held, {"clock": len(clock), "lane pin": len(pin_nets - clock),
                   "lane repeater": len(chain - clock - pin_nets)}
 
@@ -322,7 +338,7 @@ def layer_rules(tech_lef, units):
     rules = {}
     layer = None
     for line in open(tech_lef):
-        tokens = line.split()
+        tokens = line.split("#")[0].split()
         if not tokens:
             continue
         if tokens[0] == "LAYER" and len(tokens) > 1:
@@ -449,6 +465,8 @@ def main():
     parser.add_argument("--free", help="net names, one a line, that are routed even if the rules hold them")
     parser.add_argument("--clock-clearance", metavar="LAYERS",
                         help="layers, with commas, on which the track beside each clock wire is blocked")
+    parser.add_argument("--lane-clearance", metavar="LAYERS",
+                        help="layers, with commas, on which the track beside each transmit lane wire is blocked")
     parser.add_argument("def_in")
     parser.add_argument("def_out")
     args = parser.parse_args()
@@ -508,6 +526,18 @@ def main():
                       if re.search(r"\+\s+USE\s+CLOCK\b", " ".join(split_entry(lines, *nets[name])[0]))}
         layers = set(args.clock_clearance.split(","))
         blockages = clearance_blockages(lines, sections, clock_nets, widths, rules, layers)
+
+        # The transmit lanes have under a picosecond of margin at their
+        # pins, so their neighbouring tracks are kept free as well
+        if args.lane_clearance:
+            if args.held:
+                raise SystemExit("--lane-clearance needs the held nets found by the rules")
+            lane_nets = select_held.transmit & held
+            lane_layers = set(args.lane_clearance.split(","))
+            lane_blockages = clearance_blockages(lines, sections, lane_nets, widths, rules, lane_layers)
+            print(f"hold nets: {len(lane_blockages)} clearance blockages beside {len(lane_nets)} transmit lane nets"
+                  f" on {' '.join(sorted(lane_layers))}")
+            blockages += lane_blockages
         text = [f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;\n" for layer, x1, y1, x2, y2 in blockages]
         if "BLOCKAGES" not in sections:
             raise SystemExit("the DEF has no BLOCKAGES section to add the clearance to")

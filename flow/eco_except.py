@@ -23,8 +23,13 @@ for line in open(args.report):
     if words and words[0] == "removed":
         removed.append(words[1])
 
+# Names with backslashes go in literal strings, which take them as written
+def quoted(name):
+    return f"'{name}'" if "\\" in name else f'"{name}"'
+
+
 if args.write:
-    print("except = [" + ",\n          ".join(f'"{name}"' for name in sorted(removed)) + "]")
+    print("except = [" + ",\n          ".join(quoted(name) for name in sorted(removed)) + "]")
     sys.exit(0)
 
 with open(args.config, "rb") as handle:

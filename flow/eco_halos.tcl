@@ -17,6 +17,14 @@ proc add_macro_halos {block} {
             [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
+
+    # New cells stay out of the lane band, so that only the last link of
+    # a cone reaches a register in it
+    if {[info exists ::env(ECO_KEEP_OUT_BAND)]} {
+        set core [$block getCoreArea]
+        set height [expr {round($::env(ECO_KEEP_OUT_BAND) * [$block getDbUnitsPerMicron])}]
+        lappend blockages [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $height}]]
+    }
     return $blockages
 }
 

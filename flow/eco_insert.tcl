@@ -8,6 +8,9 @@ source [file dirname [info script]]/clock_plan.tcl
 source [file dirname [info script]]/eco_halos.tcl
 source $::env(ECO_CONES)
 
+# Names of new cells and nets; a later ECO on this database takes its own
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
+
 if {[info exists ::env(LAYOUT_THREADS)]} {
     set_thread_count $::env(LAYOUT_THREADS)
 }
@@ -45,7 +48,7 @@ set cell_index 0
 array set eco_net {}
 
 proc new_net {} {
-    set name "eco_net_$::net_index"
+    set name "${::prefix}net_$::net_index"
     incr ::net_index
     return [odb::dbNet_create $::block $name]
 }
@@ -93,7 +96,7 @@ foreach entry $eco_boundary {
         cell { set eco_net($name) [pin_net $source $pin] }
         new  { set eco_net($name) [new_net] }
         tie {
-            set inst [odb::dbInst_create $block [$db findMaster $source] "eco_tie_$cell_index"]
+            set inst [odb::dbInst_create $block [$db findMaster $source] "${prefix}tie_$cell_index"]
             incr cell_index
             set eco_net($name) [new_net]
             [$inst findITerm $pin] connect $eco_net($name)
@@ -185,7 +188,7 @@ foreach entry $eco_cells {
         # parasitics written from the database name the same instance
         set inst_name [string map {[ \\[ ] \\]} $name]
     } else {
-        set inst_name "eco_cell_$cell_index"
+        set inst_name "${prefix}cell_$cell_index"
         incr cell_index
     }
     set inst [odb::dbInst_create $block [$db findMaster $master] $inst_name]
@@ -207,9 +210,24 @@ foreach entry $eco_cells {
 # the sibling leaf's buffer, and its tree net gains one pin.
 set clock_leaves {}
 array set leaf_spot {}
+set leaf_mode [expr {[info exists ::env(ECO_NEW_LEAF)] ? $::env(ECO_NEW_LEAF) : "buffer"}]
 foreach {name sibling} $eco_clock_siblings {
     set sibling_leaf [[[$block findInst $sibling] findITerm CLK] getNet]
     set leaf_name [$sibling_leaf getName]
+
+    # A pair of registers can hang on the sibling leaf itself, which then
+    # gains two sinks and its tree net nothing
+    if {$leaf_mode eq "sibling"} {
+        foreach iterm [$sibling_leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf_spot($name) [[$iterm getInst] getLocation]
+            }
+        }
+        [[$block findInst $name] findITerm CLK] connect $sibling_leaf
+        puts "eco insert: $name hung on $leaf_name"
+        continue
+    }
+
     if {![dict exists $clock_leaves $leaf_name]} {
         set driver ""
         foreach iterm [$sibling_leaf getITerms] {
@@ -221,8 +239,8 @@ foreach {name sibling} $eco_clock_siblings {
             error "eco: no driver on the clock leaf $leaf_name"
         }
         set index [dict size $clock_leaves]
-        set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clkleaf_$index"]
-        set leaf [odb::dbNet_create $block "eco_clknet_$index"]
+        set buffer [odb::dbInst_create $block [$driver getMaster] "${prefix}clkleaf_$index"]
+        set leaf [odb::dbNet_create $block "${prefix}clknet_$index"]
         $leaf setSigType CLOCK
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} {
@@ -235,7 +253,7 @@ foreach {name sibling} $eco_clock_siblings {
             }
         }
         dict set clock_leaves $leaf_name [list $buffer $leaf {}]
-        puts "eco insert: clock leaf eco_clkleaf_$index ([[$driver getMaster] getName]) beside $leaf_name"
+        puts "eco insert: clock leaf ${prefix}clkleaf_$index ([[$driver getMaster] getName]) beside $leaf_name"
     }
     lassign [dict get $clock_leaves $leaf_name] buffer leaf sinks
     set register [$block findInst $name]
@@ -253,8 +271,8 @@ foreach entry $eco_old_registers {
     [[$block findInst $name] findITerm D] connect [eco_net_of $data]
 }
 
-add_global_connection -net VDD -inst_pattern {eco_.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {eco_.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern "$prefix.*" -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern "$prefix.*" -pin_pattern {^VSS$} -ground
 foreach entry $eco_new_registers {
     set pattern [regsub -all {[^A-Za-z0-9_]} [string map {[ \\[ ] \\]} $entry] {\\&}]
     add_global_connection -net VDD -inst_pattern "^$pattern\$" -pin_pattern {^VDD$} -power
@@ -349,7 +367,7 @@ dict for {leaf_name entry} $clock_leaves {
 }
 
 foreach inst $new_insts {
-    if {[string match eco_clkleaf_* [$inst getName]]} {
+    if {[string match ${prefix}clkleaf_* [$inst getName]]} {
         continue
     }
     set point $spot([$inst getName])
@@ -360,12 +378,37 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {
-    if {[string match eco_tie_* [$inst getName]]} {
+    if {[string match ${prefix}tie_* [$inst getName]]} {
         set load [lindex [[[lindex [$inst getITerms] 0] getNet] getITerms] 0]
         $inst setLocation {*}[[$load getInst] getLocation]
         $inst setPlacementStatus PLACED
         lappend new_insts $inst
     }
+}
+
+# Plain flops become scan flops in place, the start database's too
+set scan_swapped {}
+if {[info exists ::env(ECO_SCAN_SYNC)]} {
+    source [file dirname [info script]]/eco_scan.tcl
+    set new_names {}
+    foreach inst $new_insts {
+        dict set new_names [$inst getName] 1
+    }
+    set scan_swapped [eco_scan_swap $block $::env(ECO_SCAN_SYNC) $new_names]
+    set new_insts {}
+    foreach name [dict keys $new_names] {
+        if {[lsearch -exact -index 0 $scan_swapped $name] < 0} {
+            lappend new_insts [$block findInst $name]
+        }
+    }
+    foreach entry $scan_swapped {
+        lassign $entry name master scan_name
+        lappend new_insts [$block findInst $scan_name]
+        if {$name ne $scan_name} {
+            lappend removed [list $name $master]
+        }
+    }
+    puts "eco insert: [llength $scan_swapped] plain flops swapped for scan flops"
 }
 
 # Start cells are locked, so only the new ones move
@@ -395,6 +438,11 @@ set halos [add_macro_halos $block]
 detailed_placement
 remove_macro_halos $halos
 unlock_start_cells $locked
+
+if {[llength $scan_swapped] > 0} {
+    set groups [eco_scan_stitch $block [lmap entry $scan_swapped {lindex $entry 2}] $reports_dir/eco_scan.rpt]
+    puts "eco insert: scan flops stitched in $groups segments"
+}
 
 set moved 0.0
 foreach inst $new_insts {

@@ -1,0 +1,249 @@
+# ----------------------------------------------------------------------
+# eco_scan.tcl    ECO registers swapped and stitched into the chains
+# ----------------------------------------------------------------------
+
+# Sourced by eco_insert.tcl. Every plain flop outside a synchronizer
+# becomes the scan twin of the release swap, and the flops of one clock
+# leaf go into the chain that passes that leaf as one segment.
+
+# ----------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------
+
+proc in_synchronizer {name prefixes} {
+    set name [string map {\\ {}} $name]
+    foreach prefix $prefixes {
+        if {[string first $prefix $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The twin has more pins than the plain flop, so it is made anew at the
+# plain flop's place and takes over its nets. A flop of this ECO keeps its
+# name. A flop of the start database is removed, and its twin is named
+# after it with _scan, since a start cell that kept its name in another
+# place would count as moved. Returns the plain flops and their twins.
+proc eco_scan_swap {block sync_file new_names} {
+    set db [ord::get_db]
+    set prefixes {}
+    set handle [open $sync_file]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] ne ""} {
+            lappend prefixes "[string trim $line]."
+        }
+    }
+    close $handle
+
+    set swapped {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match DFFHQNx* $master] || [in_synchronizer [$inst getName] $prefixes]} {
+            continue
+        }
+        set twin [$db findMaster [string map {DFFHQN SDFH} $master]]
+        if {$twin eq "NULL"} {
+            error "eco scan: no scan twin of $master"
+        }
+        set name [$inst getName]
+        set scan_name [expr {[dict exists $new_names $name] ? $name : "${name}_scan"}]
+        set location [$inst getLocation]
+        set orient [$inst getOrient]
+        $inst rename "$name.plain"
+        set scan [odb::dbInst_create $block $twin $scan_name]
+        foreach pin {CLK D QN} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                [$scan findITerm $pin] connect $net
+            }
+        }
+        $scan setOrient $orient
+        $scan setLocation {*}$location
+        $scan setPlacementStatus PLACED
+        odb::dbInst_destroy $inst
+
+        set pattern [regsub -all {[^A-Za-z0-9_]} $scan_name {\\&}]
+        add_global_connection -net VDD -inst_pattern "^$pattern\$" -pin_pattern {^VDD$} -power
+        add_global_connection -net VSS -inst_pattern "^$pattern\$" -pin_pattern {^VSS$} -ground
+        lappend swapped [list $name $master $scan_name]
+    }
+    global_connect
+    return $swapped
+}
+
+# ----------------------------------------------------------------------
+# Chain links
+# ----------------------------------------------------------------------
+
+proc eco_scan_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_scan_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The flop whose QN reaches a scan input, through the hold buffers of the
+# link if there are any
+proc eco_scan_source {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set iterm [eco_scan_driver $net]
+        if {$iterm eq ""} {
+            return ""
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return $inst
+        }
+        if {![string match BUF* $master] && ![string match HB* $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Leaves that can take a group: its own, if release flops hang on it, or
+# else the other leaves under the tree net that feeds its leaf buffer
+proc eco_scan_leaves {leaf group} {
+    set flops 0
+    foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $group [$inst getName]] < 0} {
+            incr flops
+        }
+    }
+    if {$flops >= 2} {
+        return [list $leaf]
+    }
+    set driver [eco_scan_driver $leaf]
+    if {$driver eq ""} {
+        error "eco scan: clock leaf [$leaf getName] has no driver"
+    }
+    set tree [[[$driver getInst] findITerm A] getNet]
+    set leaves {}
+    foreach iterm [$tree getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq [$driver getInst]} {
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend leaves [$output getNet]
+            }
+        }
+    }
+    return $leaves
+}
+
+# ----------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------
+
+# Each group goes in at the link between two flops of one leaf that lies
+# nearest to it, ordered from the link's first flop by nearest neighbour,
+# so that the chain gains no link across the block
+proc eco_scan_stitch {block names report} {
+    set groups {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $name
+    }
+
+    set used {}
+    set out [open $report w]
+    puts $out [format "%-40s %5s  %-40s  %s" leaf flops "link into" "first / last"]
+    dict for {leaf_name group} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach name $group {
+            lassign [eco_scan_centre [$block findInst $name]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+
+        set best ""
+        set best_cost 0
+        foreach leaf [eco_scan_leaves [$block findNet $leaf_name] $group] {
+            foreach iterm [$leaf getITerms] {
+                set target [$iterm getInst]
+                if {![string match SDFH* [[$target getMaster] getName]] || [lsearch -exact $group [$target getName]] >= 0} {
+                    continue
+                }
+                if {[dict exists $used [$target getName]]} {
+                    continue
+                }
+                set link [[$target findITerm SI] getNet]
+                if {$link eq "NULL"} {
+                    continue
+                }
+                set source [eco_scan_source $link]
+                if {$source eq "" || [[$source findITerm CLK] getNet] ne $leaf} {
+                    continue
+                }
+                lassign [eco_scan_centre $source] sx sy
+                lassign [eco_scan_centre $target] tx ty
+                set cost [expr {abs($sx - $centre_x) + abs($sy - $centre_y) + abs($tx - $centre_x) + abs($ty - $centre_y)}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best [list $source $target $link]
+                    set best_cost $cost
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "eco scan: no chain link between two flops of a leaf for $leaf_name"
+        }
+        lassign $best source target link
+        dict set used [$target getName] 1
+
+        # Nearest neighbour from the link's first flop
+        set order {}
+        set left $group
+        lassign [eco_scan_centre $source] x y
+        while {[llength $left] > 0} {
+            set pick ""
+            set pick_cost 0
+            foreach name $left {
+                lassign [eco_scan_centre [$block findInst $name]] nx ny
+                set cost [expr {abs($nx - $x) + abs($ny - $y)}]
+                if {$pick eq "" || $cost < $pick_cost} {
+                    set pick $name
+                    set pick_cost $cost
+                }
+            }
+            lappend order $pick
+            set left [lsearch -all -inline -not -exact $left $pick]
+            lassign [eco_scan_centre [$block findInst $pick]] x y
+        }
+
+        # Link, segment, and the segment's end into the link's second flop
+        set scan_enable [[$target findITerm SE] getNet]
+        set previous $link
+        [$target findITerm SI] disconnect
+        foreach name $order {
+            set inst [$block findInst $name]
+            [$inst findITerm SI] connect $previous
+            [$inst findITerm SE] connect $scan_enable
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "${name}_QN"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        [$target findITerm SI] connect $previous
+
+        puts $out [format "%-40s %5d  %-40s  %s / %s" $leaf_name [llength $order] \
+            "[$source getName] > [$target getName]" [lindex $order 0] [lindex $order end]]
+    }
+    close $out
+    return [dict size $groups]
+}
