@@ -217,7 +217,7 @@ eco-lanes: $(ECO_DB)
 ECO_FLOORPLAN_DIR = $(ECO_DIR)/floorplan
 define eco_floorplan_misses
 	@python3 flow/def_without_fill.py $(1) $(2).def
-	CHECK_DEF=$(abspath $(2).def) SYNC_LIST=$(abspath $(SYNTH_DIR)/sync_instances.txt) \
+	$(3) CHECK_DEF=$(abspath $(2).def) SYNC_LIST=$(abspath $(SYNTH_DIR)/sync_instances.txt) \
 	    $(RUN_CHECK) scripts/check_floorplan.tcl > $(2).log 2>&1 || true
 	@grep -q "^check_floorplan:" $(2).log || { echo "the floorplan check did not finish on $(1)"; tail -5 $(2).log; exit 1; }
 	@grep "^MISS" $(2).log | sort > $(2).txt || true

@@ -440,7 +440,8 @@ remove_macro_halos $halos
 unlock_start_cells $locked
 
 if {[llength $scan_swapped] > 0} {
-    set groups [eco_scan_stitch $block [lmap entry $scan_swapped {lindex $entry 2}] $reports_dir/eco_scan.rpt]
+    set groups [eco_scan_stitch $block [lmap entry $scan_swapped {lindex $entry 2}] $reports_dir/eco_scan.rpt \
+        $::env(ECO_SCAN_CHAINS) $reports_dir/scan_chains.rpt]
     puts "eco insert: scan flops stitched in $groups segments"
 }
 

@@ -143,6 +143,35 @@ proc eco_scan_leaves {leaf group} {
     return $leaves
 }
 
+# Chain of every scan flop, walked back from each scan output gate through
+# the flops' scan inputs and any buffer or inverter on a link
+proc eco_scan_chains {block} {
+    set chain_of {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^scan_out_gate_(\d+)$} [$inst getName] -> chain]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        for {set step 0} {$step < 100000} {incr step} {
+            set driver [eco_scan_driver $net]
+            if {$driver eq ""} {
+                break
+            }
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[string match SDFH* $master]} {
+                dict set chain_of [$cell getName] $chain
+                set net [[$cell findITerm SI] getNet]
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                set net [[$cell findITerm A] getNet]
+            } else {
+                error "eco scan: chain $chain passes [$cell getName] ($master)"
+            }
+        }
+    }
+    return $chain_of
+}
+
 # ----------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------
@@ -150,8 +179,10 @@ proc eco_scan_leaves {leaf group} {
 # Each group goes in at the link between two flops of one leaf that lies
 # nearest to it, ordered from the link's first flop by nearest neighbour,
 # so that the chain gains no link across the block
-proc eco_scan_stitch {block names report} {
+proc eco_scan_stitch {block names report chains_in chains_out} {
     set groups {}
+    set added {}
+    set chain_of [eco_scan_chains $block]
     foreach name $names {
         set inst [$block findInst $name]
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $name
@@ -241,8 +272,29 @@ proc eco_scan_stitch {block names report} {
         }
         [$target findITerm SI] connect $previous
 
-        puts $out [format "%-40s %5d  %-40s  %s / %s" $leaf_name [llength $order] \
-            "[$source getName] > [$target getName]" [lindex $order 0] [lindex $order end]]
+        if {![dict exists $chain_of [$target getName]]} {
+            error "eco scan: [$target getName] is on no chain"
+        }
+        set chain [dict get $chain_of [$target getName]]
+        dict incr added $chain [llength $order]
+        puts $out [format "%-40s %5d  %-40s  %s / %s  chain %d" $leaf_name [llength $order] \
+            "[$source getName] > [$target getName]" [lindex $order 0] [lindex $order end] $chain]
+    }
+    close $out
+
+    # The release's chain report with the new lengths; the segments sit
+    # inside their chains, so the ends stay
+    set handle [open $chains_in]
+    set lines [split [string trimright [read $handle]] \n]
+    close $handle
+    set out [open $chains_out w]
+    puts $out [lindex $lines 0]
+    foreach line [lrange $lines 1 end] {
+        lassign [regexp -all -inline {\S+} $line] chain clock flops first slash last
+        if {[dict exists $added $chain]} {
+            incr flops [dict get $added $chain]
+        }
+        puts $out [format "%-6d %-9s %7d  %s / %s" $chain $clock $flops $first $last]
     }
     close $out
     return [dict size $groups]

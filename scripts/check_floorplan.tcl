@@ -482,7 +482,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend stitched {*}$flops
     puts [format "chain %2d  %-9s %6d flops" $chain $want [llength $flops]]
 }
-if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+# Release 1.2 stitches each ECO group into the chain of its own leaf, which
+# lets the core chains differ by up to 22 flops (SCAN_SPREAD)
+set scan_spread [expr {[info exists ::env(SCAN_SPREAD)] ? $::env(SCAN_SPREAD) : 1}]
+if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > $scan_spread} {
     miss scan_balance "core chains run from [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
 }
 set unstitched [expr {[llength $scan_flops] - [llength [lsort -unique $stitched]]}]
