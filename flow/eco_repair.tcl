@@ -72,9 +72,29 @@ foreach name [dict keys $new_names] {
     set start_place($name) [$inst getLocation]
 }
 
+# The repair's own legalisation has moved start cells next to a new buffer
+# by a site. With ECO_LOCK_REPAIR the start cells are locked through it.
+set lock_repair [expr {[info exists ::env(ECO_LOCK_REPAIR)] && $::env(ECO_LOCK_REPAIR)}]
+set start_spots {}
+set repair_locked {}
+if {$lock_repair} {
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_names [$inst getName]]} {
+            dict set start_spots [$inst getName] [$inst getLocation]
+            lappend repair_locked [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+
 set repair_options {-skip_cell_moves -skip_placing_again}
 repair_timing -setup -setup_margin 3.0 {*}$repair_options
 repair_timing -hold -hold_margin 3.0 {*}$repair_options
+
+foreach entry $repair_locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
 
 set resized 0
 set changed {}
@@ -119,6 +139,21 @@ foreach name [array names start_place] {
     if {[[$block findInst $name] getLocation] ne $start_place($name)} {
         dict set changed $name 1
     }
+}
+
+if {$lock_repair} {
+    set start_moved 0
+    dict for {name spot} $start_spots {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getLocation] ne $spot} {
+            puts "eco repair: start cell $name moved from $spot to [$inst getLocation]"
+            incr start_moved
+        }
+    }
+    if {$start_moved > 0} {
+        error "eco repair: $start_moved start cells moved"
+    }
+    puts "eco repair: no start cell moved"
 }
 
 # The floorplan check reads the placement without fill, as after placement
