@@ -1,0 +1,2 @@
+writes
+reset_all
