@@ -232,14 +232,15 @@ ci:
 # fails, and the target fails if any did. It runs outside CI. SIGNOFF_ARGS
 # passes options to the sign-off command, such as --release. The command
 # writes runs/signoff.csv (--record) only in a run of its own, never
-# together with --release. make signoff signs off release 1.1 (eco/eco.mk),
-# and make signoff-1.0 the release 1.0 layout alone.
+# together with --release. make signoff signs off release 1.2
+# (eco/release_1_2/eco.mk), make signoff-1.1 release 1.1 (eco/eco.mk) and
+# make signoff-1.0 the release 1.0 layout alone.
 SIGNOFF_ARGS  ?=
 SIGNOFF_CHECKS = figures figures-selftest check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
                  reset-x reset-x-selftest bench-refresh-selftest views views-sdc-check views-sdc-check-selftest equiv
 
 .PHONY: signoff signoff-1.0
-signoff: signoff-1.1
+signoff: signoff-1.2
 
 signoff-1.0: final
 	@failed=""; \
@@ -251,5 +252,6 @@ signoff-1.0: final
 	signoff run signoff/dmc.toml -j 4 $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Release 1.1
+# Release 1.1 and release 1.2
 include eco/eco.mk
+include eco/release_1_2/eco.mk
