@@ -5,7 +5,8 @@ DMC frame controller: design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding below is a concrete case that broke the plan, with its severity, the fix
 now in the specification, and the bench run (``+test=NAME``) or layout run that covers it. A second review of
-the plan added cases C1 to C6.
+the plan added cases C1 to C6. The plans of releases 1.1 and 1.2 were reviewed in the same way, and the release
+before each was read as a block hand-off (sections 2 and 3).
 
 1. Findings
 ===========
@@ -15,12 +16,12 @@ The table lists every finding in the order it was raised.
 =====  ========  ===========================================================  ==========================================================  ================================
 Case   Severity  Failing case                                                 Fix                                                         Cover
 =====  ========  ===========================================================  ==========================================================  ================================
-R1     serious   Both channels stream 16-burst writes; a single-port buffer  Two write macros per channel on opposite phases take        bench ``writes``, ``workload``
+R1     serious   Both channels stream 16-burst writes; a single-port buffer   Two write macros per channel on opposite phases take        bench ``writes``, ``workload``
                  writes every other cycle, so each channel gets one write     alternate bursts; the write-data port takes a beat a cycle  (column gap figure)
                  column every 4 cycles
 R2     serious   ACT to bank 0 picked in cycle 10; bank 1's flags come from   Registered rank legality vector, precomputed for each       bench ``bank``; DRAM model on
                  cycle-10 timers, so its ACT breaks ACT-to-ACT spacing        outcome and selected late                                   every run
-R3     serious   A 16-burst write to bank 2 row 0x100 col 0, then a read of  Same class, same bank and row, either a write: the younger  bench ``order``
+R3     serious   A 16-burst write to bank 2 row 0x100 col 0, then a read of   Same class, same bank and row, either a write: the younger  bench ``order``
                  col 5; no dependency, the read returns stale data            entry depends on the older
 R4     serious   Auto-precharge closes bank 5 in cycle t while an entry for   An inserted entry takes its row-hit bit from the bank       bench ``bank``; pick model
                  bank 5 is inserted with a stale row-hit bit and never        state after that cycle's pick
@@ -99,7 +100,7 @@ E3     serious   A 400-cycle refresh slot with debt 2 issues its second REFA  An
 E4     serious   Setup repair upsizes a start cell among locked neighbours,   Repair by new buffers and by resizing new cells; start      sign-off ``frozen`` of
                  detailed placement moves it, the frozen placement fails      cells locked and kept from repair                           ``dmc_1_1``
 E5     serious   The ECO's detailed route moves the core_clk trunk near the   Changed nets routed with clock and lane nets held as        ``make eco-figures``, lane table
-                 new cells; the insertion that integration balances against   special nets; clock and lane figures held within 2 ps of   of the ECO layout
+                 new cells; the insertion that integration balances against   special nets; clock and lane figures held within 2 ps of    of the ECO layout
                  shifts with no check failing                                 release 1.0
 M1     moderate  A lane clock gate moved off the leaf of its data flops by a  Bench check of the same-edge relation at the pins of every  every bench run;
                  later tree leaves the TX lane multicycles assumed            lane                                                        ``make bench-lane-selftest``
@@ -112,3 +113,47 @@ tREFI stays (DMC specification, section 4.6).
 
 Static IR drop was not part of the reviews, since the plan gave no feed points. The plan now feeds VDD and VSS
 at assumed bump sites on a 50 um grid, and sign-off's IR check covers it.
+
+3. Release 1.2
+==============
+
+The plan of release 1.2 (the forwarded-clock drain and the write-latency rule as a functional ECO on the routed
+release 1.1 database) was reviewed in the same way before work on it began, and release 1.1 was read as a block
+hand-off. Cases F1 to F3 come from the review of the plan and H1 to H5 from the reading of release 1.1. The table
+lists them with the fix, or the reason for none.
+
+=====  ========  ===========================================================  ==========================================================  ================================
+Case   Severity  Failing case                                                 Fix                                                         Cover
+=====  ========  ===========================================================  ==========================================================  ================================
+F1     serious   TIMING_WL 15, a WR at the pins at edge T+1, both run         A write keeps the WL in force when it issued: a delay-line  bench part that clears both run
+                 enables cleared at edge T, TIMING_WL written to 4 at edge    stage loads only when a write enters it                     enables inside a write's WL
+                 T+6. The write is at delay stage 6, reaches stage 1 at                                                                   window and writes TIMING_WL in
+                 T+11, and stage 0 loads deselect at T+12, since the entry                                                                the next access; data checked,
+                 stage follows TIMING_WL and loads every cycle. Its data                                                                  run drained
+                 never leaves and its buffer slot is never freed, so every
+                 later write waits until a core reset
+F2     serious   The TX lane pins have +0.43 ps setup and +0.91 ps hold in    New wiring kept out of the lane band but for its last       lane table and sign-off slack
+                 1.1, so a lane figure that moves by 1 ps passes a 2 ps ECO   link; tracks beside every TX lane net blocked in the ECO    check on the 1.2 layout
+                 target and fails sign-off. The new cone ends at the enable   route; TX lane slack of zero or more at SS and FF on the
+                 flops among the lane nets, and in 1.1 a held net gained      ECO's extracted wires
+                 4.3 fF from two new neighbours
+F3     minor     A chain spread of 1 forces 40 separate insertions and 80     Each group of new registers stitched as one segment on its  chain lengths in the scan shift
+                 cross-leaf links (about 23 hold buffers at the release's     own leaf, with a chain spread of up to about 22 flops;      simulation; ``cells_added``
+                 rate), more than a target of twice the cone plus 40          cell target of twice the cone plus twice the swapped        goal
+                 allows                                                       registers
+H1     serious   RUN cleared in mid-traffic: a command or write beat          Release 1.2: the forwarded clocks run until the command     new bench parts; the lane
+                 reaches the pins after its forwarded clock has stopped       and write-data pipeline is empty and an idle word has       check's count outside a core
+                 and is lost. The lane check counted words changing after     left (DMC specification, section 6.1)                       reset asserted to be zero
+                 their clock stopped in runs ``bank`` and ``errors``, and
+                 tolerated them
+H2     moderate  The 40 registers of 1.1 are off the scan chains, so scan     Release 1.2 stitches them, with its own 4, into the chains  scan shift simulation
+                 test does not cover their cones                              that pass their leaves
+H3     minor     Six top-row macros sit 18 nm past the core's top edge        At the next re-implementation, not in an ECO: macros        none yet; listed
+                 (inside the die), moved onto the track grid by the tree      placed on the track grid at the floorplan, and the check
+                 step; the floorplan check reads the placed database only     run on the routed layout
+H4     moderate  Two mutants of the 1.1 refresh logic (``refa_again``         Both run through the bench in release 1.2, with the         that run
+                 without its room term, ``ref_lost`` reset to 0) were         outcome in its run record
+                 called equivalent by reasoning and never run
+H5     minor     7,993 hold buffers (7.0% of the standard cells) remain       None in 1.2. Area recovery is a release of its own, with    none
+                                                                              the bench locked first; listed
+=====  ========  ===========================================================  ==========================================================  ================================

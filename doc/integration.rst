@@ -4,20 +4,44 @@ DMC frame controller: integration notes
 
 The ``dmc`` block is handed to chip integration as a flat hard block of one level. These notes give what the
 chip must provide and what it can rely on. Ports and registers are in the DMC interface document and behaviour in
-the DMC specification. They describe release 1.1: the routed layout of release 1.0 (commit c535dda) with the
-refresh-debt ECO of ``eco/`` applied, built by ``make eco-final`` (run ``release_1_1``, ``runs/release_1_1.rst``).
-Release 1.0's notes are those of commit e6961bc.
+the DMC specification. They describe release 1.2: the routed layout of release 1.1 (commit efeb847) with the
+run-enable ECO of ``eco/release_1_2/`` applied on top of release 1.1's patches. Release 1.1 is the routed layout
+of release 1.0 (commit c535dda) with the refresh-debt ECO of ``eco/`` applied, built by ``make eco-final`` (run
+``release_1_1``, ``runs/release_1_1.rst``). Release 1.0's notes are those of commit e6961bc and release 1.1's
+those of commit efeb847. Releases 1.0 and 1.1 can still be built and signed off by name. The timing figures of
+sections 1 and 2 are those of the release 1.1 layout until they are written again from the release 1.2 layout.
 
-For the chip, release 1.1 changes the following and nothing else.
+For the chip, release 1.2 changes the following against release 1.1 and nothing else.
 
-* Pins, pin order, outline, abstract and power grid are those of release 1.0, and no cell of release 1.0 has moved.
-  The ECO added cells in free sites, removed 83 dead gates and rerouted only the nets it changed.
+* Pins, pin order, outline, abstract and power grid are those of release 1.0. The ECO places its new cells in
+  free sites and reroutes only the nets it changes.
+* After a run enable clears, the channel's forwarded clocks run on until every command and write beat already
+  issued has left, with an idle word after it on each lane, and then stop (section 2). In release 1.1 they
+  stopped one cycle after the clear, and a word still in flight left with no forwarded edge.
+* A write keeps the write latency that was in force when it issued, so TIMING_WL can be written as soon as both
+  run enables are clear (DMC specification, section 6.2).
+* The 40 registers of release 1.1 and the 4 new ones are on the scan chains. The chain count and the scan ports
+  are unchanged, but the chain lengths are not (section 6).
+* The timing views, SPEF, netlist and constraints are written again from the release 1.2 layout. The ECO's target
+  is a slack of zero or more at every TX lane pin at SS and FF on its extracted wires.
+
+Release 1.1 changed the following against release 1.0.
+
+* No cell of release 1.0 moved. The ECO added cells in free sites, removed 83 dead gates and rerouted only the
+  nets it changed.
 * The register map gains REFRESH at ``0x01c`` (refresh debt and lost-refresh bits of both channels), and a refresh
   slot that starts too soon after the previous REFA now owes its refresh instead of losing it (DMC
   specification, section 4.7; section 7 below).
-* The timing views, SPEF, netlist and constraints are written again from the ECO layout. Every clock and lane
-  figure of section 2 is within 2 ps of release 1.0.
-* The 40 new registers of the ECO are not on the scan chains (section 6).
+* Every clock and lane figure of section 2 is within 2 ps of release 1.0.
+* The 40 new registers were plain flops off the scan chains.
+
+Release 1.2 starts from the routed database of release 1.1. Its patches are applied on top of release 1.1's and
+the patched copy is synthesized. The registers whose logic changes are the two forwarded-clock enables, their four
+drain copies, the write delay-line registers (valid and slot) of both channels, and the ECO registers that are
+swapped for scan flops. New cells are placed in free sites with every cell taken from release 1.1 locked, and
+timing is repaired only by new buffers and by resizing new cells. The changed nets are routed with the clock and
+lane nets held as special nets and the tracks beside every TX lane net blocked. The new wiring is kept out of the
+20 um south lane band except for its last link into each enable flop.
 
 1. Views
 ========
@@ -267,6 +291,27 @@ arrival, skew and window.
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
 ``cfg_clk`` edges. Its ports are budgeted at 830 ps against ``cfg_clk``.
 
+The three forwarded clocks of a channel share one enable, so the PHY sees them start and stop on the same
+``core_clk`` cycle. The following table gives what the PHY sees at the TX pins of channel X when its run enable
+changes, with T the ``core_clk`` edge at which CTRL.RUN_X clears and S the edge at which it is set (DMC
+interface document, section 6.2).
+
+==============================  ================================================================================
+Event                           At the TX pins
+==============================  ================================================================================
+RUN_X clears, nothing issued    Last forwarded edge at T+1, carrying deselect and ``en`` low
+RUN_X clears with traffic       Every command and write beat already issued leaves on its own edge, then each
+                                lane carries at least one idle word; last edge at T+WL+3 at the latest
+After the last edge             All three clocks held low, with deselect and ``en`` low on the lanes
+RUN_X set during the drain      The clocks run on without a gap
+RUN_X set after the stop        The three clocks restart together at S+2, with deselect and ``en`` low until
+                                the channel's first PREA
+Core reset                      The clocks stop at once, and words still in flight are lost
+Read-lane reset                 No effect on the forwarded clocks
+==============================  ================================================================================
+
+In releases 1.0 and 1.1 the last edge is always at T+1, and a word still in flight reaches the pins after it.
+
 3. Ports
 ========
 
@@ -298,14 +343,15 @@ Reset         Minimum assertion                                                 
 core_rst_n    64 cycles of ``core_clk``, and 64 cycles of each ``rx_clk`` that      Every descriptor and burst in the
               runs                                                                  block is dropped; command lanes
                                                                                     drive deselect and the lane clocks
-                                                                                    stop; configuration registers
-                                                                                    return to reset values and
-                                                                                    unanswered AXI4-Lite accesses get
-                                                                                    no response
+                                                                                    stop at once, also during a drain;
+                                                                                    configuration registers return to
+                                                                                    reset values and unanswered
+                                                                                    AXI4-Lite accesses get no response
 rx_rst_X_n    64 cycles of ``rx_clk_X`` and 64 cycles of ``core_clk``               Channel X stops read commands;
                                                                                     reads in flight complete with
                                                                                     ``rr_err``; read data is dropped;
-                                                                                    writes and the other channel go on
+                                                                                    writes, the lane clocks and the
+                                                                                    other channel go on
 ============  ====================================================================  ==================================
 
 After a core reset, each channel loads its timers once its run enable is set and issues PREA before any other
@@ -327,22 +373,47 @@ macro.
 6. Test
 =======
 
-The block has 16 scan chains, listed in the following table from the layout built from commit c535dda; the ECO
-left them as they were (``make eco-scan-sim`` shifts through all of them on the ECO layout). The core chains shift
-on ``scan_clk`` through the core root select, and each read-lane chain shifts on its own ``rx_clk`` pin at the scan
-rate. ``scan_out`` is held low while ``scan_mode`` is 0. Synchronizer and reset-synchronizer flops are not on the
-chains, and the block has no compression or test points. The 40 registers that the ECO added (refresh debt,
-lost bits, their clear toggles and the registered ``TIMING_RFC + 2`` of each channel) are plain flops off the
-chains: stuck-at faults in their cones are not covered by scan test in release 1.1.
+The block has 16 scan chains. The 14 core chains shift on ``scan_clk`` through the core root select, and each
+read-lane chain shifts on its own ``rx_clk`` pin at the scan rate. ``scan_out`` is held low while ``scan_mode``
+is 0. Synchronizer and reset-synchronizer flops are not on the chains, and the block has no compression or test
+points.
 
-=============  ==============  ============  ======================================
-Chain          Ports           Clock         Flops
-=============  ==============  ============  ======================================
-0 to 13        ``scan_in[n]``, ``scan_clk``  1,339 or 1,340 each (18,756 in all)
-               ``scan_out[n]``
-14             ``[14]``        ``rx_clk_a``  2,202
-15             ``[15]``        ``rx_clk_b``  2,202
-=============  ==============  ============  ======================================
+In release 1.2 every register that the two ECOs added is a scan flop on the core chains. These are the 40
+registers of release 1.1 (refresh debt, lost bits, their clear toggles and the registered ``TIMING_RFC + 2`` of
+each channel, 19 in each compositor and 2 in the configuration port) and the 4 drain copies of release 1.2 (2 in
+each command transmitter). The new registers on one clock leaf form a group, and each group is stitched as one
+segment into the chain that passes its leaf, at a link between two flops of that leaf. No chain gains a link
+across the block, and the chain count and scan ports are those of release 1.0. The core chains now differ in
+length by up to about 22 flops, against 1 in releases 1.0 and 1.1, which costs nothing at the 100 MHz shift
+rate. The chain lengths of the release 1.2 layout, as the ECO's chain report gives them and the scan shift
+simulation traces them, are given in the following table (23,205 scan flops in all).
+
+=====  =================================  ============  =====================
+Chain  Ports                              Clock         Flops
+=====  =================================  ============  =====================
+0      ``scan_in[0]``, ``scan_out[0]``    ``scan_clk``  1,341
+1      ``scan_in[1]``, ``scan_out[1]``    ``scan_clk``  1,340
+2      ``scan_in[2]``, ``scan_out[2]``    ``scan_clk``  1,340
+3      ``scan_in[3]``, ``scan_out[3]``    ``scan_clk``  1,359
+4      ``scan_in[4]``, ``scan_out[4]``    ``scan_clk``  1,339
+5      ``scan_in[5]``, ``scan_out[5]``    ``scan_clk``  1,340
+6      ``scan_in[6]``, ``scan_out[6]``    ``scan_clk``  1,361
+7      ``scan_in[7]``, ``scan_out[7]``    ``scan_clk``  1,342
+8      ``scan_in[8]``, ``scan_out[8]``    ``scan_clk``  1,340
+9      ``scan_in[9]``, ``scan_out[9]``    ``scan_clk``  1,339
+10     ``scan_in[10]``, ``scan_out[10]``  ``scan_clk``  1,340
+11     ``scan_in[11]``, ``scan_out[11]``  ``scan_clk``  1,340
+12     ``scan_in[12]``, ``scan_out[12]``  ``scan_clk``  1,340
+13     ``scan_in[13]``, ``scan_out[13]``  ``scan_clk``  1,340
+14     ``scan_in[14]``, ``scan_out[14]``  ``rx_clk_a``  2,202
+15     ``scan_in[15]``, ``scan_out[15]``  ``rx_clk_b``  2,202
+=====  =================================  ============  =====================
+
+In releases 1.0 and 1.1 the core chains hold 1,339 or 1,340 flops each (18,757 in all) and each read-lane chain
+2,202, as on the layout built from commit c535dda. The release 1.1 ECO left the chains as they were, and
+``make eco-scan-sim`` shifts through all of them on the release 1.1 layout. The 40 registers of release 1.1 are
+plain flops off the chains there, so stuck-at faults in their cones are not covered by scan test in that
+release.
 
 In shift mode (``scan_mode`` and ``scan_en`` high) the chip drives ``scan_clk`` at up to 100 MHz and both read-lane
 clocks at the same rate. ``make scan-sim`` shifts a pattern through every chain of the final netlist.
@@ -369,11 +440,6 @@ below keep every entry making progress (DMC specification, section 4.6).
 
 The following behaviours are known and are not changed in this release.
 
-* The 40 registers added by the ECO are not on the scan chains (section 6).
-* When a run enable is cleared while a write's data is still due, that data reaches the write lanes after their
-  forwarded clocks have stopped, so the PHY never takes it. The interface document does not forbid that order:
-  software should let writes drain before it clears a run enable. The bench's TX lane check shows it in the
-  ``bank`` and ``errors`` runs.
 * After an all-bank refresh, a read can wait at its port until its bursts fit in the 64 reorder slots of its
   channel and class, and while it waits it holds the port for both channels. The bench's second streaming gap
   figure, which counts such waits, is 6 cycles against 2 for the goal figure. In that run the 6-cycle gaps were

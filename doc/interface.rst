@@ -115,8 +115,9 @@ rx_X_rd_valid         in    1      Both read lanes carry data in this ``rx_clk_X
 ====================  ====  =====  ==============================================================
 
 Each TX bit changes on the rising edge of its forwarded clock and lands within 30 ps of that edge at the pins.
-The forwarded clocks of one channel may differ from each other by up to 100 ps. The forwarded clocks run
-while the channel's run enable (register CTRL) is set, and are held low otherwise.
+The forwarded clocks of one channel may differ from each other by up to 100 ps, and they start and stop on the
+same core cycle. They run while the channel's run enable (register CTRL) is set and, after it clears, until
+every word already issued has left (section 6.2). They are held low otherwise.
 
 2. Descriptors
 ==============
@@ -173,8 +174,9 @@ different descriptors can interleave.
 -------------------------
 
 A write burst of 256 bits leaves in two consecutive cycles, ``WL`` cycles after its write command is on the
-command lane (register TIMING_WL). In the first cycle lane 0 carries bits 63:0 and lane 1 bits 127:64; in the
-second lane 0 carries bits 191:128 and lane 1 bits 255:192. The ``en`` bits are high in those two cycles.
+command lane. WL is the value of register TIMING_WL when the write command issued, and a later change does not
+move a write already issued (section 5). In the first cycle lane 0 carries bits 63:0 and lane 1 bits 127:64; in
+the second lane 0 carries bits 191:128 and lane 1 bits 255:192. The ``en`` bits are high in those two cycles.
 Each byte whose data has more than four bits set is sent inverted, with its ``dmi`` bit set.
 
 A read burst arrives in two consecutive ``rx_clk_X`` cycles with ``rd_valid`` high, in the same bit order.
@@ -221,9 +223,13 @@ low after it; a host takes no transfer while ``core_rst_n`` is low. A configurat
 taken but not answered when ``core_rst_n`` asserts gets no response. The configuration port takes new accesses
 within 8 core cycles of the release, and its read-write registers read their reset values (section 5).
 
+A core reset also stops the forwarded clocks at once and the command lanes carry deselect, even while a channel
+drains after its run enable cleared (section 6.2). Commands and write beats still in flight are then lost.
+
 A read-lane reset of channel X completes every read of channel X that has issued to the DRAM and not yet
 returned, with ``rr_err`` set and zero data; reads that have not issued wait until the reset has ended. Writes
-continue. Minimum reset lengths are in the DMC specification, section 9.
+continue, and the forwarded clocks are not affected. Minimum reset lengths are in the DMC specification,
+section 9.
 
 5. Registers
 ============
@@ -264,6 +270,13 @@ Every timing value is in core cycles between the two commands on the command lan
 distance allowed. Column commands on one channel are always at least two cycles apart. A timing register
 holds values from 2 to 511 (TIMING_WL from 4 to 15); other values give undefined timing.
 
+A write keeps the TIMING_WL that was in force when its command issued. TIMING_WL can therefore be written as
+soon as both run enables are clear, while writes issued before the clear still drain (section 6.2). In
+releases 1.0 and 1.1 the write path follows TIMING_WL at once. A write that is still on its way to the lanes
+when the value changes is then never sent, its buffer slot is never freed, and every later write waits until a
+core reset. On those releases TIMING_WL must not be written until 16 core cycles after both run enables have
+cleared.
+
 Writing TMPL_HI stores ``{TMPL_HI, TMPL_LO}`` into the entry that TMPL_ADDR names, whatever its strobes. A core
 reset does not clear the template memory, and software writes both frames after power-up. The template is written
 only; reads of TMPL_LO and TMPL_HI return the values last written to them.
@@ -274,8 +287,8 @@ writing 0 leaves it, and a bit that is set again in the cycle of the clear stays
 bits, and a lost bit stays set while its channel's run enable is clear. REFRESH is new in release 1.1: release
 1.0 answers 0x01c with SLVERR, which tells software which release it runs on.
 
-6. Frame template
-=================
+6. Frame template and run enables
+=================================
 
 Each channel has a template of two frames of 64 entries. A frame is a list of slots that the channel walks in
 order, starting again at its first entry after its last.
@@ -289,16 +302,48 @@ Bits     Field     Meaning
 15:0     length    Slot length in core cycles (values below 16 count as 16)
 =======  ========  ==============================================================
 
-While RUN_X is clear, channel X issues no command and its command lane carries deselect. Each time RUN_X is set,
-the channel first loads its timers, precharges all banks (READY_X is then set) and then walks the frame that SEL_X names from
-its first entry. A change of SEL_X takes effect at the next frame boundary, when ACTIVE_X follows it; a change in the last four cycles of a frame takes effect one frame later. Software
-writes the frame that is not active and then changes SEL_X.
-
 In a streaming slot, streaming requests to the slot's banks issue, keeping rows open. In a critical slot,
 critical requests to the slot's banks issue with auto-precharge. In a refresh slot, the channel precharges all
 banks and issues one all-bank refresh when the timers allow it. An idle slot issues nothing. A critical request
 accepted during the last 8 cycles of a critical slot, and one whose activate issued in its slot, carries over
 into the following slots until its commands have issued; those slots leave its bank alone.
+
+6.1 Starting a channel
+----------------------
+
+While RUN_X is clear, channel X issues no new command. Each time RUN_X is set, the channel first loads its
+timers, precharges all banks (READY_X is then set) and then walks the frame that SEL_X names from its first
+entry. A change of SEL_X takes effect at the next frame boundary, when ACTIVE_X follows it; a change in the last
+four cycles of a frame takes effect one frame later. Software writes the frame that is not active and then
+changes SEL_X.
+
+6.2 Stopping a channel
+----------------------
+
+Clearing RUN_X stops new commands on channel X at once. Every command and write beat already issued still leaves
+on its lane with its own forwarded edge, and an ACT2 that completes an ACT1 still follows it (section 7). Each
+lane then carries at least one idle word on a forwarded edge (deselect on the command lane, ``en`` low on the
+write lanes), and the three forwarded clocks are held low. The command lane carries deselect on every edge after
+its last command, so it can carry several idle words while the write lanes drain.
+
+Let T be the ``core_clk`` edge at which CTRL.RUN_X clears. The forwarded clocks give their last rising edge at
+T+WL+3 at the latest, where WL is that of the last write issued, so 18 cycles after the clear at WL 15. No edge
+follows until RUN_X is set again. With nothing in flight the last edge is at T+1. The DMC specification,
+section 6.1, derives these edges.
+
+If RUN_X is set again during the drain, the clocks keep running and the channel starts as section 6.1 states.
+Its timers are loaded with their register values, which already cover the write-to-PRE time of a write issued
+before the clear. A core reset ends a drain at once (section 4.4).
+
+A testbench checks this at the pins. Its DRAM model takes commands and write beats only at rising edges of that
+lane's forwarded clock, as the PHY does, so a word without its edge is lost and shows as an error. A TX word may
+change after its lane clock has stopped only in a core reset. Outside a core reset, the number of such words
+must be zero.
+
+In releases 1.0 and 1.1 the forwarded clocks follow RUN_X one cycle later, so the last edge is always at T+1.
+A command still in the pipeline, or the data of a WR issued up to WL + 2 cycles before the clear, then reaches
+the pins with no forwarded edge, and the PHY never takes it. The device is left with a WR without data or misses
+a command. Software cannot always avoid that order, because error handling clears RUN in mid-traffic.
 
 7. Command lane
 ===============

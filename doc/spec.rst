@@ -21,6 +21,11 @@ test. One change has been made since: the slot register of the command transmitt
 a packed array (commit d8c5093), because the register-by-register comparison with the RTL could not pair the
 rows of the unpacked array, which synthesis had joined. Its function is unchanged.
 
+Releases 1.1 and 1.2 change the RTL as functional ECOs, each on the routed layout of the release before it, for
+the findings given in the DMC design review, sections 2 and 3. Release 1.1 adds refresh postponement (section
+4.7). Release 1.2 changes the forwarded-clock enable and the write delay line of the command transmitter
+(sections 6.1 and 6.2).
+
 1.1 Size
 --------
 
@@ -312,9 +317,87 @@ For a write, it reads the burst from the write buffer and sends it ``WL`` cycles
 DBI. Each lane's output flops, clock gate and forwarded-clock buffer sit on one leaf of the core tree, in one
 threshold flavour, so data leads its clock by a few picoseconds at both corners.
 
+The three forwarded clocks of a channel (``tx_clk_X_ca``, ``tx_clk_X_wd0``, ``tx_clk_X_wd1``) are gated by one
+enable register in the command transmitter (``run_q``), which drives the three lane clock gates. The lanes of a
+channel therefore start and stop on the same edge.
+
 The read lanes are captured on ``rx_clk_X`` by flops at their pins, decoded for DBI, assembled into 256-bit
 bursts and written into an eight-burst asynchronous FIFO. Its pointers cross in Gray code through two-flop
 synchronizers. The core side reads one burst at a time into the reorder unit.
+
+6.1 Stopping a channel
+----------------------
+
+Clearing CTRL.RUN_X stops the compositor's picks at once, although an ACT2 still completes an ACT1 picked
+before the clear. The enable's next state is RUN_X, or any word still in
+the command or write-data pipeline of the channel: a command register that does not hold deselect, a valid stage
+of the write delay line, a set bit in the first two stages of the burst schedule, or a set bit in
+``drain_tail``. ``drain_tail`` is a two-stage copy of the last two burst-schedule stages. Those stages sit among
+the lane flops, so the enable reads the copy instead, which is placed outside the south lane band to keep the
+enable's fan-in away from the lane nets. The copy has no reset, because synthesis would otherwise merge it with
+the burst schedule. A core reset clears it through the burst schedule within two cycles. The clock gates, the
+lane clock trees and the lane flops are those of release 1.1.
+
+Every command and write beat already issued therefore leaves on its lane with its own forwarded edge. Each lane
+then carries at least one idle word on a forwarded edge (deselect on the command lane, ``en`` low on the write
+lanes), and the clocks are held low.
+
+Let T be the ``core_clk`` edge at which CTRL.RUN_X clears. The command pipeline takes one cycle and a burst two
+beats, so the latest words reach the pins as the following table gives.
+
+==========  ==============================================================================
+Edge        Word at the pins
+==========  ==============================================================================
+T+1         Last command picked before the clear
+T+2         ACT2 that completes an ACT1 at T+1
+T+1+WL      First beat of a WR that was at the pins at T+1
+T+2+WL      Second beat of that WR
+T+3+WL      Idle word on the write lanes, on the last rising edge of the forwarded clocks
+==========  ==============================================================================
+
+The forwarded clocks thus give their last rising edge at T+WL+3 at the latest, 18 cycles after the clear at
+WL 15, and none after it until RUN_X is set again. With nothing in flight the last edge is at T+1, as in
+release 1.1, and with a command or an ACT2 in the pipeline it is at T+2 or T+3. The command lane carries
+deselect on every edge after its last command, so it can carry several idle words while the write lanes drain.
+
+Setting RUN_X again during the drain keeps the clocks running, and the channel starts as after any other set of
+RUN_X, with its timers loaded with their register values and PREA issued when they allow. Those loaded timers
+already cover the write-to-PRE time of a write issued before the clear. A core reset still clears the lanes and
+stops the clocks at once (section 9).
+
+6.2 Write latency
+-----------------
+
+A write keeps the write latency that was in force when it issued. It enters the delay line at stage WL - 4 and
+moves down one stage a cycle to stage 0, where it requests its burst from the write buffer (section 11.5). A
+stage loads a new entry only when a write enters it and otherwise takes the stage above it, so a write
+already in the line passes a changed entry stage untouched. TIMING_WL can therefore be written as soon as both
+run enables are clear, while the write lanes still drain.
+
+6.3 Releases 1.0 and 1.1
+------------------------
+
+Releases 1.0 and 1.1 differ from release 1.2 in the command transmitter only, as the following table gives.
+
+=============================  ==========================================  ========================================
+Item                           Releases 1.0 and 1.1                        Release 1.2
+=============================  ==========================================  ========================================
+Forwarded-clock enable         RUN_X, one cycle later                      RUN_X, or a word in the command or
+                                                                           write-data pipeline
+Word in flight at a clear      Reaches the pins with no forwarded edge,    Leaves on its own edge, followed by an
+                               and the PHY never takes it                  idle word
+Last edge after the clear      T+1                                         T+WL+3 at the latest
+Delay-line entry stage         Set by TIMING_WL as it stands, loaded       Loaded only when a write enters it
+                               every cycle
+TIMING_WL written with a       The write never leaves and its buffer       The write keeps its latency
+write in the line              slot is never freed
+=============================  ==========================================  ========================================
+
+In releases 1.0 and 1.1 a RUN_X clear while a command is in the pipeline, or while the data of a WR issued up
+to WL + 2 cycles before is still due, leaves the device with a WR without data or a missed command. Software
+cannot always avoid that order, because error handling clears RUN in mid-traffic. A TIMING_WL write soon after
+both run enables clear can also overwrite a write still in the delay line. Its write-buffer slot is then never
+freed, so every later write waits until a core reset.
 
 7. DRAM timing
 ==============
@@ -362,6 +445,9 @@ The divider flop that enables the ``cfg_clk`` gate takes the asynchronous core r
 every core edge while it is held, so ``cfg_clk`` flops see edges during reset. The gate's test enable is
 ``scan_en``. The read-lane clocks are asynchronous to ``core_clk`` and to each other.
 
+The forwarded clocks of a channel run while RUN_X is set and, after it clears, until the words already issued
+and one idle word on each lane have left (section 6.1). They are held low otherwise.
+
 Each ``rx_clk`` tree has two branches from its port buffer and no mux. The capture flops of the lane sit at
 their pins, one leaf buffer below the port buffer (within 100 ps at SS, spread within 20 ps a lane), since the
 read lanes are timed from the ``rx_clk`` edge at the pins. The FIFO write side, about 2,050 flops a channel,
@@ -380,6 +466,12 @@ The modes are ``func`` (``scan_mode`` 0, ``scan_en`` 0) and ``shift`` (both 1). 
 flops form one chain clocked from its own ``rx_clk`` pin. Synchronizer flops are not on the chains. Scan
 outputs are gated by ``scan_mode``.
 
+In release 1.2 the core chains also hold the registers that the ECOs added: the 40 of release 1.1 (19 in each
+compositor and 2 in the configuration port) and the 4 ``drain_tail`` flops of release 1.2. They are scan flops of
+the masters that the release uses. The new registers on one clock leaf form a group, which is stitched as one
+segment into the chain that passes that leaf, between two flops of the leaf, so no chain gains a link across the
+block. In release 1.1 its 40 registers are plain flops off the chains.
+
 9. Resets
 =========
 
@@ -392,15 +484,16 @@ on both edges, so core logic sees its assertion at a clock edge. It never resets
 Every port's ready is its register ANDed with the synchronized core reset, so no port accepts a transfer in
 reset. All other flops take a synchronous reset.
 
-A core reset alone discards every descriptor and data burst in the block; the command lanes drive deselect and
-the lane clocks stop; the read lanes drop data until released. After release, the bank state is unknown: each
-channel, once its run enable is set, loads every timer with its register value, issues PREA when the PRE and
-refresh timers have expired, and only then issues other commands.
+A core reset alone discards every descriptor and data burst in the block. The command lanes drive deselect and
+the forwarded clocks stop at once, as in release 1.0, even while a channel drains after a RUN_X clear (section
+6.1), so words still in flight are lost. The read lanes drop data until released. After release, the bank state
+is unknown. Each channel, once its run enable is set, loads every timer with its register value, issues PREA
+when the PRE and refresh timers have expired, and only then issues other commands.
 
 A read-lane reset of channel X alone stops channel X's read column commands while the core sees it; every read
 of channel X already issued and not yet returned completes on the read-return port with ``rr_err`` set; read
 data arriving during the reset is dropped, and the core side of the FIFO keeps its read pointer equal to the
-synchronized write pointer. Writes and channel Y continue.
+synchronized write pointer. Writes and channel Y continue, and the forwarded clocks are not affected.
 
 The ``cfg_clk`` logic takes ``rst_core``, which is synchronous to it. The AXI4-Lite readies are gated by a
 second reset synchronizer clocked by ``cfg_clk``, since a gate released on a ``core_clk`` edge would leave only
@@ -519,6 +612,12 @@ wbuf_rd_slot           7       Slot
 wbuf_rd_valid          1       Data of the oldest request, 2 or 3 cycles after it (from wbuf)
 wbuf_rd_data           256     Data
 =====================  ======  =====================================================================
+
+The command transmitter also takes ``run`` and the ``wl`` field of ``timing`` from the configuration registers
+(section 11.7). Inside the transmitter ``run`` feeds only the forwarded-clock enable of section 6.1, and the
+compositor takes ``run`` itself to stop its picks. ``wl`` is read only when a write enters the delay line. The
+write's request on ``wbuf_rd_req`` then follows its command at the compositor output by WL - 3 cycles, with WL as
+read at entry (section 6.2).
 
 11.6 Read lanes to reorder
 --------------------------
