@@ -440,9 +440,13 @@ remove_macro_halos $halos
 unlock_start_cells $locked
 
 if {[llength $scan_swapped] > 0} {
-    set groups [eco_scan_stitch $block [lmap entry $scan_swapped {lindex $entry 2}] $reports_dir/eco_scan.rpt \
+    set enable_buffers [eco_scan_stitch $block [lmap entry $scan_swapped {lindex $entry 2}] $reports_dir/eco_scan.rpt \
         $::env(ECO_SCAN_CHAINS) $reports_dir/scan_chains.rpt]
-    puts "eco insert: scan flops stitched in $groups segments"
+    foreach buffer $enable_buffers {
+        lappend new_insts $buffer
+        dict set new_names [$buffer getName] 1
+    }
+    puts "eco insert: scan flops stitched in [llength $enable_buffers] segments, each with a scan enable buffer"
 }
 
 set moved 0.0

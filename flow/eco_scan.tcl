@@ -182,6 +182,7 @@ proc eco_scan_chains {block} {
 proc eco_scan_stitch {block names report chains_in chains_out} {
     set groups {}
     set added {}
+    set buffers {}
     set chain_of [eco_scan_chains $block]
     foreach name $names {
         set inst [$block findInst $name]
@@ -256,8 +257,19 @@ proc eco_scan_stitch {block names report chains_in chains_out} {
             lassign [eco_scan_centre [$block findInst $pick]] x y
         }
 
+        # The segment's scan enables take a buffer of their own on the
+        # enable net of the link's second flop, whose driver was sized for
+        # its own loads only
+        set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
+            "${::prefix}scan_en_buf_[llength $buffers]"]
+        set scan_enable [odb::dbNet_create $block "${::prefix}scan_en_[llength $buffers]"]
+        [$enable_buffer findITerm A] connect [[$target findITerm SE] getNet]
+        [$enable_buffer findITerm Y] connect $scan_enable
+        $enable_buffer setLocation $centre_x $centre_y
+        $enable_buffer setPlacementStatus PLACED
+        lappend buffers $enable_buffer
+
         # Link, segment, and the segment's end into the link's second flop
-        set scan_enable [[$target findITerm SE] getNet]
         set previous $link
         [$target findITerm SI] disconnect
         foreach name $order {
@@ -297,5 +309,6 @@ proc eco_scan_stitch {block names report chains_in chains_out} {
         puts $out [format "%-6d %-9s %7d  %s / %s" $chain $clock $flops $first $last]
     }
     close $out
-    return [dict size $groups]
+    global_connect
+    return $buffers
 }
