@@ -13,6 +13,10 @@ if {[info exists ::env(LAYOUT_THREADS)]} {
 
 set block [ord::get_db_block]
 
+# A further round on the routed result writes under a stage name of its own
+set stage [expr {[info exists ::env(ECO_REPAIR_STAGE)] ? $::env(ECO_REPAIR_STAGE) : "eco_3"}]
+set repair_report [expr {$stage eq "eco_3" ? "eco_repair.rpt" : "${stage}_repair.rpt"}]
+
 # Cells the ECO has added so far
 set new_names {}
 set handle [open $::env(ECO_INSERT_REPORT)]
@@ -87,8 +91,15 @@ if {$lock_repair} {
     }
 }
 
+# Slew and load of the touched nets on their extracted wires, since those
+# of placement can leave a select net of the new multiplexers over the limit
+if {$lock_repair} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+
 set repair_options {-skip_cell_moves -skip_placing_again}
-repair_timing -setup -setup_margin 3.0 {*}$repair_options
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3.0}]
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 repair_timing -hold -hold_margin 3.0 {*}$repair_options
 
 foreach entry $repair_locked {
@@ -157,7 +168,7 @@ if {$lock_repair} {
 }
 
 # The floorplan check reads the placement without fill, as after placement
-write_def $::env(RESULTS_DIR)/eco_3_placed.def
+write_def $::env(RESULTS_DIR)/${stage}_placed.def
 
 set fill_masters {}
 foreach vt {L R SL} {
@@ -200,11 +211,11 @@ foreach net [$block getNets] {
         incr cleared
     }
 }
-set out [open $::env(RESULTS_DIR)/eco_3_touched_nets.txt w]
+set out [open $::env(RESULTS_DIR)/${stage}_touched_nets.txt w]
 puts $out [join [lsort $touched_nets] \n]
 close $out
 
-set out [open $reports_dir/eco_repair.rpt w]
+set out [open $reports_dir/$repair_report w]
 puts $out [format "%-24s %8d" cells_new [dict size $new_names]]
 puts $out [format "%-24s %8d" new_cells_resized $resized]
 puts $out [format "%-24s %8d" nets_touched [llength $touched_nets]]
@@ -216,5 +227,5 @@ foreach name [lsort [dict keys $new_names]] {
 close $out
 puts "eco repair: [dict size $new_names] new cells, [dict size $changed] added, resized or moved, $cleared nets cleared"
 
-write_db  $::env(RESULTS_DIR)/eco_3_repaired.odb
-write_def $::env(RESULTS_DIR)/eco_3_repaired.def
+write_db  $::env(RESULTS_DIR)/${stage}_repaired.odb
+write_def $::env(RESULTS_DIR)/${stage}_repaired.def

@@ -15,7 +15,7 @@ ECO12_START_DB    = $(ECO_DB)
 ECO12_START_DEF   = $(ECO_FINAL_DIR)/$(DESIGN).def
 ECO12_START_V     = $(ECO_FINAL_DIR)/$(DESIGN).v
 ECO12_START_REGS  = $(ECO_DIR)/synth/registers.tsv
-ECO12_DB          = $(ECO12_DIR)/eco_4_routed.odb
+ECO12_DB          = $(ECO12_DIR)/eco_6_routed.odb
 ECO12_FINAL_DIR   = $(ECO12_DIR)/final
 
 # New cells and nets take a prefix of their own beside release 1.1's. The
@@ -120,9 +120,20 @@ $(ECO12_DIR)/eco_3_repaired.odb: $(ECO12_DIR)/eco_2_routed.odb flow/eco_repair.t
 	    $(RUN_LAYOUT) flow/eco_repair.tcl > $(ECO12_LOGS)/eco_3_repair.log 2>&1 || { tail -20 $(ECO12_LOGS)/eco_3_repair.log; exit 1; }
 	@grep "^eco repair:" $(ECO12_LOGS)/eco_3_repair.log
 
-eco12-route: $(ECO12_DB)
-$(ECO12_DB): $(ECO12_DIR)/eco_3_repaired.odb $(ECO_ROUTE_SCRIPTS)
+$(ECO12_DIR)/eco_4_routed.odb: $(ECO12_DIR)/eco_3_repaired.odb $(ECO_ROUTE_SCRIPTS)
 	$(call eco12_route_round,$(ECO12_DIR)/eco_3_repaired.def,$(ECO12_DIR)/eco_3_touched_nets.txt,eco_4)
+
+# The second round's routes left register setup at -4.7 ps at SS on two
+# delay-line slots, so the repair runs once more on its extracted wires
+$(ECO12_DIR)/eco_5_repaired.odb: $(ECO12_DIR)/eco_4_routed.odb flow/eco_repair.tcl flow/eco_halos.tcl
+	$(ECO12_ENV) ECO_LOCK_REPAIR=1 ECO_REPAIR_STAGE=eco_5 START_DB=$(abspath $<) SDC_FILE=$(abspath $(SDC_FILE)) \
+	    ECO_INSERT_REPORT=$(abspath $(ECO12_REPORTS)/eco_repair.rpt) \
+	    $(RUN_LAYOUT) flow/eco_repair.tcl > $(ECO12_LOGS)/eco_5_repair.log 2>&1 || { tail -20 $(ECO12_LOGS)/eco_5_repair.log; exit 1; }
+	@grep "^eco repair:" $(ECO12_LOGS)/eco_5_repair.log
+
+eco12-route: $(ECO12_DB)
+$(ECO12_DB): $(ECO12_DIR)/eco_5_repaired.odb $(ECO_ROUTE_SCRIPTS)
+	$(call eco12_route_round,$(ECO12_DIR)/eco_5_repaired.def,$(ECO12_DIR)/eco_5_touched_nets.txt,eco_6)
 
 # ----------------------------------------------------------------------
 # Final DEF, netlist, GDS and picture
@@ -131,7 +142,7 @@ $(ECO12_DB): $(ECO12_DIR)/eco_3_repaired.odb $(ECO_ROUTE_SCRIPTS)
 eco12-final: $(ECO12_FINAL_DIR)/$(DESIGN).gds $(ECO12_FINAL_DIR)/$(DESIGN).png
 $(ECO12_FINAL_DIR)/$(DESIGN).def: $(ECO12_DB) flow/final.tcl
 	START_DB=$(abspath $<) FINAL_DIR=$(abspath $(ECO12_FINAL_DIR)) \
-	    $(RUN_LAYOUT) flow/final.tcl > $(ECO12_LOGS)/eco_4_final.log 2>&1 || { tail -20 $(ECO12_LOGS)/eco_4_final.log; exit 1; }
+	    $(RUN_LAYOUT) flow/final.tcl > $(ECO12_LOGS)/eco_6_final.log 2>&1 || { tail -20 $(ECO12_LOGS)/eco_6_final.log; exit 1; }
 
 $(ECO12_FINAL_DIR)/$(DESIGN).gds: $(ECO12_FINAL_DIR)/$(DESIGN).def
 	$(RUN_STREAM) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(abspath $<) -rd top=$(DESIGN) \
