@@ -59,7 +59,23 @@ proc eco_scan_swap {block sync_file new_names} {
             }
         }
         $scan setOrient $orient
-        $scan setLocation {*}$location
+
+        # A start flop's twin starts a quarter of the way towards its clock
+        # leaf's buffer: its clock pin loads the leaf more than the plain
+        # flop's did, and the farthest one took the leaf's slew to 60.04 ps
+        # at TT against a limit of 60
+        lassign $location x y
+        if {$scan_name ne $name} {
+            set leaf [[$scan findITerm CLK] getNet]
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+                    set x [expr {$x + ($leaf_x - $x) / 4}]
+                    set y [expr {$y + ($leaf_y - $y) / 4}]
+                }
+            }
+        }
+        $scan setLocation $x $y
         $scan setPlacementStatus PLACED
         odb::dbInst_destroy $inst
 
