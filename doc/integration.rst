@@ -9,7 +9,7 @@ run-enable ECO of ``eco/release_1_2/`` applied on top of release 1.1's patches. 
 of release 1.0 (commit c535dda) with the refresh-debt ECO of ``eco/`` applied, built by ``make eco-final`` (run
 ``release_1_1``, ``runs/release_1_1.rst``). Release 1.0's notes are those of commit e6961bc and release 1.1's
 those of commit efeb847. Releases 1.0 and 1.1 can still be built and signed off by name. The timing figures of
-sections 1 and 2 are those of the release 1.1 layout until they are written again from the release 1.2 layout.
+sections 1 and 2 come from the release 1.2 layout (run ``release_1_2``, ``runs/release_1_2.rst``).
 
 For the chip, release 1.2 changes the following against release 1.1 and nothing else.
 
@@ -46,8 +46,9 @@ lane nets held as special nets and the tracks beside every TX lane net blocked. 
 1. Views
 ========
 
-The hand-off views are written by ``make eco-views`` from the routed database of the refresh ECO into
-``build/dmc_1_1/views/``, without another flow run, and the GDS by ``make eco-final``. (``make views`` still writes
+The hand-off views are written by ``make eco12-views`` from the routed database of the release 1.2 ECO into
+``build/dmc_1_2/views/``, without another flow run, and the GDS by ``make eco12-final``. (``make eco-views`` still
+writes release 1.1's views into ``build/dmc_1_1/views/``, and ``make views`` still writes
 release 1.0's views from its own database into ``build/dmc/views/``.) The timing models are made in one
 session for each corner with only that corner's libraries loaded, because with both loaded the fast model takes
 the slow corner's clock-to-output delays. The constraints are written in one session for each mode and corner.
@@ -68,9 +69,10 @@ File                    Content
 ``dmc_shift_fast.sdc``  Shift-mode constraints after the clock tree, FF
 ======================  ===============================================================
 
-The tables of this section come from the ECO layout (run ``release_1_1``), through ``make eco-views`` and
-``make eco-views-sdc-check``, which passed all 82 items: every fresh slack within 0.001 ps of the flow's and every
-model arc within 0.82 ps of flat timing with the derate (``runs/release_1_1/views_sdc_check.rpt``). Timing figures that depend on the SRAM macros rest on their
+The tables of this section come from the release 1.2 ECO layout (run ``release_1_2``), through ``make
+eco12-views`` and ``make eco12-views-sdc-check``, which passed all 82 items: every fresh slack within 0.001 ps of
+the flow's and every model arc within 0.82 ps of flat timing with the derate
+(``runs/release_1_2/views_sdc_check.rpt``). Timing figures that depend on the SRAM macros rest on their
 typical-only views with a 10% derate and are estimates. They are marked (est.) below.
 
 1.1 Abstract
@@ -111,26 +113,26 @@ arcs starts or ends at an SRAM macro.
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
 Port              Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
-``cr_req_valid``  core_clk  setup, rise  SS      65.630      65.630      65.614     +0.016
-``cr_req_valid``  core_clk  hold, fall   SS      150.910     150.910     150.906    +0.004
+``cr_req_valid``  core_clk  setup, rise  SS      65.300      65.300      65.286     +0.014
+``cr_req_valid``  core_clk  hold, fall   SS      150.900     150.900     150.897    +0.003
 ``rx_a_rd0_dq``   rx_clk_a  setup, rise  SS      4.090       4.090       4.092      -0.002
 ``rx_a_rd0_dq``   rx_clk_a  hold, fall   SS      37.720      37.720      37.720     +0.000
-``rr_valid``      core_clk  max, fall    SS      523.028     549.179     548.360    +0.819
-``rr_valid``      core_clk  min, rise    SS      489.438     464.966     465.034    -0.068
-``tx_a_ca``       core_clk  max, rise    SS      306.157     321.465     321.402    +0.063
-``tx_a_ca``       core_clk  min, fall    SS      290.516     275.990     276.052    -0.062
-``cr_req_valid``  core_clk  setup, fall  FF      11.080      11.080      11.082     -0.002
-``cr_req_valid``  core_clk  hold, fall   FF      108.590     108.590     108.586    +0.004
+``rr_valid``      core_clk  max, fall    SS      523.306     549.471     548.654    +0.817
+``rr_valid``      core_clk  min, rise    SS      489.775     465.286     465.352    -0.066
+``tx_a_ca``       core_clk  max, rise    SS      306.157     321.465     321.405    +0.060
+``tx_a_ca``       core_clk  min, fall    SS      290.516     275.990     276.055    -0.065
+``cr_req_valid``  core_clk  setup, fall  FF      10.970      10.970      10.968     +0.002
+``cr_req_valid``  core_clk  hold, fall   FF      108.710     108.710     108.708    +0.002
 ``rx_a_rd0_dq``   rx_clk_a  setup, rise  FF      -6.960      -6.960      -6.965     +0.005
 ``rx_a_rd0_dq``   rx_clk_a  hold, fall   FF      32.250      32.250      32.250     +0.000
-``rr_valid``      core_clk  max, fall    FF      289.700     304.185     303.818    +0.367
-``rr_valid``      core_clk  min, rise    FF      275.370     261.602     261.690    -0.088
-``tx_a_ca``       core_clk  max, fall    FF      191.275     200.839     200.631    +0.208
-``tx_a_ca``       core_clk  min, rise    FF      182.162     173.054     173.052    +0.002
+``rr_valid``      core_clk  max, fall    FF      289.815     304.306     303.937    +0.369
+``rr_valid``      core_clk  min, rise    FF      275.492     261.717     261.801    -0.084
+``tx_a_ca``       core_clk  max, fall    FF      191.265     200.828     200.623    +0.205
+``tx_a_ca``       core_clk  min, rise    FF      182.155     173.047     173.047    +0.000
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
 
 The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. Over both edges of every arc (32 values) the largest
-difference is 0.819 ps (``rr_valid``, maximum fall delay at SS). Without the derate, the model's maximum delays
+difference is 0.817 ps (``rr_valid``, maximum fall delay at SS). Without the derate, the model's maximum delays
 to the outputs are 15 ps to 25 ps shorter than flat timing at SS, and its minimum delays 15 ps to 25 ps longer.
 
 ``cfg_clk`` is made inside the block, so the AXI4-Lite inputs are checked against ``core_clk``. The chip
@@ -162,7 +164,7 @@ each such delay as a number instead, so that a file holds for one corner only.
 * An output delay is the budget less that arrival, early for ``-max`` and late for ``-min``. The timer credits
   the clock path that a port's launching register shares with the reference register, and the number carries
   that credit too, so that every port keeps the slack it has against the reference register. The credit is up
-  to 34.8 ps at SS and 20.0 ps at FF in the functional mode, and 41.6 ps and 18.7 ps in shift.
+  to 34.8 ps at SS and 20.0 ps at FF in the functional mode, and 50.8 ps and 18.2 ps in shift.
 * The delays of the AXI4-Lite ports against ``cfg_clk`` are marked ``-source_latency_included``, because the
   arrival already holds the ``core_clk`` path up to the clock gate.
 
@@ -171,14 +173,14 @@ The reference registers and their arrivals are given in the following table.
 =====  ========  ======  ===========  ==========  ==========================================
 Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
 =====  ========  ======  ===========  ==========  ==========================================
-func   core_clk  SS      240.225      283.193     ``u_wbuf_a.wr_done_slot[3]``
-func   cfg_clk   SS      244.031      286.206     ``u_cfg.timing[36]``
-func   core_clk  FF      149.567      174.608     ``u_win_a.entry_row[70]``
-func   cfg_clk   FF      152.155      176.942     ``u_cfg.timing[38]``
-shift  scan_clk  SS      303.835      353.618     ``u_win_b.wok_q[4]``
+func   core_clk  SS      240.546      283.086     ``u_rob_a.list_mem[11][1]``
+func   cfg_clk   SS      243.953      286.098     ``u_cfg.timing[27]``
+func   core_clk  FF      149.681      174.591     ``u_win_a.entry_col[16]``
+func   cfg_clk   FF      152.155      176.940     ``u_cfg.timing[38]``
+shift  scan_clk  SS      303.529      354.293     ``u_tx_a.tx_wd0_dq[63]``
 shift  rx_clk_a  SS      123.273      146.260     ``u_rx_a.fifo_data[1][70]``
 shift  rx_clk_b  SS      103.130      123.566     ``u_rx_b.fifo_data[3][16]``
-shift  scan_clk  FF      172.648      200.497     ``u_rob_b.head_data[52]``
+shift  scan_clk  FF      172.518      200.817     ``u_bank_a.act_cnt[60]``
 shift  rx_clk_a  FF      79.924       93.579      ``u_rx_a.second_beat``
 shift  rx_clk_b  FF      67.782       80.008      ``u_rx_b.fifo_data[3][16]``
 =====  ========  ======  ===========  ==========  ==========================================
@@ -191,9 +193,9 @@ are given in the following table. No clock's worst path starts or ends at an SRA
 =====  ================  ======  ==========  ===========  =========  ==========
 Mode   Clock             Corner  Setup flow  Setup fresh  Hold flow  Hold fresh
 =====  ================  ======  ==========  ===========  =========  ==========
-func   ``core_clk``      SS      8.369       8.369        25.167     25.167
-func   ``cfg_clk``       SS      43.970      43.970       33.522     33.522
-func   ``rx_clk_a``      SS      256.413     256.413      31.079     31.079
+func   ``core_clk``      SS      8.376       8.376        25.167     25.167
+func   ``cfg_clk``       SS      40.211      40.211       33.522     33.522
+func   ``rx_clk_a``      SS      256.415     256.415      31.079     31.079
 func   ``rx_clk_b``      SS      260.691     260.691      33.241     33.241
 func   ``tx_clk_a_ca``   SS      4.436       4.436        4.184      4.184
 func   ``tx_clk_a_wd0``  SS      1.135       1.135        0.973      0.973
@@ -201,9 +203,9 @@ func   ``tx_clk_a_wd1``  SS      1.368       1.368        1.320      1.320
 func   ``tx_clk_b_ca``   SS      2.636       2.636        2.736      2.736
 func   ``tx_clk_b_wd0``  SS      0.895       0.895        0.838      0.838
 func   ``tx_clk_b_wd1``  SS      0.295       0.295        1.194      1.194
-func   ``core_clk``      FF      153.230     153.230      8.196      8.196
-func   ``cfg_clk``       FF      446.370     446.370      10.261     10.261
-func   ``rx_clk_a``      FF      363.038     363.038      10.395     10.395
+func   ``core_clk``      FF      153.245     153.245      8.196      8.196
+func   ``cfg_clk``       FF      446.348     446.348      10.262     10.262
+func   ``rx_clk_a``      FF      363.038     363.038      10.388     10.388
 func   ``rx_clk_b``      FF      368.985     368.985      11.248     11.248
 func   ``tx_clk_a_ca``   FF      5.716       5.716        9.756      9.756
 func   ``tx_clk_a_wd0``  FF      1.914       1.914        7.442      7.442
@@ -211,12 +213,12 @@ func   ``tx_clk_a_wd1``  FF      3.906       3.906        6.562      6.562
 func   ``tx_clk_b_ca``   FF      3.934       3.934        10.068     10.068
 func   ``tx_clk_b_wd0``  FF      4.349       4.349        3.567      3.567
 func   ``tx_clk_b_wd1``  FF      3.792       3.792        4.252      4.252
-shift  ``scan_clk``      SS      834.218     834.218      8.702      8.702
-shift  ``rx_clk_a``      SS      5747.733    5747.733     31.079     31.079
+shift  ``scan_clk``      SS      830.119     830.119      15.835     15.835
+shift  ``rx_clk_a``      SS      5747.706    5747.706     31.079     31.079
 shift  ``rx_clk_b``      SS      5594.884    5594.884     33.241     33.241
-shift  ``scan_clk``      FF      877.539     877.540      7.098      7.098
-shift  ``rx_clk_a``      FF      5856.458    5856.458     10.395     10.395
-shift  ``rx_clk_b``      FF      5768.489    5768.490     11.248     11.248
+shift  ``scan_clk``      FF      877.360     877.360      5.499      5.499
+shift  ``rx_clk_a``      FF      5856.458    5856.458     10.388     10.388
+shift  ``rx_clk_b``      FF      5768.471    5768.471     11.248     11.248
 =====  ================  ======  ==========  ===========  =========  ==========
 
 All slacks are in ps. The worst setup slack of ``core_clk`` is that of a forwarded lane clock pin
@@ -230,10 +232,10 @@ following table.
 =====  ======  ==================  =================  ====================  ===================
 Mode   Corner  Into, setup (est.)  Into, hold (est.)  Out of, setup (est.)  Out of, hold (est.)
 =====  ======  ==================  =================  ====================  ===================
-func   SS      90.7                81.0               279.8                 189.6
-func   FF      447.0               15.9               419.4                 184.9
-shift  SS      9257.7              81.0               9446.8                189.6
-shift  FF      9614.0              15.9               9586.4                184.9
+func   SS      76.1                81.0               279.8                 189.6
+func   FF      440.2               15.9               419.4                 184.9
+shift  SS      9243.1              81.0               9446.8                189.6
+shift  FF      9607.2              15.9               9586.4                184.9
 =====  ======  ==================  =================  ====================  ===================
 
 OpenROAD 26Q2 reads each file on ``dmc.v`` with no error, no unknown object and no warning on the SDC (the check's
@@ -264,23 +266,23 @@ core root that is enabled every other cycle. The read-lane clocks ``rx_clk_a`` a
 on the south edge and are asynchronous to ``core_clk`` and to each other. ``scan_clk`` is used only in shift mode,
 and ``scan_clk`` and ``scan_in`` must be held low outside test, since the functional constraints hold them there.
 
-The chip's trees must balance to the insertion delays in the following table, measured by ``make eco-figures`` on
-the ECO layout (run ``release_1_1``), from the clock pin to the clock pins of the sinks. Each lies within 1.9 ps of
-release 1.0's.
+The chip's trees must balance to the insertion delays in the following table, measured by ``make eco12-figures``
+on the release 1.2 ECO layout (run ``release_1_2``), from the clock pin to the clock pins of the sinks. Each lies
+within 1.3 ps of release 1.1's.
 
 =============================  ===================  ===================  ========  ==============================
 Clock                          SS (ps)              FF (ps)              Limit     Sinks
 =============================  ===================  ===================  ========  ==============================
-``core_clk``                   271.4 to 318.4       167.5 to 201.7       380       18,545 flops and 18 SRAM macros
-``cfg_clk``                    276.8 to 291.5       170.1 to 182.3       450       277 flops
+``core_clk``                   271.4 to 319.3       167.5 to 202.3       380       18,549 flops and 18 SRAM macros
+``cfg_clk``                    276.9 to 290.2       170.1 to 181.1       450       277 flops
 ``rx_clk_a``, capture flops    65.5 to 75.2         41.5 to 48.2         100       145 flops
 ``rx_clk_b``, capture flops    65.7 to 81.1         40.0 to 53.9         100       145 flops
 ``rx_clk_a``, whole domain     65.5 to 159.7        41.5 to 105.9        --        2,206 flops
 ``rx_clk_b``, whole domain     65.7 to 142.4        40.0 to 101.8        --        2,206 flops
 =============================  ===================  ===================  ========  ==============================
 
-The register skew of ``core_clk`` is 29.2 ps at SS and 20.1 ps at FF against 60 ps. The SRAM clock pins arrive
-later than the registers, up to the maximum in the table (46.9 ps over the earliest register at SS), and are
+The register skew of ``core_clk`` is 30.1 ps at SS and 21.1 ps at FF against 60 ps. The SRAM clock pins arrive
+later than the registers, up to the maximum in the table (47.9 ps over the earliest register at SS), and are
 counted in the insertion but not in that skew. Each SRAM clock pin hangs on a leaf of the register tree of its own,
 driven by a BUFx16f, so that the macro's pin load does not slow the slew at other sinks. The limits of the rx
 clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
