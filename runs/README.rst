@@ -21,6 +21,7 @@ closure_12 (d8c5093)       GDS              115,634   +39.3      0          +1.0
 release_1_0 (c535dda)      GDS              114,420   +24.7      0          +0.3      +8.2     0         17,004
 release_1_1 (f827cae)      GDS (ECO)        114,878   +2.6       0          +0.3      +8.2     0         17,048
 release_1_1 (63038df)      GDS (ECO)        114,877   +10.7      0          +0.3      +8.2     0         17,048
+release_1_2 (26e918a)      GDS (ECO)        114,976   +8.4       0          +0.3      +8.2     0         --
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
 The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report script
@@ -49,3 +50,6 @@ layout of release 1.1 (rows ``dmc_1_1``), written by the whole sign-off run with
 (run ``release_1_1``).
 * ``release_1_1.rst``: the refresh debt ECO on the release 1.0 database, its clock and lane figures against
   release 1.0 run by run, the project's checks, and the sign-off runs of the ECO configuration.
+* ``release_1_2.rst``: the lane drain and scan ECO on the release 1.1 database, its cones, scan segments, lane
+  band wiring and shift-mode links, the project's checks, the bench's new parts and mutants, and the sign-off
+  runs of its configuration.

@@ -45,3 +45,26 @@ dmc_1_1,setup_slack_ns,0.000433
 dmc_1_1,synth_cells,97441
 dmc_1_1,timed_endpoints,99798
 dmc_1_1,wire_length_um,996988
+dmc_1_2,bench_alternating_write_cycles,160
+dmc_1_2,bench_crit_rd_latency_cycles,5
+dmc_1_2,bench_crit_wr_latency_cycles,5
+dmc_1_2,bench_cycles,5562
+dmc_1_2,bench_stream_col_cmds,3200
+dmc_1_2,bench_stream_col_gap_all_cycles,6
+dmc_1_2,bench_stream_col_gap_cycles,2
+dmc_1_2,bench_turnaround_wait_cycles,95
+dmc_1_2,bench_write_col_gap_cycles,2
+dmc_1_2,cell_area_um2,17061.1
+dmc_1_2,core_area_um2,56036.5
+dmc_1_2,die_area_um2,57092.2
+dmc_1_2,excepted_endpoints,2784
+dmc_1_2,exceptions,13
+dmc_1_2,hold_slack_ns,0.000905
+dmc_1_2,max_delays_ns,0.833
+dmc_1_2,multicycles,-1
+dmc_1_2,period_ns,0.833
+dmc_1_2,power_mw,174.255
+dmc_1_2,setup_slack_ns,0.000433
+dmc_1_2,synth_cells,96766
+dmc_1_2,timed_endpoints,99894
+dmc_1_2,wire_length_um,1.01227e+06
