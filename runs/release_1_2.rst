@@ -151,8 +151,11 @@ changed is not counted.
 =================================  ======================================================================
 Check                              Result
 =================================  ======================================================================
-``eco12-bench-release``            ``writes`` fails on the release 1.1 RTL with 806 errors, the first
-                                   ``channel A lane clocks stopped at T+2 with a word or its idle word due``
+``eco12-bench-release``            not finished: its bench build was still compiling after 40 minutes
+                                   when this record was written. The same comparison made by hand on a
+                                   build of the same sources with less C++ optimisation: ``writes`` fails
+                                   on the release 1.1 RTL with 806 errors, the first ``channel A lane
+                                   clocks stopped at T+2 with a word or its idle word due``
 ``eco12-band``, self-test          pass (one last link); with no pin allowed, the enable link fails
 ``eco12-shift-links``, self-test   49 links, worst +15.0 ps; with 300 ps of hold uncertainty every link
                                    fails (-281.5 ps)

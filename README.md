@@ -25,8 +25,9 @@ still built by `make final` and `make eco-final` and signed off by `make signoff
   1.1's compositor A refresh registers, now scan flops on a leaf that the ECO reroutes (best 60.04 ps at one pin,
   commit d632ff3). The miss stands in `signoff/pending`; two attempts have missed it
   (`runs/release_1_2/signoff_record.txt`). No clean-checkout or `--release` run of this layout was made.
-- every project check on the ECO layout passed, each with a bad input that fails (`runs/release_1_2.rst`,
-  section 4).
+- every project check on the ECO layout passed, each with a bad input that fails, but for the make target
+  that runs the first drain run on release 1.1's RTL, whose bench build had not finished; the same run made by
+  hand on the same sources fails with 806 errors, as it must (`runs/release_1_2.rst`, section 4).
 
 The ECO, as the sign-off's frozen and goals checks count it: **438 cells added** (target at most 686, twice the
 299-cell cone plus twice the 44 swapped registers), **333 removed** (293 dead cone gates and release 1.1's 40
