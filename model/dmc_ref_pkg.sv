@@ -17,9 +17,11 @@ package dmc_ref_pkg;
     localparam logic [11:0] REG_TMPL_ADDR = 12'h010;
     localparam logic [11:0] REG_TMPL_LO   = 12'h014;
     localparam logic [11:0] REG_TMPL_HI   = 12'h018;
+    localparam logic [11:0] REG_REFRESH   = 12'h01c;
     localparam logic [11:0] REG_TIMING    = 12'h020;
 
     localparam logic [31:0] ID_VALUE = 32'h444d4301;
+    localparam logic [31:0] REFRESH_RESET = 32'h00030000;
 
     // Timing register order, as at REG_TIMING + 4 * index
     localparam int T_RCD  = 0;
@@ -68,6 +70,16 @@ package dmc_ref_pkg;
         int          length;
     } slot_t;
 
+    // One refresh slot as a channel model saw it
+    typedef struct {
+        longint start;
+        longint stop;
+        int     debt;
+        bit     lost;
+        int     preas;
+        int     refas;
+    } refresh_slot_t;
+
     function automatic logic [63:0] template_entry(slot_t slot, bit last);
         logic [63:0] entry;
         entry         = '0;
@@ -101,6 +113,12 @@ package dmc_ref_pkg;
     bit     run_state [2]     = '{0, 0};
     longint run_changed [2]   = '{0, 0};
     bit     sel_state [2]     = '{0, 0};
+
+    // Edges at which CTRL.RUN_X was last set and last cleared, [channel], as
+    // the configuration port takes the CTRL write (-1: none since the last
+    // core reset). The channel models judge the forwarded clocks from them.
+    longint run_set_edge [2]   = '{-1, -1};
+    longint run_clear_edge [2] = '{-1, -1};
 
     // Frames as programmed, [channel][frame]
     slot_t  frames [2][2][$];

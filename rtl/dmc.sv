@@ -144,6 +144,12 @@ module dmc
     logic         tmpl_channel;
     logic [6:0]   tmpl_index;
     logic [63:0]  tmpl_data;
+    logic [3:0]   ref_owed_a;
+    logic [3:0]   ref_owed_b;
+    logic         ref_lost_a;
+    logic         ref_lost_b;
+    logic         lost_clear_a;
+    logic         lost_clear_b;
 
     dmc_cfg u_cfg (
         .clk             (cfg_clk),
@@ -178,6 +184,12 @@ module dmc
         .ready_b         (ready_b),
         .rx_reset_core_a (rx_reset_core_a),
         .rx_reset_core_b (rx_reset_core_b),
+        .ref_owed_a      (ref_owed_a),
+        .ref_owed_b      (ref_owed_b),
+        .ref_lost_a      (ref_lost_a),
+        .ref_lost_b      (ref_lost_b),
+        .lost_clear_a    (lost_clear_a),
+        .lost_clear_b    (lost_clear_b),
         .tmpl_req        (tmpl_req),
         .tmpl_channel    (tmpl_channel),
         .tmpl_index      (tmpl_index),
@@ -406,6 +418,7 @@ module dmc
     slot_kind_t        slot_kind_a;
     logic [BANKS-1:0]  slot_banks_a;
     logic              slot_end_a;
+    logic [15:0]       slot_left_a;
     logic              carry_open_a;
     logic              crit_slot_ended_a;
 
@@ -426,6 +439,7 @@ module dmc
         .slot_kind       (slot_kind_a),
         .slot_banks      (slot_banks_a),
         .slot_end        (slot_end_a),
+        .slot_left       (slot_left_a),
         .carry_open      (carry_open_a),
         .crit_slot_ended (crit_slot_ended_a)
     );
@@ -543,6 +557,7 @@ module dmc
         .slot_kind      (slot_kind_a),
         .slot_banks     (slot_banks_a),
         .slot_end       (slot_end_a),
+        .slot_left      (slot_left_a),
         .entry_valid    (entry_valid_a),
         .entry_crit     (entry_crit_a),
         .entry_write    (entry_write_a),
@@ -581,6 +596,10 @@ module dmc
         .pre_bank       (pre_bank_a),
         .prea           (prea_a),
         .refa           (refa_a),
+        .trfc           (timing.trfc),
+        .lost_clear     (lost_clear_a),
+        .ref_owed       (ref_owed_a),
+        .ref_lost       (ref_lost_a),
         .cmd_op         (cmd_op_a),
         .cmd_bank       (cmd_bank_a),
         .cmd_row        (cmd_row_a),
@@ -794,6 +813,7 @@ module dmc
     slot_kind_t        slot_kind_b;
     logic [BANKS-1:0]  slot_banks_b;
     logic              slot_end_b;
+    logic [15:0]       slot_left_b;
     logic              carry_open_b;
     logic              crit_slot_ended_b;
 
@@ -814,6 +834,7 @@ module dmc
         .slot_kind       (slot_kind_b),
         .slot_banks      (slot_banks_b),
         .slot_end        (slot_end_b),
+        .slot_left       (slot_left_b),
         .carry_open      (carry_open_b),
         .crit_slot_ended (crit_slot_ended_b)
     );
@@ -931,6 +952,7 @@ module dmc
         .slot_kind      (slot_kind_b),
         .slot_banks     (slot_banks_b),
         .slot_end       (slot_end_b),
+        .slot_left      (slot_left_b),
         .entry_valid    (entry_valid_b),
         .entry_crit     (entry_crit_b),
         .entry_write    (entry_write_b),
@@ -969,6 +991,10 @@ module dmc
         .pre_bank       (pre_bank_b),
         .prea           (prea_b),
         .refa           (refa_b),
+        .trfc           (timing.trfc),
+        .lost_clear     (lost_clear_b),
+        .ref_owed       (ref_owed_b),
+        .ref_lost       (ref_lost_b),
         .cmd_op         (cmd_op_b),
         .cmd_bank       (cmd_bank_b),
         .cmd_row        (cmd_row_b),

@@ -45,6 +45,12 @@ module dmc_cfg
     input  logic          ready_b,
     input  logic          rx_reset_core_a,
     input  logic          rx_reset_core_b,
+    input  logic [3:0]    ref_owed_a,
+    input  logic [3:0]    ref_owed_b,
+    input  logic          ref_lost_a,
+    input  logic          ref_lost_b,
+    output logic          lost_clear_a,
+    output logic          lost_clear_b,
 
     // Template write
     output logic          tmpl_req,
@@ -63,6 +69,7 @@ module dmc_cfg
     localparam logic [9:0] ADDR_TMPL_ADDR   = 10'h004;
     localparam logic [9:0] ADDR_TMPL_LO     = 10'h005;
     localparam logic [9:0] ADDR_TMPL_HI     = 10'h006;
+    localparam logic [9:0] ADDR_REFRESH     = 10'h007;
     localparam logic [9:0] ADDR_TIMING_BASE = 10'h008;
 
     localparam int          TIMING_REGS = 12;
@@ -80,6 +87,7 @@ module dmc_cfg
     logic [31:0]           tmpl_hi;
     logic [TIMER_BITS-1:0] timing_reg [TIMING_REGS];
     logic                  tmpl_toggle;
+    logic [1:0]            lost_toggle;
     logic                  phase;
 
     // ------------------------------------------------------------------
@@ -101,6 +109,7 @@ module dmc_cfg
     logic                   wr_tmpl_addr;
     logic                   wr_tmpl_lo;
     logic                   wr_tmpl_hi;
+    logic                   wr_refresh;
     logic [TIMING_REGS-1:0] wr_timing;
     logic                   wr_mapped;
 
@@ -148,6 +157,7 @@ module dmc_cfg
         wr_tmpl_addr = wr_fire && wr_addr == ADDR_TMPL_ADDR;
         wr_tmpl_lo   = wr_fire && wr_addr == ADDR_TMPL_LO;
         wr_tmpl_hi   = wr_fire && wr_addr == ADDR_TMPL_HI;
+        wr_refresh   = wr_fire && wr_addr == ADDR_REFRESH;
         for (int i = 0; i < TIMING_REGS; i++) begin
             wr_timing[i] = wr_fire && wr_addr == ADDR_TIMING_BASE + 10'(i);
         end
@@ -158,6 +168,7 @@ module dmc_cfg
                  || wr_addr == ADDR_TMPL_ADDR
                  || wr_addr == ADDR_TMPL_LO
                  || wr_addr == ADDR_TMPL_HI
+                 || wr_addr == ADDR_REFRESH
                  || (wr_addr >= ADDR_TIMING_BASE && wr_addr < ADDR_TIMING_BASE + 10'(TIMING_REGS));
     end
 
@@ -170,6 +181,7 @@ module dmc_cfg
             tmpl_lo     <= '0;
             tmpl_hi     <= '0;
             tmpl_toggle <= 1'b0;
+            lost_toggle <= '0;
             timing_reg  <= '{TIMING_RESET.trcd,
                              TIMING_RESET.trp,
                              TIMING_RESET.tras,
@@ -202,6 +214,11 @@ module dmc_cfg
             end
             if (wr_tmpl_hi) begin
                 tmpl_toggle <= ~tmpl_toggle;
+            end
+
+            // Each 1 written to a lost bit is one clear in core_clk
+            if (wr_refresh && wr_strb[2]) begin
+                lost_toggle <= lost_toggle ^ wr_data[17:16];
             end
             for (int i = 0; i < TIMING_REGS; i++) begin
                 if (wr_timing[i] && wr_strb[0]) begin
@@ -238,6 +255,7 @@ module dmc_cfg
             ADDR_TMPL_ADDR: rd_value[7:0] = tmpl_addr;
             ADDR_TMPL_LO:   rd_value = tmpl_lo;
             ADDR_TMPL_HI:   rd_value = tmpl_hi;
+            ADDR_REFRESH:   rd_value[17:0] = {ref_lost_b, ref_lost_a, 4'd0, ref_owed_b, 4'd0, ref_owed_a};
             default:        rd_mapped = 1'b0;
         endcase
         for (int i = 0; i < TIMING_REGS; i++) begin
@@ -306,6 +324,8 @@ module dmc_cfg
     assign tmpl_channel = tmpl_addr[7];
     assign tmpl_index   = tmpl_addr[6:0];
     assign tmpl_data    = {tmpl_hi, tmpl_lo};
+    assign lost_clear_a = lost_toggle[0];
+    assign lost_clear_b = lost_toggle[1];
 
     assign timing = '{trcd  : timing_reg[0],
                       trp   : timing_reg[1],

@@ -18,6 +18,7 @@ module dmc_compositor
     input  slot_kind_t                                    slot_kind,
     input  logic [BANKS-1:0]                              slot_banks,
     input  logic                                          slot_end,
+    input  logic [15:0]                                   slot_left,
 
     // Window
     input  logic [WINDOW_ENTRIES-1:0]                     entry_valid,
@@ -60,6 +61,12 @@ module dmc_compositor
     output logic [BANKS-1:0]                              pre_bank,
     output logic                                          prea,
     output logic                                          refa,
+
+    // Refresh debt
+    input  logic [TIMER_BITS-1:0]                         trfc,
+    input  logic                                          lost_clear,
+    output logic [3:0]                                    ref_owed,
+    output logic                                          ref_lost,
 
     // Command to the transmitter
     output opcode_t                                       cmd_op,
@@ -209,12 +216,78 @@ module dmc_compositor
         end
     end
 
+    // ------------------------------------------------------------------
+    // Refresh debt
+    // ------------------------------------------------------------------
+    // A refresh slot that ends before its REFA leaves the refresh owed,
+    // and later refresh slots repay it with extra REFAs. An extra REFA is
+    // issued only while more than TIMING_RFC cycles of the slot are left,
+    // so that its refresh ends inside the slot. The debt acts only on the
+    // next state below; the PREA and REFA terms stay as they were.
+    logic        slot_first;
+    logic        slot_refa;
+    logic [9:0]  rfc_need;
+    logic        rfc_room;
+    logic        clear_seen;
+    logic        refresh_start;
+    logic        owed_full;
+    logic        lost_set;
+    logic        lost_reset;
+    logic        refa_again;
+
+    assign refresh_start = refresh_slot & slot_first;
+    assign owed_full     = (ref_owed == 4'd8);
+    assign lost_set      = ~run | (refresh_start & owed_full);
+    assign lost_reset    = lost_clear ^ clear_seen;
+    assign refa_again    = (ref_owed > 4'd1) & rfc_room;
+
+    // TIMING_RFC comes from cfg_clk, so the room's threshold is registered
+    // ahead of its compare with the remaining slot cycles
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            slot_first <= 1'b1;
+            slot_refa  <= 1'b0;
+            rfc_need   <= '0;
+            rfc_room   <= 1'b0;
+            clear_seen <= 1'b0;
+        end else begin
+            slot_first <= ~live | slot_end;
+            slot_refa  <= live & ~slot_end & (slot_refa | refa);
+            rfc_need   <= 10'(trfc) + 10'd2;
+            rfc_room   <= slot_left > 16'(rfc_need);
+            clear_seen <= lost_clear;
+        end
+    end
+
+    // A slot that starts with eight refreshes owed loses its own
+    always_ff @(posedge clk) begin
+        if (rst | ~run) begin
+            ref_owed <= '0;
+        end else if (refresh_start & ~owed_full) begin
+            ref_owed <= ref_owed + 1'b1;
+        end else if (refa) begin
+            ref_owed <= ref_owed - 1'b1;
+        end
+    end
+
+    // The device keeps needing refresh through a core reset or a stop,
+    // while the debt is forgotten, so both set the lost bit
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ref_lost <= 1'b1;
+        end else begin
+            ref_lost <= lost_set | (ref_lost & ~lost_reset);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst | ~live | slot_end) begin
             refresh_state <= REF_PREA;
         end else if (slot_prea) begin
             refresh_state <= REF_REFA;
         end else if (refa) begin
+            refresh_state <= refa_again ? REF_REFA : REF_DONE;
+        end else if (slot_refa & ~rfc_room & (refresh_state == REF_REFA)) begin
             refresh_state <= REF_DONE;
         end
     end
@@ -362,5 +435,8 @@ module dmc_compositor
 
     a_act2_slot: assert property (@(posedge clk) disable iff (rst)
         act2_pending |-> ~row_pick & ~prea & ~refa);
+
+    a_refresh_start: assert property (@(posedge clk) disable iff (rst)
+        refresh_start |-> ~refa);
 
 endmodule

@@ -25,6 +25,7 @@ module dmc_frame_seq
     output slot_kind_t        slot_kind,
     output logic [BANKS-1:0]  slot_banks,
     output logic              slot_end,
+    output logic [15:0]       slot_left,
     output logic              carry_open,
     output logic              crit_slot_ended
 );
@@ -160,5 +161,6 @@ module dmc_frame_seq
     end
 
     assign slot_valid = walking;
+    assign slot_left  = remaining;
 
 endmodule

@@ -62,6 +62,20 @@ module dmc_dram_model
     bit          started = 0;
     int          reset_cycles = 0;
 
+    // Last cycle at which a lane delivered a word other than the idle word,
+    // and the WL of the last write
+    longint      last_word = LONG_AGO;
+    int          last_wr_wl = 0;
+
+    // core_clk edges in the present core reset; core_rst_n never changes at
+    // a rising edge of core_clk
+    int          reset_edges = 0;
+
+    // Rising edges of each lane clock since the last falling edge of core_clk
+    bit          ca_rose = 0;
+    bit          wd0_rose = 0;
+    bit          wd1_rose = 0;
+
     // Memory as of the command order on the lane
     logic [255:0] memory [addr_t];
 
@@ -102,45 +116,224 @@ module dmc_dram_model
     // Slot tracking
     // ------------------------------------------------------------------
 
-    // The frame is taken to start one cycle after the initial PREA at the pins,
-    // so slot edges are only known to a few cycles and checks keep a guard band.
-    localparam int GUARD = 8;
+    // The first slot starts two cycles after the initial PREA at the pins: READY
+    // is set in the cycle after the PREA's pick, and the sequencer loads the
+    // first slot in the cycle after that. Kind checks still keep a guard band.
+    localparam int GUARD    = 8;
+    localparam int SLOT_LAG = 2;
 
     bit     slots_on = 0;
+    bit     slots_exact = 0;
+    bit     sel_seen = 0;
     int     slot_frame = 0;
     int     slot_index = 0;
     longint slot_start = 0;
     longint slot_end = 0;
     longint slot_serial = 0;
     longint slot_edges [$];
-    longint refresh_start [$];
-    longint refresh_end [$];
-    longint prea_times [$];
-    longint refa_times [$];
 
-    // A refresh slot is judged once it is GUARD cycles past, from the PREA and
-    // REFA seen within half a guard of its edges.
-    function automatic void check_refresh(longint t);
-        while (refresh_end.size() != 0 && t >= refresh_end[0] + GUARD) begin
-            longint from = refresh_start.pop_front() - GUARD / 2;
-            longint to   = refresh_end.pop_front() + GUARD / 2;
-            int     preas = 0;
-            int     refas = 0;
-            longint first_prea = -1;
-            longint first_refa = -1;
-            foreach (prea_times[i]) if (prea_times[i] >= from && prea_times[i] < to) begin
-                preas++;
-                if (first_prea < 0) first_prea = prea_times[i];
+    // ------------------------------------------------------------------
+    // Refresh debt
+    // ------------------------------------------------------------------
+
+    // Times are command-lane cycles. A REFRESH read taken at cycle q shows every
+    // change up to q. A lost-bit clear acts at the cycle the testbench names,
+    // and a set in that same cycle wins.
+    localparam int DEBT_MAX = 8;
+
+    // PREA can trail its timers by a cycle or two after a busy slot, so a
+    // refresh slot that ends within PREA_SLACK of them may go without one.
+    localparam int PREA_SLACK = 2;
+
+    typedef struct {
+        longint at;
+        int     debt;
+        bit     lost;
+    } refresh_change_t;
+
+    int              debt = 0;
+    bit              lost = 1;
+    refresh_change_t refresh_history [$];
+    refresh_slot_t   refresh_log [$];
+    longint          lost_clears [$];
+    longint          refresh_serial = -1;
+
+    bit              refresh_on = 0;
+    refresh_slot_t   refresh_slot;
+    longint          prea_due = -1;
+    longint          refa_due = -1;
+    longint          extra_due = -1;
+    bit              clear_now = 0;
+
+    longint          lost_sets = 0;
+    longint          lost_races = 0;
+    longint          extra_refas = 0;
+    longint          refresh_unsure = 0;
+
+    function automatic bit refresh_checking();
+        return check_refresh_slots && slots_exact && now_cycle - run_changed[CHANNEL] > 32;
+    endfunction
+
+    function automatic void refresh_fail(string message);
+        if (refresh_checking()) fail($sformatf("channel %s %s", NAME, message));
+    endfunction
+
+    function automatic void refresh_note(longint t);
+        if (refresh_history.size() != 0 && refresh_history[$].debt == debt && refresh_history[$].lost == lost)
+            return;
+        refresh_history.push_back('{t, debt, lost});
+        if (refresh_history.size() > 256) void'(refresh_history.pop_front());
+    endfunction
+
+    function automatic void refresh_reset(longint t);
+        debt = 0;
+        lost = 1;
+        refresh_on = 0;
+        lost_clears.delete();
+        refresh_note(t);
+    endfunction
+
+    function automatic void lost_clear(longint at);
+        lost_clears.push_back(at);
+    endfunction
+
+    // Values as a REFRESH read taken at cycle q returns them
+    function automatic int debt_at(longint q);
+        int value = 0;
+        foreach (refresh_history[i]) if (refresh_history[i].at <= q) value = refresh_history[i].debt;
+        return value;
+    endfunction
+
+    function automatic bit lost_at(longint q);
+        bit value = 1;
+        foreach (refresh_history[i]) if (refresh_history[i].at <= q) value = refresh_history[i].lost;
+        return value;
+    endfunction
+
+    function automatic bit refresh_changed(longint from, longint to);
+        foreach (refresh_history[i]) if (refresh_history[i].at >= from && refresh_history[i].at <= to) return 1;
+        return 0;
+    endfunction
+
+    // The debt is predicted only while the slot edges are known
+    function automatic bit refresh_known();
+        return !slots_on || slots_exact;
+    endfunction
+
+    // Earliest PREA the bank and rank timers allow from cycle t
+    function automatic longint prea_earliest(longint t);
+        longint at = t;
+        if (last_refa + timing[T_RFC] > at) at = last_refa + timing[T_RFC];
+        for (int b = 0; b < 16; b++) begin
+            if (bank_open[b]) begin
+                if (act_time[b] + timing[T_RAS] > at) at = act_time[b] + timing[T_RAS];
+                if (wr_time[b] + timing[T_WR] > at)   at = wr_time[b] + timing[T_WR];
+                if (rd_time[b] + timing[T_RTP] > at)  at = rd_time[b] + timing[T_RTP];
+            end else if (pre_time[b] > at) begin
+                at = pre_time[b];
             end
-            foreach (refa_times[i]) if (refa_times[i] >= from && refa_times[i] < to) begin
-                refas++;
-                if (first_refa < 0) first_refa = refa_times[i];
-            end
-            if (preas != 1 || refas != 1 || first_refa < first_prea)
-                fail($sformatf("channel %s refresh slot at %0d: %0d PREA and %0d REFA, PREA at %0d, REFA at %0d",
-                               NAME, from + GUARD / 2, preas, refas, first_prea, first_refa));
-            refresh_slots_seen[CHANNEL]++;
+            if (last_row_cmd[b] + 2 > at) at = last_row_cmd[b] + 2;
         end
+        if (act1_pending && act1_time + 2 > at) at = act1_time + 2;
+        return at;
+    endfunction
+
+    // Clears first, then the sets of this cycle, so that a set wins
+    function automatic void refresh_step(longint t, bit run);
+        clear_now = 0;
+        while (lost_clears.size() != 0 && lost_clears[0] <= t) begin
+            if (lost_clears[0] < t) fail($sformatf("channel %s lost-bit clear for cycle %0d seen late", NAME,
+                                                   lost_clears[0]));
+            void'(lost_clears.pop_front());
+            lost = 0;
+            clear_now = 1;
+        end
+        if (!run) begin
+            debt = 0;
+            lost = 1;
+            refresh_on = 0;
+        end
+        if (sel_state[CHANNEL] != sel_seen) begin
+            sel_seen = sel_state[CHANNEL];
+            if (slots_on) slots_exact = 0;
+        end
+        if (slots_on && t >= slot_start && slot_serial != refresh_serial) begin
+            refresh_serial = slot_serial;
+            if (current_slot().kind == KIND_REFRESH) refresh_slot_begin(t);
+        end
+        refresh_note(t);
+    endfunction
+
+    function automatic void refresh_slot_begin(longint t);
+        refresh_slot = '{t, slot_end, 0, 0, 0, 0};
+        if (debt == DEBT_MAX) begin
+            if (clear_now) lost_races++;
+            lost = 1;
+            refresh_slot.lost = 1;
+            lost_sets++;
+        end else begin
+            debt++;
+        end
+        refresh_slot.debt = debt;
+        refresh_on = 1;
+        prea_due   = prea_earliest(t);
+        refa_due   = -1;
+        extra_due  = -1;
+    endfunction
+
+    function automatic void refresh_prea(longint t);
+        longint ready = t + timing[T_RP];
+        if (!refresh_on) return;
+        if (refresh_slot.refas != 0) refresh_fail($sformatf("PREA at %0d after a REFA of its refresh slot", t));
+        if (refresh_slot.preas != 0) refresh_fail($sformatf("second PREA at %0d in one refresh slot", t));
+        refresh_slot.preas++;
+
+        // The first REFA follows once every bank's ACT timer has run out
+        for (int b = 0; b < 16; b++)
+            if (pre_time[b] + timing[T_RP] > ready) ready = pre_time[b] + timing[T_RP];
+        if (last_refa + timing[T_RFC] > ready) ready = last_refa + timing[T_RFC];
+        refa_due = ready < refresh_slot.stop ? ready : -1;
+    endfunction
+
+    // An extra REFA comes TIMING_RFC after the one before while refresh is
+    // owed and more than TIMING_RFC cycles of the slot are left at its pick
+    function automatic void refresh_refa(longint t);
+        longint next = t + timing[T_RFC];
+        if (debt == 0) refresh_fail($sformatf("REFA at %0d with no refresh owed", t));
+        else           debt--;
+        if (!refresh_on) begin
+            refresh_fail($sformatf("REFA at %0d outside a refresh slot", t));
+            return;
+        end
+        if (refresh_slot.preas == 0) refresh_fail($sformatf("REFA at %0d before the PREA of its slot", t));
+        if (refresh_slot.refas != 0) begin
+            extra_refas++;
+            if (t != extra_due)
+                refresh_fail($sformatf("extra REFA at %0d in the slot at %0d, expected %s", t, refresh_slot.start,
+                                       extra_due < 0 ? "none" : $sformatf("at %0d", extra_due)));
+        end
+        refresh_slot.refas++;
+        extra_due = debt > 0 && refresh_slot.stop - next > timing[T_RFC] ? next : -1;
+    endfunction
+
+    function automatic void refresh_slot_end();
+        string what = $sformatf("refresh slot %0d to %0d (debt %0d at its start)", refresh_slot.start,
+                                refresh_slot.stop, refresh_slot.debt);
+        refresh_on = 0;
+        if (now_cycle - run_changed[CHANNEL] <= 32) return;
+        if (refresh_slot.preas == 0) begin
+            if (prea_due + PREA_SLACK < refresh_slot.stop)
+                refresh_fail($sformatf("%s: no PREA, timers allowed it at %0d", what, prea_due));
+            else if (prea_due < refresh_slot.stop)
+                refresh_unsure++;
+        end
+        if (refresh_slot.refas == 0 && refa_due >= 0)
+            refresh_fail($sformatf("%s: no REFA, timers allowed it at %0d", what, refa_due));
+        if (extra_due >= 0)
+            refresh_fail($sformatf("%s: no extra REFA at %0d with %0d owed", what, extra_due, debt));
+        if (refresh_checking()) refresh_slots_seen[CHANNEL]++;
+        refresh_log.push_back(refresh_slot);
+        if (refresh_log.size() > 256) void'(refresh_log.pop_front());
     endfunction
 
     // Kind checks apply only away from slot edges
@@ -158,9 +351,24 @@ module dmc_dram_model
         return length < 16 ? 16 : length;
     endfunction
 
+    // Start of the next slot of an index at or after cycle t, with the frame
+    // as it is now
+    function automatic longint next_slot_start(int index, longint t);
+        int     i  = slot_index;
+        longint at = slot_start;
+        if (!slots_on) return -1;
+        while (i != index || at < t) begin
+            at += slot_length(slot_frame, i);
+            i = (i + 1) % frames[CHANNEL][slot_frame].size();
+        end
+        return at;
+    endfunction
+
     function automatic void slots_start(longint t);
         slots_on = frames[CHANNEL][sel_state[CHANNEL]].size() != 0;
         slot_frame = sel_state[CHANNEL];
+        slots_exact = 1;
+        sel_seen = sel_state[CHANNEL];
         slot_index = 0;
         slot_start = t;
         if (slots_on) slot_end = t + slot_length(slot_frame, 0);
@@ -170,11 +378,7 @@ module dmc_dram_model
 
     function automatic void slots_advance(longint t);
         while (slots_on && t >= slot_end) begin
-            slot_t slot = current_slot();
-            if (slot.kind == KIND_REFRESH && check_refresh_slots) begin
-                refresh_start.push_back(slot_start);
-                refresh_end.push_back(slot_end);
-            end
+            if (refresh_on) refresh_slot_end();
             slot_index++;
             if (slot_index >= frames[CHANNEL][slot_frame].size()) begin
                 slot_index = 0;
@@ -286,10 +490,15 @@ module dmc_dram_model
     // Write lanes
     // ------------------------------------------------------------------
 
+    // A write keeps the location's value before it, and what its lanes
+    // delivered on their own forwarded edges
     typedef struct {
         longint       due;
         logic [255:0] data;
         addr_t        addr;
+        logic [255:0] prior;
+        logic [255:0] got;
+        bit           lost;
     } write_due_t;
     write_due_t write_queue [$];
 
@@ -297,29 +506,45 @@ module dmc_dram_model
         return dmi ? popcount8(sent) < 4 : popcount8(sent) <= 4;
     endfunction
 
-    function automatic void check_write_lanes(longint t, bit checking);
+    // The device holds what the lanes delivered, or the old value where a
+    // beat was lost, unless a later write to the location came since
+    function automatic void write_done();
+        write_due_t w = write_queue.pop_front();
+        if (!memory.exists(w.addr) || memory[w.addr] !== w.data) return;
+        memory[w.addr] = w.lost ? w.prior : w.got;
+    endfunction
+
+    // A write lane word is taken only with a rising edge of its own clock
+    function automatic void check_write_lanes(longint t, bit take0, bit take1);
         logic [127:0] half;
         logic [127:0] sent;
         logic [15:0]  dmi;
+        logic         en0 = take0 ? wd0_en : 1'b0;
+        logic         en1 = take1 ? wd1_en : 1'b0;
         int           phase = -1;
-        if (!checking) return;
+        if (!take0 && wd0_en === 1'b1)
+            fail($sformatf("channel %s write lane wd0 enabled at %0d with no edge of tx_clk_wd0: word lost", NAME, t));
+        if (!take1 && wd1_en === 1'b1)
+            fail($sformatf("channel %s write lane wd1 enabled at %0d with no edge of tx_clk_wd1: word lost", NAME, t));
         if (write_queue.size() != 0) begin
             if (write_queue[0].due == t)          phase = 0;
             else if (write_queue[0].due + 1 == t) phase = 1;
             else if (write_queue[0].due + 1 < t) begin
                 fail($sformatf("channel %s write data for %h lost", NAME, write_queue[0].addr));
-                void'(write_queue.pop_front());
+                write_queue[0].lost = 1;
+                write_done();
             end
         end
         if (phase < 0) begin
-            if (wd0_en !== 1'b0 || wd1_en !== 1'b0)
-                fail($sformatf("channel %s write lane enable %b%b with no write due", NAME, wd1_en, wd0_en));
+            if (en0 !== 1'b0 || en1 !== 1'b0)
+                fail($sformatf("channel %s write lane enable %b%b with no write due", NAME, en1, en0));
             return;
         end
-        if (wd0_en !== 1'b1 || wd1_en !== 1'b1) begin
-            fail($sformatf("channel %s write lanes not enabled %0d cycles after WR (half %0d)", NAME, timing[T_WL],
-                           phase));
-            if (phase == 1) void'(write_queue.pop_front());
+        if (en0 !== 1'b1 || en1 !== 1'b1) begin
+            fail($sformatf("channel %s write lanes not enabled at %0d for the write due at %0d (half %0d)", NAME, t,
+                           write_queue[0].due, phase));
+            write_queue[0].lost = 1;
+            if (phase == 1) write_done();
             return;
         end
         sent = {wd1_dq, wd0_dq};
@@ -333,7 +558,8 @@ module dmc_dram_model
         if (half !== write_queue[0].data[128*phase +: 128])
             fail($sformatf("channel %s write data half %0d for %h: %h, expected %h", NAME, phase,
                            write_queue[0].addr, half[63:0], write_queue[0].data[128*phase +: 64]));
-        if (phase == 1) void'(write_queue.pop_front());
+        write_queue[0].got[128*phase +: 128] = half;
+        if (phase == 1) write_done();
     endfunction
 
     // ------------------------------------------------------------------
@@ -457,8 +683,10 @@ module dmc_dram_model
                 addr  = make_addr(CHANNEL, bank, open_row[bank], col);
                 burst = model.column_issued(CHANNEL, write, auto, bank, open_row[bank], col, t);
                 if (write) begin
+                    logic [255:0] prior = read_memory(addr);
                     if (burst != null) memory[addr] = burst.data;
-                    write_queue.push_back('{t + timing[T_WL], burst != null ? burst.data : 'x, addr});
+                    write_queue.push_back('{t + timing[T_WL], burst != null ? burst.data : 'x, addr, prior, 'x, 0});
+                    last_wr_wl    = timing[T_WL];
                     wr_time[bank] = t;
                     last_wr_any   = t;
                     write_count++;
@@ -510,11 +738,11 @@ module dmc_dram_model
                 check_spacing(t, last_refa, timing[T_RFC], "PREA after REFA (RFC)", 0);
                 if (need_prea) begin
                     need_prea = 0;
-                    slots_start(t + 1);
+                    slots_start(t + SLOT_LAG);
                 end else begin
                     if (check_slots && inside_other_slot(t, KIND_REFRESH))
                         fail($sformatf("channel %s PREA outside a refresh slot", NAME));
-                    prea_times.push_back(t);
+                    refresh_prea(t);
                 end
                 prea_count++;
             end
@@ -528,8 +756,8 @@ module dmc_dram_model
                 check_spacing(t, last_refa, timing[T_RFC], "REFA after REFA (RFC)", 0);
                 if (check_slots && inside_other_slot(t, KIND_REFRESH))
                     fail($sformatf("channel %s REFA outside a refresh slot", NAME));
+                refresh_refa(t);
                 last_refa = t;
-                refa_times.push_back(t);
                 refa_count++;
             end
 
@@ -544,23 +772,34 @@ module dmc_dram_model
     // Lanes change on the forwarded clock, which follows the rising edge of
     // core_clk, so every lane is sampled at the falling edge.
     always @(negedge core_clk) begin
-        automatic longint t = now_cycle;
-        automatic bit     ready;
-        automatic bit     work;
-        automatic bit     run = run_state[CHANNEL];
+        automatic longint     t = now_cycle;
+        automatic bit         ready;
+        automatic bit         work;
+        automatic bit         run = run_state[CHANNEL];
+        automatic logic [2:0] rose = {wd1_rose, wd0_rose, ca_rose};
+        automatic logic [15:0] taken;
 
+        ca_rose  = 0;
+        wd0_rose = 0;
+        wd1_rose = 0;
         if (core_rst_n !== 1'b1) begin
             reset_cycles++;
             if (reset_cycles >= 3) started = 1;
+            if (started && reset_edges >= 2 && rose != 0)
+                fail($sformatf("channel %s lane clocks rose at the core_clk edge %0d of a core reset", NAME,
+                               reset_edges));
             if (write_queue.size() != 0) begin
                 foreach (write_queue[i]) model.mark_unknown(write_queue[i].addr);
                 write_queue.delete();
             end
+            last_word    = LONG_AGO;
+            last_wr_wl   = 0;
             act1_pending = 0;
             for (int b = 0; b < 16; b++) last_row_cmd[b] = LONG_AGO;
             need_prea = 1;
             last_run = 0;
             slots_on = 0;
+            refresh_reset(t);
             if (started && reset_cycles >= 3 && ca !== 16'h0000)
                 fail($sformatf("channel %s command lane %04x in core reset", NAME, ca));
         end else if (started) begin
@@ -572,18 +811,32 @@ module dmc_dram_model
             if (run && !last_run) need_prea = 1;
             last_run = run;
 
+            if (!run) slots_on = 0;
             slots_advance(t);
-            check_refresh(t);
+            refresh_step(t, run);
             reorder_room_step(t);
             ready = row_hit_ready(t);
             work  = stream_work();
 
-            if (!run && t - run_changed[CHANNEL] > 8 && ca !== 16'h0000)
-                fail($sformatf("channel %s command %04x while RUN is clear", NAME, ca));
+            // No new command once RUN_X clears at T, but an ACT2 at T+2 after
+            // an ACT1 at T+1; a command picked at S, as RUN_X is set, is at
+            // the pins at S+1
+            if (run_clear_edge[CHANNEL] >= 0 && t >= run_clear_edge[CHANNEL] + 2 && ca !== 16'h0000 &&
+                !(run_set_edge[CHANNEL] > run_clear_edge[CHANNEL] && t > run_set_edge[CHANNEL]) &&
+                !(t == run_clear_edge[CHANNEL] + 2 && ca[3:0] == OP_ACT2 && act1_pending &&
+                  act1_time == run_clear_edge[CHANNEL] + 1))
+                fail($sformatf("channel %s command %04x at T+%0d, RUN_%s cleared at T = %0d", NAME, ca,
+                               t - run_clear_edge[CHANNEL], NAME, run_clear_edge[CHANNEL]));
 
-            command(t, ca);
+            // The device takes a command only with a rising edge of tx_clk_ca
+            taken = rose[0] ? ca : 16'h0000;
+            if (!rose[0] && ca !== 16'h0000)
+                fail($sformatf("channel %s command %04x at %0d with no edge of tx_clk_ca: word lost", NAME, ca, t));
+            if (taken != 16'h0000) last_word = t;
+            command(t, taken);
+            refresh_note(t);
 
-            if (ca[3:0] inside {OP_RD, OP_RDA, OP_WR, OP_WRA}) begin
+            if (taken[3:0] inside {OP_RD, OP_RDA, OP_WR, OP_WRA}) begin
                 if (measure_gap && gap_prev_serial == slot_serial && slot_interior(gap_prev_col, KIND_STREAM) &&
                     slot_interior(t, KIND_STREAM)) begin
                     if (gap_ready_all) begin
@@ -611,7 +864,9 @@ module dmc_dram_model
                 gap_work_all &= work;
             end
 
-            check_write_lanes(t, 1);
+            check_write_lanes(t, rose[1], rose[2]);
+            if ((rose[1] && wd0_en === 1'b1) || (rose[2] && wd1_en === 1'b1)) last_word = t;
+            clocks_step(t, rose);
         end
     end
 
@@ -619,19 +874,72 @@ module dmc_dram_model
     // Forwarded clocks
     // ------------------------------------------------------------------
 
-    // The lane clocks are high in the first half of a core cycle while RUN is set
-    // and held low while it is clear.
+    // A lane clock rises in the time step of a core_clk edge, so the word that
+    // edge launches is read at the falling edge after it.
+    always @(posedge core_clk) reset_edges = core_rst_n !== 1'b1 ? reset_edges + 1 : 0;
+
+    always @(posedge tx_clk_ca)  ca_rose  = 1;
+    always @(posedge tx_clk_wd0) wd0_rose = 1;
+    always @(posedge tx_clk_wd1) wd1_rose = 1;
+
+    // A forwarded clock shows its gate's enable while core_clk is high, and
+    // the three of a channel share one enable
     always @(posedge core_clk) begin
         #(core_period_ns / 4.0);
-        if (started && core_rst_n === 1'b1 && now_cycle - run_changed[CHANNEL] > 24) begin
-            if (!run_state[CHANNEL] && {tx_clk_ca, tx_clk_wd0, tx_clk_wd1} !== 3'b000)
-                fail($sformatf("channel %s lane clocks %b%b%b while RUN is clear", NAME, tx_clk_wd1, tx_clk_wd0,
-                               tx_clk_ca));
-            if (run_state[CHANNEL] && {tx_clk_ca, tx_clk_wd0, tx_clk_wd1} !== 3'b111)
-                fail($sformatf("channel %s lane clocks %b%b%b stopped while RUN is set", NAME, tx_clk_wd1,
-                               tx_clk_wd0, tx_clk_ca));
-        end
+        if (started && core_rst_n === 1'b1 && ($isunknown({tx_clk_ca, tx_clk_wd0, tx_clk_wd1}) ||
+                                               tx_clk_ca !== tx_clk_wd0 || tx_clk_ca !== tx_clk_wd1))
+            fail($sformatf("channel %s lane clocks %b%b%b differ while core_clk is high", NAME, tx_clk_wd1, tx_clk_wd0,
+                           tx_clk_ca));
     end
+
+    // One report of each kind for each RUN_X change
+    longint clock_reported [4] = '{-1, -1, -1, -1};
+
+    function automatic void clock_fail(int kind, longint change, string message);
+        if (clock_reported[kind] == change) return;
+        clock_reported[kind] = change;
+        fail($sformatf("channel %s %s", NAME, message));
+    endfunction
+
+    // The three clocks rise together. From S+2, S the edge at which RUN_X is
+    // set, they rise at every edge. After T, the edge at which it clears, they
+    // rise at every edge up to the one that carries the idle word after the
+    // last word in flight (T+1 with nothing in flight, T+WL+3 at most), and
+    // not again until S+2 of the next set.
+    function automatic void clocks_step(longint t, logic [2:0] rose);
+        longint s   = run_set_edge[CHANNEL];
+        longint c   = run_clear_edge[CHANNEL];
+        bit     any = rose != 3'b000;
+        longint last;
+        int     wl;
+        if (rose != 3'b000 && rose != 3'b111)
+            fail($sformatf("channel %s lane clocks do not rise together at %0d (wd1 wd0 ca %b)", NAME, t, rose));
+        if (s >= 0 && s <= t && (c > t || c < s)) begin
+            if (t >= s + 2) begin
+                if (!any) clock_fail(0, s, $sformatf("lane clocks stopped at S+%0d while RUN_%s is set (S = %0d)", t - s,
+                                                     NAME, s));
+                return;
+            end
+        end
+        if (c > t) c = -1;
+
+        // Edge of the idle word after the last word in flight
+        last = c + 1;
+        if (last_word + 1 > last) last = last_word + 1;
+        if (act1_pending && act1_time + 2 > last) last = act1_time + 2;
+        foreach (write_queue[i]) if (write_queue[i].due + 2 > last) last = write_queue[i].due + 2;
+        wl = timing[T_WL] > last_wr_wl ? timing[T_WL] : last_wr_wl;
+
+        if (!any && t <= last)
+            clock_fail(1, c, $sformatf("lane clocks stopped at T+%0d with a word or its idle word due at T+%0d (T = %0d)",
+                                       t - c, last - c, c));
+        if (any && t > last)
+            clock_fail(2, c, c < 0 ? $sformatf("lane clocks rose at %0d, RUN_%s not set since the core reset", t, NAME) :
+                             $sformatf("lane clocks rose at T+%0d after the idle word at T+%0d (T = %0d)", t - c,
+                                       last - c, c));
+        if (any && c >= 0 && t > c + wl + 3)
+            clock_fail(3, c, $sformatf("lane clocks rose at T+%0d, beyond T+WL+3 = T+%0d (T = %0d)", t - c, wl + 3, c));
+    endfunction
 
     // ------------------------------------------------------------------
     // Read lanes

@@ -15,6 +15,7 @@ module dmc_lane_check
     parameter int    WIDTH = 16
 ) (
     input  logic             core_clk,
+    input  logic             core_rst_n,
     input  logic             checking,
     input  logic             lane_clk,
     input  logic [WIDTH-1:0] lane_word
@@ -23,15 +24,25 @@ module dmc_lane_check
     // A word may change only with a rising edge of its lane clock, and the
     // lane clock may rise only with core_clk, so every word leaves on the edge
     // the PHY takes it with. A word may also change once the lane clock has
-    // stopped (RUN clear, core reset), but never one edge before it rises.
+    // stopped in a core reset, but never one edge before it rises. Outside a
+    // core reset a word that changes after its clock stopped is lost, since
+    // the lanes drain on their own edges after a RUN clear.
+
+    // A change counts as in a core reset while core_rst_n is low and for
+    // RESET_TAIL core_clk periods after it rises, while the reset synchronizer
+    // still holds the block.
+    localparam int RESET_TAIL = 4;
 
     realtime          core_rises [$];
     realtime          lane_rises [$];
     realtime          lane_unchecked [$];
     realtime          changes [$];
+    bit               change_in_reset [$];
+    realtime          reset_left = 0.0;
     logic [WIDTH-1:0] last_word;
     longint           words = 0;
     longint           stopped = 0;
+    longint           stopped_running = 0;
     longint           errors = 0;
 
     // ------------------------------------------------------------------
@@ -51,8 +62,13 @@ module dmc_lane_check
         end
     end
 
+    always @(posedge core_rst_n) reset_left = $realtime;
+
     always @(lane_word) begin
-        if (checking && !$isunknown({last_word, lane_word})) changes.push_back($realtime);
+        if (checking && !$isunknown({last_word, lane_word})) begin
+            changes.push_back($realtime);
+            change_in_reset.push_back(core_rst_n !== 1'b1 || $realtime - reset_left < RESET_TAIL * core_period_ns);
+        end
         last_word = lane_word;
     end
 
@@ -92,10 +108,16 @@ module dmc_lane_check
                 if (next < 0.0 || next >= now) break;
                 if (listed(next, lane_rises))
                     lane_fail($sformatf("word changed at %.3f ns, one edge before tx_clk_%s rose", at, NAME));
-                else
+                else if (change_in_reset[0])
                     stopped++;
+                else begin
+                    stopped_running++;
+                    lane_fail($sformatf("word changed at %.3f ns after tx_clk_%s stopped, outside a core reset", at,
+                                        NAME));
+                end
             end
             void'(changes.pop_front());
+            void'(change_in_reset.pop_front());
             words++;
         end
 
@@ -454,6 +476,7 @@ module dmc_tb;
 
     dmc_lane_check #(.NAME("a_ca"), .WIDTH(16)) u_lane_a_ca (
         .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
         .checking   (checks_on),
         .lane_clk   (tx_clk_a_ca),
         .lane_word  (tx_a_ca)
@@ -461,6 +484,7 @@ module dmc_tb;
 
     dmc_lane_check #(.NAME("a_wd0"), .WIDTH(73)) u_lane_a_wd0 (
         .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
         .checking   (checks_on),
         .lane_clk   (tx_clk_a_wd0),
         .lane_word  ({tx_a_wd0_en, tx_a_wd0_dmi, tx_a_wd0_dq})
@@ -468,6 +492,7 @@ module dmc_tb;
 
     dmc_lane_check #(.NAME("a_wd1"), .WIDTH(73)) u_lane_a_wd1 (
         .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
         .checking   (checks_on),
         .lane_clk   (tx_clk_a_wd1),
         .lane_word  ({tx_a_wd1_en, tx_a_wd1_dmi, tx_a_wd1_dq})
@@ -475,6 +500,7 @@ module dmc_tb;
 
     dmc_lane_check #(.NAME("b_ca"), .WIDTH(16)) u_lane_b_ca (
         .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
         .checking   (checks_on),
         .lane_clk   (tx_clk_b_ca),
         .lane_word  (tx_b_ca)
@@ -482,6 +508,7 @@ module dmc_tb;
 
     dmc_lane_check #(.NAME("b_wd0"), .WIDTH(73)) u_lane_b_wd0 (
         .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
         .checking   (checks_on),
         .lane_clk   (tx_clk_b_wd0),
         .lane_word  ({tx_b_wd0_en, tx_b_wd0_dmi, tx_b_wd0_dq})
@@ -489,6 +516,7 @@ module dmc_tb;
 
     dmc_lane_check #(.NAME("b_wd1"), .WIDTH(73)) u_lane_b_wd1 (
         .core_clk   (core_clk),
+        .core_rst_n (core_rst_n),
         .checking   (checks_on),
         .lane_clk   (tx_clk_b_wd1),
         .lane_word  ({tx_b_wd1_en, tx_b_wd1_dmi, tx_b_wd1_dq})
@@ -545,6 +573,25 @@ module dmc_tb;
         do @(negedge core_clk); while (axi_phase === phase);
     endtask
 
+    // CTRL changes CTRL_LAG cycles after the cfg_clk edge that takes the
+    // second of address and data, and the channel models take that edge as
+    // the edge at which RUN_X is set or cleared.
+    localparam int CTRL_LAG = 2;
+
+    bit     ctrl_run [2] = '{0, 0};
+    longint cfg_write_taken = -1;
+
+    function automatic void ctrl_taken(logic [1:0] run);
+        for (int ch = 0; ch < 2; ch++)
+            if (run[ch] != ctrl_run[ch]) begin
+                ctrl_run[ch] = run[ch];
+                if (run[ch]) run_set_edge[ch] = now_cycle + CTRL_LAG;
+                else         run_clear_edge[ch] = now_cycle + CTRL_LAG;
+                if (verbose) $display("%0d: RUN_%s %s at %0d", now_cycle, ch ? "B" : "A", run[ch] ? "set" : "cleared",
+                                      now_cycle + CTRL_LAG);
+            end
+    endfunction
+
     task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, output logic [1:0] resp,
                              input int order = 0);
         bit   aw_done = 0;
@@ -565,6 +612,10 @@ module dmc_tb;
             cfg_edge();
             if (axi_awvalid && aw_ready_seen === 1'b1) begin aw_done = 1; axi_awvalid = 0; end
             if (axi_wvalid && w_ready_seen === 1'b1)   begin w_done = 1;  axi_wvalid = 0;  end
+            if (aw_done && w_done) begin
+                cfg_write_taken = now_cycle;
+                if (addr[11:2] == REG_CTRL[11:2] && strb[0]) ctrl_taken(data[1:0]);
+            end
             steps++;
             if (order == 1 && aw_done && !w_done) axi_wvalid = 1;
             if (order == 2 && !aw_done && !axi_awvalid && (w_done || steps >= 3)) axi_awvalid = 1;
@@ -719,9 +770,12 @@ module dmc_tb;
         model.core_reset();
         clear_agents();
         for (int ch = 0; ch < 2; ch++) begin
-            run_state[ch]   = 0;
-            run_changed[ch] = now_cycle;
-            sel_state[ch]   = 0;
+            run_state[ch]      = 0;
+            run_changed[ch]    = now_cycle;
+            sel_state[ch]      = 0;
+            ctrl_run[ch]       = 0;
+            run_set_edge[ch]   = -1;
+            run_clear_edge[ch] = -1;
         end
         timing = TIMING_RESET;
 
@@ -769,13 +823,18 @@ module dmc_tb;
                                u_lane_b_ca.stopped + u_lane_b_wd0.stopped + u_lane_b_wd1.stopped;
         longint lane_errors = u_lane_a_ca.errors + u_lane_a_wd0.errors + u_lane_a_wd1.errors +
                               u_lane_b_ca.errors + u_lane_b_wd0.errors + u_lane_b_wd1.errors;
+        longint lane_running = u_lane_a_ca.stopped_running + u_lane_a_wd0.stopped_running +
+                               u_lane_a_wd1.stopped_running + u_lane_b_ca.stopped_running +
+                               u_lane_b_wd0.stopped_running + u_lane_b_wd1.stopped_running;
         $display("FIGURE cycles %0d", now_cycle);
         $display("read beats %0d (%0d with error), write beats %0d, commands A %0d/%0d columns B %0d/%0d columns",
                  rr_taken, rr_errors, wd_taken, u_dram_a.column_count, u_dram_a.act_count,
                  u_dram_b.column_count, u_dram_b.act_count);
         if (lane_words == 0) fail("no lane word changed in the run");
-        $display("lane words %0d (%0d after their clock stopped), %0d errors off their clock edges", lane_words,
-                 lane_stopped, lane_errors);
+        $display("lane words %0d (%0d after their clock stopped in a core reset, %0d outside one), %0d errors off their clock edges",
+                 lane_words, lane_stopped, lane_running, lane_errors);
+        if (lane_running != 0)
+            fail($sformatf("%0d lane words changed after their clock stopped outside a core reset", lane_running));
         if (error_count != 0) $display("BENCH FAIL %s: %0d errors", test_name, error_count);
         else                  $display("BENCH PASS");
         $finish;
@@ -1658,9 +1717,11 @@ module dmc_tb;
         reg_write(REG_FRAME, 32'h3);
         sel_state = '{1, 1};
         refas = '{u_dram_a.refa_count, u_dram_b.refa_count};
+        check_refresh_slots = 1;
         set_run(1, 1);
         tick(length + 800);
         set_run(0, 0);
+        check_refresh_slots = 0;
 
         $display("refresh pairs: REFA A %0d, B %0d; PREA within TIMING_RFC of a REFA: A %0d, B %0d",
                  u_dram_a.refa_count - refas[0], u_dram_b.refa_count - refas[1], u_dram_a.prea_in_rfc,
@@ -1762,7 +1823,7 @@ module dmc_tb;
         slot_t       frame [$];
         logic [31:0] data;
         logic [1:0]  resp;
-        logic [11:0] unmapped [$] = '{12'h01c, 12'h050, 12'h054, 12'h100, 12'h7fc, 12'hffc};
+        logic [11:0] unmapped [$] = '{12'h050, 12'h054, 12'h100, 12'h7fc, 12'hffc};
         int          timing_a [TIMING_COUNT] = '{12, 14, 30, 4, 20, 30, 9, 40, 6, 120, 6, 6};
         int          timing_b [TIMING_COUNT] = '{8, 6, 18, 2, 9, 21, 18, 26, 3, 60, 2, 15};
         int          timing_c [TIMING_COUNT] = '{6, 10, 180, 4, 16, 20, 12, 36, 3, 150, 4, 8};
@@ -1775,6 +1836,7 @@ module dmc_tb;
         reg_expect(REG_TMPL_ADDR, 0, "reset value");
         reg_expect(REG_TMPL_LO, 0, "reset value");
         reg_expect(REG_TMPL_HI, 0, "reset value");
+        reg_expect(REG_REFRESH, REFRESH_RESET, "reset value");
         for (int i = 0; i < TIMING_COUNT; i++)
             reg_expect(REG_TIMING + 12'(4 * i), TIMING_RESET[i], "reset value");
 
@@ -1842,6 +1904,643 @@ module dmc_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Release 1.1 refresh debt: parts of the runs template (refresh_owed,
+    // refresh_lost), reset_core (refresh_reset) and crit_latency
+    // (refresh_crit), each started from a core reset
+    // ------------------------------------------------------------------
+
+    // A core reset between two parts of one run. The two accesses that the
+    // reset task offers drain in a frame that serves them, then both run
+    // enables are cleared, so that the next part starts as a run does: no
+    // traffic, reset timing, frame 0 selected, the lost bits set.
+    task automatic refresh_restart(string part);
+        slot_t frame [$];
+        check_slots         = 0;
+        check_refresh_slots = 0;
+        cmd_log_enable      = 0;
+        cmd_log.delete();
+        wait_drained(20000, $sformatf("before part %s", part));
+        set_run(0, 0);
+        core_reset(64);
+        while (!requests_idle()) tick();
+        early_beats = 0;
+        frame = '{slot(KIND_STREAM, ALL_BANKS, 96), slot(KIND_CRIT, ALL_BANKS, 32)};
+        start(frame, frame);
+        wait_drained(8000, $sformatf("core reset before part %s", part));
+        set_run(0, 0);
+        tick(40);
+        $display("%0d: part %s", now_cycle, part);
+    endtask
+
+    // A lost-bit clear acts LOST_CLEAR_LAG command-lane cycles after the
+    // cfg_clk edge that takes the REFRESH write.
+    localparam int LOST_CLEAR_LAG = 4;
+
+    longint lost_clear_cycle;
+
+    function automatic logic [31:0] refresh_value(longint q);
+        return {14'h0, u_dram_b.lost_at(q), u_dram_a.lost_at(q), 4'h0, 4'(u_dram_b.debt_at(q)), 4'h0,
+                4'(u_dram_a.debt_at(q))};
+    endfunction
+
+    function automatic logic [31:0] refresh_word(int owed_a, int owed_b, bit lost_a, bit lost_b);
+        return {14'h0, lost_b, lost_a, 4'h0, 4'(owed_b), 4'h0, 4'(owed_a)};
+    endfunction
+
+    task automatic wait_cycle(longint cycle);
+        while (now_cycle < cycle) tick();
+    endtask
+
+    // The expected value of a run is checked against the channel models too,
+    // which needs a read away from every change of the debt or a lost bit.
+    task automatic refresh_expect(logic [31:0] expected, string what);
+        logic [31:0] data;
+        longint      from = now_cycle;
+        reg_read(REG_REFRESH, data);
+        tick(4);
+        if (!u_dram_a.refresh_known() || !u_dram_b.refresh_known())
+            fail($sformatf("%s: REFRESH read at %0d with the slot edges unknown", what, from));
+        else if (u_dram_a.refresh_changed(from - 4, now_cycle) || u_dram_b.refresh_changed(from - 4, now_cycle))
+            fail($sformatf("%s: REFRESH read at %0d next to a change of the refresh state", what, from));
+        else if (refresh_value(now_cycle) !== expected)
+            fail($sformatf("%s: channel models give REFRESH %08x, run expects %08x", what, refresh_value(now_cycle),
+                           expected));
+        if (data !== expected) fail($sformatf("%s: REFRESH reads %08x, expected %08x", what, data, expected));
+        $display("%0d: %s: REFRESH %08x", from, what, data);
+    endtask
+
+    // Address and data are offered together at a cfg_clk edge and taken at
+    // the next one. With land given, that edge is chosen so that the clear
+    // acts at cycle land, or one cycle earlier where the cfg_clk phase rules
+    // land out.
+    task automatic refresh_write(logic [31:0] data, logic [3:0] strb = 4'hf, longint land = -1);
+        logic       ready_seen;
+        logic       b_valid_seen;
+        logic [1:0] resp;
+        int         steps = 0;
+        cfg_edge();
+        while (land >= 0 && now_cycle + 2 + LOST_CLEAR_LAG < land - 1) cfg_edge();
+        if (land >= 0 && now_cycle + 2 + LOST_CLEAR_LAG > land)
+            fail($sformatf("REFRESH write for cycle %0d started at %0d, too late", land, now_cycle));
+        axi_awaddr  = REG_REFRESH;
+        axi_wdata   = data;
+        axi_wstrb   = strb;
+        axi_awvalid = 1;
+        axi_wvalid  = 1;
+        ready_seen  = axi_awready & axi_wready;
+        cfg_edge();
+        axi_awvalid = 0;
+        axi_wvalid  = 0;
+        if (ready_seen !== 1'b1) fail("REFRESH write not taken at the first cfg_clk edge");
+        lost_clear_cycle = now_cycle + LOST_CLEAR_LAG;
+        if (strb[2] && data[16]) u_dram_a.lost_clear(lost_clear_cycle);
+        if (strb[2] && data[17]) u_dram_b.lost_clear(lost_clear_cycle);
+
+        axi_bready = 1;
+        do begin
+            b_valid_seen = axi_bvalid;
+            resp         = axi_bresp;
+            cfg_edge();
+            if (++steps > 200) begin
+                fail("REFRESH write got no response");
+                finish_run();
+            end
+        end while (b_valid_seen !== 1'b1);
+        axi_bready = 0;
+        if (resp !== 2'b00) fail($sformatf("write to REFRESH got response %0d", resp));
+        wait_cycle(lost_clear_cycle + 6);
+    endtask
+
+    task automatic refresh_run(slot_t frame_a [$], slot_t frame_b [$]);
+        check_refresh_slots = 1;
+        start(frame_a, frame_b);
+        while (!u_dram_a.slots_on || !u_dram_b.slots_on) tick();
+    endtask
+
+    // REFAs of each refresh slot started from cycle from on, against the
+    // counts of one frame taken in turn
+    function automatic void check_refa_counts(int channel, longint from, int counts [$], int frames, string what);
+        refresh_slot_t log [$] = channel ? u_dram_b.refresh_log : u_dram_a.refresh_log;
+        int            n = 0;
+        foreach (log[i]) begin
+            refresh_slot_t entry = log[i];
+            if (entry.start < from) continue;
+            if (entry.refas != counts[n % counts.size()])
+                fail($sformatf("%s: channel %s refresh slot at %0d has %0d REFA, expected %0d", what,
+                               channel ? "B" : "A", entry.start, entry.refas, counts[n % counts.size()]));
+            n++;
+        end
+        $display("%s: channel %s, %0d refresh slots checked", what, channel ? "B" : "A", n);
+        if (n < frames * counts.size())
+            fail($sformatf("%s: channel %s only %0d refresh slots, expected %0d", what, channel ? "B" : "A", n,
+                           frames * counts.size()));
+    endfunction
+
+    function automatic void refresh_summary();
+        $display("refresh: slots A %0d, B %0d; extra REFA A %0d, B %0d; lost A %0d, B %0d; races A %0d, B %0d",
+                 refresh_slots_seen[0], refresh_slots_seen[1], u_dram_a.extra_refas, u_dram_b.extra_refas,
+                 u_dram_a.lost_sets, u_dram_b.lost_sets, u_dram_a.lost_races, u_dram_b.lost_races);
+        if (u_dram_a.refresh_unsure + u_dram_b.refresh_unsure != 0)
+            fail($sformatf("%0d refresh slots ended next to their PREA", u_dram_a.refresh_unsure +
+                           u_dram_b.refresh_unsure));
+    endfunction
+
+    // A refresh slot within TIMING_RFC of the REFA before it issues no REFA and
+    // owes its refresh, which a long refresh slot later repays with extra REFAs.
+    // B owes two refreshes where A owes one.
+    task automatic test_refresh_owed();
+        slot_t  frame_a [$];
+        slot_t  frame_b [$];
+        longint from;
+        frame_a = '{slot(KIND_REFRESH, ALL_BANKS, 40), slot(KIND_IDLE, ALL_BANKS, 100),
+                    slot(KIND_REFRESH, ALL_BANKS, 40), slot(KIND_IDLE, ALL_BANKS, 400),
+                    slot(KIND_REFRESH, ALL_BANKS, 1100), slot(KIND_IDLE, ALL_BANKS, 300)};
+        frame_b = '{slot(KIND_REFRESH, ALL_BANKS, 40), slot(KIND_IDLE, ALL_BANKS, 60),
+                    slot(KIND_REFRESH, ALL_BANKS, 40), slot(KIND_REFRESH, ALL_BANKS, 40),
+                    slot(KIND_IDLE, ALL_BANKS, 400), slot(KIND_REFRESH, ALL_BANKS, 1100),
+                    slot(KIND_IDLE, ALL_BANKS, 300)};
+        refresh_run(frame_a, frame_b);
+        from = u_dram_a.slot_start;
+        refresh_write(32'h00030000);
+
+        for (int pass = 0; pass < 2; pass++) begin
+            wait_cycle(u_dram_a.next_slot_start(3, now_cycle) + 100);
+            refresh_expect(refresh_word(1, 2, 0, 0), "refresh owed");
+            wait_cycle(u_dram_a.next_slot_start(5, now_cycle) + 100);
+            refresh_expect(refresh_word(0, 0, 0, 0), "refresh repaid");
+        end
+
+        check_refa_counts(0, from, '{1, 0, 2}, 2, "refresh_owed");
+        check_refa_counts(1, from, '{1, 0, 0, 3}, 2, "refresh_owed");
+        refresh_summary();
+    endtask
+
+    // The debt climbs by one a frame to 8. A frame that then starts with 8
+    // owed sets the lost bits, which are cleared by writing 1 and kept by
+    // writing 0. B runs one cycle behind A, so that one write can race the set
+    // of either channel.
+    task automatic test_refresh_lost();
+        slot_t frame_a [$];
+        slot_t frame_b [$];
+        int    offsets [$] = '{0, 0, 1, 1, -2, 2, -1, 3};
+        frame_a = '{slot(KIND_IDLE, ALL_BANKS, 20), slot(KIND_REFRESH, ALL_BANKS, 40),
+                    slot(KIND_REFRESH, ALL_BANKS, 16), slot(KIND_IDLE, ALL_BANKS, 381)};
+        frame_b = '{slot(KIND_IDLE, ALL_BANKS, 21), slot(KIND_REFRESH, ALL_BANKS, 40),
+                    slot(KIND_REFRESH, ALL_BANKS, 16), slot(KIND_IDLE, ALL_BANKS, 380)};
+        refresh_run(frame_a, frame_b);
+
+        // Debt up to 8, the lost bits set at the frame that starts with 8
+        for (int f = 1; f <= 9; f++) begin
+            wait_cycle(u_dram_a.next_slot_start(3, now_cycle) + 40);
+            if (f == 1) refresh_write(32'h00030000);
+            refresh_expect(f <= 8 ? refresh_word(f, f, 0, 0) : refresh_word(8, 8, 1, 1),
+                           $sformatf("frame %0d", f));
+        end
+        refresh_write(32'h00030000);
+        refresh_expect(refresh_word(8, 8, 0, 0), "lost bits cleared");
+
+        // Set again, then writes that must not clear, then one bit at a time
+        wait_cycle(u_dram_a.next_slot_start(3, now_cycle) + 40);
+        refresh_expect(refresh_word(8, 8, 1, 1), "lost bits set again");
+        refresh_write(32'h00000000);
+        refresh_expect(refresh_word(8, 8, 1, 1), "zero written");
+        refresh_write(32'hffff0f0f, 4'b1011);
+        refresh_expect(refresh_word(8, 8, 1, 1), "ones written without byte 2");
+        refresh_write(32'h00010000);
+        refresh_expect(refresh_word(8, 8, 0, 1), "LOST_A cleared");
+        refresh_write(32'h00020000);
+        refresh_expect(refresh_word(8, 8, 0, 0), "LOST_B cleared");
+
+        // Clears swept across the sets of A and B
+        foreach (offsets[i]) begin
+            longint set_a = u_dram_a.next_slot_start(1, now_cycle);
+            longint set_b = u_dram_b.next_slot_start(1, now_cycle);
+            bit     kept_a;
+            bit     kept_b;
+            refresh_write(32'h00030000, 4'hf, set_a + offsets[i]);
+            kept_a = lost_clear_cycle <= set_a;
+            kept_b = lost_clear_cycle <= set_b;
+            $display("clear at %0d against sets at %0d (A) and %0d (B)", lost_clear_cycle, set_a, set_b);
+            wait_cycle(u_dram_a.next_slot_start(3, now_cycle) + 40);
+            refresh_expect(refresh_word(8, 8, kept_a, kept_b), $sformatf("clear %0d cycles after the set of A",
+                                                                          lost_clear_cycle - set_a));
+            refresh_write(32'h00030000);
+        end
+        if (u_dram_a.lost_races == 0 || u_dram_b.lost_races == 0)
+            fail($sformatf("no clear in the cycle of a set (A %0d, B %0d)", u_dram_a.lost_races,
+                           u_dram_b.lost_races));
+        refresh_summary();
+    endtask
+
+    // Run enable and core reset, each inside a refresh slot after its REFA with
+    // refresh owed: the debt restarts from zero and the lost bits stay set
+    // until software clears them once the channel runs.
+    task automatic test_refresh_reset();
+        slot_t frame_a [$];
+        slot_t frame_b [$];
+        frame_a = '{slot(KIND_REFRESH, ALL_BANKS, 200), slot(KIND_REFRESH, ALL_BANKS, 16),
+                    slot(KIND_REFRESH, ALL_BANKS, 16), slot(KIND_IDLE, ALL_BANKS, 140),
+                    slot(KIND_STREAM, ALL_BANKS, 100), slot(KIND_CRIT, ALL_BANKS, 40)};
+        frame_b = '{slot(KIND_REFRESH, ALL_BANKS, 200), slot(KIND_REFRESH, ALL_BANKS, 16),
+                    slot(KIND_IDLE, ALL_BANKS, 156), slot(KIND_STREAM, ALL_BANKS, 100),
+                    slot(KIND_CRIT, ALL_BANKS, 40)};
+        refresh_run(frame_a, frame_b);
+        wait_cycle(u_dram_a.next_slot_start(3, now_cycle) + 40);
+        refresh_write(32'h00030000);
+        refresh_expect(refresh_word(2, 1, 0, 0), "first frame");
+        wait_cycle(u_dram_a.next_slot_start(3, now_cycle) + 40);
+        refresh_expect(refresh_word(4, 2, 0, 0), "second frame");
+
+        // RUN_A cleared; a clear of LOST_A while it is clear has no effect
+        wait_cycle(u_dram_a.next_slot_start(0, now_cycle) + 60);
+        set_run(0, 1);
+        wait_cycle(u_dram_b.next_slot_start(2, now_cycle) + 40);
+        refresh_expect(refresh_word(0, 3, 1, 0), "RUN_A clear");
+        refresh_write(32'h00010000);
+        refresh_expect(refresh_word(0, 3, 1, 0), "LOST_A cleared while RUN_A is clear");
+        wait_cycle(u_dram_b.next_slot_start(2, now_cycle) + 40);
+        refresh_expect(refresh_word(0, 4, 1, 0), "RUN_A still clear");
+        set_run(0, 0);
+        tick(40);
+        refresh_expect(refresh_word(0, 0, 1, 1), "both run enables clear");
+
+        set_run(1, 1);
+        while (!u_dram_a.slots_on || !u_dram_b.slots_on) tick();
+        wait_cycle(u_dram_a.next_slot_start(3, now_cycle) + 40);
+        refresh_expect(refresh_word(2, 1, 1, 1), "restarted");
+        refresh_write(32'h00030000);
+        refresh_expect(refresh_word(2, 1, 0, 0), "restarted, lost bits cleared");
+        wait_cycle(u_dram_a.next_slot_start(3, now_cycle) + 40);
+        refresh_expect(refresh_word(4, 2, 0, 0), "restarted, second frame");
+
+        // Core reset inside the refresh slot, after its REFA
+        wait_cycle(u_dram_a.next_slot_start(0, now_cycle) + 60);
+        core_reset(64);
+        refresh_expect(REFRESH_RESET, "after core reset");
+        refresh_write(32'h00030000);
+        refresh_expect(REFRESH_RESET, "lost bits cleared with both run enables clear");
+        while (!requests_idle()) tick();
+        early_beats = 0;
+        refresh_run(frame_a, frame_b);
+        wait_cycle(u_dram_a.next_slot_start(3, now_cycle) + 40);
+        refresh_expect(refresh_word(2, 1, 1, 1), "after core reset, running");
+        refresh_write(32'h00030000);
+        refresh_expect(refresh_word(2, 1, 0, 0), "after core reset, lost bits cleared");
+        refresh_summary();
+    endtask
+
+    // Refresh slots with too little room for an extra REFA, with exactly
+    // TIMING_RFC cycles left at its pick, and with one more, each followed
+    // by a critical slot that takes a critical read to an idle bank. The
+    // frame is run with the reset timing and with a short TIMING_RFC.
+    task automatic refresh_crit_pass(int pass);
+        int      rp  = timing[T_RP];
+        int      rfc = timing[T_RFC];
+        int      lengths [3] = '{rp + rfc + rfc / 2, rp + 2 * rfc, rp + 2 * rfc + 1};
+        slot_t   frame [$];
+        dmc_desc reads [$];
+        int      read_channel [$];
+        longint  from;
+        int      worst = 0;
+        frame = '{slot(KIND_REFRESH, ALL_BANKS, 40), slot(KIND_IDLE, ALL_BANKS, 60),
+                  slot(KIND_REFRESH, ALL_BANKS, 40), slot(KIND_IDLE, ALL_BANKS, 300)};
+        foreach (lengths[i])
+            frame = {frame, slot(KIND_REFRESH, ALL_BANKS, lengths[i]), slot(KIND_CRIT, ALL_BANKS, 40),
+                     slot(KIND_IDLE, ALL_BANKS, i == 2 ? 400 : 60)};
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        refresh_run(frame, frame);
+        from = u_dram_a.slot_start;
+        refresh_write(32'h00030000);
+
+        for (int f = 0; f < 2; f++) begin
+            wait_cycle(u_dram_a.next_slot_start(3, now_cycle) + 40);
+            refresh_expect(refresh_word(1, 1, 0, 0), "refresh owed");
+            for (int k = 0; k < 3; k++) begin
+                for (int ch = 0; ch < 2; ch++) begin
+                    longint at = (ch ? u_dram_b.next_slot_start(5 + 3 * k, now_cycle) :
+                                       u_dram_a.next_slot_start(5 + 3 * k, now_cycle)) + 2;
+                    int     n  = 8 * pass + 4 * f + k;
+                    reads.push_back(send(1, 0, ch, 8 + n % 8, 16'h1a00 + n, n, 1, crit_id(ch, n), at));
+                    read_channel.push_back(ch);
+                end
+                wait_cycle(u_dram_a.next_slot_start(6 + 3 * k, now_cycle) + 20);
+                refresh_expect(refresh_word(k < 2, k < 2, 0, 0), $sformatf("after refresh slot of %0d cycles",
+                                                                           lengths[k]));
+            end
+        end
+        wait_drained(4000, "refresh_crit");
+        cmd_log_enable = 0;
+
+        // Acceptance to ACT1 at the pins, as in the crit_latency run
+        foreach (reads[i]) begin
+            longint act = -1;
+            foreach (cmd_log[k])
+                if (act < 0 && cmd_log[k].channel == read_channel[i] && cmd_log[k].op == OP_ACT1 &&
+                    cmd_log[k].bank == reads[i].bank && cmd_log[k].cycle >= reads[i].accept_cycle)
+                    act = cmd_log[k].cycle;
+            if (act < 0) begin
+                fail($sformatf("refresh_crit: no ACT1 for the critical read accepted at %0d", reads[i].accept_cycle));
+                continue;
+            end
+            $display("channel %s critical read after a refresh slot of %0d cycles: ACT1 %0d cycles after acceptance",
+                     read_channel[i] ? "B" : "A", lengths[i / 2 % 3], act - reads[i].accept_cycle);
+            if (act - reads[i].accept_cycle > worst) worst = act - reads[i].accept_cycle;
+            if (act - reads[i].accept_cycle > 8)
+                fail($sformatf("refresh_crit: critical read latency %0d cycles, limit 8", act - reads[i].accept_cycle));
+        end
+        $display("refresh_crit: TIMING_RFC %0d, worst critical read latency %0d cycles", rfc, worst);
+        check_refa_counts(0, from, '{1, 0, 1, 1, 2}, 2, "refresh_crit");
+        check_refa_counts(1, from, '{1, 0, 1, 1, 2}, 2, "refresh_crit");
+        cmd_log.delete();
+    endtask
+
+    task automatic test_refresh_crit();
+        int short_rfc [TIMING_COUNT] = TIMING_RESET;
+        refresh_crit_pass(0);
+        set_run(0, 0);
+        short_rfc[T_RP]  = 12;
+        short_rfc[T_RFC] = 150;
+        set_timing(short_rfc);
+        refresh_crit_pass(1);
+        refresh_summary();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Release 1.2 drain of the forwarded clocks: parts of the runs writes
+    // (drain_sweep, drain_rerun, drain_wl) and reset_all (drain_reset)
+    // ------------------------------------------------------------------
+
+    // Short timers, so that a read, a write and the ACT of a second read of
+    // one channel come within a few cycles of each other
+    localparam int DRAIN_TIMING [TIMING_COUNT] = '{8, 6, 18, 2, 9, 4, 4, 26, 3, 30, 2, 4};
+    localparam int DRAIN_BANK_WR  = 0;
+    localparam int DRAIN_BANK_RD  = 1;
+    localparam int DRAIN_BANK_ACT = 2;
+
+    // How a case goes on after the clear at T: nothing more, RUN set again at
+    // T + at, TIMING_WL written in the next configuration access, a core
+    // reset, or a read-lane reset of both channels
+    localparam int AFTER_NONE     = 0;
+    localparam int AFTER_RERUN    = 1;
+    localparam int AFTER_WL       = 2;
+    localparam int AFTER_CORE_RST = 3;
+    localparam int AFTER_RX_RST   = 4;
+
+    slot_t  drain_frame [$];
+    int     drain_row = 0;
+    int     drain_latency = 24;
+    int     drain_act_delay = 11;
+    int     drain_cases = 0;
+
+    // CTRL written with address and data offered together at the cfg_clk
+    // edge the caller has just seen, so that the port takes it at the next
+    // one and RUN_X changes CTRL_LAG cycles after that
+    task automatic set_run_now(bit run_a, bit run_b);
+        bit         run [2] = '{run_a, run_b};
+        logic       ready_seen;
+        logic       b_valid_seen;
+        logic [1:0] resp;
+        int         steps = 0;
+        for (int ch = 0; ch < 2; ch++)
+            if (run[ch] != run_state[ch]) begin
+                run_state[ch]   = run[ch];
+                run_changed[ch] = now_cycle;
+                if (!run[ch]) run_state[ch] = 1;
+            end
+        axi_awaddr  = REG_CTRL;
+        axi_wdata   = {30'h0, run_b, run_a};
+        axi_wstrb   = 4'hf;
+        axi_awvalid = 1;
+        axi_wvalid  = 1;
+        ready_seen  = axi_awready & axi_wready;
+        cfg_edge();
+        axi_awvalid = 0;
+        axi_wvalid  = 0;
+        if (ready_seen !== 1'b1) fail("CTRL write not taken at the first cfg_clk edge");
+        cfg_write_taken = now_cycle;
+        ctrl_taken({run_b, run_a});
+        axi_bready = 1;
+        do begin
+            b_valid_seen = axi_bvalid;
+            resp         = axi_bresp;
+            cfg_edge();
+            if (++steps > 200) begin
+                fail("CTRL write got no response");
+                finish_run();
+            end
+        end while (b_valid_seen !== 1'b1);
+        axi_bready = 0;
+        if (resp !== 2'b00) fail($sformatf("write to CTRL got response %0d", resp));
+        for (int ch = 0; ch < 2; ch++)
+            if (!run[ch] && run_state[ch]) begin
+                run_state[ch]   = 0;
+                run_changed[ch] = now_cycle;
+            end
+    endtask
+
+    // Both channels stopped with nothing in flight, so that their clocks
+    // stop at T+1, and started again, so that a case starts with every bank
+    // closed, every timer run out and the frame at its first slot
+    task automatic drain_fresh_start();
+        set_run(0, 0);
+        tick(4);
+        set_run(1, 1);
+        tick(56);
+    endtask
+
+    task automatic drain_setup(int wl);
+        int values [TIMING_COUNT] = DRAIN_TIMING;
+        values[T_WL] = wl;
+        set_run(0, 0);
+        set_timing(values);
+        drain_frame = '{slot(KIND_STREAM, ALL_BANKS, 3000), slot(KIND_CRIT, ALL_BANKS, 40)};
+        program_frame(0, 0, drain_frame);
+        program_frame(1, 0, drain_frame);
+        reg_write(REG_FRAME, 32'h0);
+        sel_state = '{0, 0};
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        set_run(1, 1);
+        tick(56);
+    endtask
+
+    // WR of the write of a channel at the pins, or -1
+    function automatic longint drain_wr_cycle(int channel, dmc_desc w);
+        foreach (cmd_log[i])
+            if (cmd_log[i].channel == channel && cmd_log[i].op == OP_WR && cmd_log[i].bank == DRAIN_BANK_WR &&
+                cmd_log[i].cycle >= w.accept_cycle && w.accept_cycle >= 0)
+                return cmd_log[i].cycle;
+        return -1;
+    endfunction
+
+    // One clear of both run enables at T against a write on each channel. A
+    // read to bank 1, the write to bank 0 and a read to the closed bank 2 are
+    // offered so that channel A's WR is at the pins at T+1-offset, with the
+    // latency from acceptance to WR of the case before; channel B's traffic
+    // follows one cycle later. Every write is read back once the channels run
+    // again. Returns each channel's offset T+1-WR, or -100 where the WR came
+    // after the restart.
+    task automatic drain_case(int offset, int after, int at, output int seen [2]);
+        longint  t_pred;
+        longint  accept_at;
+        longint  wr_at;
+        int      waits = 0;
+        int      row = 16'h1c00 + drain_row++;
+        int      wl = timing[T_WL];
+        dmc_desc w [2];
+        cmd_log.delete();
+        drain_cases++;
+
+        // A CTRL write offered at cfg_clk edge N changes RUN at N + 4
+        cfg_edge();
+        while (now_cycle + 2 * waits + 4 + 1 - offset - drain_latency < now_cycle + 4) waits++;
+        t_pred    = now_cycle + 2 * waits + 4;
+        accept_at = t_pred + 1 - offset - drain_latency;
+        for (int ch = 0; ch < 2; ch++)
+            void'(send(0, 0, ch, DRAIN_BANK_RD, row, 0, 1, stream_id(ch, 1), accept_at - 2 + ch));
+        for (int ch = 0; ch < 2; ch++)
+            w[ch] = send(0, 1, ch, DRAIN_BANK_WR, row, 8, 1, stream_id(ch, 2), accept_at + ch);
+        for (int ch = 0; ch < 2; ch++)
+            void'(send(0, 0, ch, DRAIN_BANK_ACT, row, 16, 1, stream_id(ch, 3), accept_at + drain_act_delay + ch));
+        repeat (waits) cfg_edge();
+        set_run_now(0, 0);
+        if (run_clear_edge[0] != t_pred)
+            fail($sformatf("drain case: RUN cleared at %0d, planned for %0d", run_clear_edge[0], t_pred));
+
+        case (after)
+            AFTER_RERUN: begin
+                // RUN set again at T + at: the CTRL write is offered at T + at - 4
+                while (now_cycle < run_clear_edge[0] + at - 4) cfg_edge();
+                if (now_cycle != run_clear_edge[0] + at - 4)
+                    fail($sformatf("drain case: RUN not set again at T+%0d", at));
+                set_run_now(1, 1);
+            end
+            AFTER_WL: begin
+                reg_write(REG_TIMING + 4 * T_WL, at);
+                timing[T_WL] = at;
+            end
+            AFTER_CORE_RST: begin
+                wait_cycle(run_clear_edge[0] + at);
+                core_reset(64);
+                while (!requests_idle()) tick();
+                early_beats = 0;
+            end
+            AFTER_RX_RST: begin
+                wait_cycle(run_clear_edge[0] + at);
+                fork
+                    rx_reset(0, 64);
+                    rx_reset(1, 64);
+                join
+            end
+            default: ;
+        endcase
+        tick(timing[T_WL] > 12 ? timing[T_WL] + 8 : 20);
+
+        for (int ch = 0; ch < 2; ch++) begin
+            wr_at = drain_wr_cycle(ch, w[ch]);
+            seen[ch] = wr_at < 0 || wr_at > run_clear_edge[ch] + 1 ? -100 : int'(run_clear_edge[ch] + 1 - wr_at);
+            if (ch == 0 && wr_at >= 0 && w[ch].accept_cycle >= 0) drain_latency = int'(wr_at - w[ch].accept_cycle);
+        end
+        if (verbose) begin
+            $display("%0d: drain case offset %0d: seen A %0d B %0d, T %0d", now_cycle, offset, seen[0], seen[1],
+                     run_clear_edge[0]);
+            foreach (cmd_log[i]) $display("  %0d (T %0d): channel %0d op %0d bank %0d", cmd_log[i].cycle,
+                                          cmd_log[i].cycle - run_clear_edge[cmd_log[i].channel], cmd_log[i].channel,
+                                          cmd_log[i].op, cmd_log[i].bank);
+        end
+
+        // Restart and read back; after a core reset, the accesses offered
+        // through it drain in a frame with a short critical slot first
+        if (after == AFTER_CORE_RST) begin
+            slot_t frame [$];
+            frame = '{slot(KIND_STREAM, ALL_BANKS, 96), slot(KIND_CRIT, ALL_BANKS, 32)};
+            start(frame, frame);
+            wait_drained(3000, "drain case: accesses offered through the core reset");
+            drain_setup(wl);
+        end
+        if (!run_state[0]) set_run(1, 1);
+        for (int ch = 0; ch < 2; ch++)
+            void'(send(0, 0, ch, DRAIN_BANK_WR, row, 8, 1, stream_id(ch, 4)));
+        wait_drained(3000, "drain case");
+        drain_fresh_start();
+    endtask
+
+    // (a) Both run enables cleared at every cycle from a WR at the pins to
+    // the idle word after its data, at WL 4 and 15. Offsets that a case
+    // misses are tried again; every one must be seen on both channels.
+    task automatic drain_sweep();
+        int wls [2] = '{4, 15};
+        int seen [2];
+        foreach (wls[i]) begin
+            bit covered [2][int];
+            int wl = wls[i];
+            drain_setup(wl);
+            for (int pass = 0; pass < 3; pass++)
+                for (int k = 0; k <= wl + 3; k++) begin
+                    if (covered[0].exists(k) && (k == 0 || covered[1].exists(k - 1))) continue;
+                    drain_case(k, AFTER_NONE, 0, seen);
+                    covered[0][seen[0]] = 1;
+                    covered[1][seen[1]] = 1;
+                end
+            for (int ch = 0; ch < 2; ch++)
+                for (int k = 0; k <= wl + 2; k++)
+                    if (!covered[ch].exists(k))
+                        fail($sformatf("drain_sweep: WL %0d, channel %s: no case with the WR at T+1-%0d", wl,
+                                       ch ? "B" : "A", k));
+            $display("drain_sweep: WL %0d, %0d cases, offsets A %0d B %0d", wl, drain_cases, covered[0].num(),
+                     covered[1].num());
+        end
+    endtask
+
+    // (b) RUN set again during the drain and just after it: with the WR at
+    // T+1 (offset 0) the last edge of a drain is T+WL+3, and at T (offset 1)
+    // one cycle earlier
+    task automatic drain_rerun();
+        int seen [2];
+        int at_15 [5] = '{6, 12, 16, 18, 20};
+        int at_4 [2]  = '{6, 8};
+        drain_setup(15);
+        foreach (at_15[i]) begin
+            drain_case(0, AFTER_RERUN, at_15[i], seen);
+            drain_case(1, AFTER_RERUN, at_15[i], seen);
+        end
+        drain_setup(4);
+        foreach (at_4[i]) drain_case(0, AFTER_RERUN, at_4[i], seen);
+    endtask
+
+    // (d) TIMING_WL written in the configuration access after the clear,
+    // with a write still in the delay line, then traffic past every slot of
+    // the write buffer
+    task automatic drain_wl();
+        int seen [2];
+        int cases [4][3] = '{'{15, 0, 4}, '{15, 6, 4}, '{15, 2, 9}, '{4, 0, 15}};
+        foreach (cases[i]) begin
+            drain_setup(cases[i][0]);
+            drain_case(cases[i][1], AFTER_WL, cases[i][2], seen);
+            if (seen[0] < 0 || seen[0] > cases[i][0] + 2)
+                fail($sformatf("drain_wl: write not in flight at the clear (offset %0d)", seen[0]));
+            for (int n = 0; n < 12; n++)
+                for (int ch = 0; ch < 2; ch++)
+                    void'(send(0, 1, ch, 4 + n % 4, 16'h1e00 + 16 * i + n, 16 * (n % 4), 16, stream_id(ch, n)));
+            wait_drained(6000, "drain_wl: writes after the TIMING_WL change");
+        end
+    endtask
+
+    // (c) A core reset and a read-lane reset of both channels during the
+    // drain of a write at WL 15
+    task automatic drain_reset();
+        int seen [2];
+        int at [3] = '{4, 9, 16};
+        foreach (at[i]) begin
+            drain_setup(15);
+            drain_case(0, AFTER_CORE_RST, at[i], seen);
+        end
+        drain_setup(15);
+        foreach (at[i]) drain_case(i, AFTER_RX_RST, at[i], seen);
+    endtask
+
+    // ------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------
 
@@ -1885,16 +2584,40 @@ module dmc_tb;
 
         case (test_name)
             "workload":     test_workload();
-            "crit_latency": test_crit_latency();
+            "crit_latency": begin
+                test_crit_latency();
+                refresh_restart("refresh_crit");
+                test_refresh_crit();
+            end
             "order":        test_order();
             "ids":          test_ids();
-            "writes":       test_writes();
+            "writes":       begin
+                drain_sweep();
+                drain_rerun();
+                drain_wl();
+                refresh_restart("writes");
+                test_writes();
+            end
             "bank":         test_bank();
             "turnaround":   test_turnaround();
-            "reset_core":   test_reset_core();
+            "reset_core":   begin
+                test_reset_core();
+                refresh_restart("refresh_reset");
+                test_refresh_reset();
+            end
             "reset_rx":     test_reset_rx();
-            "reset_all":    test_reset_all();
-            "template":     test_template();
+            "reset_all":    begin
+                test_reset_all();
+                refresh_restart("drain_reset");
+                drain_reset();
+            end
+            "template":     begin
+                test_template();
+                refresh_restart("refresh_owed");
+                test_refresh_owed();
+                refresh_restart("refresh_lost");
+                test_refresh_lost();
+            end
             "errors":       test_errors();
             default:        fail($sformatf("unknown run %s", test_name));
         endcase
