@@ -51,7 +51,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 source [file join [file dirname [info script]] common.sdc]
 
 # ======================================================================
-# Fabric ports, core_clk
+# Fabric ports and axi_phase, core_clk
 # ======================================================================
 
 set fabric_in  [get_ports {st_req_* cr_req_* wd_* rr_*} -filter "direction == input"]
@@ -63,12 +63,17 @@ set_input_delay  {*}$core_clock -min 0   $fabric_in
 set_output_delay {*}$core_clock -max 375 $fabric_out
 set_output_delay {*}$core_clock -min 0   $fabric_out
 
+# The master samples axi_phase on every core_clk edge to find the cfg_clk
+# edges, so a change launched by cfg_clk must reach it by the next core edge
+set_output_delay {*}$core_clock -max 375 [get_ports axi_phase]
+set_output_delay {*}$core_clock -min 0   [get_ports axi_phase]
+
 # ======================================================================
 # AXI4-Lite, cfg_clk
 # ======================================================================
 
 set axi_in    [get_ports axi_* -filter "direction == input"]
-set axi_out   [get_ports axi_* -filter "direction == output"]
+set axi_out   [get_ports {axi_*ready axi_*valid axi_bresp* axi_rresp* axi_rdata*} -filter "direction == output"]
 set cfg_clock [at_mean_arrival cfg_clk]
 
 set_input_delay  {*}$cfg_clock -max 830 $axi_in

@@ -74,6 +74,14 @@ modes     = ["func"]
 input_ns  = [0.0, 0.375]
 output_ns = [0.0, 0.375]
 
+# axi_phase, which the AXI4-Lite master samples on every core_clk edge to find
+# the cfg_clk edges: its change must reach the master by the next core_clk edge,
+# so it is timed against core_clk in one period, like the fabric ports
+[[timing.port]]
+name      = ["axi_phase"]
+modes     = ["func"]
+output_ns = [0.0, 0.375]
+
 # AXI4-Lite, on cfg_clk
 [[timing.port]]
 name      = ["axi_*"]
