@@ -35,6 +35,7 @@ scan_out        out   16     Chain outputs, held at 0 while ``scan_mode`` is 0
 
 The fabric ports are synchronous to ``core_clk`` and use valid/ready handshakes. A transfer takes place in a
 cycle in which both valid and ready are high. Every ready and valid that the block drives comes from a register.
+Once high, each valid that the block drives, and its fields, hold until the transfer or a core reset.
 
 ================  ====  =====  ==============================================================
 Port              Dir   Bits   Function
@@ -182,7 +183,7 @@ Each byte whose data has more than four bits set is sent inverted, with its ``dm
 A read burst arrives in two consecutive ``rx_clk_X`` cycles with ``rd_valid`` high, in the same bit order.
 A byte whose ``dbi`` bit is set arrives inverted. Bursts arrive in the order of the read commands on the
 channel. The PHY returns each burst at most 48 core cycles after its read command leaves the command lane, and
-never faster than the read commands left, since the read FIFO has no flow control.
+never with less delay than a burst still on its way, since the read FIFO has no flow control.
 
 4. Ordering and shared resources
 ================================
