@@ -202,8 +202,8 @@ of one address, both outstanding, can take effect in either order.
 
 The write-data port serves both channels in acceptance order (section 3.1). Each channel has buffer space for 128
 bursts, shared by both classes. A write descriptor that finds too little space waits at its slice and blocks
-the write descriptors accepted after it on both ports. A write also waits at its slice while 32 earlier writes
-still wait for their data.
+the write descriptors accepted after it on both ports. A write can also wait at its slice once 31 earlier writes
+wait for their data, and always waits while 33 do.
 
 4.3 IDs across channels
 -----------------------
