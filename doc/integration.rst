@@ -434,8 +434,8 @@ below keep every entry making progress (DMC specification, section 4.6).
   1 once the device is in a known refresh state (after a core reset and after clearing a run enable both bits
   are set), and should keep the debt well below 8. Release 1.0 lost such a refresh without a report.
 * No command issues during the TIMING_RFC cycles after a REFA, so those slots carry no traffic.
-* A streaming slot must be at least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is
-  the number of critical entries that can carry over onto one bank.
+* A streaming slot must be at least ``N * (1 + RCD + max(WR, RTP, RAS - RCD) + RP) + RCD + 2`` cycles long, where
+  N is the number of critical entries that can carry over onto one bank.
 
 8. Known weaknesses
 ===================

@@ -237,10 +237,10 @@ section 4.7 counts tREFI intervals.
 
 In release 1.0 a refresh slot that ends before its first REFA issues no REFA and nothing reports the lost
 refresh, so frames must space refresh slots further apart. Release 1.1 owes that refresh instead (section 4.7).
-A streaming slot must be at least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is the
-number of critical entries that can carry over onto one bank, or a streaming entry on a bank that carried entries
-use can starve.
-The protocol model shows this bound at small timing values.
+A streaming slot must be at least ``N * (1 + RCD + max(WR, RTP, RAS - RCD) + RP) + RCD + 2`` cycles long, where N
+is the number of critical entries that can carry over onto one bank, or a streaming entry on a bank that carried
+entries use can starve. The protocol model shows this bound at small timing values, at which WR is the largest
+of the three terms.
 
 4.7 Refresh postponement
 ------------------------
