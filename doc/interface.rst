@@ -305,9 +305,12 @@ Bits     Field     Meaning
 
 In a streaming slot, streaming requests to the slot's banks issue, keeping rows open. In a critical slot,
 critical requests to the slot's banks issue with auto-precharge. In a refresh slot, the channel precharges all
-banks and issues one all-bank refresh when the timers allow it. An idle slot issues nothing. A critical request
-accepted during the last 8 cycles of a critical slot, and one whose activate issued in its slot, carries over
-into the following slots until its commands have issued; those slots leave its bank alone.
+banks and issues one all-bank refresh when the timers allow it. An idle slot issues nothing.
+
+Every critical request that is in its channel's scheduling window (DMC specification, section 4.2) when a
+critical slot ends carries over into the following slots until its commands have issued. So does a critical
+request accepted during the last 8 cycles of a critical slot that waits neither at its slice nor in its queue.
+The slots that a request carries over into leave its bank alone.
 
 6.1 Starting a channel
 ----------------------

@@ -124,8 +124,8 @@ Cycle  Event
 5      ACT1 at the command-lane pins
 =====  ==========================================================================
 
-The latency is therefore 5 cycles against a limit of 8. Insertion happens two cycles after acceptance, so the
-carry-over rule of section 4.5 looks at the cycle of acceptance.
+The latency is therefore 5 cycles against a limit of 8. A request that waits neither at its slice nor in its
+queue is inserted two cycles after acceptance, and the carry-over rule of section 4.5 relies on that.
 
 4. Scheduling
 =============
@@ -219,12 +219,13 @@ all-bank refresh before it to end.
 --------------
 
 A critical entry gets the carry-over bit when it is inserted while its critical slot has 10 cycles or fewer
-left, or in the 2 cycles after a critical slot ends, which covers every acceptance in the last 8 cycles of the
-slot. At the end of a critical slot, every critical entry still in the window also gets the bit, whether or not
-its bank was open or in the slot's bank mask. The bit is set in the first cycle of the next slot and takes effect
-from its second cycle. A carried entry is eligible in streaming, critical and idle slots, and waits through
-refresh slots. The slots after it leave its bank alone: other entries of that bank are not eligible until it
-retires.
+left, or in the 2 cycles after a critical slot ends. This covers a request accepted in the last 8 cycles of the
+slot that waits neither at its slice nor in its queue. A bit given at insertion takes effect at once, also in
+the critical slot itself and on any bank. At the end of a critical slot, every critical entry still in the
+window also gets the bit, whether or not its bank was open or in the slot's bank mask. That bit is set in the
+first cycle of the next slot and takes effect from its second cycle. A carried entry is eligible in streaming,
+critical and idle slots, and waits through refresh slots. The slots after it leave its bank alone: other entries
+of that bank are not eligible until it retires. Carry-over bits are kept through a RUN_X clear.
 
 4.6 Template rules
 ------------------
