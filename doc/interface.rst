@@ -247,6 +247,7 @@ Address     Name             Access  Reset        Fields
 0x004       CTRL             RW      0            0 RUN_A, 1 RUN_B: run enables of the channels
 0x008       FRAME            RW      0            0 SEL_A, 1 SEL_B: frame to run; 8 ACTIVE_A, 9 ACTIVE_B (RO)
 0x00c       STATUS           RO      0            0 READY_A, 1 READY_B: initial precharge done;
+                                                  READY_X clears when RUN_X clears;
                                                   4 RXRST_A, 5 RXRST_B: read-lane reset seen in the core
 0x010       TMPL_ADDR        RW      0            7 channel (0 A, 1 B); 6:0 entry (frame 0 is 0 to 63, frame 1 is 64 to 127)
 0x014       TMPL_LO          RW      0            Template entry bits 31:0
@@ -278,9 +279,9 @@ when the value changes is then never sent, its buffer slot is never freed, and e
 core reset. On those releases TIMING_WL must not be written until 16 core cycles after both run enables have
 cleared.
 
-Writing TMPL_HI stores ``{TMPL_HI, TMPL_LO}`` into the entry that TMPL_ADDR names, whatever its strobes. A core
-reset does not clear the template memory, and software writes both frames after power-up. The template is written
-only; reads of TMPL_LO and TMPL_HI return the values last written to them.
+Writing TMPL_HI stores ``{TMPL_HI, TMPL_LO}``, with TMPL_HI as this write leaves it, into the entry that TMPL_ADDR
+names, whatever its strobes. A core reset does not clear the template memory, and software writes both frames
+after power-up. The template is written only; reads of TMPL_LO and TMPL_HI return the values last written to them.
 
 REFRESH reads both channels' refresh debt and lost-refresh bits (DMC specification, section 4.7). The fields
 are core_clk registers read directly by the configuration port. Writing 1 to LOST_A or LOST_B clears that bit,
@@ -315,11 +316,12 @@ The slots that a request carries over into leave its bank alone.
 6.1 Starting a channel
 ----------------------
 
-While RUN_X is clear, channel X issues no new command. Each time RUN_X is set, the channel first loads its
-timers, precharges all banks (READY_X is then set) and then walks the frame that SEL_X names from its first
-entry. A change of SEL_X takes effect at the next frame boundary, when ACTIVE_X follows it; a change in the last
-four cycles of a frame takes effect one frame later. Software writes the frame that is not active and then
-changes SEL_X.
+While RUN_X is clear, channel X issues no new command, and ACTIVE_X follows SEL_X. Each time RUN_X is set, the
+channel first loads its timers, precharges all banks (READY_X is then set) and then walks the frame that SEL_X
+names from its first entry. The first slot starts two cycles after the PREA, so its first command can be on the
+command lane two cycles after the PREA. A CTRL write that leaves RUN_X at 1 restarts nothing. A change of SEL_X
+takes effect at the next frame boundary, when ACTIVE_X follows it; a change in the last four cycles of a frame
+takes effect one frame later. Software writes the frame that is not active and then changes SEL_X.
 
 6.2 Stopping a channel
 ----------------------
