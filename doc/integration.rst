@@ -298,19 +298,21 @@ The three forwarded clocks of a channel share one enable, so the PHY sees them s
 changes, with T the ``core_clk`` edge at which CTRL.RUN_X clears and S the edge at which it is set (DMC
 interface document, section 6.2).
 
-==============================  ================================================================================
-Event                           At the TX pins
-==============================  ================================================================================
-RUN_X clears, nothing issued    Last forwarded edge at T+1, carrying deselect and ``en`` low
-RUN_X clears with traffic       Every command and write beat already issued leaves on its own edge, then each
-                                lane carries at least one idle word; last edge at T+WL+3 at the latest
-After the last edge             All three clocks held low, with deselect and ``en`` low on the lanes
-RUN_X set during the drain      The clocks run on without a gap
-RUN_X set after the stop        The three clocks restart together at S+2, with deselect and ``en`` low until
-                                the channel's first PREA
-Core reset                      The clocks stop at once, and words still in flight are lost
-Read-lane reset                 No effect on the forwarded clocks
-==============================  ================================================================================
+====================================  ============================================================================
+Event                                 At the TX pins
+====================================  ============================================================================
+RUN_X clears, nothing issued          Last forwarded edge at T+1, carrying deselect and ``en`` low
+RUN_X clears with traffic             Every command and write beat already issued leaves on its own edge, then
+                                      each lane carries at least one idle word; last edge at T+WL+3 at the latest
+After the last edge                   All three clocks held low, with deselect and ``en`` low on the lanes
+RUN_X set before the last edge        The clocks run on without a gap
+RUN_X set on or after the last edge   The three clocks restart together at S+2, with deselect and ``en`` low until
+                                      the channel's first PREA
+Core reset                            The clocks stop after at most one more edge, at the first ``core_clk`` edge
+                                      of the reset, which carries deselect and ``en`` low, and words still in
+                                      flight are lost
+Read-lane reset                       No effect on the forwarded clocks
+====================================  ============================================================================
 
 In releases 1.0 and 1.1 the last edge is always at T+1, and a word still in flight reaches the pins after it.
 
@@ -345,10 +347,14 @@ Reset         Minimum assertion                                                 
 core_rst_n    64 cycles of ``core_clk``, and 64 cycles of each ``rx_clk`` that      Every descriptor and burst in the
               runs                                                                  block is dropped; command lanes
                                                                                     drive deselect and the lane clocks
-                                                                                    stop at once, also during a drain;
-                                                                                    configuration registers return to
-                                                                                    reset values and unanswered
-                                                                                    AXI4-Lite accesses get no response
+                                                                                    stop after at most one more edge,
+                                                                                    at the first ``core_clk`` edge of
+                                                                                    the reset, which carries deselect
+                                                                                    and ``en`` low, also during a
+                                                                                    drain; configuration registers
+                                                                                    return to reset values and
+                                                                                    unanswered AXI4-Lite accesses get
+                                                                                    no response
 rx_rst_X_n    64 cycles of ``rx_clk_X`` and 64 cycles of ``core_clk``               Channel X stops read commands;
                                                                                     reads in flight complete with
                                                                                     ``rr_err``; read data is dropped;

@@ -224,8 +224,9 @@ low after it; a host takes no transfer while ``core_rst_n`` is low. A configurat
 taken but not answered when ``core_rst_n`` asserts gets no response. The configuration port takes new accesses
 within 8 core cycles of the release, and its read-write registers read their reset values (section 5).
 
-A core reset also stops the forwarded clocks at once and the command lanes carry deselect, even while a channel
-drains after its run enable cleared (section 6.2). Commands and write beats still in flight are then lost.
+A core reset also stops the forwarded clocks after at most one more edge, at the first ``core_clk`` edge of the
+reset, which carries deselect and ``en`` low. This holds even while a channel drains after its run enable
+cleared (section 6.2), and commands and write beats still in flight are lost.
 
 A read-lane reset of channel X completes every read of channel X that has issued to the DRAM and not yet
 returned, with ``rr_err`` set and zero data; reads that have not issued wait until the reset has ended. Writes
@@ -337,9 +338,10 @@ T+WL+3 at the latest, where WL is that of the last write issued, so 18 cycles af
 follows until RUN_X is set again. With nothing in flight the last edge is at T+1. The DMC specification,
 section 6.1, derives these edges.
 
-If RUN_X is set again during the drain, the clocks keep running and the channel starts as section 6.1 states.
-Its timers are loaded with their register values, which already cover the write-to-PRE time of a write issued
-before the clear. A core reset ends a drain at once (section 4.4).
+Let S be the ``core_clk`` edge at which RUN_X is set again. A set before the last forwarded edge keeps the clocks
+running, and a set on or after that edge restarts them at S+2. Either way the channel starts as section 6.1
+states. Its timers are loaded with their register values, which already cover the write-to-PRE time of a write
+issued before the clear. A core reset ends a drain (section 4.4).
 
 A testbench checks this at the pins. Its DRAM model takes commands and write beats only at rising edges of that
 lane's forwarded clock, as the PHY does, so a word without its edge is lost and shows as an error. A TX word may

@@ -361,10 +361,11 @@ WL 15, and none after it until RUN_X is set again. With nothing in flight the la
 release 1.1, and with a command or an ACT2 in the pipeline it is at T+2 or T+3. The command lane carries
 deselect on every edge after its last command, so it can carry several idle words while the write lanes drain.
 
-Setting RUN_X again during the drain keeps the clocks running, and the channel starts as after any other set of
-RUN_X, with its timers loaded with their register values and PREA issued when they allow. Those loaded timers
-already cover the write-to-PRE time of a write issued before the clear. A core reset still clears the lanes and
-stops the clocks at once (section 9).
+Setting RUN_X again before the last forwarded edge keeps the clocks running, and a set on or after that edge
+restarts them at the second edge after the set. Either way the channel starts as after any other set of RUN_X,
+with its timers loaded with their register values and PREA issued when they allow. Those loaded timers already
+cover the write-to-PRE time of a write issued before the clear. A core reset still clears the lanes and stops
+the clocks (section 9).
 
 6.2 Write latency
 -----------------
@@ -485,11 +486,12 @@ on both edges, so core logic sees its assertion at a clock edge. It never resets
 Every port's ready is its register ANDed with the synchronized core reset, so no port accepts a transfer in
 reset. All other flops take a synchronous reset.
 
-A core reset alone discards every descriptor and data burst in the block. The command lanes drive deselect and
-the forwarded clocks stop at once, as in release 1.0, even while a channel drains after a RUN_X clear (section
-6.1), so words still in flight are lost. The read lanes drop data until released. After release, the bank state
-is unknown. Each channel, once its run enable is set, loads every timer with its register value, issues PREA
-when the PRE and refresh timers have expired, and only then issues other commands.
+A core reset alone discards every descriptor and data burst in the block. The command lanes drive deselect, and
+the forwarded clocks stop after at most one more edge, at the first ``core_clk`` edge of the reset, which carries
+deselect and ``en`` low. This holds even while a channel drains after a RUN_X clear (section 6.1), so words still
+in flight are lost. The read lanes drop data until released. After release, the bank state is unknown. Each
+channel, once its run enable is set, loads every timer with its register value, issues PREA when the PRE and
+refresh timers have expired, and only then issues other commands.
 
 A read-lane reset of channel X alone stops channel X's read column commands while the core sees it; every read
 of channel X already issued and not yet returned completes on the read-return port with ``rr_err`` set; read
