@@ -299,12 +299,13 @@ descriptor; they are freed out of order, when the burst's data has been read for
 write can hold a slot until the next critical slot; when the first busy slot in the way of the waiting write is
 such a slot, the pointer steps past it, and the skipped slots are reused at the next wrap.
 
-Each reorder buffer has 64 slots, reserved in acceptance order and freed in order when returned. A read burst
-holds its slot for about 41 cycles from its pick to its return. At one read column command every two cycles,
-about 21 slots are in flight, which leaves 43 for reads in the window: two 16-burst reads in different bank
-groups fit beside those in flight, and a third waits at its port until slots return. The reorder
-unit keeps a list of issued reads in command order (class, slot, ID, last), so that each returning burst is
-written into its slot; a slot holds its ID, last and error bits in flip-flops.
+Each reorder buffer has 64 slots, reserved in acceptance order and freed in order when the burst moves into the
+two-entry read-return slice, so up to 66 bursts of a channel and class can be accepted and not yet returned. A
+read burst holds its slot for about 41 cycles from its pick to its return. At one read column command every two
+cycles, about 21 slots are in flight, which leaves 43 for reads in the window: two 16-burst reads in different
+bank groups fit beside those in flight, and a third waits at its port until slots return. The reorder unit keeps a
+list of issued reads in command order (class, slot, ID, last), so that each returning burst is written into its
+slot; a slot holds its ID, last and error bits in flip-flops.
 
 The SRAM timing views are typical-only. Every figure that depends on them is an estimate, and they take a 10%
 derate in timing.
@@ -498,10 +499,11 @@ of channel X already issued and not yet returned completes on the read-return po
 data arriving during the reset is dropped, and the core side of the FIFO keeps its read pointer equal to the
 synchronized write pointer. Writes and channel Y continue, and the forwarded clocks are not affected.
 
-The ``cfg_clk`` logic takes ``rst_core``, which is synchronous to it. The AXI4-Lite readies are gated by a
-second reset synchronizer clocked by ``cfg_clk``, since a gate released on a ``core_clk`` edge would leave only
-3 ps for the 830 ps output budget. During a read-lane reset, the listed reads complete with ``rr_err`` one a
-cycle, at most 32 of them, well inside the minimum length. A read-lane clock that does not run through a core
+The ``cfg_clk`` logic takes ``rst_core``, which is synchronous to it. The AXI4-Lite readies are gated by a second
+reset synchronizer clocked by ``cfg_clk``, since a gate released on a ``core_clk`` edge would leave only 3 ps for
+the 830 ps output budget. During a read-lane reset, the listed reads are marked with ``rr_err`` one a cycle, at
+most 32 of them, well inside the minimum length. They return in acceptance order within their class, so one behind
+an older read that has not issued returns after the reset. A read-lane clock that does not run through a core
 reset must start while its read-lane reset is asserted, or the FIFO write pointer leaves reset late.
 
 The minimum lengths below cover every pipeline and handshake the reset must clear. A read command that issues
