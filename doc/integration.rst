@@ -291,7 +291,10 @@ and 212.5 ps to 228.4 ps at FF. The lane document (DMC PHY lanes: layout figures
 arrival, skew and window.
 
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
-``cfg_clk`` edges. Its ports are budgeted at 830 ps against ``cfg_clk``.
+``cfg_clk`` edges. The AXI4-Lite signals are budgeted at 830 ps against ``cfg_clk``. ``axi_phase`` is sampled at
+every ``core_clk`` edge and is budgeted as a fabric output instead, with 375 ps of output delay against the mean
+``core_clk`` arrival at the block's registers. The block's change of ``axi_phase`` therefore reaches the pin
+within 458 ps (833 - 375) of that edge. The sign-off reports the block's own delay to the pin.
 
 The three forwarded clocks of a channel share one enable, so the PHY sees them start and stop on the same
 ``core_clk`` cycle. The following table gives what the PHY sees at the TX pins of channel X when its run enable
@@ -326,7 +329,9 @@ Ports                       Budget
 ==========================  =================================================================================
 Fabric ports, north         375 ps of input and output delay against the mean clock arrival at the block's
                             registers, for an adjacent router; hold input delay 0
-AXI4-Lite, west             830 ps against ``cfg_clk``
+AXI4-Lite, west             830 ps against ``cfg_clk``, except ``axi_phase``
+``axi_phase``, west         375 ps of output delay against the mean ``core_clk`` arrival at the block's
+                            registers, as for the fabric ports
 TX lanes, south             each bit edge-aligned with its forwarded clock within 30 ps at the pins; lanes
                             within 100 ps of each other, which the PHY deskews
 RX lanes, south             data 140 ps to 420 ps after its ``rx_clk`` at the pins
