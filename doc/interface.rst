@@ -228,10 +228,10 @@ A core reset also stops the forwarded clocks after at most one more edge, at the
 reset, which carries deselect and ``en`` low. This holds even while a channel drains after its run enable
 cleared (section 6.2), and commands and write beats still in flight are lost.
 
-A read-lane reset of channel X completes every read of channel X that has issued to the DRAM and not yet
-returned, with ``rr_err`` set and zero data; reads that have not issued wait until the reset has ended. Writes
-continue, and the forwarded clocks are not affected. Minimum reset lengths are in the DMC specification,
-section 9.
+A read-lane reset of channel X completes every read of channel X that has issued to the DRAM and not yet returned,
+with ``rr_err`` set and zero data; reads that have not issued wait until the reset has ended. Writes of channel X
+keep being taken into its scheduling window and issued, however many reads wait, and the forwarded clocks are not
+affected. Minimum reset lengths are in the DMC specification, section 9.
 
 5. Registers
 ============

@@ -140,10 +140,18 @@ back to back and one every two cycles when sustained. Its room output is registe
 being pushed, so it is conservative by two entries.
 
 A queue entry (``queue_entry_t``) holds bank, row, column, bursts minus one, buffer slot, sequence number and
-ID. The ingress gives each descriptor an 11-bit sequence number counted per channel and class. The window
-inserts at most one descriptor a cycle: a critical one when any is waiting and an entry is free, else a
-streaming one while fewer than ``WINDOW_ENTRIES - 4`` streaming entries are valid. Between the read and the
-write queue of one class it takes the head with the older sequence number (modulo 2048).
+ID. The ingress gives each descriptor an 11-bit sequence number counted per channel and class.
+
+The window inserts at most one descriptor a cycle, a critical one when one can be inserted and otherwise a
+streaming one. Each class holds at most ``WINDOW_ENTRIES - 4`` entries, which leaves four for the other class,
+and reads hold at most ``WINDOW_ENTRIES - 2``, which leaves two for writes. While the core sees a read-lane reset
+of the channel, no read is inserted and the class limits count only the writes of their class, so reads that
+wait for the reset do not hold the entries that writes need.
+
+Between the read and the write queue of one class, the window takes the head with the older sequence number
+(modulo 2048). When that head is a read that cannot be inserted, the write head is inserted ahead of it if no
+read of the same class waiting in the read queue is for the write's bank. This keeps the ordering rule of the
+DMC interface document, section 4.1.
 
 4.2 Window
 ----------
