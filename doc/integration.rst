@@ -291,26 +291,31 @@ and 212.5 ps to 228.4 ps at FF. The lane document (DMC PHY lanes: layout figures
 arrival, skew and window.
 
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
-``cfg_clk`` edges. Its ports are budgeted at 830 ps against ``cfg_clk``.
+``cfg_clk`` edges. The AXI4-Lite signals are budgeted at 830 ps against ``cfg_clk``. ``axi_phase`` is sampled at
+every ``core_clk`` edge and is budgeted as a fabric output instead, with 375 ps of output delay against the mean
+``core_clk`` arrival at the block's registers. The block's change of ``axi_phase`` therefore reaches the pin
+within 458 ps (833 - 375) of that edge. The sign-off reports the block's own delay to the pin.
 
 The three forwarded clocks of a channel share one enable, so the PHY sees them start and stop on the same
 ``core_clk`` cycle. The following table gives what the PHY sees at the TX pins of channel X when its run enable
 changes, with T the ``core_clk`` edge at which CTRL.RUN_X clears and S the edge at which it is set (DMC
 interface document, section 6.2).
 
-==============================  ================================================================================
-Event                           At the TX pins
-==============================  ================================================================================
-RUN_X clears, nothing issued    Last forwarded edge at T+1, carrying deselect and ``en`` low
-RUN_X clears with traffic       Every command and write beat already issued leaves on its own edge, then each
-                                lane carries at least one idle word; last edge at T+WL+3 at the latest
-After the last edge             All three clocks held low, with deselect and ``en`` low on the lanes
-RUN_X set during the drain      The clocks run on without a gap
-RUN_X set after the stop        The three clocks restart together at S+2, with deselect and ``en`` low until
-                                the channel's first PREA
-Core reset                      The clocks stop at once, and words still in flight are lost
-Read-lane reset                 No effect on the forwarded clocks
-==============================  ================================================================================
+====================================  ============================================================================
+Event                                 At the TX pins
+====================================  ============================================================================
+RUN_X clears, nothing issued          Last forwarded edge at T+1, carrying deselect and ``en`` low
+RUN_X clears with traffic             Every command and write beat already issued leaves on its own edge, then
+                                      each lane carries at least one idle word; last edge at T+WL+3 at the latest
+After the last edge                   All three clocks held low, with deselect and ``en`` low on the lanes
+RUN_X set before the last edge        The clocks run on without a gap
+RUN_X set on or after the last edge   The three clocks restart together at S+2, with deselect and ``en`` low until
+                                      the channel's first PREA
+Core reset                            The clocks stop after at most one more edge, at the first ``core_clk`` edge
+                                      of the reset, which carries deselect and ``en`` low, and words still in
+                                      flight are lost
+Read-lane reset                       No effect on the forwarded clocks
+====================================  ============================================================================
 
 In releases 1.0 and 1.1 the last edge is always at T+1, and a word still in flight reaches the pins after it.
 
@@ -324,7 +329,9 @@ Ports                       Budget
 ==========================  =================================================================================
 Fabric ports, north         375 ps of input and output delay against the mean clock arrival at the block's
                             registers, for an adjacent router; hold input delay 0
-AXI4-Lite, west             830 ps against ``cfg_clk``
+AXI4-Lite, west             830 ps against ``cfg_clk``, except ``axi_phase``
+``axi_phase``, west         375 ps of output delay against the mean ``core_clk`` arrival at the block's
+                            registers, as for the fabric ports
 TX lanes, south             each bit edge-aligned with its forwarded clock within 30 ps at the pins; lanes
                             within 100 ps of each other, which the PHY deskews
 RX lanes, south             data 140 ps to 420 ps after its ``rx_clk`` at the pins
@@ -345,10 +352,14 @@ Reset         Minimum assertion                                                 
 core_rst_n    64 cycles of ``core_clk``, and 64 cycles of each ``rx_clk`` that      Every descriptor and burst in the
               runs                                                                  block is dropped; command lanes
                                                                                     drive deselect and the lane clocks
-                                                                                    stop at once, also during a drain;
-                                                                                    configuration registers return to
-                                                                                    reset values and unanswered
-                                                                                    AXI4-Lite accesses get no response
+                                                                                    stop after at most one more edge,
+                                                                                    at the first ``core_clk`` edge of
+                                                                                    the reset, which carries deselect
+                                                                                    and ``en`` low, also during a
+                                                                                    drain; configuration registers
+                                                                                    return to reset values and
+                                                                                    unanswered AXI4-Lite accesses get
+                                                                                    no response
 rx_rst_X_n    64 cycles of ``rx_clk_X`` and 64 cycles of ``core_clk``               Channel X stops read commands;
                                                                                     reads in flight complete with
                                                                                     ``rr_err``; read data is dropped;
@@ -434,8 +445,8 @@ below keep every entry making progress (DMC specification, section 4.6).
   1 once the device is in a known refresh state (after a core reset and after clearing a run enable both bits
   are set), and should keep the debt well below 8. Release 1.0 lost such a refresh without a report.
 * No command issues during the TIMING_RFC cycles after a REFA, so those slots carry no traffic.
-* A streaming slot must be at least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is
-  the number of critical entries that can carry over onto one bank.
+* A streaming slot must be at least ``N * (1 + RCD + max(WR, RTP, RAS - RCD) + RP) + RCD + 2`` cycles long, where
+  N is the number of critical entries that can carry over onto one bank.
 
 8. Known weaknesses
 ===================

@@ -35,6 +35,7 @@ scan_out        out   16     Chain outputs, held at 0 while ``scan_mode`` is 0
 
 The fabric ports are synchronous to ``core_clk`` and use valid/ready handshakes. A transfer takes place in a
 cycle in which both valid and ready are high. Every ready and valid that the block drives comes from a register.
+Once high, each valid that the block drives, and its fields, hold until the transfer or a core reset.
 
 ================  ====  =====  ==============================================================
 Port              Dir   Bits   Function
@@ -182,7 +183,7 @@ Each byte whose data has more than four bits set is sent inverted, with its ``dm
 A read burst arrives in two consecutive ``rx_clk_X`` cycles with ``rd_valid`` high, in the same bit order.
 A byte whose ``dbi`` bit is set arrives inverted. Bursts arrive in the order of the read commands on the
 channel. The PHY returns each burst at most 48 core cycles after its read command leaves the command lane, and
-never faster than the read commands left, since the read FIFO has no flow control.
+never with less delay than a burst still on its way, since the read FIFO has no flow control.
 
 4. Ordering and shared resources
 ================================
@@ -201,8 +202,8 @@ of one address, both outstanding, can take effect in either order.
 
 The write-data port serves both channels in acceptance order (section 3.1). Each channel has buffer space for 128
 bursts, shared by both classes. A write descriptor that finds too little space waits at its slice and blocks
-the write descriptors accepted after it on both ports. A write also waits at its slice while 32 earlier writes
-still wait for their data.
+the write descriptors accepted after it on both ports. A write can also wait at its slice once 31 earlier writes
+wait for their data, and always waits while 33 do.
 
 4.3 IDs across channels
 -----------------------
@@ -223,13 +224,14 @@ low after it; a host takes no transfer while ``core_rst_n`` is low. A configurat
 taken but not answered when ``core_rst_n`` asserts gets no response. The configuration port takes new accesses
 within 8 core cycles of the release, and its read-write registers read their reset values (section 5).
 
-A core reset also stops the forwarded clocks at once and the command lanes carry deselect, even while a channel
-drains after its run enable cleared (section 6.2). Commands and write beats still in flight are then lost.
+A core reset also stops the forwarded clocks after at most one more edge, at the first ``core_clk`` edge of the
+reset, which carries deselect and ``en`` low. This holds even while a channel drains after its run enable
+cleared (section 6.2), and commands and write beats still in flight are lost.
 
-A read-lane reset of channel X completes every read of channel X that has issued to the DRAM and not yet
-returned, with ``rr_err`` set and zero data; reads that have not issued wait until the reset has ended. Writes
-continue, and the forwarded clocks are not affected. Minimum reset lengths are in the DMC specification,
-section 9.
+A read-lane reset of channel X completes every read of channel X that has issued to the DRAM and not yet returned,
+with ``rr_err`` set and zero data; reads that have not issued wait until the reset has ended. Writes of channel X
+keep being taken into its scheduling window and issued, however many reads wait, and the forwarded clocks are not
+affected. Minimum reset lengths are in the DMC specification, section 9.
 
 5. Registers
 ============
@@ -246,6 +248,7 @@ Address     Name             Access  Reset        Fields
 0x004       CTRL             RW      0            0 RUN_A, 1 RUN_B: run enables of the channels
 0x008       FRAME            RW      0            0 SEL_A, 1 SEL_B: frame to run; 8 ACTIVE_A, 9 ACTIVE_B (RO)
 0x00c       STATUS           RO      0            0 READY_A, 1 READY_B: initial precharge done;
+                                                  READY_X clears when RUN_X clears;
                                                   4 RXRST_A, 5 RXRST_B: read-lane reset seen in the core
 0x010       TMPL_ADDR        RW      0            7 channel (0 A, 1 B); 6:0 entry (frame 0 is 0 to 63, frame 1 is 64 to 127)
 0x014       TMPL_LO          RW      0            Template entry bits 31:0
@@ -277,9 +280,9 @@ when the value changes is then never sent, its buffer slot is never freed, and e
 core reset. On those releases TIMING_WL must not be written until 16 core cycles after both run enables have
 cleared.
 
-Writing TMPL_HI stores ``{TMPL_HI, TMPL_LO}`` into the entry that TMPL_ADDR names, whatever its strobes. A core
-reset does not clear the template memory, and software writes both frames after power-up. The template is written
-only; reads of TMPL_LO and TMPL_HI return the values last written to them.
+Writing TMPL_HI stores ``{TMPL_HI, TMPL_LO}``, with TMPL_HI as this write leaves it, into the entry that TMPL_ADDR
+names, whatever its strobes. A core reset does not clear the template memory, and software writes both frames
+after power-up. The template is written only; reads of TMPL_LO and TMPL_HI return the values last written to them.
 
 REFRESH reads both channels' refresh debt and lost-refresh bits (DMC specification, section 4.7). The fields
 are core_clk registers read directly by the configuration port. Writing 1 to LOST_A or LOST_B clears that bit,
@@ -304,18 +307,22 @@ Bits     Field     Meaning
 
 In a streaming slot, streaming requests to the slot's banks issue, keeping rows open. In a critical slot,
 critical requests to the slot's banks issue with auto-precharge. In a refresh slot, the channel precharges all
-banks and issues one all-bank refresh when the timers allow it. An idle slot issues nothing. A critical request
-accepted during the last 8 cycles of a critical slot, and one whose activate issued in its slot, carries over
-into the following slots until its commands have issued; those slots leave its bank alone.
+banks and issues one all-bank refresh when the timers allow it. An idle slot issues nothing.
+
+Every critical request that is in its channel's scheduling window (DMC specification, section 4.2) when a
+critical slot ends carries over into the following slots until its commands have issued. So does a critical
+request accepted during the last 8 cycles of a critical slot that waits neither at its slice nor in its queue.
+The slots that a request carries over into leave its bank alone.
 
 6.1 Starting a channel
 ----------------------
 
-While RUN_X is clear, channel X issues no new command. Each time RUN_X is set, the channel first loads its
-timers, precharges all banks (READY_X is then set) and then walks the frame that SEL_X names from its first
-entry. A change of SEL_X takes effect at the next frame boundary, when ACTIVE_X follows it; a change in the last
-four cycles of a frame takes effect one frame later. Software writes the frame that is not active and then
-changes SEL_X.
+While RUN_X is clear, channel X issues no new command, and ACTIVE_X follows SEL_X. Each time RUN_X is set, the
+channel first loads its timers, precharges all banks (READY_X is then set) and then walks the frame that SEL_X
+names from its first entry. The first slot starts two cycles after the PREA, so its first command can be on the
+command lane two cycles after the PREA. A CTRL write that leaves RUN_X at 1 restarts nothing. A change of SEL_X
+takes effect at the next frame boundary, when ACTIVE_X follows it; a change in the last four cycles of a frame
+takes effect one frame later. Software writes the frame that is not active and then changes SEL_X.
 
 6.2 Stopping a channel
 ----------------------
@@ -331,9 +338,10 @@ T+WL+3 at the latest, where WL is that of the last write issued, so 18 cycles af
 follows until RUN_X is set again. With nothing in flight the last edge is at T+1. The DMC specification,
 section 6.1, derives these edges.
 
-If RUN_X is set again during the drain, the clocks keep running and the channel starts as section 6.1 states.
-Its timers are loaded with their register values, which already cover the write-to-PRE time of a write issued
-before the clear. A core reset ends a drain at once (section 4.4).
+Let S be the ``core_clk`` edge at which RUN_X is set again. A set before the last forwarded edge keeps the clocks
+running, and a set on or after that edge restarts them at S+2. Either way the channel starts as section 6.1
+states. Its timers are loaded with their register values, which already cover the write-to-PRE time of a write
+issued before the clear. A core reset ends a drain (section 4.4).
 
 A testbench checks this at the pins. Its DRAM model takes commands and write beats only at rising edges of that
 lane's forwarded clock, as the PHY does, so a word without its edge is lost and shows as an error. A TX word may

@@ -124,8 +124,8 @@ Cycle  Event
 5      ACT1 at the command-lane pins
 =====  ==========================================================================
 
-The latency is therefore 5 cycles against a limit of 8. Insertion happens two cycles after acceptance, so the
-carry-over rule of section 4.5 looks at the cycle of acceptance.
+The latency is therefore 5 cycles against a limit of 8. A request that waits neither at its slice nor in its
+queue is inserted two cycles after acceptance, and the carry-over rule of section 4.5 relies on that.
 
 4. Scheduling
 =============
@@ -140,10 +140,18 @@ back to back and one every two cycles when sustained. Its room output is registe
 being pushed, so it is conservative by two entries.
 
 A queue entry (``queue_entry_t``) holds bank, row, column, bursts minus one, buffer slot, sequence number and
-ID. The ingress gives each descriptor an 11-bit sequence number counted per channel and class. The window
-inserts at most one descriptor a cycle: a critical one when any is waiting and an entry is free, else a
-streaming one while fewer than ``WINDOW_ENTRIES - 4`` streaming entries are valid. Between the read and the
-write queue of one class it takes the head with the older sequence number (modulo 2048).
+ID. The ingress gives each descriptor an 11-bit sequence number counted per channel and class.
+
+The window inserts at most one descriptor a cycle, a critical one when one can be inserted and otherwise a
+streaming one. Each class holds at most ``WINDOW_ENTRIES - 4`` entries, which leaves four for the other class,
+and reads hold at most ``WINDOW_ENTRIES - 2``, which leaves two for writes. While the core sees a read-lane reset
+of the channel, no read is inserted and the class limits count only the writes of their class, so reads that
+wait for the reset do not hold the entries that writes need.
+
+Between the read and the write queue of one class, the window takes the head with the older sequence number
+(modulo 2048). When that head is a read that cannot be inserted, the write head is inserted ahead of it if no
+read of the same class waiting in the read queue is for the write's bank. This keeps the ordering rule of the
+DMC interface document, section 4.1.
 
 4.2 Window
 ----------
@@ -219,12 +227,13 @@ all-bank refresh before it to end.
 --------------
 
 A critical entry gets the carry-over bit when it is inserted while its critical slot has 10 cycles or fewer
-left, or in the 2 cycles after a critical slot ends, which covers every acceptance in the last 8 cycles of the
-slot. At the end of a critical slot, every critical entry still in the window also gets the bit, whether or not
-its bank was open or in the slot's bank mask. The bit is set in the first cycle of the next slot and takes effect
-from its second cycle. A carried entry is eligible in streaming, critical and idle slots, and waits through
-refresh slots. The slots after it leave its bank alone: other entries of that bank are not eligible until it
-retires.
+left, or in the 2 cycles after a critical slot ends. This covers a request accepted in the last 8 cycles of the
+slot that waits neither at its slice nor in its queue. A bit given at insertion takes effect at once, also in
+the critical slot itself and on any bank. At the end of a critical slot, every critical entry still in the
+window also gets the bit, whether or not its bank was open or in the slot's bank mask. That bit is set in the
+first cycle of the next slot and takes effect from its second cycle. A carried entry is eligible in streaming,
+critical and idle slots, and waits through refresh slots. The slots after it leave its bank alone: other entries
+of that bank are not eligible until it retires. Carry-over bits are kept through a RUN_X clear.
 
 4.6 Template rules
 ------------------
@@ -237,10 +246,10 @@ section 4.7 counts tREFI intervals.
 
 In release 1.0 a refresh slot that ends before its first REFA issues no REFA and nothing reports the lost
 refresh, so frames must space refresh slots further apart. Release 1.1 owes that refresh instead (section 4.7).
-A streaming slot must be at least ``N * (1 + RCD + max(WR, RAS - RCD) + RP) + RCD + 2`` cycles long, where N is the
-number of critical entries that can carry over onto one bank, or a streaming entry on a bank that carried entries
-use can starve.
-The protocol model shows this bound at small timing values.
+A streaming slot must be at least ``N * (1 + RCD + max(WR, RTP, RAS - RCD) + RP) + RCD + 2`` cycles long, where N
+is the number of critical entries that can carry over onto one bank, or a streaming entry on a bank that carried
+entries use can starve. The protocol model shows this bound at small timing values, at which WR is the largest
+of the three terms.
 
 4.7 Refresh postponement
 ------------------------
@@ -298,12 +307,13 @@ descriptor; they are freed out of order, when the burst's data has been read for
 write can hold a slot until the next critical slot; when the first busy slot in the way of the waiting write is
 such a slot, the pointer steps past it, and the skipped slots are reused at the next wrap.
 
-Each reorder buffer has 64 slots, reserved in acceptance order and freed in order when returned. A read burst
-holds its slot for about 41 cycles from its pick to its return. At one read column command every two cycles,
-about 21 slots are in flight, which leaves 43 for reads in the window: two 16-burst reads in different bank
-groups fit beside those in flight, and a third waits at its port until slots return. The reorder
-unit keeps a list of issued reads in command order (class, slot, ID, last), so that each returning burst is
-written into its slot; a slot holds its ID, last and error bits in flip-flops.
+Each reorder buffer has 64 slots, reserved in acceptance order and freed in order when the burst moves into the
+two-entry read-return slice, so up to 66 bursts of a channel and class can be accepted and not yet returned. A
+read burst holds its slot for about 41 cycles from its pick to its return. At one read column command every two
+cycles, about 21 slots are in flight, which leaves 43 for reads in the window: two 16-burst reads in different
+bank groups fit beside those in flight, and a third waits at its port until slots return. The reorder unit keeps a
+list of issued reads in command order (class, slot, ID, last), so that each returning burst is written into its
+slot; a slot holds its ID, last and error bits in flip-flops.
 
 The SRAM timing views are typical-only. Every figure that depends on them is an estimate, and they take a 10%
 derate in timing.
@@ -360,10 +370,11 @@ WL 15, and none after it until RUN_X is set again. With nothing in flight the la
 release 1.1, and with a command or an ACT2 in the pipeline it is at T+2 or T+3. The command lane carries
 deselect on every edge after its last command, so it can carry several idle words while the write lanes drain.
 
-Setting RUN_X again during the drain keeps the clocks running, and the channel starts as after any other set of
-RUN_X, with its timers loaded with their register values and PREA issued when they allow. Those loaded timers
-already cover the write-to-PRE time of a write issued before the clear. A core reset still clears the lanes and
-stops the clocks at once (section 9).
+Setting RUN_X again before the last forwarded edge keeps the clocks running, and a set on or after that edge
+restarts them at the second edge after the set. Either way the channel starts as after any other set of RUN_X,
+with its timers loaded with their register values and PREA issued when they allow. Those loaded timers already
+cover the write-to-PRE time of a write issued before the clear. A core reset still clears the lanes and stops
+the clocks (section 9).
 
 6.2 Write latency
 -----------------
@@ -484,21 +495,23 @@ on both edges, so core logic sees its assertion at a clock edge. It never resets
 Every port's ready is its register ANDed with the synchronized core reset, so no port accepts a transfer in
 reset. All other flops take a synchronous reset.
 
-A core reset alone discards every descriptor and data burst in the block. The command lanes drive deselect and
-the forwarded clocks stop at once, as in release 1.0, even while a channel drains after a RUN_X clear (section
-6.1), so words still in flight are lost. The read lanes drop data until released. After release, the bank state
-is unknown. Each channel, once its run enable is set, loads every timer with its register value, issues PREA
-when the PRE and refresh timers have expired, and only then issues other commands.
+A core reset alone discards every descriptor and data burst in the block. The command lanes drive deselect, and
+the forwarded clocks stop after at most one more edge, at the first ``core_clk`` edge of the reset, which carries
+deselect and ``en`` low. This holds even while a channel drains after a RUN_X clear (section 6.1), so words still
+in flight are lost. The read lanes drop data until released. After release, the bank state is unknown. Each
+channel, once its run enable is set, loads every timer with its register value, issues PREA when the PRE and
+refresh timers have expired, and only then issues other commands.
 
 A read-lane reset of channel X alone stops channel X's read column commands while the core sees it; every read
 of channel X already issued and not yet returned completes on the read-return port with ``rr_err`` set; read
 data arriving during the reset is dropped, and the core side of the FIFO keeps its read pointer equal to the
 synchronized write pointer. Writes and channel Y continue, and the forwarded clocks are not affected.
 
-The ``cfg_clk`` logic takes ``rst_core``, which is synchronous to it. The AXI4-Lite readies are gated by a
-second reset synchronizer clocked by ``cfg_clk``, since a gate released on a ``core_clk`` edge would leave only
-3 ps for the 830 ps output budget. During a read-lane reset, the listed reads complete with ``rr_err`` one a
-cycle, at most 32 of them, well inside the minimum length. A read-lane clock that does not run through a core
+The ``cfg_clk`` logic takes ``rst_core``, which is synchronous to it. The AXI4-Lite readies are gated by a second
+reset synchronizer clocked by ``cfg_clk``, since a gate released on a ``core_clk`` edge would leave only 3 ps for
+the 830 ps output budget. During a read-lane reset, the listed reads are marked with ``rr_err`` one a cycle, at
+most 32 of them, well inside the minimum length. They return in acceptance order within their class, so one behind
+an older read that has not issued returns after the reset. A read-lane clock that does not run through a core
 reset must start while its read-lane reset is asserted, or the FIFO write pointer leaves reset late.
 
 The minimum lengths below cover every pipeline and handshake the reset must clear. A read command that issues
