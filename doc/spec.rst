@@ -143,10 +143,12 @@ A queue entry (``queue_entry_t``) holds bank, row, column, bursts minus one, buf
 ID. The ingress gives each descriptor an 11-bit sequence number counted per channel and class.
 
 The window inserts at most one descriptor a cycle, a critical one when one can be inserted and otherwise a
-streaming one. Each class holds at most ``WINDOW_ENTRIES - 4`` entries, which leaves four for the other class,
-and reads hold at most ``WINDOW_ENTRIES - 2``, which leaves two for writes. While the core sees a read-lane reset
-of the channel, no read is inserted and the class limits count only the writes of their class, so reads that
-wait for the reset do not hold the entries that writes need.
+streaming one. Each class holds at most ``WINDOW_ENTRIES - 4`` entries, which leaves four for the other class.
+The reads of one class hold at most ``WINDOW_ENTRIES - 5``, which leaves one for a write of the class, and reads
+of both classes at most ``WINDOW_ENTRIES - 2``, which leaves two for writes. While the core sees a read-lane
+reset of the channel, no read is inserted, so reads that wait for the reset never hold more than these limits.
+A limit is checked against the entries counted in the cycle before, with that cycle's insertion but not its
+retirements.
 
 Between the read and the write queue of one class, the window takes the head with the older sequence number
 (modulo 2048). When that head is a read that cannot be inserted, the write head is inserted ahead of it if no

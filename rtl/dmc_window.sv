@@ -24,6 +24,15 @@ module dmc_window
     input  queue_entry_t                                  cr_wr_head,
     output logic                                          cr_wr_pop,
 
+    // Read pushes into the queues
+    input  logic                                          st_rd_push,
+    input  logic [3:0]                                    st_rd_push_bank,
+    input  logic                                          cr_rd_push,
+    input  logic [3:0]                                    cr_rd_push_bank,
+
+    // Read-lane reset of this channel, as the core sees it
+    input  logic                                          rx_reset_core,
+
     // Write buffer
     input  logic                                          wr_done_valid,
     input  logic [WSLOT_BITS-1:0]                         wr_done_slot,
@@ -64,10 +73,13 @@ module dmc_window
     output logic [BANKS-1:0]                              hit_cr
 );
 
-    localparam int N          = WINDOW_ENTRIES;
-    localparam int COUNT_BITS = $clog2(N + 1);
-    localparam int ST_LIMIT   = N - 4;
-    localparam int HIT_BITS   = 3;
+    localparam int N           = WINDOW_ENTRIES;
+    localparam int COUNT_BITS  = $clog2(N + 1);
+    localparam int CLASS_LIMIT = N - 4;
+    localparam int CLASS_READS = N - 5;
+    localparam int READ_LIMIT  = N - 2;
+    localparam int QUEUED_BITS = 9;
+    localparam int HIT_BITS    = 3;
 
     function automatic logic seq_older(input logic [SEQ_BITS-1:0] a, input logic [SEQ_BITS-1:0] b);
         logic [SEQ_BITS-1:0] diff;
@@ -95,38 +107,91 @@ module dmc_window
     logic [N-1:0]                 act_q;
     logic [BANKS-1:0]             close_q;
     logic                         st_room;
+    logic                         st_rd_room;
+    logic                         cr_room;
+    logic                         cr_rd_room;
+    logic                         rd_room;
 
     logic [N-1:0][N-1:0]          same_row;
     logic [N-1:0][N-1:0]          conflict;
 
     // ------------------------------------------------------------------
+    // Reads waiting in the queues, by bank
+    // ------------------------------------------------------------------
+    logic [BANKS-1:0][QUEUED_BITS-1:0] st_rd_queued;
+    logic [BANKS-1:0][QUEUED_BITS-1:0] cr_rd_queued;
+    logic [BANKS-1:0]                  st_rd_none;
+    logic [BANKS-1:0]                  cr_rd_none;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            st_rd_queued <= '0;
+            cr_rd_queued <= '0;
+            st_rd_none   <= '1;
+            cr_rd_none   <= '1;
+        end else begin
+            for (int b = 0; b < BANKS; b++) begin
+                logic [QUEUED_BITS-1:0] st_next;
+                logic [QUEUED_BITS-1:0] cr_next;
+
+                st_next = st_rd_queued[b] + QUEUED_BITS'(st_rd_push && st_rd_push_bank == 4'(b))
+                                              - QUEUED_BITS'(st_rd_pop && st_rd_head.bank == 4'(b));
+                cr_next = cr_rd_queued[b] + QUEUED_BITS'(cr_rd_push && cr_rd_push_bank == 4'(b))
+                                              - QUEUED_BITS'(cr_rd_pop && cr_rd_head.bank == 4'(b));
+                st_rd_queued[b] <= st_next;
+                cr_rd_queued[b] <= cr_next;
+                st_rd_none[b]   <= (st_next == '0);
+                cr_rd_none[b]   <= (cr_next == '0);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Head choice
     // ------------------------------------------------------------------
-    logic         cr_any;
-    logic         st_any;
+    // Reads wait in their queue through a read-lane reset, and reads that
+    // were inserted before it leave every class room for a write. A write
+    // passes an older read head that cannot go in only when no read of its
+    // class waits in the queue for its bank.
     logic         cr_rd_first;
     logic         st_rd_first;
+    logic         rd_allowed;
+    logic         cr_rd_blocked;
+    logic         st_rd_blocked;
+    logic         cr_take_rd;
+    logic         cr_take_wr;
+    logic         st_take_rd;
+    logic         st_take_wr;
     logic         free_any;
     logic         insert_cr;
     logic         insert_st;
     logic [N-1:0] free;
     logic [N-1:0] ins_hot;
 
-    assign cr_any      = cr_rd_head_valid | cr_wr_head_valid;
-    assign st_any      = st_rd_head_valid | st_wr_head_valid;
     assign cr_rd_first = cr_rd_head_valid & (~cr_wr_head_valid | seq_older(cr_rd_head.seq, cr_wr_head.seq));
     assign st_rd_first = st_rd_head_valid & (~st_wr_head_valid | seq_older(st_rd_head.seq, st_wr_head.seq));
 
+    assign rd_allowed    = rd_room & ~rx_reset_core;
+    assign cr_rd_blocked = ~(rd_allowed & cr_room & cr_rd_room);
+    assign st_rd_blocked = ~(rd_allowed & st_room & st_rd_room);
+
+    assign cr_take_rd = cr_rd_first & ~cr_rd_blocked;
+    assign cr_take_wr = cr_wr_head_valid & cr_room
+                      & (~cr_rd_first | (cr_rd_blocked & cr_rd_none[cr_wr_head.bank]));
+    assign st_take_rd = st_rd_first & ~st_rd_blocked;
+    assign st_take_wr = st_wr_head_valid & st_room
+                      & (~st_rd_first | (st_rd_blocked & st_rd_none[st_wr_head.bank]));
+
     assign free      = ~valid_q;
     assign free_any  = |free;
-    assign insert_cr = free_any & cr_any;
-    assign insert_st = free_any & ~cr_any & st_any & st_room;
+    assign insert_cr = free_any & (cr_take_rd | cr_take_wr);
+    assign insert_st = free_any & ~(cr_take_rd | cr_take_wr) & (st_take_rd | st_take_wr);
     assign ins_hot   = free & (~free + 1'b1) & {N{insert_cr | insert_st}};
 
-    assign cr_rd_pop = insert_cr & cr_rd_first;
-    assign cr_wr_pop = insert_cr & ~cr_rd_first;
-    assign st_rd_pop = insert_st & st_rd_first;
-    assign st_wr_pop = insert_st & ~st_rd_first;
+    assign cr_rd_pop = insert_cr & cr_take_rd;
+    assign cr_wr_pop = insert_cr & ~cr_take_rd;
+    assign st_rd_pop = insert_st & st_take_rd;
+    assign st_wr_pop = insert_st & ~st_take_rd;
 
     // ------------------------------------------------------------------
     // New entry
@@ -147,15 +212,15 @@ module dmc_window
     logic                  new_behind;
 
     always_comb begin
-        if (cr_any) begin
-            new_entry = cr_rd_first ? cr_rd_head : cr_wr_head;
+        if (cr_take_rd | cr_take_wr) begin
+            new_entry = cr_take_rd ? cr_rd_head : cr_wr_head;
         end else begin
-            new_entry = st_rd_first ? st_rd_head : st_wr_head;
+            new_entry = st_take_rd ? st_rd_head : st_wr_head;
         end
     end
 
-    assign new_crit  = cr_any;
-    assign new_write = cr_any ? ~cr_rd_first : ~st_rd_first;
+    assign new_crit  = cr_take_rd | cr_take_wr;
+    assign new_write = new_crit ? ~cr_take_rd : ~st_take_rd;
     assign new_bank  = BANKS'(1) << new_entry.bank;
 
     // An ACT registered last cycle is not yet in the open-row table
@@ -322,28 +387,49 @@ module dmc_window
     end
 
     // ------------------------------------------------------------------
-    // Bank summaries and streaming room
+    // Bank summaries and room
     // ------------------------------------------------------------------
     // A fresh insertion blocks a PRE of its bank for a cycle whether or
     // not it hits, which keeps the row compare out of this path.
     logic [BANKS-1:0]      carry_bank_next;
     logic [BANKS-1:0]      hit_st_next;
     logic [BANKS-1:0]      hit_cr_next;
-    logic [N-1:0]          st_valid;
     logic [COUNT_BITS-1:0] st_count;
+    logic [COUNT_BITS-1:0] st_rd_count;
+    logic [COUNT_BITS-1:0] cr_count;
+    logic [COUNT_BITS-1:0] cr_rd_count;
+    logic [COUNT_BITS:0]   rd_count;
+    logic [N-1:0]          st_valid;
+    logic [N-1:0]          st_rd_valid;
+    logic [N-1:0]          cr_valid;
+    logic [N-1:0]          cr_rd_valid;
+    logic                  new_read;
 
-    assign st_valid = valid_q & ~crit_q;
+    assign st_valid    = valid_q & ~crit_q;
+    assign st_rd_valid = st_valid & ~write_q;
+    assign cr_valid    = valid_q & crit_q;
+    assign cr_rd_valid = cr_valid & ~write_q;
+    assign new_read    = ~new_write;
+    assign rd_count    = st_rd_count + cr_rd_count;
 
+    // Counts include this cycle's insertion but not its retirements, so a
+    // limit is never passed
     always_comb begin
         carry_bank_next = {BANKS{insert_cr & carry_open}} & new_bank;
         hit_st_next     = {BANKS{insert_st}} & new_bank;
         hit_cr_next     = {BANKS{insert_cr}} & new_bank;
         st_count        = COUNT_BITS'(insert_st);
+        st_rd_count     = COUNT_BITS'(insert_st & new_read);
+        cr_count        = COUNT_BITS'(insert_cr);
+        cr_rd_count     = COUNT_BITS'(insert_cr & new_read);
         for (int i = 0; i < N; i++) begin
             carry_bank_next = carry_bank_next | ({BANKS{valid_q[i] & (carry_q[i] | (crit_slot_ended & crit_q[i]))}} & bank_q[i]);
             hit_st_next     = hit_st_next | ({BANKS{valid_q[i] & ~crit_q[i] & rowhit_kept[i] & ~hit_masked[i] & ~dep_blocked[i]}} & bank_q[i]);
             hit_cr_next     = hit_cr_next | ({BANKS{valid_q[i] & crit_q[i] & rowhit_kept[i]}} & bank_q[i]);
             st_count        = st_count + COUNT_BITS'(st_valid[i]);
+            st_rd_count     = st_rd_count + COUNT_BITS'(st_rd_valid[i]);
+            cr_count        = cr_count + COUNT_BITS'(cr_valid[i]);
+            cr_rd_count     = cr_rd_count + COUNT_BITS'(cr_rd_valid[i]);
         end
     end
 
@@ -353,11 +439,19 @@ module dmc_window
             hit_st     <= '0;
             hit_cr     <= '0;
             st_room    <= 1'b1;
+            st_rd_room <= 1'b1;
+            cr_room    <= 1'b1;
+            cr_rd_room <= 1'b1;
+            rd_room    <= 1'b1;
         end else begin
             carry_bank <= carry_bank_next;
             hit_st     <= hit_st_next;
             hit_cr     <= hit_cr_next;
-            st_room    <= (st_count < COUNT_BITS'(ST_LIMIT));
+            st_room    <= (st_count < COUNT_BITS'(CLASS_LIMIT));
+            st_rd_room <= (st_rd_count < COUNT_BITS'(CLASS_READS));
+            cr_room    <= (cr_count < COUNT_BITS'(CLASS_LIMIT));
+            cr_rd_room <= (cr_rd_count < COUNT_BITS'(CLASS_READS));
+            rd_room    <= (rd_count < (COUNT_BITS + 1)'(READ_LIMIT));
         end
     end
 
