@@ -232,17 +232,14 @@ ci:
 # fails, and the target fails if any did. It runs outside CI. SIGNOFF_ARGS
 # passes options to the sign-off command, such as --release. The command
 # writes runs/signoff.csv (--record) only in a run of its own, never
-# together with --release. make signoff signs off release 1.2
-# (eco/release_1_2/eco.mk), make signoff-1.1 release 1.1 (eco/eco.mk) and
-# make signoff-1.0 the release 1.0 layout alone.
+# together with --release.
 SIGNOFF_ARGS  ?=
-SIGNOFF_CHECKS = figures figures-selftest check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
-                 reset-x reset-x-selftest bench-refresh-selftest views views-sdc-check views-sdc-check-selftest equiv
+SIGNOFF_CHECKS = bench-window32 bench-lane-selftest bench-refresh-selftest figures figures-selftest lanes \
+                 check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest reset-x reset-x-selftest \
+                 views views-sdc-check views-sdc-check-selftest equiv equiv-selftest
 
-.PHONY: signoff signoff-1.0
-signoff: signoff-1.2
-
-signoff-1.0: final
+.PHONY: signoff
+signoff: final
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "=== $$check"; \
@@ -251,7 +248,3 @@ signoff-1.0: final
 	echo "=== sign-off"; \
 	signoff run signoff/dmc.toml -j 4 $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-# Release 1.1 and release 1.2
-include eco/eco.mk
-include eco/release_1_2/eco.mk

@@ -32,12 +32,6 @@ step() {
 # Function: lock, design, bench, coverage and mutants
 step function  signoff run signoff/dmc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Release 1.2: the patched copy, and its lock, design and bench. Release
-# 1.1's own bench run is left out: 1.2 runs the same twelve runs with more
-# parts.
-step eco12_src      make eco12-src
-step eco12_function signoff run signoff/dmc_1_2.toml --only lock,design,bench --out build/ci/eco12_function
-
 # Four-state reset check and its bad input
 step reset_x   make reset-x
 step reset_bad make reset-x-selftest
@@ -59,13 +53,6 @@ step selftest  make check-floorplan-selftest
 
 # Equivalence of the last netlist with the RTL
 step equiv     make equiv EQUIV_DB=$PWD/build/dmc/5_3_eco.odb
-
-# Release 1.2: the ECO on release 1.1's routed database to GDS, which
-# builds release 1.1's ECO first, and the frozen check of sign-off (pins,
-# pin order, outline and placement of release 1.1 kept, every removed cell
-# listed). Release 1.1's own frozen check is left out.
-step eco12_flow   make eco12-final
-step eco12_frozen signoff run signoff/dmc_1_2.toml --only frozen --out build/ci/eco12_frozen
 
 echo
 if [ "$failed" -gt 0 ]; then
