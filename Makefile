@@ -56,7 +56,7 @@ LAYOUT_COMMON     = $(SDC_FILE) constraints/common.sdc flow/settings.tcl flow/se
 CTS_INPUTS        = $(BUILD_DIR)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
 GRT_INPUTS        = $(BUILD_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl
 ROUTE_INPUTS      = $(BUILD_DIR)/5_1_grt.odb $(LAYOUT_COMMON) flow/route.tcl tools/routed_repair.tcl
-ECO_INPUTS        = $(BUILD_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl
+ECO_INPUTS        = $(BUILD_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/scan_hold.tcl constraints/shift.sdc
 FINAL_INPUTS      = $(BUILD_DIR)/5_3_eco.odb flow/settings.tcl flow/final.tcl flow/gds_merge.py flow/image.tcl
 
 $(BUILD_DIR)/synth.key: FORCE
@@ -152,7 +152,8 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key
 	$(call router_clean,$(REPORTS_DIR)/5_2_route_drc.rpt)
 	$(call router_clean,$(REPORTS_DIR)/5_2_repair_drc.rpt)
 
-# Lane bits centred on the routed wires, the last change to the layout
+# Lane bits centred on the routed wires, then hold cells on the paths from
+# the scan inputs, the last changes to the layout
 eco: $(BUILD_DIR)/5_3_eco.odb
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.key
 	@mkdir -p $(LOGS_DIR)
@@ -160,6 +161,10 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.key
 	    $(RUN_LAYOUT) flow/eco.tcl > $(LOGS_DIR)/5_3_eco.log 2>&1 || { tail -20 $(LOGS_DIR)/5_3_eco.log; exit 1; }
 	@grep "^lane eco:" $(LOGS_DIR)/5_3_eco.log
 	$(call router_clean,$(REPORTS_DIR)/5_3_eco_drc.rpt)
+	START_DB=$(abspath $(BUILD_DIR)/5_3_lane.odb) SDC_FILE=$(abspath constraints/shift.sdc) \
+	    $(RUN_LAYOUT) flow/scan_hold.tcl > $(LOGS_DIR)/5_4_scan_hold.log 2>&1 || { tail -20 $(LOGS_DIR)/5_4_scan_hold.log; exit 1; }
+	@grep "^scan hold:" $(LOGS_DIR)/5_4_scan_hold.log
+	$(call router_clean,$(REPORTS_DIR)/5_4_scan_hold_drc.rpt)
 
 # Stream merge: cell layouts from the platform, the SRAM macros as their
 # LEF outlines

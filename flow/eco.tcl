@@ -236,5 +236,4 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # Results
 # ----------------------------------------------------------------------
 
-write_db  $results_dir/5_3_eco.odb
-write_def $results_dir/5_3_eco.def
+write_db  $results_dir/5_3_lane.odb
