@@ -15,6 +15,10 @@ TB_MODELS  := tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv tb/models
               $(TB_BUILD)/cells.sv
 TB_FILES   := $(TB_RTL) $(TB_MODELS) $(TB_SOURCES)
 
+# The bench's main process is one coroutine of some 300,000 lines of C++,
+# which takes the compiler over an hour unless it is split
+TB_SPLIT   := --output-split-cfuncs 1000 --output-groups 4
+
 # ----------------------------------------------------------------------
 # Models made for bench runs only
 # ----------------------------------------------------------------------
@@ -43,7 +47,7 @@ TB_VL_DIR := $(TB_BUILD)/verilator
 TB_VL_BIN := $(TB_VL_DIR)/V$(TB_TOP)
 
 $(TB_VL_BIN): $(TB_FILES)
-	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	verilator --binary --timing -j $(TB_JOBS) $(TB_SPLIT) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --top-module $(TB_TOP) -Mdir $(TB_VL_DIR) $(TB_FILES) > $(TB_BUILD)/verilator_build.log 2>&1 \
 	  || (tail -40 $(TB_BUILD)/verilator_build.log; exit 1)
 
@@ -78,7 +82,7 @@ $(TB_MUTANT_RTL): rtl/dmc_bank_state.sv
 	  || { echo "refresh self-test: REFA load of the PRE timer not found in $<"; rm -f $@; exit 1; }
 
 $(TB_MUTANT_BIN): $(patsubst rtl/dmc_bank_state.sv,$(TB_MUTANT_RTL),$(TB_FILES))
-	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	verilator --binary --timing -j $(TB_JOBS) $(TB_SPLIT) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --top-module $(TB_TOP) -Mdir $(TB_MUTANT_DIR)/verilator $^ > $(TB_MUTANT_DIR)/verilator_build.log 2>&1 \
 	  || (tail -40 $(TB_MUTANT_DIR)/verilator_build.log; exit 1)
 
@@ -116,7 +120,7 @@ $(TB_LANE_RTL): rtl/dmc_cmd_tx.sv
 	  || { echo "lane self-test: command lane flops not found in $<"; rm -f $@; exit 1; }
 
 $(TB_LANE_BIN): $(patsubst rtl/dmc_cmd_tx.sv,$(TB_LANE_RTL),$(TB_FILES))
-	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	verilator --binary --timing -j $(TB_JOBS) $(TB_SPLIT) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --top-module $(TB_TOP) -Mdir $(TB_LANE_DIR)/verilator $^ > $(TB_LANE_DIR)/verilator_build.log 2>&1 \
 	  || (tail -40 $(TB_LANE_DIR)/verilator_build.log; exit 1)
 
