@@ -16,8 +16,9 @@ TB_MODELS  := tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv tb/models
 TB_FILES   := $(TB_RTL) $(TB_MODELS) $(TB_SOURCES)
 
 # The bench's main process is one coroutine of some 300,000 lines of C++,
-# which takes the compiler over an hour unless it is split
-TB_SPLIT   := --output-split-cfuncs 1000 --output-groups 4
+# which the compiler takes over an hour to optimise, so it is built
+# without optimisation
+TB_SPLIT   := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 # ----------------------------------------------------------------------
 # Models made for bench runs only
