@@ -39,13 +39,29 @@ $(TB_BUILD)/cells.sv:
 # Verilator runs
 # ----------------------------------------------------------------------
 
-TB_VL_DIR := $(TB_BUILD)/verilator
-TB_VL_BIN := $(TB_VL_DIR)/V$(TB_TOP)
+TB_VL_DIR   := $(TB_BUILD)/verilator
+TB_VL_BIN   := $(TB_VL_DIR)/V$(TB_TOP)
+TB_VL_FLAGS := --cc --exe --main --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+               --top-module $(TB_TOP)
+
+# Testbench build: folder $(1), files $(2), extra options $(3), with the log
+# beside the folder. The main process of the testbench becomes one function of
+# some 300,000 lines, which the compiler takes over two hours and more than
+# 12 GB to optimise. The largest file, which holds it, is therefore compiled
+# without optimisation and with the header of the slow files (3 minutes).
+define tb_verilate
+mkdir -p $(1)
+{ verilator $(TB_VL_FLAGS) $(3) -Mdir $(1) $(2) && \
+  main=$$(ls -S $(1)/*.cpp | head -1) && main=$${main##*/} && \
+  $(MAKE) -C $(1) -f V$(TB_TOP).mk -j $(TB_JOBS) V$(TB_TOP) \
+    --eval="$${main%.cpp}.o: V$(TB_TOP)__pch.h.slow.gch" \
+    --eval="$${main%.cpp}.o: private OPT_FAST = \$$(OPT_SLOW)" \
+    --eval="$${main%.cpp}.o: private VK_PCH_I_FAST = \$$(VK_PCH_I_SLOW)"; } \
+  > $(dir $(1))verilator_build.log 2>&1 || (tail -40 $(dir $(1))verilator_build.log; exit 1)
+endef
 
 $(TB_VL_BIN): $(TB_FILES)
-	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  --top-module $(TB_TOP) -Mdir $(TB_VL_DIR) $(TB_FILES) > $(TB_BUILD)/verilator_build.log 2>&1 \
-	  || (tail -40 $(TB_BUILD)/verilator_build.log; exit 1)
+	$(call tb_verilate,$(TB_VL_DIR),$(TB_FILES))
 
 .PHONY: bench bench-sim bench-build
 bench-build: $(TB_VL_BIN)
@@ -78,9 +94,7 @@ $(TB_MUTANT_RTL): rtl/dmc_bank_state.sv
 	  || { echo "refresh self-test: REFA load of the PRE timer not found in $<"; rm -f $@; exit 1; }
 
 $(TB_MUTANT_BIN): $(patsubst rtl/dmc_bank_state.sv,$(TB_MUTANT_RTL),$(TB_FILES))
-	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  --top-module $(TB_TOP) -Mdir $(TB_MUTANT_DIR)/verilator $^ > $(TB_MUTANT_DIR)/verilator_build.log 2>&1 \
-	  || (tail -40 $(TB_MUTANT_DIR)/verilator_build.log; exit 1)
+	$(call tb_verilate,$(TB_MUTANT_DIR)/verilator,$^)
 
 .PHONY: bench-refresh-selftest
 bench-refresh-selftest: $(TB_MUTANT_BIN)
@@ -116,9 +130,7 @@ $(TB_LANE_RTL): rtl/dmc_cmd_tx.sv
 	  || { echo "lane self-test: command lane flops not found in $<"; rm -f $@; exit 1; }
 
 $(TB_LANE_BIN): $(patsubst rtl/dmc_cmd_tx.sv,$(TB_LANE_RTL),$(TB_FILES))
-	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  --top-module $(TB_TOP) -Mdir $(TB_LANE_DIR)/verilator $^ > $(TB_LANE_DIR)/verilator_build.log 2>&1 \
-	  || (tail -40 $(TB_LANE_DIR)/verilator_build.log; exit 1)
+	$(call tb_verilate,$(TB_LANE_DIR)/verilator,$^)
 
 .PHONY: bench-lane-selftest
 bench-lane-selftest: $(TB_LANE_BIN)
