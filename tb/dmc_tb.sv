@@ -134,7 +134,9 @@ endmodule
 // Testbench
 // ======================================================================
 
-module dmc_tb;
+module dmc_tb #(
+    parameter int WINDOW_ENTRIES = 12
+);
 
     import dmc_ref_pkg::*;
 
@@ -206,7 +208,7 @@ module dmc_tb;
     logic [7:0]   rx_a_rd1_dbi, rx_b_rd1_dbi;
     logic         rx_a_rd_valid, rx_b_rd_valid;
 
-    dmc dut (.*);
+    dmc #(.WINDOW_ENTRIES(WINDOW_ENTRIES)) dut (.*);
 
     // ------------------------------------------------------------------
     // Channel models
@@ -2541,6 +2543,222 @@ module dmc_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Window insertion: parts of the runs crit_latency (window_stream)
+    // and reset_rx (window_rx_crit, window_rx_stream, window_rx_both)
+    // ------------------------------------------------------------------
+
+    // Small timing values, each drawn from its own range
+    localparam int WINDOW_TIMING_LOW [TIMING_COUNT]  = '{2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 4};
+    localparam int WINDOW_TIMING_HIGH [TIMING_COUNT] = '{12, 12, 30, 8, 32, 30, 20, 40, 12, 60, 6, 15};
+
+    task automatic window_timing(string part);
+        int values [TIMING_COUNT];
+        for (int i = 0; i < TIMING_COUNT; i++)
+            values[i] = $urandom_range(WINDOW_TIMING_LOW[i], WINDOW_TIMING_HIGH[i]);
+        set_timing(values);
+        $display("%s: RCD %0d RP %0d RAS %0d RRD %0d FAW %0d WTR %0d RTW %0d WR %0d RTP %0d RFC %0d CCDL %0d WL %0d",
+                 part, values[T_RCD], values[T_RP], values[T_RAS], values[T_RRD], values[T_FAW], values[T_WTR],
+                 values[T_RTW], values[T_WR], values[T_RTP], values[T_RFC], values[T_CCDL], values[T_WL]);
+    endtask
+
+    // Least streaming slot for n carried entries on one bank
+    function automatic int least_stream_slot(int n);
+        int hold = timing[T_WR] > timing[T_RAS] - timing[T_RCD] ? timing[T_WR] : timing[T_RAS] - timing[T_RCD];
+        return n * (1 + timing[T_RCD] + hold + timing[T_RP]) + timing[T_RCD] + 2;
+    endfunction
+
+    localparam int STARVE_OFFER = 200;
+    localparam int STARVE_CRIT  = 60;
+
+    // Channel A alone, with a critical backlog against one streaming read.
+    // The critical port keeps WINDOW_ENTRIES + 30 reads unreturned, which
+    // stays under the 64 reorder slots of the class at 32 entries.
+    task automatic window_stream();
+        slot_t   frame [$];
+        dmc_desc stream;
+        int      backlog = WINDOW_ENTRIES + 30;
+        int      bank = $urandom_range(15);
+        int      stream_length;
+        int      crit_sent = 0;
+        longint  zero;
+        longint  next_start = -1;
+        longint  deadline = -1;
+
+        window_timing("window_stream");
+        stream_length = least_stream_slot(2) + 400;
+        frame = '{slot(KIND_STREAM, ALL_BANKS, stream_length), slot(KIND_CRIT, ALL_BANKS, STARVE_CRIT)};
+        program_frame(0, 0, frame);
+        program_frame(0, 1, frame);
+        rr_ready_percent = 100;
+        rr_stalls        = 0;
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        check_slots    = 1;
+        set_run(1, 0);
+        while (!u_dram_a.slots_on || now_cycle < u_dram_a.slot_start) tick();
+        zero = u_dram_a.slot_start;
+
+        // Critical reads from cycle 0, the streaming read at cycle 200. The
+        // next streaming slot is the first one that starts after acceptance.
+        stream = send(0, 0, 0, bank, 1, 0, 1, stream_id(0, 1), zero + STARVE_OFFER);
+        while (deadline < 0 || now_cycle < deadline) begin
+            if (req_queue[1].size() == 0 && !req_busy[1] && model.returns[0][1].size() < backlog) begin
+                void'(send(1, 0, 0, $urandom_range(15), $urandom_range(7), $urandom_range(63), 1,
+                           $urandom_range(4095)));
+                crit_sent++;
+            end
+            tick();
+            if (deadline < 0 && stream.accept_cycle != 0) begin
+                next_start = u_dram_a.next_slot_start(0, stream.accept_cycle + 1);
+                deadline   = next_start + stream_length;
+            end
+            if (deadline < 0 && now_cycle > zero + STARVE_OFFER + stream_length + STARVE_CRIT) begin
+                fail("window_stream: streaming read not accepted within a frame of its offer");
+                break;
+            end
+        end
+
+        // Streaming read in the next streaming slot
+        if (deadline >= 0) begin
+            if (!stream.burst[0].issued || stream.burst[0].issue_cycle >= deadline)
+                fail($sformatf("window_stream: streaming read to bank %0d accepted at cycle %0d has no RD by %s %0d",
+                               bank, stream.accept_cycle - zero, "the end of the next streaming slot, cycle",
+                               deadline - zero));
+            $display("window_stream: slots of %0d and %0d cycles, read to bank %0d accepted at cycle %0d, %s %0d to %0d",
+                     stream_length, STARVE_CRIT, bank, stream.accept_cycle - zero, "next streaming slot",
+                     next_start - zero, deadline - zero);
+        end
+
+        // Critical reads issue in every critical slot meanwhile
+        for (longint at = zero + stream_length; at + STARVE_CRIT <= now_cycle; at += stream_length + STARVE_CRIT) begin
+            int reads = 0;
+            foreach (cmd_log[i])
+                if (cmd_log[i].channel == 0 && cmd_log[i].op == OP_RDA && cmd_log[i].cycle >= at &&
+                    cmd_log[i].cycle < at + STARVE_CRIT) reads++;
+            $display("window_stream: critical slot at cycle %0d, %0d critical reads", at - zero, reads);
+            if (reads == 0)
+                fail($sformatf("window_stream: no critical read in the critical slot at cycle %0d", at - zero));
+        end
+
+        wait_drained(20000, "window_stream");
+        $display("window_stream: %0d critical reads, streaming read RD at cycle %0d", crit_sent,
+                 stream.burst[0].issued ? stream.burst[0].issue_cycle - zero : -1);
+        cmd_log_enable = 0;
+        check_slots    = 0;
+        cmd_log.delete();
+    endtask
+
+    // Reads that wait in channel B's read-lane reset: critical or streaming
+    // reads of B with writes of B after them, or critical reads of B with
+    // writes of both channels
+    localparam int RX_CRIT   = 0;
+    localparam int RX_STREAM = 1;
+    localparam int RX_BOTH   = 2;
+
+    localparam int RX_SLOT   = 3000;
+    localparam int RX_HOLD   = 2100;
+    localparam int RX_WRITES = 50;
+
+    // A write needs at most one bank change, 1 + RCD + max(WR, RAS - RCD) + RP
+    // cycles (65 at the top of the ranges), and sends its bursts CCDL apart,
+    // so ten 16-burst writes of one channel take at most 1,610 cycles one
+    // after another, and channel A's writes in window_rx_both wait for no more
+    // than the buffer slots of channel B's first two writes.
+    localparam int RX_WRITE_WINDOW = 2000;
+
+    task automatic window_rx(string part, int kind);
+        slot_t   frame [$];
+        dmc_desc writes [$];
+        dmc_desc reads [$];
+        longint  zero;
+        longint  released;
+        longint  errors_before = rr_errors;
+
+        window_timing(part);
+        frame = '{slot(KIND_STREAM, ALL_BANKS, RX_SLOT), slot(KIND_CRIT, ALL_BANKS, 200)};
+        for (int ch = 0; ch < 2; ch++)
+            for (int f = 0; f < 2; f++) program_frame(ch, f, frame);
+        rr_ready_percent = 100;
+        wd_stall_percent = 0;
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        check_slots    = 1;
+        set_run(1, 1);
+        while (!u_dram_a.slots_on || !u_dram_b.slots_on || now_cycle < u_dram_a.slot_start ||
+               now_cycle < u_dram_b.slot_start) tick();
+        zero = now_cycle;
+
+        fork
+            rx_reset(1, RX_HOLD);
+        join_none
+
+        // Reads from cycle 0, writes from cycle 50
+        if (kind == RX_STREAM)
+            for (int n = 0; n < WINDOW_ENTRIES - 4; n++)
+                reads.push_back(send(0, 0, 1, n % 4, 0, 1, 1, stream_id(1, n), zero));
+        else
+            for (int n = 0; n < WINDOW_ENTRIES; n++)
+                reads.push_back(send(1, 0, 1, n % 16, 0, 1, 1, crit_id(1, n), zero));
+        for (int ch = 1; ch >= (kind == RX_BOTH ? 0 : 1); ch--)
+            for (int n = 0; n < 10; n++) begin
+                if (kind == RX_STREAM)
+                    writes.push_back(send(0, 1, ch, 8 + n % 8, 16'h0020, 4 * n, 4, stream_id(ch, n), zero + RX_WRITES));
+                else
+                    writes.push_back(send(0, 1, ch, $urandom_range(15), 16'h0020 + n, $urandom_range(63),
+                                          kind == RX_BOTH ? 16 : $urandom_range(1, 16), stream_id(ch, n),
+                                          zero + RX_WRITES));
+            end
+
+        // Every write burst within the window, the reset still held
+        wait_cycle(zero + RX_WRITE_WINDOW);
+        if (rx_rst_b_n !== 1'b0) fail($sformatf("%s: read-lane reset of B released inside the write window", part));
+        for (int ch = 1; ch >= 0; ch--) begin
+            int total = 0;
+            int issued = 0;
+            foreach (writes[i])
+                if (writes[i].channel == ch)
+                    foreach (writes[i].burst[k]) begin
+                        total++;
+                        if (writes[i].burst[k].issued && writes[i].burst[k].issue_cycle < zero + RX_WRITE_WINDOW)
+                            issued++;
+                    end
+            if (total == 0) continue;
+            $display("%s: channel %s, %0d of %0d write bursts issued in the first %0d cycles of the %s", part,
+                     ch ? "B" : "A", issued, total, RX_WRITE_WINDOW, "read-lane reset of B");
+            if (issued != total)
+                fail($sformatf("%s: channel %s issued %0d of %0d write bursts in the first %0d cycles of the %s",
+                               part, ch ? "B" : "A", issued, total, RX_WRITE_WINDOW, "read-lane reset of B"));
+        end
+
+        // Reads wait for the end of the reset, then complete
+        while (rx_rst_b_n !== 1'b1) tick();
+        released = rx_reset_end[1][$];
+        check_no_reads(1, zero + 8, released);
+        wait_drained(12000, part);
+        begin
+            longint first = -1;
+            foreach (reads[i])
+                if (first < 0 || reads[i].burst[0].issue_cycle < first) first = reads[i].burst[0].issue_cycle;
+            $display("%s: %0d reads waited through the reset (released at cycle %0d), %s %0d, %0d beats with rr_err",
+                     part, reads.size(), released - zero, "first read command at cycle", first - zero,
+                     rr_errors - errors_before);
+        end
+        cmd_log_enable = 0;
+        check_slots    = 0;
+        cmd_log.delete();
+    endtask
+
+    // One loop, so that the simulator's build holds one copy of the part
+    task automatic window_rx_parts();
+        string parts [3] = '{"window_rx_crit", "window_rx_stream", "window_rx_both"};
+        int    kinds [3] = '{RX_CRIT, RX_STREAM, RX_BOTH};
+        foreach (parts[i]) begin
+            refresh_restart(parts[i]);
+            window_rx(parts[i], kinds[i]);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------
 
@@ -2572,7 +2790,7 @@ module dmc_tb;
         void'($value$plusargs("test=%s", test_name));
         verbose = $test$plusargs("verbose");
         if (test_name inside {"workload", "reset_all"}) watchdog_cycles = 120000;
-        $display("run %s, core_clk period %.4f ns", test_name, period_ns);
+        $display("run %s, core_clk period %.4f ns, window of %0d entries", test_name, period_ns, WINDOW_ENTRIES);
 
         hold_reset(70);
         #(period_ns / 4.0);
@@ -2588,6 +2806,8 @@ module dmc_tb;
                 test_crit_latency();
                 refresh_restart("refresh_crit");
                 test_refresh_crit();
+                refresh_restart("window_stream");
+                window_stream();
             end
             "order":        test_order();
             "ids":          test_ids();
@@ -2605,7 +2825,10 @@ module dmc_tb;
                 refresh_restart("refresh_reset");
                 test_refresh_reset();
             end
-            "reset_rx":     test_reset_rx();
+            "reset_rx":     begin
+                test_reset_rx();
+                window_rx_parts();
+            end
             "reset_all":    begin
                 test_reset_all();
                 refresh_restart("drain_reset");
