@@ -77,6 +77,30 @@ bench: $(TB_VL_BIN)
 	exit $$failed
 
 # ----------------------------------------------------------------------
+# Window of 32 entries
+# ----------------------------------------------------------------------
+
+# The runs that hold the window parts again, with the block built at the
+# top of its WINDOW_ENTRIES range
+TB_W32_DIR  := $(TB_BUILD)/window32
+TB_W32_BIN  := $(TB_W32_DIR)/verilator/V$(TB_TOP)
+TB_W32_RUNS := crit_latency reset_rx
+
+$(TB_W32_BIN): $(TB_FILES)
+	$(call tb_verilate,$(TB_W32_DIR)/verilator,$(TB_FILES),-GWINDOW_ENTRIES=32)
+
+.PHONY: bench-window32
+bench-window32: $(TB_W32_BIN)
+	@failed=0; \
+	for run in $(TB_W32_RUNS); do \
+	  $(TB_W32_BIN) +test=$$run +period_ns=$(TB_PERIOD) > $(TB_W32_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(TB_W32_DIR)/$$run.log | tail -1); \
+	  printf '%-14s %s\n' $$run "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------
 # Refresh check self-test
 # ----------------------------------------------------------------------
 
