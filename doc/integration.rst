@@ -4,52 +4,45 @@ DMC frame controller: integration notes
 
 The ``dmc`` block is handed to chip integration as a flat hard block of one level. These notes give what the
 chip must provide and what it can rely on. Ports and registers are in the DMC interface document and behaviour in
-the DMC specification. They describe release 1.2: the routed layout of release 1.1 (commit efeb847) with the
-run-enable ECO of ``eco/release_1_2/`` applied on top of release 1.1's patches. Release 1.1 is the routed layout
-of release 1.0 (commit c535dda) with the refresh-debt ECO of ``eco/`` applied, built by ``make eco-final`` (run
-``release_1_1``, ``runs/release_1_1.rst``). Release 1.0's notes are those of commit e6961bc and release 1.1's
-those of commit efeb847. Releases 1.0 and 1.1 can still be built and signed off by name. The timing figures of
-sections 1 and 2 come from the release 1.2 layout (run ``release_1_2``, ``runs/release_1_2.rst``).
+the DMC specification. They describe release 1.3, a new layout of the whole RTL built by ``make final`` with the
+release flow (run ``release_1_3``). The RTL holds the changes of releases 1.1 and 1.2 and a new window insertion
+rule. Pins, pin order, outline, floorplan and power grid are those of release 1.0, and every cell is placed and
+routed anew. The timing figures of sections 1 and 2 come from this layout.
 
-For the chip, release 1.2 changes the following against release 1.1 and nothing else.
+The notes of the earlier releases are those of their commits (release 1.0: e6961bc, release 1.1: efeb847,
+release 1.2: 94ea54a). Releases 1.1 and 1.2 were ECOs on the routed database of the release before, and their
+rules in ``eco/`` run at commit 94ea54a.
 
-* Pins, pin order, outline, abstract and power grid are those of release 1.0. The ECO places its new cells in
-  free sites and reroutes only the nets it changes.
-* After a run enable clears, the channel's forwarded clocks run on until every command and write beat already
-  issued has left, with an idle word after it on each lane, and then stop (section 2). In release 1.1 they
-  stopped one cycle after the clear, and a word still in flight left with no forwarded edge.
-* A write keeps the write latency that was in force when it issued, so TIMING_WL can be written as soon as both
-  run enables are clear (DMC specification, section 6.2).
-* The 40 registers of release 1.1 and the 4 new ones are on the scan chains. The chain count and the scan ports
-  are unchanged, but the chain lengths are not (section 6).
-* The timing views, SPEF, netlist and constraints are written again from the release 1.2 layout. The ECO's target
-  is a slack of zero or more at every TX lane pin at SS and FF on its extracted wires.
+For the chip, release 1.3 changes the following against release 1.2 and nothing else.
 
-Release 1.1 changed the following against release 1.0.
+* The scheduling window inserts descriptors by a new rule (DMC specification, section 4.1). A critical backlog
+  no longer keeps streaming reads out of the window, and the writes of a channel keep being inserted and
+  issued during its read-lane reset. The chip sees this only in the scheduling of commands. Ports, registers and
+  the frame template are unchanged.
+* ``axi_phase`` is timed against ``core_clk`` with 375 ps of output delay, in place of 830 ps against ``cfg_clk``
+  (section 2).
+* Every view, the SPEF, the netlist, the constraints and every layout figure are written again from the new
+  layout (sections 1 and 2).
+* The scan chains are stitched anew. The chain count and the scan ports are unchanged, but the chain lengths are
+  not (section 6).
 
-* No cell of release 1.0 moved. The ECO added cells in free sites, removed 83 dead gates and rerouted only the
-  nets it changed.
+Releases 1.1 and 1.2 changed the following against release 1.0.
+
 * The register map gains REFRESH at ``0x01c`` (refresh debt and lost-refresh bits of both channels), and a refresh
-  slot that starts too soon after the previous REFA now owes its refresh instead of losing it (DMC
-  specification, section 4.7; section 7 below).
-* Every clock and lane figure of section 2 is within 2 ps of release 1.0.
-* The 40 new registers were plain flops off the scan chains.
-
-Release 1.2 starts from the routed database of release 1.1. Its patches are applied on top of release 1.1's and
-the patched copy is synthesized. The registers whose logic changes are the two forwarded-clock enables, their four
-drain copies, the write delay-line registers (valid and slot) of both channels, and the ECO registers that are
-swapped for scan flops. New cells are placed in free sites with every cell taken from release 1.1 locked, and
-timing is repaired only by new buffers and by resizing new cells. The changed nets are routed with the clock and
-lane nets held as special nets and the tracks beside every TX lane net blocked. The new wiring is kept out of the
-20 um south lane band except for its last link into each enable flop.
+  slot that starts too soon after the previous REFA owes its refresh instead of losing it (DMC specification,
+  section 4.7, and section 7 below). This came with release 1.1.
+* After a run enable clears, the channel's forwarded clocks run on until every command and write beat already
+  issued has left, with an idle word after it on each lane, and then stop (section 2). A write keeps the write
+  latency that was in force when it issued, so TIMING_WL can be written as soon as both run enables are clear
+  (DMC specification, section 6.2). Both came with release 1.2.
+* The registers that the two ECOs added were plain flops off the scan chains in release 1.1 and scan flops
+  stitched into the chains in release 1.2. In release 1.3 they are ordinary scan flops of the RTL.
 
 1. Views
 ========
 
-The hand-off views are written by ``make eco12-views`` from the routed database of the release 1.2 ECO into
-``build/dmc_1_2/views/``, without another flow run, and the GDS by ``make eco12-final``. (``make eco-views`` still
-writes release 1.1's views into ``build/dmc_1_1/views/``, and ``make views`` still writes
-release 1.0's views from its own database into ``build/dmc/views/``.) The timing models are made in one
+The hand-off views are written by ``make views`` from the routed database of ``make final`` into
+``build/dmc/views/``, without another flow run, and the GDS by ``make final``. The timing models are made in one
 session for each corner with only that corner's libraries loaded, because with both loaded the fast model takes
 the slow corner's clock-to-output delays. The constraints are written in one session for each mode and corner.
 The views are listed in the following table.
@@ -69,11 +62,10 @@ File                    Content
 ``dmc_shift_fast.sdc``  Shift-mode constraints after the clock tree, FF
 ======================  ===============================================================
 
-The tables of this section come from the release 1.2 ECO layout (run ``release_1_2``), through ``make
-eco12-views`` and ``make eco12-views-sdc-check``, which passed all 82 items: every fresh slack within 0.001 ps of
-the flow's and every model arc within 0.82 ps of flat timing with the derate
-(``runs/release_1_2/views_sdc_check.rpt``). Timing figures that depend on the SRAM macros rest on their
-typical-only views with a 10% derate and are estimates. They are marked (est.) below.
+The tables of this section come from the release 1.3 layout (run ``release_1_3``), through ``make views`` and
+``make views-sdc-check``, which passed all 82 items: every fresh slack within 0.001 ps of the flow's and every
+model arc within 0.683 ps of flat timing with the derate. Timing figures that depend on the SRAM macros rest on
+their typical-only views with a 10% derate and are estimates. They are marked (est.) below.
 
 1.1 Abstract
 ------------
@@ -113,27 +105,28 @@ arcs starts or ends at an SRAM macro.
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
 Port              Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
-``cr_req_valid``  core_clk  setup, rise  SS      65.300      65.300      65.286     +0.014
-``cr_req_valid``  core_clk  hold, fall   SS      150.900     150.900     150.897    +0.003
-``rx_a_rd0_dq``   rx_clk_a  setup, rise  SS      4.090       4.090       4.092      -0.002
-``rx_a_rd0_dq``   rx_clk_a  hold, fall   SS      37.720      37.720      37.720     +0.000
-``rr_valid``      core_clk  max, fall    SS      523.306     549.471     548.654    +0.817
-``rr_valid``      core_clk  min, rise    SS      489.775     465.286     465.352    -0.066
-``tx_a_ca``       core_clk  max, rise    SS      306.157     321.465     321.405    +0.060
-``tx_a_ca``       core_clk  min, fall    SS      290.516     275.990     276.055    -0.065
-``cr_req_valid``  core_clk  setup, fall  FF      10.970      10.970      10.968     +0.002
-``cr_req_valid``  core_clk  hold, fall   FF      108.710     108.710     108.708    +0.002
-``rx_a_rd0_dq``   rx_clk_a  setup, rise  FF      -6.960      -6.960      -6.965     +0.005
-``rx_a_rd0_dq``   rx_clk_a  hold, fall   FF      32.250      32.250      32.250     +0.000
-``rr_valid``      core_clk  max, fall    FF      289.815     304.306     303.937    +0.369
-``rr_valid``      core_clk  min, rise    FF      275.492     261.717     261.801    -0.084
-``tx_a_ca``       core_clk  max, fall    FF      191.265     200.828     200.623    +0.205
-``tx_a_ca``       core_clk  min, rise    FF      182.155     173.047     173.047    +0.000
+``cr_req_valid``  core_clk  setup, rise  SS      80.120      80.120      79.437     +0.683
+``cr_req_valid``  core_clk  hold, fall   SS      145.440     145.440     145.436    +0.004
+``rx_a_rd0_dq``   rx_clk_a  setup, rise  SS      -6.260      -6.260      -6.257     -0.003
+``rx_a_rd0_dq``   rx_clk_a  hold, fall   SS      48.150      48.150      48.147     +0.003
+``rr_valid``      core_clk  max, rise    SS      481.162     505.220     505.021    +0.199
+``rr_valid``      core_clk  min, fall    SS      439.708     417.723     418.027    -0.304
+``tx_a_ca``       core_clk  max, rise    SS      307.843     323.235     323.186    +0.049
+``tx_a_ca``       core_clk  min, fall    SS      292.807     278.167     278.239    -0.072
+``cr_req_valid``  core_clk  setup, rise  FF      19.650      19.650      19.451     +0.199
+``cr_req_valid``  core_clk  hold, rise   FF      103.100     103.100     103.095    +0.005
+``rx_a_rd0_dq``   rx_clk_a  setup, rise  FF      -12.620     -12.620     -12.618    -0.002
+``rx_a_rd0_dq``   rx_clk_a  hold, fall   FF      38.690      38.690      38.685     +0.005
+``rr_valid``      core_clk  max, rise    FF      265.546     278.823     278.819    +0.004
+``rr_valid``      core_clk  min, fall    FF      250.340     237.823     237.995    -0.172
+``tx_a_ca``       core_clk  max, fall    FF      191.019     200.570     200.504    +0.066
+``tx_a_ca``       core_clk  min, rise    FF      182.845     173.702     173.829    -0.127
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
 
 The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. Over both edges of every arc (32 values) the largest
-difference is 0.817 ps (``rr_valid``, maximum fall delay at SS). Without the derate, the model's maximum delays
-to the outputs are 15 ps to 25 ps shorter than flat timing at SS, and its minimum delays 15 ps to 25 ps longer.
+difference is 0.683 ps (``cr_req_valid``, setup on the rising edge at SS). Without the derate, the model's maximum
+delays to the outputs are 15.3 ps to 23.9 ps shorter than flat timing at SS, and its minimum delays 14.5 ps to
+22.5 ps longer.
 
 ``cfg_clk`` is made inside the block, so the AXI4-Lite inputs are checked against ``core_clk``. The chip
 therefore times them over one ``core_clk`` period, which is stricter than the ``cfg_clk`` relation of section 2
@@ -153,18 +146,18 @@ netlist contains the standard cells and SRAM macros of the layout.
 1.4 Constraints
 ---------------
 
-The SDC files are the two modes as the block was signed off, written by the timer after the clock tree with
-propagated clocks, the BUFx4 drivers and 5 fF loads of section 3, and the block's derates. They source no script
-and use no variable. The project's constraints count each port budget from the clock arrival at the register
-nearest the mean arrival (``-reference_pin``), which the chip's netlist does not name. The written files give
-each such delay as a number instead, so that a file holds for one corner only.
+The SDC files are the block's two modes, written by the timer after the clock tree with propagated clocks, the
+BUFx4 drivers and 5 fF loads of section 3, and the block's derates. They source no script and use no variable.
+The project's constraints count each port budget from the clock arrival at the register nearest the mean arrival
+(``-reference_pin``), which the chip's netlist does not name. The written files give each such delay as a number
+instead, so that a file holds for one corner only.
 
 * An input delay is the budget plus the clock arrival at the reference register, late for ``-max`` and early
   for ``-min``.
 * An output delay is the budget less that arrival, early for ``-max`` and late for ``-min``. The timer credits
   the clock path that a port's launching register shares with the reference register, and the number carries
   that credit too, so that every port keeps the slack it has against the reference register. The credit is up
-  to 34.8 ps at SS and 20.0 ps at FF in the functional mode, and 50.8 ps and 18.2 ps in shift.
+  to 35.0 ps at SS and 23.6 ps at FF in the functional mode, and 42.4 ps and 19.1 ps in shift.
 * The delays of the AXI4-Lite ports against ``cfg_clk`` are marked ``-source_latency_included``, because the
   arrival already holds the ``core_clk`` path up to the clock gate.
 
@@ -173,16 +166,16 @@ The reference registers and their arrivals are given in the following table.
 =====  ========  ======  ===========  ==========  ==========================================
 Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
 =====  ========  ======  ===========  ==========  ==========================================
-func   core_clk  SS      240.546      283.086     ``u_rob_a.list_mem[11][1]``
-func   cfg_clk   SS      243.953      286.098     ``u_cfg.timing[27]``
-func   core_clk  FF      149.681      174.591     ``u_win_a.entry_col[16]``
-func   cfg_clk   FF      152.155      176.940     ``u_cfg.timing[38]``
-shift  scan_clk  SS      303.529      354.293     ``u_tx_a.tx_wd0_dq[63]``
-shift  rx_clk_a  SS      123.273      146.260     ``u_rx_a.fifo_data[1][70]``
-shift  rx_clk_b  SS      103.130      123.566     ``u_rx_b.fifo_data[3][16]``
-shift  scan_clk  FF      172.518      200.817     ``u_bank_a.act_cnt[60]``
-shift  rx_clk_a  FF      79.924       93.579      ``u_rx_a.second_beat``
-shift  rx_clk_b  FF      67.782       80.008      ``u_rx_b.fifo_data[3][16]``
+func   core_clk  SS      236.852      277.181     ``u_rob_a.g_class[1].slot_id[15][1]``
+func   cfg_clk   SS      238.781      280.125     ``u_cfg.wr_data[20]``
+func   core_clk  FF      146.763      169.499     ``u_wbuf_b.wbuf_rd_data[14]``
+func   cfg_clk   FF      149.528      173.876     ``u_cfg.wr_data[7]``
+shift  scan_clk  SS      317.529      368.115     ``u_wd_steer.u_slice.skid_data[240]``
+shift  rx_clk_a  SS      107.247      128.033     ``u_rx_a.fifo_data[2][206]``
+shift  rx_clk_b  SS      102.401      122.806     ``u_rx_b.fifo_data[0][81]``
+shift  scan_clk  FF      178.676      206.254     ``u_bank_b.act_flag[6]``
+shift  rx_clk_a  FF      72.090       84.852      ``u_rx_a.fifo_data[2][206]``
+shift  rx_clk_b  FF      68.210       80.537      ``u_rx_b.fifo_data[4][77]``
 =====  ========  ======  ===========  ==========  ==========================================
 
 Each file was read once into a new session of the layout tool on ``dmc.v``, the SPEF and the Liberty of its corner
@@ -193,38 +186,42 @@ are given in the following table. No clock's worst path starts or ends at an SRA
 =====  ================  ======  ==========  ===========  =========  ==========
 Mode   Clock             Corner  Setup flow  Setup fresh  Hold flow  Hold fresh
 =====  ================  ======  ==========  ===========  =========  ==========
-func   ``core_clk``      SS      8.376       8.376        25.167     25.167
-func   ``cfg_clk``       SS      40.211      40.211       33.522     33.522
-func   ``rx_clk_a``      SS      256.415     256.415      31.079     31.079
-func   ``rx_clk_b``      SS      260.691     260.691      33.241     33.241
-func   ``tx_clk_a_ca``   SS      4.436       4.436        4.184      4.184
-func   ``tx_clk_a_wd0``  SS      1.135       1.135        0.973      0.973
-func   ``tx_clk_a_wd1``  SS      1.368       1.368        1.320      1.320
-func   ``tx_clk_b_ca``   SS      2.636       2.636        2.736      2.736
-func   ``tx_clk_b_wd0``  SS      0.895       0.895        0.838      0.838
-func   ``tx_clk_b_wd1``  SS      0.295       0.295        1.194      1.194
-func   ``core_clk``      FF      153.245     153.245      8.196      8.196
-func   ``cfg_clk``       FF      446.348     446.348      10.262     10.262
-func   ``rx_clk_a``      FF      363.038     363.038      10.388     10.388
-func   ``rx_clk_b``      FF      368.985     368.985      11.248     11.248
-func   ``tx_clk_a_ca``   FF      5.716       5.716        9.756      9.756
-func   ``tx_clk_a_wd0``  FF      1.914       1.914        7.442      7.442
-func   ``tx_clk_a_wd1``  FF      3.906       3.906        6.562      6.562
-func   ``tx_clk_b_ca``   FF      3.934       3.934        10.068     10.068
-func   ``tx_clk_b_wd0``  FF      4.349       4.349        3.567      3.567
-func   ``tx_clk_b_wd1``  FF      3.792       3.792        4.252      4.252
-shift  ``scan_clk``      SS      830.119     830.119      15.835     15.835
-shift  ``rx_clk_a``      SS      5747.706    5747.706     31.079     31.079
-shift  ``rx_clk_b``      SS      5594.884    5594.884     33.241     33.241
-shift  ``scan_clk``      FF      877.360     877.360      5.499      5.499
-shift  ``rx_clk_a``      FF      5856.458    5856.458     10.388     10.388
-shift  ``rx_clk_b``      FF      5768.471    5768.471     11.248     11.248
+func   ``core_clk``      SS      13.946      13.946       25.196     25.196
+func   ``cfg_clk``       SS      217.351     217.351      29.863     29.863
+func   ``rx_clk_a``      SS      263.917     263.917      34.252     34.252
+func   ``rx_clk_b``      SS      255.201     255.201      35.490     35.490
+func   ``tx_clk_a_ca``   SS      4.003       4.003        3.471      3.471
+func   ``tx_clk_a_wd0``  SS      1.593       1.593        1.594      1.594
+func   ``tx_clk_a_wd1``  SS      2.068       2.068        2.120      2.120
+func   ``tx_clk_b_ca``   SS      2.907       2.907        3.285      3.285
+func   ``tx_clk_b_wd0``  SS      0.605       0.605        1.290      1.290
+func   ``tx_clk_b_wd1``  SS      1.663       1.663        2.002      2.002
+func   ``core_clk``      FF      159.684     159.684      8.632      8.632
+func   ``cfg_clk``       FF      515.495     515.494      9.971      9.971
+func   ``rx_clk_a``      FF      379.122     379.122      10.897     10.897
+func   ``rx_clk_b``      FF      383.959     383.959      11.257     11.257
+func   ``tx_clk_a_ca``   FF      5.072       5.072        9.793      9.793
+func   ``tx_clk_a_wd0``  FF      3.496       3.496        6.241      6.241
+func   ``tx_clk_a_wd1``  FF      3.770       3.770        6.992      6.992
+func   ``tx_clk_b_ca``   FF      3.655       3.655        10.365     10.365
+func   ``tx_clk_b_wd0``  FF      3.306       3.306        5.598      5.598
+func   ``tx_clk_b_wd1``  FF      3.106       3.106        7.257      7.257
+shift  ``scan_clk``      SS      833.852     833.852      7.240      7.240
+shift  ``rx_clk_a``      SS      5776.026    5776.026     34.252     34.252
+shift  ``rx_clk_b``      SS      5575.775    5575.775     35.490     35.490
+shift  ``scan_clk``      FF      877.765     877.766      -3.336     -3.336
+shift  ``rx_clk_a``      FF      5862.433    5862.433     10.897     10.897
+shift  ``rx_clk_b``      FF      5754.535    5754.535     11.257     11.257
 =====  ================  ======  ==========  ===========  =========  ==========
 
-All slacks are in ps. The worst setup slack of ``core_clk`` is that of a forwarded lane clock pin
-(``tx_clk_b_wd1`` at both corners), which carries a zero output delay against ``core_clk`` only so
-that it does not count as unconstrained. Over every port of the netlist the worst setup and hold slack of the fresh
-session is also within 0.001 ps of the flow's, in both modes and at both corners.
+All slacks are in ps. The worst setup slack of ``core_clk`` at SS is that of a register path. At FF it is that
+of a forwarded lane clock pin (``tx_clk_b_wd1``), which carries a zero output delay against ``core_clk`` only so
+that it does not count as unconstrained. Over every port of the netlist the worst setup and hold slack of the
+fresh session is also within 0.001 ps of the flow's, in both modes and at both corners.
+
+The hold slack of ``scan_clk`` at FF in shift is negative at one pin, the input ``scan_in[0]``, which is timed
+with a minimum input delay of 0 against the mean ``scan_clk`` arrival. A change at that pin must therefore arrive
+at least 3.4 ps after the mean ``scan_clk`` arrival at the registers.
 
 The paths into and out of the SRAM macros rest on their typical-only views. Their worst slacks are given in the
 following table.
@@ -232,10 +229,10 @@ following table.
 =====  ======  ==================  =================  ====================  ===================
 Mode   Corner  Into, setup (est.)  Into, hold (est.)  Out of, setup (est.)  Out of, hold (est.)
 =====  ======  ==================  =================  ====================  ===================
-func   SS      76.1                81.0               279.8                 189.6
-func   FF      440.2               15.9               419.4                 184.9
-shift  SS      9243.1              81.0               9446.8                189.6
-shift  FF      9607.2              15.9               9586.4                184.9
+func   SS      102.8               96.6               281.1                 193.0
+func   FF      454.3               14.8               418.7                 193.8
+shift  SS      9269.8              96.6               9448.1                192.9
+shift  FF      9621.3              14.8               9585.7                193.8
 =====  ======  ==================  =================  ====================  ===================
 
 OpenROAD 26Q2 reads each file on ``dmc.v`` with no error, no unknown object and no warning on the SDC (the check's
@@ -266,35 +263,38 @@ core root that is enabled every other cycle. The read-lane clocks ``rx_clk_a`` a
 on the south edge and are asynchronous to ``core_clk`` and to each other. ``scan_clk`` is used only in shift mode,
 and ``scan_clk`` and ``scan_in`` must be held low outside test, since the functional constraints hold them there.
 
-The chip's trees must balance to the insertion delays in the following table, measured by ``make eco12-figures``
-on the release 1.2 ECO layout (run ``release_1_2``), from the clock pin to the clock pins of the sinks. Each lies
-within 1.3 ps of release 1.1's.
+The chip's trees must balance to the insertion delays in the following table, measured by ``make figures`` on the
+release 1.3 layout (run ``release_1_3``), from the clock pin to the clock pins of the sinks.
 
 =============================  ===================  ===================  ========  ==============================
 Clock                          SS (ps)              FF (ps)              Limit     Sinks
 =============================  ===================  ===================  ========  ==============================
-``core_clk``                   271.4 to 319.3       167.5 to 202.3       380       18,549 flops and 18 SRAM macros
-``cfg_clk``                    276.9 to 290.2       170.1 to 181.1       450       277 flops
-``rx_clk_a``, capture flops    65.5 to 75.2         41.5 to 48.2         100       145 flops
-``rx_clk_b``, capture flops    65.7 to 81.1         40.0 to 53.9         100       145 flops
-``rx_clk_a``, whole domain     65.5 to 159.7        41.5 to 105.9        --        2,206 flops
-``rx_clk_b``, whole domain     65.7 to 142.4        40.0 to 101.8        --        2,206 flops
+``core_clk``                   265.8 to 308.4       162.7 to 198.9       380       19,197 flops and 18 SRAM macros
+``cfg_clk``                    275.9 to 284.3       169.5 to 177.1       450       277 flops
+``rx_clk_a``, capture flops    69.8 to 81.5         44.7 to 53.7         100       145 flops
+``rx_clk_b``, capture flops    64.9 to 84.0         39.9 to 57.3         100       145 flops
+``rx_clk_a``, whole domain     69.8 to 147.4        44.7 to 104.8        --        2,206 flops
+``rx_clk_b``, whole domain     64.9 to 148.0        39.9 to 106.8        --        2,206 flops
 =============================  ===================  ===================  ========  ==============================
 
-The register skew of ``core_clk`` is 30.1 ps at SS and 21.1 ps at FF against 60 ps. The SRAM clock pins arrive
-later than the registers, up to the maximum in the table (47.9 ps over the earliest register at SS), and are
+The register skew of ``core_clk`` is 30.5 ps at SS and 18.6 ps at FF against 60 ps. The SRAM clock pins arrive
+later than the registers, up to the maximum in the table (42.6 ps over the earliest register at SS), and are
 counted in the insertion but not in that skew. Each SRAM clock pin hangs on a leaf of the register tree of its own,
 driven by a BUFx16f, so that the macro's pin load does not slow the slew at other sinks. The limits of the rx
 clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
-forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 342.5 ps to 363.0 ps after ``core_clk`` at SS
-and 212.5 ps to 228.4 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
+forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 340.2 ps to 354.8 ps after ``core_clk`` at SS
+and 211.0 ps to 222.1 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
 arrival, skew and window.
 
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
 ``cfg_clk`` edges. The AXI4-Lite signals are budgeted at 830 ps against ``cfg_clk``. ``axi_phase`` is sampled at
 every ``core_clk`` edge and is budgeted as a fabric output instead, with 375 ps of output delay against the mean
 ``core_clk`` arrival at the block's registers. The block's change of ``axi_phase`` therefore reaches the pin
-within 458 ps (833 - 375) of that edge. The sign-off reports the block's own delay to the pin.
+within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 434.2 ps from the
+``core_clk`` pin to ``axi_phase``, or 455.9 ps with the 5% cell derate of section 1.2. That delay includes the
+clock tree up to the launching register, while the 458 ps count from the mean clock arrival at the registers, so
+the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 222.9 ps of setup slack at
+SS (``make views-sdc-check``, run ``release_1_3``).
 
 The three forwarded clocks of a channel share one enable, so the PHY sees them start and stop on the same
 ``core_clk`` cycle. The following table gives what the PHY sees at the TX pins of channel X when its run enable
@@ -391,42 +391,33 @@ read-lane chain shifts on its own ``rx_clk`` pin at the scan rate. ``scan_out`` 
 is 0. Synchronizer and reset-synchronizer flops are not on the chains, and the block has no compression or test
 points.
 
-In release 1.2 every register that the two ECOs added is a scan flop on the core chains. These are the 40
-registers of release 1.1 (refresh debt, lost bits, their clear toggles and the registered ``TIMING_RFC + 2`` of
-each channel, 19 in each compositor and 2 in the configuration port) and the 4 drain copies of release 1.2 (2 in
-each command transmitter). The new registers on one clock leaf form a group, and each group is stitched as one
-segment into the chain that passes its leaf, at a link between two flops of that leaf. No chain gains a link
-across the block, and the chain count and scan ports are those of release 1.0. The core chains now differ in
-length by up to about 22 flops, against 1 in releases 1.0 and 1.1, which costs nothing at the 100 MHz shift
-rate. The chain lengths of the release 1.2 layout, as the ECO's chain report gives them and the scan shift
-simulation traces them, are given in the following table (23,205 scan flops in all).
+The registers that releases 1.1 and 1.2 added are scan flops like every other, and the chains are stitched
+anew when ``make final`` places the block. The core chains differ in length by at most one flop. The chain
+lengths of the release 1.3 layout, as the chain report of ``make final`` gives them and ``make scan-sim`` traces
+them (run ``release_1_3``), are given in the following table (23,853 scan flops in all).
 
 =====  =================================  ============  =====================
 Chain  Ports                              Clock         Flops
 =====  =================================  ============  =====================
-0      ``scan_in[0]``, ``scan_out[0]``    ``scan_clk``  1,341
-1      ``scan_in[1]``, ``scan_out[1]``    ``scan_clk``  1,340
-2      ``scan_in[2]``, ``scan_out[2]``    ``scan_clk``  1,340
-3      ``scan_in[3]``, ``scan_out[3]``    ``scan_clk``  1,359
-4      ``scan_in[4]``, ``scan_out[4]``    ``scan_clk``  1,339
-5      ``scan_in[5]``, ``scan_out[5]``    ``scan_clk``  1,340
-6      ``scan_in[6]``, ``scan_out[6]``    ``scan_clk``  1,361
-7      ``scan_in[7]``, ``scan_out[7]``    ``scan_clk``  1,342
-8      ``scan_in[8]``, ``scan_out[8]``    ``scan_clk``  1,340
-9      ``scan_in[9]``, ``scan_out[9]``    ``scan_clk``  1,339
-10     ``scan_in[10]``, ``scan_out[10]``  ``scan_clk``  1,340
-11     ``scan_in[11]``, ``scan_out[11]``  ``scan_clk``  1,340
-12     ``scan_in[12]``, ``scan_out[12]``  ``scan_clk``  1,340
-13     ``scan_in[13]``, ``scan_out[13]``  ``scan_clk``  1,340
+0      ``scan_in[0]``, ``scan_out[0]``    ``scan_clk``  1,389
+1      ``scan_in[1]``, ``scan_out[1]``    ``scan_clk``  1,389
+2      ``scan_in[2]``, ``scan_out[2]``    ``scan_clk``  1,389
+3      ``scan_in[3]``, ``scan_out[3]``    ``scan_clk``  1,389
+4      ``scan_in[4]``, ``scan_out[4]``    ``scan_clk``  1,390
+5      ``scan_in[5]``, ``scan_out[5]``    ``scan_clk``  1,389
+6      ``scan_in[6]``, ``scan_out[6]``    ``scan_clk``  1,389
+7      ``scan_in[7]``, ``scan_out[7]``    ``scan_clk``  1,389
+8      ``scan_in[8]``, ``scan_out[8]``    ``scan_clk``  1,389
+9      ``scan_in[9]``, ``scan_out[9]``    ``scan_clk``  1,390
+10     ``scan_in[10]``, ``scan_out[10]``  ``scan_clk``  1,389
+11     ``scan_in[11]``, ``scan_out[11]``  ``scan_clk``  1,389
+12     ``scan_in[12]``, ``scan_out[12]``  ``scan_clk``  1,389
+13     ``scan_in[13]``, ``scan_out[13]``  ``scan_clk``  1,390
 14     ``scan_in[14]``, ``scan_out[14]``  ``rx_clk_a``  2,202
 15     ``scan_in[15]``, ``scan_out[15]``  ``rx_clk_b``  2,202
 =====  =================================  ============  =====================
 
-In releases 1.0 and 1.1 the core chains hold 1,339 or 1,340 flops each (18,757 in all) and each read-lane chain
-2,202, as on the layout built from commit c535dda. The release 1.1 ECO left the chains as they were, and
-``make eco-scan-sim`` shifts through all of them on the release 1.1 layout. The 40 registers of release 1.1 are
-plain flops off the chains there, so stuck-at faults in their cones are not covered by scan test in that
-release.
+In release 1.2 the core chains held 1,339 to 1,361 flops each and the scan flops numbered 23,205.
 
 In shift mode (``scan_mode`` and ``scan_en`` high) the chip drives ``scan_clk`` at up to 100 MHz and both read-lane
 clocks at the same rate. ``make scan-sim`` shifts a pattern through every chain of the final netlist.
@@ -459,6 +450,5 @@ The following behaviours are known and are not changed in this release.
   row-activate waits after a carried-over critical column, not reorder waits.
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
-* About 7% of the standard cells are hold buffers (7,993 of 114,420), most of them on scan links between flops
-  on different clock leaves and before the SRAM inputs, whose library hold time is 50 ps
-  (``runs/release_1_0.rst``).
+* About 7% of the standard cells are hold buffers (8,199 of 119,568 in ``dmc.v``), most of them before the SRAM
+  inputs, whose library hold time is 50 ps, and on scan links.

@@ -24,7 +24,8 @@ rows of the unpacked array, which synthesis had joined. Its function is unchange
 Releases 1.1 and 1.2 change the RTL as functional ECOs, each on the routed layout of the release before it, for
 the findings given in the DMC design review, sections 2 and 3. Release 1.1 adds refresh postponement (section
 4.7). Release 1.2 changes the forwarded-clock enable and the write delay line of the command transmitter
-(sections 6.1 and 6.2).
+(sections 6.1 and 6.2). Release 1.3 is a new layout of the RTL with the changes of both, and changes the
+window's insertion (section 4.1).
 
 1.1 Size
 --------
@@ -347,8 +348,8 @@ of the write delay line, a set bit in the first two stages of the burst schedule
 ``drain_tail``. ``drain_tail`` is a two-stage copy of the last two burst-schedule stages. Those stages sit among
 the lane flops, so the enable reads the copy instead, which is placed outside the south lane band to keep the
 enable's fan-in away from the lane nets. The copy has no reset, because synthesis would otherwise merge it with
-the burst schedule. A core reset clears it through the burst schedule within two cycles. The clock gates, the
-lane clock trees and the lane flops are those of release 1.1.
+the burst schedule. A core reset clears it through the burst schedule within two cycles. The clock gates and the
+lane clock trees are those of release 1.0.
 
 Every command and write beat already issued therefore leaves on its lane with its own forwarded edge. Each lane
 then carries at least one idle word on a forwarded edge (deselect on the command lane, ``en`` low on the write
@@ -479,11 +480,9 @@ The modes are ``func`` (``scan_mode`` 0, ``scan_en`` 0) and ``shift`` (both 1). 
 flops form one chain clocked from its own ``rx_clk`` pin. Synchronizer flops are not on the chains. Scan
 outputs are gated by ``scan_mode``.
 
-In release 1.2 the core chains also hold the registers that the ECOs added: the 40 of release 1.1 (19 in each
-compositor and 2 in the configuration port) and the 4 ``drain_tail`` flops of release 1.2. They are scan flops of
-the masters that the release uses. The new registers on one clock leaf form a group, which is stitched as one
-segment into the chain that passes that leaf, between two flops of the leaf, so no chain gains a link across the
-block. In release 1.1 its 40 registers are plain flops off the chains.
+The registers that releases 1.1 and 1.2 added (the 40 refresh and configuration registers and the 4
+``drain_tail`` flops) are swapped and stitched like every other flop in release 1.3. Release 1.2 stitched them
+into the chains as one segment for each clock leaf, and release 1.1 left its 40 off the chains.
 
 9. Resets
 =========
