@@ -206,10 +206,10 @@ func   ``tx_clk_a_wd1``  FF      3.770       3.770        6.992      6.992
 func   ``tx_clk_b_ca``   FF      3.655       3.655        10.365     10.365
 func   ``tx_clk_b_wd0``  FF      3.306       3.306        5.598      5.598
 func   ``tx_clk_b_wd1``  FF      3.106       3.106        7.257      7.257
-shift  ``scan_clk``      SS      833.852     833.852      7.240      7.240
+shift  ``scan_clk``      SS      833.852     833.852      14.654     14.654
 shift  ``rx_clk_a``      SS      5776.026    5776.026     34.252     34.252
 shift  ``rx_clk_b``      SS      5575.775    5575.775     35.490     35.490
-shift  ``scan_clk``      FF      877.765     877.766      -3.336     -3.336
+shift  ``scan_clk``      FF      877.765     877.766      6.564      6.564
 shift  ``rx_clk_a``      FF      5862.433    5862.433     10.897     10.897
 shift  ``rx_clk_b``      FF      5754.535    5754.535     11.257     11.257
 =====  ================  ======  ==========  ===========  =========  ==========
@@ -218,10 +218,6 @@ All slacks are in ps. The worst setup slack of ``core_clk`` at SS is that of a r
 of a forwarded lane clock pin (``tx_clk_b_wd1``), which carries a zero output delay against ``core_clk`` only so
 that it does not count as unconstrained. Over every port of the netlist the worst setup and hold slack of the
 fresh session is also within 0.001 ps of the flow's, in both modes and at both corners.
-
-The hold slack of ``scan_clk`` at FF in shift is negative at one pin, the input ``scan_in[0]``, which is timed
-with a minimum input delay of 0 against the mean ``scan_clk`` arrival. A change at that pin must therefore arrive
-at least 3.4 ps after the mean ``scan_clk`` arrival at the registers.
 
 The paths into and out of the SRAM macros rest on their typical-only views. Their worst slacks are given in the
 following table.
@@ -450,5 +446,5 @@ The following behaviours are known and are not changed in this release.
   row-activate waits after a carried-over critical column, not reorder waits.
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
-* About 7% of the standard cells are hold buffers (8,199 of 119,568 in ``dmc.v``), most of them before the SRAM
+* About 7% of the standard cells are hold buffers (8,201 of 119,570 in ``dmc.v``), most of them before the SRAM
   inputs, whose library hold time is 50 ps, and on scan links.
