@@ -2748,6 +2748,43 @@ module dmc_tb #(
         cmd_log.delete();
     endtask
 
+    // A critical write to the address of an older critical read that waits in
+    // channel A's read-lane reset must wait behind it, while an earlier
+    // critical write to another bank passes the read and issues in the reset
+    task automatic window_rx_order();
+        slot_t   frame [$];
+        dmc_desc read;
+        dmc_desc same;
+        dmc_desc other;
+        longint  zero;
+
+        window_timing("window_rx_order");
+        frame = '{slot(KIND_STREAM, ALL_BANKS, 600), slot(KIND_CRIT, ALL_BANKS, 200)};
+        for (int ch = 0; ch < 2; ch++)
+            for (int f = 0; f < 2; f++) program_frame(ch, f, frame);
+        rr_ready_percent = 100;
+        wd_stall_percent = 0;
+        set_run(1, 1);
+        while (!u_dram_a.slots_on || now_cycle < u_dram_a.slot_start) tick();
+        zero = now_cycle;
+
+        fork
+            rx_reset(0, RX_HOLD);
+        join_none
+        read  = send(1, 0, 0, 5, 16'h0030, 2, 1, crit_id(0, 1), zero + 20);
+        other = send(1, 1, 0, 9, 16'h0031, 2, 1, crit_id(0, 3), zero + 50);
+        same  = send(1, 1, 0, 5, 16'h0030, 2, 1, crit_id(0, 2), zero + 60);
+
+        while (rx_rst_a_n !== 1'b1) tick();
+        wait_drained(12000, "window_rx_order");
+        $display("window_rx_order: read at cycle %0d, write to its address at cycle %0d, write to bank 9 at cycle %0d",
+                 read.burst[0].issue_cycle - zero, same.burst[0].issue_cycle - zero, other.burst[0].issue_cycle - zero);
+        if (!read.burst[0].issued || !same.burst[0].issued || same.burst[0].issue_cycle <= read.burst[0].issue_cycle)
+            fail("window_rx_order: critical write issued ahead of the older critical read of its address");
+        if (!other.burst[0].issued || other.burst[0].issue_cycle >= rx_reset_end[0][$])
+            fail("window_rx_order: critical write to another bank did not issue during the read-lane reset of A");
+    endtask
+
     // One loop, so that the simulator's build holds one copy of the part
     task automatic window_rx_parts();
         string parts [3] = '{"window_rx_crit", "window_rx_stream", "window_rx_both"};
@@ -2756,6 +2793,8 @@ module dmc_tb #(
             refresh_restart(parts[i]);
             window_rx(parts[i], kinds[i]);
         end
+        refresh_restart("window_rx_order");
+        window_rx_order();
     endtask
 
     // ------------------------------------------------------------------
