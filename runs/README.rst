@@ -22,6 +22,9 @@ release_1_0 (c535dda)      GDS              114,420   +24.7      0          +0.3
 release_1_1 (f827cae)      GDS (ECO)        114,878   +2.6       0          +0.3      +8.2     0         17,048
 release_1_1 (63038df)      GDS (ECO)        114,877   +10.7      0          +0.3      +8.2     0         17,048
 release_1_2 (26e918a)      GDS (ECO)        114,976   +8.4       0          +0.3      +8.2     0         --
+release_1_3 (362abe7)      GDS              --        +20.7      0          +1.0      +3.0     0         --
+release_1_3 (ab2e3ca)      GDS              119,568   +13.9      0          +0.6      +8.6     0         17,662
+release_1_3 (e4ee210)      GDS              119,570   +13.9      0          +0.6      +8.6     0         17,662
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
 The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report script
@@ -30,7 +33,9 @@ routed report for WNS and hold, and from ``make figures`` for the TX lanes and a
 violation in any routed run, and global routing left no edge short of tracks. The cells of ``freeze_12`` are
 standard cells without taps. The ``release_1_1`` rows take WNS and hold from the ECO's report on extracted wires
 (``eco_4``, register paths, the lane clock pins left out as above), and cells and area from the sign-off run of
-that layout.
+that layout. The ``release_1_3`` rows take WNS and hold from the flow's routed report, TX from ``make figures``
+and cells and area from ``make figures`` as well; the row of commit 362abe7 is the trial of the patched RTL
+before the window change, whose TX figure is the lane ECO's own SS report and whose cells were not counted.
 
 Records:
 
@@ -44,12 +49,16 @@ Records:
 * ``release_1_0.rst``: ``make signoff`` from a clean checkout, the lane table and hold buffers of that build, and
   the release sign-off run.
 
-``signoff.csv`` holds the figures of the layout of release 1.0 (rows ``dmc``), written by ``make signoff
-SIGNOFF_ARGS=--record`` from a clean checkout of commit e6961bc (run ``release_1_0``), and those of the ECO
-layout of release 1.1 (rows ``dmc_1_1``), written by the whole sign-off run with ``--record`` at commit 63038df
-(run ``release_1_1``).
 * ``release_1_1.rst``: the refresh debt ECO on the release 1.0 database, its clock and lane figures against
   release 1.0 run by run, the project's checks, and the sign-off runs of the ECO configuration.
 * ``release_1_2.rst``: the lane drain and scan ECO on the release 1.1 database, its cones, scan segments, lane
   band wiring and shift-mode links, the project's checks, the bench's new parts and mutants, and the sign-off
   runs of its configuration.
+* ``release_1_3.rst``: the window insertion rule and ``axi_phase`` on ``core_clk``, the new layout of the whole RTL,
+  the scan input hold stage, the project's checks and the whole sign-off runs.
+
+``signoff.csv`` holds the figures of the layout of release 1.0 (rows ``dmc``), written by ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of commit e6961bc (run ``release_1_0``), and those of the ECO
+layouts of release 1.1 (rows ``dmc_1_1``, commit 63038df, run ``release_1_1``) and release 1.2 (rows ``dmc_1_2``,
+commit 6c06839, run ``release_1_2``). The recording run of release 1.3 (run ``release_1_3``, run b) had not
+finished when these records were written, so the rows ``dmc`` are still those of release 1.0.
