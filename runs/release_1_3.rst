@@ -163,4 +163,5 @@ channel A's critical class); the ``window_rx_order`` part of section 5 was writt
 Run b's bench check ran the bench of commit e4ee210, before the window parts were merged. The merged bench
 then passed sign-off's design and bench checks on their own (``signoff run --only design,bench`` at commit
 447bc10, ``release_1_3/signoff_bench_window.txt``), with every bench figure of run a but the workload run's
-cycle count (5,516 against 5,562), and again with ``window_rx_order`` at commit 1afdcf0.
+cycle count (5,516 against 5,562). At commit 1afdcf0, with ``window_rx_order``, ``signoff run --only
+design,bench,mutants`` passed all three, and the mutant check left no survivor.
