@@ -57,8 +57,7 @@ Records:
 * ``release_1_3.rst``: the window insertion rule and ``axi_phase`` on ``core_clk``, the new layout of the whole RTL,
   the scan input hold stage, the project's checks and the whole sign-off runs.
 
-``signoff.csv`` holds the figures of the layout of release 1.0 (rows ``dmc``), written by ``make signoff
-SIGNOFF_ARGS=--record`` from a clean checkout of commit e6961bc (run ``release_1_0``), and those of the ECO
-layouts of release 1.1 (rows ``dmc_1_1``, commit 63038df, run ``release_1_1``) and release 1.2 (rows ``dmc_1_2``,
-commit 6c06839, run ``release_1_2``). The recording run of release 1.3 (run ``release_1_3``, run b) had not
-finished when these records were written, so the rows ``dmc`` are still those of release 1.0.
+``signoff.csv`` holds the figures of the layout of release 1.3 (rows ``dmc``), written by the whole sign-off run
+with ``--record`` on the layout of commit e4ee210 (run ``release_1_3``, run b), and those of the ECO layouts of
+release 1.1 (rows ``dmc_1_1``, commit 63038df, run ``release_1_1``) and release 1.2 (rows ``dmc_1_2``, commit
+6c06839, run ``release_1_2``). The rows ``dmc`` of release 1.0 (run ``release_1_0``) are those of commit e6961bc.

@@ -153,9 +153,9 @@ Run   Layout       Result
 ====  ===========  =============================================================================================
 a     ab2e3ca      with ``--record``; slack failed in shift at ``scan_in[0]`` (section 3), 20 further checks
                    passed; stopped in the clock audit once the fix was ready (``release_1_3/signoff_run_a.txt``)
-b     e4ee210      with ``--record``: 23 checks passed and none failed in the first 96 minutes; the clock audit
-                   (exceptions, constrained, clocks, sdc), goals and record had not finished at the time of
-                   writing (``release_1_3/signoff_record.txt``)
+b     e4ee210      with ``--record``, 2 hours 37 minutes: **SIGNOFF PASS**, 28 checks passed, nothing pending,
+                   nothing failed; it wrote the ``dmc`` rows of ``runs/signoff.csv``
+                   (``release_1_3/signoff_record.txt``)
 ====  ===========  =============================================================================================
 
 Run a's mutant check passed with one survivor in the window (``cr_rd_none[cr_wr_head.bank]`` stuck at 1 in
@@ -165,3 +165,12 @@ then passed sign-off's design and bench checks on their own (``signoff run --onl
 447bc10, ``release_1_3/signoff_bench_window.txt``), with every bench figure of run a but the workload run's
 cycle count (5,516 against 5,562). At commit 1afdcf0, with ``window_rx_order``, ``signoff run --only
 design,bench,mutants`` passed all three, and the mutant check left no survivor.
+
+Run b's figures: slack passes in func and shift at SS, TT and FF, with the worst setup +0.77 ps and hold +1.12 ps
+at TX lane pins (``tx_b_wd0_dq``) and +22.1 ps setup and +8.1 ps hold on register paths; clock slew 58.2 ps at
+TT at ``u_comp_b.clear_seen`` (limit 60), none over; IR drop 2.01% on VDD and 2.05% on VSS; 175.1 mW at TT
+(estimates, SRAMs at 3 mW each); coverage 100% of 1,063 lines and 418 branches; 100,849 synthesized cells; shift
+hold passes at every corner, the paths from ``scan_in[0]`` no longer among the worst. The run took 2 hours 37
+minutes because the bench builds of section 5 ran beside it; its clock audit alone took about two hours.
+
+No clean-checkout ``make signoff`` and no ``--release`` run of this layout was made.

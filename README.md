@@ -6,7 +6,7 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.3 is commit 1afdcf0, built and checked, not yet signed off.** The whole sign-off run with `--record` on the layout of commit e4ee210 had passed 23 checks and failed none when this README was written; its clock audit (the checks exceptions, constrained, clocks and sdc), goals and record had not finished after two hours of the run, beside other builds. Until that run ends with SIGNOFF PASS the release is not signed off (`runs/release_1_3.rst`, section 6).
+**Release 1.3 is commit c7b05e8, signed off.** The whole sign-off run with `--record` on the layout of commit e4ee210, built in place, ended **SIGNOFF PASS** (28 checks passed, nothing pending, nothing failed; `runs/release_1_3/signoff_record.txt`). The later commits change only the bench and its build (the window parts, which passed sign-off's design, bench and mutant checks on their own at commit 1afdcf0), documents and `runs/`. No clean-checkout `make signoff` or `--release` run of this layout has been made.
 
 Release 1.3 is a new layout of the whole RTL, built by `make final` with the release flow. The RTL holds the
 functions of releases 1.1 and 1.2 (refresh debt, lane drain and write latency rule) and a new insertion rule of
@@ -27,7 +27,7 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.3 | 1afdcf0 | new layout of the RTL with the window insertion rule and `axi_phase` on `core_clk` | not finished: 23 checks passed, none failed; clock audit, goals and record still running |
+| 1.3 | c7b05e8 | new layout of the RTL with the window insertion rule and `axi_phase` on `core_clk` | SIGNOFF PASS |
 | 1.2 | 6c06839 (rules at 94ea54a) | ECO on release 1.1: lane drain, write latency rule, ECO registers on scan | not signed off: clock slew 62.8 ps at TT against 60 ps on a rerouted leaf of release 1.1 (best 60.04 ps), `runs/release_1_2.rst` |
 | 1.1 | efeb847 | ECO on release 1.0: refresh debt | SIGNOFF PASS with the release bars from `make signoff` on a clean checkout, `runs/release_1_1.rst` |
 | 1.0 | e6961bc (layout of c535dda) | first release | SIGNOFF PASS from `make signoff` on a clean checkout and with the release bars, `runs/release_1_0.rst` |
@@ -49,7 +49,7 @@ releases are in their run records and in this README at commit 94ea54a. Figures 
 
 | Target | Limit | Release 1.3 (run `release_1_3`) | Status |
 |---|---|---|---|
-| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (run b); flow report core_clk +13.9 ps setup at SS, +8.6 ps hold at FF (estimates: SRAM paths) | met |
+| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +0.8 ps and hold +1.1 ps at TX lane pins, register paths +22.1 ps setup and +8.1 ps hold); flow report core_clk +13.9 ps setup at SS, +8.6 ps hold at FF (estimates: SRAM paths) | met |
 | `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +222.9 ps of setup slack at SS (`make views-sdc-check`); sign-off slack passes | met |
 | TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -11.2 ps at SS, -10.9 ps at FF; worst window slack +0.6 ps at SS, +3.1 ps at FF | met |
 | TX lanes, between lanes | 100 ps | 14.5 ps at SS, 11.1 ps at FF | met |
@@ -57,18 +57,18 @@ releases are in their run records and in this README at commit 94ea54a. Figures 
 | RX domain, whole | reported, no limit | insertion 69.8 to 147.4 ps (A), 64.9 to 148.0 ps (B) at SS | -- |
 | core_clk insertion, skew | 380 ps, 60 ps | 265.8 to 308.4 ps and 30.5 ps at SS, SRAM clock pins in the insertion | met |
 | cfg_clk insertion | 450 ps | 275.9 to 284.3 ps at SS | met |
-| Clock slew | 60 ps at TT (sign-off) | not yet judged: run b's clock audit had not finished (run a stopped before it too) | open |
+| Clock slew | 60 ps at TT (sign-off) | 58.2 ps worst clock pin (`u_comp_b.clear_seen`), none over | met |
 | Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 100,849 synthesized, 119,570 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
 | SLVT share | at most 32% | 5.5% of standard cells | met |
 | Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 63.0% of the core with the new RTL's cells | met |
 | Signals on M1 to M7 | M1 to M7 | signals on M2 to M7, grid to M9 | met |
 | Router DRC | none | 0 after detailed routing, after the routed repair, the lane ECO and the scan input hold | met |
-| Static IR drop | 3% | within the 3% limit in run b's ir check (estimates, with the SRAMs at 3 mW each) | met |
+| Static IR drop | 3% | VDD 2.01%, VSS 2.05% at 175.1 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
 | Critical read latency | 8 cycles | 5 cycles (sign-off bench run) | met |
 | Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (sign-off bench run); 6 cycles when every wait in a streaming slot is counted, a read waiting at its port included | met |
 | Write column gap, both channels writing | 2 cycles | 2 cycles (sign-off bench run) | met |
-| Coverage | 90% lines and branches | run b's coverage check passed on the bench of commit e4ee210 (every line and branch of the RTL covered) | met |
-| Sign-off | SIGNOFF PASS | not finished: 23 checks passed, none failed; clock audit, goals and record still running | open |
+| Coverage | 90% lines and branches | 100% of 1,063 lines and 418 branches (sign-off coverage) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole run with `--record`, commit e4ee210) | met |
 
 The planned size is corrected, not missed: the requirements estimate about 85,000 placed cells, and even at 12
 window entries, the bottom of the range, synthesis gives about 100,000. The DMC specification (section 1.1) gives
@@ -94,18 +94,17 @@ hold stage of commit a4ad831 mended. Run b is on the layout of commit e4ee210.
 
 | Verdict | Checks (run b) |
 |---|---|
-| PASS | lock, size, placement, design, structure, grid, crossings, lvs, bench, equiv, parasitics, electrical, slack, corners, macros, rtl, coverage, power, ir, routing, gatesim, drc, mutants |
-| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules) |
+| PASS | lock, size, placement, design, structure, grid, crossings, lvs, bench, equiv, parasitics, electrical, slack, corners, macros, rtl, coverage, power, ir, routing, gatesim, drc, mutants, exceptions, constrained, clocks, sdc, goals |
+| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed), record (it wrote the figures, and compared none) |
 | FAIL | none |
-| not finished | exceptions, constrained, clocks, sdc, goals, record |
 What sign-off ran and what it did not, as its notes say: the DRC deck ran on a sample of the die's windows
-(another `--seed` draws others), and the markers in the rules that stock blocks break too are not judged
-(110,867 in 16 rules in run a); LVS traced the GDS's metal and vias to the cells' pins, since the kit has no LVS
+(258 rules; another `--seed` draws other windows), and the markers in the rules that stock blocks break too are
+not judged (110,867 in 16 rules in run a); LVS traced the GDS's metal and vias to the cells' pins, since the kit has no LVS
 deck, and took the SRAMs as their LEF pins; the crossing search skipped the shift mode, which only shifts the
 chains; equivalence and the rtl comparison held `scan_en` and `scan_mode` at 0; power comes from a run without
 cell delays, so glitch power is left out, and power and IR drop rest on the SRAMs' stated power, so they are
-estimates. The two multicycle statements of `constraints/func.sdc` (lines 116 and 119) have the bench's lane
-check, not a proof (below).
+estimates. The exceptions check notes that the two multicycle statements of `constraints/func.sdc` (lines 116
+and 119) are not proved by sign-off; they have the bench's lane check, not a proof (below).
 
 Project checks on the layout of commit e4ee210, each with its self-test where it has one, all passed: figures
 (17), floorplan, equivalence, views, views against flat timing (82), reset check, scan shift simulation of all
