@@ -6,7 +6,7 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.3 is commit c7b05e8, signed off.** The whole sign-off run with `--record` on the layout of commit e4ee210, built in place, ended **SIGNOFF PASS** (28 checks passed, nothing pending, nothing failed; `runs/release_1_3/signoff_record.txt`). The later commits change only the bench and its build (the window parts, which passed sign-off's design, bench and mutant checks on their own at commit 1afdcf0), documents and `runs/`. No clean-checkout `make signoff` or `--release` run of this layout has been made.
+**Release 1.3, the layout of commit e4ee210, is signed off.** The whole sign-off run with `--record` on the layout of commit e4ee210, built in place, ended **SIGNOFF PASS** (28 checks passed, nothing pending, nothing failed; `runs/release_1_3/signoff_record.txt`). The later commits change only the bench and its build (the window parts, which passed sign-off's design, bench and mutant checks on their own at commit 1afdcf0), documents and `runs/`. No clean-checkout `make signoff` or `--release` run of this layout has been made.
 
 Release 1.3 is a new layout of the whole RTL, built by `make final` with the release flow. The RTL holds the
 functions of releases 1.1 and 1.2 (refresh debt, lane drain and write latency rule) and a new insertion rule of
@@ -27,7 +27,7 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.3 | c7b05e8 | new layout of the RTL with the window insertion rule and `axi_phase` on `core_clk` | SIGNOFF PASS |
+| 1.3 | e4ee210 (bench and documents at c7b05e8) | new layout of the RTL with the window insertion rule and `axi_phase` on `core_clk` | SIGNOFF PASS |
 | 1.2 | 6c06839 (rules at 94ea54a) | ECO on release 1.1: lane drain, write latency rule, ECO registers on scan | not signed off: clock slew 62.8 ps at TT against 60 ps on a rerouted leaf of release 1.1 (best 60.04 ps), `runs/release_1_2.rst` |
 | 1.1 | efeb847 | ECO on release 1.0: refresh debt | SIGNOFF PASS with the release bars from `make signoff` on a clean checkout, `runs/release_1_1.rst` |
 | 1.0 | e6961bc (layout of c535dda) | first release | SIGNOFF PASS from `make signoff` on a clean checkout and with the release bars, `runs/release_1_0.rst` |
