@@ -231,7 +231,13 @@ cleared (section 6.2), and commands and write beats still in flight are lost.
 A read-lane reset of channel X completes every read of channel X that has issued to the DRAM and not yet returned,
 with ``rr_err`` set and zero data; reads that have not issued wait until the reset has ended. Writes of channel X
 keep being taken into its scheduling window and issued, however many reads wait, and the forwarded clocks are not
-affected. Minimum reset lengths are in the DMC specification, section 9.
+affected. A write that depends on a waiting read (section 4.1) waits for it until the reset has ended. While
+that read is still in its queue, the write stays in its own queue and the later writes of its class and channel
+wait behind it. Once the read is in the window, the write waits there and holds one of the window entries of its
+class (DMC specification, section 4.1). Waiting writes keep their buffer space, and once the channel's space is
+used up the next write descriptor waits at its slice and blocks the write descriptors of both channels behind it
+(section 4.2). A write to the bank of a waiting carried read is not held back by it (section 6). Minimum reset
+lengths are in the DMC specification, section 9.
 
 5. Registers
 ============
@@ -312,7 +318,8 @@ banks and issues one all-bank refresh when the timers allow it. An idle slot iss
 Every critical request that is in its channel's scheduling window (DMC specification, section 4.2) when a
 critical slot ends carries over into the following slots until its commands have issued. So does a critical
 request accepted during the last 8 cycles of a critical slot that waits neither at its slice nor in its queue.
-The slots that a request carries over into leave its bank alone.
+The slots that a request carries over into leave its bank alone, except while a carried read waits for a
+read-lane reset of its channel (section 4.4).
 
 6.1 Starting a channel
 ----------------------

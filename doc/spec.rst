@@ -153,8 +153,14 @@ retirements.
 
 Between the read and the write queue of one class, the window takes the head with the older sequence number
 (modulo 2048). When that head is a read that cannot be inserted, the write head is inserted ahead of it if no
-read of the same class waiting in the read queue is for the write's bank. This keeps the ordering rule of the
-DMC interface document, section 4.1.
+older read of the same class waiting in the read queue is for the write's bank and row. This keeps the ordering
+rule of the DMC interface document, section 4.1. A count of the waiting reads of each bank lets a write to a
+bank with none pass at once. Otherwise the read queue is searched. The search compares the head, prefetch and
+push registers in every cycle and reads the macro in the odd cycles that the head does not need, from the
+oldest entry on, until it meets an entry younger than the write. It starts two cycles after the write reaches
+its queue head, takes two cycles for each entry in the macro, and starts again after a pop or a head read of
+the read queue. A write that finds an older read of its bank and row stays at the head of its queue until a read
+of its class is inserted, so the writes of its class accepted after it wait behind it.
 
 4.2 Window
 ----------
@@ -192,7 +198,9 @@ in parallel over the age matrix: column commands to open rows, and row commands 
 bank whose open row no valid entry of the same class hits). A column command wins. Row commands are not held
 back by missing write data or by dependencies, so an ACT can be early; column commands wait for both. A hit
 masked by the row-hit limit below does not hold a PRE back, and neither does a hit that waits on a dependency,
-because the older entry it waits for holds the PRE unless it is masked itself.
+because the older entry it waits for holds the PRE unless it is masked itself. While the core sees a read-lane
+reset of the channel, read entries take no row command and hold no PRE back, so a write to another row of their
+bank can precharge it and issue. Such a read does not count as an entry waiting for another row either.
 
 An ACT takes two command-lane slots. ACT1 goes out at the pick and ACT2 in the next slot that carries no column
 command. While ACT2 is pending, no row command is picked.
@@ -236,7 +244,9 @@ the critical slot itself and on any bank. At the end of a critical slot, every c
 window also gets the bit, whether or not its bank was open or in the slot's bank mask. That bit is set in the
 first cycle of the next slot and takes effect from its second cycle. A carried entry is eligible in streaming,
 critical and idle slots, and waits through refresh slots. The slots after it leave its bank alone: other entries
-of that bank are not eligible until it retires. Carry-over bits are kept through a RUN_X clear.
+of that bank are not eligible until it retires. A carried read does not hold its bank while the core sees a
+read-lane reset of the channel, because it cannot issue until the reset ends. Carry-over bits are kept through a
+RUN_X clear.
 
 4.6 Template rules
 ------------------
@@ -506,7 +516,12 @@ refresh timers have expired, and only then issues other commands.
 A read-lane reset of channel X alone stops channel X's read column commands while the core sees it; every read
 of channel X already issued and not yet returned completes on the read-return port with ``rr_err`` set; read
 data arriving during the reset is dropped, and the core side of the FIFO keeps its read pointer equal to the
-synchronized write pointer. Writes and channel Y continue, and the forwarded clocks are not affected.
+synchronized write pointer. Writes and channel Y continue, and the forwarded clocks are not affected. A write
+waits for the reset only when it depends on a waiting read of its class (DMC interface document, section 4.1).
+If the read is in its queue, the write stays at the head of its own queue and the writes of its class accepted
+after it wait behind it (section 4.1). If the read is in the window, the write waits in the window and holds an
+entry of its class. Reads in the window take no row command and hold no bank during the reset (sections 4.3 and
+4.5).
 
 The ``cfg_clk`` logic takes ``rst_core``, which is synchronous to it. The AXI4-Lite readies are gated by a second
 reset synchronizer clocked by ``cfg_clk``, since a gate released on a ``core_clk`` edge would leave only 3 ps for

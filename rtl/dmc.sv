@@ -332,8 +332,22 @@ module dmc
     queue_entry_t cr_wr_head_a;
     logic         cr_wr_pop_a;
 
+    logic                st_find_req_a;
+    logic [3:0]          st_find_bank_a;
+    logic [ROW_BITS-1:0] st_find_row_a;
+    logic [SEQ_BITS-1:0] st_find_seq_a;
+    logic                st_find_done_a;
+    logic                st_find_hit_a;
+    logic                cr_find_req_a;
+    logic [3:0]          cr_find_bank_a;
+    logic [ROW_BITS-1:0] cr_find_row_a;
+    logic [SEQ_BITS-1:0] cr_find_seq_a;
+    logic                cr_find_done_a;
+    logic                cr_find_hit_a;
+
     dmc_desc_queue #(
-        .DEPTH (256)
+        .DEPTH (256),
+        .FIND  (1'b1)
     ) u_q_a_st_rd (
         .clk        (clk_core),
         .rst        (rst_core),
@@ -342,7 +356,13 @@ module dmc
         .room       (queue_room[0]),
         .head_valid (st_rd_head_valid_a),
         .head       (st_rd_head_a),
-        .pop        (st_rd_pop_a)
+        .pop        (st_rd_pop_a),
+        .find_req   (st_find_req_a),
+        .find_bank  (st_find_bank_a),
+        .find_row   (st_find_row_a),
+        .find_seq   (st_find_seq_a),
+        .find_done  (st_find_done_a),
+        .find_hit   (st_find_hit_a)
     );
 
     dmc_desc_queue #(
@@ -355,11 +375,18 @@ module dmc
         .room       (queue_room[1]),
         .head_valid (st_wr_head_valid_a),
         .head       (st_wr_head_a),
-        .pop        (st_wr_pop_a)
+        .pop        (st_wr_pop_a),
+        .find_req   (1'b0),
+        .find_bank  ('0),
+        .find_row   ('0),
+        .find_seq   ('0),
+        .find_done  (),
+        .find_hit   ()
     );
 
     dmc_desc_queue #(
-        .DEPTH (128)
+        .DEPTH (128),
+        .FIND  (1'b1)
     ) u_q_a_cr_rd (
         .clk        (clk_core),
         .rst        (rst_core),
@@ -368,7 +395,13 @@ module dmc
         .room       (queue_room[2]),
         .head_valid (cr_rd_head_valid_a),
         .head       (cr_rd_head_a),
-        .pop        (cr_rd_pop_a)
+        .pop        (cr_rd_pop_a),
+        .find_req   (cr_find_req_a),
+        .find_bank  (cr_find_bank_a),
+        .find_row   (cr_find_row_a),
+        .find_seq   (cr_find_seq_a),
+        .find_done  (cr_find_done_a),
+        .find_hit   (cr_find_hit_a)
     );
 
     dmc_desc_queue #(
@@ -381,7 +414,13 @@ module dmc
         .room       (queue_room[3]),
         .head_valid (cr_wr_head_valid_a),
         .head       (cr_wr_head_a),
-        .pop        (cr_wr_pop_a)
+        .pop        (cr_wr_pop_a),
+        .find_req   (1'b0),
+        .find_bank  ('0),
+        .find_row   ('0),
+        .find_seq   ('0),
+        .find_done  (),
+        .find_hit   ()
     );
 
     // Write buffer
@@ -493,6 +532,18 @@ module dmc
         .st_rd_push_bank  (st_entry.bank),
         .cr_rd_push       (queue_push[2]),
         .cr_rd_push_bank  (cr_entry.bank),
+        .st_find_req         (st_find_req_a),
+        .st_find_bank        (st_find_bank_a),
+        .st_find_row         (st_find_row_a),
+        .st_find_seq         (st_find_seq_a),
+        .st_find_done        (st_find_done_a),
+        .st_find_hit         (st_find_hit_a),
+        .cr_find_req         (cr_find_req_a),
+        .cr_find_bank        (cr_find_bank_a),
+        .cr_find_row         (cr_find_row_a),
+        .cr_find_seq         (cr_find_seq_a),
+        .cr_find_done        (cr_find_done_a),
+        .cr_find_hit         (cr_find_hit_a),
         .rx_reset_core    (rx_reset_core_a),
         .wr_done_valid    (wr_done_valid_a),
         .wr_done_slot     (wr_done_slot_a),
@@ -732,8 +783,22 @@ module dmc
     queue_entry_t cr_wr_head_b;
     logic         cr_wr_pop_b;
 
+    logic                st_find_req_b;
+    logic [3:0]          st_find_bank_b;
+    logic [ROW_BITS-1:0] st_find_row_b;
+    logic [SEQ_BITS-1:0] st_find_seq_b;
+    logic                st_find_done_b;
+    logic                st_find_hit_b;
+    logic                cr_find_req_b;
+    logic [3:0]          cr_find_bank_b;
+    logic [ROW_BITS-1:0] cr_find_row_b;
+    logic [SEQ_BITS-1:0] cr_find_seq_b;
+    logic                cr_find_done_b;
+    logic                cr_find_hit_b;
+
     dmc_desc_queue #(
-        .DEPTH (256)
+        .DEPTH (256),
+        .FIND  (1'b1)
     ) u_q_b_st_rd (
         .clk        (clk_core),
         .rst        (rst_core),
@@ -742,7 +807,13 @@ module dmc
         .room       (queue_room[4]),
         .head_valid (st_rd_head_valid_b),
         .head       (st_rd_head_b),
-        .pop        (st_rd_pop_b)
+        .pop        (st_rd_pop_b),
+        .find_req   (st_find_req_b),
+        .find_bank  (st_find_bank_b),
+        .find_row   (st_find_row_b),
+        .find_seq   (st_find_seq_b),
+        .find_done  (st_find_done_b),
+        .find_hit   (st_find_hit_b)
     );
 
     dmc_desc_queue #(
@@ -755,11 +826,18 @@ module dmc
         .room       (queue_room[5]),
         .head_valid (st_wr_head_valid_b),
         .head       (st_wr_head_b),
-        .pop        (st_wr_pop_b)
+        .pop        (st_wr_pop_b),
+        .find_req   (1'b0),
+        .find_bank  ('0),
+        .find_row   ('0),
+        .find_seq   ('0),
+        .find_done  (),
+        .find_hit   ()
     );
 
     dmc_desc_queue #(
-        .DEPTH (128)
+        .DEPTH (128),
+        .FIND  (1'b1)
     ) u_q_b_cr_rd (
         .clk        (clk_core),
         .rst        (rst_core),
@@ -768,7 +846,13 @@ module dmc
         .room       (queue_room[6]),
         .head_valid (cr_rd_head_valid_b),
         .head       (cr_rd_head_b),
-        .pop        (cr_rd_pop_b)
+        .pop        (cr_rd_pop_b),
+        .find_req   (cr_find_req_b),
+        .find_bank  (cr_find_bank_b),
+        .find_row   (cr_find_row_b),
+        .find_seq   (cr_find_seq_b),
+        .find_done  (cr_find_done_b),
+        .find_hit   (cr_find_hit_b)
     );
 
     dmc_desc_queue #(
@@ -781,7 +865,13 @@ module dmc
         .room       (queue_room[7]),
         .head_valid (cr_wr_head_valid_b),
         .head       (cr_wr_head_b),
-        .pop        (cr_wr_pop_b)
+        .pop        (cr_wr_pop_b),
+        .find_req   (1'b0),
+        .find_bank  ('0),
+        .find_row   ('0),
+        .find_seq   ('0),
+        .find_done  (),
+        .find_hit   ()
     );
 
     // Write buffer
@@ -893,6 +983,18 @@ module dmc
         .st_rd_push_bank  (st_entry.bank),
         .cr_rd_push       (queue_push[6]),
         .cr_rd_push_bank  (cr_entry.bank),
+        .st_find_req         (st_find_req_b),
+        .st_find_bank        (st_find_bank_b),
+        .st_find_row         (st_find_row_b),
+        .st_find_seq         (st_find_seq_b),
+        .st_find_done        (st_find_done_b),
+        .st_find_hit         (st_find_hit_b),
+        .cr_find_req         (cr_find_req_b),
+        .cr_find_bank        (cr_find_bank_b),
+        .cr_find_row         (cr_find_row_b),
+        .cr_find_seq         (cr_find_seq_b),
+        .cr_find_done        (cr_find_done_b),
+        .cr_find_hit         (cr_find_hit_b),
         .rx_reset_core    (rx_reset_core_b),
         .wr_done_valid    (wr_done_valid_b),
         .wr_done_slot     (wr_done_slot_b),

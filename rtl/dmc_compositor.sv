@@ -150,7 +150,7 @@ module dmc_compositor
             end
             col_ready[i] = entry_col_ok[i] & elig[i] & (|(entry_bank[i] & col_flag))
                          & (entry_write[i] ? wr_ok : rd_ok);
-            row_ready[i] = entry_valid[i] & ~entry_rowhit[i] & elig[i]
+            row_ready[i] = entry_valid[i] & ~entry_rowhit[i] & elig[i] & (entry_write[i] | ~rx_reset_core)
                          & (|(entry_bank[i] & (entry_crit[i] ? row_ok_cr : row_ok_st)));
         end
     end

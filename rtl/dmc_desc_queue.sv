@@ -5,7 +5,8 @@
 module dmc_desc_queue
     import dmc_pkg::*;
 #(
-    parameter int DEPTH = 256
+    parameter int DEPTH = 256,
+    parameter bit FIND  = 1'b0
 ) (
     input  logic         clk,
     input  logic         rst,
@@ -16,7 +17,15 @@ module dmc_desc_queue
 
     output logic         head_valid,
     output queue_entry_t head,
-    input  logic         pop
+    input  logic         pop,
+
+    // Search for an older entry of one bank and row
+    input  logic                find_req,
+    input  logic [3:0]          find_bank,
+    input  logic [ROW_BITS-1:0] find_row,
+    input  logic [SEQ_BITS-1:0] find_seq,
+    output logic                find_done,
+    output logic                find_hit
 );
 
     localparam int ADDR_BITS = $clog2(DEPTH);
@@ -48,6 +57,9 @@ module dmc_desc_queue
     logic                 incoming_valid;
     queue_entry_t         incoming;
     logic [63:0]          ram_rdata;
+    logic                 find_read;
+    logic [ADDR_BITS-1:0] find_addr;
+    logic [ADDR_BITS-1:0] ram_addr;
 
     // ------------------------------------------------------------------
     // Routing of a new entry
@@ -137,24 +149,112 @@ module dmc_desc_queue
         end
     end
 
+    assign ram_addr = ~phase ? wr_addr : (find_read ? find_addr : rd_addr);
+
     if (DEPTH == 256) begin : g_ram_256
         dmc_sram_256x64 u_ram (
             .clk    (clk),
-            .enable (mem_write | mem_read),
+            .enable (mem_write | mem_read | find_read),
             .write  (~phase),
-            .addr   (phase ? rd_addr : wr_addr),
+            .addr   (ram_addr),
             .wdata  (hold),
             .rdata  (ram_rdata)
         );
     end else begin : g_ram_128
         dmc_sram_128x64 u_ram (
             .clk    (clk),
-            .enable (mem_write | mem_read),
+            .enable (mem_write | mem_read | find_read),
             .write  (~phase),
-            .addr   (phase ? rd_addr : wr_addr),
+            .addr   (ram_addr),
             .wdata  (hold),
             .rdata  (ram_rdata)
         );
+    end
+
+    // ------------------------------------------------------------------
+    // Search
+    // ------------------------------------------------------------------
+    // Looks for an entry of the given bank and row that is older than the
+    // given sequence number. The registers are compared every cycle and the
+    // macro is read in read phases that the head does not need. A pop or a
+    // head read moves entries, so the search starts again after either.
+    if (FIND) begin : g_find
+        logic                 busy;
+        logic                 stop;
+        logic                 restart;
+        logic                 data_valid;
+        logic                 cmp_valid;
+        logic [3:0]           cmp_bank;
+        logic [ROW_BITS-1:0]  cmp_row;
+        logic [SEQ_BITS-1:0]  cmp_seq;
+        logic [CNT_BITS-1:0]  left;
+        logic                 reg_hit;
+        logic                 cmp_older;
+        logic                 cmp_hit;
+        logic                 finished;
+        queue_entry_t         ram_entry;
+
+        function automatic logic older_match(input queue_entry_t entry, input logic [3:0] bank,
+                                             input logic [ROW_BITS-1:0] row, input logic [SEQ_BITS-1:0] seq);
+            logic [SEQ_BITS-1:0] diff;
+            diff = entry.seq - seq;
+            return (entry.bank == bank) && (entry.row == row) && diff[SEQ_BITS-1];
+        endfunction
+
+        assign ram_entry = queue_entry_t'(ram_rdata);
+        assign restart   = ~find_req | pop | mem_read;
+        assign find_read = busy & ~restart & phase & ~stop & (left != '0);
+        assign reg_hit   = (head_valid & older_match(head, find_bank, find_row, find_seq))
+                         | (prefetch_valid & older_match(prefetch, find_bank, find_row, find_seq))
+                         | (hold_valid & older_match(hold, find_bank, find_row, find_seq));
+
+        always_comb begin
+            logic [SEQ_BITS-1:0] diff;
+            diff      = cmp_seq - find_seq;
+            cmp_older = diff[SEQ_BITS-1];
+            cmp_hit   = cmp_valid & cmp_older & (cmp_bank == find_bank) & (cmp_row == find_row);
+        end
+
+        assign finished = (stop | (left == '0)) & ~find_read & ~data_valid & ~cmp_valid;
+
+        always_ff @(posedge clk) begin
+            if (rst | restart) begin
+                busy       <= 1'b0;
+                find_done  <= 1'b0;
+                data_valid <= 1'b0;
+                cmp_valid  <= 1'b0;
+            end else if (~busy & ~find_done) begin
+                busy      <= 1'b1;
+                stop      <= 1'b0;
+                find_hit  <= reg_hit;
+                find_addr <= rd_addr;
+                left      <= mem_count;
+            end else if (busy) begin
+                data_valid <= find_read;
+                cmp_valid  <= data_valid;
+                stop       <= stop | (cmp_valid & ~cmp_older);
+                find_hit   <= find_hit | reg_hit | cmp_hit;
+                if (find_read) begin
+                    find_addr <= find_addr + 1'b1;
+                    left      <= left - 1'b1;
+                end
+                if (finished) begin
+                    busy      <= 1'b0;
+                    find_done <= 1'b1;
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            cmp_bank <= ram_entry.bank;
+            cmp_row  <= ram_entry.row;
+            cmp_seq  <= ram_entry.seq;
+        end
+    end else begin : g_no_find
+        assign find_read = 1'b0;
+        assign find_addr = '0;
+        assign find_done = 1'b0;
+        assign find_hit  = 1'b0;
     end
 
     // ------------------------------------------------------------------

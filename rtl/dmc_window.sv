@@ -30,6 +30,20 @@ module dmc_window
     input  logic                                          cr_rd_push,
     input  logic [3:0]                                    cr_rd_push_bank,
 
+    // Searches of the read queues for a write head
+    output logic                                          st_find_req,
+    output logic                                          cr_find_req,
+    output logic [3:0]                                    st_find_bank,
+    output logic [ROW_BITS-1:0]                           st_find_row,
+    output logic [SEQ_BITS-1:0]                           st_find_seq,
+    output logic [3:0]                                    cr_find_bank,
+    output logic [ROW_BITS-1:0]                           cr_find_row,
+    output logic [SEQ_BITS-1:0]                           cr_find_seq,
+    input  logic                                          st_find_done,
+    input  logic                                          st_find_hit,
+    input  logic                                          cr_find_done,
+    input  logic                                          cr_find_hit,
+
     // Read-lane reset of this channel, as the core sees it
     input  logic                                          rx_reset_core,
 
@@ -151,8 +165,9 @@ module dmc_window
     // ------------------------------------------------------------------
     // Reads wait in their queue through a read-lane reset, and reads that
     // were inserted before it leave every class room for a write. A write
-    // passes an older read head that cannot go in only when no read of its
-    // class waits in the queue for its bank.
+    // passes an older read head that cannot go in when no read of its class
+    // waits in the queue for its bank, or when a search of the read queue
+    // finds no older read of its bank and row.
     logic         cr_rd_first;
     logic         st_rd_first;
     logic         rd_allowed;
@@ -175,12 +190,25 @@ module dmc_window
     assign cr_rd_blocked = ~(rd_allowed & cr_room & cr_rd_room);
     assign st_rd_blocked = ~(rd_allowed & st_room & st_rd_room);
 
+    // Search state of each write head
+    logic cr_wr_clear;
+    logic cr_wr_held;
+    logic st_wr_clear;
+    logic st_wr_held;
+    logic cr_find_want;
+    logic st_find_want;
+
+    assign cr_find_want = cr_wr_head_valid & cr_rd_first & cr_rd_blocked & ~cr_rd_none[cr_wr_head.bank]
+                        & ~cr_wr_clear & ~cr_wr_held;
+    assign st_find_want = st_wr_head_valid & st_rd_first & st_rd_blocked & ~st_rd_none[st_wr_head.bank]
+                        & ~st_wr_clear & ~st_wr_held;
+
     assign cr_take_rd = cr_rd_first & ~cr_rd_blocked;
     assign cr_take_wr = cr_wr_head_valid & cr_room
-                      & (~cr_rd_first | (cr_rd_blocked & cr_rd_none[cr_wr_head.bank]));
+                      & (~cr_rd_first | (cr_rd_blocked & (cr_rd_none[cr_wr_head.bank] | cr_wr_clear)));
     assign st_take_rd = st_rd_first & ~st_rd_blocked;
     assign st_take_wr = st_wr_head_valid & st_room
-                      & (~st_rd_first | (st_rd_blocked & st_rd_none[st_wr_head.bank]));
+                      & (~st_rd_first | (st_rd_blocked & (st_rd_none[st_wr_head.bank] | st_wr_clear)));
 
     assign free      = ~valid_q;
     assign free_any  = |free;
@@ -192,6 +220,37 @@ module dmc_window
     assign cr_wr_pop = insert_cr & ~cr_take_rd;
     assign st_rd_pop = insert_st & st_take_rd;
     assign st_wr_pop = insert_st & ~st_take_rd;
+
+    // A search runs one cycle behind its request. A result is kept until its
+    // write head leaves, and a hit until a read of the class leaves too.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cr_find_req <= 1'b0;
+            st_find_req <= 1'b0;
+            cr_wr_clear <= 1'b0;
+            cr_wr_held  <= 1'b0;
+            st_wr_clear <= 1'b0;
+            st_wr_held  <= 1'b0;
+        end else begin
+            cr_find_req <= cr_find_want & ~cr_wr_pop & ~cr_rd_pop;
+            st_find_req <= st_find_want & ~st_wr_pop & ~st_rd_pop;
+            cr_wr_clear <= ~cr_wr_pop & (cr_wr_clear | (cr_find_req & cr_find_want & cr_find_done & ~cr_find_hit));
+            cr_wr_held  <= ~cr_wr_pop & ~cr_rd_pop
+                         & (cr_wr_held | (cr_find_req & cr_find_want & cr_find_done & cr_find_hit));
+            st_wr_clear <= ~st_wr_pop & (st_wr_clear | (st_find_req & st_find_want & st_find_done & ~st_find_hit));
+            st_wr_held  <= ~st_wr_pop & ~st_rd_pop
+                         & (st_wr_held | (st_find_req & st_find_want & st_find_done & st_find_hit));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        cr_find_bank <= cr_wr_head.bank;
+        cr_find_row  <= cr_wr_head.row;
+        cr_find_seq  <= cr_wr_head.seq;
+        st_find_bank <= st_wr_head.bank;
+        st_find_row  <= st_wr_head.row;
+        st_find_seq  <= st_wr_head.seq;
+    end
 
     // ------------------------------------------------------------------
     // New entry
@@ -290,6 +349,11 @@ module dmc_window
     logic [N-1:0]     retire;
     logic [N-1:0]     hit_masked;
     logic [BANKS-1:0] hit_block;
+    logic [N-1:0]     awake;
+
+    // A read cannot issue in a read-lane reset, so it neither keeps its row
+    // open, nor holds back other rows of its bank, nor holds a carried bank
+    assign awake = write_q | {N{~rx_reset_core}};
 
     always_comb begin
         for (int i = 0; i < N; i++) begin
@@ -362,7 +426,7 @@ module dmc_window
     always_comb begin
         miss_st = '0;
         for (int i = 0; i < N; i++) begin
-            miss_st = miss_st | ({BANKS{valid_q[i] & ~crit_q[i] & ~rowhit_kept[i]}} & bank_q[i]);
+            miss_st = miss_st | ({BANKS{valid_q[i] & ~crit_q[i] & ~rowhit_kept[i] & awake[i]}} & bank_q[i]);
         end
         miss_st   = miss_st & bank_open;
         pass_bank = miss_st & ({BANKS{pass_col_q}} & (BANKS'(1) << cmd_bank));
@@ -423,9 +487,9 @@ module dmc_window
         cr_count        = COUNT_BITS'(insert_cr);
         cr_rd_count     = COUNT_BITS'(insert_cr & new_read);
         for (int i = 0; i < N; i++) begin
-            carry_bank_next = carry_bank_next | ({BANKS{valid_q[i] & (carry_q[i] | (crit_slot_ended & crit_q[i]))}} & bank_q[i]);
-            hit_st_next     = hit_st_next | ({BANKS{valid_q[i] & ~crit_q[i] & rowhit_kept[i] & ~hit_masked[i] & ~dep_blocked[i]}} & bank_q[i]);
-            hit_cr_next     = hit_cr_next | ({BANKS{valid_q[i] & crit_q[i] & rowhit_kept[i]}} & bank_q[i]);
+            carry_bank_next = carry_bank_next | ({BANKS{valid_q[i] & awake[i] & (carry_q[i] | (crit_slot_ended & crit_q[i]))}} & bank_q[i]);
+            hit_st_next     = hit_st_next | ({BANKS{valid_q[i] & awake[i] & ~crit_q[i] & rowhit_kept[i] & ~hit_masked[i] & ~dep_blocked[i]}} & bank_q[i]);
+            hit_cr_next     = hit_cr_next | ({BANKS{valid_q[i] & awake[i] & crit_q[i] & rowhit_kept[i]}} & bank_q[i]);
             st_count        = st_count + COUNT_BITS'(st_valid[i]);
             st_rd_count     = st_rd_count + COUNT_BITS'(st_rd_valid[i]);
             cr_count        = cr_count + COUNT_BITS'(cr_valid[i]);
