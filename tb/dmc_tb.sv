@@ -2544,7 +2544,7 @@ module dmc_tb #(
 
     // ------------------------------------------------------------------
     // Window insertion: parts of the runs crit_latency (window_stream)
-    // and reset_rx (window_rx_crit, window_rx_stream, window_rx_both)
+    // and reset_rx (the window_rx parts)
     // ------------------------------------------------------------------
 
     // Small timing values, each drawn from its own range
@@ -2785,16 +2785,190 @@ module dmc_tb #(
             fail("window_rx_order: critical write to another bank did not issue during the read-lane reset of A");
     endtask
 
-    // One loop, so that the simulator's build holds one copy of the part
+    // Reads of B that wait in its read-lane reset ahead of independent
+    // writes: queued behind the reset, inserted in the window before it, or
+    // carried over from a critical slot
+    localparam int RX_QUEUED        = 0;
+    localparam int RX_QUEUED_MIX    = 1;
+    localparam int RX_QUEUED_CRIT   = 2;
+    localparam int RX_INSERTED      = 3;
+    localparam int RX_INSERTED_MANY = 4;
+    localparam int RX_CARRIED       = 5;
+
+    localparam int RX_WAIT_HOLD   = 3100;
+    localparam int RX_QUEUE_OFFER = 10;
+    localparam int RX_LATE_READ   = 20;
+    localparam int RX_LATE_RESET  = 40;
+    localparam int RX_LATE_WRITES = 60;
+
+    // Write bounds from the offer, with a bank change of at most 65 cycles and
+    // bursts at most 6 apart at the top of the ranges:
+    //   queued         nine 4-burst writes, 84 cycles each one after another
+    //   queued_mix     B's sixteen writes of up to 16 bursts take 156 cycles
+    //                  each, 2,496 in all. A's writes follow B's last write
+    //                  into the port, which needs at most 128 of B's bursts
+    //                  issued, and then take 1,248 cycles on their own channel.
+    //   queued_crit    the critical slot at cycles 3000 to 3200 opens nine
+    //                  banks under FAW in under 100 cycles, and a write that
+    //                  carries over has 400 cycles of the next streaming slot
+    //   inserted       ten 4-burst writes, 84 cycles each, one of them closing
+    //                  a bank that a waiting read opened
+    //   carried        the writes to banks 8 to 15 open each bank once, 520
+    //                  cycles, and send 64 bursts at most, 384 cycles
+    localparam int RX_WAIT_BOUND [6] = '{2000, 3000, 3600, 2000, 2000, 2500};
+
+    task automatic window_rx_wait(string part, int kind);
+        bit      late = kind >= RX_INSERTED;
+        bit      critical = kind inside {RX_QUEUED_CRIT, RX_CARRIED};
+        int      bound = RX_WAIT_BOUND[kind];
+        int      hold;
+        slot_t   frame [$];
+        dmc_desc reads [$];
+        dmc_desc writes [$];
+        dmc_desc held [$];
+        longint  zero;
+        longint  read_at;
+        longint  asserted;
+        longint  offer;
+        longint  released;
+
+        window_timing(part);
+        frame = '{slot(KIND_STREAM, ALL_BANKS, RX_SLOT),
+                  slot(KIND_CRIT, kind == RX_CARRIED ? 16'hfff7 : ALL_BANKS, 200)};
+        for (int ch = 0; ch < 2; ch++)
+            for (int f = 0; f < 2; f++) program_frame(ch, f, frame);
+        rr_ready_percent = 100;
+        wd_stall_percent = 0;
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        check_slots    = 1;
+        set_run(1, 1);
+        while (!u_dram_a.slots_on || !u_dram_b.slots_on || now_cycle < u_dram_a.slot_start ||
+               now_cycle < u_dram_b.slot_start) tick();
+        zero = now_cycle;
+
+        // Event cycles
+        if (late) begin
+            read_at  = u_dram_b.next_slot_start(1, zero) + RX_LATE_READ;
+            asserted = read_at + RX_LATE_RESET;
+            offer    = u_dram_b.next_slot_start(0, read_at) + RX_LATE_WRITES;
+        end else begin
+            read_at  = zero + RX_QUEUE_OFFER;
+            asserted = zero;
+            offer    = read_at;
+        end
+        hold = offer + bound + 100 - asserted;
+        if (hold < RX_WAIT_HOLD) hold = RX_WAIT_HOLD;
+
+        // Stimulus
+        case (kind)
+            RX_QUEUED, RX_QUEUED_CRIT, RX_INSERTED, RX_CARRIED: begin
+                int bursts = critical ? 1 : 4;
+                reads.push_back(send(critical, 0, 1, 3, 0, 0, 1, critical ? crit_id(1, 0) : stream_id(1, 0),
+                                     read_at));
+                if (kind == RX_INSERTED) begin
+                    writes.push_back(send(0, 1, 1, 3, 5, 0, 4, stream_id(1, 1), offer));
+                    writes.push_back(send(0, 1, 1, 9, 1, 0, 4, stream_id(1, 2), offer));
+                end else if (kind == RX_CARRIED) begin
+                    for (int n = 0; n < WINDOW_ENTRIES; n++) begin
+                        held.push_back(send(0, 1, 1, 3, $urandom_range(3), $urandom_range(63), 1, stream_id(1, n),
+                                            offer));
+                        writes.push_back(send(0, 1, 1, 8 + n % 8, 1, 2 * n, 2, stream_id(1, n), offer));
+                    end
+                end else begin
+                    writes.push_back(send(critical, 1, 1, 3, 5, 0, bursts, stream_id(1, 1), offer));
+                    for (int n = 0; n < 8; n++)
+                        writes.push_back(send(critical, 1, 1, 8 + n, 1, 0, bursts, stream_id(1, 2 + n), offer));
+                end
+            end
+            RX_QUEUED_MIX: begin
+                for (int n = 0; n < 16; n++) begin
+                    reads.push_back(send(0, 0, 1, $urandom_range(15), $urandom_range(3), $urandom_range(63),
+                                         $urandom_range(1, 4), stream_id(1, n), offer));
+                    writes.push_back(send(0, 1, 1, $urandom_range(15), 4 + $urandom_range(3), $urandom_range(63),
+                                          $urandom_range(8, 16), stream_id(1, n), offer));
+                end
+                for (int n = 0; n < 8; n++)
+                    writes.push_back(send(0, 1, 0, $urandom_range(15), 4 + $urandom_range(3), $urandom_range(63),
+                                          $urandom_range(8, 16), stream_id(0, n), offer));
+            end
+            RX_INSERTED_MANY: begin
+                for (int n = 0; n < WINDOW_ENTRIES - 5; n++)
+                    reads.push_back(send(0, 0, 1, n % 16, n / 16, 0, 1, stream_id(1, n), read_at));
+                for (int n = 0; n < 10; n++)
+                    writes.push_back(send(0, 1, 1, $urandom_range(15), 4 + $urandom_range(3), $urandom_range(63), 4,
+                                          stream_id(1, n), offer));
+            end
+        endcase
+
+        wait_cycle(asserted);
+        fork
+            rx_reset(1, hold);
+        join_none
+        if (late)
+            foreach (reads[i])
+                if (reads[i].accept_cycle == 0 || reads[i].accept_cycle >= asserted)
+                    fail($sformatf("%s: read to bank %0d not accepted before the read-lane reset of B", part,
+                                   reads[i].bank));
+
+        // Every write burst within the bound, the reset still held
+        wait_cycle(offer + bound);
+        if (rx_rst_b_n !== 1'b0) fail($sformatf("%s: read-lane reset of B released inside the write bound", part));
+        for (int ch = 1; ch >= 0; ch--) begin
+            int total = 0;
+            int issued = 0;
+            foreach (writes[i])
+                if (writes[i].channel == ch)
+                    foreach (writes[i].burst[k]) begin
+                        total++;
+                        if (writes[i].burst[k].issued && writes[i].burst[k].issue_cycle < offer + bound) issued++;
+                    end
+            if (total == 0) continue;
+            $display("%s: channel %s, %0d of %0d write bursts issued within %0d cycles of their offer at cycle %0d",
+                     part, ch ? "B" : "A", issued, total, bound, offer - zero);
+            if (issued != total)
+                fail($sformatf("%s: channel %s issued %0d of %0d write bursts within %0d cycles of their offer, %s",
+                               part, ch ? "B" : "A", issued, total, bound, "in the read-lane reset of B"));
+        end
+
+        // Reads wait for the end of the reset, then complete with the writes
+        // to the carried read's bank
+        while (rx_rst_b_n !== 1'b1) tick();
+        released = rx_reset_end[1][$];
+        check_no_reads(1, asserted + 8, released);
+        wait_drained(12000, part);
+        begin
+            longint first = -1;
+            longint held_last = -1;
+            foreach (reads[i])
+                if (first < 0 || reads[i].burst[0].issue_cycle < first) first = reads[i].burst[0].issue_cycle;
+            foreach (held[i])
+                if (held[i].burst[0].issue_cycle > held_last) held_last = held[i].burst[0].issue_cycle;
+            $display("%s: reset from cycle %0d to %0d, %0d reads, first read command at cycle %0d%s", part,
+                     asserted - zero, released - zero, reads.size(), first - zero,
+                     held.size() ? $sformatf(", last write to bank 3 at cycle %0d", held_last - zero) : "");
+        end
+        cmd_log_enable = 0;
+        check_slots    = 0;
+        cmd_log.delete();
+    endtask
+
+    // One loop for each task, so that the simulator's build holds one copy of it
     task automatic window_rx_parts();
         string parts [3] = '{"window_rx_crit", "window_rx_stream", "window_rx_both"};
         int    kinds [3] = '{RX_CRIT, RX_STREAM, RX_BOTH};
+        string waits [6] = '{"window_rx_queued", "window_rx_queued_mix", "window_rx_queued_crit",
+                             "window_rx_inserted", "window_rx_inserted_many", "window_rx_carried"};
         foreach (parts[i]) begin
             refresh_restart(parts[i]);
             window_rx(parts[i], kinds[i]);
         end
         refresh_restart("window_rx_order");
         window_rx_order();
+        foreach (waits[i]) begin
+            refresh_restart(waits[i]);
+            window_rx_wait(waits[i], i);
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -2828,7 +3002,7 @@ module dmc_tb #(
 
         void'($value$plusargs("test=%s", test_name));
         verbose = $test$plusargs("verbose");
-        if (test_name inside {"workload", "reset_all"}) watchdog_cycles = 120000;
+        if (test_name inside {"workload", "reset_all", "reset_rx"}) watchdog_cycles = 120000;
         $display("run %s, core_clk period %.4f ns, window of %0d entries", test_name, period_ns, WINDOW_ENTRIES);
 
         hold_reset(70);
