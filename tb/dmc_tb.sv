@@ -2787,13 +2787,15 @@ module dmc_tb #(
 
     // Reads of B that wait in its read-lane reset ahead of independent
     // writes: queued behind the reset, inserted in the window before it, or
-    // carried over from a critical slot
+    // carried over from a critical slot. In queued_depend one write depends
+    // on a read deep in the read queue and holds the writes behind it.
     localparam int RX_QUEUED        = 0;
     localparam int RX_QUEUED_MIX    = 1;
     localparam int RX_QUEUED_CRIT   = 2;
     localparam int RX_INSERTED      = 3;
     localparam int RX_INSERTED_MANY = 4;
     localparam int RX_CARRIED       = 5;
+    localparam int RX_QUEUED_DEPEND = 6;
 
     localparam int RX_WAIT_HOLD   = 3100;
     localparam int RX_QUEUE_OFFER = 10;
@@ -2815,10 +2817,11 @@ module dmc_tb #(
     //                  a bank that a waiting read opened
     //   carried        the writes to banks 8 to 15 open each bank once, 520
     //                  cycles, and send 64 bursts at most, 384 cycles
-    localparam int RX_WAIT_BOUND [6] = '{2000, 3000, 3600, 2000, 2000, 2500};
+    //   queued_depend  one independent 4-burst write, 84 cycles
+    localparam int RX_WAIT_BOUND [7] = '{2000, 3000, 3600, 2000, 2000, 2500, 2000};
 
     task automatic window_rx_wait(string part, int kind);
-        bit      late = kind >= RX_INSERTED;
+        bit      late = kind inside {RX_INSERTED, RX_INSERTED_MANY, RX_CARRIED};
         bit      critical = kind inside {RX_QUEUED_CRIT, RX_CARRIED};
         int      bound = RX_WAIT_BOUND[kind];
         int      hold;
@@ -2826,6 +2829,7 @@ module dmc_tb #(
         dmc_desc reads [$];
         dmc_desc writes [$];
         dmc_desc held [$];
+        dmc_desc behind [$];
         longint  zero;
         longint  read_at;
         longint  asserted;
@@ -2899,6 +2903,13 @@ module dmc_tb #(
                     writes.push_back(send(0, 1, 1, $urandom_range(15), 4 + $urandom_range(3), $urandom_range(63), 4,
                                           stream_id(1, n), offer));
             end
+            RX_QUEUED_DEPEND: begin
+                for (int n = 0; n < 8; n++)
+                    reads.push_back(send(0, 0, 1, n, 2, 0, 1, stream_id(1, n), read_at));
+                writes.push_back(send(0, 1, 1, 12, 1, 0, 4, stream_id(1, 8), offer));
+                behind.push_back(send(0, 1, 1, 5, 2, 0, 4, stream_id(1, 9), offer));
+                behind.push_back(send(0, 1, 1, 13, 1, 0, 4, stream_id(1, 10), offer));
+            end
         endcase
 
         wait_cycle(asserted);
@@ -2948,6 +2959,22 @@ module dmc_tb #(
                      asserted - zero, released - zero, reads.size(), first - zero,
                      held.size() ? $sformatf(", last write to bank 3 at cycle %0d", held_last - zero) : "");
         end
+
+        // Dependent write after its read, both held writes after the reset
+        if (kind == RX_QUEUED_DEPEND) begin
+            dmc_desc read = reads[5];
+            $display("%s: read to bank 5 at cycle %0d, write to its row at cycle %0d, write to bank 13 at cycle %0d",
+                     part, read.burst[0].issue_cycle - zero, behind[0].burst[0].issue_cycle - zero,
+                     behind[1].burst[0].issue_cycle - zero);
+            if (!read.burst[0].issued || !behind[0].burst[0].issued ||
+                behind[0].burst[0].issue_cycle <= read.burst[0].issue_cycle)
+                fail($sformatf("%s: write to bank 5, row 2, issued at cycle %0d, not after the read of its row at %0d",
+                               part, behind[0].burst[0].issue_cycle - zero, read.burst[0].issue_cycle - zero));
+            foreach (behind[i])
+                if (behind[i].burst[0].issued && behind[i].burst[0].issue_cycle < released)
+                    fail($sformatf("%s: write to bank %0d issued at cycle %0d, in the read-lane reset of B", part,
+                                   behind[i].bank, behind[i].burst[0].issue_cycle - zero));
+        end
         cmd_log_enable = 0;
         check_slots    = 0;
         cmd_log.delete();
@@ -2957,8 +2984,9 @@ module dmc_tb #(
     task automatic window_rx_parts();
         string parts [3] = '{"window_rx_crit", "window_rx_stream", "window_rx_both"};
         int    kinds [3] = '{RX_CRIT, RX_STREAM, RX_BOTH};
-        string waits [6] = '{"window_rx_queued", "window_rx_queued_mix", "window_rx_queued_crit",
-                             "window_rx_inserted", "window_rx_inserted_many", "window_rx_carried"};
+        string waits [7] = '{"window_rx_queued", "window_rx_queued_mix", "window_rx_queued_crit",
+                             "window_rx_inserted", "window_rx_inserted_many", "window_rx_carried",
+                             "window_rx_queued_depend"};
         foreach (parts[i]) begin
             refresh_restart(parts[i]);
             window_rx(parts[i], kinds[i]);
