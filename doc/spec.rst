@@ -152,7 +152,8 @@ A limit is checked against the entries counted in the cycle before, with that cy
 retirements.
 
 Between the read and the write queue of one class, the window takes the head with the older sequence number
-(modulo 2048). When that head is a read that cannot be inserted, the write head is inserted ahead of it if no
+(modulo 2048). While a queue that holds entries has no head, because back-to-back pops emptied its head and
+prefetch registers and a macro read is in flight, neither head of the class is taken. When that head is a read that cannot be inserted, the write head is inserted ahead of it if no
 older read of the same class waiting in the read queue is for the write's bank and row. This keeps the ordering
 rule of the DMC interface document, section 4.1. A count of the waiting reads of each bank lets a write to a
 bank with none pass at once. Otherwise the read queue is searched. The search compares the head, prefetch and

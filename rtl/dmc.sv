@@ -332,6 +332,10 @@ module dmc
     queue_entry_t cr_wr_head_a;
     logic         cr_wr_pop_a;
 
+    logic                st_rd_pending_a;
+    logic                st_wr_pending_a;
+    logic                cr_rd_pending_a;
+    logic                cr_wr_pending_a;
     logic                st_find_req_a;
     logic [3:0]          st_find_bank_a;
     logic [ROW_BITS-1:0] st_find_row_a;
@@ -356,6 +360,7 @@ module dmc
         .room       (queue_room[0]),
         .head_valid (st_rd_head_valid_a),
         .head       (st_rd_head_a),
+        .pending    (st_rd_pending_a),
         .pop        (st_rd_pop_a),
         .find_req   (st_find_req_a),
         .find_bank  (st_find_bank_a),
@@ -375,6 +380,7 @@ module dmc
         .room       (queue_room[1]),
         .head_valid (st_wr_head_valid_a),
         .head       (st_wr_head_a),
+        .pending    (st_wr_pending_a),
         .pop        (st_wr_pop_a),
         .find_req   (1'b0),
         .find_bank  ('0),
@@ -395,6 +401,7 @@ module dmc
         .room       (queue_room[2]),
         .head_valid (cr_rd_head_valid_a),
         .head       (cr_rd_head_a),
+        .pending    (cr_rd_pending_a),
         .pop        (cr_rd_pop_a),
         .find_req   (cr_find_req_a),
         .find_bank  (cr_find_bank_a),
@@ -414,6 +421,7 @@ module dmc
         .room       (queue_room[3]),
         .head_valid (cr_wr_head_valid_a),
         .head       (cr_wr_head_a),
+        .pending    (cr_wr_pending_a),
         .pop        (cr_wr_pop_a),
         .find_req   (1'b0),
         .find_bank  ('0),
@@ -532,6 +540,10 @@ module dmc
         .st_rd_push_bank  (st_entry.bank),
         .cr_rd_push       (queue_push[2]),
         .cr_rd_push_bank  (cr_entry.bank),
+        .st_rd_pending      (st_rd_pending_a),
+        .st_wr_pending      (st_wr_pending_a),
+        .cr_rd_pending      (cr_rd_pending_a),
+        .cr_wr_pending      (cr_wr_pending_a),
         .st_find_req         (st_find_req_a),
         .st_find_bank        (st_find_bank_a),
         .st_find_row         (st_find_row_a),
@@ -783,6 +795,10 @@ module dmc
     queue_entry_t cr_wr_head_b;
     logic         cr_wr_pop_b;
 
+    logic                st_rd_pending_b;
+    logic                st_wr_pending_b;
+    logic                cr_rd_pending_b;
+    logic                cr_wr_pending_b;
     logic                st_find_req_b;
     logic [3:0]          st_find_bank_b;
     logic [ROW_BITS-1:0] st_find_row_b;
@@ -807,6 +823,7 @@ module dmc
         .room       (queue_room[4]),
         .head_valid (st_rd_head_valid_b),
         .head       (st_rd_head_b),
+        .pending    (st_rd_pending_b),
         .pop        (st_rd_pop_b),
         .find_req   (st_find_req_b),
         .find_bank  (st_find_bank_b),
@@ -826,6 +843,7 @@ module dmc
         .room       (queue_room[5]),
         .head_valid (st_wr_head_valid_b),
         .head       (st_wr_head_b),
+        .pending    (st_wr_pending_b),
         .pop        (st_wr_pop_b),
         .find_req   (1'b0),
         .find_bank  ('0),
@@ -846,6 +864,7 @@ module dmc
         .room       (queue_room[6]),
         .head_valid (cr_rd_head_valid_b),
         .head       (cr_rd_head_b),
+        .pending    (cr_rd_pending_b),
         .pop        (cr_rd_pop_b),
         .find_req   (cr_find_req_b),
         .find_bank  (cr_find_bank_b),
@@ -865,6 +884,7 @@ module dmc
         .room       (queue_room[7]),
         .head_valid (cr_wr_head_valid_b),
         .head       (cr_wr_head_b),
+        .pending    (cr_wr_pending_b),
         .pop        (cr_wr_pop_b),
         .find_req   (1'b0),
         .find_bank  ('0),
@@ -983,6 +1003,10 @@ module dmc
         .st_rd_push_bank  (st_entry.bank),
         .cr_rd_push       (queue_push[6]),
         .cr_rd_push_bank  (cr_entry.bank),
+        .st_rd_pending      (st_rd_pending_b),
+        .st_wr_pending      (st_wr_pending_b),
+        .cr_rd_pending      (cr_rd_pending_b),
+        .cr_wr_pending      (cr_wr_pending_b),
         .st_find_req         (st_find_req_b),
         .st_find_bank        (st_find_bank_b),
         .st_find_row         (st_find_row_b),

@@ -17,6 +17,7 @@ module dmc_desc_queue
 
     output logic         head_valid,
     output queue_entry_t head,
+    output logic         pending,
     input  logic         pop,
 
     // Search for an older entry of one bank and row
@@ -70,6 +71,10 @@ module dmc_desc_queue
     assign backing_empty = ~hold_valid & ~read_pending & mem_empty;
 
     assign bypass     = push & backing_empty & ~out_full;
+
+    // Entries held, the head included. With the head empty and entries left,
+    // the head is being refilled and the oldest entry is not yet visible.
+    assign pending    = (total != '0);
     assign hold_load  = push & ~bypass;
     assign move       = hold_valid & ~read_pending & mem_empty & ~out_full;
     assign mem_write  = hold_valid & ~move & ~phase;

@@ -23,6 +23,10 @@ module dmc_window
     input  logic                                          cr_wr_head_valid,
     input  queue_entry_t                                  cr_wr_head,
     output logic                                          cr_wr_pop,
+    input  logic                                          st_rd_pending,
+    input  logic                                          st_wr_pending,
+    input  logic                                          cr_rd_pending,
+    input  logic                                          cr_wr_pending,
 
     // Read pushes into the queues
     input  logic                                          st_rd_push,
@@ -203,11 +207,23 @@ module dmc_window
     assign st_find_want = st_wr_head_valid & st_rd_first & st_rd_blocked & ~st_rd_none[st_wr_head.bank]
                         & ~st_wr_clear & ~st_wr_held;
 
-    assign cr_take_rd = cr_rd_first & ~cr_rd_blocked;
-    assign cr_take_wr = cr_wr_head_valid & cr_room
+    // A queue whose head is being refilled may hold an older entry than the
+    // other queue's head, so neither head is taken until it shows
+    logic cr_rd_hidden;
+    logic cr_wr_hidden;
+    logic st_rd_hidden;
+    logic st_wr_hidden;
+
+    assign cr_rd_hidden = cr_rd_pending & ~cr_rd_head_valid;
+    assign cr_wr_hidden = cr_wr_pending & ~cr_wr_head_valid;
+    assign st_rd_hidden = st_rd_pending & ~st_rd_head_valid;
+    assign st_wr_hidden = st_wr_pending & ~st_wr_head_valid;
+
+    assign cr_take_rd = cr_rd_first & ~cr_rd_blocked & ~cr_wr_hidden;
+    assign cr_take_wr = cr_wr_head_valid & cr_room & ~cr_rd_hidden
                       & (~cr_rd_first | (cr_rd_blocked & (cr_rd_none[cr_wr_head.bank] | cr_wr_clear)));
-    assign st_take_rd = st_rd_first & ~st_rd_blocked;
-    assign st_take_wr = st_wr_head_valid & st_room
+    assign st_take_rd = st_rd_first & ~st_rd_blocked & ~st_wr_hidden;
+    assign st_take_wr = st_wr_head_valid & st_room & ~st_rd_hidden
                       & (~st_rd_first | (st_rd_blocked & (st_rd_none[st_wr_head.bank] | st_wr_clear)));
 
     assign free      = ~valid_q;
