@@ -4,29 +4,31 @@ DMC frame controller: integration notes
 
 The ``dmc`` block is handed to chip integration as a flat hard block of one level. These notes give what the
 chip must provide and what it can rely on. Ports and registers are in the DMC interface document and behaviour in
-the DMC specification. They describe release 1.3, a new layout of the whole RTL built by ``make final`` with the
-release flow (run ``release_1_3``). The RTL holds the changes of releases 1.1 and 1.2 and a new window insertion
-rule. Pins, pin order, outline, floorplan and power grid are those of release 1.0, and every cell is placed and
-routed anew. The timing figures of sections 1 and 2 come from this layout.
+the DMC specification. They describe release 1.4, a new layout of the whole RTL built by ``make final`` with the
+release flow (run ``release_1_4``). Pins, pin order, outline, floorplan and power grid are those of release 1.0,
+and every cell is placed and routed anew. The timing figures of sections 1 and 2 come from this layout.
 
-The notes of the earlier releases are those of their commits (release 1.0: e6961bc, release 1.1: efeb847,
-release 1.2: 94ea54a). Releases 1.1 and 1.2 were ECOs on the routed database of the release before, and their
-rules in ``eco/`` run at commit 94ea54a.
+For the chip, release 1.4 changes the following against release 1.3 (the layout of commit e4ee210) and nothing
+else.
 
-For the chip, release 1.3 changes the following against release 1.2 and nothing else.
-
-* The scheduling window inserts descriptors by a new rule (DMC specification, section 4.1). A critical backlog
-  no longer keeps streaming reads out of the window, and the writes of a channel keep being inserted and
-  issued during its read-lane reset. The chip sees this only in the scheduling of commands. Ports, registers and
-  the frame template are unchanged.
-* ``axi_phase`` is timed against ``core_clk`` with 375 ps of output delay, in place of 830 ps against ``cfg_clk``
-  (section 2).
+* Writes of a channel that depend on no waiting read are inserted and issued during its read-lane reset. A write
+  head passes a blocked read head unless an older read of its class in the read queue is for the same bank and
+  row. While the core sees the reset, read entries in the window take no row command and hold no PRE back, and a
+  carried read does not hold its bank (DMC interface document, sections 4.4 and 6, and DMC specification,
+  sections 4.1, 4.3, 4.5 and 9).
+* No head of a class is taken while the other queue of the class refills its head. In release 1.3 a write could
+  pass older reads of its own bank and row after back-to-back pops (DMC specification, section 4.1).
+* Ports, registers and the frame template are unchanged, and the chip sees the two changes above only in the
+  scheduling of commands. The timing of ``axi_phase`` is that of release 1.3 (section 2).
 * Every view, the SPEF, the netlist, the constraints and every layout figure are written again from the new
   layout (sections 1 and 2).
 * The scan chains are stitched anew. The chain count and the scan ports are unchanged, but the chain lengths are
   not (section 6).
 
-Releases 1.1 and 1.2 changed the following against release 1.0.
+The notes of the earlier releases are those of their commits (release 1.0: e6961bc, release 1.1: efeb847,
+release 1.2: 94ea54a, release 1.3: 8281912). Releases 1.1 and 1.2 were ECOs on the routed database of the release
+before, and their rules in ``eco/`` run at commit 94ea54a. Release 1.3 was a new layout of the whole RTL.
+Releases 1.1 to 1.3 changed the following against release 1.0.
 
 * The register map gains REFRESH at ``0x01c`` (refresh debt and lost-refresh bits of both channels), and a refresh
   slot that starts too soon after the previous REFA owes its refresh instead of losing it (DMC specification,
@@ -35,8 +37,11 @@ Releases 1.1 and 1.2 changed the following against release 1.0.
   issued has left, with an idle word after it on each lane, and then stop (section 2). A write keeps the write
   latency that was in force when it issued, so TIMING_WL can be written as soon as both run enables are clear
   (DMC specification, section 6.2). Both came with release 1.2.
+* The scheduling window inserts descriptors by a new rule (DMC specification, section 4.1), and a critical backlog
+  no longer keeps streaming reads out of the window. ``axi_phase`` is timed against ``core_clk`` with 375 ps of
+  output delay, in place of 830 ps against ``cfg_clk``. Both came with release 1.3.
 * The registers that the two ECOs added were plain flops off the scan chains in release 1.1 and scan flops
-  stitched into the chains in release 1.2. In release 1.3 they are ordinary scan flops of the RTL.
+  stitched into the chains in release 1.2. Since release 1.3 they are ordinary scan flops of the RTL.
 
 1. Views
 ========
@@ -62,10 +67,10 @@ File                    Content
 ``dmc_shift_fast.sdc``  Shift-mode constraints after the clock tree, FF
 ======================  ===============================================================
 
-The tables of this section come from the release 1.3 layout (run ``release_1_3``), through ``make views`` and
-``make views-sdc-check``, which passed all 82 items: every fresh slack within 0.001 ps of the flow's and every
-model arc within 0.683 ps of flat timing with the derate. Timing figures that depend on the SRAM macros rest on
-their typical-only views with a 10% derate and are estimates. They are marked (est.) below.
+The tables of this section come from the release 1.4 layout (run ``release_1_4``), through ``make views`` and
+``make views-sdc-check``. The check passed 79 of its 82 items, and every fresh slack is within 0.002 ps of the
+flow's. The three misses are model arcs of ``cr_req_valid`` (section 1.2). Timing figures that depend on the SRAM
+macros rest on their typical-only views with a 10% derate and are estimates. They are marked (est.) below.
 
 1.1 Abstract
 ------------
@@ -105,28 +110,30 @@ arcs starts or ends at an SRAM macro.
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
 Port              Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
-``cr_req_valid``  core_clk  setup, rise  SS      80.120      80.120      79.437     +0.683
-``cr_req_valid``  core_clk  hold, fall   SS      145.440     145.440     145.436    +0.004
-``rx_a_rd0_dq``   rx_clk_a  setup, rise  SS      -6.260      -6.260      -6.257     -0.003
-``rx_a_rd0_dq``   rx_clk_a  hold, fall   SS      48.150      48.150      48.147     +0.003
-``rr_valid``      core_clk  max, rise    SS      481.162     505.220     505.021    +0.199
-``rr_valid``      core_clk  min, fall    SS      439.708     417.723     418.027    -0.304
-``tx_a_ca``       core_clk  max, rise    SS      307.843     323.235     323.186    +0.049
-``tx_a_ca``       core_clk  min, fall    SS      292.807     278.167     278.239    -0.072
-``cr_req_valid``  core_clk  setup, rise  FF      19.650      19.650      19.451     +0.199
-``cr_req_valid``  core_clk  hold, rise   FF      103.100     103.100     103.095    +0.005
-``rx_a_rd0_dq``   rx_clk_a  setup, rise  FF      -12.620     -12.620     -12.618    -0.002
-``rx_a_rd0_dq``   rx_clk_a  hold, fall   FF      38.690      38.690      38.685     +0.005
-``rr_valid``      core_clk  max, rise    FF      265.546     278.823     278.819    +0.004
-``rr_valid``      core_clk  min, fall    FF      250.340     237.823     237.995    -0.172
-``tx_a_ca``       core_clk  max, fall    FF      191.019     200.570     200.504    +0.066
-``tx_a_ca``       core_clk  min, rise    FF      182.845     173.702     173.829    -0.127
+``cr_req_valid``  core_clk  setup, rise  SS      30.230      30.230      26.714     +3.516
+``cr_req_valid``  core_clk  hold, fall   SS      167.570     167.570     167.575    -0.005
+``rx_a_rd0_dq``   rx_clk_a  setup, rise  SS      -0.360      -0.360      -0.361     +0.001
+``rx_a_rd0_dq``   rx_clk_a  hold, fall   SS      39.200      39.200      39.200     +0.000
+``rr_valid``      core_clk  max, rise    SS      496.786     521.625     521.144    +0.481
+``rr_valid``      core_clk  min, fall    SS      466.643     443.311     443.581    -0.270
+``tx_a_ca``       core_clk  max, rise    SS      324.449     340.672     340.677    -0.005
+``tx_a_ca``       core_clk  min, fall    SS      310.023     294.521     294.708    -0.187
+``cr_req_valid``  core_clk  setup, rise  FF      -2.460      -2.460      -3.280     +0.820
+``cr_req_valid``  core_clk  hold, fall   FF      112.880     112.880     112.884    -0.004
+``rx_a_rd0_dq``   rx_clk_a  setup, rise  FF      -7.530      -7.530      -7.529     -0.001
+``rx_a_rd0_dq``   rx_clk_a  hold, fall   FF      32.630      32.630      32.628     +0.002
+``rr_valid``      core_clk  max, rise    FF      280.311     294.326     294.054    +0.272
+``rr_valid``      core_clk  min, fall    FF      270.968     257.420     257.589    -0.169
+``tx_a_ca``       core_clk  max, fall    FF      200.810     210.850     210.836    +0.014
+``tx_a_ca``       core_clk  min, rise    FF      192.253     182.640     182.732    -0.092
 ================  ========  ===========  ======  ==========  ==========  =========  ==========
 
-The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. Over both edges of every arc (32 values) the largest
-difference is 0.683 ps (``cr_req_valid``, setup on the rising edge at SS). Without the derate, the model's maximum
-delays to the outputs are 15.3 ps to 23.9 ps shorter than flat timing at SS, and its minimum delays 14.5 ps to
-22.5 ps longer.
+The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. Over both edges of every arc (32 values) three
+differences exceed the 1.0 ps that ``make views-sdc-check`` allows, all of them setup arcs of ``cr_req_valid``:
++3.516 ps on the rising edge and +7.109 ps on the falling edge at SS, and +1.535 ps on the falling edge at FF. In
+each the model's setup time is the larger, so the model is pessimistic there by up to 7.1 ps. Every other
+difference is within 0.820 ps. Without the derate, the model's maximum delays to the outputs are 16.0 ps to
+24.4 ps shorter than flat timing at SS, and its minimum delays 15.3 ps to 23.7 ps longer.
 
 ``cfg_clk`` is made inside the block, so the AXI4-Lite inputs are checked against ``core_clk``. The chip
 therefore times them over one ``core_clk`` period, which is stricter than the ``cfg_clk`` relation of section 2
@@ -157,7 +164,7 @@ instead, so that a file holds for one corner only.
 * An output delay is the budget less that arrival, early for ``-max`` and late for ``-min``. The timer credits
   the clock path that a port's launching register shares with the reference register, and the number carries
   that credit too, so that every port keeps the slack it has against the reference register. The credit is up
-  to 35.0 ps at SS and 23.6 ps at FF in the functional mode, and 42.4 ps and 19.1 ps in shift.
+  to 37.6 ps at SS and 25.0 ps at FF in the functional mode, and 35.8 ps and 19.8 ps in shift.
 * The delays of the AXI4-Lite ports against ``cfg_clk`` are marked ``-source_latency_included``, because the
   arrival already holds the ``core_clk`` path up to the clock gate.
 
@@ -166,16 +173,16 @@ The reference registers and their arrivals are given in the following table.
 =====  ========  ======  ===========  ==========  ==========================================
 Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
 =====  ========  ======  ===========  ==========  ==========================================
-func   core_clk  SS      236.852      277.181     ``u_rob_a.g_class[1].slot_id[15][1]``
-func   cfg_clk   SS      238.781      280.125     ``u_cfg.wr_data[20]``
-func   core_clk  FF      146.763      169.499     ``u_wbuf_b.wbuf_rd_data[14]``
-func   cfg_clk   FF      149.528      173.876     ``u_cfg.wr_data[7]``
-shift  scan_clk  SS      317.529      368.115     ``u_wd_steer.u_slice.skid_data[240]``
-shift  rx_clk_a  SS      107.247      128.033     ``u_rx_a.fifo_data[2][206]``
-shift  rx_clk_b  SS      102.401      122.806     ``u_rx_b.fifo_data[0][81]``
-shift  scan_clk  FF      178.676      206.254     ``u_bank_b.act_flag[6]``
-shift  rx_clk_a  FF      72.090       84.852      ``u_rx_a.fifo_data[2][206]``
-shift  rx_clk_b  FF      68.210       80.537      ``u_rx_b.fifo_data[4][77]``
+func   core_clk  SS      249.149      290.780     ``u_rob_b.head_data[85]``
+func   cfg_clk   SS      252.707      296.786     ``u_cfg.timing[103]``
+func   core_clk  FF      153.730      177.372     ``u_rob_a.g_class[0].slot_id[52][0]``
+func   cfg_clk   FF      157.694      183.256     ``u_cfg.wr_data[3]``
+shift  scan_clk  SS      312.250      360.594     ``u_ingress.wbuf_busy[0][86]``
+shift  rx_clk_a  SS      99.418       119.601     ``u_rx_a.fifo_data[7][195]``
+shift  rx_clk_b  SS      104.331      125.245     ``u_rx_b.fifo_data[1][135]``
+shift  scan_clk  FF      176.898      204.117     ``u_win_a.cr_find_bank[0]``
+shift  rx_clk_a  FF      64.278       76.181      ``u_rx_a.fifo_data[7][195]``
+shift  rx_clk_b  FF      66.991       79.123      ``u_rx_b.fifo_data[1][135]``
 =====  ========  ======  ===========  ==========  ==========================================
 
 Each file was read once into a new session of the layout tool on ``dmc.v``, the SPEF and the Liberty of its corner
@@ -186,38 +193,42 @@ are given in the following table. No clock's worst path starts or ends at an SRA
 =====  ================  ======  ==========  ===========  =========  ==========
 Mode   Clock             Corner  Setup flow  Setup fresh  Hold flow  Hold fresh
 =====  ================  ======  ==========  ===========  =========  ==========
-func   ``core_clk``      SS      13.946      13.946       25.196     25.196
-func   ``cfg_clk``       SS      217.351     217.351      29.863     29.863
-func   ``rx_clk_a``      SS      263.917     263.917      34.252     34.252
-func   ``rx_clk_b``      SS      255.201     255.201      35.490     35.490
-func   ``tx_clk_a_ca``   SS      4.003       4.003        3.471      3.471
-func   ``tx_clk_a_wd0``  SS      1.593       1.593        1.594      1.594
-func   ``tx_clk_a_wd1``  SS      2.068       2.068        2.120      2.120
-func   ``tx_clk_b_ca``   SS      2.907       2.907        3.285      3.285
-func   ``tx_clk_b_wd0``  SS      0.605       0.605        1.290      1.290
-func   ``tx_clk_b_wd1``  SS      1.663       1.663        2.002      2.002
-func   ``core_clk``      FF      159.684     159.684      8.632      8.632
-func   ``cfg_clk``       FF      515.495     515.494      9.971      9.971
-func   ``rx_clk_a``      FF      379.122     379.122      10.897     10.897
-func   ``rx_clk_b``      FF      383.959     383.959      11.257     11.257
-func   ``tx_clk_a_ca``   FF      5.072       5.072        9.793      9.793
-func   ``tx_clk_a_wd0``  FF      3.496       3.496        6.241      6.241
-func   ``tx_clk_a_wd1``  FF      3.770       3.770        6.992      6.992
-func   ``tx_clk_b_ca``   FF      3.655       3.655        10.365     10.365
-func   ``tx_clk_b_wd0``  FF      3.306       3.306        5.598      5.598
-func   ``tx_clk_b_wd1``  FF      3.106       3.106        7.257      7.257
-shift  ``scan_clk``      SS      833.852     833.852      14.654     14.654
-shift  ``rx_clk_a``      SS      5776.026    5776.026     34.252     34.252
-shift  ``rx_clk_b``      SS      5575.775    5575.775     35.490     35.490
-shift  ``scan_clk``      FF      877.765     877.766      6.564      6.564
-shift  ``rx_clk_a``      FF      5862.433    5862.433     10.897     10.897
-shift  ``rx_clk_b``      FF      5754.535    5754.535     11.257     11.257
+func   ``core_clk``      SS      -4.753      -4.753       24.741     24.741
+func   ``cfg_clk``       SS      199.448     199.448      29.959     29.959
+func   ``rx_clk_a``      SS      266.624     266.624      33.352     33.352
+func   ``rx_clk_b``      SS      236.313     236.313      34.513     34.513
+func   ``tx_clk_a_ca``   SS      4.052       4.052        3.975      3.975
+func   ``tx_clk_a_wd0``  SS      1.443       1.443        0.586      0.586
+func   ``tx_clk_a_wd1``  SS      1.815       1.815        1.528      1.528
+func   ``tx_clk_b_ca``   SS      2.406       2.406        3.251      3.251
+func   ``tx_clk_b_wd0``  SS      1.589       1.589        1.343      1.343
+func   ``tx_clk_b_wd1``  SS      1.595       1.595        2.302      2.302
+func   ``core_clk``      FF      150.892     150.892      7.580      7.580
+func   ``cfg_clk``       FF      507.606     507.606      10.329     10.329
+func   ``rx_clk_a``      FF      379.401     379.401      11.373     11.373
+func   ``rx_clk_b``      FF      372.602     372.602      10.716     10.716
+func   ``tx_clk_a_ca``   FF      5.348       5.348        9.156      9.156
+func   ``tx_clk_a_wd0``  FF      2.976       2.976        4.035      4.035
+func   ``tx_clk_a_wd1``  FF      2.938       2.938        7.080      7.080
+func   ``tx_clk_b_ca``   FF      3.447       3.447        10.798     10.798
+func   ``tx_clk_b_wd0``  FF      3.438       3.438        5.359      5.359
+func   ``tx_clk_b_wd1``  FF      3.607       3.607        6.526      6.526
+shift  ``scan_clk``      SS      826.074     826.075      17.986     17.986
+shift  ``rx_clk_a``      SS      5779.272    5779.272     33.352     33.352
+shift  ``rx_clk_b``      SS      5585.868    5585.868     34.513     34.513
+shift  ``scan_clk``      FF      881.095     881.096      7.160      7.160
+shift  ``rx_clk_a``      FF      5865.400    5865.400     11.373     11.373
+shift  ``rx_clk_b``      FF      5757.789    5757.789     10.716     10.716
 =====  ================  ======  ==========  ===========  =========  ==========
 
-All slacks are in ps. The worst setup slack of ``core_clk`` at SS is that of a register path. At FF it is that
-of a forwarded lane clock pin (``tx_clk_b_wd1``), which carries a zero output delay against ``core_clk`` only so
-that it does not count as unconstrained. Over every port of the netlist the worst setup and hold slack of the
-fresh session is also within 0.001 ps of the flow's, in both modes and at both corners.
+All slacks are in ps. The worst setup slack of ``core_clk`` is that of a forwarded lane clock pin
+(``tx_clk_a_wd1`` at both corners), which carries a zero output delay against ``core_clk`` only so that it does
+not count as unconstrained. That check times the falling edge of the lane clock at the pin against the next
+``core_clk`` edge, and its slack means nothing to the chip. At SS it is negative at ``tx_clk_a_wd1`` (-4.753 ps)
+and ``tx_clk_a_wd0`` (-1.271 ps). The worst register path of ``core_clk``, timed in a session set up as the
+flow's, has 26.752 ps of setup slack at SS (ending at ``u_bank_b.pre_cnt[18]``) and 217.785 ps at FF. Over every
+port of the netlist the worst setup and hold slack of the fresh session is also within 0.002 ps of the flow's, in
+both modes and at both corners.
 
 The paths into and out of the SRAM macros rest on their typical-only views. Their worst slacks are given in the
 following table.
@@ -225,10 +236,10 @@ following table.
 =====  ======  ==================  =================  ====================  ===================
 Mode   Corner  Into, setup (est.)  Into, hold (est.)  Out of, setup (est.)  Out of, hold (est.)
 =====  ======  ==================  =================  ====================  ===================
-func   SS      102.8               96.6               281.1                 193.0
-func   FF      454.3               14.8               418.7                 193.8
-shift  SS      9269.8              96.6               9448.1                192.9
-shift  FF      9621.3              14.8               9585.7                193.8
+func   SS      34.8                73.7               302.4                 170.3
+func   FF      379.1               7.7                426.1                 177.4
+shift  SS      9201.8              73.7               9469.4                170.3
+shift  FF      9546.1              7.7                9593.1                177.4
 =====  ======  ==================  =================  ====================  ===================
 
 OpenROAD 26Q2 reads each file on ``dmc.v`` with no error, no unknown object and no warning on the SDC (the check's
@@ -260,37 +271,37 @@ on the south edge and are asynchronous to ``core_clk`` and to each other. ``scan
 and ``scan_clk`` and ``scan_in`` must be held low outside test, since the functional constraints hold them there.
 
 The chip's trees must balance to the insertion delays in the following table, measured by ``make figures`` on the
-release 1.3 layout (run ``release_1_3``), from the clock pin to the clock pins of the sinks.
+release 1.4 layout (run ``release_1_4``), from the clock pin to the clock pins of the sinks.
 
 =============================  ===================  ===================  ========  ==============================
 Clock                          SS (ps)              FF (ps)              Limit     Sinks
 =============================  ===================  ===================  ========  ==============================
-``core_clk``                   265.8 to 308.4       162.7 to 198.9       380       19,197 flops and 18 SRAM macros
-``cfg_clk``                    275.9 to 284.3       169.5 to 177.1       450       277 flops
-``rx_clk_a``, capture flops    69.8 to 81.5         44.7 to 53.7         100       145 flops
-``rx_clk_b``, capture flops    64.9 to 84.0         39.9 to 57.3         100       145 flops
-``rx_clk_a``, whole domain     69.8 to 147.4        44.7 to 104.8        --        2,206 flops
-``rx_clk_b``, whole domain     64.9 to 148.0        39.9 to 106.8        --        2,206 flops
+``core_clk``                   283.0 to 319.7       171.1 to 206.2       380       19,561 flops and 18 SRAM macros
+``cfg_clk``                    290.9 to 300.1       178.0 to 186.1       450       277 flops
+``rx_clk_a``, capture flops    66.5 to 77.5         40.9 to 49.9         100       145 flops
+``rx_clk_b``, capture flops    63.1 to 77.3         39.0 to 50.9         100       145 flops
+``rx_clk_a``, whole domain     66.5 to 136.5        40.9 to 93.7         --        2,206 flops
+``rx_clk_b``, whole domain     63.1 to 144.8        39.0 to 101.4        --        2,206 flops
 =============================  ===================  ===================  ========  ==============================
 
-The register skew of ``core_clk`` is 30.5 ps at SS and 18.6 ps at FF against 60 ps. The SRAM clock pins arrive
-later than the registers, up to the maximum in the table (42.6 ps over the earliest register at SS), and are
+The register skew of ``core_clk`` is 19.2 ps at SS and 17.8 ps at FF against 60 ps. The SRAM clock pins arrive
+later than the registers, up to the maximum in the table (36.7 ps over the earliest register at SS), and are
 counted in the insertion but not in that skew. Each SRAM clock pin hangs on a leaf of the register tree of its own,
 driven by a BUFx16f, so that the macro's pin load does not slow the slew at other sinks. The limits of the rx
 clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
-forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 340.2 ps to 354.8 ps after ``core_clk`` at SS
-and 211.0 ps to 222.1 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
+forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 359.9 ps to 375.2 ps after ``core_clk`` at SS
+and 220.9 ps to 232.2 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
 arrival, skew and window.
 
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
 ``cfg_clk`` edges. The AXI4-Lite signals are budgeted at 830 ps against ``cfg_clk``. ``axi_phase`` is sampled at
 every ``core_clk`` edge and is budgeted as a fabric output instead, with 375 ps of output delay against the mean
 ``core_clk`` arrival at the block's registers. The block's change of ``axi_phase`` therefore reaches the pin
-within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 434.2 ps from the
-``core_clk`` pin to ``axi_phase``, or 455.9 ps with the 5% cell derate of section 1.2. That delay includes the
+within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 397.7 ps from the
+``core_clk`` pin to ``axi_phase``, or 417.6 ps with the 5% cell derate of section 1.2. That delay includes the
 clock tree up to the launching register, while the 458 ps count from the mean clock arrival at the registers, so
-the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 222.9 ps of setup slack at
-SS (``make views-sdc-check``, run ``release_1_3``).
+the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 267.3 ps of setup slack at
+SS (``make views-sdc-check``, run ``release_1_4``).
 
 The three forwarded clocks of a channel share one enable, so the PHY sees them start and stop on the same
 ``core_clk`` cycle. The following table gives what the PHY sees at the TX pins of channel X when its run enable
@@ -359,7 +370,8 @@ core_rst_n    64 cycles of ``core_clk``, and 64 cycles of each ``rx_clk`` that  
 rx_rst_X_n    64 cycles of ``rx_clk_X`` and 64 cycles of ``core_clk``               Channel X stops read commands;
                                                                                     reads in flight complete with
                                                                                     ``rr_err``; read data is dropped;
-                                                                                    writes, the lane clocks and the
+                                                                                    writes that depend on no waiting
+                                                                                    read, the lane clocks and the
                                                                                     other channel go on
 ============  ====================================================================  ==================================
 
@@ -389,31 +401,31 @@ points.
 
 The registers that releases 1.1 and 1.2 added are scan flops like every other, and the chains are stitched
 anew when ``make final`` places the block. The core chains differ in length by at most one flop. The chain
-lengths of the release 1.3 layout, as the chain report of ``make final`` gives them and ``make scan-sim`` traces
-them (run ``release_1_3``), are given in the following table (23,853 scan flops in all).
+lengths of the release 1.4 layout, as the chain report of ``make final`` gives them (run ``release_1_4``), are
+given in the following table (24,217 scan flops in all).
 
 =====  =================================  ============  =====================
 Chain  Ports                              Clock         Flops
 =====  =================================  ============  =====================
-0      ``scan_in[0]``, ``scan_out[0]``    ``scan_clk``  1,389
-1      ``scan_in[1]``, ``scan_out[1]``    ``scan_clk``  1,389
-2      ``scan_in[2]``, ``scan_out[2]``    ``scan_clk``  1,389
-3      ``scan_in[3]``, ``scan_out[3]``    ``scan_clk``  1,389
-4      ``scan_in[4]``, ``scan_out[4]``    ``scan_clk``  1,390
-5      ``scan_in[5]``, ``scan_out[5]``    ``scan_clk``  1,389
-6      ``scan_in[6]``, ``scan_out[6]``    ``scan_clk``  1,389
-7      ``scan_in[7]``, ``scan_out[7]``    ``scan_clk``  1,389
-8      ``scan_in[8]``, ``scan_out[8]``    ``scan_clk``  1,389
-9      ``scan_in[9]``, ``scan_out[9]``    ``scan_clk``  1,390
-10     ``scan_in[10]``, ``scan_out[10]``  ``scan_clk``  1,389
-11     ``scan_in[11]``, ``scan_out[11]``  ``scan_clk``  1,389
-12     ``scan_in[12]``, ``scan_out[12]``  ``scan_clk``  1,389
-13     ``scan_in[13]``, ``scan_out[13]``  ``scan_clk``  1,390
+0      ``scan_in[0]``, ``scan_out[0]``    ``scan_clk``  1,415
+1      ``scan_in[1]``, ``scan_out[1]``    ``scan_clk``  1,415
+2      ``scan_in[2]``, ``scan_out[2]``    ``scan_clk``  1,415
+3      ``scan_in[3]``, ``scan_out[3]``    ``scan_clk``  1,415
+4      ``scan_in[4]``, ``scan_out[4]``    ``scan_clk``  1,416
+5      ``scan_in[5]``, ``scan_out[5]``    ``scan_clk``  1,415
+6      ``scan_in[6]``, ``scan_out[6]``    ``scan_clk``  1,415
+7      ``scan_in[7]``, ``scan_out[7]``    ``scan_clk``  1,415
+8      ``scan_in[8]``, ``scan_out[8]``    ``scan_clk``  1,415
+9      ``scan_in[9]``, ``scan_out[9]``    ``scan_clk``  1,416
+10     ``scan_in[10]``, ``scan_out[10]``  ``scan_clk``  1,415
+11     ``scan_in[11]``, ``scan_out[11]``  ``scan_clk``  1,415
+12     ``scan_in[12]``, ``scan_out[12]``  ``scan_clk``  1,415
+13     ``scan_in[13]``, ``scan_out[13]``  ``scan_clk``  1,416
 14     ``scan_in[14]``, ``scan_out[14]``  ``rx_clk_a``  2,202
 15     ``scan_in[15]``, ``scan_out[15]``  ``rx_clk_b``  2,202
 =====  =================================  ============  =====================
 
-In release 1.2 the core chains held 1,339 to 1,361 flops each and the scan flops numbered 23,205.
+In release 1.3 the core chains held 1,389 to 1,390 flops each and the scan flops numbered 23,853.
 
 In shift mode (``scan_mode`` and ``scan_en`` high) the chip drives ``scan_clk`` at up to 100 MHz and both read-lane
 clocks at the same rate. ``make scan-sim`` shifts a pattern through every chain of the final netlist.
@@ -446,5 +458,5 @@ The following behaviours are known and are not changed in this release.
   row-activate waits after a carried-over critical column, not reorder waits.
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
-* About 7% of the standard cells are hold buffers (8,201 of 119,570 in ``dmc.v``), most of them before the SRAM
+* About 6% of the standard cells are hold buffers (6,770 of 120,350 in ``dmc.v``), most of them before the SRAM
   inputs, whose library hold time is 50 ps, and on scan links.

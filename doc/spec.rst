@@ -25,7 +25,9 @@ Releases 1.1 and 1.2 change the RTL as functional ECOs, each on the routed layou
 the findings given in the DMC design review, sections 2 and 3. Release 1.1 adds refresh postponement (section
 4.7). Release 1.2 changes the forwarded-clock enable and the write delay line of the command transmitter
 (sections 6.1 and 6.2). Release 1.3 is a new layout of the RTL with the changes of both, and changes the
-window's insertion (section 4.1).
+window's insertion (section 4.1). Release 1.4 is a new layout again: it keeps the writes that depend on no
+waiting read moving through a read-lane reset (sections 4.1, 4.3, 4.5 and 9), and takes no head of a class while
+the other queue of the class refills its head (section 4.1).
 
 1.1 Size
 --------
@@ -492,7 +494,7 @@ flops form one chain clocked from its own ``rx_clk`` pin. Synchronizer flops are
 outputs are gated by ``scan_mode``.
 
 The registers that releases 1.1 and 1.2 added (the 40 refresh and configuration registers and the 4
-``drain_tail`` flops) are swapped and stitched like every other flop in release 1.3. Release 1.2 stitched them
+``drain_tail`` flops) are swapped and stitched like every other flop since release 1.3. Release 1.2 stitched them
 into the chains as one segment for each clock leaf, and release 1.1 left its 40 off the chains.
 
 9. Resets
