@@ -25,6 +25,8 @@ release_1_2 (26e918a)      GDS (ECO)        114,976   +8.4       0          +0.3
 release_1_3 (362abe7)      GDS              --        +20.7      0          +1.0      +3.0     0         --
 release_1_3 (ab2e3ca)      GDS              119,568   +13.9      0          +0.6      +8.6     0         17,662
 release_1_3 (e4ee210)      GDS              119,570   +13.9      0          +0.6      +8.6     0         17,662
+release_1_4 (1a64989)      GDS              120,662   +13.1      0          +0.6      +9.1     0         17,943
+release_1_4 (0939959)      GDS              120,350   +26.8      0          +0.6      +7.6     0         17,897
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
 The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report script
@@ -35,7 +37,8 @@ standard cells without taps. The ``release_1_1`` rows take WNS and hold from the
 (``eco_4``, register paths, the lane clock pins left out as above), and cells and area from the sign-off run of
 that layout. The ``release_1_3`` rows take WNS and hold from the flow's routed report, TX from ``make figures``
 and cells and area from ``make figures`` as well; the row of commit 362abe7 is the trial of the patched RTL
-before the window change, whose TX figure is the lane ECO's own SS report and whose cells were not counted.
+before the window change, whose TX figure is the lane ECO's own SS report and whose cells were not counted. The
+``release_1_4`` rows are taken in the same way.
 
 Records:
 
@@ -56,8 +59,12 @@ Records:
   runs of its configuration.
 * ``release_1_3.rst``: the window insertion rule and ``axi_phase`` on ``core_clk``, the new layout of the whole RTL,
   the scan input hold stage, the project's checks and the whole sign-off runs.
+* ``release_1_4.rst``: writes kept moving through a read-lane reset, the head refill fix, the bench parts, the new
+  layout, the clean-checkout build with the project's checks, and the sign-off runs.
 
-``signoff.csv`` holds the figures of the layout of release 1.3 (rows ``dmc``), written by the whole sign-off run
-with ``--record`` on the layout of commit e4ee210 (run ``release_1_3``, run b), and those of the ECO layouts of
-release 1.1 (rows ``dmc_1_1``, commit 63038df, run ``release_1_1``) and release 1.2 (rows ``dmc_1_2``, commit
-6c06839, run ``release_1_2``). The rows ``dmc`` of release 1.0 (run ``release_1_0``) are those of commit e6961bc.
+``signoff.csv`` holds the figures of the layout of release 1.4 (rows ``dmc``): those of sign-off's size,
+placement, routing, power and slack checks were written by ``signoff run --only ... --record`` on the layout of
+commit 0939959 (run ``release_1_4``), and the rest, which that layout did not move by more than the record's 2%,
+are those of release 1.3 (commit e4ee210, run ``release_1_3``). The rows of the ECO layouts of release 1.1
+(``dmc_1_1``, commit 63038df, run ``release_1_1``) and release 1.2 (``dmc_1_2``, commit 6c06839, run
+``release_1_2``) are kept.

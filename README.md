@@ -6,19 +6,18 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.3, the layout of commit e4ee210, is signed off.** The whole sign-off run with `--record` on the layout of commit e4ee210, built in place, ended **SIGNOFF PASS** (28 checks passed, nothing pending, nothing failed; `runs/release_1_3/signoff_record.txt`). The later commits change only the bench and its build (the window parts, which passed sign-off's design, bench and mutant checks on their own at commit 1afdcf0), documents and `runs/`. No clean-checkout `make signoff` or `--release` run of this layout has been made.
+**Release 1.4, the layout of commit 0939959, is signed off with the release bars.** The whole sign-off run with `--release` from a clean checkout (commit 18792da, which adds only the run record to 0939959) ended **SIGNOFF PASS** (29 checks passed, nothing pending, nothing failed; `runs/release_1_4/signoff_release.txt`). One project check of `make signoff` fails: the views check finds three setup arcs of `cr_req_valid` in the timing models up to 7.1 ps more pessimistic than flat timing (below). The later commits change only documents and `runs/`.
 
-Release 1.3 is a new layout of the whole RTL, built by `make final` with the release flow. The RTL holds the
-functions of releases 1.1 and 1.2 (refresh debt, lane drain and write latency rule) and a new insertion rule of
-the scheduling window (DMC specification, section 4.1): each class holds at most `WINDOW_ENTRIES - 4` entries,
-the reads of one class at most `WINDOW_ENTRIES - 5` and all reads at most `WINDOW_ENTRIES - 2`, no read is
-inserted while the core sees the channel's read-lane reset, and a write may pass a blocked read of its class when
-no queued read of the class is for its bank. In release 1.2 a critical backlog kept a streaming read out of the
-window for as long as it lasted, and writes stopped for the whole of a read-lane reset. `axi_phase` is timed
-against `core_clk` with 375 ps outside the block (DMC integration notes, section 2), where it had 830 ps
-against `cfg_clk`. The layout ends with two ECO stages on the routed block: the lane bits are centred on the
-routed wires, and the paths from the scan inputs get hold cells (`flow/scan_hold.tcl`). The run is `release_1_3`
-(`runs/release_1_3.rst`).
+Release 1.4 is a new layout of the whole RTL, built by `make final` with the release flow. During a read-lane
+reset of a channel, its writes that depend on no waiting read are now inserted and issued: a write passes a
+read head of its class that cannot be inserted unless an older read of the class waiting in the read queue is
+for its bank and row (the read queue is searched), and read entries in the window take no row command, hold no
+PRE back and, when carried over, do not hold their bank (DMC interface document, sections 4.4 and 6; DMC
+specification, sections 4.1, 4.3, 4.5 and 9). In release 1.3 a write to another row of a waiting read's bank
+waited for the whole reset, and the writes behind it with it. The window also takes no head of a class while
+the other queue of the class refills its head; in release 1.3 a write could pass older reads of its own bank and
+row after two back-to-back pops. The layout ends with the lane ECO and the scan input hold stage on the routed
+block, as in release 1.3. The run is `release_1_4` (`runs/release_1_4.rst`).
 
 Releases 1.1 and 1.2 were functional ECOs on the routed database of the release before them. Their make rules,
 patches and sign-off configurations stay in the tree (`eco/`, `signoff/dmc_1_1.toml`, `signoff/dmc_1_2.toml`)
@@ -27,48 +26,50 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.3 | e4ee210 (bench and documents at c7b05e8) | new layout of the RTL with the window insertion rule and `axi_phase` on `core_clk` | SIGNOFF PASS |
+| 1.4 | 0939959 (record at 18792da) | new layout of the RTL with writes kept moving through a read-lane reset and the head refill fix | SIGNOFF PASS with the release bars from a clean checkout; the views check of `make signoff` fails on three model arcs, `runs/release_1_4.rst` |
+| 1.3 | e4ee210 (bench and documents at 8281912) | new layout of the RTL with the window insertion rule and `axi_phase` on `core_clk` | SIGNOFF PASS with `--record` on the layout built in place, `runs/release_1_3.rst` |
 | 1.2 | 6c06839 (rules at 94ea54a) | ECO on release 1.1: lane drain, write latency rule, ECO registers on scan | not signed off: clock slew 62.8 ps at TT against 60 ps on a rerouted leaf of release 1.1 (best 60.04 ps), `runs/release_1_2.rst` |
 | 1.1 | efeb847 | ECO on release 1.0: refresh debt | SIGNOFF PASS with the release bars from `make signoff` on a clean checkout, `runs/release_1_1.rst` |
 | 1.0 | e6961bc (layout of c535dda) | first release | SIGNOFF PASS from `make signoff` on a clean checkout and with the release bars, `runs/release_1_0.rst` |
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.3 (commit e4ee210), drawn by `flow/image.tcl` and reduced to 900
+The picture is the routed layout of release 1.4 (commit 0939959), drawn by `flow/image.tcl` and reduced to 900
 pixels: reorder buffers on the west (A) and east (B) edges, write buffers over the south lanes, descriptor
 queues and templates on the north edge.
 
 ## Targets and results
 
-The outline is fixed in `flow/settings.tcl`. The figures below come from run `release_1_3`, the layout that
-commit e4ee210 builds: layout figures from `make figures`, which times the layout one corner per session on extracted
-parasitics with 5% derates and 25/8 ps uncertainty, flow figures from the flow's routed report, and verdicts and
-sign-off figures from the whole sign-off run with `--record` (`runs/release_1_3.rst`). The figures of earlier
-releases are in their run records and in this README at commit 94ea54a. Figures that rest on the SRAM models
-(typical-only timing with a 10% derate, 3 mW a macro) are estimates.
+The outline is fixed in `flow/settings.tcl`. The figures below come from run `release_1_4`, the layout that
+commit 0939959 builds, in place and byte-identical from a clean checkout: layout figures from `make figures`,
+which times the layout one corner per session on extracted parasitics with 5% derates and 25/8 ps uncertainty,
+flow figures from the flow's routed report, and verdicts and sign-off figures from the whole release sign-off
+run (`runs/release_1_4.rst`). The figures of earlier releases are in their run records and in this README at
+their commits. Figures that rest on the SRAM models (typical-only timing with a 10% derate, 3 mW a macro) are
+estimates.
 
-| Target | Limit | Release 1.3 (run `release_1_3`) | Status |
+| Target | Limit | Release 1.4 (run `release_1_4`) | Status |
 |---|---|---|---|
-| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +0.8 ps and hold +1.1 ps at TX lane pins, register paths +22.1 ps setup and +8.1 ps hold); flow report core_clk +13.9 ps setup at SS, +8.6 ps hold at FF (estimates: SRAM paths) | met |
-| `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +222.9 ps of setup slack at SS (`make views-sdc-check`); sign-off slack passes | met |
-| TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -11.2 ps at SS, -10.9 ps at FF; worst window slack +0.6 ps at SS, +3.1 ps at FF | met |
-| TX lanes, between lanes | 100 ps | 14.5 ps at SS, 11.1 ps at FF | met |
-| RX lanes | capture spread 20 ps, insertion 100 ps | spread 11.7 / 19.0 ps, insertion 81.5 / 84.0 ps at SS; setup +352.0 ps, hold +74.4 ps | met |
-| RX domain, whole | reported, no limit | insertion 69.8 to 147.4 ps (A), 64.9 to 148.0 ps (B) at SS | -- |
-| core_clk insertion, skew | 380 ps, 60 ps | 265.8 to 308.4 ps and 30.5 ps at SS, SRAM clock pins in the insertion | met |
-| cfg_clk insertion | 450 ps | 275.9 to 284.3 ps at SS | met |
-| Clock slew | 60 ps at TT (sign-off) | 58.2 ps worst clock pin (`u_comp_b.clear_seen`), none over | met |
-| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 100,849 synthesized, 119,570 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
-| SLVT share | at most 32% | 5.5% of standard cells | met |
-| Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 63.0% of the core with the new RTL's cells | met |
+| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +1.3 ps and hold +0.6 ps at TX lane pins, register paths +40.5 ps setup at SS and +6.2 ps hold at FF); flow report core_clk +26.8 ps setup at SS, +7.6 ps hold at FF (estimates: SRAM paths) | met |
+| `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +267.3 ps of setup slack at SS (`make views-sdc-check`); sign-off slack passes | met |
+| TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -12.8 ps at SS, -13.1 ps at FF; worst window slack +0.6 ps at SS, +2.9 ps at FF | met |
+| TX lanes, between lanes | 100 ps | 15.4 ps at SS, 11.3 ps at FF | met |
+| RX lanes | capture spread 20 ps, insertion 100 ps | spread 11.0 / 14.2 ps, insertion 77.5 / 77.3 ps at SS; setup +341.1 ps, hold +80.0 ps | met |
+| RX domain, whole | reported, no limit | insertion 66.5 to 136.5 ps (A), 63.1 to 144.8 ps (B) at SS | -- |
+| core_clk insertion, skew | 380 ps, 60 ps | 283.0 to 319.7 ps and 19.2 ps at SS, SRAM clock pins in the insertion | met |
+| cfg_clk insertion | 450 ps | 290.9 to 300.1 ps at SS | met |
+| Clock slew | 60 ps at TT (sign-off) | 46.6 ps worst clock pin (`u_q_b_st_wr.read_pending`), none over | met |
+| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 103,092 synthesized, 120,350 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
+| SLVT share | at most 32% | 7.3% of standard cells | met |
+| Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 63.4% of the core with the new RTL's cells | met |
 | Signals on M1 to M7 | M1 to M7 | signals on M2 to M7, grid to M9 | met |
 | Router DRC | none | 0 after detailed routing, after the routed repair, the lane ECO and the scan input hold | met |
-| Static IR drop | 3% | VDD 2.01%, VSS 2.05% at 175.1 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
+| Static IR drop | 3% | VDD 2.01%, VSS 2.05% at 177.7 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
 | Critical read latency | 8 cycles | 5 cycles (sign-off bench run) | met |
 | Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (sign-off bench run); 6 cycles when every wait in a streaming slot is counted, a read waiting at its port included | met |
 | Write column gap, both channels writing | 2 cycles | 2 cycles (sign-off bench run) | met |
-| Coverage | 90% lines and branches | 100% of 1,063 lines and 418 branches (sign-off coverage) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole run with `--record`, commit e4ee210) | met |
+| Coverage | 90% lines and branches | 100% of 1,124 lines and 432 branches (sign-off coverage) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole run with `--release` from a clean checkout, commit 18792da) | met |
 
 The planned size is corrected, not missed: the requirements estimate about 85,000 placed cells, and even at 12
 window entries, the bottom of the range, synthesis gives about 100,000. The DMC specification (section 1.1) gives
@@ -84,46 +85,58 @@ floorplan, the supply grid with its M8/M9 mesh, 16 scan chains (shifted through 
 netlist), designed clock trees with matched TX lane leaves and a leaf of its own for each SRAM clock pin,
 routing with a repair on the extracted wires, the lane ECO and the scan input hold stage with no router
 violation, GDS, the hand-off views with standalone constraints per mode and corner, the lane table
-(`doc/lanes.rst`, every lane within its budget), and the project's own checks (layout figures, lane table, views
-against flat timing, reset check, floorplan check, scan shift simulation, equivalence, the bench's refresh and
-lane self-tests, each with a bad input that fails).
+(`doc/lanes.rst`, every lane within its budget), and the project's own checks but one (below), each with a bad
+input that fails.
 
-Release 1.3's sign-off runs (`runs/release_1_3.rst`, section 6) gave these verdicts. Run a, on the layout of
-commit ab2e3ca, failed slack only, at the shift-mode hold of `scan_in[0]` (-12.9 ps at FF), which the scan input
-hold stage of commit a4ad831 mended. Run b is on the layout of commit e4ee210.
+The whole release run (`runs/release_1_4.rst`, section 5, run b) gave these verdicts.
 
-| Verdict | Checks (run b) |
+| Verdict | Checks |
 |---|---|
-| PASS | lock, size, placement, design, structure, grid, crossings, lvs, bench, equiv, parasitics, electrical, slack, corners, macros, rtl, coverage, power, ir, routing, gatesim, drc, mutants, exceptions, constrained, clocks, sdc, goals |
-| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed), record (it wrote the figures, and compared none) |
+| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record |
+| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed) |
 | FAIL | none |
+
 What sign-off ran and what it did not, as its notes say: the DRC deck ran on a sample of the die's windows
-(258 rules; another `--seed` draws other windows), and the markers in the rules that stock blocks break too are
-not judged (110,867 in 16 rules in run a); LVS traced the GDS's metal and vias to the cells' pins, since the kit has no LVS
-deck, and took the SRAMs as their LEF pins; the crossing search skipped the shift mode, which only shifts the
-chains; equivalence and the rtl comparison held `scan_en` and `scan_mode` at 0; power comes from a run without
-cell delays, so glitch power is left out, and power and IR drop rest on the SRAMs' stated power, so they are
-estimates. The exceptions check notes that the two multicycle statements of `constraints/func.sdc` (lines 116
-and 119) are not proved by sign-off; they have the bench's lane check, not a proof (below).
+(another `--seed` draws other windows), and the markers in the rules that stock blocks break too are not
+judged; LVS traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck, and took the SRAMs
+as their LEF pins; the crossing search skipped the shift mode, which only shifts the chains; equivalence and the
+rtl comparison held `scan_en` and `scan_mode` at 0; power comes from a run without cell delays, so glitch power is
+left out, and power and IR drop rest on the SRAMs' stated power, so they are estimates. The exceptions check
+notes that the two multicycle statements of `constraints/func.sdc` (lines 116 and 119) are not proved by
+sign-off; they have the bench's lane check, not a proof (below).
 
-Project checks on the layout of commit e4ee210, each with its self-test where it has one, all passed: figures
-(17), floorplan, equivalence, views, views against flat timing (82), reset check, scan shift simulation of all
-16 chains, the bench's lane and refresh self-tests, the lane table, the twelve bench runs and the two runs at 32
-window entries (`runs/release_1_3.rst`, sections 4 and 5).
+Project checks from the clean checkout of commit 0939959, each with its self-test where it has one
+(`runs/release_1_4.rst`, section 4): figures (17), floorplan, equivalence, views, reset check, scan shift
+simulation of all 16 chains, the bench's lane and refresh self-tests, the lane table and the two runs at 32
+window entries passed. **The views check against flat timing fails: 79 of 82 items passed.** The SS and FF
+timing models give `cr_req_valid` setup arcs 3.5 ps (rising) and 7.1 ps (falling) larger than flat timing at SS
+and 1.5 ps larger (falling) at FF, against the check's 1.0 ps; the model is pessimistic there, and the cause in
+the model writer was not found. `make signoff` therefore ends with `failed: views-sdc-check` although the
+sign-off command passes. The same check shows the zero output delay that the constraints give the lane clock
+pins, only so that they are not unconstrained, at -4.8 ps at SS (the falling clock edge against the next
+`core_clk` edge); it is not judged, sign-off does not time it, and the integration notes (section 1.2) say what
+it means for the chip.
 
-The pending list (`signoff/pending`) is empty. Release 1.2's clock slew row left it with the ECO configuration
-that it belonged to; release 1.3's new clock trees are built by the release flow.
+The pending list (`signoff/pending`) is empty.
 
 Open, listed weaknesses that do not fail a check:
 
 - the window's limits (DMC specification, section 4.1) keep a class, and the writes, out of no more than the
   limits say: with `WINDOW_ENTRIES - 2` reads held through a read-lane reset, the writes of both classes share
   two entries, and a critical write there that is not carried over waits for its critical slot. A write that
-  depends on a queued read of its class (same bank) waits behind it until the reset ends, as the ordering rule
-  requires.
-- the per-bank counts of queued reads that let a write pass a blocked read add 64 counters to the block; the
-  window's part of the synthesized cells grew from 96,766 to 100,849 cells in all.
-- hold buffers are 6.9% of the standard cells (8,201 in the final netlist). The two large classes
+  depends on a read waiting for the reset (same class, bank and row) waits until the reset ends, as the ordering
+  rule requires. If that read is still in its queue, the writes of its class accepted after it wait behind it
+  in the queue; once the channel's 128 buffer slots are held by waiting writes, the write descriptors of both
+  channels wait at their slice (DMC interface document, sections 4.2 and 4.4).
+- the read queue search that decides whether a write may pass takes two cycles for each entry in the queue's
+  macro and starts again after a pop or a head read, so a write behind 256 waiting streaming reads of its bank
+  can wait about 520 cycles before it is inserted; the bench's parts queue at most 16 reads. The per-bank counts
+  and the searches grew the synthesized cells from 100,849 (release 1.3) to 103,092.
+- while a queue refills its head after back-to-back pops, neither head of its class is inserted, which can cost
+  the class one or two insertion cycles; the bench figures (critical read latency, column gaps) did not change.
+- the new bench parts (`runs/release_1_4.rst`, section 2) each draw one set of timing values; whether the reads
+  of two of them entered the window is not checked, only that they were accepted before the reset.
+- hold buffers are 5.6% of the standard cells (6,770 of 120,350 in the final netlist). The two large classes
   have causes and fixes recorded for area recovery (`runs/closure_12.rst`, `runs/release_1_0.rst`): cells before
   SRAM inputs (50 ps library hold time, macro clock pins later than their launching registers) and cells on scan
   links between flops on different clock leaves (chains stitched before the tree).
