@@ -53,7 +53,7 @@ module dmc_ingress
     logic [45:0] st_head;
     logic [41:0] cr_head;
     logic [1:0]  head_valid;
-    logic [1:0]  take;
+    logic [1:0]  slice_take;
 
     dmc_reg_slice #(
         .WIDTH (46)
@@ -66,7 +66,7 @@ module dmc_ingress
         .in_data       (st_req_desc[63:18]),
         .in_allow_next (1'b1),
         .out_valid     (head_valid[0]),
-        .out_ready     (take[0]),
+        .out_ready     (slice_take[0]),
         .out_data      (st_head)
     );
 
@@ -81,12 +81,12 @@ module dmc_ingress
         .in_data       ({cr_req_desc[63:34], cr_req_desc[29:18]}),
         .in_allow_next (1'b1),
         .out_valid     (head_valid[1]),
-        .out_ready     (take[1]),
+        .out_ready     (slice_take[1]),
         .out_data      (cr_head)
     );
 
     // ------------------------------------------------------------------
-    // Decode
+    // Decode of the slice heads
     // ------------------------------------------------------------------
     logic [1:0]          write;
     logic [1:0]          channel;
@@ -114,6 +114,7 @@ module dmc_ingress
     logic       st_write_in;
     logic       cr_write_in;
     logic       write_take;
+    logic [1:0] direct;
 
     assign st_write_in = st_req_valid & st_req_ready & st_req_desc[63];
     assign cr_write_in = cr_req_valid & cr_req_ready & cr_req_desc[63];
@@ -170,7 +171,7 @@ module dmc_ingress
         assign wbuf_ok[p] = &(wbuf_free[channel[p]] | ~need[p]);
     end
 
-    assign write_take    = |(take & write);
+    assign write_take    = |(direct & write);
     assign write_channel = order[0] ? channel[1] : channel[0];
     assign write_len     = order[0] ? 4'd0 : len[0];
     assign head_write    = (order_count != '0) & head_valid[order[0]] & write[order[0]];
@@ -254,15 +255,114 @@ module dmc_ingress
     end
 
     // ------------------------------------------------------------------
+    // Reads set aside, per port
+    // ------------------------------------------------------------------
+    // A read that cannot be taken leaves its slice for this buffer, so that
+    // the writes behind it go on. Later reads of the port to the same
+    // channel or with the same ID hash keep their order behind it, and a
+    // write to its channel, bank and row waits at the slice.
+    localparam int ASIDE_DEPTH = 8;
+
+    typedef struct packed {
+        logic                channel;
+        logic [3:0]          bank;
+        logic [ROW_BITS-1:0] row;
+        logic [COL_BITS-1:0] col;
+        logic [3:0]          len;
+        logic [ID_BITS-1:0]  id;
+        logic [3:0]          hash;
+    } aside_t;
+
+    aside_t                 aside_entry    [2][ASIDE_DEPTH];
+    logic [ASIDE_DEPTH-1:0] aside_used     [2];
+    logic [2:0]             aside_head_ptr [2];
+    logic [2:0]             aside_tail_ptr [2];
+    aside_t                 aside_head     [2];
+    logic [1:0]             aside_valid;
+    logic [1:0]             aside_full;
+    logic [1:0]             aside_go;
+    logic [1:0]             aside_push;
+    logic [1:0]             aside_order;
+    logic [1:0]             aside_depend;
+
+    for (genvar p = 0; p < 2; p++) begin : g_aside
+        assign aside_head[p]  = aside_entry[p][aside_head_ptr[p]];
+        assign aside_valid[p] = aside_used[p][aside_head_ptr[p]];
+        assign aside_full[p]  = &aside_used[p];
+
+        always_comb begin
+            aside_order[p]  = 1'b0;
+            aside_depend[p] = 1'b0;
+            for (int k = 0; k < ASIDE_DEPTH; k++) begin
+                if (aside_used[p][k]) begin
+                    aside_order[p]  = aside_order[p] | (aside_entry[p][k].channel == channel[p])
+                                                    | (aside_entry[p][k].hash == id_hash[p]);
+                    aside_depend[p] = aside_depend[p] | ((aside_entry[p][k].channel == channel[p])
+                                                         & (aside_entry[p][k].bank == bank[p])
+                                                         & (aside_entry[p][k].row == row[p]));
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                aside_used[p]     <= '0;
+                aside_head_ptr[p] <= '0;
+                aside_tail_ptr[p] <= '0;
+            end else begin
+                if (aside_push[p]) begin
+                    aside_used[p][aside_tail_ptr[p]] <= 1'b1;
+                    aside_tail_ptr[p]                <= aside_tail_ptr[p] + 1'b1;
+                end
+                if (aside_go[p]) begin
+                    aside_used[p][aside_head_ptr[p]] <= 1'b0;
+                    aside_head_ptr[p]                <= aside_head_ptr[p] + 1'b1;
+                end
+            end
+            if (aside_push[p]) begin
+                aside_entry[p][aside_tail_ptr[p]] <= '{channel: channel[p], bank: bank[p], row: row[p],
+                                                       col: col[p], len: len[p], id: id[p], hash: id_hash[p]};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Descriptor taken into the queues, per port
+    // ------------------------------------------------------------------
+    logic [1:0]          take;
+    logic [1:0]          take_write;
+    logic [1:0]          take_channel;
+    logic [3:0]          take_bank [2];
+    logic [ROW_BITS-1:0] take_row  [2];
+    logic [COL_BITS-1:0] take_col  [2];
+    logic [3:0]          take_len  [2];
+    logic [ID_BITS-1:0]  take_id   [2];
+    logic [3:0]          take_hash [2];
+
+    for (genvar p = 0; p < 2; p++) begin : g_taken
+        assign take[p]         = aside_go[p] | direct[p];
+        assign take_write[p]   = ~aside_go[p] & write[p];
+        assign take_channel[p] = aside_go[p] ? aside_head[p].channel : channel[p];
+        assign take_bank[p]    = aside_go[p] ? aside_head[p].bank : bank[p];
+        assign take_row[p]     = aside_go[p] ? aside_head[p].row : row[p];
+        assign take_col[p]     = aside_go[p] ? aside_head[p].col : col[p];
+        assign take_len[p]     = aside_go[p] ? aside_head[p].len : len[p];
+        assign take_id[p]      = aside_go[p] ? aside_head[p].id : id[p];
+        assign take_hash[p]    = aside_go[p] ? aside_head[p].hash : id_hash[p];
+    end
+
+    // ------------------------------------------------------------------
     // Reorder space and sequence numbers, index {channel, class}
     // ------------------------------------------------------------------
     logic [RSLOT_BITS-1:0] rob_ptr  [4];
     logic [RSLOT_BITS:0]   rob_room [4];
     logic [SEQ_BITS-1:0]   seq      [4];
     logic [1:0]            rob_ok;
+    logic [1:0]            aside_rob_ok;
 
     for (genvar p = 0; p < 2; p++) begin : g_rob_ok
-        assign rob_ok[p] = rob_room[{channel[p], p[0]}] > (RSLOT_BITS+1)'(len[p]);
+        assign rob_ok[p]      = rob_room[{channel[p], p[0]}] > (RSLOT_BITS+1)'(len[p]);
+        assign aside_rob_ok[p] = rob_room[{aside_head[p].channel, p[0]}] > (RSLOT_BITS+1)'(aside_head[p].len);
     end
 
     for (genvar q = 0; q < 4; q++) begin : g_rob
@@ -272,8 +372,8 @@ module dmc_ingress
         logic                freed;
         logic [RSLOT_BITS:0] room_base;
 
-        assign take_here = take[CLS] & (channel[CLS] == q[1]);
-        assign read_here = take_here & ~write[CLS];
+        assign take_here = take[CLS] & (take_channel[CLS] == q[1]);
+        assign read_here = take_here & ~take_write[CLS];
         assign freed     = q[1] ? rob_free_b[CLS] : rob_free_a[CLS];
         assign room_base = rob_room[q] + (RSLOT_BITS+1)'(freed);
 
@@ -284,8 +384,8 @@ module dmc_ingress
                 seq[q]      <= '0;
             end else begin
                 if (read_here) begin
-                    rob_ptr[q]  <= rob_ptr[q] + RSLOT_BITS'(len[CLS]) + 1'b1;
-                    rob_room[q] <= room_base - (RSLOT_BITS+1)'(len[CLS]) - 1'b1;
+                    rob_ptr[q]  <= rob_ptr[q] + RSLOT_BITS'(take_len[CLS]) + 1'b1;
+                    rob_room[q] <= room_base - (RSLOT_BITS+1)'(take_len[CLS]) - 1'b1;
                 end else begin
                     rob_room[q] <= room_base;
                 end
@@ -308,15 +408,25 @@ module dmc_ingress
     logic [1:0] inc_channel;
     logic [3:0] dec_hash;
     logic [1:0] id_blocked;
+    logic [1:0] aside_id_blocked;
 
     assign dec_hash = rr_done_id[3:0] ^ rr_done_id[7:4] ^ rr_done_id[11:8];
 
     for (genvar p = 0; p < 2; p++) begin : g_id_check
         logic table_busy;
         logic pending_busy;
+        logic aside_table_busy;
+        logic aside_pending_busy;
+
         assign table_busy   = (id_count[p][id_hash[p]] != '0) & (id_channel[p][id_hash[p]] != channel[p]);
         assign pending_busy = inc_valid[p] & (inc_hash[p] == id_hash[p]) & (inc_channel[p] != channel[p]);
         assign id_blocked[p] = table_busy | pending_busy;
+
+        assign aside_table_busy   = (id_count[p][aside_head[p].hash] != '0)
+                                 & (id_channel[p][aside_head[p].hash] != aside_head[p].channel);
+        assign aside_pending_busy = inc_valid[p] & (inc_hash[p] == aside_head[p].hash)
+                                 & (inc_channel[p] != aside_head[p].channel);
+        assign aside_id_blocked[p] = aside_table_busy | aside_pending_busy;
     end
 
     for (genvar k = 0; k < 2; k++) begin : g_id_class
@@ -324,10 +434,10 @@ module dmc_ingress
             if (rst) begin
                 inc_valid[k] <= 1'b0;
             end else begin
-                inc_valid[k] <= take[k] & ~write[k];
+                inc_valid[k] <= take[k] & ~take_write[k];
             end
-            inc_hash[k]    <= id_hash[k];
-            inc_channel[k] <= channel[k];
+            inc_hash[k]    <= take_hash[k];
+            inc_channel[k] <= take_channel[k];
         end
 
         for (genvar b = 0; b < 16; b++) begin : g_bucket
@@ -352,20 +462,26 @@ module dmc_ingress
     // ------------------------------------------------------------------
     // Acceptance
     // ------------------------------------------------------------------
+    // A read set aside goes ahead of the slice
     for (genvar p = 0; p < 2; p++) begin : g_take
         logic room_here;
+        logic aside_room;
         logic write_ok;
         logic read_ok;
-        assign room_here = queue_room[{channel[p], p[0], write[p]}];
-        assign write_ok  = wbuf_ok[p] & (order_count != '0) & (order[0] == p[0]) & order_room;
-        assign read_ok   = rob_ok[p] & ~id_blocked[p];
-        assign take[p]   = head_valid[p] & room_here & (write[p] ? write_ok : read_ok);
+        assign room_here     = queue_room[{channel[p], p[0], write[p]}];
+        assign aside_room    = queue_room[{aside_head[p].channel, p[0], 1'b0}];
+        assign aside_go[p]   = aside_valid[p] & aside_room & aside_rob_ok[p] & ~aside_id_blocked[p];
+        assign write_ok      = wbuf_ok[p] & (order_count != '0) & (order[0] == p[0]) & order_room & ~aside_depend[p];
+        assign read_ok       = rob_ok[p] & ~id_blocked[p] & ~aside_order[p];
+        assign direct[p]     = head_valid[p] & room_here & ~aside_go[p] & (write[p] ? write_ok : read_ok);
+        assign aside_push[p] = head_valid[p] & ~write[p] & ~direct[p] & ~aside_full[p];
+        assign slice_take[p] = direct[p] | aside_push[p];
     end
 
     always_comb begin
         queue_push = '0;
-        queue_push[{channel[0], 1'b0, write[0]}] = take[0];
-        queue_push[{channel[1], 1'b1, write[1]}] = take[1];
+        queue_push[{take_channel[0], 1'b0, take_write[0]}] = take[0];
+        queue_push[{take_channel[1], 1'b1, take_write[1]}] = take[1];
     end
 
     // ------------------------------------------------------------------
@@ -395,11 +511,13 @@ module dmc_ingress
     logic [WSLOT_BITS-1:0] slot [2];
 
     for (genvar p = 0; p < 2; p++) begin : g_slot
-        assign slot[p] = write[p] ? wbuf_ptr[channel[p]] : {1'b0, rob_ptr[{channel[p], p[0]}]};
+        assign slot[p] = take_write[p] ? wbuf_ptr[take_channel[p]] : {1'b0, rob_ptr[{take_channel[p], p[0]}]};
     end
 
-    assign st_entry = make_entry(id[0], seq[{channel[0], 1'b0}], slot[0], len[0], col[0], row[0], bank[0]);
-    assign cr_entry = make_entry(id[1], seq[{channel[1], 1'b1}], slot[1], len[1], col[1], row[1], bank[1]);
+    assign st_entry = make_entry(take_id[0], seq[{take_channel[0], 1'b0}], slot[0], take_len[0], take_col[0],
+                                 take_row[0], take_bank[0]);
+    assign cr_entry = make_entry(take_id[1], seq[{take_channel[1], 1'b1}], slot[1], take_len[1], take_col[1],
+                                 take_row[1], take_bank[1]);
 
     // ------------------------------------------------------------------
     // Reservation to the steering
@@ -418,7 +536,8 @@ module dmc_ingress
     // ------------------------------------------------------------------
     // Protocol
     // ------------------------------------------------------------------
-    assert property (@(posedge clk) disable iff (rst) ~(take[0] & write[0] & take[1] & write[1]));
+    assert property (@(posedge clk) disable iff (rst) ~(take[0] & take_write[0] & take[1] & take_write[1]));
     assert property (@(posedge clk) disable iff (rst) ~(head_valid[0] & write[0]) | (order_count != '0));
+    assert property (@(posedge clk) disable iff (rst) ~(aside_push[0] & aside_full[0]) & ~(aside_push[1] & aside_full[1]));
 
 endmodule
