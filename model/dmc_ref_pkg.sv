@@ -213,6 +213,7 @@ package dmc_ref_pkg;
         bit           issued;
         longint       issue_cycle;
         longint       data_cycle;     // write: cycle its beat was taken
+        longint       return_cycle = -1; // read: cycle its beat was taken on the read-return port
     endclass
 
     class dmc_desc;
@@ -434,6 +435,7 @@ package dmc_ref_pkg;
 
             b = returns[pick][cls].pop_front();
             d = return_desc[pick][cls].pop_front();
+            b.return_cycle = cycle;
             returned_beats++;
             for (int i = 0; i < return_desc[!pick][cls].size(); i++)
                 if (return_desc[!pick][cls][i].id == id && return_desc[!pick][cls][i].serial < d.serial) begin
