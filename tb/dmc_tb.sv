@@ -2980,6 +2980,188 @@ module dmc_tb #(
         cmd_log.delete();
     endtask
 
+    // Reads that must wait in the read-lane reset of B step aside from their
+    // port, and the writes of both channels behind them go on. A read of B
+    // waits for reorder space of its class or for a read of its ID hash, and
+    // in the last two parts a read of A or a dependent write follows reads
+    // that wait in the port's buffer.
+    localparam int ASIDE_STREAM_ROOM = 0;
+    localparam int ASIDE_CRIT_ROOM   = 1;
+    localparam int ASIDE_HASH        = 2;
+    localparam int ASIDE_PASS        = 3;
+    localparam int ASIDE_DEPEND      = 4;
+
+    localparam int ASIDE_STREAM_SLOT = 3000;
+    localparam int ASIDE_CRIT_SLOT   = 300;
+    localparam int ASIDE_HOLD        = 4400;
+    localparam int ASIDE_READS       = 20;
+    localparam int ASIDE_WAITING     = 120;
+    localparam int ASIDE_WRITES      = 140;
+    localparam int ASIDE_CRIT_LAG    = 50;
+    localparam int ASIDE_LATE_WRITE  = 100;
+    localparam int ASIDE_CRIT_READS  = 65;
+    localparam int ASIDE_HASH_ID     = 12'h015;
+
+    // Bounds from the offer, at the top of the timing ranges. A request is
+    // ready for a slot of its class within 400 cycles of its offer, which
+    // covers two searches of 64 queued critical reads of B at two cycles an
+    // entry in window_rx_crit_room. It then needs at most 150 cycles of slot
+    // time (ACT, RCD, two bursts CCDL apart, a turnaround). One that misses
+    // the end of a slot waits for the next slot of its class, which starts at
+    // most 300 cycles later for a streaming request and 3,000 for a critical
+    // one:
+    //   streaming  400 + 300 + 2 * 150   =  1,000
+    //   critical   400 + 3,000 + 2 * 150 =  3,700
+    // The critical writes are offered by cycle 250, after the 65 critical
+    // reads too, so the reset of 4,400 cycles outlasts every bound.
+    localparam int ASIDE_BOUND [2] = '{1000, 3700};
+    localparam int ASIDE_MARGIN    = 100;
+
+    function automatic string request_name(dmc_desc d);
+        string name;
+        if (d.critical) name = "critical"; else name = "streaming";
+        if (d.write) name = {name, " write"}; else name = {name, " read"};
+        return $sformatf("%s of %s to bank %0d", name, d.channel ? "B" : "A", d.bank);
+    endfunction
+
+    task automatic window_rx_aside(string part, int kind);
+        int      phase = $urandom_range(ASIDE_STREAM_SLOT + ASIDE_CRIT_SLOT - 1);
+        int      errors_before = error_count;
+        slot_t   frame [$];
+        dmc_desc filled [$];
+        dmc_desc reads [$];
+        dmc_desc bounded [$];
+        longint  due [$];
+        dmc_desc waiting;
+        dmc_desc other;
+        dmc_desc depend;
+        longint  zero;
+        longint  writes_at;
+        longint  released;
+        int      late = 0;
+
+        window_timing(part);
+        frame = '{slot(KIND_STREAM, ALL_BANKS, ASIDE_STREAM_SLOT), slot(KIND_CRIT, ALL_BANKS, ASIDE_CRIT_SLOT)};
+        for (int ch = 0; ch < 2; ch++)
+            for (int f = 0; f < 2; f++) program_frame(ch, f, frame);
+        rr_ready_percent = 100;
+        rr_stalls        = 0;
+        wd_stall_percent = 0;
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        check_slots    = 1;
+        set_run(1, 1);
+        while (!u_dram_a.slots_on || !u_dram_b.slots_on || now_cycle < u_dram_a.slot_start ||
+               now_cycle < u_dram_b.slot_start) tick();
+        wait_cycle(now_cycle + phase);
+        zero = now_cycle;
+
+        fork
+            rx_reset(1, ASIDE_HOLD);
+        join_none
+        wait (rx_rst_b_n === 1'b0);
+
+        // Reads
+        writes_at = zero + ASIDE_WRITES;
+        case (kind)
+            ASIDE_CRIT_ROOM: begin
+                for (int n = 0; n < ASIDE_CRIT_READS - 1; n++)
+                    filled.push_back(send(1, 0, 1, n % 16, 0, 0, 1, crit_id(1, n), zero + ASIDE_READS));
+                waiting = send(1, 0, 1, (ASIDE_CRIT_READS - 1) % 16, 0, 0, 1, crit_id(1, ASIDE_CRIT_READS - 1),
+                               zero + ASIDE_READS);
+                while (waiting.accept_cycle == 0 && now_cycle < zero + ASIDE_WAITING + 400) tick();
+                if (waiting.accept_cycle == 0)
+                    fail($sformatf("%s: critical port did not take the last of %0d critical reads", part,
+                                   ASIDE_CRIT_READS));
+                writes_at = now_cycle + 20;
+            end
+            ASIDE_HASH: begin
+                waiting = send(0, 0, 1, 1, 0, 0, 1, ASIDE_HASH_ID, zero + 20);
+                other   = send(0, 0, 0, 2, 0, 0, 1, ASIDE_HASH_ID, zero + 40);
+                writes_at = zero + 60;
+            end
+            default: begin
+                for (int n = 0; n < 4; n++)
+                    filled.push_back(send(0, 0, 1, n, 0, 0, 16, stream_id(1, n), zero + ASIDE_READS));
+                waiting = send(0, 0, 1, 5, 0, 0, 1, stream_id(1, 4), zero + ASIDE_WAITING);
+                if (kind == ASIDE_PASS) begin
+                    reads.push_back(send(0, 0, 1, 12, 0, 0, 1, stream_id(1, 5), zero + ASIDE_WAITING));
+                    reads.push_back(send(0, 0, 1, 13, 0, 0, 1, stream_id(1, 6), zero + ASIDE_WAITING));
+                    other = send(0, 0, 0, 4, 0, 0, 1, stream_id(0, 1), zero + ASIDE_WAITING);
+                    bounded.push_back(other);
+                    due.push_back(zero + ASIDE_WAITING + ASIDE_BOUND[0]);
+                end
+            end
+        endcase
+        reads.push_front(waiting);
+
+        // Writes that depend on no read, then the dependent one
+        bounded.push_back(send(0, 1, 0, 6, 1, 0, 2, stream_id(0, 8), writes_at));
+        bounded.push_back(send(0, 1, 1, 7, 1, 0, 2, stream_id(1, 8), writes_at));
+        due.push_back(writes_at + ASIDE_BOUND[0]);
+        due.push_back(writes_at + ASIDE_BOUND[0]);
+        for (int n = 0; n < 4; n++) begin
+            bounded.push_back(send(1, 1, n % 2, 8 + n, 1, 0, 1, crit_id(n % 2, 8 + n), writes_at + ASIDE_CRIT_LAG));
+            due.push_back(writes_at + ASIDE_CRIT_LAG + ASIDE_BOUND[1]);
+        end
+        if (kind == ASIDE_DEPEND)
+            depend = send(0, 1, 1, 5, 0, 0, 2, stream_id(1, 9), writes_at + ASIDE_CRIT_LAG + ASIDE_LATE_WRITE);
+
+        // Bounds inside the reset
+        while (rx_rst_b_n !== 1'b1) tick();
+        released = rx_reset_end[1][$];
+        foreach (filled[i])
+            if (filled[i].accept_cycle == 0 || filled[i].accept_cycle >= writes_at)
+                fail($sformatf("%s: read of B to bank %0d not accepted before the writes", part, filled[i].bank));
+        foreach (bounded[i]) begin
+            dmc_desc  d = bounded[i];
+            dmc_burst last = d.burst[d.bursts - 1];
+            string    what = request_name(d);
+            if (due[i] + ASIDE_MARGIN > released)
+                fail($sformatf("%s: bound of the %s at cycle %0d runs past the reset", part, what, due[i] - zero));
+            if (last.issued)
+                $display("%s: %s, last burst at cycle %0d, bound %0d", part, what, last.issue_cycle - zero,
+                         due[i] - zero);
+            else
+                $display("%s: %s, not issued in the reset (cycle %0d), bound %0d", part, what, released - zero,
+                         due[i] - zero);
+            if (!last.issued || last.issue_cycle >= due[i]) late++;
+        end
+        if (late != 0)
+            fail($sformatf("%s: %0d of %0d requests not issued within their bounds, in the read-lane reset of B",
+                           part, late, bounded.size()));
+        check_no_reads(1, zero + 8, released);
+        wait_drained(20000, part);
+
+        // Order after the reset
+        if (kind == ASIDE_HASH) begin
+            $display("%s: read of B returned at cycle %0d, read of A with its ID at cycle %0d", part,
+                     waiting.burst[0].return_cycle - zero, other.burst[0].return_cycle - zero);
+            if (other.burst[0].return_cycle <= waiting.burst[0].return_cycle)
+                fail($sformatf("%s: read of A with ID %03x returned ahead of the older read of B", part,
+                               ASIDE_HASH_ID));
+        end
+        if (kind == ASIDE_DEPEND) begin
+            $display("%s: read of B to bank 5 at cycle %0d, write to its row at cycle %0d", part,
+                     waiting.burst[0].issue_cycle - zero, depend.burst[0].issue_cycle - zero);
+            if (depend.burst[0].issue_cycle <= waiting.burst[0].issue_cycle || depend.burst[0].issue_cycle < released)
+                fail($sformatf("%s: write to bank 5, row 0, issued at cycle %0d, %s at %0d or in the reset", part,
+                               depend.burst[0].issue_cycle - zero, "before the read of its row",
+                               waiting.burst[0].issue_cycle - zero));
+        end
+        begin
+            longint first = -1;
+            foreach (filled[i]) reads.push_back(filled[i]);
+            foreach (reads[i])
+                if (first < 0 || reads[i].burst[0].issue_cycle < first) first = reads[i].burst[0].issue_cycle;
+            $display("%s: reset from cycle 0 to %0d, cycle 0 at %0d cycles into the frame, first read of B at cycle %0d, %0d errors",
+                     part, released - zero, phase, first - zero, error_count - errors_before);
+        end
+        cmd_log_enable = 0;
+        check_slots    = 0;
+        cmd_log.delete();
+    endtask
+
     // One loop for each task, so that the simulator's build holds one copy of it
     task automatic window_rx_parts();
         string parts [3] = '{"window_rx_crit", "window_rx_stream", "window_rx_both"};
@@ -2987,6 +3169,8 @@ module dmc_tb #(
         string waits [7] = '{"window_rx_queued", "window_rx_queued_mix", "window_rx_queued_crit",
                              "window_rx_inserted", "window_rx_inserted_many", "window_rx_carried",
                              "window_rx_queued_depend"};
+        string asides [5] = '{"window_rx_stream_room", "window_rx_crit_room", "window_rx_id_hash",
+                              "window_rx_buffer_pass", "window_rx_buffer_depend"};
         foreach (parts[i]) begin
             refresh_restart(parts[i]);
             window_rx(parts[i], kinds[i]);
@@ -2996,6 +3180,10 @@ module dmc_tb #(
         foreach (waits[i]) begin
             refresh_restart(waits[i]);
             window_rx_wait(waits[i], i);
+        end
+        foreach (asides[i]) begin
+            refresh_restart(asides[i]);
+            window_rx_aside(asides[i], i);
         end
     endtask
 
@@ -3030,7 +3218,8 @@ module dmc_tb #(
 
         void'($value$plusargs("test=%s", test_name));
         verbose = $test$plusargs("verbose");
-        if (test_name inside {"workload", "reset_all", "reset_rx"}) watchdog_cycles = 120000;
+        if (test_name inside {"workload", "reset_all"}) watchdog_cycles = 120000;
+        if (test_name == "reset_rx") watchdog_cycles = 200000;
         $display("run %s, core_clk period %.4f ns, window of %0d entries", test_name, period_ns, WINDOW_ENTRIES);
 
         hold_reset(70);
