@@ -44,6 +44,7 @@ set_dont_touch [get_cells scan_port_buf_*]
 # Outputs driven straight from a register or gate get a buffer too. Lane
 # pins are left to the lane leaves, which rebuild each bit with one inverter.
 set port_index 0
+set port_loads 0
 foreach port [get_ports * -filter "direction == output"] {
     set name [get_full_name $port]
     if {[string match tx_* $name]} {
@@ -63,9 +64,31 @@ foreach port [get_ports * -filter "direction == output"] {
     set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
         -location [list $x $y] -buffer_name out_port_buf_$port_index -net_name out_port_net_$port_index
+
+    # Gates that read the port inside the block go ahead of the buffer.
+    # Behind it they would see the port's load, which a timing model takes
+    # at its largest, and their slew would slow the input checks.
+    set port_net [[[ord::get_db_block] findBTerm $name] getNet]
+    set buffer   NULL
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "NULL" || ![string match out_port_buf_* [$buffer getName]]} {
+        error "no port buffer on $name"
+    }
+    set drive_net [[$buffer findITerm A] getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $drive_net
+            incr port_loads
+        }
+    }
     incr port_index
 }
-puts "port buffers: $port_index outputs"
+puts "port buffers: $port_index outputs, $port_loads internal loads moved ahead of them"
 
 # ----------------------------------------------------------------------
 # Repair

@@ -12,8 +12,10 @@ SDC_CHECK_REPORT    = $(SDC_CHECK_DIR)/views_sdc_check.rpt
 SDC_CHECK_TOLERANCE = 1.0
 ARC_TOLERANCE       = 1.0
 
-# Arcs compared between the models and flat timing (port:clock)
-ARC_INPUTS          = cr_req_valid:core_clk rx_a_rd0_dq[0]:rx_clk_a
+# Arcs compared between the models and flat timing (port:clock). These
+# fabric inputs meet their port's ready inside the block, so a ready's load
+# can reach their checks.
+ARC_INPUTS          = cr_req_valid:core_clk cr_req_desc[63]:core_clk wd_valid:core_clk rx_a_rd0_dq[0]:rx_clk_a
 ARC_OUTPUTS         = rr_valid:core_clk tx_a_ca[0]:core_clk
 
 # The bad constraints delay one fabric input by this much and misspell one
