@@ -372,7 +372,15 @@ rx_rst_X_n    64 cycles of ``rx_clk_X`` and 64 cycles of ``core_clk``           
                                                                                     ``rr_err``; read data is dropped;
                                                                                     writes that depend on no waiting
                                                                                     read, the lane clocks and the
-                                                                                    other channel go on
+                                                                                    other channel go on; the other
+                                                                                    channel's writes wait behind
+                                                                                    X's once X's write-buffer space
+                                                                                    is held by writes that wait for
+                                                                                    the reset, and a port's read
+                                                                                    that finds its 8 waiting reads
+                                                                                    taken holds the port (DMC
+                                                                                    interface document, sections
+                                                                                    2 and 4.4)
 ============  ====================================================================  ==================================
 
 After a core reset, each channel loads its timers once its run enable is set and issues PREA before any other

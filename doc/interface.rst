@@ -143,9 +143,16 @@ the same row, so a descriptor that passes column 63 wraps to column 0. A critica
 burst; its bursts field is ignored, and it takes exactly one write-data beat.
 
 A descriptor waits in its port's two-entry register slice until the block can take it whole: its queue has
-room, and a write has buffer space for all its bursts, or a read has reorder space for all its bursts. A
-descriptor that waits holds its port. A read also waits while reads of the same ID hash and class are in
-flight on the other channel (section 4.3).
+room, and a write has buffer space for all its bursts, or a read has reorder space for all its bursts. A read
+also waits while reads of the same ID hash and class are in flight on the other channel (section 4.3). A write
+descriptor that waits holds its port.
+
+A read that cannot be taken at once leaves the slice for the port's buffer of waiting reads, which holds 8
+reads, so the descriptors behind it go on. Waiting reads are taken in order, the oldest first, as soon as the
+oldest can be. A later read of the port waits in the buffer behind them when one of them is for the same
+channel or has the same ID hash, and otherwise is taken at once. A later write waits at its slice while a
+waiting read of its port is for the same channel, bank and row (section 4.1). Once the buffer is full, the
+next read that cannot be taken holds its port.
 
 3. Data
 =======
@@ -208,10 +215,11 @@ wait for their data, and always waits while 33 do.
 4.3 IDs across channels
 -----------------------
 
-The block returns reads of one ID and class in acceptance order across both channels. A read waits at its
-slice while reads of the same class whose ID has the same hash are in flight on the other channel. The hash is
-``id[3:0] xor id[7:4] xor id[11:8]``. A read is in flight from its acceptance until its last beat is taken on the
-read-return port.
+The block returns reads of one ID and class in acceptance order across both channels. A read waits among its
+port's waiting reads (section 2) while reads of the same class whose ID has the same hash are in flight on the
+other channel, and the later reads of its port with the same hash, or for its channel, wait behind it. The hash
+is ``id[3:0] xor id[7:4] xor id[11:8]``. A read is in flight from the cycle it is taken into its queue until its
+last beat is taken on the read-return port.
 
 4.4 Resets and errors
 ---------------------
@@ -229,15 +237,23 @@ reset, which carries deselect and ``en`` low. This holds even while a channel dr
 cleared (section 6.2), and commands and write beats still in flight are lost.
 
 A read-lane reset of channel X completes every read of channel X that has issued to the DRAM and not yet returned,
-with ``rr_err`` set and zero data; reads that have not issued wait until the reset has ended. Writes of channel X
-keep being taken into its scheduling window and issued, however many reads wait, and the forwarded clocks are not
-affected. A write that depends on a waiting read (section 4.1) waits for it until the reset has ended. While
-that read is still in its queue, the write stays in its own queue and the later writes of its class and channel
-wait behind it. Once the read is in the window, the write waits there and holds one of the window entries of its
-class (DMC specification, section 4.1). Waiting writes keep their buffer space, and once the channel's space is
-used up the next write descriptor waits at its slice and blocks the write descriptors of both channels behind it
-(section 4.2). A write to the bank of a waiting carried read is not held back by it (section 6). Minimum reset
-lengths are in the DMC specification, section 9.
+with ``rr_err`` set and zero data; reads that have not issued wait until the reset has ended. Writes of both
+channels that depend on no waiting read keep being taken into their scheduling windows and issued, and the
+forwarded clocks are not affected. The waiting reads of X keep their reorder space and stay in flight. Once X's
+reorder space of a class is used up, the next reads of X in that class wait among their port's
+waiting reads (section 2), as do reads of channel Y whose ID hash is in flight on X and the later reads of the
+port that section 2 puts behind them. Other reads of Y go on. Once a port holds 8 waiting reads, its next read
+that cannot be taken holds the port, and the descriptors behind it wait until the reset has ended.
+
+A write that depends on a waiting read (section 4.1) waits for it until the reset has ended. While that read is
+among its port's waiting reads, the write waits at its slice and holds its port, and the writes accepted after
+it on both ports wait behind it (section 3.1). While the read is in its
+queue, the write stays in its own queue and the later writes of its class and channel wait behind it. Once the
+read is in the window, the write waits there and holds one of the window entries of its class (DMC
+specification, section 4.1). Waiting writes keep their buffer space, and once the channel's space is used up the
+next write descriptor waits at its slice and blocks the write descriptors of both channels behind it (section
+4.2). A write to the bank of a waiting carried read is not held back by it (section 6). Minimum reset lengths
+are in the DMC specification, section 9.
 
 5. Registers
 ============

@@ -76,7 +76,8 @@ smallest.
 
 A descriptor is accepted into its port's two-entry register slice. The ingress decodes the slice head, checks
 room in its queue and in its buffer, reserves the buffer space and pushes it into one of eight descriptor
-queues, by channel, class and direction. Each channel's window takes descriptors from the heads of its four
+queues, by channel, class and direction. A read that cannot be taken at once moves to its port's buffer of 8
+waiting reads, so the descriptors behind it go on (DMC interface document, section 2). Each channel's window takes descriptors from the heads of its four
 queues and holds them, decoded, until all their bursts have issued. The compositor of the channel picks one
 command a cycle from the window against the bank and rank timers, within the slot that the frame sequencer
 presents. The command transmitter encodes the pick onto the command lane and sends write data from the write
@@ -89,8 +90,8 @@ The units are listed below, one module a file.
 ==================  =====  ================================================================================
 Module              Count  Function
 ==================  =====  ================================================================================
-dmc_ingress         1      Register slices of the request ports, decode, reservations, sequence numbers,
-                           write acceptance order, read-ID table
+dmc_ingress         1      Register slices of the request ports, waiting reads, decode, reservations,
+                           sequence numbers, write acceptance order, read-ID table
 dmc_wd_steer        1      Write-data slice; steers beats in acceptance order to the write buffers
 dmc_desc_queue      8      SRAM FIFO of one channel, class and direction, with a bypass when empty
 dmc_window          2      Entries, age, same-bank-row and dependency matrices, insertion
@@ -519,12 +520,19 @@ refresh timers have expired, and only then issues other commands.
 A read-lane reset of channel X alone stops channel X's read column commands while the core sees it; every read
 of channel X already issued and not yet returned completes on the read-return port with ``rr_err`` set; read
 data arriving during the reset is dropped, and the core side of the FIFO keeps its read pointer equal to the
-synchronized write pointer. Writes and channel Y continue, and the forwarded clocks are not affected. A write
-waits for the reset only when it depends on a waiting read of its class (DMC interface document, section 4.1).
-If the read is in its queue, the write stays at the head of its own queue and the writes of its class accepted
-after it wait behind it (section 4.1). If the read is in the window, the write waits in the window and holds an
-entry of its class. Reads in the window take no row command and hold no bank during the reset (sections 4.3 and
-4.5).
+synchronized write pointer. Writes of both channels go on within the limits below, and the forwarded clocks are
+not affected. A write waits for the reset only when it depends on a waiting read of its class (DMC interface
+document, section 4.1).
+If the read is among its port's waiting reads, the write waits at its slice and holds its port. If the read is
+in its queue, the write stays at the head of its own queue and the writes of its class accepted after it wait
+behind it (section 4.1). If the read is in the window, the write waits in the window and holds an entry of its
+class. Reads in the window take no row command and hold no bank during the reset (sections 4.3 and 4.5).
+
+Channel Y continues, but its write descriptors wait behind channel X's once X's buffer space is held by writes
+that wait for the reset (DMC interface document, section 4.2). Reads of X that find X's reorder space of their
+class used up, and reads of Y whose ID hash is in flight on X, wait among their port's 8 waiting reads with the
+later reads of the port to the same channel or ID hash. Once a port holds 8 waiting reads, its next read that
+cannot be taken holds the port until the reset ends (DMC interface document, sections 2 and 4.4).
 
 The ``cfg_clk`` logic takes ``rst_core``, which is synchronous to it. The AXI4-Lite readies are gated by a second
 reset synchronizer clocked by ``cfg_clk``, since a gate released on a ``core_clk`` edge would leave only 3 ps for
