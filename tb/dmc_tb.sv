@@ -2983,13 +2983,16 @@ module dmc_tb #(
     // Reads that must wait in the read-lane reset of B step aside from their
     // port, and the writes of both channels behind them go on. A read of B
     // waits for reorder space of its class or for a read of its ID hash, and
-    // in the last two parts a read of A or a dependent write follows reads
+    // in the later parts a read of A or a dependent write follows reads
     // that wait in the port's buffer.
     localparam int ASIDE_STREAM_ROOM = 0;
     localparam int ASIDE_CRIT_ROOM   = 1;
     localparam int ASIDE_HASH        = 2;
     localparam int ASIDE_PASS        = 3;
     localparam int ASIDE_DEPEND      = 4;
+    localparam int ASIDE_ORDER       = 5;
+    localparam int ASIDE_OTHER_WRITE = 6;
+    localparam int ASIDE_FULL        = 7;
 
     localparam int ASIDE_STREAM_SLOT = 3000;
     localparam int ASIDE_CRIT_SLOT   = 300;
@@ -3001,6 +3004,8 @@ module dmc_tb #(
     localparam int ASIDE_LATE_WRITE  = 100;
     localparam int ASIDE_CRIT_READS  = 65;
     localparam int ASIDE_HASH_ID     = 12'h015;
+    localparam int ASIDE_OTHER_ID    = 12'h020;
+    localparam int ASIDE_BUFFER      = 8;
 
     // Bounds from the offer, at the top of the timing ranges. A request is
     // ready for a slot of its class within 400 cycles of its offer, which
@@ -3035,6 +3040,8 @@ module dmc_tb #(
         dmc_desc waiting;
         dmc_desc other;
         dmc_desc depend;
+        dmc_desc later;
+        dmc_desc held [$];
         longint  zero;
         longint  writes_at;
         longint  released;
@@ -3080,10 +3087,22 @@ module dmc_tb #(
                 other   = send(0, 0, 0, 2, 0, 0, 1, ASIDE_HASH_ID, zero + 40);
                 writes_at = zero + 60;
             end
+            ASIDE_ORDER: begin
+                // No fill read may share hash 4 of the waiting read's ID, or the ID
+                // table alone would hold the read of A back.
+                for (int n = 0; n < 4; n++)
+                    filled.push_back(send(0, 0, 1, n, 0, 0, 16, stream_id(1, 2 * n + 1), zero + ASIDE_READS));
+                waiting = send(0, 0, 1, 5, 0, 0, 1, ASIDE_HASH_ID, zero + ASIDE_WAITING);
+                other   = send(0, 0, 0, 2, 0, 0, 1, ASIDE_HASH_ID, zero + ASIDE_WAITING);
+                later   = send(0, 0, 0, 3, 0, 0, 1, ASIDE_OTHER_ID, zero + ASIDE_WAITING);
+            end
             default: begin
                 for (int n = 0; n < 4; n++)
                     filled.push_back(send(0, 0, 1, n, 0, 0, 16, stream_id(1, n), zero + ASIDE_READS));
                 waiting = send(0, 0, 1, 5, 0, 0, 1, stream_id(1, 4), zero + ASIDE_WAITING);
+                if (kind == ASIDE_FULL)
+                    for (int n = 1; n <= ASIDE_BUFFER; n++)
+                        reads.push_back(send(0, 0, 1, 5 + n, 0, 0, 1, stream_id(1, 4 + n), zero + ASIDE_WAITING));
                 if (kind == ASIDE_PASS) begin
                     reads.push_back(send(0, 0, 1, 12, 0, 0, 1, stream_id(1, 5), zero + ASIDE_WAITING));
                     reads.push_back(send(0, 0, 1, 13, 0, 0, 1, stream_id(1, 6), zero + ASIDE_WAITING));
@@ -3096,13 +3115,27 @@ module dmc_tb #(
         reads.push_front(waiting);
 
         // Writes that depend on no read, then the dependent one
-        bounded.push_back(send(0, 1, 0, 6, 1, 0, 2, stream_id(0, 8), writes_at));
-        bounded.push_back(send(0, 1, 1, 7, 1, 0, 2, stream_id(1, 8), writes_at));
-        due.push_back(writes_at + ASIDE_BOUND[0]);
-        due.push_back(writes_at + ASIDE_BOUND[0]);
+        if (kind == ASIDE_OTHER_WRITE) begin
+            bounded.push_back(send(0, 1, 0, 5, 0, 0, 2, stream_id(0, 9), writes_at));
+            due.push_back(writes_at + ASIDE_BOUND[0]);
+        end
+        if (kind == ASIDE_FULL) begin
+            held.push_back(send(0, 1, 0, 6, 1, 0, 2, stream_id(0, 8), writes_at));
+            held.push_back(send(0, 1, 1, 7, 1, 0, 2, stream_id(1, 8), writes_at));
+        end else begin
+            bounded.push_back(send(0, 1, 0, 6, 1, 0, 2, stream_id(0, 8), writes_at));
+            bounded.push_back(send(0, 1, 1, 7, 1, 0, 2, stream_id(1, 8), writes_at));
+            due.push_back(writes_at + ASIDE_BOUND[0]);
+            due.push_back(writes_at + ASIDE_BOUND[0]);
+        end
         for (int n = 0; n < 4; n++) begin
-            bounded.push_back(send(1, 1, n % 2, 8 + n, 1, 0, 1, crit_id(n % 2, 8 + n), writes_at + ASIDE_CRIT_LAG));
-            due.push_back(writes_at + ASIDE_CRIT_LAG + ASIDE_BOUND[1]);
+            dmc_desc d = send(1, 1, n % 2, 8 + n, 1, 0, 1, crit_id(n % 2, 8 + n), writes_at + ASIDE_CRIT_LAG);
+            if (kind == ASIDE_FULL) begin
+                held.push_back(d);
+            end else begin
+                bounded.push_back(d);
+                due.push_back(writes_at + ASIDE_CRIT_LAG + ASIDE_BOUND[1]);
+            end
         end
         if (kind == ASIDE_DEPEND)
             depend = send(0, 1, 1, 5, 0, 0, 2, stream_id(1, 9), writes_at + ASIDE_CRIT_LAG + ASIDE_LATE_WRITE);
@@ -3131,10 +3164,47 @@ module dmc_tb #(
             fail($sformatf("%s: %0d of %0d requests not issued within their bounds, in the read-lane reset of B",
                            part, late, bounded.size()));
         check_no_reads(1, zero + 8, released);
+
+        // Streaming port held by the read after a full buffer. That read and
+        // the write of A to bank 6 fill the slice, and the critical writes
+        // leave their slice after that write in write acceptance order, so no
+        // write may issue before the reset ends.
+        if (kind == ASIDE_FULL) begin
+            for (int n = 0; n < ASIDE_BUFFER; n++)
+                if (reads[n].accept_cycle == 0 || reads[n].accept_cycle >= writes_at)
+                    fail($sformatf("%s: read of B to bank %0d not taken into the buffer before the writes", part,
+                                   reads[n].bank));
+            if (held[1].accept_cycle != 0)
+                fail($sformatf("%s: %s taken at cycle %0d, behind the read of B to bank %0d in the slice", part,
+                               request_name(held[1]), held[1].accept_cycle - zero, reads[ASIDE_BUFFER].bank));
+            foreach (held[i])
+                if (held[i].burst[0].issued)
+                    fail($sformatf("%s: %s issued at cycle %0d, in the reset behind the read that holds the port",
+                                   part, request_name(held[i]), held[i].burst[0].issue_cycle - zero));
+        end
+
+        // Reads of A behind a waiting read of B
+        if (kind == ASIDE_ORDER && (later.accept_cycle == 0 || later.accept_cycle >= released))
+            fail($sformatf("%s: read of A with ID %03x not taken in the reset", part, ASIDE_OTHER_ID));
         wait_drained(20000, part);
 
         // Order after the reset
-        if (kind == ASIDE_HASH) begin
+        if (kind == ASIDE_ORDER) begin
+            $display("%s: read of A with ID %03x taken at cycle %0d, issued at cycle %0d, returned at cycle %0d",
+                     part, ASIDE_OTHER_ID, later.accept_cycle - zero, later.burst[0].issue_cycle - zero,
+                     later.burst[0].return_cycle - zero);
+            if (later.burst[0].return_cycle <= other.burst[0].return_cycle)
+                fail($sformatf("%s: read of A with ID %03x returned ahead of the older read of A", part,
+                               ASIDE_OTHER_ID));
+        end
+        if (kind == ASIDE_FULL) begin
+            $display("%s: read of B to bank %0d taken at cycle %0d", part, reads[ASIDE_BUFFER].bank,
+                     reads[ASIDE_BUFFER].accept_cycle - zero);
+            foreach (held[i])
+                $display("%s: %s taken at cycle %0d, issued at cycle %0d", part, request_name(held[i]),
+                         held[i].accept_cycle - zero, held[i].burst[0].issue_cycle - zero);
+        end
+        if (kind inside {ASIDE_HASH, ASIDE_ORDER}) begin
             $display("%s: read of B returned at cycle %0d, read of A with its ID at cycle %0d", part,
                      waiting.burst[0].return_cycle - zero, other.burst[0].return_cycle - zero);
             if (other.burst[0].return_cycle <= waiting.burst[0].return_cycle)
@@ -3169,8 +3239,9 @@ module dmc_tb #(
         string waits [7] = '{"window_rx_queued", "window_rx_queued_mix", "window_rx_queued_crit",
                              "window_rx_inserted", "window_rx_inserted_many", "window_rx_carried",
                              "window_rx_queued_depend"};
-        string asides [5] = '{"window_rx_stream_room", "window_rx_crit_room", "window_rx_id_hash",
-                              "window_rx_buffer_pass", "window_rx_buffer_depend"};
+        string asides [8] = '{"window_rx_stream_room", "window_rx_crit_room", "window_rx_id_hash",
+                              "window_rx_buffer_pass", "window_rx_buffer_depend", "window_rx_buffer_order",
+                              "window_rx_buffer_write", "window_rx_buffer_full"};
         foreach (parts[i]) begin
             refresh_restart(parts[i]);
             window_rx(parts[i], kinds[i]);
