@@ -4,31 +4,34 @@ DMC frame controller: integration notes
 
 The ``dmc`` block is handed to chip integration as a flat hard block of one level. These notes give what the
 chip must provide and what it can rely on. Ports and registers are in the DMC interface document and behaviour in
-the DMC specification. They describe release 1.4, a new layout of the whole RTL built by ``make final`` with the
-release flow (run ``release_1_4``). Pins, pin order, outline, floorplan and power grid are those of release 1.0,
-and every cell is placed and routed anew. The timing figures of sections 1 and 2 come from this layout.
+the DMC specification. They describe release 1.5, a new layout of the whole RTL at commit a931409, built by ``make
+final`` with the release flow (run ``release_1_5``). Pins, pin order, outline, floorplan and power grid are those of
+release 1.0, and every cell is placed and routed anew. The timing figures of sections 1 and 2 come from this layout.
 
-For the chip, release 1.4 changes the following against release 1.3 (the layout of commit e4ee210) and nothing
+For the chip, release 1.5 changes the following against release 1.4 (the layout of commit 0939959) and nothing
 else.
 
-* Writes of a channel that depend on no waiting read are inserted and issued during its read-lane reset. A write
-  head passes a blocked read head unless an older read of its class in the read queue is for the same bank and
-  row. While the core sees the reset, read entries in the window take no row command and hold no PRE back, and a
-  carried read does not hold its bank (DMC interface document, sections 4.4 and 6, and DMC specification,
-  sections 4.1, 4.3, 4.5 and 9).
-* No head of a class is taken while the other queue of the class refills its head. In release 1.3 a write could
-  pass older reads of its own bank and row after back-to-back pops (DMC specification, section 4.1).
-* Ports, registers and the frame template are unchanged, and the chip sees the two changes above only in the
-  scheduling of commands. The timing of ``axi_phase`` is that of release 1.3 (section 2).
-* Every view, the SPEF, the netlist, the constraints and every layout figure are written again from the new
-  layout (sections 1 and 2).
+* A read that cannot be taken at once, for want of reorder space or queue room or because its ID hash is in flight
+  on the other channel, leaves its port's register slice for the port's buffer of 8 waiting reads, and the
+  descriptors behind it go on. Later reads of the port to the same channel or ID hash wait behind it, and a write
+  to its channel, bank and row waits at its slice. When the buffer is full, the next such read holds its port (DMC
+  interface document, sections 2, 4.3 and 4.4, and DMC specification, sections 2 and 9). In release 1.4 every such
+  read held its port, so during a read-lane reset the writes of both channels stopped.
+* Gates inside the block that read an output port are placed ahead of the port's buffer. In release 1.4 a gate
+  that read ``cr_req_ready`` sat behind the buffer, and because the timing models time the input checks at each
+  output's largest load, their setup arcs of ``cr_req_valid`` were up to 7.1 ps more pessimistic than flat timing.
+  The views check now passes all 98 of its items and compares the arcs of ``cr_req_desc[63]`` and ``wd_valid`` as
+  well (section 1.2).
+* Ports, registers, pins, pin order, outline, floorplan, power grid and the frame template are unchanged. Every
+  view, the SPEF, the netlist, the constraints and every layout figure are written again from the new layout
+  (sections 1 and 2).
 * The scan chains are stitched anew. The chain count and the scan ports are unchanged, but the chain lengths are
-  not (section 6).
+  not (section 6). In release 1.4 the core chains held 1,415 to 1,416 flops each, with 24,217 scan flops in all.
 
 The notes of the earlier releases are those of their commits (release 1.0: e6961bc, release 1.1: efeb847,
-release 1.2: 94ea54a, release 1.3: 8281912). Releases 1.1 and 1.2 were ECOs on the routed database of the release
-before, and their rules in ``eco/`` run at commit 94ea54a. Release 1.3 was a new layout of the whole RTL.
-Releases 1.1 to 1.3 changed the following against release 1.0.
+release 1.2: 94ea54a, release 1.3: 8281912, release 1.4: e92b814). Releases 1.1 and 1.2 were ECOs on the routed
+database of the release before, and their rules in ``eco/`` run at commit 94ea54a. Releases 1.3 and 1.4 were new
+layouts of the whole RTL. Releases 1.1 to 1.4 changed the following against release 1.0.
 
 * The register map gains REFRESH at ``0x01c`` (refresh debt and lost-refresh bits of both channels), and a refresh
   slot that starts too soon after the previous REFA owes its refresh instead of losing it (DMC specification,
@@ -40,6 +43,9 @@ Releases 1.1 to 1.3 changed the following against release 1.0.
 * The scheduling window inserts descriptors by a new rule (DMC specification, section 4.1), and a critical backlog
   no longer keeps streaming reads out of the window. ``axi_phase`` is timed against ``core_clk`` with 375 ps of
   output delay, in place of 830 ps against ``cfg_clk``. Both came with release 1.3.
+* Writes of a channel that depend on no waiting read are inserted and issued during its read-lane reset, and no
+  head of a class is taken while the other queue of the class refills its head (DMC specification, sections 4.1
+  and 9). Both came with release 1.4.
 * The registers that the two ECOs added were plain flops off the scan chains in release 1.1 and scan flops
   stitched into the chains in release 1.2. Since release 1.3 they are ordinary scan flops of the RTL.
 
@@ -67,10 +73,10 @@ File                    Content
 ``dmc_shift_fast.sdc``  Shift-mode constraints after the clock tree, FF
 ======================  ===============================================================
 
-The tables of this section come from the release 1.4 layout (run ``release_1_4``), through ``make views`` and
-``make views-sdc-check``. The check passed 79 of its 82 items, and every fresh slack is within 0.002 ps of the
-flow's. The three misses are model arcs of ``cr_req_valid`` (section 1.2). Timing figures that depend on the SRAM
-macros rest on their typical-only views with a 10% derate and are estimates. They are marked (est.) below.
+The tables of this section come from the release 1.5 layout (run ``release_1_5``), through ``make views`` and
+``make views-sdc-check``. The check passed all 98 of its items. Every fresh slack is within 0.001 ps of the flow's,
+and every model arc within 0.692 ps of flat timing with the derate. Timing figures that depend on the SRAM macros
+rest on their typical-only views with a 10% derate and are estimates. They are marked (est.) below.
 
 1.1 Abstract
 ------------
@@ -107,33 +113,42 @@ table gives, for each arc, the edge with the larger value (the smaller for the m
 outputs are given as written and with the 5% derate, and the difference is taken with the derate. No path of these
 arcs starts or ends at an SRAM macro.
 
-================  ========  ===========  ======  ==========  ==========  =========  ==========
-Port              Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
-================  ========  ===========  ======  ==========  ==========  =========  ==========
-``cr_req_valid``  core_clk  setup, rise  SS      30.230      30.230      26.714     +3.516
-``cr_req_valid``  core_clk  hold, fall   SS      167.570     167.570     167.575    -0.005
-``rx_a_rd0_dq``   rx_clk_a  setup, rise  SS      -0.360      -0.360      -0.361     +0.001
-``rx_a_rd0_dq``   rx_clk_a  hold, fall   SS      39.200      39.200      39.200     +0.000
-``rr_valid``      core_clk  max, rise    SS      496.786     521.625     521.144    +0.481
-``rr_valid``      core_clk  min, fall    SS      466.643     443.311     443.581    -0.270
-``tx_a_ca``       core_clk  max, rise    SS      324.449     340.672     340.677    -0.005
-``tx_a_ca``       core_clk  min, fall    SS      310.023     294.521     294.708    -0.187
-``cr_req_valid``  core_clk  setup, rise  FF      -2.460      -2.460      -3.280     +0.820
-``cr_req_valid``  core_clk  hold, fall   FF      112.880     112.880     112.884    -0.004
-``rx_a_rd0_dq``   rx_clk_a  setup, rise  FF      -7.530      -7.530      -7.529     -0.001
-``rx_a_rd0_dq``   rx_clk_a  hold, fall   FF      32.630      32.630      32.628     +0.002
-``rr_valid``      core_clk  max, rise    FF      280.311     294.326     294.054    +0.272
-``rr_valid``      core_clk  min, fall    FF      270.968     257.420     257.589    -0.169
-``tx_a_ca``       core_clk  max, fall    FF      200.810     210.850     210.836    +0.014
-``tx_a_ca``       core_clk  min, rise    FF      192.253     182.640     182.732    -0.092
-================  ========  ===========  ======  ==========  ==========  =========  ==========
+===================  ========  ===========  ======  ==========  ==========  =========  ==========
+Port                 Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
+===================  ========  ===========  ======  ==========  ==========  =========  ==========
+``cr_req_valid``     core_clk  setup, fall  SS      102.300     102.300     102.238    +0.062
+``cr_req_valid``     core_clk  hold, fall   SS      127.110     127.110     127.108    +0.002
+``cr_req_desc[63]``  core_clk  setup, fall  SS      101.330     101.330     101.257    +0.073
+``cr_req_desc[63]``  core_clk  hold, rise   SS      119.460     119.460     119.461    -0.001
+``wd_valid``         core_clk  setup, fall  SS      122.750     122.750     122.751    -0.001
+``wd_valid``         core_clk  hold, rise   SS      146.420     146.420     146.416    +0.004
+``rx_a_rd0_dq``      rx_clk_a  setup, rise  SS      11.010      11.010      11.013     -0.003
+``rx_a_rd0_dq``      rx_clk_a  hold, fall   SS      35.270      35.270      35.272     -0.002
+``rr_valid``         core_clk  max, rise    SS      521.312     547.378     546.997    +0.381
+``rr_valid``         core_clk  min, fall    SS      487.173     462.815     463.485    -0.670
+``tx_a_ca``          core_clk  max, rise    SS      314.541     330.268     330.188    +0.080
+``tx_a_ca``          core_clk  min, fall    SS      300.051     285.049     285.119    -0.070
+``cr_req_valid``     core_clk  setup, fall  FF      24.360      24.360      24.348     +0.012
+``cr_req_valid``     core_clk  hold, fall   FF      104.910     104.910     104.910    +0.000
+``cr_req_desc[63]``  core_clk  setup, fall  FF      23.500      23.500      23.484     +0.016
+``cr_req_desc[63]``  core_clk  hold, fall   FF      102.310     102.310     102.314    -0.004
+``wd_valid``         core_clk  setup, fall  FF      43.640      43.640      43.642     -0.002
+``wd_valid``         core_clk  hold, rise   FF      104.510     104.510     104.514    -0.004
+``rx_a_rd0_dq``      rx_clk_a  setup, rise  FF      -4.810      -4.810      -4.810     +0.000
+``rx_a_rd0_dq``      rx_clk_a  hold, fall   FF      31.030      31.030      31.028     +0.002
+``rr_valid``         core_clk  max, rise    FF      288.316     302.732     302.571    +0.161
+``rr_valid``         core_clk  min, fall    FF      274.340     260.623     261.015    -0.392
+``tx_a_ca``          core_clk  max, fall    FF      194.571     204.299     204.088    +0.211
+``tx_a_ca``          core_clk  min, rise    FF      186.211     176.900     176.898    +0.002
+===================  ========  ===========  ======  ==========  ==========  =========  ==========
 
-The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. Over both edges of every arc (32 values) three
-differences exceed the 1.0 ps that ``make views-sdc-check`` allows, all of them setup arcs of ``cr_req_valid``:
-+3.516 ps on the rising edge and +7.109 ps on the falling edge at SS, and +1.535 ps on the falling edge at FF. In
-each the model's setup time is the larger, so the model is pessimistic there by up to 7.1 ps. Every other
-difference is within 0.820 ps. Without the derate, the model's maximum delays to the outputs are 16.0 ps to
-24.4 ps shorter than flat timing at SS, and its minimum delays 15.3 ps to 23.7 ps longer.
+The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. ``cr_req_valid``, ``cr_req_desc[63]`` and
+``wd_valid`` are the fabric inputs that meet their port's ready inside the block. A model times its input checks
+with each output at its largest load, so the gates inside the block that read an output port are placed ahead of
+the port's buffer, where they do not see that load. Over both edges of every arc (48 values) the largest
+difference is 0.692 ps (``rr_valid``, minimum delay on the rising edge at SS), within the 1.0 ps that ``make
+views-sdc-check`` allows. Without the derate, the model's maximum delays to the outputs are 15.4 ps to 25.7 ps
+shorter than flat timing at SS, and its minimum delays 14.9 ps to 24.1 ps longer.
 
 ``cfg_clk`` is made inside the block, so the AXI4-Lite inputs are checked against ``core_clk``. The chip
 therefore times them over one ``core_clk`` period, which is stricter than the ``cfg_clk`` relation of section 2
@@ -164,7 +179,7 @@ instead, so that a file holds for one corner only.
 * An output delay is the budget less that arrival, early for ``-max`` and late for ``-min``. The timer credits
   the clock path that a port's launching register shares with the reference register, and the number carries
   that credit too, so that every port keeps the slack it has against the reference register. The credit is up
-  to 37.6 ps at SS and 25.0 ps at FF in the functional mode, and 35.8 ps and 19.8 ps in shift.
+  to 42.1 ps at SS and 21.3 ps at FF in the functional mode, and 32.5 ps and 17.5 ps in shift.
 * The delays of the AXI4-Lite ports against ``cfg_clk`` are marked ``-source_latency_included``, because the
   arrival already holds the ``core_clk`` path up to the clock gate.
 
@@ -173,16 +188,16 @@ The reference registers and their arrivals are given in the following table.
 =====  ========  ======  ===========  ==========  ==========================================
 Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
 =====  ========  ======  ===========  ==========  ==========================================
-func   core_clk  SS      249.149      290.780     ``u_rob_b.head_data[85]``
-func   cfg_clk   SS      252.707      296.786     ``u_cfg.timing[103]``
-func   core_clk  FF      153.730      177.372     ``u_rob_a.g_class[0].slot_id[52][0]``
-func   cfg_clk   FF      157.694      183.256     ``u_cfg.wr_data[3]``
-shift  scan_clk  SS      312.250      360.594     ``u_ingress.wbuf_busy[0][86]``
-shift  rx_clk_a  SS      99.418       119.601     ``u_rx_a.fifo_data[7][195]``
-shift  rx_clk_b  SS      104.331      125.245     ``u_rx_b.fifo_data[1][135]``
-shift  scan_clk  FF      176.898      204.117     ``u_win_a.cr_find_bank[0]``
-shift  rx_clk_a  FF      64.278       76.181      ``u_rx_a.fifo_data[7][195]``
-shift  rx_clk_b  FF      66.991       79.123      ``u_rx_b.fifo_data[1][135]``
+func   core_clk  SS      246.788      286.850     ``u_rx_b.rx_burst_data[148]``
+func   cfg_clk   SS      253.209      295.658     ``u_cfg.timing[76]``
+func   core_clk  FF      151.955      175.799     ``u_win_a.st_find_row[8]``
+func   cfg_clk   FF      157.815      182.731     ``u_cfg.ctrl_run[0]``
+shift  scan_clk  SS      301.051      348.285     ``u_rob_b.head_err[0]``
+shift  rx_clk_a  SS      97.702       117.399     ``u_rx_a.fifo_data[6][6]``
+shift  rx_clk_b  SS      109.785      133.200     ``u_rx_b.fifo_data[1][94]``
+shift  scan_clk  FF      170.167      196.702     ``u_rob_b.hold_data[195]``
+shift  rx_clk_a  FF      63.748       75.422      ``u_rx_a.fifo_data[6][172]``
+shift  rx_clk_b  FF      77.568       92.541      ``u_rx_b.fifo_data[0][185]``
 =====  ========  ======  ===========  ==========  ==========================================
 
 Each file was read once into a new session of the layout tool on ``dmc.v``, the SPEF and the Liberty of its corner
@@ -193,42 +208,43 @@ are given in the following table. No clock's worst path starts or ends at an SRA
 =====  ================  ======  ==========  ===========  =========  ==========
 Mode   Clock             Corner  Setup flow  Setup fresh  Hold flow  Hold fresh
 =====  ================  ======  ==========  ===========  =========  ==========
-func   ``core_clk``      SS      -4.753      -4.753       24.741     24.741
-func   ``cfg_clk``       SS      199.448     199.448      29.959     29.959
-func   ``rx_clk_a``      SS      266.624     266.624      33.352     33.352
-func   ``rx_clk_b``      SS      236.313     236.313      34.513     34.513
-func   ``tx_clk_a_ca``   SS      4.052       4.052        3.975      3.975
-func   ``tx_clk_a_wd0``  SS      1.443       1.443        0.586      0.586
-func   ``tx_clk_a_wd1``  SS      1.815       1.815        1.528      1.528
-func   ``tx_clk_b_ca``   SS      2.406       2.406        3.251      3.251
-func   ``tx_clk_b_wd0``  SS      1.589       1.589        1.343      1.343
-func   ``tx_clk_b_wd1``  SS      1.595       1.595        2.302      2.302
-func   ``core_clk``      FF      150.892     150.892      7.580      7.580
-func   ``cfg_clk``       FF      507.606     507.606      10.329     10.329
-func   ``rx_clk_a``      FF      379.401     379.401      11.373     11.373
-func   ``rx_clk_b``      FF      372.602     372.602      10.716     10.716
-func   ``tx_clk_a_ca``   FF      5.348       5.348        9.156      9.156
-func   ``tx_clk_a_wd0``  FF      2.976       2.976        4.035      4.035
-func   ``tx_clk_a_wd1``  FF      2.938       2.938        7.080      7.080
-func   ``tx_clk_b_ca``   FF      3.447       3.447        10.798     10.798
-func   ``tx_clk_b_wd0``  FF      3.438       3.438        5.359      5.359
-func   ``tx_clk_b_wd1``  FF      3.607       3.607        6.526      6.526
-shift  ``scan_clk``      SS      826.074     826.075      17.986     17.986
-shift  ``rx_clk_a``      SS      5779.272    5779.272     33.352     33.352
-shift  ``rx_clk_b``      SS      5585.868    5585.868     34.513     34.513
-shift  ``scan_clk``      FF      881.095     881.096      7.160      7.160
-shift  ``rx_clk_a``      FF      5865.400    5865.400     11.373     11.373
-shift  ``rx_clk_b``      FF      5757.789    5757.789     10.716     10.716
+func   ``core_clk``      SS      5.137       5.137        18.994     18.994
+func   ``cfg_clk``       SS      135.885     135.885      32.169     32.169
+func   ``rx_clk_a``      SS      297.664     297.664      31.516     31.516
+func   ``rx_clk_b``      SS      255.900     255.900      27.584     27.584
+func   ``tx_clk_a_ca``   SS      4.210       4.210        4.171      4.171
+func   ``tx_clk_a_wd0``  SS      1.286       1.286        1.404      1.404
+func   ``tx_clk_a_wd1``  SS      1.934       1.934        1.672      1.672
+func   ``tx_clk_b_ca``   SS      2.886       2.886        3.222      3.221
+func   ``tx_clk_b_wd0``  SS      1.318       1.318        1.470      1.470
+func   ``tx_clk_b_wd1``  SS      0.725       0.725        1.901      1.901
+func   ``core_clk``      FF      149.811     149.811      6.423      6.423
+func   ``cfg_clk``       FF      458.155     458.155      10.567     10.567
+func   ``rx_clk_a``      FF      365.317     365.317      8.428      8.428
+func   ``rx_clk_b``      FF      357.849     357.849      8.415      8.415
+func   ``tx_clk_a_ca``   FF      5.837       5.837        9.819      9.819
+func   ``tx_clk_a_wd0``  FF      3.761       3.761        6.788      6.788
+func   ``tx_clk_a_wd1``  FF      2.438       2.438        7.201      7.201
+func   ``tx_clk_b_ca``   FF      3.675       3.675        10.834     10.834
+func   ``tx_clk_b_wd0``  FF      3.268       3.268        5.096      5.096
+func   ``tx_clk_b_wd1``  FF      2.796       2.796        6.040      6.040
+shift  ``scan_clk``      SS      834.795     834.795      11.536     11.536
+shift  ``rx_clk_a``      SS      5769.410    5769.410     31.516     31.516
+shift  ``rx_clk_b``      SS      5481.719    5481.719     27.584     27.584
+shift  ``scan_clk``      FF      878.685     878.684      3.973      3.973
+shift  ``rx_clk_a``      FF      5863.824    5863.824     8.428      8.428
+shift  ``rx_clk_b``      FF      5729.057    5729.057     8.415      8.415
 =====  ================  ======  ==========  ===========  =========  ==========
 
 All slacks are in ps. The worst setup slack of ``core_clk`` is that of a forwarded lane clock pin
-(``tx_clk_a_wd1`` at both corners), which carries a zero output delay against ``core_clk`` only so that it does
-not count as unconstrained. That check times the falling edge of the lane clock at the pin against the next
-``core_clk`` edge, and its slack means nothing to the chip. At SS it is negative at ``tx_clk_a_wd1`` (-4.753 ps)
-and ``tx_clk_a_wd0`` (-1.271 ps). The worst register path of ``core_clk``, timed in a session set up as the
-flow's, has 26.752 ps of setup slack at SS (ending at ``u_bank_b.pre_cnt[18]``) and 217.785 ps at FF. Over every
-port of the netlist the worst setup and hold slack of the fresh session is also within 0.002 ps of the flow's, in
-both modes and at both corners.
+(``tx_clk_a_wd1`` at SS and ``tx_clk_a_wd0`` at FF), which carries a zero output delay against ``core_clk`` only so
+that it does not count as unconstrained. That check times the falling edge of the lane clock at the pin against the
+next ``core_clk`` edge, and its slack means nothing to the chip. It is positive at every lane clock pin, 5.137 ps at
+the worst (SS). The worst register path of ``core_clk``, timed in a session set up as the flow's, has 18.532 ps
+of setup slack at SS (ending at ``u_ingress.u_st_slice.skid_data[9]``), and the flow's routed report gives
+217.2 ps for ``core_clk`` at FF. Over every port of the netlist other than the clock pins, whose slacks the check
+does not judge, the worst setup and hold slack of the fresh session is also within 0.001 ps of the flow's, in both
+modes and at both corners.
 
 The paths into and out of the SRAM macros rest on their typical-only views. Their worst slacks are given in the
 following table.
@@ -236,10 +252,10 @@ following table.
 =====  ======  ==================  =================  ====================  ===================
 Mode   Corner  Into, setup (est.)  Into, hold (est.)  Out of, setup (est.)  Out of, hold (est.)
 =====  ======  ==================  =================  ====================  ===================
-func   SS      34.8                73.7               302.4                 170.3
-func   FF      379.1               7.7                426.1                 177.4
-shift  SS      9201.8              73.7               9469.4                170.3
-shift  FF      9546.1              7.7                9593.1                177.4
+func   SS      46.0                100.7              285.6                 38.0
+func   FF      376.0               22.0               416.0                 103.8
+shift  SS      9213.0              100.7              9452.6                38.0
+shift  FF      9543.0              22.0               9583.0                103.8
 =====  ======  ==================  =================  ====================  ===================
 
 OpenROAD 26Q2 reads each file on ``dmc.v`` with no error, no unknown object and no warning on the SDC (the check's
@@ -271,37 +287,37 @@ on the south edge and are asynchronous to ``core_clk`` and to each other. ``scan
 and ``scan_clk`` and ``scan_in`` must be held low outside test, since the functional constraints hold them there.
 
 The chip's trees must balance to the insertion delays in the following table, measured by ``make figures`` on the
-release 1.4 layout (run ``release_1_4``), from the clock pin to the clock pins of the sinks.
+release 1.5 layout (run ``release_1_5``), from the clock pin to the clock pins of the sinks.
 
 =============================  ===================  ===================  ========  ==============================
 Clock                          SS (ps)              FF (ps)              Limit     Sinks
 =============================  ===================  ===================  ========  ==============================
-``core_clk``                   283.0 to 319.7       171.1 to 206.2       380       19,561 flops and 18 SRAM macros
-``cfg_clk``                    290.9 to 300.1       178.0 to 186.1       450       277 flops
-``rx_clk_a``, capture flops    66.5 to 77.5         40.9 to 49.9         100       145 flops
-``rx_clk_b``, capture flops    63.1 to 77.3         39.0 to 50.9         100       145 flops
-``rx_clk_a``, whole domain     66.5 to 136.5        40.9 to 93.7         --        2,206 flops
-``rx_clk_b``, whole domain     63.1 to 144.8        39.0 to 101.4        --        2,206 flops
+``core_clk``                   162.3 to 331.2       101.9 to 207.0       380       20,373 flops and 18 SRAM macros
+``cfg_clk``                    291.5 to 299.3       179.3 to 185.4       450       277 flops
+``rx_clk_a``, capture flops    66.9 to 73.3         41.0 to 47.5         100       145 flops
+``rx_clk_b``, capture flops    66.6 to 82.2         41.2 to 55.1         100       145 flops
+``rx_clk_a``, whole domain     66.9 to 130.4        41.0 to 86.8         --        2,206 flops
+``rx_clk_b``, whole domain     66.6 to 145.2        41.2 to 104.7        --        2,206 flops
 =============================  ===================  ===================  ========  ==============================
 
-The register skew of ``core_clk`` is 19.2 ps at SS and 17.8 ps at FF against 60 ps. The SRAM clock pins arrive
-later than the registers, up to the maximum in the table (36.7 ps over the earliest register at SS), and are
-counted in the insertion but not in that skew. Each SRAM clock pin hangs on a leaf of the register tree of its own,
+The register skew of ``core_clk`` is 48.0 ps at SS and 30.9 ps at FF against 60 ps. The SRAM clock pins are
+counted in the insertion but not in that skew. At SS they arrive from 162.3 ps, 111.8 ps before the earliest
+register, to 331.2 ps, 9.1 ps after the latest. Each SRAM clock pin hangs on a leaf of the register tree of its own,
 driven by a BUFx16f, so that the macro's pin load does not slow the slew at other sinks. The limits of the rx
 clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
-forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 359.9 ps to 375.2 ps after ``core_clk`` at SS
-and 220.9 ps to 232.2 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
+forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 349.4 ps to 368.6 ps after ``core_clk`` at SS
+and 215.1 ps to 231.6 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
 arrival, skew and window.
 
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
 ``cfg_clk`` edges. The AXI4-Lite signals are budgeted at 830 ps against ``cfg_clk``. ``axi_phase`` is sampled at
 every ``core_clk`` edge and is budgeted as a fabric output instead, with 375 ps of output delay against the mean
 ``core_clk`` arrival at the block's registers. The block's change of ``axi_phase`` therefore reaches the pin
-within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 397.7 ps from the
-``core_clk`` pin to ``axi_phase``, or 417.6 ps with the 5% cell derate of section 1.2. That delay includes the
+within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 415.3 ps from the
+``core_clk`` pin to ``axi_phase``, or 436.1 ps with the 5% cell derate of section 1.2. That delay includes the
 clock tree up to the launching register, while the 458 ps count from the mean clock arrival at the registers, so
-the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 267.3 ps of setup slack at
-SS (``make views-sdc-check``, run ``release_1_4``).
+the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 247.2 ps of setup slack at
+SS (``make views-sdc-check``, run ``release_1_5``).
 
 The three forwarded clocks of a channel share one enable, so the PHY sees them start and stop on the same
 ``core_clk`` cycle. The following table gives what the PHY sees at the TX pins of channel X when its run enable
@@ -409,31 +425,29 @@ points.
 
 The registers that releases 1.1 and 1.2 added are scan flops like every other, and the chains are stitched
 anew when ``make final`` places the block. The core chains differ in length by at most one flop. The chain
-lengths of the release 1.4 layout, as the chain report of ``make final`` gives them (run ``release_1_4``), are
-given in the following table (24,217 scan flops in all).
+lengths of the release 1.5 layout, as the chain report of ``make final`` gives them (run ``release_1_5``), are
+given in the following table (25,029 scan flops in all).
 
 =====  =================================  ============  =====================
 Chain  Ports                              Clock         Flops
 =====  =================================  ============  =====================
-0      ``scan_in[0]``, ``scan_out[0]``    ``scan_clk``  1,415
-1      ``scan_in[1]``, ``scan_out[1]``    ``scan_clk``  1,415
-2      ``scan_in[2]``, ``scan_out[2]``    ``scan_clk``  1,415
-3      ``scan_in[3]``, ``scan_out[3]``    ``scan_clk``  1,415
-4      ``scan_in[4]``, ``scan_out[4]``    ``scan_clk``  1,416
-5      ``scan_in[5]``, ``scan_out[5]``    ``scan_clk``  1,415
-6      ``scan_in[6]``, ``scan_out[6]``    ``scan_clk``  1,415
-7      ``scan_in[7]``, ``scan_out[7]``    ``scan_clk``  1,415
-8      ``scan_in[8]``, ``scan_out[8]``    ``scan_clk``  1,415
-9      ``scan_in[9]``, ``scan_out[9]``    ``scan_clk``  1,416
-10     ``scan_in[10]``, ``scan_out[10]``  ``scan_clk``  1,415
-11     ``scan_in[11]``, ``scan_out[11]``  ``scan_clk``  1,415
-12     ``scan_in[12]``, ``scan_out[12]``  ``scan_clk``  1,415
-13     ``scan_in[13]``, ``scan_out[13]``  ``scan_clk``  1,416
+0      ``scan_in[0]``, ``scan_out[0]``    ``scan_clk``  1,473
+1      ``scan_in[1]``, ``scan_out[1]``    ``scan_clk``  1,473
+2      ``scan_in[2]``, ``scan_out[2]``    ``scan_clk``  1,473
+3      ``scan_in[3]``, ``scan_out[3]``    ``scan_clk``  1,473
+4      ``scan_in[4]``, ``scan_out[4]``    ``scan_clk``  1,474
+5      ``scan_in[5]``, ``scan_out[5]``    ``scan_clk``  1,473
+6      ``scan_in[6]``, ``scan_out[6]``    ``scan_clk``  1,473
+7      ``scan_in[7]``, ``scan_out[7]``    ``scan_clk``  1,473
+8      ``scan_in[8]``, ``scan_out[8]``    ``scan_clk``  1,473
+9      ``scan_in[9]``, ``scan_out[9]``    ``scan_clk``  1,474
+10     ``scan_in[10]``, ``scan_out[10]``  ``scan_clk``  1,473
+11     ``scan_in[11]``, ``scan_out[11]``  ``scan_clk``  1,473
+12     ``scan_in[12]``, ``scan_out[12]``  ``scan_clk``  1,473
+13     ``scan_in[13]``, ``scan_out[13]``  ``scan_clk``  1,474
 14     ``scan_in[14]``, ``scan_out[14]``  ``rx_clk_a``  2,202
 15     ``scan_in[15]``, ``scan_out[15]``  ``rx_clk_b``  2,202
 =====  =================================  ============  =====================
-
-In release 1.3 the core chains held 1,389 to 1,390 flops each and the scan flops numbered 23,853.
 
 In shift mode (``scan_mode`` and ``scan_en`` high) the chip drives ``scan_clk`` at up to 100 MHz and both read-lane
 clocks at the same rate. ``make scan-sim`` shifts a pattern through every chain of the final netlist.
@@ -458,13 +472,14 @@ below keep every entry making progress (DMC specification, section 4.6).
 8. Known weaknesses
 ===================
 
-The following behaviours are known and are not changed in this release.
+The following behaviours are known.
 
-* After an all-bank refresh, a read can wait at its port until its bursts fit in the 64 reorder slots of its
-  channel and class, and while it waits it holds the port for both channels. The bench's second streaming gap
-  figure, which counts such waits, is 6 cycles against 2 for the goal figure. In that run the 6-cycle gaps were
-  row-activate waits after a carried-over critical column, not reorder waits.
+* After an all-bank refresh, a read can wait until its bursts fit in the 64 reorder slots of its channel and
+  class. It waits among its port's 8 waiting reads, and once they are all taken the next read that must wait
+  holds the port for both channels. The bench's second streaming gap figure, which counts such waits, is 6 cycles
+  against 2 for the goal figure. In that run the 6-cycle gaps were row-activate waits after a carried-over critical
+  column, not reorder waits.
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
-* About 6% of the standard cells are hold buffers (6,770 of 120,350 in ``dmc.v``), most of them before the SRAM
+* About 6% of the standard cells are hold buffers (8,164 of 127,001 in ``dmc.v``), most of them before the SRAM
   inputs, whose library hold time is 50 ps, and on scan links.
