@@ -27,6 +27,7 @@ release_1_3 (ab2e3ca)      GDS              119,568   +13.9      0          +0.6
 release_1_3 (e4ee210)      GDS              119,570   +13.9      0          +0.6      +8.6     0         17,662
 release_1_4 (1a64989)      GDS              120,662   +13.1      0          +0.6      +9.1     0         17,943
 release_1_4 (0939959)      GDS              120,350   +26.8      0          +0.6      +7.6     0         17,897
+release_1_5 (a931409)      GDS              127,001   +18.5      0          +0.7      +6.4     0         18,857
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
 The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report script
@@ -38,7 +39,7 @@ standard cells without taps. The ``release_1_1`` rows take WNS and hold from the
 that layout. The ``release_1_3`` rows take WNS and hold from the flow's routed report, TX from ``make figures``
 and cells and area from ``make figures`` as well; the row of commit 362abe7 is the trial of the patched RTL
 before the window change, whose TX figure is the lane ECO's own SS report and whose cells were not counted. The
-``release_1_4`` rows are taken in the same way.
+``release_1_4`` and ``release_1_5`` rows are taken in the same way.
 
 Records:
 
@@ -61,6 +62,8 @@ Records:
   the scan input hold stage, the project's checks and the whole sign-off runs.
 * ``release_1_4.rst``: writes kept moving through a read-lane reset, the head refill fix, the bench parts, the new
   layout, the clean-checkout build with the project's checks, and the sign-off runs.
+* ``release_1_5.rst``: the port buffer of waiting reads, its bench parts, output port buffers that no internal gate
+  sits behind, the new layout, the clean-checkout build with the project's checks, and the sign-off run.
 
 ``signoff.csv`` holds the figures of the layout of release 1.4 (rows ``dmc``): those of sign-off's size,
 placement, routing, power and slack checks were written by ``signoff run --only ... --record`` on the layout of

@@ -6,18 +6,16 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.4, the layout of commit 0939959, is signed off with the release bars.** The whole sign-off run with `--release` from a clean checkout (commit 18792da, which adds only the run record to 0939959) ended **SIGNOFF PASS** (29 checks passed, nothing pending, nothing failed; `runs/release_1_4/signoff_release.txt`). One project check of `make signoff` fails: the views check finds three setup arcs of `cr_req_valid` in the timing models up to 7.1 ps more pessimistic than flat timing (below). The later commits change only documents and `runs/`.
+**Release 1.5, the layout of commit a931409, is in sign-off.** Every project check of `make signoff` passed on a clean checkout of that commit, the views check with 98 of 98 items. The whole sign-off run with `--record` from that checkout had passed 25 checks, with none failed, when this was committed; its clock and constraint audit (clocks, sdc, constrained, exceptions), goals and record had not ended. The run with the release bars (`--release`) compares with the record that this run writes, so it is still to be made. Until both end in SIGNOFF PASS, release 1.5 is not signed off.
 
-Release 1.4 is a new layout of the whole RTL, built by `make final` with the release flow. During a read-lane
-reset of a channel, its writes that depend on no waiting read are now inserted and issued: a write passes a
-read head of its class that cannot be inserted unless an older read of the class waiting in the read queue is
-for its bank and row (the read queue is searched), and read entries in the window take no row command, hold no
-PRE back and, when carried over, do not hold their bank (DMC interface document, sections 4.4 and 6; DMC
-specification, sections 4.1, 4.3, 4.5 and 9). In release 1.3 a write to another row of a waiting read's bank
-waited for the whole reset, and the writes behind it with it. The window also takes no head of a class while
-the other queue of the class refills its head; in release 1.3 a write could pass older reads of its own bank and
-row after two back-to-back pops. The layout ends with the lane ECO and the scan input hold stage on the routed
-block, as in release 1.3. The run is `release_1_4` (`runs/release_1_4.rst`).
+Release 1.5 is a new layout of the whole RTL, built by `make final` with the release flow. A read that cannot be
+taken at once, for want of reorder space, because a read of its class and ID hash is in flight on the other
+channel, or for want of queue room, now leaves its port's register slice for a buffer of 8 waiting reads, and
+the descriptors behind it go on (DMC interface document, sections 2 and 4.4). In release 1.4 such a read held its
+port, so during a read-lane reset one read beyond its channel's reorder space, or one read with an ID hash in
+flight on the reset channel, stopped every write of both channels until the reset ended. Placement now hangs the
+gates that read an output port ahead of the port's buffer, so the timing models no longer see the port's load
+in the input checks, and the views check passes. The run is `release_1_5` (`runs/release_1_5.rst`).
 
 Releases 1.1 and 1.2 were functional ECOs on the routed database of the release before them. Their make rules,
 patches and sign-off configurations stay in the tree (`eco/`, `signoff/dmc_1_1.toml`, `signoff/dmc_1_2.toml`)
@@ -26,7 +24,8 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.4 | 0939959 (record at 18792da) | new layout of the RTL with writes kept moving through a read-lane reset and the head refill fix | SIGNOFF PASS with the release bars from a clean checkout; the views check of `make signoff` fails on three model arcs, `runs/release_1_4.rst` |
+| 1.5 | a931409 (record and bench at 0bd4ccf) | new layout of the RTL with a port buffer of waiting reads, and output port buffers that no internal gate sits behind | not signed off: project checks pass from a clean checkout; the whole sign-off run with `--record` had not ended, and the run with the release bars is still to be made, `runs/release_1_5.rst` |
+| 1.4 | 0939959 (record at 18792da) | new layout of the RTL with writes kept moving through a read-lane reset and the head refill fix | SIGNOFF PASS with the release bars from a clean checkout, but `make signoff` failed its views check on three model arcs, so not signed off by the project's own rule, `runs/release_1_4.rst` |
 | 1.3 | e4ee210 (bench and documents at 8281912) | new layout of the RTL with the window insertion rule and `axi_phase` on `core_clk` | SIGNOFF PASS with `--record` on the layout built in place, `runs/release_1_3.rst` |
 | 1.2 | 6c06839 (rules at 94ea54a) | ECO on release 1.1: lane drain, write latency rule, ECO registers on scan | not signed off: clock slew 62.8 ps at TT against 60 ps on a rerouted leaf of release 1.1 (best 60.04 ps), `runs/release_1_2.rst` |
 | 1.1 | efeb847 | ECO on release 1.0: refresh debt | SIGNOFF PASS with the release bars from `make signoff` on a clean checkout, `runs/release_1_1.rst` |
@@ -34,45 +33,45 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.4 (commit 0939959), drawn by `flow/image.tcl` and reduced to 900
+The picture is the routed layout of release 1.5 (commit a931409), drawn by `flow/image.tcl` and reduced to 900
 pixels: reorder buffers on the west (A) and east (B) edges, write buffers over the south lanes, descriptor
 queues and templates on the north edge.
 
 ## Targets and results
 
-The outline is fixed in `flow/settings.tcl`. The figures below come from run `release_1_4`, the layout that
-commit 0939959 builds, in place and byte-identical from a clean checkout: layout figures from `make figures`,
+The outline is fixed in `flow/settings.tcl`. The figures below come from run `release_1_5`, the layout that
+commit a931409 builds, in place and byte-identical from a clean checkout: layout figures from `make figures`,
 which times the layout one corner per session on extracted parasitics with 5% derates and 25/8 ps uncertainty,
-flow figures from the flow's routed report, and verdicts and sign-off figures from the whole release sign-off
-run (`runs/release_1_4.rst`). The figures of earlier releases are in their run records and in this README at
-their commits. Figures that rest on the SRAM models (typical-only timing with a 10% derate, 3 mW a macro) are
+flow figures from the flow's routed report, and verdicts and sign-off figures from the whole sign-off run
+(`runs/release_1_5.rst`). The figures of earlier releases are in their run records and in this README at their
+commits. Figures that rest on the SRAM models (typical-only timing with a 10% derate, 3 mW a macro) are
 estimates.
 
-| Target | Limit | Release 1.4 (run `release_1_4`) | Status |
+| Target | Limit | Release 1.5 (run `release_1_5`) | Status |
 |---|---|---|---|
-| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +1.3 ps and hold +0.6 ps at TX lane pins, register paths +40.5 ps setup at SS and +6.2 ps hold at FF); flow report core_clk +26.8 ps setup at SS, +7.6 ps hold at FF (estimates: SRAM paths) | met |
-| `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +267.3 ps of setup slack at SS (`make views-sdc-check`); sign-off slack passes | met |
-| TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -12.8 ps at SS, -13.1 ps at FF; worst window slack +0.6 ps at SS, +2.9 ps at FF | met |
-| TX lanes, between lanes | 100 ps | 15.4 ps at SS, 11.3 ps at FF | met |
-| RX lanes | capture spread 20 ps, insertion 100 ps | spread 11.0 / 14.2 ps, insertion 77.5 / 77.3 ps at SS; setup +341.1 ps, hold +80.0 ps | met |
-| RX domain, whole | reported, no limit | insertion 66.5 to 136.5 ps (A), 63.1 to 144.8 ps (B) at SS | -- |
-| core_clk insertion, skew | 380 ps, 60 ps | 283.0 to 319.7 ps and 19.2 ps at SS, SRAM clock pins in the insertion | met |
-| cfg_clk insertion | 450 ps | 290.9 to 300.1 ps at SS | met |
-| Clock slew | 60 ps at TT (sign-off) | 46.6 ps worst clock pin (`u_q_b_st_wr.read_pending`), none over | met |
-| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 103,092 synthesized, 120,350 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
-| SLVT share | at most 32% | 7.3% of standard cells | met |
-| Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 63.4% of the core with the new RTL's cells | met |
+| Clock | 1.2 GHz (0.833 ns) | sign-off slack check passed in func and shift at SS, TT and FF (run not ended); flow report core_clk +18.5 ps setup at SS, +6.4 ps hold at FF (estimates: SRAM paths) | open |
+| `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +247.2 ps of setup slack at SS (`make views-sdc-check`); sign-off slack check passed | met |
+| TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -11.4 ps at SS, -11.7 ps at FF; worst window slack +0.7 ps at SS, +2.4 ps at FF | met |
+| TX lanes, between lanes | 100 ps | 19.2 ps at SS, 16.5 ps at FF | met |
+| RX lanes | capture spread 20 ps, insertion 100 ps | spread 6.4 / 15.6 ps, insertion 73.3 / 82.2 ps at SS; setup +293.3 ps, hold +76.3 ps | met |
+| RX domain, whole | reported, no limit | insertion 66.9 to 130.4 ps (A), 66.6 to 145.2 ps (B) at SS | -- |
+| core_clk insertion, skew | 380 ps, 60 ps | 274.1 to 322.1 ps and 48.0 ps at SS (331.2 ps with the SRAM clock pins) | met |
+| cfg_clk insertion | 450 ps | 291.5 to 299.3 ps at SS | met |
+| Clock slew | 60 ps at TT (sign-off) | clocks check of the sign-off run not ended | open |
+| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 107,236 synthesized, 127,001 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
+| SLVT share | at most 32% | 6.1% of standard cells | met |
+| Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 65.1% of the core with the new RTL's cells | met |
 | Signals on M1 to M7 | M1 to M7 | signals on M2 to M7, grid to M9 | met |
 | Router DRC | none | 0 after detailed routing, after the routed repair, the lane ECO and the scan input hold | met |
-| Static IR drop | 3% | VDD 2.01%, VSS 2.05% at 177.7 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
-| Critical read latency | 8 cycles | 5 cycles (sign-off bench run) | met |
-| Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (sign-off bench run); 6 cycles when every wait in a streaming slot is counted, a read waiting at its port included | met |
-| Write column gap, both channels writing | 2 cycles | 2 cycles (sign-off bench run) | met |
-| Coverage | 90% lines and branches | 100% of 1,124 lines and 432 branches (sign-off coverage) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole run with `--release` from a clean checkout, commit 18792da) | met |
+| Static IR drop | 3% | sign-off ir check passed (estimates, with the SRAMs at 3 mW each) | met |
+| Critical read latency | 8 cycles | 5 cycles (bench runs; sign-off bench check passed) | met |
+| Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (bench runs; sign-off bench check passed); 6 cycles when every wait in a streaming slot is counted, a read waiting at its port included | met |
+| Write column gap, both channels writing | 2 cycles | 2 cycles (bench runs; sign-off bench check passed) | met |
+| Coverage | 90% lines and branches | sign-off coverage check passed | met |
+| Sign-off | SIGNOFF PASS | whole run with `--record` not ended; run with the release bars not made | open |
 
 The planned size is corrected, not missed: the requirements estimate about 85,000 placed cells, and even at 12
-window entries, the bottom of the range, synthesis gives about 100,000. The DMC specification (section 1.1) gives
+window entries, the bottom of the range, synthesis gives about 107,000. The DMC specification (section 1.1) gives
 the synthesized cells by unit as counted for release 1.0. The locked limits hold the cell count to a ceiling of
 170,000, set at twice the planned size because synthesis settings alone move the count by half.
 
@@ -85,14 +84,16 @@ floorplan, the supply grid with its M8/M9 mesh, 16 scan chains (shifted through 
 netlist), designed clock trees with matched TX lane leaves and a leaf of its own for each SRAM clock pin,
 routing with a repair on the extracted wires, the lane ECO and the scan input hold stage with no router
 violation, GDS, the hand-off views with standalone constraints per mode and corner, the lane table
-(`doc/lanes.rst`, every lane within its budget), and the project's own checks but one (below), each with a bad
-input that fails.
+(`doc/lanes.rst`, every lane within its budget), and the project's own checks, each with a bad input that
+fails.
 
-The whole release run (`runs/release_1_4.rst`, section 5, run b) gave these verdicts.
+The whole sign-off run with `--record` from a clean checkout (`runs/release_1_5.rst`, section 6) had given
+these verdicts when this was committed.
 
 | Verdict | Checks |
 |---|---|
-| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record |
+| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical |
+| not ended | clocks, sdc, constrained, exceptions, goals, record |
 | N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed) |
 | FAIL | none |
 
@@ -105,19 +106,15 @@ left out, and power and IR drop rest on the SRAMs' stated power, so they are est
 notes that the two multicycle statements of `constraints/func.sdc` (lines 116 and 119) are not proved by
 sign-off; they have the bench's lane check, not a proof (below).
 
-Project checks from the clean checkout of commit 0939959, each with its self-test where it has one
-(`runs/release_1_4.rst`, section 4): figures (17), floorplan, equivalence, views, reset check, scan shift
-simulation of all 16 chains, the bench's lane and refresh self-tests, the lane table and the two runs at 32
-window entries passed. **The views check against flat timing fails: 79 of 82 items passed.** The SS and FF
-timing models give `cr_req_valid` setup arcs 3.5 ps (rising) and 7.1 ps (falling) larger than flat timing at SS
-and 1.5 ps larger (falling) at FF, against the check's 1.0 ps; the model is pessimistic there, and the cause in
-the model writer was not found. `make signoff` therefore ends with `failed: views-sdc-check` although the
-sign-off command passes. The same check shows the zero output delay that the constraints give the lane clock
-pins, only so that they are not unconstrained, at -4.8 ps at SS (the falling clock edge against the next
-`core_clk` edge); it is not judged, sign-off does not time it, and the integration notes (section 1.2) say what
-it means for the chip.
+Project checks from the clean checkout of commit a931409, each with its self-test where it has one
+(`runs/release_1_5.rst`, section 5): figures (17), floorplan, equivalence, views, the views check against flat
+timing (98 of 98 items), reset check, scan shift simulation of all 16 chains, the bench's lane and refresh
+self-tests, the lane table and the two runs at 32 window entries passed. The views check lists the zero output
+delay that the constraints give the lane clock pins, only so that they are not unconstrained, at +5.1 ps at SS;
+it is not judged, sign-off does not time it, and the integration notes (section 1.2) say what it means for the
+chip.
 
-The pending list (`signoff/pending`) is empty.
+The pending list (`signoff/pending`) is empty, since no check has failed.
 
 Open, listed weaknesses that do not fail a check:
 
@@ -127,15 +124,33 @@ Open, listed weaknesses that do not fail a check:
   depends on a read waiting for the reset (same class, bank and row) waits until the reset ends, as the ordering
   rule requires. If that read is still in its queue, the writes of its class accepted after it wait behind it
   in the queue; once the channel's 128 buffer slots are held by waiting writes, the write descriptors of both
-  channels wait at their slice (DMC interface document, sections 4.2 and 4.4).
+  channels wait at their slice (DMC interface document, sections 4.2 and 4.4). A read that waits at its port
+  goes to the port's buffer of 8 waiting reads, and later reads of the port to its channel or with its ID hash
+  wait behind it there; a ninth read that must wait holds its port, and the descriptors behind it wait until the
+  reset ends (sections 2 and 4.4).
 - the read queue search that decides whether a write may pass takes two cycles for each entry in the queue's
   macro and starts again after a pop or a head read, so a write behind 256 waiting streaming reads of its bank
   can wait about 520 cycles before it is inserted; the bench's parts queue at most 16 reads. The per-bank counts
   and the searches grew the synthesized cells from 100,849 (release 1.3) to 103,092.
 - while a queue refills its head after back-to-back pops, neither head of its class is inserted, which can cost
   the class one or two insertion cycles; the bench figures (critical read latency, column gaps) did not change.
-- the new bench parts (`runs/release_1_4.rst`, section 2) each draw one set of timing values; whether the reads
-  of two of them entered the window is not checked, only that they were accepted before the reset.
+- the bench parts of release 1.4 (`runs/release_1_4.rst`, section 2) each draw one set of timing values; whether
+  the reads of two of them entered the window is not checked, only that they were accepted before the reset.
+- the eight parts of release 1.5 (`runs/release_1_5.rst`, section 2) allow a critical write a whole frame, so a
+  change that held one back for up to a frame would pass; `window_rx_buffer_full` relies on the slice holding two
+  descriptors; no part fills a read queue; the copies of the ingress with a term taken out ran at 12 entries
+  with two seeds. `make bench` runs each part at one seed, and so at one point of the frame.
+- the register skew of `core_clk` at SS is 48.0 ps in this layout (19.2 ps in release 1.4, limit 60 ps). The cause
+  is a fault of the flow that this placement exposed: after the tree is built, `flow/clock_plan.tcl` hangs each SRAM
+  clock pin on the nearest tree net that drives a sequential clock pin, and the clock gate of `cfg_clk` counts as
+  one, so the clock pin of `u_q_a_cr_rd` went onto a trunk net 11.9 um away (it arrives at 162.3 ps, 111.8 ps
+  before the earliest register) and its 25 fF slowed the third of the tree below that net, up to 322.1 ps. Taking
+  nets that drive a tree buffer or a clock gate out of the candidates mended it in a trial on placement estimates
+  (skew 60.2 to 28.9 ps there); it is left for the next layout, since it changes nothing else in this release
+  (`runs/release_1_5.rst`, section 4).
+- the views check compares the model arcs of three fabric inputs, one read-lane input and two outputs. The
+  AXI4-Lite inputs, whose ready outputs had the same port-buffer fault, are not compared, because their clock is
+  generated inside the block and the check's wrapper times against clock ports.
 - hold buffers are 5.6% of the standard cells (6,770 of 120,350 in the final netlist). The two large classes
   have causes and fixes recorded for area recovery (`runs/closure_12.rst`, `runs/release_1_0.rst`): cells before
   SRAM inputs (50 ps library hold time, macro clock pins later than their launching registers) and cells on scan
@@ -146,10 +161,10 @@ Open, listed weaknesses that do not fail a check:
 - the bench keeps a process in the DRAM model that waits a quarter period after each `core_clk` edge: without
   it the simulator once missed a `core_clk` edge in the bench's processes in `reset_rx`. The cause was not
   found; the lane check would report it if it came back.
-- the bench was not run in four states (`make bench-sim`) on this RTL.
-- streaming after an all-bank refresh: a read waits at its port until its bursts fit in the 64 reorder slots of
-  its channel and class, and holds the port for both channels meanwhile. The goal figure counts only gaps where
-  a read in the window was ready (2 cycles); the figure that counts every wait in a streaming slot is 6 cycles.
+- streaming after an all-bank refresh: a read waits in its port's buffer of waiting reads until its bursts fit in
+  the 64 reorder slots of its channel and class, and the later reads of its channel wait behind it. The goal
+  figure counts only gaps where a read in the window was ready (2 cycles); the figure that counts every wait in a
+  streaming slot is 6 cycles.
 - the SRAM views are typical-only, so every figure that rests on them is an estimate.
 - the tree step moves the six top-row macros 18 nm up onto the track grid, so they reach 18 nm past the core's
   top edge (inside the die). The floorplan check reads the placed database and does not see it; sign-off's
@@ -185,6 +200,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the synthesis, layout, simulation and 
 | `make reset-x` | a four-state simulation in which no control output is unknown after reset |
 | `make equiv` | equivalence of the final netlist with the RTL |
 | `make bench` | the twelve testbench runs in Verilator; `make bench-lane-selftest` shows the TX lane check failing on a bad transmitter, and `make bench-refresh-selftest` the refresh check on a bad bank state |
+| `make bench-sim` | the twelve testbench runs in four-state simulation |
 | `make bench-window32` | the testbench runs that hold the window parts, with the block built at 32 window entries |
 | `make model` | the Murphi models (outside CI, about 10 minutes) |
 | `make signoff` | `make final`, the checks above with their self-tests, then the whole sign-off run of `signoff/dmc.toml`; `SIGNOFF_ARGS=--release` applies the release bars (outside CI) |
