@@ -6,7 +6,7 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.5, the layout of commit a931409, is in sign-off.** Every project check of `make signoff` passed on a clean checkout of that commit, the views check with 98 of 98 items. The whole sign-off run with `--record` from that checkout had passed 25 checks, with none failed, when this was committed; its clock and constraint audit (clocks, sdc, constrained, exceptions), goals and record had not ended. The run with the release bars (`--release`) compares with the record that this run writes, so it is still to be made. Until both end in SIGNOFF PASS, release 1.5 is not signed off.
+**Release 1.5, the layout of commit a931409, is not yet signed off.** Every project check of `make signoff` passed on a clean checkout of that commit, the views check with 98 of 98 items. The whole sign-off run with `--record` from that checkout had passed 25 checks, with none failed, when this was committed; its clock and constraint audit (clocks, sdc, constrained, exceptions), goals and record had not ended. The run with the release bars (`--release`) compares with the record that this run writes, so it is still to be made. Until both end in SIGNOFF PASS, release 1.5 is not signed off.
 
 Release 1.5 is a new layout of the whole RTL, built by `make final` with the release flow. A read that cannot be
 taken at once, for want of reorder space, because a read of its class and ID hash is in flight on the other
