@@ -65,9 +65,8 @@ Records:
 * ``release_1_5.rst``: the port buffer of waiting reads, its bench parts, output port buffers that no internal gate
   sits behind, the new layout, the clean-checkout build with the project's checks, and the sign-off run.
 
-``signoff.csv`` holds the figures of the layout of release 1.4 (rows ``dmc``): those of sign-off's size,
-placement, routing, power and slack checks were written by ``signoff run --only ... --record`` on the layout of
-commit 0939959 (run ``release_1_4``), and the rest, which that layout did not move by more than the record's 2%,
-are those of release 1.3 (commit e4ee210, run ``release_1_3``). The rows of the ECO layouts of release 1.1
+``signoff.csv`` holds the figures of the layout of release 1.5 (rows ``dmc``), written by the whole run of
+``signoff run --record`` on a clean checkout of that layout (run ``release_1_5``), which ended SIGNOFF FAIL on
+``electrical`` alone. The rows of the ECO layouts of release 1.1
 (``dmc_1_1``, commit 63038df, run ``release_1_1``) and release 1.2 (``dmc_1_2``, commit 6c06839, run
 ``release_1_2``) are kept.

@@ -185,3 +185,32 @@ not judge it.
 The whole run of ``signoff run signoff/dmc.toml -j 4 --record`` was started at 02:21 on the clean checkout of
 section 5, fast-forwarded to commit c99e9dd (the bench parts of section 2, the lane table and the picture, with
 no change to the layout).
+The run ended at 06:17 with **SIGNOFF FAIL**: 27 checks passed, one failed, and frozen, rebuilt, antenna,
+levels, faults and record had nothing to judge (``release_1_5/signoff_record.txt``):
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 3143 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+   SIGNOFF FAIL dmc (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+In the placed database the port net of ``core_rst_n`` drives a load buffer and the reset pins of the two flops of
+the ``cfg_clk`` reset synchronizer directly. In release 1.4 it drove only the input buffer that ``buffer_ports``
+inserts, and that buffer drove the flops. Placement's timing repair removes buffers (874 in this run), and in this
+netlist it took that one. Keeping the input buffers from removal, as the scan port buffers already are, is the
+likely mend; it needs a new layout and a new whole run, which did not fit this session, and was not tried. The miss
+stands in ``signoff/pending`` as ``dmc:electrical:port_buffers``.
+
+Every other figure passed. The run wrote its 23 figures to ``runs/signoff.csv`` (the rows ``dmc``), among them
+107,236 synthesized cells, 107,190 timed endpoints (103,942 in release 1.4), 18,857 um2 of standard cells, 1.042 m
+of wire and 181.6 mW at TT. Slack: TX lane pins +0.7 ps setup and +1.1 ps hold at SS, the worst other setup +24.5 ps
+at SS (``wd_valid`` to ``u_wd_steer.owed[8]``), the worst hold at FF +4.9 ps, shift mode with margin at every
+corner. The clock pin slew at TT is 46.8 ps at the worst (limit 60), IR drop 2.01% on VDD and 2.06% on VSS
+(estimates, SRAMs at 3 mW each), coverage 100% of 1,156 lines and 456 branches, and all 50 mutants drawn were
+caught (30 over all modules, 20 in control logic). The bench figures are critical read latency 5 cycles, streaming
+column gap 2 cycles over 3,200 column commands (4 cycles with every wait counted, 6 in release 1.4), write column
+gap 2 cycles and 5,504 workload cycles. The rtl check (RTL against the synthesized netlist) notes that 32 of its 78,671 compare points, bits of
+the new buffer of waiting reads, rest on 20,000 random cycles rather than a proof.
+
+The run with the release bars was not made. It compares with the record that this run wrote, and it needs a
+layout that passes ``electrical`` first.

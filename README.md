@@ -6,7 +6,7 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.5, the layout of commit a931409, is not yet signed off.** Every project check of `make signoff` passed on a clean checkout of that commit, the views check with 98 of 98 items. The whole sign-off run with `--record` from that checkout had passed 25 checks, with none failed, when this was committed; its clock and constraint audit (clocks, sdc, constrained, exceptions), goals and record had not ended. The run with the release bars (`--release`) compares with the record that this run writes, so it is still to be made. Until both end in SIGNOFF PASS, release 1.5 is not signed off.
+**Release 1.5, the layout of commit a931409, is not signed off.** Every project check of `make signoff` passed on a clean checkout of that commit, the views check with 98 of 98 items. The whole sign-off run with `--record` from that checkout ended **SIGNOFF FAIL**: 27 checks passed and one failed, `electrical`, because the input `core_rst_n` meets two reset-synchronizer flops with no buffer between (placement's timing repair removed the input buffer that `buffer_ports` had put there). The miss stands in `signoff/pending`. The run with the release bars is still to be made, after a new layout that mends it (`runs/release_1_5.rst`, section 6).
 
 Release 1.5 is a new layout of the whole RTL, built by `make final` with the release flow. A read that cannot be
 taken at once, for want of reorder space, because a read of its class and ID hash is in flight on the other
@@ -24,7 +24,7 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.5 | a931409 (record and bench at 0bd4ccf) | new layout of the RTL with a port buffer of waiting reads, and output port buffers that no internal gate sits behind | not signed off: project checks pass from a clean checkout; the whole sign-off run with `--record` had not ended, and the run with the release bars is still to be made, `runs/release_1_5.rst` |
+| 1.5 | a931409 (bench at c99e9dd, record at this commit) | new layout of the RTL with a port buffer of waiting reads, and output port buffers that no internal gate sits behind | not signed off: project checks pass from a clean checkout; the whole sign-off run with `--record` ended SIGNOFF FAIL on `electrical` (`core_rst_n` without an input buffer), `runs/release_1_5.rst` |
 | 1.4 | 0939959 (record at 18792da) | new layout of the RTL with writes kept moving through a read-lane reset and the head refill fix | SIGNOFF PASS with the release bars from a clean checkout, but `make signoff` failed its views check on three model arcs, so not signed off by the project's own rule, `runs/release_1_4.rst` |
 | 1.3 | e4ee210 (bench and documents at 8281912) | new layout of the RTL with the window insertion rule and `axi_phase` on `core_clk` | SIGNOFF PASS with `--record` on the layout built in place, `runs/release_1_3.rst` |
 | 1.2 | 6c06839 (rules at 94ea54a) | ECO on release 1.1: lane drain, write latency rule, ECO registers on scan | not signed off: clock slew 62.8 ps at TT against 60 ps on a rerouted leaf of release 1.1 (best 60.04 ps), `runs/release_1_2.rst` |
@@ -49,7 +49,7 @@ estimates.
 
 | Target | Limit | Release 1.5 (run `release_1_5`) | Status |
 |---|---|---|---|
-| Clock | 1.2 GHz (0.833 ns) | sign-off slack check passed in func and shift at SS, TT and FF (run not ended); flow report core_clk +18.5 ps setup at SS, +6.4 ps hold at FF (estimates: SRAM paths) | open |
+| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +0.7 ps and hold +1.1 ps at TX lane pins at SS, other paths +24.5 ps setup at SS from `wd_valid`, worst hold at FF +4.9 ps); flow report core_clk +18.5 ps setup at SS, +6.4 ps hold at FF (estimates: SRAM paths) | met |
 | `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +247.2 ps of setup slack at SS (`make views-sdc-check`); sign-off slack check passed | met |
 | TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -11.4 ps at SS, -11.7 ps at FF; worst window slack +0.7 ps at SS, +2.4 ps at FF | met |
 | TX lanes, between lanes | 100 ps | 19.2 ps at SS, 16.5 ps at FF | met |
@@ -57,18 +57,18 @@ estimates.
 | RX domain, whole | reported, no limit | insertion 66.9 to 130.4 ps (A), 66.6 to 145.2 ps (B) at SS | -- |
 | core_clk insertion, skew | 380 ps, 60 ps | 274.1 to 322.1 ps and 48.0 ps at SS (331.2 ps with the SRAM clock pins) | met |
 | cfg_clk insertion | 450 ps | 291.5 to 299.3 ps at SS | met |
-| Clock slew | 60 ps at TT (sign-off) | clocks check of the sign-off run not ended | open |
+| Clock slew | 60 ps at TT (sign-off) | 46.8 ps worst clock pin (sign-off), none over | met |
 | Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 107,236 synthesized, 127,001 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
 | SLVT share | at most 32% | 6.1% of standard cells | met |
 | Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 65.1% of the core with the new RTL's cells | met |
 | Signals on M1 to M7 | M1 to M7 | signals on M2 to M7, grid to M9 | met |
 | Router DRC | none | 0 after detailed routing, after the routed repair, the lane ECO and the scan input hold | met |
-| Static IR drop | 3% | sign-off ir check passed (estimates, with the SRAMs at 3 mW each) | met |
-| Critical read latency | 8 cycles | 5 cycles (bench runs; sign-off bench check passed) | met |
-| Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (bench runs; sign-off bench check passed); 6 cycles when every wait in a streaming slot is counted, a read waiting at its port included | met |
-| Write column gap, both channels writing | 2 cycles | 2 cycles (bench runs; sign-off bench check passed) | met |
-| Coverage | 90% lines and branches | sign-off coverage check passed | met |
-| Sign-off | SIGNOFF PASS | whole run with `--record` not ended; run with the release bars not made | open |
+| Static IR drop | 3% | VDD 2.01%, VSS 2.06% at 181.6 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
+| Critical read latency | 8 cycles | 5 cycles (sign-off bench run) | met |
+| Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (sign-off bench run); 4 cycles when every wait in a streaming slot is counted, a read waiting at its port included | met |
+| Write column gap, both channels writing | 2 cycles | 2 cycles (sign-off bench run) | met |
+| Coverage | 90% lines and branches | 100% of 1,156 lines and 456 branches (sign-off coverage) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (whole run with `--record` from a clean checkout): `electrical` fails on the input buffer of `core_rst_n`; run with the release bars not made | missed, pending |
 
 The planned size is corrected, not missed: the requirements estimate about 85,000 placed cells, and even at 12
 window entries, the bottom of the range, synthesis gives about 107,000. The DMC specification (section 1.1) gives
@@ -87,15 +87,14 @@ violation, GDS, the hand-off views with standalone constraints per mode and corn
 (`doc/lanes.rst`, every lane within its budget), and the project's own checks, each with a bad input that
 fails.
 
-The whole sign-off run with `--record` from a clean checkout (`runs/release_1_5.rst`, section 6) had given
-these verdicts when this was committed.
+The whole sign-off run with `--record` from a clean checkout (`runs/release_1_5.rst`, section 6) gave these
+verdicts.
 
 | Verdict | Checks |
 |---|---|
-| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical |
-| not ended | clocks, sdc, constrained, exceptions, goals, record |
-| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed) |
-| FAIL | none |
+| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions, goals |
+| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed), record (figures written, not compared) |
+| FAIL | electrical: `port_buffers`, the input `core_rst_n` meets logic with no buffer or pad between (12 of 13 items passed) |
 
 What sign-off ran and what it did not, as its notes say: the DRC deck ran on a sample of the die's windows
 (another `--seed` draws other windows), and the markers in the rules that stock blocks break too are not
@@ -114,7 +113,11 @@ delay that the constraints give the lane clock pins, only so that they are not u
 it is not judged, sign-off does not time it, and the integration notes (section 1.2) say what it means for the
 chip.
 
-The pending list (`signoff/pending`) is empty, since no check has failed.
+The pending list (`signoff/pending`) holds one row, `dmc:electrical:port_buffers`. In the placed database the
+port net of `core_rst_n` drives a load buffer and the reset pins of the two `cfg_clk` reset-synchronizer flops
+directly; in release 1.4 it drove only the input buffer that placement's port buffering inserts. Placement's timing
+repair removes buffers, and in this netlist it took that one. The likely mend is to keep the input buffers from
+removal (as the scan port buffers already are); it needs a new layout and a new sign-off run, and was not tried.
 
 Open, listed weaknesses that do not fail a check:
 
@@ -140,6 +143,9 @@ Open, listed weaknesses that do not fail a check:
   change that held one back for up to a frame would pass; `window_rx_buffer_full` relies on the slice holding two
   descriptors; no part fills a read queue; the copies of the ingress with a term taken out ran at 12 entries
   with two seeds. `make bench` runs each part at one seed, and so at one point of the frame.
+- sign-off's rtl check compares the RTL with the synthesized netlist and notes that 32 of its 78,671 compare points,
+  bits of the new buffer of waiting reads (`u_ingress.aside_entry`), rest on 20,000 random cycles rather than a
+  proof.
 - the register skew of `core_clk` at SS is 48.0 ps in this layout (19.2 ps in release 1.4, limit 60 ps). The cause
   is a fault of the flow that this placement exposed: after the tree is built, `flow/clock_plan.tcl` hangs each SRAM
   clock pin on the nearest tree net that drives a sequential clock pin, and the clock gate of `cfg_clk` counts as
@@ -164,7 +170,7 @@ Open, listed weaknesses that do not fail a check:
 - streaming after an all-bank refresh: a read waits in its port's buffer of waiting reads until its bursts fit in
   the 64 reorder slots of its channel and class, and the later reads of its channel wait behind it. The goal
   figure counts only gaps where a read in the window was ready (2 cycles); the figure that counts every wait in a
-  streaming slot is 6 cycles.
+  streaming slot is 4 cycles (sign-off bench run of release 1.5).
 - the SRAM views are typical-only, so every figure that rests on them is an estimate.
 - the tree step moves the six top-row macros 18 nm up onto the track grid, so they reach 18 nm past the core's
   top edge (inside the die). The floorplan check reads the placed database and does not see it; sign-off's
