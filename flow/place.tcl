@@ -26,6 +26,22 @@ source [file dirname [info script]]/scan_stitch.tcl
 # skips, so they get theirs one by one beside the pin.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# The port command skips an input that timing-driven placement has already
+# buffered, where the port still meets each of those buffers. Every input
+# that meets buffers alone now is listed, to keep exactly one buffer after
+# repair below.
+set buffered_inputs {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+    if {[llength $iterms] > 0 && [llength [lsearch -all -inline -regexp -not $masters {^(BUF|HB|INV)}]] == 0} {
+        lappend buffered_inputs [$bterm getName]
+    }
+}
+
 set port_index 0
 foreach port [get_ports {scan_mode scan_en scan_clk scan_in[*]}] {
     set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
@@ -100,6 +116,35 @@ estimate_parasitics -placement
 # constraints, so their nets are buffered only when asked for
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
+
+# Each of those inputs keeps one buffer: repair can remove it where the
+# port's loads are few, and leave reset or data pins on the port net. The
+# buffers are then held, so that no later repair removes them; their loads
+# may still be buffered.
+set restored 0
+set held {}
+foreach name $buffered_inputs {
+    set bterm  [[ord::get_db_block] findBTerm $name]
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] == 1 && [[lindex $iterms 0] isInputSignal]
+        && [regexp {^(BUF|HB|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        lappend held [[[lindex $iterms 0] getInst] getName]
+        continue
+    }
+    set box [$bterm getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+        -location [list $x $y] -buffer_name in_port_buf_$restored -net_name in_port_net_$restored
+    lappend held [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]
+    puts "port buffers: buffer of $name put back"
+    incr restored
+}
+set_dont_touch [get_cells $held]
+if {[llength [get_cells $held]] != [llength $buffered_inputs]} {
+    error "port buffers: [llength [get_cells $held]] of [llength $buffered_inputs] held"
+}
+puts "port buffers: [llength $buffered_inputs] inputs, $restored buffers put back, [llength $held] held"
 
 # ----------------------------------------------------------------------
 # Legal placement
