@@ -4,12 +4,20 @@ DMC frame controller: integration notes
 
 The ``dmc`` block is handed to chip integration as a flat hard block of one level. These notes give what the
 chip must provide and what it can rely on. Ports and registers are in the DMC interface document and behaviour in
-the DMC specification. They describe release 1.5, a new layout of the whole RTL at commit a931409, built by ``make
-final`` with the release flow (run ``release_1_5``). Pins, pin order, outline, floorplan and power grid are those of
+the DMC specification. They describe release 1.6, a new layout of the whole RTL at commit 090bfae, built by ``make
+final`` with the release flow (run ``release_1_6``). Pins, pin order, outline, floorplan and power grid are those of
 release 1.0, and every cell is placed and routed anew. The timing figures of sections 1 and 2 come from this layout.
 
-For the chip, release 1.5 changes the following against release 1.4 (the layout of commit 0939959) and nothing
+For the chip, release 1.6 changes the following against release 1.5 (the layout of commit a931409) and nothing
 else.
+
+* ``core_rst_n`` meets an input buffer of its own, as every other input does (section 3). In release 1.5 the port
+  net drove the reset pins of the two flops of the ``cfg_clk`` reset synchronizer and a load buffer directly.
+* RTL, ports, registers, pins, pin order, outline, floorplan, power grid, the frame template and the scan chain
+  lengths are unchanged. Every cell is placed and routed anew, so every view, the SPEF, the netlist, the
+  constraints and every layout figure are written again from the new layout (sections 1 and 2).
+
+Release 1.5 changed the following against release 1.4 (the layout of commit 0939959).
 
 * A read that cannot be taken at once, for want of reorder space or queue room or because its ID hash is in flight
   on the other channel, leaves its port's register slice for the port's buffer of 8 waiting reads, and the
@@ -20,18 +28,15 @@ else.
 * Gates inside the block that read an output port are placed ahead of the port's buffer. In release 1.4 a gate
   that read ``cr_req_ready`` sat behind the buffer, and because the timing models time the input checks at each
   output's largest load, their setup arcs of ``cr_req_valid`` were up to 7.1 ps more pessimistic than flat timing.
-  The views check now passes all 98 of its items and compares the arcs of ``cr_req_desc[63]`` and ``wd_valid`` as
-  well (section 1.2).
-* Ports, registers, pins, pin order, outline, floorplan, power grid and the frame template are unchanged. Every
-  view, the SPEF, the netlist, the constraints and every layout figure are written again from the new layout
-  (sections 1 and 2).
-* The scan chains are stitched anew. The chain count and the scan ports are unchanged, but the chain lengths are
-  not (section 6). In release 1.4 the core chains held 1,415 to 1,416 flops each, with 24,217 scan flops in all.
+  The views check compares the arcs of ``cr_req_desc[63]`` and ``wd_valid`` as well since then (section 1.2).
+* The scan chains were stitched anew. The chain count and the scan ports were unchanged, but the chain lengths
+  were not (section 6). In release 1.4 the core chains held 1,415 to 1,416 flops each, with 24,217 scan flops in
+  all.
 
 The notes of the earlier releases are those of their commits (release 1.0: e6961bc, release 1.1: efeb847,
-release 1.2: 94ea54a, release 1.3: 8281912, release 1.4: e92b814). Releases 1.1 and 1.2 were ECOs on the routed
-database of the release before, and their rules in ``eco/`` run at commit 94ea54a. Releases 1.3 and 1.4 were new
-layouts of the whole RTL. Releases 1.1 to 1.4 changed the following against release 1.0.
+release 1.2: 94ea54a, release 1.3: 8281912, release 1.4: e92b814, release 1.5: a59f6b0). Releases 1.1 and 1.2
+were ECOs on the routed database of the release before, and their rules in ``eco/`` run at commit 94ea54a.
+Releases 1.3, 1.4 and 1.5 were new layouts of the whole RTL. Releases 1.1 to 1.4 changed the following against release 1.0.
 
 * The register map gains REFRESH at ``0x01c`` (refresh debt and lost-refresh bits of both channels), and a refresh
   slot that starts too soon after the previous REFA owes its refresh instead of losing it (DMC specification,
@@ -73,9 +78,9 @@ File                    Content
 ``dmc_shift_fast.sdc``  Shift-mode constraints after the clock tree, FF
 ======================  ===============================================================
 
-The tables of this section come from the release 1.5 layout (run ``release_1_5``), through ``make views`` and
-``make views-sdc-check``. The check passed all 98 of its items. Every fresh slack is within 0.001 ps of the flow's,
-and every model arc within 0.692 ps of flat timing with the derate. Timing figures that depend on the SRAM macros
+The tables of this section come from the release 1.6 layout (run ``release_1_6``), through ``make views`` and
+``make views-sdc-check``. The check passed all 98 of its items. Every fresh slack is within 0.002 ps of the flow's,
+and every model arc within 0.480 ps of flat timing with the derate. Timing figures that depend on the SRAM macros
 rest on their typical-only views with a 10% derate and are estimates. They are marked (est.) below.
 
 1.1 Abstract
@@ -116,39 +121,39 @@ arcs starts or ends at an SRAM macro.
 ===================  ========  ===========  ======  ==========  ==========  =========  ==========
 Port                 Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
 ===================  ========  ===========  ======  ==========  ==========  =========  ==========
-``cr_req_valid``     core_clk  setup, fall  SS      102.300     102.300     102.238    +0.062
-``cr_req_valid``     core_clk  hold, fall   SS      127.110     127.110     127.108    +0.002
-``cr_req_desc[63]``  core_clk  setup, fall  SS      101.330     101.330     101.257    +0.073
-``cr_req_desc[63]``  core_clk  hold, rise   SS      119.460     119.460     119.461    -0.001
-``wd_valid``         core_clk  setup, fall  SS      122.750     122.750     122.751    -0.001
-``wd_valid``         core_clk  hold, rise   SS      146.420     146.420     146.416    +0.004
-``rx_a_rd0_dq``      rx_clk_a  setup, rise  SS      11.010      11.010      11.013     -0.003
-``rx_a_rd0_dq``      rx_clk_a  hold, fall   SS      35.270      35.270      35.272     -0.002
-``rr_valid``         core_clk  max, rise    SS      521.312     547.378     546.997    +0.381
-``rr_valid``         core_clk  min, fall    SS      487.173     462.815     463.485    -0.670
-``tx_a_ca``          core_clk  max, rise    SS      314.541     330.268     330.188    +0.080
-``tx_a_ca``          core_clk  min, fall    SS      300.051     285.049     285.119    -0.070
-``cr_req_valid``     core_clk  setup, fall  FF      24.360      24.360      24.348     +0.012
-``cr_req_valid``     core_clk  hold, fall   FF      104.910     104.910     104.910    +0.000
-``cr_req_desc[63]``  core_clk  setup, fall  FF      23.500      23.500      23.484     +0.016
-``cr_req_desc[63]``  core_clk  hold, fall   FF      102.310     102.310     102.314    -0.004
-``wd_valid``         core_clk  setup, fall  FF      43.640      43.640      43.642     -0.002
-``wd_valid``         core_clk  hold, rise   FF      104.510     104.510     104.514    -0.004
-``rx_a_rd0_dq``      rx_clk_a  setup, rise  FF      -4.810      -4.810      -4.810     +0.000
-``rx_a_rd0_dq``      rx_clk_a  hold, fall   FF      31.030      31.030      31.028     +0.002
-``rr_valid``         core_clk  max, rise    FF      288.316     302.732     302.571    +0.161
-``rr_valid``         core_clk  min, fall    FF      274.340     260.623     261.015    -0.392
-``tx_a_ca``          core_clk  max, fall    FF      194.571     204.299     204.088    +0.211
-``tx_a_ca``          core_clk  min, rise    FF      186.211     176.900     176.898    +0.002
+``cr_req_valid``     core_clk  setup, fall  SS      87.270      87.270      87.181     +0.089
+``cr_req_valid``     core_clk  hold, rise   SS      131.860     131.860     131.859    +0.001
+``cr_req_desc[63]``  core_clk  setup, rise  SS      88.770      88.770      88.732     +0.038
+``cr_req_desc[63]``  core_clk  hold, fall   SS      137.620     137.620     137.619    +0.001
+``wd_valid``         core_clk  setup, fall  SS      134.130     134.130     134.129    +0.001
+``wd_valid``         core_clk  hold, fall   SS      149.220     149.220     149.217    +0.003
+``rx_a_rd0_dq``      rx_clk_a  setup, rise  SS      10.890      10.890      10.891     -0.001
+``rx_a_rd0_dq``      rx_clk_a  hold, fall   SS      35.420      35.420      35.424     -0.004
+``rr_valid``         core_clk  max, fall    SS      508.997     534.447     534.147    +0.300
+``rr_valid``         core_clk  min, rise    SS      483.125     458.969     459.449    -0.480
+``tx_a_ca``          core_clk  max, rise    SS      311.473     327.046     326.972    +0.074
+``tx_a_ca``          core_clk  min, fall    SS      294.903     280.158     280.232    -0.074
+``cr_req_valid``     core_clk  setup, fall  FF      24.520      24.520      24.476     +0.044
+``cr_req_valid``     core_clk  hold, rise   FF      101.100     101.100     101.100    +0.000
+``cr_req_desc[63]``  core_clk  setup, rise  FF      24.500      24.500      24.481     +0.019
+``cr_req_desc[63]``  core_clk  hold, fall   FF      105.680     105.680     105.681    -0.001
+``wd_valid``         core_clk  setup, fall  FF      55.200      55.200      55.203     -0.003
+``wd_valid``         core_clk  hold, rise   FF      104.190     104.190     104.187    +0.003
+``rx_a_rd0_dq``      rx_clk_a  setup, rise  FF      -4.960      -4.960      -4.960     +0.000
+``rx_a_rd0_dq``      rx_clk_a  hold, fall   FF      31.220      31.220      31.220     +0.000
+``rr_valid``         core_clk  max, rise    FF      286.696     301.030     300.877    +0.153
+``rr_valid``         core_clk  min, fall    FF      273.036     259.385     259.683    -0.298
+``tx_a_ca``          core_clk  max, fall    FF      196.397     206.217     206.013    +0.204
+``tx_a_ca``          core_clk  min, rise    FF      186.583     177.254     177.251    +0.003
 ===================  ========  ===========  ======  ==========  ==========  =========  ==========
 
 The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. ``cr_req_valid``, ``cr_req_desc[63]`` and
 ``wd_valid`` are the fabric inputs that meet their port's ready inside the block. A model times its input checks
 with each output at its largest load, so the gates inside the block that read an output port are placed ahead of
 the port's buffer, where they do not see that load. Over both edges of every arc (48 values) the largest
-difference is 0.692 ps (``rr_valid``, minimum delay on the rising edge at SS), within the 1.0 ps that ``make
-views-sdc-check`` allows. Without the derate, the model's maximum delays to the outputs are 15.4 ps to 25.7 ps
-shorter than flat timing at SS, and its minimum delays 14.9 ps to 24.1 ps longer.
+difference is 0.480 ps (``rr_valid``, minimum delay on the rising edge at SS), within the 1.0 ps that ``make
+views-sdc-check`` allows. Without the derate, the model's maximum delays to the outputs are 15.2 ps to 25.2 ps
+shorter than flat timing at SS, and its minimum delays 14.7 ps to 23.7 ps longer.
 
 ``cfg_clk`` is made inside the block, so the AXI4-Lite inputs are checked against ``core_clk``. The chip
 therefore times them over one ``core_clk`` period, which is stricter than the ``cfg_clk`` relation of section 2
@@ -179,7 +184,7 @@ instead, so that a file holds for one corner only.
 * An output delay is the budget less that arrival, early for ``-max`` and late for ``-min``. The timer credits
   the clock path that a port's launching register shares with the reference register, and the number carries
   that credit too, so that every port keeps the slack it has against the reference register. The credit is up
-  to 42.1 ps at SS and 21.3 ps at FF in the functional mode, and 32.5 ps and 17.5 ps in shift.
+  to 42.8 ps at SS and 25.2 ps at FF in the functional mode, and 33.2 ps and 18.4 ps in shift.
 * The delays of the AXI4-Lite ports against ``cfg_clk`` are marked ``-source_latency_included``, because the
   arrival already holds the ``core_clk`` path up to the clock gate.
 
@@ -188,16 +193,16 @@ The reference registers and their arrivals are given in the following table.
 =====  ========  ======  ===========  ==========  ==========================================
 Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
 =====  ========  ======  ===========  ==========  ==========================================
-func   core_clk  SS      246.788      286.850     ``u_rx_b.rx_burst_data[148]``
-func   cfg_clk   SS      253.209      295.658     ``u_cfg.timing[76]``
-func   core_clk  FF      151.955      175.799     ``u_win_a.st_find_row[8]``
-func   cfg_clk   FF      157.815      182.731     ``u_cfg.ctrl_run[0]``
-shift  scan_clk  SS      301.051      348.285     ``u_rob_b.head_err[0]``
-shift  rx_clk_a  SS      97.702       117.399     ``u_rx_a.fifo_data[6][6]``
-shift  rx_clk_b  SS      109.785      133.200     ``u_rx_b.fifo_data[1][94]``
-shift  scan_clk  FF      170.167      196.702     ``u_rob_b.hold_data[195]``
-shift  rx_clk_a  FF      63.748       75.422      ``u_rx_a.fifo_data[6][172]``
-shift  rx_clk_b  FF      77.568       92.541      ``u_rx_b.fifo_data[0][185]``
+func   core_clk  SS      240.354      282.036     ``u_win_b.entry_bank[175]``
+func   cfg_clk   SS      251.939      295.358     ``u_cfg.frame_sel[0]``
+func   core_clk  FF      148.180      172.420     ``u_rob_b.g_class[1].slot_last[49]``
+func   cfg_clk   FF      157.304      183.010     ``u_cfg.timing[65]``
+shift  scan_clk  SS      308.131      356.594     ``u_rob_b.head_data[496]``
+shift  rx_clk_a  SS      97.126       116.733     ``u_rx_a.fifo_data[1][101]``
+shift  rx_clk_b  SS      113.014      136.795     ``u_rx_b.fifo_data[3][139]``
+shift  scan_clk  FF      174.449      202.724     ``u_win_b.hit_passes[1]``
+shift  rx_clk_a  FF      63.383       74.906      ``u_rx_a.fifo_data[2][128]``
+shift  rx_clk_b  FF      79.836       95.157      ``u_rx_b.fifo_data[3][139]``
 =====  ========  ======  ===========  ==========  ==========================================
 
 Each file was read once into a new session of the layout tool on ``dmc.v``, the SPEF and the Liberty of its corner
@@ -208,43 +213,42 @@ are given in the following table. No clock's worst path starts or ends at an SRA
 =====  ================  ======  ==========  ===========  =========  ==========
 Mode   Clock             Corner  Setup flow  Setup fresh  Hold flow  Hold fresh
 =====  ================  ======  ==========  ===========  =========  ==========
-func   ``core_clk``      SS      5.137       5.137        18.994     18.994
-func   ``cfg_clk``       SS      135.885     135.885      32.169     32.169
-func   ``rx_clk_a``      SS      297.664     297.664      31.516     31.516
-func   ``rx_clk_b``      SS      255.900     255.900      27.584     27.584
-func   ``tx_clk_a_ca``   SS      4.210       4.210        4.171      4.171
-func   ``tx_clk_a_wd0``  SS      1.286       1.286        1.404      1.404
-func   ``tx_clk_a_wd1``  SS      1.934       1.934        1.672      1.672
-func   ``tx_clk_b_ca``   SS      2.886       2.886        3.222      3.221
-func   ``tx_clk_b_wd0``  SS      1.318       1.318        1.470      1.470
-func   ``tx_clk_b_wd1``  SS      0.725       0.725        1.901      1.901
-func   ``core_clk``      FF      149.811     149.811      6.423      6.423
-func   ``cfg_clk``       FF      458.155     458.155      10.567     10.567
-func   ``rx_clk_a``      FF      365.317     365.317      8.428      8.428
-func   ``rx_clk_b``      FF      357.849     357.849      8.415      8.415
-func   ``tx_clk_a_ca``   FF      5.837       5.837        9.819      9.819
-func   ``tx_clk_a_wd0``  FF      3.761       3.761        6.788      6.788
-func   ``tx_clk_a_wd1``  FF      2.438       2.438        7.201      7.201
-func   ``tx_clk_b_ca``   FF      3.675       3.675        10.834     10.834
-func   ``tx_clk_b_wd0``  FF      3.268       3.268        5.096      5.096
-func   ``tx_clk_b_wd1``  FF      2.796       2.796        6.040      6.040
-shift  ``scan_clk``      SS      834.795     834.795      11.536     11.536
-shift  ``rx_clk_a``      SS      5769.410    5769.410     31.516     31.516
-shift  ``rx_clk_b``      SS      5481.719    5481.719     27.584     27.584
-shift  ``scan_clk``      FF      878.685     878.684      3.973      3.973
-shift  ``rx_clk_a``      FF      5863.824    5863.824     8.428      8.428
-shift  ``rx_clk_b``      FF      5729.057    5729.057     8.415      8.415
+func   ``core_clk``      SS      10.070      10.070       20.762     20.762
+func   ``cfg_clk``       SS      160.940     160.940      32.240     32.240
+func   ``rx_clk_a``      SS      290.732     290.732      31.556     31.556
+func   ``rx_clk_b``      SS      203.466     203.466      28.730     28.730
+func   ``tx_clk_a_ca``   SS      3.997       3.997        4.154      4.154
+func   ``tx_clk_a_wd0``  SS      1.699       1.699        1.640      1.640
+func   ``tx_clk_a_wd1``  SS      2.087       2.087        2.404      2.404
+func   ``tx_clk_b_ca``   SS      3.235       3.235        3.195      3.195
+func   ``tx_clk_b_wd0``  SS      0.565       0.565        1.171      1.171
+func   ``tx_clk_b_wd1``  SS      0.895       0.895        1.788      1.788
+func   ``core_clk``      FF      154.784     154.784      7.958      7.958
+func   ``cfg_clk``       FF      473.822     473.822      9.693      9.693
+func   ``rx_clk_a``      FF      374.501     374.501      9.198      9.198
+func   ``rx_clk_b``      FF      372.777     372.777      10.043     10.043
+func   ``tx_clk_a_ca``   FF      5.429       5.429        9.216      9.216
+func   ``tx_clk_a_wd0``  FF      3.171       3.171        5.877      5.877
+func   ``tx_clk_a_wd1``  FF      2.259       2.259        8.465      8.465
+func   ``tx_clk_b_ca``   FF      3.702       3.702        10.865     10.865
+func   ``tx_clk_b_wd0``  FF      2.765       2.765        5.006      5.006
+func   ``tx_clk_b_wd1``  FF      2.840       2.840        6.415      6.415
+shift  ``scan_clk``      SS      833.534     833.535      12.177     12.177
+shift  ``rx_clk_a``      SS      5771.730    5771.730     31.556     31.556
+shift  ``rx_clk_b``      SS      5486.852    5486.852     28.730     28.730
+shift  ``scan_clk``      FF      878.853     878.853      6.449      6.449
+shift  ``rx_clk_a``      FF      5864.633    5864.633     9.198      9.198
+shift  ``rx_clk_b``      FF      5731.928    5731.928     10.043     10.043
 =====  ================  ======  ==========  ===========  =========  ==========
 
-All slacks are in ps. The worst setup slack of ``core_clk`` is that of a forwarded lane clock pin
-(``tx_clk_a_wd1`` at SS and ``tx_clk_a_wd0`` at FF), which carries a zero output delay against ``core_clk`` only so
-that it does not count as unconstrained. That check times the falling edge of the lane clock at the pin against the
-next ``core_clk`` edge, and its slack means nothing to the chip. It is positive at every lane clock pin, 5.137 ps at
-the worst (SS). The worst register path of ``core_clk``, timed in a session set up as the flow's, has 18.532 ps
-of setup slack at SS (ending at ``u_ingress.u_st_slice.skid_data[9]``), and the flow's routed report gives
-217.2 ps for ``core_clk`` at FF. Over every port of the netlist other than the clock pins, whose slacks the check
-does not judge, the worst setup and hold slack of the fresh session is also within 0.001 ps of the flow's, in both
-modes and at both corners.
+All slacks are in ps. The worst setup slack of ``core_clk`` at SS is that of a register path, ending at
+``u_win_b.hit_passes[14]`` (10.070 ps, timed in a session set up as the flow's). At FF it is that of a forwarded
+lane clock pin (``tx_clk_a_wd0``), which carries a zero output delay against ``core_clk`` only so that it does not
+count as unconstrained. That check times the falling edge of the lane clock at the pin against the next
+``core_clk`` edge, and its slack means nothing to the chip. It is positive at every lane clock pin, 11.759 ps at
+the worst (``tx_clk_a_wd0``, SS). The flow's routed report gives 209.6 ps for ``core_clk`` at FF. Over every
+port of the netlist other than the clock pins, whose slacks the check does not judge, the worst setup and hold
+slack of the fresh session is also within 0.002 ps of the flow's, in both modes and at both corners.
 
 The paths into and out of the SRAM macros rest on their typical-only views. Their worst slacks are given in the
 following table.
@@ -252,10 +256,10 @@ following table.
 =====  ======  ==================  =================  ====================  ===================
 Mode   Corner  Into, setup (est.)  Into, hold (est.)  Out of, setup (est.)  Out of, hold (est.)
 =====  ======  ==================  =================  ====================  ===================
-func   SS      46.0                100.7              285.6                 38.0
-func   FF      376.0               22.0               416.0                 103.8
-shift  SS      9213.0              100.7              9452.6                38.0
-shift  FF      9543.0              22.0               9583.0                103.8
+func   SS      60.5                94.5               311.3                 43.4
+func   FF      381.3               16.3               408.6                 102.4
+shift  SS      9227.5              94.5               9478.3                43.4
+shift  FF      9548.3              16.3               9575.6                102.4
 =====  ======  ==================  =================  ====================  ===================
 
 OpenROAD 26Q2 reads each file on ``dmc.v`` with no error, no unknown object and no warning on the SDC (the check's
@@ -287,37 +291,37 @@ on the south edge and are asynchronous to ``core_clk`` and to each other. ``scan
 and ``scan_clk`` and ``scan_in`` must be held low outside test, since the functional constraints hold them there.
 
 The chip's trees must balance to the insertion delays in the following table, measured by ``make figures`` on the
-release 1.5 layout (run ``release_1_5``), from the clock pin to the clock pins of the sinks.
+release 1.6 layout (run ``release_1_6``), from the clock pin to the clock pins of the sinks.
 
 =============================  ===================  ===================  ========  ==============================
 Clock                          SS (ps)              FF (ps)              Limit     Sinks
 =============================  ===================  ===================  ========  ==============================
-``core_clk``                   162.3 to 331.2       101.9 to 207.0       380       20,373 flops and 18 SRAM macros
-``cfg_clk``                    291.5 to 299.3       179.3 to 185.4       450       277 flops
-``rx_clk_a``, capture flops    66.9 to 73.3         41.0 to 47.5         100       145 flops
-``rx_clk_b``, capture flops    66.6 to 82.2         41.2 to 55.1         100       145 flops
-``rx_clk_a``, whole domain     66.9 to 130.4        41.0 to 86.8         --        2,206 flops
-``rx_clk_b``, whole domain     66.6 to 145.2        41.2 to 104.7        --        2,206 flops
+``core_clk``                   161.6 to 314.8       101.5 to 201.5       380       20,373 flops and 18 SRAM macros
+``cfg_clk``                    291.0 to 301.8       178.2 to 187.7       450       277 flops
+``rx_clk_a``, capture flops    66.7 to 73.4         40.9 to 47.7         100       145 flops
+``rx_clk_b``, capture flops    66.7 to 79.1         41.1 to 51.7         100       145 flops
+``rx_clk_a``, whole domain     66.7 to 131.6        40.9 to 87.7         --        2,206 flops
+``rx_clk_b``, whole domain     66.7 to 147.4        41.1 to 106.3        --        2,206 flops
 =============================  ===================  ===================  ========  ==============================
 
-The register skew of ``core_clk`` is 48.0 ps at SS and 30.9 ps at FF against 60 ps. The SRAM clock pins are
-counted in the insertion but not in that skew. At SS they arrive from 162.3 ps, 111.8 ps before the earliest
-register, to 331.2 ps, 9.1 ps after the latest. Each SRAM clock pin hangs on a leaf of the register tree of its own,
+The register skew of ``core_clk`` is 37.7 ps at SS and 28.3 ps at FF against 60 ps. The SRAM clock pins are
+counted in the insertion but not in that skew. At SS they arrive from 161.6 ps, 106.4 ps before the earliest
+register, to 314.8 ps, 9.1 ps after the latest. Each SRAM clock pin hangs on a leaf of the register tree of its own,
 driven by a BUFx16f, so that the macro's pin load does not slow the slew at other sinks. The limits of the rx
 clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
-forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 349.4 ps to 368.6 ps after ``core_clk`` at SS
-and 215.1 ps to 231.6 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
+forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 346.0 ps to 360.0 ps after ``core_clk`` at SS
+and 213.6 ps to 227.4 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
 arrival, skew and window.
 
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
 ``cfg_clk`` edges. The AXI4-Lite signals are budgeted at 830 ps against ``cfg_clk``. ``axi_phase`` is sampled at
 every ``core_clk`` edge and is budgeted as a fabric output instead, with 375 ps of output delay against the mean
 ``core_clk`` arrival at the block's registers. The block's change of ``axi_phase`` therefore reaches the pin
-within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 415.3 ps from the
-``core_clk`` pin to ``axi_phase``, or 436.1 ps with the 5% cell derate of section 1.2. That delay includes the
+within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 413.4 ps from the
+``core_clk`` pin to ``axi_phase``, or 434.1 ps with the 5% cell derate of section 1.2. That delay includes the
 clock tree up to the launching register, while the 458 ps count from the mean clock arrival at the registers, so
-the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 247.2 ps of setup slack at
-SS (``make views-sdc-check``, run ``release_1_5``).
+the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 242.1 ps of setup slack at
+SS (``make views-sdc-check``, run ``release_1_6``).
 
 The three forwarded clocks of a channel share one enable, so the PHY sees them start and stop on the same
 ``core_clk`` cycle. The following table gives what the PHY sees at the TX pins of channel X when its run enable
@@ -425,7 +429,7 @@ points.
 
 The registers that releases 1.1 and 1.2 added are scan flops like every other, and the chains are stitched
 anew when ``make final`` places the block. The core chains differ in length by at most one flop. The chain
-lengths of the release 1.5 layout, as the chain report of ``make final`` gives them (run ``release_1_5``), are
+lengths of the release 1.6 layout, as the chain report of ``make final`` gives them (run ``release_1_6``), are
 given in the following table (25,029 scan flops in all).
 
 =====  =================================  ============  =====================
@@ -481,5 +485,5 @@ The following behaviours are known.
   column, not reorder waits.
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
-* About 6% of the standard cells are hold buffers (8,164 of 127,001 in ``dmc.v``), most of them before the SRAM
+* About 6% of the standard cells are hold buffers (7,978 of 126,825 in ``dmc.v``), most of them before the SRAM
   inputs, whose library hold time is 50 ps, and on scan links.
