@@ -480,9 +480,8 @@ The following behaviours are known.
 
 * After an all-bank refresh, a read can wait until its bursts fit in the 64 reorder slots of its channel and
   class. It waits among its port's 8 waiting reads, and once they are all taken the next read that must wait
-  holds the port for both channels. The bench's second streaming gap figure, which counts such waits, is 6 cycles
-  against 2 for the goal figure. In that run the 6-cycle gaps were row-activate waits after a carried-over critical
-  column, not reorder waits.
+  holds the port for both channels. The bench's second streaming gap figure, which counts every wait in a streaming
+  slot, such waits among them, is 4 cycles against 2 for the goal figure (sign-off bench run of release 1.6).
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
 * About 6% of the standard cells are hold buffers (7,978 of 126,825 in ``dmc.v``), most of them before the SRAM
