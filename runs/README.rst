@@ -28,6 +28,7 @@ release_1_3 (e4ee210)      GDS              119,570   +13.9      0          +0.6
 release_1_4 (1a64989)      GDS              120,662   +13.1      0          +0.6      +9.1     0         17,943
 release_1_4 (0939959)      GDS              120,350   +26.8      0          +0.6      +7.6     0         17,897
 release_1_5 (a931409)      GDS              127,001   +18.5      0          +0.7      +6.4     0         18,857
+release_1_6 (090bfae)      GDS              126,825   +10.1      0          +0.6      +8.0     0         18,774
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
 The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report script
@@ -39,7 +40,7 @@ standard cells without taps. The ``release_1_1`` rows take WNS and hold from the
 that layout. The ``release_1_3`` rows take WNS and hold from the flow's routed report, TX from ``make figures``
 and cells and area from ``make figures`` as well; the row of commit 362abe7 is the trial of the patched RTL
 before the window change, whose TX figure is the lane ECO's own SS report and whose cells were not counted. The
-``release_1_4`` and ``release_1_5`` rows are taken in the same way.
+``release_1_4``, ``release_1_5`` and ``release_1_6`` rows are taken in the same way.
 
 Records:
 
@@ -64,9 +65,12 @@ Records:
   layout, the clean-checkout build with the project's checks, and the sign-off runs.
 * ``release_1_5.rst``: the port buffer of waiting reads, its bench parts, output port buffers that no internal gate
   sits behind, the new layout, the clean-checkout build with the project's checks, and the sign-off run.
+* ``release_1_6.rst``: the input buffer of ``core_rst_n``, the new layout, the clean-checkout build with the
+  project's checks, and the sign-off run with the release bars.
 
 ``signoff.csv`` holds the figures of the layout of release 1.5 (rows ``dmc``), written by the whole run of
 ``signoff run --record`` on a clean checkout of that layout (run ``release_1_5``), which ended SIGNOFF FAIL on
-``electrical`` alone. The rows of the ECO layouts of release 1.1
+``electrical`` alone. The release 1.6 run with the release bars (run ``release_1_6``) compared its figures with
+those rows, and each was within its bound. The rows of the ECO layouts of release 1.1
 (``dmc_1_1``, commit 63038df, run ``release_1_1``) and release 1.2 (``dmc_1_2``, commit 6c06839, run
 ``release_1_2``) are kept.

@@ -6,7 +6,9 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.5, the layout of commit a931409, is not signed off.** Every project check of `make signoff` passed on a clean checkout of that commit, the views check with 98 of 98 items. The whole sign-off run with `--record` from that checkout ended **SIGNOFF FAIL**: 27 checks passed and one failed, `electrical`, because the input `core_rst_n` meets two reset-synchronizer flops with no buffer between (placement's timing repair removed the input buffer that `buffer_ports` had put there). The miss stands in `signoff/pending`. The run with the release bars is still to be made, after a new layout that mends it (`runs/release_1_5.rst`, section 6).
+**Release 1.6, the layout of commit 090bfae, is signed off.** On a clean checkout of commit d36e385 (that layout with the pending list emptied), `make final` and every project check of `make signoff` with its self-test passed (run one by one, in the order of that target), the views check with 98 of 98 items, and the whole sign-off run with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) ended **SIGNOFF PASS**: 29 checks passed and five had nothing to judge. The pending list is empty. The run is `release_1_6` (`runs/release_1_6.rst`).
+
+Release 1.6 is a new layout of the RTL of release 1.5 with one change to placement. Timing-driven global placement had buffered the input `core_rst_n` before the port buffers were inserted, so that input got no port buffer of its own, and placement's timing repair then left two reset-synchronizer flops on the port net; release 1.5's sign-off run failed `electrical` on it. Placement now puts a buffer back on any input that repair leaves bare and holds every input's buffer.
 
 Release 1.5 is a new layout of the whole RTL, built by `make final` with the release flow. A read that cannot be
 taken at once, for want of reorder space, because a read of its class and ID hash is in flight on the other
@@ -24,6 +26,7 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.6 | 090bfae (checked at d36e385) | new layout of the release 1.5 RTL in which every input keeps its port buffer | SIGNOFF PASS with the release bars from a clean checkout, with every project check of `make signoff` passing, `runs/release_1_6.rst` |
 | 1.5 | a931409 (bench at c99e9dd, record at 8742ace) | new layout of the RTL with a port buffer of waiting reads, and output port buffers that no internal gate sits behind | not signed off: project checks pass from a clean checkout; the whole sign-off run with `--record` ended SIGNOFF FAIL on `electrical` (`core_rst_n` without an input buffer), `runs/release_1_5.rst` |
 | 1.4 | 0939959 (record at 18792da) | new layout of the RTL with writes kept moving through a read-lane reset and the head refill fix | SIGNOFF PASS with the release bars from a clean checkout, but `make signoff` failed its views check on three model arcs, so not signed off by the project's own rule, `runs/release_1_4.rst` |
 | 1.3 | e4ee210 (bench and documents at 8281912) | new layout of the RTL with the window insertion rule and `axi_phase` on `core_clk` | SIGNOFF PASS with `--record` on the layout built in place, `runs/release_1_3.rst` |
@@ -33,42 +36,42 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.5 (commit a931409), drawn by `flow/image.tcl` and reduced to 900
+The picture is the routed layout of release 1.6 (commit 090bfae), drawn by `flow/image.tcl` and reduced to 900
 pixels: reorder buffers on the west (A) and east (B) edges, write buffers over the south lanes, descriptor
 queues and templates on the north edge.
 
 ## Targets and results
 
-The outline is fixed in `flow/settings.tcl`. The figures below come from run `release_1_5`, the layout that
-commit a931409 builds, in place and byte-identical from a clean checkout: layout figures from `make figures`,
+The outline is fixed in `flow/settings.tcl`. The figures below come from run `release_1_6`, the layout that
+commit 090bfae builds, in place and byte-identical from a clean checkout: layout figures from `make figures`,
 which times the layout one corner per session on extracted parasitics with 5% derates and 25/8 ps uncertainty,
-flow figures from the flow's routed report, and verdicts and sign-off figures from the whole sign-off run
-(`runs/release_1_5.rst`). The figures of earlier releases are in their run records and in this README at their
+flow figures from the flow's routed report, and verdicts and sign-off figures from the whole sign-off run with
+the release bars (`runs/release_1_6.rst`). The figures of earlier releases are in their run records and in this README at their
 commits. Figures that rest on the SRAM models (typical-only timing with a 10% derate, 3 mW a macro) are
 estimates.
 
-| Target | Limit | Release 1.5 (run `release_1_5`) | Status |
+| Target | Limit | Release 1.6 (run `release_1_6`) | Status |
 |---|---|---|---|
-| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +0.7 ps and hold +1.1 ps at TX lane pins at SS, other paths +24.5 ps setup at SS from `wd_valid`, worst hold at FF +4.9 ps); flow report core_clk +18.5 ps setup at SS, +6.4 ps hold at FF (estimates: SRAM paths) | met |
-| `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +247.2 ps of setup slack at SS (`make views-sdc-check`); sign-off slack check passed | met |
-| TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -11.4 ps at SS, -11.7 ps at FF; worst window slack +0.7 ps at SS, +2.4 ps at FF | met |
-| TX lanes, between lanes | 100 ps | 19.2 ps at SS, 16.5 ps at FF | met |
-| RX lanes | capture spread 20 ps, insertion 100 ps | spread 6.4 / 15.6 ps, insertion 73.3 / 82.2 ps at SS; setup +293.3 ps, hold +76.3 ps | met |
-| RX domain, whole | reported, no limit | insertion 66.9 to 130.4 ps (A), 66.6 to 145.2 ps (B) at SS | -- |
-| core_clk insertion, skew | 380 ps, 60 ps | 274.1 to 322.1 ps and 48.0 ps at SS (331.2 ps with the SRAM clock pins) | met |
-| cfg_clk insertion | 450 ps | 291.5 to 299.3 ps at SS | met |
-| Clock slew | 60 ps at TT (sign-off) | 46.8 ps worst clock pin (sign-off), none over | met |
-| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 107,236 synthesized, 127,001 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
-| SLVT share | at most 32% | 6.1% of standard cells | met |
-| Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 65.1% of the core with the new RTL's cells | met |
+| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +0.9 ps and hold +0.8 ps at TX lane pins at SS, other paths +16.6 ps setup at SS from `wd_valid`, worst hold at FF +4.7 ps at a TX pin, +7.2 ps elsewhere); flow report core_clk +10.1 ps setup at SS, +8.0 ps hold at FF (estimates: SRAM paths) | met |
+| `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +242.1 ps of setup slack at SS (`make views-sdc-check`); sign-off slack check passed | met |
+| TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -10.9 ps at SS, -12.2 ps at FF; worst window slack +0.6 ps at SS, +2.3 ps at FF | met |
+| TX lanes, between lanes | 100 ps | 13.9 ps at SS, 13.8 ps at FF | met |
+| RX lanes | capture spread 20 ps, insertion 100 ps | spread 6.8 / 12.4 ps, insertion 73.4 / 79.1 ps at SS; setup +346.4 ps, hold +79.3 ps | met |
+| RX domain, whole | reported, no limit | insertion 66.7 to 131.6 ps (A), 66.7 to 147.4 ps (B) at SS | -- |
+| core_clk insertion, skew | 380 ps, 60 ps | 268.0 to 305.7 ps and 37.7 ps at SS (314.8 ps with the SRAM clock pins) | met |
+| cfg_clk insertion | 450 ps | 291.0 to 301.8 ps at SS | met |
+| Clock slew | 60 ps at TT (sign-off) | 42.7 ps worst clock pin (sign-off), none over | met |
+| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 107,236 synthesized, 126,825 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
+| SLVT share | at most 32% | 7.0% of standard cells | met |
+| Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 65.0% of the core with the new RTL's cells | met |
 | Signals on M1 to M7 | M1 to M7 | signals on M2 to M7, grid to M9 | met |
 | Router DRC | none | 0 after detailed routing, after the routed repair, the lane ECO and the scan input hold | met |
-| Static IR drop | 3% | VDD 2.01%, VSS 2.06% at 181.6 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
+| Static IR drop | 3% | VDD 2.01%, VSS 2.06% at 181.2 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
 | Critical read latency | 8 cycles | 5 cycles (sign-off bench run) | met |
 | Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (sign-off bench run); 4 cycles when every wait in a streaming slot is counted, a read waiting at its port included | met |
 | Write column gap, both channels writing | 2 cycles | 2 cycles (sign-off bench run) | met |
 | Coverage | 90% lines and branches | 100% of 1,156 lines and 456 branches (sign-off coverage) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (whole run with `--record` from a clean checkout): `electrical` fails on the input buffer of `core_rst_n`; run with the release bars not made | missed, pending |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (whole run from a clean checkout), every project check of `make signoff` passing | met |
 
 The planned size is corrected, not missed: the requirements estimate about 85,000 placed cells, and even at 12
 window entries, the bottom of the range, synthesis gives about 107,000. The DMC specification (section 1.1) gives
@@ -87,14 +90,17 @@ violation, GDS, the hand-off views with standalone constraints per mode and corn
 (`doc/lanes.rst`, every lane within its budget), and the project's own checks, each with a bad input that
 fails.
 
-The whole sign-off run with `--record` from a clean checkout (`runs/release_1_5.rst`, section 6) gave these
+The whole sign-off run with the release bars from a clean checkout (`runs/release_1_6.rst`, section 4) gave these
 verdicts.
 
 | Verdict | Checks |
 |---|---|
-| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions, goals |
-| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed), record (figures written, not compared) |
-| FAIL | electrical: `port_buffers`, the input `core_rst_n` meets logic with no buffer or pad between (12 of 13 items passed) |
+| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record |
+| N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed) |
+
+The record check compared the figures with `runs/signoff.csv`, which holds those of the release 1.5 layout (the
+`--record` run of `runs/release_1_5.rst`, section 6); every figure is within its bound, and a run with the release
+bars does not write the file again.
 
 What sign-off ran and what it did not, as its notes say: the DRC deck ran on a sample of the die's windows
 (another `--seed` draws other windows), and the markers in the rules that stock blocks break too are not
@@ -105,19 +111,15 @@ left out, and power and IR drop rest on the SRAMs' stated power, so they are est
 notes that the two multicycle statements of `constraints/func.sdc` (lines 116 and 119) are not proved by
 sign-off; they have the bench's lane check, not a proof (below).
 
-Project checks from the clean checkout of commit a931409, each with its self-test where it has one
-(`runs/release_1_5.rst`, section 5): figures (17), floorplan, equivalence, views, the views check against flat
+Project checks from the clean checkout of commit d36e385, each with its self-test where it has one
+(`runs/release_1_6.rst`, section 3): figures (17), floorplan, equivalence, views, the views check against flat
 timing (98 of 98 items), reset check, scan shift simulation of all 16 chains, the bench's lane and refresh
 self-tests, the lane table and the two runs at 32 window entries passed. The views check lists the zero output
-delay that the constraints give the lane clock pins, only so that they are not unconstrained, at +5.1 ps at SS;
-it is not judged, sign-off does not time it, and the integration notes (section 1.2) say what it means for the
+delay that the constraints give the lane clock pins, only so that they are not unconstrained, at +11.8 ps at SS;
+it is not judged, sign-off does not time it, and the integration notes (section 1.4) say what it means for the
 chip.
 
-The pending list (`signoff/pending`) holds one row, `dmc:electrical:port_buffers`. In the placed database the
-port net of `core_rst_n` drives a load buffer and the reset pins of the two `cfg_clk` reset-synchronizer flops
-directly; in release 1.4 it drove only the input buffer that placement's port buffering inserts. Placement's timing
-repair removes buffers, and in this netlist it took that one. The likely mend is to keep the input buffers from
-removal (as the scan port buffers already are); it needs a new layout and a new sign-off run, and was not tried.
+The pending list (`signoff/pending`) is empty.
 
 Open, listed weaknesses that do not fail a check:
 
@@ -146,18 +148,18 @@ Open, listed weaknesses that do not fail a check:
 - sign-off's rtl check compares the RTL with the synthesized netlist and notes that 32 of its 78,671 compare points,
   bits of the new buffer of waiting reads (`u_ingress.aside_entry`), rest on 20,000 random cycles rather than a
   proof.
-- the register skew of `core_clk` at SS is 48.0 ps in this layout (19.2 ps in release 1.4, limit 60 ps). The cause
-  is a fault of the flow that this placement exposed: after the tree is built, `flow/clock_plan.tcl` hangs each SRAM
-  clock pin on the nearest tree net that drives a sequential clock pin, and the clock gate of `cfg_clk` counts as
-  one, so the clock pin of `u_q_a_cr_rd` went onto a trunk net 11.9 um away (it arrives at 162.3 ps, 111.8 ps
-  before the earliest register) and its 25 fF slowed the third of the tree below that net, up to 322.1 ps. Taking
-  nets that drive a tree buffer or a clock gate out of the candidates mended it in a trial on placement estimates
-  (skew 60.2 to 28.9 ps there); it is left for the next layout, since it changes nothing else in this release
-  (`runs/release_1_5.rst`, section 4).
+- the register skew of `core_clk` at SS is 37.7 ps in this layout (48.0 ps in release 1.5, 19.2 ps in release
+  1.4, limit 60 ps). The cause found in release 1.5 is still there: after the tree is built, `flow/clock_plan.tcl`
+  hangs each SRAM clock pin on the nearest tree net that drives a sequential clock pin, and the clock gate of
+  `cfg_clk` counts as one, so the clock pin of `u_q_a_cr_rd` goes onto a trunk net 11.9 um away (it arrives at
+  161.6 ps, 106.4 ps before the earliest register) and its 25 fF slows the part of the tree below that net.
+  Taking nets that drive a tree buffer or a clock gate out of the candidates mended it in a trial on the release
+  1.5 placement estimates (skew 60.2 to 28.9 ps there); it was left out of releases 1.5 and 1.6, whose changes
+  were limited to their own fixes (`runs/release_1_5.rst`, section 4).
 - the views check compares the model arcs of three fabric inputs, one read-lane input and two outputs. The
   AXI4-Lite inputs, whose ready outputs had the same port-buffer fault, are not compared, because their clock is
   generated inside the block and the check's wrapper times against clock ports.
-- hold buffers are 5.6% of the standard cells (6,770 of 120,350 in the final netlist). The two large classes
+- hold buffers are 6.3% of the standard cells (7,978 of 126,825 in the final netlist). The two large classes
   have causes and fixes recorded for area recovery (`runs/closure_12.rst`, `runs/release_1_0.rst`): cells before
   SRAM inputs (50 ps library hold time, macro clock pins later than their launching registers) and cells on scan
   links between flops on different clock leaves (chains stitched before the tree).
@@ -170,7 +172,7 @@ Open, listed weaknesses that do not fail a check:
 - streaming after an all-bank refresh: a read waits in its port's buffer of waiting reads until its bursts fit in
   the 64 reorder slots of its channel and class, and the later reads of its channel wait behind it. The goal
   figure counts only gaps where a read in the window was ready (2 cycles); the figure that counts every wait in a
-  streaming slot is 4 cycles (sign-off bench run of release 1.5).
+  streaming slot is 4 cycles (sign-off bench run of release 1.6).
 - the SRAM views are typical-only, so every figure that rests on them is an estimate.
 - the tree step moves the six top-row macros 18 nm up onto the track grid, so they reach 18 nm past the core's
   top edge (inside the die). The floorplan check reads the placed database and does not see it; sign-off's
