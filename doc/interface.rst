@@ -148,9 +148,11 @@ also waits while reads of the same ID hash and class are in flight on the other 
 descriptor that waits holds its port.
 
 A read that cannot be taken at once leaves the slice for the port's buffer of waiting reads, which holds 8
-reads, so the descriptors behind it go on. Waiting reads are taken in order, the oldest first, as soon as the
-oldest can be. A later read of the port waits in the buffer behind them when one of them is for the same
-channel or has the same ID hash, and otherwise is taken at once. A later write waits at its slice while a
+reads, so the descriptors behind it go on. A read that can be taken never enters the buffer. A waiting read is
+taken as soon as it can be and no older waiting read of its port is for the same channel or has the same ID
+hash. When several can be taken, the oldest goes first, one a cycle, ahead of the read at the slice. A later
+read of the port waits in the buffer behind them when one of them is for the same channel or has the same ID
+hash, and otherwise is taken at once. A later write waits at its slice while a
 waiting read of its port is for the same channel, bank and row (section 4.1). Once the buffer is full, the
 next read that cannot be taken holds its port.
 

@@ -258,9 +258,11 @@ module dmc_ingress
     // Reads set aside, per port
     // ------------------------------------------------------------------
     // A read that cannot be taken leaves its slice for this buffer, so that
-    // the writes behind it go on. Later reads of the port to the same
-    // channel or with the same ID hash keep their order behind it, and a
-    // write to its channel, bank and row waits at the slice.
+    // the writes behind it go on. A waiting read is taken once it can be and
+    // no older waiting read of its port is for the same channel or has the
+    // same ID hash. Later reads of the port to the same channel or with the
+    // same ID hash wait behind it, and a write to its channel, bank and row
+    // waits at the slice.
     localparam int ASIDE_DEPTH = 8;
 
     typedef struct packed {
@@ -273,12 +275,16 @@ module dmc_ingress
         logic [3:0]          hash;
     } aside_t;
 
-    aside_t                 aside_entry    [2][ASIDE_DEPTH];
-    logic [ASIDE_DEPTH-1:0] aside_used     [2];
-    logic [2:0]             aside_head_ptr [2];
-    logic [2:0]             aside_tail_ptr [2];
-    aside_t                 aside_head     [2];
-    logic [1:0]             aside_valid;
+    aside_t                 aside_entry   [2][ASIDE_DEPTH];
+    logic [ASIDE_DEPTH-1:0] aside_used    [2];
+    logic [ASIDE_DEPTH-1:0] aside_older   [2][ASIDE_DEPTH];
+    logic [ASIDE_DEPTH-1:0] aside_behind  [2][ASIDE_DEPTH];
+    logic [ASIDE_DEPTH-1:0] aside_match   [2];
+    logic [ASIDE_DEPTH-1:0] aside_ready   [2];
+    logic [ASIDE_DEPTH-1:0] aside_pick    [2];
+    logic [ASIDE_DEPTH-1:0] aside_free    [2];
+    logic [ASIDE_DEPTH-1:0] aside_slot    [2];
+    aside_t                 aside_head    [2];
     logic [1:0]             aside_full;
     logic [1:0]             aside_go;
     logic [1:0]             aside_push;
@@ -286,42 +292,63 @@ module dmc_ingress
     logic [1:0]             aside_depend;
 
     for (genvar p = 0; p < 2; p++) begin : g_aside
-        assign aside_head[p]  = aside_entry[p][aside_head_ptr[p]];
-        assign aside_valid[p] = aside_used[p][aside_head_ptr[p]];
-        assign aside_full[p]  = &aside_used[p];
+        assign aside_full[p] = &aside_used[p];
+        assign aside_free[p] = ~aside_used[p];
+        assign aside_slot[p] = aside_free[p] & (~aside_free[p] + 1'b1);
 
         always_comb begin
-            aside_order[p]  = 1'b0;
             aside_depend[p] = 1'b0;
             for (int k = 0; k < ASIDE_DEPTH; k++) begin
-                if (aside_used[p][k]) begin
-                    aside_order[p]  = aside_order[p] | (aside_entry[p][k].channel == channel[p])
-                                                    | (aside_entry[p][k].hash == id_hash[p]);
-                    aside_depend[p] = aside_depend[p] | ((aside_entry[p][k].channel == channel[p])
-                                                         & (aside_entry[p][k].bank == bank[p])
-                                                         & (aside_entry[p][k].row == row[p]));
-                end
+                aside_match[p][k] = (aside_entry[p][k].channel == channel[p]) | (aside_entry[p][k].hash == id_hash[p]);
+                aside_depend[p]   = aside_depend[p] | (aside_used[p][k] & (aside_entry[p][k].channel == channel[p])
+                                                                       & (aside_entry[p][k].bank == bank[p])
+                                                                       & (aside_entry[p][k].row == row[p]));
+            end
+            aside_order[p] = |(aside_used[p] & aside_match[p]);
+        end
+
+        // Oldest ready read
+        always_comb begin
+            aside_go[p]   = |aside_ready[p];
+            aside_head[p] = '0;
+            for (int k = 0; k < ASIDE_DEPTH; k++) begin
+                aside_pick[p][k] = aside_ready[p][k] & ~|(aside_ready[p] & aside_older[p][k]);
+                aside_head[p]    = aside_head[p] | ({$bits(aside_t){aside_pick[p][k]}} & aside_entry[p][k]);
             end
         end
 
         always_ff @(posedge clk) begin
             if (rst) begin
-                aside_used[p]     <= '0;
-                aside_head_ptr[p] <= '0;
-                aside_tail_ptr[p] <= '0;
+                aside_used[p] <= '0;
             end else begin
-                if (aside_push[p]) begin
-                    aside_used[p][aside_tail_ptr[p]] <= 1'b1;
-                    aside_tail_ptr[p]                <= aside_tail_ptr[p] + 1'b1;
-                end
-                if (aside_go[p]) begin
-                    aside_used[p][aside_head_ptr[p]] <= 1'b0;
-                    aside_head_ptr[p]                <= aside_head_ptr[p] + 1'b1;
+                aside_used[p] <= (aside_used[p] & ~aside_pick[p]) | (aside_slot[p] & {ASIDE_DEPTH{aside_push[p]}});
+            end
+        end
+
+        // Age and order of each entry against the others
+        // A new read is younger than every read that stays, and it waits
+        // behind those for its channel or with its ID hash. The bits of its
+        // place are cleared in the other rows, where they belonged to a read
+        // that has left.
+        for (genvar k = 0; k < ASIDE_DEPTH; k++) begin : g_age
+            always_ff @(posedge clk) begin
+                if (rst) begin
+                    aside_older[p][k]  <= '0;
+                    aside_behind[p][k] <= '0;
+                end else if (aside_push[p] & aside_slot[p][k]) begin
+                    aside_older[p][k]  <= aside_used[p] & ~aside_pick[p];
+                    aside_behind[p][k] <= aside_used[p] & ~aside_pick[p] & aside_match[p];
+                end else if (aside_push[p]) begin
+                    aside_older[p][k]  <= aside_older[p][k] & ~aside_slot[p];
+                    aside_behind[p][k] <= aside_behind[p][k] & ~aside_slot[p];
                 end
             end
-            if (aside_push[p]) begin
-                aside_entry[p][aside_tail_ptr[p]] <= '{channel: channel[p], bank: bank[p], row: row[p],
-                                                       col: col[p], len: len[p], id: id[p], hash: id_hash[p]};
+
+            always_ff @(posedge clk) begin
+                if (aside_push[p] & aside_slot[p][k]) begin
+                    aside_entry[p][k] <= '{channel: channel[p], bank: bank[p], row: row[p],
+                                           col: col[p], len: len[p], id: id[p], hash: id_hash[p]};
+                end
             end
         end
     end
@@ -358,11 +385,9 @@ module dmc_ingress
     logic [RSLOT_BITS:0]   rob_room [4];
     logic [SEQ_BITS-1:0]   seq      [4];
     logic [1:0]            rob_ok;
-    logic [1:0]            aside_rob_ok;
 
     for (genvar p = 0; p < 2; p++) begin : g_rob_ok
-        assign rob_ok[p]      = rob_room[{channel[p], p[0]}] > (RSLOT_BITS+1)'(len[p]);
-        assign aside_rob_ok[p] = rob_room[{aside_head[p].channel, p[0]}] > (RSLOT_BITS+1)'(aside_head[p].len);
+        assign rob_ok[p] = rob_room[{channel[p], p[0]}] > (RSLOT_BITS+1)'(len[p]);
     end
 
     for (genvar q = 0; q < 4; q++) begin : g_rob
@@ -408,25 +433,16 @@ module dmc_ingress
     logic [1:0] inc_channel;
     logic [3:0] dec_hash;
     logic [1:0] id_blocked;
-    logic [1:0] aside_id_blocked;
 
     assign dec_hash = rr_done_id[3:0] ^ rr_done_id[7:4] ^ rr_done_id[11:8];
 
     for (genvar p = 0; p < 2; p++) begin : g_id_check
         logic table_busy;
         logic pending_busy;
-        logic aside_table_busy;
-        logic aside_pending_busy;
 
         assign table_busy   = (id_count[p][id_hash[p]] != '0) & (id_channel[p][id_hash[p]] != channel[p]);
         assign pending_busy = inc_valid[p] & (inc_hash[p] == id_hash[p]) & (inc_channel[p] != channel[p]);
         assign id_blocked[p] = table_busy | pending_busy;
-
-        assign aside_table_busy   = (id_count[p][aside_head[p].hash] != '0)
-                                 & (id_channel[p][aside_head[p].hash] != aside_head[p].channel);
-        assign aside_pending_busy = inc_valid[p] & (inc_hash[p] == aside_head[p].hash)
-                                 & (inc_channel[p] != aside_head[p].channel);
-        assign aside_id_blocked[p] = aside_table_busy | aside_pending_busy;
     end
 
     for (genvar k = 0; k < 2; k++) begin : g_id_class
@@ -462,19 +478,36 @@ module dmc_ingress
     // ------------------------------------------------------------------
     // Acceptance
     // ------------------------------------------------------------------
-    // A read set aside goes ahead of the slice
+    // A waiting read goes ahead of the slice
+    for (genvar p = 0; p < 2; p++) begin : g_aside_ready
+        for (genvar k = 0; k < ASIDE_DEPTH; k++) begin : g_entry
+            aside_t entry;
+            logic   room;
+            logic   rob_fit;
+            logic   table_busy;
+            logic   pending_busy;
+
+            assign entry        = aside_entry[p][k];
+            assign room         = queue_room[{entry.channel, p[0], 1'b0}];
+            assign rob_fit      = rob_room[{entry.channel, p[0]}] > (RSLOT_BITS+1)'(entry.len);
+            assign table_busy   = (id_count[p][entry.hash] != '0) & (id_channel[p][entry.hash] != entry.channel);
+            assign pending_busy = inc_valid[p] & (inc_hash[p] == entry.hash) & (inc_channel[p] != entry.channel);
+
+            assign aside_ready[p][k] = aside_used[p][k] & room & rob_fit & ~table_busy & ~pending_busy
+                                     & ~|(aside_used[p] & aside_behind[p][k]);
+        end
+    end
+
+    // A read goes to the buffer only when it cannot itself be taken
     for (genvar p = 0; p < 2; p++) begin : g_take
         logic room_here;
-        logic aside_room;
         logic write_ok;
         logic read_ok;
         assign room_here     = queue_room[{channel[p], p[0], write[p]}];
-        assign aside_room    = queue_room[{aside_head[p].channel, p[0], 1'b0}];
-        assign aside_go[p]   = aside_valid[p] & aside_room & aside_rob_ok[p] & ~aside_id_blocked[p];
         assign write_ok      = wbuf_ok[p] & (order_count != '0) & (order[0] == p[0]) & order_room & ~aside_depend[p];
         assign read_ok       = rob_ok[p] & ~id_blocked[p] & ~aside_order[p];
         assign direct[p]     = head_valid[p] & room_here & ~aside_go[p] & (write[p] ? write_ok : read_ok);
-        assign aside_push[p] = head_valid[p] & ~write[p] & ~direct[p] & ~aside_full[p];
+        assign aside_push[p] = head_valid[p] & ~write[p] & ~(room_here & read_ok) & ~aside_full[p];
         assign slice_take[p] = direct[p] | aside_push[p];
     end
 
@@ -539,5 +572,21 @@ module dmc_ingress
     assert property (@(posedge clk) disable iff (rst) ~(take[0] & take_write[0] & take[1] & take_write[1]));
     assert property (@(posedge clk) disable iff (rst) ~(head_valid[0] & write[0]) | (order_count != '0));
     assert property (@(posedge clk) disable iff (rst) ~(aside_push[0] & aside_full[0]) & ~(aside_push[1] & aside_full[1]));
+
+    // Waiting reads of one channel or ID hash leave in age order
+    for (genvar p = 0; p < 2; p++) begin : g_aside_check
+        for (genvar k = 0; k < ASIDE_DEPTH; k++) begin : g_entry
+            for (genvar j = 0; j < ASIDE_DEPTH; j++) begin : g_other
+                if (j != k) begin : g_pair
+                    assert property (@(posedge clk) disable iff (rst)
+                        ~(aside_used[p][k] & aside_used[p][j]) | (aside_older[p][k][j] != aside_older[p][j][k]));
+                    assert property (@(posedge clk) disable iff (rst)
+                        ~(aside_pick[p][k] & aside_used[p][j] & aside_older[p][k][j])
+                        | ((aside_entry[p][j].channel != aside_entry[p][k].channel)
+                           & (aside_entry[p][j].hash != aside_entry[p][k].hash)));
+                end
+            end
+        end
+    end
 
 endmodule
