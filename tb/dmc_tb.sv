@@ -3232,6 +3232,209 @@ module dmc_tb #(
         cmd_log.delete();
     endtask
 
+    // Reads of A that can be taken, or that wait only for room of their own,
+    // go on past a read of B in the port's buffer of waiting reads while the
+    // read-lane reset of B is held. In window_rx_buffer_slice the read of B
+    // leaves the buffer in a cycle in which a read of A is in the slice. In
+    // the other two parts reads of A run short of reorder space or queue room
+    // behind a waiting read of B, on the streaming and the critical port.
+    localparam int BUFFER_SLICE  = 0;
+    localparam int BUFFER_STREAM = 1;
+    localparam int BUFFER_CRIT   = 2;
+
+    localparam int BUFFER_FIRST_READ = 60;
+    localparam int BUFFER_SECOND     = 70;
+    localparam int BUFFER_RETURN_LAG = 80;
+    localparam int BUFFER_STEP       = 20;
+    localparam int BUFFER_OFFER_END  = 1000;
+    localparam int BUFFER_STREAM_BANKS [6] = '{0, 5, 10, 15, 4, 9};
+
+    // Reset lengths, with the bounds of the waiting-read parts. In buffer_slice
+    // the read of A to bank 15 issues within the streaming bound of its offer
+    // at cycle 60, and the reads of A and the writes follow 80 to 154 cycles
+    // later, so the critical writes are due by cycle 4,914. In the other two
+    // the writes are offered by cycle 1,040 and the critical writes are due
+    // by cycle 4,790. The 68 critical reads of A need at most the three
+    // critical slots that start after cycle 300, the last of which ends by
+    // cycle 10,500.
+    localparam int BUFFER_HOLD [3] = '{5100, 12100, 12100};
+
+    // ID of hash h, with n setting the two upper nibbles
+    function automatic int buffer_id(int hash, int n);
+        return ((n & 15) << 8) | ((n & 15) << 4) | (hash & 15);
+    endfunction
+
+    task automatic window_rx_buffer(string part, int kind);
+        int      phase = $urandom_range(ASIDE_STREAM_SLOT + ASIDE_CRIT_SLOT - 1);
+        int      errors_before = error_count;
+        slot_t   frame [$];
+        dmc_desc filled [$];
+        dmc_desc waiting [$];
+        dmc_desc passing [$];
+        dmc_desc writes [$];
+        dmc_desc first;
+        longint  zero;
+        longint  reads_at;
+        longint  writes_at;
+        longint  released;
+
+        window_timing(part);
+        frame = '{slot(KIND_STREAM, ALL_BANKS, ASIDE_STREAM_SLOT), slot(KIND_CRIT, ALL_BANKS, ASIDE_CRIT_SLOT)};
+        for (int ch = 0; ch < 2; ch++)
+            for (int f = 0; f < 2; f++) program_frame(ch, f, frame);
+        rr_ready_percent = 100;
+        rr_stalls        = 0;
+        wd_stall_percent = 0;
+        cmd_log.delete();
+        cmd_log_enable = 1;
+        check_slots    = 1;
+        set_run(1, 1);
+        while (!u_dram_a.slots_on || !u_dram_b.slots_on || now_cycle < u_dram_a.slot_start ||
+               now_cycle < u_dram_b.slot_start) tick();
+        wait_cycle(now_cycle + phase);
+        zero = now_cycle;
+
+        fork
+            rx_reset(1, BUFFER_HOLD[kind]);
+        join_none
+        wait (rx_rst_b_n === 1'b0);
+        if (kind == BUFFER_SLICE) rr_ready_percent = 0;
+
+        // Reads
+        case (kind)
+            BUFFER_SLICE: begin
+                // 63 of B's 64 streaming reorder slots, then a read of A and
+                // one of B with the same ID. The read of B waits for the read
+                // of A to return, and a 16-burst read of B waits behind it.
+                for (int n = 0; n < 4; n++)
+                    filled.push_back(send(0, 0, 1, n, 0, 0, n == 3 ? 15 : 16, buffer_id(1 + n, 0),
+                                          zero + ASIDE_READS));
+                first = send(0, 0, 0, 15, 0, 0, 1, buffer_id(5, 0), zero + BUFFER_FIRST_READ);
+                waiting.push_back(send(0, 0, 1, 5, 0, 0, 1, buffer_id(5, 0), zero + BUFFER_SECOND));
+                waiting.push_back(send(0, 0, 1, 6, 0, 0, 16, buffer_id(6, 0), zero + BUFFER_SECOND));
+
+                // Twelve reads of A, one every other cycle, once the beat of
+                // the first read of A waits at the read-return port
+                while (!first.burst[0].issued && now_cycle < zero + BUFFER_FIRST_READ + ASIDE_BOUND[0]) tick();
+                if (!first.burst[0].issued)
+                    fail($sformatf("%s: read of A with ID %03x not issued within %0d cycles of its offer", part,
+                                   first.id, ASIDE_BOUND[0]));
+                reads_at = (first.burst[0].issued ? first.burst[0].issue_cycle : now_cycle) + BUFFER_RETURN_LAG;
+                for (int n = 0; n < 12; n++)
+                    passing.push_back(send(0, 0, 0, n, 0, 0, 1, buffer_id(8 + n % 8, 1 + n / 8), reads_at + 2 * n));
+                writes_at = reads_at + 2 * 12;
+            end
+            BUFFER_STREAM: begin
+                // All 64 of B's streaming reorder slots, then a read of B that
+                // waits and six 16-burst reads of A
+                for (int n = 0; n < 4; n++)
+                    filled.push_back(send(0, 0, 1, n, 0, 0, 16, buffer_id(n, 0), zero + ASIDE_READS));
+                while (filled[3].accept_cycle == 0 && now_cycle < zero + BUFFER_OFFER_END) tick();
+                reads_at = now_cycle + BUFFER_STEP;
+                waiting.push_back(send(0, 0, 1, 5, 0, 0, 1, buffer_id(4, 0), reads_at));
+                reads_at += BUFFER_STEP;
+                for (int n = 0; n < 6; n++)
+                    passing.push_back(send(0, 0, 0, BUFFER_STREAM_BANKS[n], 0, n, 16, buffer_id(8 + n, 0),
+                                           reads_at));
+                writes_at = reads_at;
+            end
+            default: begin
+                // All 64 of B's critical reorder slots, a read of B that waits
+                // and 68 critical reads of A, all back to back
+                for (int n = 0; n < 64; n++)
+                    filled.push_back(send(1, 0, 1, n % 16, 0, n, 1, buffer_id(n % 4, n / 4), zero + ASIDE_READS));
+                waiting.push_back(send(1, 0, 1, 5, 0, 0, 1, buffer_id(4, 0), zero + ASIDE_READS));
+                reads_at = zero + ASIDE_READS;
+                for (int n = 0; n < 68; n++)
+                    passing.push_back(send(1, 0, 0, n % 16, 0, n % 64, 1, buffer_id(8 + n % 8, n / 8), reads_at));
+                while (passing[$].accept_cycle == 0 && now_cycle < zero + BUFFER_OFFER_END) tick();
+                writes_at = now_cycle + BUFFER_STEP;
+            end
+        endcase
+
+        // Writes that depend on no read
+        writes.push_back(send(0, 1, 0, 6, 1, 0, 2, stream_id(0, 8), writes_at));
+        writes.push_back(send(0, 1, 1, 7, 1, 0, 2, stream_id(1, 8), writes_at));
+        for (int n = 0; n < 4; n++)
+            writes.push_back(send(1, 1, n % 2, 8 + n, 1, 0, 1, crit_id(n % 2, 8 + n), writes_at + ASIDE_CRIT_LAG));
+
+        // Read-return port opened in the cycle after the third read of A is taken
+        if (kind == BUFFER_SLICE) begin
+            while (passing[2].accept_cycle == 0 && rx_rst_b_n !== 1'b1) tick();
+            rr_ready_percent = 100;
+            if (passing[2].accept_cycle != 0)
+                $display("%s: read of A with ID %03x issued at cycle %0d, read-return port open from cycle %0d", part,
+                         first.id, first.burst[0].issue_cycle - zero, passing[2].accept_cycle + 1 - zero);
+        end
+
+        // Every read of A and every write in the reset. The read-return port
+        // is opened here too, so that the part drains when the third read of
+        // A was not taken in the reset.
+        while (rx_rst_b_n !== 1'b1) tick();
+        released = rx_reset_end[1][$];
+        rr_ready_percent = 100;
+        foreach (filled[i])
+            if (filled[i].accept_cycle == 0 || filled[i].accept_cycle >= writes_at)
+                fail($sformatf("%s: read of B to bank %0d not accepted before the writes", part, filled[i].bank));
+        foreach (waiting[i])
+            if (waiting[i].accept_cycle == 0 || waiting[i].accept_cycle >= released)
+                fail($sformatf("%s: read of B to bank %0d not accepted in the reset", part,
+                               waiting[i].bank));
+        begin
+            int     reads_issued = 0;
+            int     writes_issued = 0;
+            longint read_last = -1;
+            longint write_last = -1;
+            string  missed = "";
+            foreach (passing[i]) begin
+                dmc_burst last = passing[i].burst[passing[i].bursts - 1];
+                if (last.issued && last.issue_cycle < released) begin
+                    reads_issued++;
+                    if (last.issue_cycle > read_last) read_last = last.issue_cycle;
+                end else if (missed == "") begin
+                    missed = $sformatf("%s with ID %03x", request_name(passing[i]), passing[i].id);
+                end
+            end
+            foreach (writes[i]) begin
+                dmc_burst last = writes[i].burst[writes[i].bursts - 1];
+                if (last.issued && last.issue_cycle < released) begin
+                    writes_issued++;
+                    if (last.issue_cycle > write_last) write_last = last.issue_cycle;
+                end else if (missed == "") begin
+                    missed = request_name(writes[i]);
+                end
+            end
+            $display("%s: %0d of %0d reads of A issued in the reset, the last at cycle %0d, %0d of %0d writes, the last at cycle %0d, reset released at cycle %0d",
+                     part, reads_issued, passing.size(), read_last < 0 ? -1 : read_last - zero, writes_issued,
+                     writes.size(), write_last < 0 ? -1 : write_last - zero, released - zero);
+            if (reads_issued != passing.size() || writes_issued != writes.size())
+                fail($sformatf("%s: %0d of %0d reads of A and %0d of %0d writes not issued in the read-lane reset of B, the first of them the %s",
+                               part, passing.size() - reads_issued, passing.size(), writes.size() - writes_issued,
+                               writes.size(), missed));
+        end
+        check_no_reads(1, zero + 8, released);
+        wait_drained(20000, part);
+
+        // Reads of one ID in acceptance order across the channels
+        if (kind == BUFFER_SLICE) begin
+            $display("%s: read of A with ID %03x returned at cycle %0d, read of B with it at cycle %0d", part,
+                     first.id, first.burst[0].return_cycle - zero, waiting[0].burst[0].return_cycle - zero);
+            if (waiting[0].burst[0].return_cycle <= first.burst[0].return_cycle)
+                fail($sformatf("%s: read of B with ID %03x returned ahead of the older read of A", part, first.id));
+        end
+        begin
+            longint first_b = -1;
+            foreach (waiting[i]) filled.push_back(waiting[i]);
+            foreach (filled[i])
+                if (first_b < 0 || filled[i].burst[0].issue_cycle < first_b) first_b = filled[i].burst[0].issue_cycle;
+            $display("%s: reset from cycle 0 to %0d, cycle 0 at %0d cycles into the frame, first read of B at cycle %0d, %0d errors",
+                     part, released - zero, phase, first_b - zero, error_count - errors_before);
+        end
+        cmd_log_enable = 0;
+        check_slots    = 0;
+        cmd_log.delete();
+    endtask
+
     // One loop for each task, so that the simulator's build holds one copy of it
     task automatic window_rx_parts();
         string parts [3] = '{"window_rx_crit", "window_rx_stream", "window_rx_both"};
@@ -3242,6 +3445,7 @@ module dmc_tb #(
         string asides [8] = '{"window_rx_stream_room", "window_rx_crit_room", "window_rx_id_hash",
                               "window_rx_buffer_pass", "window_rx_buffer_depend", "window_rx_buffer_order",
                               "window_rx_buffer_write", "window_rx_buffer_full"};
+        string buffers [3] = '{"window_rx_buffer_slice", "window_rx_buffer_stream", "window_rx_buffer_crit"};
         foreach (parts[i]) begin
             refresh_restart(parts[i]);
             window_rx(parts[i], kinds[i]);
@@ -3255,6 +3459,10 @@ module dmc_tb #(
         foreach (asides[i]) begin
             refresh_restart(asides[i]);
             window_rx_aside(asides[i], i);
+        end
+        foreach (buffers[i]) begin
+            refresh_restart(buffers[i]);
+            window_rx_buffer(buffers[i], i);
         end
     endtask
 
@@ -3290,7 +3498,7 @@ module dmc_tb #(
         void'($value$plusargs("test=%s", test_name));
         verbose = $test$plusargs("verbose");
         if (test_name inside {"workload", "reset_all"}) watchdog_cycles = 120000;
-        if (test_name == "reset_rx") watchdog_cycles = 200000;
+        if (test_name == "reset_rx") watchdog_cycles = 240000;
         $display("run %s, core_clk period %.4f ns, window of %0d entries", test_name, period_ns, WINDOW_ENTRIES);
 
         hold_reset(70);
