@@ -29,6 +29,7 @@ release_1_4 (1a64989)      GDS              120,662   +13.1      0          +0.6
 release_1_4 (0939959)      GDS              120,350   +26.8      0          +0.6      +7.6     0         17,897
 release_1_5 (a931409)      GDS              127,001   +18.5      0          +0.7      +6.4     0         18,857
 release_1_6 (090bfae)      GDS              126,825   +10.1      0          +0.6      +8.0     0         18,774
+release_1_7 (d6d9c86)      GDS              128,810   +18.7      0          +0.8      +6.3     0         19,067
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
 The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report script
@@ -67,10 +68,16 @@ Records:
   sits behind, the new layout, the clean-checkout build with the project's checks, and the sign-off run.
 * ``release_1_6.rst``: the input buffer of ``core_rst_n``, the new layout, the clean-checkout build with the
   project's checks, and the sign-off run with the release bars.
+* ``release_1_7.rst``: the buffer of waiting reads during a read-lane reset, its bench parts, the new layout, the
+  renewed record figures, the clean-checkout build with the project's checks, and the sign-off run with the
+  release bars.
 
 ``signoff.csv`` holds the figures of the layout of release 1.5 (rows ``dmc``), written by the whole run of
 ``signoff run --record`` on a clean checkout of that layout (run ``release_1_5``), which ended SIGNOFF FAIL on
-``electrical`` alone. The release 1.6 run with the release bars (run ``release_1_6``) compared its figures with
-those rows, and each was within its bound. The rows of the ECO layouts of release 1.1
+``electrical`` alone, except for six figures renewed from the release 1.7 layout of commit d6d9c86, built in
+place: cell area, wire length, power, setup and hold slack by ``signoff run --only
+placement,routing,power,slack --record``, and synthesized cells by ``signoff run --only size --record``
+(``release_1_7.rst``, section 4). The release 1.6 run with the release bars (run ``release_1_6``) compared its
+figures with the release 1.5 rows, and each was within its bound. The rows of the ECO layouts of release 1.1
 (``dmc_1_1``, commit 63038df, run ``release_1_1``) and release 1.2 (``dmc_1_2``, commit 6c06839, run
 ``release_1_2``) are kept.

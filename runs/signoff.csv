@@ -8,20 +8,20 @@ dmc,bench_stream_col_gap_all_cycles,4
 dmc,bench_stream_col_gap_cycles,2
 dmc,bench_turnaround_wait_cycles,95
 dmc,bench_write_col_gap_cycles,2
-dmc,cell_area_um2,18857.3
+dmc,cell_area_um2,19066.8
 dmc,core_area_um2,56036.5
 dmc,die_area_um2,57092.2
 dmc,excepted_endpoints,2784
 dmc,exceptions,13
-dmc,hold_slack_ns,0.001068
+dmc,hold_slack_ns,0.000801
 dmc,max_delays_ns,0.833
 dmc,multicycles,-1
 dmc,period_ns,0.833
-dmc,power_mw,181.575
-dmc,setup_slack_ns,0.00071
-dmc,synth_cells,107236
+dmc,power_mw,178.831
+dmc,setup_slack_ns,0.000758
+dmc,synth_cells,109759
 dmc,timed_endpoints,107190
-dmc,wire_length_um,1.04169e+06
+dmc,wire_length_um,1.06483e+06
 dmc_1_1,bench_alternating_write_cycles,160
 dmc_1_1,bench_crit_rd_latency_cycles,5
 dmc_1_1,bench_crit_wr_latency_cycles,5
