@@ -4,18 +4,37 @@ DMC frame controller: integration notes
 
 The ``dmc`` block is handed to chip integration as a flat hard block of one level. These notes give what the
 chip must provide and what it can rely on. Ports and registers are in the DMC interface document and behaviour in
-the DMC specification. They describe release 1.6, a new layout of the whole RTL at commit 090bfae, built by ``make
-final`` with the release flow (run ``release_1_6``). Pins, pin order, outline, floorplan and power grid are those of
-release 1.0, and every cell is placed and routed anew. The timing figures of sections 1 and 2 come from this layout.
+the DMC specification. They describe release 1.7, a new layout of the whole RTL at commit d6d9c86, built by ``make
+final`` with the release flow (run ``release_1_7``). Pins, pin order, outline, floorplan and power grid are those
+of release 1.0, and every cell is placed and routed anew. The timing figures of sections 1 and 2 and the scan chain
+lengths of section 6 come from this layout, as built in place from commit d6d9c86.
 
-For the chip, release 1.6 changes the following against release 1.5 (the layout of commit a931409) and nothing
+For the chip, release 1.7 changes the following against release 1.6 (the layout of commit 090bfae) and nothing
 else.
 
-* ``core_rst_n`` meets an input buffer of its own, as every other input does (section 3). In release 1.5 the port
+* A read enters its port's buffer of 8 waiting reads only when it cannot itself be taken. A waiting read is taken
+  as soon as it can be and no older waiting read of its port is for the same channel or has the same ID hash. When
+  several can be taken, the oldest goes first, one a cycle, ahead of the read at the slice (DMC interface
+  document, section 2, and DMC specification, section 9). In release 1.6 only the oldest waiting read was checked,
+  and a read that could be taken still entered the buffer in a cycle in which a waiting read left it. During a
+  read-lane reset of one channel, reads of the other channel could then wait behind a read of the reset channel
+  until the buffer filled and the port held its writes for the rest of the reset.
+* The age and order matrices of the two buffers add 244 flops (25,306 in all). Synthesis gives 109,777 cells,
+  against 107,236 in release 1.6. ``core_clk`` drives 20,617 flops, and the core scan chains hold 1,490 to 1,491
+  flops each (sections 2 and 6).
+* The earliest ``core_clk`` sink at SS is a register at 271.4 ps, and the SRAM clock pins arrive after it
+  (section 2). In release 1.6 the clock pin of one SRAM macro arrived at 161.6 ps.
+* Ports, the register map, pins, pin order, outline, floorplan, power grid, the frame template and the scan chain
+  count are unchanged. Every cell is placed and routed anew, so every view, the SPEF, the netlist, the
+  constraints and every layout figure are written again from the new layout (sections 1, 2 and 6).
+
+Release 1.6 changed the following against release 1.5 (the layout of commit a931409).
+
+* ``core_rst_n`` met an input buffer of its own, as every other input does (section 3). In release 1.5 the port
   net drove the reset pins of the two flops of the ``cfg_clk`` reset synchronizer and a load buffer directly.
 * RTL, ports, registers, pins, pin order, outline, floorplan, power grid, the frame template and the scan chain
-  lengths are unchanged. Every cell is placed and routed anew, so every view, the SPEF, the netlist, the
-  constraints and every layout figure are written again from the new layout (sections 1 and 2).
+  lengths were unchanged. Every cell was placed and routed anew, and every view and layout figure was written
+  again.
 
 Release 1.5 changed the following against release 1.4 (the layout of commit 0939959).
 
@@ -34,9 +53,10 @@ Release 1.5 changed the following against release 1.4 (the layout of commit 0939
   all.
 
 The notes of the earlier releases are those of their commits (release 1.0: e6961bc, release 1.1: efeb847,
-release 1.2: 94ea54a, release 1.3: 8281912, release 1.4: e92b814, release 1.5: a59f6b0). Releases 1.1 and 1.2
-were ECOs on the routed database of the release before, and their rules in ``eco/`` run at commit 94ea54a.
-Releases 1.3, 1.4 and 1.5 were new layouts of the whole RTL. Releases 1.1 to 1.4 changed the following against release 1.0.
+release 1.2: 94ea54a, release 1.3: 8281912, release 1.4: e92b814, release 1.5: a59f6b0, release 1.6: c6b9fb3).
+Releases 1.1 and 1.2 were ECOs on the routed database of the release before, and their rules in ``eco/`` run at
+commit 94ea54a. Releases 1.3 to 1.6 were new layouts of the whole RTL. Releases 1.1 to 1.4 changed the following
+against release 1.0.
 
 * The register map gains REFRESH at ``0x01c`` (refresh debt and lost-refresh bits of both channels), and a refresh
   slot that starts too soon after the previous REFA owes its refresh instead of losing it (DMC specification,
@@ -78,9 +98,9 @@ File                    Content
 ``dmc_shift_fast.sdc``  Shift-mode constraints after the clock tree, FF
 ======================  ===============================================================
 
-The tables of this section come from the release 1.6 layout (run ``release_1_6``), through ``make views`` and
+The tables of this section come from the release 1.7 layout (run ``release_1_7``), through ``make views`` and
 ``make views-sdc-check``. The check passed all 98 of its items. Every fresh slack is within 0.002 ps of the flow's,
-and every model arc within 0.480 ps of flat timing with the derate. Timing figures that depend on the SRAM macros
+and every model arc within 0.837 ps of flat timing with the derate. Timing figures that depend on the SRAM macros
 rest on their typical-only views with a 10% derate and are estimates. They are marked (est.) below.
 
 1.1 Abstract
@@ -121,39 +141,39 @@ arcs starts or ends at an SRAM macro.
 ===================  ========  ===========  ======  ==========  ==========  =========  ==========
 Port                 Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
 ===================  ========  ===========  ======  ==========  ==========  =========  ==========
-``cr_req_valid``     core_clk  setup, fall  SS      87.270      87.270      87.181     +0.089
-``cr_req_valid``     core_clk  hold, rise   SS      131.860     131.860     131.859    +0.001
-``cr_req_desc[63]``  core_clk  setup, rise  SS      88.770      88.770      88.732     +0.038
-``cr_req_desc[63]``  core_clk  hold, fall   SS      137.620     137.620     137.619    +0.001
-``wd_valid``         core_clk  setup, fall  SS      134.130     134.130     134.129    +0.001
-``wd_valid``         core_clk  hold, fall   SS      149.220     149.220     149.217    +0.003
-``rx_a_rd0_dq``      rx_clk_a  setup, rise  SS      10.890      10.890      10.891     -0.001
-``rx_a_rd0_dq``      rx_clk_a  hold, fall   SS      35.420      35.420      35.424     -0.004
-``rr_valid``         core_clk  max, fall    SS      508.997     534.447     534.147    +0.300
-``rr_valid``         core_clk  min, rise    SS      483.125     458.969     459.449    -0.480
-``tx_a_ca``          core_clk  max, rise    SS      311.473     327.046     326.972    +0.074
-``tx_a_ca``          core_clk  min, fall    SS      294.903     280.158     280.232    -0.074
-``cr_req_valid``     core_clk  setup, fall  FF      24.520      24.520      24.476     +0.044
-``cr_req_valid``     core_clk  hold, rise   FF      101.100     101.100     101.100    +0.000
-``cr_req_desc[63]``  core_clk  setup, rise  FF      24.500      24.500      24.481     +0.019
-``cr_req_desc[63]``  core_clk  hold, fall   FF      105.680     105.680     105.681    -0.001
-``wd_valid``         core_clk  setup, fall  FF      55.200      55.200      55.203     -0.003
-``wd_valid``         core_clk  hold, rise   FF      104.190     104.190     104.187    +0.003
-``rx_a_rd0_dq``      rx_clk_a  setup, rise  FF      -4.960      -4.960      -4.960     +0.000
-``rx_a_rd0_dq``      rx_clk_a  hold, fall   FF      31.220      31.220      31.220     +0.000
-``rr_valid``         core_clk  max, rise    FF      286.696     301.030     300.877    +0.153
-``rr_valid``         core_clk  min, fall    FF      273.036     259.385     259.683    -0.298
-``tx_a_ca``          core_clk  max, fall    FF      196.397     206.217     206.013    +0.204
-``tx_a_ca``          core_clk  min, rise    FF      186.583     177.254     177.251    +0.003
+``cr_req_valid``     core_clk  setup, rise  SS      79.640      79.640      79.644     -0.004
+``cr_req_valid``     core_clk  hold, fall   SS      140.440     140.440     140.443    -0.003
+``cr_req_desc[63]``  core_clk  setup, rise  SS      113.390     113.390     113.367    +0.023
+``cr_req_desc[63]``  core_clk  hold, fall   SS      151.430     151.430     151.425    +0.005
+``wd_valid``         core_clk  setup, rise  SS      101.560     101.560     101.563    -0.003
+``wd_valid``         core_clk  hold, rise   SS      144.040     144.040     144.036    +0.004
+``rx_a_rd0_dq``      rx_clk_a  setup, rise  SS      3.070       3.070       3.073      -0.003
+``rx_a_rd0_dq``      rx_clk_a  hold, fall   SS      41.980      41.980      41.980     +0.000
+``rr_valid``         core_clk  max, rise    SS      542.091     569.196     568.660    +0.536
+``rr_valid``         core_clk  min, fall    SS      494.167     469.458     469.522    -0.064
+``tx_a_ca``          core_clk  max, rise    SS      310.737     326.273     326.009    +0.264
+``tx_a_ca``          core_clk  min, fall    SS      296.149     281.341     281.424    -0.083
+``cr_req_valid``     core_clk  setup, rise  FF      22.960      22.960      22.953     +0.007
+``cr_req_valid``     core_clk  hold, fall   FF      101.170     101.170     101.167    +0.003
+``cr_req_desc[63]``  core_clk  setup, rise  FF      38.270      38.270      38.251     +0.019
+``cr_req_desc[63]``  core_clk  hold, fall   FF      110.350     110.350     110.352    -0.002
+``wd_valid``         core_clk  setup, rise  FF      41.620      41.620      41.622     -0.002
+``wd_valid``         core_clk  hold, rise   FF      102.610     102.610     102.612    -0.002
+``rx_a_rd0_dq``      rx_clk_a  setup, rise  FF      -8.820      -8.820      -8.822     +0.002
+``rx_a_rd0_dq``      rx_clk_a  hold, fall   FF      35.420      35.420      35.415     +0.005
+``rr_valid``         core_clk  max, rise    FF      297.545     312.423     312.178    +0.245
+``rr_valid``         core_clk  min, fall    FF      282.059     267.956     268.185    -0.229
+``tx_a_ca``          core_clk  max, fall    FF      193.183     202.842     202.672    +0.170
+``tx_a_ca``          core_clk  min, rise    FF      184.751     175.514     175.556    -0.042
 ===================  ========  ===========  ======  ==========  ==========  =========  ==========
 
 The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. ``cr_req_valid``, ``cr_req_desc[63]`` and
 ``wd_valid`` are the fabric inputs that meet their port's ready inside the block. A model times its input checks
 with each output at its largest load, so the gates inside the block that read an output port are placed ahead of
 the port's buffer, where they do not see that load. Over both edges of every arc (48 values) the largest
-difference is 0.480 ps (``rr_valid``, minimum delay on the rising edge at SS), within the 1.0 ps that ``make
-views-sdc-check`` allows. Without the derate, the model's maximum delays to the outputs are 15.2 ps to 25.2 ps
-shorter than flat timing at SS, and its minimum delays 14.7 ps to 23.7 ps longer.
+difference is 0.837 ps (``rr_valid``, maximum delay on the falling edge at SS), within the 1.0 ps that ``make
+views-sdc-check`` allows. Without the derate, the model's maximum delays to the outputs are 15.3 ps to 26.6 ps
+shorter than flat timing at SS, and its minimum delays 14.7 ps to 25.4 ps longer.
 
 ``cfg_clk`` is made inside the block, so the AXI4-Lite inputs are checked against ``core_clk``. The chip
 therefore times them over one ``core_clk`` period, which is stricter than the ``cfg_clk`` relation of section 2
@@ -184,7 +204,7 @@ instead, so that a file holds for one corner only.
 * An output delay is the budget less that arrival, early for ``-max`` and late for ``-min``. The timer credits
   the clock path that a port's launching register shares with the reference register, and the number carries
   that credit too, so that every port keeps the slack it has against the reference register. The credit is up
-  to 42.8 ps at SS and 25.2 ps at FF in the functional mode, and 33.2 ps and 18.4 ps in shift.
+  to 42.0 ps at SS and 24.4 ps at FF in the functional mode, and 33.7 ps and 22.2 ps in shift.
 * The delays of the AXI4-Lite ports against ``cfg_clk`` are marked ``-source_latency_included``, because the
   arrival already holds the ``core_clk`` path up to the clock gate.
 
@@ -193,16 +213,16 @@ The reference registers and their arrivals are given in the following table.
 =====  ========  ======  ===========  ==========  ==========================================
 Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
 =====  ========  ======  ===========  ==========  ==========================================
-func   core_clk  SS      240.354      282.036     ``u_win_b.entry_bank[175]``
-func   cfg_clk   SS      251.939      295.358     ``u_cfg.frame_sel[0]``
-func   core_clk  FF      148.180      172.420     ``u_rob_b.g_class[1].slot_last[49]``
-func   cfg_clk   FF      157.304      183.010     ``u_cfg.timing[65]``
-shift  scan_clk  SS      308.131      356.594     ``u_rob_b.head_data[496]``
-shift  rx_clk_a  SS      97.126       116.733     ``u_rx_a.fifo_data[1][101]``
-shift  rx_clk_b  SS      113.014      136.795     ``u_rx_b.fifo_data[3][139]``
-shift  scan_clk  FF      174.449      202.724     ``u_win_b.hit_passes[1]``
-shift  rx_clk_a  FF      63.383       74.906      ``u_rx_a.fifo_data[2][128]``
-shift  rx_clk_b  FF      79.836       95.157      ``u_rx_b.fifo_data[3][139]``
+func   core_clk  SS      237.826      279.298     ``u_rob_a.head_data[492]``
+func   cfg_clk   SS      239.274      281.301     ``u_cfg.axi_rdata[22]``
+func   core_clk  FF      148.103      171.761     ``u_wbuf_a.wbuf_rd_data[63]``
+func   cfg_clk   FF      150.017      174.428     ``u_cfg.axi_rdata[12]``
+shift  scan_clk  SS      306.708      356.101     ``u_bank_b.act_flag[13]``
+shift  rx_clk_a  SS      98.383       118.487     ``u_rx_a.fifo_data[7][218]``
+shift  rx_clk_b  SS      99.073       118.660     ``u_rx_b.fifo_data[2][31]``
+shift  scan_clk  FF      174.180      201.442     ``u_win_a.st_rd_queued[41]``
+shift  rx_clk_a  FF      64.280       76.235      ``u_rx_a.fifo_data[6][203]``
+shift  rx_clk_b  FF      63.588       75.346      ``u_rx_b.fifo_data[5][97]``
 =====  ========  ======  ===========  ==========  ==========================================
 
 Each file was read once into a new session of the layout tool on ``dmc.v``, the SPEF and the Liberty of its corner
@@ -213,42 +233,43 @@ are given in the following table. No clock's worst path starts or ends at an SRA
 =====  ================  ======  ==========  ===========  =========  ==========
 Mode   Clock             Corner  Setup flow  Setup fresh  Hold flow  Hold fresh
 =====  ================  ======  ==========  ===========  =========  ==========
-func   ``core_clk``      SS      10.070      10.070       20.762     20.762
-func   ``cfg_clk``       SS      160.940     160.940      32.240     32.240
-func   ``rx_clk_a``      SS      290.732     290.732      31.556     31.556
-func   ``rx_clk_b``      SS      203.466     203.466      28.730     28.730
-func   ``tx_clk_a_ca``   SS      3.997       3.997        4.154      4.154
-func   ``tx_clk_a_wd0``  SS      1.699       1.699        1.640      1.640
-func   ``tx_clk_a_wd1``  SS      2.087       2.087        2.404      2.404
-func   ``tx_clk_b_ca``   SS      3.235       3.235        3.195      3.195
-func   ``tx_clk_b_wd0``  SS      0.565       0.565        1.171      1.171
-func   ``tx_clk_b_wd1``  SS      0.895       0.895        1.788      1.788
-func   ``core_clk``      FF      154.784     154.784      7.958      7.958
-func   ``cfg_clk``       FF      473.822     473.822      9.693      9.693
-func   ``rx_clk_a``      FF      374.501     374.501      9.198      9.198
-func   ``rx_clk_b``      FF      372.777     372.777      10.043     10.043
-func   ``tx_clk_a_ca``   FF      5.429       5.429        9.216      9.216
-func   ``tx_clk_a_wd0``  FF      3.171       3.171        5.877      5.877
-func   ``tx_clk_a_wd1``  FF      2.259       2.259        8.465      8.465
-func   ``tx_clk_b_ca``   FF      3.702       3.702        10.865     10.865
-func   ``tx_clk_b_wd0``  FF      2.765       2.765        5.006      5.006
-func   ``tx_clk_b_wd1``  FF      2.840       2.840        6.415      6.415
-shift  ``scan_clk``      SS      833.534     833.535      12.177     12.177
-shift  ``rx_clk_a``      SS      5771.730    5771.730     31.556     31.556
-shift  ``rx_clk_b``      SS      5486.852    5486.852     28.730     28.730
-shift  ``scan_clk``      FF      878.853     878.853      6.449      6.449
-shift  ``rx_clk_a``      FF      5864.633    5864.633     9.198      9.198
-shift  ``rx_clk_b``      FF      5731.928    5731.928     10.043     10.043
+func   ``core_clk``      SS      10.224      10.224       18.503     18.503
+func   ``cfg_clk``       SS      186.333     186.333      28.219     28.219
+func   ``rx_clk_a``      SS      220.106     220.106      30.105     30.105
+func   ``rx_clk_b``      SS      239.177     239.177      29.661     29.661
+func   ``tx_clk_a_ca``   SS      3.750       3.750        4.264      4.264
+func   ``tx_clk_a_wd0``  SS      1.442       1.442        2.264      2.264
+func   ``tx_clk_a_wd1``  SS      1.459       1.459        1.396      1.396
+func   ``tx_clk_b_ca``   SS      2.706       2.706        2.865      2.865
+func   ``tx_clk_b_wd0``  SS      1.254       1.254        0.846      0.846
+func   ``tx_clk_b_wd1``  SS      0.954       0.954        1.790      1.790
+func   ``core_clk``      FF      149.711     149.711      6.257      6.257
+func   ``cfg_clk``       FF      486.706     486.706      10.296     10.296
+func   ``rx_clk_a``      FF      378.439     378.439      8.432      8.432
+func   ``rx_clk_b``      FF      382.662     382.662      9.045      9.045
+func   ``tx_clk_a_ca``   FF      5.289       5.289        9.677      9.677
+func   ``tx_clk_a_wd0``  FF      0.757       0.757        9.347      9.347
+func   ``tx_clk_a_wd1``  FF      2.596       2.596        7.206      7.206
+func   ``tx_clk_b_ca``   FF      4.171       4.171        9.620      9.620
+func   ``tx_clk_b_wd0``  FF      3.440       3.440        4.011      4.011
+func   ``tx_clk_b_wd1``  FF      2.984       2.984        5.323      5.323
+shift  ``scan_clk``      SS      828.778     828.778      16.631     16.631
+shift  ``rx_clk_a``      SS      5763.705    5763.705     30.105     30.105
+shift  ``rx_clk_b``      SS      5528.143    5528.144     29.661     29.661
+shift  ``scan_clk``      FF      870.889     870.888      6.256      6.256
+shift  ``rx_clk_a``      FF      5858.876    5858.876     8.432      8.432
+shift  ``rx_clk_b``      FF      5752.109    5752.109     9.045      9.045
 =====  ================  ======  ==========  ===========  =========  ==========
 
-All slacks are in ps. The worst setup slack of ``core_clk`` at SS is that of a register path, ending at
-``u_win_b.hit_passes[14]`` (10.070 ps, timed in a session set up as the flow's). At FF it is that of a forwarded
-lane clock pin (``tx_clk_a_wd0``), which carries a zero output delay against ``core_clk`` only so that it does not
+All slacks are in ps. The worst setup slack of ``core_clk`` is that of a forwarded lane clock pin
+(``tx_clk_b_wd1`` at both corners), which carries a zero output delay against ``core_clk`` only so that it does not
 count as unconstrained. That check times the falling edge of the lane clock at the pin against the next
-``core_clk`` edge, and its slack means nothing to the chip. It is positive at every lane clock pin, 11.759 ps at
-the worst (``tx_clk_a_wd0``, SS). The flow's routed report gives 209.6 ps for ``core_clk`` at FF. Over every
-port of the netlist other than the clock pins, whose slacks the check does not judge, the worst setup and hold
-slack of the fresh session is also within 0.002 ps of the flow's, in both modes and at both corners.
+``core_clk`` edge, and its slack means nothing to the chip. It is positive at every lane clock pin, 10.224 ps at
+the worst (SS). The worst register path of ``core_clk``, timed in a session set up as the flow's, has 18.700 ps
+of setup slack at SS (ending at ``u_bank_b.pre_cnt[16]``), and the flow's routed report gives 214.4 ps for
+``core_clk`` at FF. Over every port of the netlist other than the clock pins, whose slacks the check does not
+judge, the worst setup and hold slack of the fresh session is also within 0.002 ps of the flow's, in both modes
+and at both corners.
 
 The paths into and out of the SRAM macros rest on their typical-only views. Their worst slacks are given in the
 following table.
@@ -256,10 +277,10 @@ following table.
 =====  ======  ==================  =================  ====================  ===================
 Mode   Corner  Into, setup (est.)  Into, hold (est.)  Out of, setup (est.)  Out of, hold (est.)
 =====  ======  ==================  =================  ====================  ===================
-func   SS      60.5                94.5               311.3                 43.4
-func   FF      381.3               16.3               408.6                 102.4
-shift  SS      9227.5              94.5               9478.3                43.4
-shift  FF      9548.3              16.3               9575.6                102.4
+func   SS      50.0                97.1               316.7                 174.5
+func   FF      382.1               19.8               425.4                 185.0
+shift  SS      9217.0              97.0               9483.7                174.5
+shift  FF      9549.1              19.8               9592.4                185.0
 =====  ======  ==================  =================  ====================  ===================
 
 OpenROAD 26Q2 reads each file on ``dmc.v`` with no error, no unknown object and no warning on the SDC (the check's
@@ -291,37 +312,37 @@ on the south edge and are asynchronous to ``core_clk`` and to each other. ``scan
 and ``scan_clk`` and ``scan_in`` must be held low outside test, since the functional constraints hold them there.
 
 The chip's trees must balance to the insertion delays in the following table, measured by ``make figures`` on the
-release 1.6 layout (run ``release_1_6``), from the clock pin to the clock pins of the sinks.
+release 1.7 layout (run ``release_1_7``), from the clock pin to the clock pins of the sinks.
 
 =============================  ===================  ===================  ========  ==============================
 Clock                          SS (ps)              FF (ps)              Limit     Sinks
 =============================  ===================  ===================  ========  ==============================
-``core_clk``                   161.6 to 314.8       101.5 to 201.5       380       20,373 flops and 18 SRAM macros
-``cfg_clk``                    291.0 to 301.8       178.2 to 187.7       450       277 flops
-``rx_clk_a``, capture flops    66.7 to 73.4         40.9 to 47.7         100       145 flops
-``rx_clk_b``, capture flops    66.7 to 79.1         41.1 to 51.7         100       145 flops
-``rx_clk_a``, whole domain     66.7 to 131.6        40.9 to 87.7         --        2,206 flops
-``rx_clk_b``, whole domain     66.7 to 147.4        41.1 to 106.3        --        2,206 flops
+``core_clk``                   271.4 to 318.5       164.0 to 209.7       380       20,617 flops and 18 SRAM macros
+``cfg_clk``                    272.2 to 286.6       168.9 to 180.0       450       277 flops
+``rx_clk_a``, capture flops    69.2 to 77.3         42.6 to 50.1         100       145 flops
+``rx_clk_b``, capture flops    66.2 to 79.6         40.7 to 52.2         100       145 flops
+``rx_clk_a``, whole domain     69.2 to 135.1        42.6 to 93.1         --        2,206 flops
+``rx_clk_b``, whole domain     66.2 to 142.6        40.7 to 100.8        --        2,206 flops
 =============================  ===================  ===================  ========  ==============================
 
-The register skew of ``core_clk`` is 37.7 ps at SS and 28.3 ps at FF against 60 ps. The SRAM clock pins are
-counted in the insertion but not in that skew. At SS they arrive from 161.6 ps, 106.4 ps before the earliest
-register, to 314.8 ps, 9.1 ps after the latest. Each SRAM clock pin hangs on a leaf of the register tree of its own,
-driven by a BUFx16f, so that the macro's pin load does not slow the slew at other sinks. The limits of the rx
+The register skew of ``core_clk`` is 25.5 ps at SS and 24.9 ps at FF against 60 ps. The SRAM clock pins are
+counted in the insertion but not in that skew. At SS they arrive from 294.6 ps, 23.2 ps after the earliest
+register, to 318.5 ps, 21.5 ps after the latest. Each SRAM clock pin hangs on a leaf net of the register tree, one macro
+to a leaf, driven by a BUFx16f that also drives 20 to 49 flops. The limits of the rx
 clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
-forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 346.0 ps to 360.0 ps after ``core_clk`` at SS
-and 213.6 ps to 227.4 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
+forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 345.6 ps to 361.7 ps after ``core_clk`` at SS
+and 213.5 ps to 231.0 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
 arrival, skew and window.
 
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
 ``cfg_clk`` edges. The AXI4-Lite signals are budgeted at 830 ps against ``cfg_clk``. ``axi_phase`` is sampled at
 every ``core_clk`` edge and is budgeted as a fabric output instead, with 375 ps of output delay against the mean
 ``core_clk`` arrival at the block's registers. The block's change of ``axi_phase`` therefore reaches the pin
-within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 413.4 ps from the
-``core_clk`` pin to ``axi_phase``, or 434.1 ps with the 5% cell derate of section 1.2. That delay includes the
+within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 389.8 ps from the
+``core_clk`` pin to ``axi_phase``, or 409.3 ps with the 5% cell derate of section 1.2. That delay includes the
 clock tree up to the launching register, while the 458 ps count from the mean clock arrival at the registers, so
-the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 242.1 ps of setup slack at
-SS (``make views-sdc-check``, run ``release_1_6``).
+the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 264.8 ps of setup slack at
+SS (``make views-sdc-check``, run ``release_1_7``).
 
 The three forwarded clocks of a channel share one enable, so the PHY sees them start and stop on the same
 ``core_clk`` cycle. The following table gives what the PHY sees at the TX pins of channel X when its run enable
@@ -417,7 +438,10 @@ row of VSS sites lies 0.4 um beyond the core, and only the part of those pads ov
 chip's own grid drop adds to the block's, so the 3% limit per rail is shared between the levels. On the layout of
 release 1.0 (commit c535dda) the sign-off IR check gives 1.99% on VDD and 2.03% on VSS at 174.1 mW, which leaves
 about 1% of each rail to the chip grid. These figures are estimates, because the SRAM power is taken as 3 mW a
-macro.
+macro. No IR figure of the release 1.7 layout is given, because its sign-off run had not ended when these notes
+were written.
+
+.. TODO(signoff): IR drop on VDD and VSS and the total power of the release 1.7 layout, from its sign-off run.
 
 6. Test
 =======
@@ -429,26 +453,26 @@ points.
 
 The registers that releases 1.1 and 1.2 added are scan flops like every other, and the chains are stitched
 anew when ``make final`` places the block. The core chains differ in length by at most one flop. The chain
-lengths of the release 1.6 layout, as the chain report of ``make final`` gives them (run ``release_1_6``), are
-given in the following table (25,029 scan flops in all).
+lengths of the release 1.7 layout, as the chain report of ``make final`` gives them (run ``release_1_7``), are
+given in the following table (25,273 scan flops in all).
 
 =====  =================================  ============  =====================
 Chain  Ports                              Clock         Flops
 =====  =================================  ============  =====================
-0      ``scan_in[0]``, ``scan_out[0]``    ``scan_clk``  1,473
-1      ``scan_in[1]``, ``scan_out[1]``    ``scan_clk``  1,473
-2      ``scan_in[2]``, ``scan_out[2]``    ``scan_clk``  1,473
-3      ``scan_in[3]``, ``scan_out[3]``    ``scan_clk``  1,473
-4      ``scan_in[4]``, ``scan_out[4]``    ``scan_clk``  1,474
-5      ``scan_in[5]``, ``scan_out[5]``    ``scan_clk``  1,473
-6      ``scan_in[6]``, ``scan_out[6]``    ``scan_clk``  1,473
-7      ``scan_in[7]``, ``scan_out[7]``    ``scan_clk``  1,473
-8      ``scan_in[8]``, ``scan_out[8]``    ``scan_clk``  1,473
-9      ``scan_in[9]``, ``scan_out[9]``    ``scan_clk``  1,474
-10     ``scan_in[10]``, ``scan_out[10]``  ``scan_clk``  1,473
-11     ``scan_in[11]``, ``scan_out[11]``  ``scan_clk``  1,473
-12     ``scan_in[12]``, ``scan_out[12]``  ``scan_clk``  1,473
-13     ``scan_in[13]``, ``scan_out[13]``  ``scan_clk``  1,474
+0      ``scan_in[0]``, ``scan_out[0]``    ``scan_clk``  1,490
+1      ``scan_in[1]``, ``scan_out[1]``    ``scan_clk``  1,491
+2      ``scan_in[2]``, ``scan_out[2]``    ``scan_clk``  1,490
+3      ``scan_in[3]``, ``scan_out[3]``    ``scan_clk``  1,491
+4      ``scan_in[4]``, ``scan_out[4]``    ``scan_clk``  1,491
+5      ``scan_in[5]``, ``scan_out[5]``    ``scan_clk``  1,490
+6      ``scan_in[6]``, ``scan_out[6]``    ``scan_clk``  1,491
+7      ``scan_in[7]``, ``scan_out[7]``    ``scan_clk``  1,491
+8      ``scan_in[8]``, ``scan_out[8]``    ``scan_clk``  1,490
+9      ``scan_in[9]``, ``scan_out[9]``    ``scan_clk``  1,491
+10     ``scan_in[10]``, ``scan_out[10]``  ``scan_clk``  1,491
+11     ``scan_in[11]``, ``scan_out[11]``  ``scan_clk``  1,490
+12     ``scan_in[12]``, ``scan_out[12]``  ``scan_clk``  1,491
+13     ``scan_in[13]``, ``scan_out[13]``  ``scan_clk``  1,491
 14     ``scan_in[14]``, ``scan_out[14]``  ``rx_clk_a``  2,202
 15     ``scan_in[15]``, ``scan_out[15]``  ``rx_clk_b``  2,202
 =====  =================================  ============  =====================
@@ -484,5 +508,5 @@ The following behaviours are known.
   slot, such waits among them, is 4 cycles against 2 for the goal figure (sign-off bench run of release 1.6).
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
-* About 6% of the standard cells are hold buffers (7,978 of 126,825 in ``dmc.v``), most of them before the SRAM
+* About 6% of the standard cells are hold buffers (8,267 of 128,810 in ``dmc.v``), most of them before the SRAM
   inputs, whose library hold time is 50 ps, and on scan links.

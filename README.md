@@ -6,6 +6,8 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
+**Release 1.7, the layout of commit d6d9c86, is built and not yet signed off: its whole sign-off run has not ended at this commit.** It mends the port's buffer of waiting reads: a read enters the buffer only when it cannot itself be taken, and a waiting read is taken as soon as it can be and no older waiting read of its port is for the same channel or has the same ID hash (DMC interface document, section 2). In release 1.6 a read of one channel could wait behind a read of the other channel held for its read-lane reset, until the buffer filled and the port held its writes. The figures below are still those of release 1.6; the run record is `runs/release_1_7.rst`.
+
 **Release 1.6, the layout of commit 090bfae, is signed off.** On a clean checkout of commit d36e385 (that layout with the pending list emptied), `make final` and every project check of `make signoff` with its self-test passed (run one by one, in the order of that target), the views check with 98 of 98 items, and the whole sign-off run with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) ended **SIGNOFF PASS**: 29 checks passed and five had nothing to judge. The pending list is empty. The run is `release_1_6` (`runs/release_1_6.rst`).
 
 Release 1.6 is a new layout of the RTL of release 1.5 with one change to placement. Timing-driven global placement had buffered the input `core_rst_n` before the port buffers were inserted, so that input got no port buffer of its own, and placement's timing repair then left two reset-synchronizer flops on the port net; release 1.5's sign-off run failed `electrical` on it. Placement now puts a buffer back on any input that repair leaves bare and holds every input's buffer.
@@ -26,6 +28,7 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
+| 1.7 | d6d9c86 | new layout of the RTL in which a waiting read leaves its port's buffer as soon as it can, behind only older reads of its channel or ID hash | not signed off at this commit: the whole sign-off run with the release bars has not ended, `runs/release_1_7.rst` |
 | 1.6 | 090bfae (checked at d36e385) | new layout of the release 1.5 RTL in which every input keeps its port buffer | SIGNOFF PASS with the release bars from a clean checkout, with every project check of `make signoff` passing, `runs/release_1_6.rst` |
 | 1.5 | a931409 (bench at c99e9dd, record at 8742ace) | new layout of the RTL with a port buffer of waiting reads, and output port buffers that no internal gate sits behind | not signed off: project checks pass from a clean checkout; the whole sign-off run with `--record` ended SIGNOFF FAIL on `electrical` (`core_rst_n` without an input buffer), `runs/release_1_5.rst` |
 | 1.4 | 0939959 (record at 18792da) | new layout of the RTL with writes kept moving through a read-lane reset and the head refill fix | SIGNOFF PASS with the release bars from a clean checkout, but `make signoff` failed its views check on three model arcs, so not signed off by the project's own rule, `runs/release_1_4.rst` |
@@ -36,7 +39,7 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.6 (commit 090bfae), drawn by `flow/image.tcl` and reduced to 900
+The picture is the routed layout of release 1.7 (commit d6d9c86), drawn by `flow/image.tcl` and reduced to 900
 pixels: reorder buffers on the west (A) and east (B) edges, write buffers over the south lanes, descriptor
 queues and templates on the north edge.
 
