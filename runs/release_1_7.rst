@@ -1,0 +1,178 @@
+=================================================================
+Run release_1_7: the buffer of waiting reads, new layout
+=================================================================
+
+During a read-lane reset of one channel, the request port's buffer of waiting reads of release 1.6 held reads
+of the other channel that no ordering rule holds back, and once it was full it held the port and the writes
+behind it for the rest of the reset. Release 1.7 mends the buffer in the ingress (commit d6d9c86) and is a new
+layout of the whole RTL, built by ``make final`` with the release flow of release 1.6, which is unchanged. The
+runs below were made on one machine with ``CPUS=0-7`` unless stated.
+
+1. Cause and mend
+=================
+
+Two faults of the buffer of release 1.5 (commit bee3187) kept a read of channel Y behind a read of channel X
+that waits for X's read-lane reset.
+
+* A port takes one descriptor a cycle, so a read at the slice is not taken directly in a cycle in which a
+  waiting read leaves the buffer. The buffer took every read at the slice that was not taken directly, so it
+  also took a read that could have been taken and was refused only for that cycle. Placed behind a read of X,
+  such a read of Y made every later read of Y join the buffer behind it; the buffer filled, the port held, and
+  the writes behind it waited until the reset ended.
+* Only the oldest waiting read was checked and taken. A read of Y that waited a short while for reorder space or
+  queue room of its own stayed behind an older read of X that waited for the whole reset.
+
+The ingress now puts a read into the buffer only when the read itself cannot be taken: its queue has no room,
+its channel and class lack reorder space for its bursts, a read of its class and ID hash is in flight on the
+other channel, or an older waiting read of the port is for its channel or has its ID hash. The buffer's eight
+entries are fixed slots. Each holds, besides the read, the set of older entries (an age matrix) and the set of
+older entries that are for the same channel or have the same ID hash, both written when the read enters and
+cleared in the other rows when its slot is used again. Every waiting read is checked in every cycle against its
+queue room, reorder space and ID table, and the oldest one that can be taken and has no older waiting read of
+its channel or ID hash leaves, one a cycle, ahead of the read at the slice. Return order is unchanged: a read of
+one ID and class still leaves after every older waiting read with its hash, and the rule that holds a write at
+its slice behind a waiting read of its channel, bank and row is the one of release 1.5.
+
+Two simulation assertions were added to the ingress: the age matrix orders every pair of used entries one way,
+and a picked read has no older used entry of its channel or ID hash. The bench builds without assertions, so
+they ran in a separate build with ``--assert`` (section 2).
+
+The interface document (section 2) now states the rule in place of "taken in order, the oldest first": a read
+that can be taken never enters the buffer, and a waiting read is taken as soon as it can be and no older waiting
+read of its port is for the same channel or has the same ID hash. The DMC specification (section 9) says the
+same.
+
+Synthesis gives 109,777 cells, against 107,236 for release 1.6, with 25,306 registers.
+
+2. Bench parts
+==============
+
+Three parts were added to the reset_rx run (commit d016fef), written from the interface document (sections 2,
+4.3 and 4.4) and the DMC specification (sections 5 and 9), each with the read-lane reset of B held from a random
+point of the frame and small timing values. The writes of each part are a 2-burst streaming write to A and one
+to B, and 50 cycles later four critical writes to A and B; no write depends on a read.
+
+========================  =================================================================================
+Part                      Check
+========================  =================================================================================
+window_rx_buffer_slice    reset held 5,100 cycles, read-return port closed. 63 of B's 64 streaming reorder
+                          slots are taken; a read of B with the ID hash of a read of A in flight waits, and a
+                          16-burst read of B waits behind it. Twelve one-burst reads of A follow one every
+                          other cycle, and the read-return port opens in the cycle after the third is taken,
+                          so the read of B leaves the buffer while a read of A is at the slice. Every read of A
+                          and every write must issue in the reset, and the read of B return after the read of A
+window_rx_buffer_stream   reset held 12,100 cycles. B's 64 streaming reorder slots are taken and a read of B
+                          waits; six 16-burst reads of A follow back to back and run out of A's reorder space.
+                          Every read of A and every write must issue in the reset
+window_rx_buffer_crit     as window_rx_buffer_stream on the critical port: 64 critical reads of B, one more
+                          that waits, and 68 critical reads of A back to back
+========================  =================================================================================
+
+On the ingress of release 1.6 all three fail at 12 and at 32 window entries, and at 12 entries also at
+simulator seeds 1 to 3 (``release_1_7/bench_before_after.txt``); the parts before them pass:
+
+.. code-block:: text
+
+   window_rx_buffer_slice: 9 of 12 reads of A and 2 of 6 writes not issued in the read-lane reset of B, ...
+   window_rx_buffer_stream: 2 of 6 reads of A and 0 of 6 writes not issued in the read-lane reset of B, ...
+   window_rx_buffer_crit: 67 of 68 reads of A and 4 of 6 writes not issued in the read-lane reset of B, ...
+
+On commit d6d9c86 reset_rx passes at 12 and 32 entries at the default seed and at seeds 1 to 3, all twelve runs of
+``make bench`` pass in 29.4 s, both runs of ``make bench-window32`` pass, and the four-state runs of ``make
+bench-sim`` pass. In the slice part the last read of A issues at cycle 230 and the last write at cycle 381 of the
+5,106-cycle reset; in the streaming part at cycles 299 and 2,497, and in the critical part at 4,325 and 945, of
+12,112. The bench check of sign-off on its own (``--only design,bench``) passed with 30.1 s of simulation for the
+twelve runs, within its 40 s.
+
+The assertions of section 1 ran in a build of the bench with ``--assert`` on commit 3e3e78c, in six of the twelve
+runs (reset_rx, ids, order, workload, crit_latency and reset_all): each passed with no assertion message. Each
+assertion was seen to fail on a copy of the ingress with one row written as 0 when a read enters: with the row of
+older entries of the same channel or hash, the second assertion failed in reset_rx, ids and order; with the row of
+older entries, the first failed in the same three runs (``release_1_7/assertions.txt``). ``make bench`` and
+sign-off build the bench without ``--assert``, so neither checks these assertions.
+
+Weaknesses of these parts: each draws one set of timing values and one point of the frame per seed; the reading
+that the critical part reaches the buffer because its queue's room flag drops between back-to-back pushes was
+not checked in a waveform; no part fills the buffer with reads of both channels at once.
+
+3. Layout
+=========
+
+The release flow ran on commit d6d9c86 in place, and from a clean checkout of the release commit (section 4);
+both gave the same final DEF and netlists, byte for byte (section 4). Every stage ran to GDS with no router
+violation, and global routing left no edge short of tracks. The figures are given in the following table (SS
+setup and FF hold of ``core_clk`` from the routed report, TX the worst lane window slack at SS from ``make
+figures``, cells the standard cells that ``make figures`` counts).
+
+=========  ========  ==========  =========  ==========  ==========  ==================================================
+Commit     Cells     WNS (ps)    Hold (ps)  TX (ps)     Std cells   Notes
+=========  ========  ==========  =========  ==========  ==========  ==================================================
+090bfae    107,236   +10.1       +8.0       +0.6        126,825     release 1.6, for comparison
+d6d9c86    109,777   +18.7       +6.3       +0.8        128,810     release 1.7
+=========  ========  ==========  =========  ==========  ==========  ==================================================
+
+``make figures`` passes all 17 figures: ``core_clk`` insertion 271.4 to 318.5 ps with the SRAM clock pins and
+register skew 25.5 ps at SS (37.7 ps in release 1.6, limit 60), lane clock spread 16.1 ps over all lanes at SS,
+RX capture spread 8.1 and 13.3 ps with 77.3 and 79.6 ps of insertion, 65.5% utilization and 8.8% SLVT. In this
+placement every SRAM clock pin hangs on a leaf net of the register tree, 10.9 to 31.1 um away, and none arrives
+before the earliest register; the rule of ``flow/clock_plan.tcl`` that took a trunk net in releases 1.5 and 1.6
+(``release_1_5.rst``, section 4) is unchanged, so another placement can bring that skew back.
+
+The hand-off views, their constraints, the lane table and the integration notes were written again from this
+layout (commit 3e3e78c). The views check passes all 98 of its items in place.
+
+4. Record figures
+=================
+
+The release bars compare the run's main figures with ``runs/signoff.csv`` within 2%. Those rows held the
+figures of the release 1.5 layout, and the new ingress moved two of them past that bound: 109,777 synthesized
+cells against 107,236 (+2.4%), and 1,064,827 um of routed wire in the flow's report against 1,041,690 um
+recorded (+2.2%). Two partial sign-off runs with ``--record`` on the in-place build of commit d6d9c86 renewed the
+rows of the checks they ran (commit 90b3be7, ``release_1_7/record_renewal.txt``):
+
+.. code-block:: text
+
+   signoff run signoff/dmc.toml --only placement,routing,power,slack --record -j 4
+   figures: die_area_um2=57092 core_area_um2=56036 cell_area_um2=19067 wire_length_um=1.0648e+06
+            power_mw=178.83 period_ns=0.833 setup_slack_ns=0.000758 hold_slack_ns=0.000801
+   signoff run signoff/dmc.toml --only size --record
+   figures: synth_cells=1.0976e+05
+
+The four checks of the first run and ``size`` passed. The other rows, the bench figures, timed endpoints and the
+exception counts among them, are still those of release 1.5.
+
+5. Project checks
+=================
+
+A clean checkout of commit 3e3e78c (the RTL of commit d6d9c86, the bench of commit d016fef and the record of
+commit 90b3be7) with ``build/`` an empty folder ran ``make final`` and then each project check of ``make
+signoff`` with its self-test, one after another on ``CPUS=8-14``, from 00:07 (``release_1_7/project_checks.txt``).
+The sign-off run of section 6 started on the same checkout as soon as ``make final`` had ended, on
+``CPUS=0-7``. The final DEF and netlist of this build are byte-identical to those built in place (MD5
+``ca1877db...`` and ``29774cad...``), so the figures of sections 3 and 4 hold for it. Every check passed:
+
+==============================  ======  ================================================================
+Check                           Result  Figure
+==============================  ======  ================================================================
+make final                      pass    13 minutes; 0 router violations in every routed stage
+bench-window32                  pass    crit_latency and reset_rx at 32 window entries
+bench-lane-selftest             pass    the transmitter copy fails only on the command lane edges
+bench-refresh-selftest          pass    the bank state copy fails only on PREA after REFA
+figures, figures-selftest       pass    17 figures passed; the bad layout fails
+lanes                           pass    every lane within its budget
+check-floorplan, -selftest      pass    floorplan and scan targets met; each bad case fails on its miss
+scan-sim, scan-sim-selftest     pass    16 chains (1,490 to 1,491 core flops, 2,202 a read lane); swapped inputs fail
+reset-x, reset-x-selftest       pass    no unknown control output; the mutant fails on ``axi_awready``
+views                           pass    LEF, Liberty and SPEF at SS and FF, netlist, four SDCs
+views-sdc-check                 pass    98 passed, 0 missed
+views-sdc-check-selftest        pass    the bad SDC fails
+equiv, equiv-selftest           pass    equivalent; the changed gate gives not equivalent
+==============================  ======  ================================================================
+
+6. Sign-off
+===========
+
+The whole run of ``signoff run signoff/dmc.toml -j 4 --release`` was started at 00:20 on the clean checkout of
+section 5. At this commit it has not ended: lock, design, size, structure, placement, grid, lvs, equiv, crossings,
+electrical, parasitics, rtl, slack, corners, macros, bench, coverage, routing, power, ir, gatesim, drc and mutants
+had passed, and frozen, rebuilt and antenna had nothing to judge.

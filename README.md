@@ -87,7 +87,7 @@ Closed: the specification and its review table, the interface document and integ
 protocol models, the RTL of every unit at full size, the self-checking testbench (twelve runs in Verilator, also
 on the synthesized and final netlists in sign-off, with the mutant check), the constraints of both modes, the
 floorplan, the supply grid with its M8/M9 mesh, 16 scan chains (shifted through in simulation of the final
-netlist), designed clock trees with matched TX lane leaves and a leaf of its own for each SRAM clock pin,
+netlist), designed clock trees with matched TX lane leaves and one SRAM clock pin to a leaf,
 routing with a repair on the extracted wires, the lane ECO and the scan input hold stage with no router
 violation, GDS, the hand-off views with standalone constraints per mode and corner, the lane table
 (`doc/lanes.rst`, every lane within its budget), and the project's own checks, each with a bad input that
@@ -148,21 +148,30 @@ Open, listed weaknesses that do not fail a check:
   change that held one back for up to a frame would pass; `window_rx_buffer_full` relies on the slice holding two
   descriptors; no part fills a read queue; the copies of the ingress with a term taken out ran at 12 entries
   with two seeds. `make bench` runs each part at one seed, and so at one point of the frame.
+- the three parts of release 1.7 (`runs/release_1_7.rst`, section 2) each draw one set of timing values and one
+  point of the frame per seed; that the critical part's reads of A reach the buffer because the queue's room flag
+  drops between back-to-back pushes was not checked in a waveform; no part fills the buffer with reads of both
+  channels at once.
+- the ingress's assertions on the buffer of waiting reads (the age matrix orders every pair; a picked read has no
+  older waiting read of its channel or ID hash) are checked only in a build of the bench with `--assert`, which
+  ran six of the twelve runs for release 1.7 (`runs/release_1_7.rst`, section 2); `make bench` and sign-off build
+  without assertions.
 - sign-off's rtl check compares the RTL with the synthesized netlist and notes that 32 of its 78,671 compare points,
   bits of the new buffer of waiting reads (`u_ingress.aside_entry`), rest on 20,000 random cycles rather than a
   proof.
-- the register skew of `core_clk` at SS is 37.7 ps in this layout (48.0 ps in release 1.5, 19.2 ps in release
-  1.4, limit 60 ps). The cause found in release 1.5 is still there: after the tree is built, `flow/clock_plan.tcl`
-  hangs each SRAM clock pin on the nearest tree net that drives a sequential clock pin, and the clock gate of
-  `cfg_clk` counts as one, so the clock pin of `u_q_a_cr_rd` goes onto a trunk net 11.9 um away (it arrives at
-  161.6 ps, 106.4 ps before the earliest register) and its 25 fF slows the part of the tree below that net.
-  Taking nets that drive a tree buffer or a clock gate out of the candidates mended it in a trial on the release
-  1.5 placement estimates (skew 60.2 to 28.9 ps there); it was left out of releases 1.5 and 1.6, whose changes
-  were limited to their own fixes (`runs/release_1_5.rst`, section 4).
+- after the tree is built, `flow/clock_plan.tcl` hangs each SRAM clock pin on the nearest tree net that drives
+  a sequential clock pin, and the clock gate of `cfg_clk` counts as one, so a trunk net can be taken for a leaf.
+  In releases 1.5 and 1.6 the clock pin of `u_q_a_cr_rd` went onto such a net, arrived 106.4 ps before the
+  earliest register, and its 25 fF slowed the tree below it: register skew at SS 48.0 and 37.7 ps (limit 60).
+  In the release 1.7 placement every SRAM clock pin went onto a leaf, and the skew is 25.5 ps
+  (`runs/release_1_7.rst`, section 3), but the rule is unchanged, so another placement can bring it back. Taking
+  nets that drive a tree buffer or a clock gate out of the candidates mended it in a trial on the release 1.5
+  placement estimates (skew 60.2 to 28.9 ps there); it was left out of releases 1.5 to 1.7, whose changes were
+  limited to their own fixes (`runs/release_1_5.rst`, section 4).
 - the views check compares the model arcs of three fabric inputs, one read-lane input and two outputs. The
   AXI4-Lite inputs, whose ready outputs had the same port-buffer fault, are not compared, because their clock is
   generated inside the block and the check's wrapper times against clock ports.
-- hold buffers are 6.3% of the standard cells (7,978 of 126,825 in the final netlist). The two large classes
+- hold buffers are 6.4% of the standard cells (8,267 of 128,810 in the final netlist of release 1.7). The two large classes
   have causes and fixes recorded for area recovery (`runs/closure_12.rst`, `runs/release_1_0.rst`): cells before
   SRAM inputs (50 ps library hold time, macro clock pins later than their launching registers) and cells on scan
   links between flops on different clock leaves (chains stitched before the tree).
