@@ -7,7 +7,10 @@ chip must provide and what it can rely on. Ports and registers are in the DMC in
 the DMC specification. They describe release 1.7, a new layout of the whole RTL at commit d6d9c86, built by ``make
 final`` with the release flow (run ``release_1_7``). Pins, pin order, outline, floorplan and power grid are those
 of release 1.0, and every cell is placed and routed anew. The timing figures of sections 1 and 2 and the scan chain
-lengths of section 6 come from this layout, as built in place from commit d6d9c86.
+lengths of section 6 come from this layout, as built in place from commit d6d9c86. Release 1.7 is not signed off: its whole
+sign-off run passed every check but the four that share the timing audit (sdc, exceptions, constrained and
+clocks), which stopped at the audit's time-out, and the record figures that audit gives (run ``release_1_7``).
+Release 1.6 is the last signed-off release.
 
 For the chip, release 1.7 changes the following against release 1.6 (the layout of commit 090bfae) and nothing
 else.
@@ -436,12 +439,9 @@ is judged with each SRAM at 3 mW (an estimate) and with VDD and VSS fed at assum
 rail over the block, VSS offset by half a pitch. The chip grid must land on the M9 straps at those sites. The north
 row of VSS sites lies 0.4 um beyond the core, and only the part of those pads over the core feeds the block. The
 chip's own grid drop adds to the block's, so the 3% limit per rail is shared between the levels. On the layout of
-release 1.0 (commit c535dda) the sign-off IR check gives 1.99% on VDD and 2.03% on VSS at 174.1 mW, which leaves
-about 1% of each rail to the chip grid. These figures are estimates, because the SRAM power is taken as 3 mW a
-macro. No IR figure of the release 1.7 layout is given, because its sign-off run had not ended when these notes
-were written.
-
-.. TODO(signoff): IR drop on VDD and VSS and the total power of the release 1.7 layout, from its sign-off run.
+release 1.7 (commit d6d9c86) the sign-off IR check gives 2.00% on VDD and 2.05% on VSS at 178.8 mW (run
+``release_1_7``), which leaves about 1% of each rail to the chip grid. These figures are estimates, because the
+SRAM power is taken as 3 mW a macro.
 
 6. Test
 =======
@@ -505,7 +505,7 @@ The following behaviours are known.
 * After an all-bank refresh, a read can wait until its bursts fit in the 64 reorder slots of its channel and
   class. It waits among its port's 8 waiting reads, and once they are all taken the next read that must wait
   holds the port for both channels. The bench's second streaming gap figure, which counts every wait in a streaming
-  slot, such waits among them, is 4 cycles against 2 for the goal figure (sign-off bench run of release 1.6).
+  slot, such waits among them, is 4 cycles against 2 for the goal figure (sign-off bench run of release 1.7).
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
 * About 6% of the standard cells are hold buffers (8,267 of 128,810 in ``dmc.v``), most of them before the SRAM

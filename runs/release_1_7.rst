@@ -173,6 +173,35 @@ equiv, equiv-selftest           pass    equivalent; the changed gate gives not e
 ===========
 
 The whole run of ``signoff run signoff/dmc.toml -j 4 --release`` was started at 00:20 on the clean checkout of
-section 5. At this commit it has not ended: lock, design, size, structure, placement, grid, lvs, equiv, crossings,
-electrical, parasitics, rtl, slack, corners, macros, bench, coverage, routing, power, ir, gatesim, drc and mutants
-had passed, and frozen, rebuilt and antenna had nothing to judge.
+section 5 and ended at 04:31 with **SIGNOFF FAIL** (``release_1_7/signoff_release.txt``). 24 checks passed, and
+frozen, rebuilt, antenna, levels and faults had nothing to judge. Five failed, all for one cause:
+
+.. code-block:: text
+
+   ERROR sdc          0 of 1 items passed, 15056 s
+           error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out)
+   ERROR exceptions, constrained, clocks: the same
+   FAIL  record       19 of 20 items passed, 0 s
+           fail measured: 5 recorded figures were not measured: excepted_endpoints, exceptions,
+           max_delays_ns, multicycles, timed_endpoints
+
+The four timing checks share the clock and constraint audit of each mode, which started at 01:30 and was
+stopped at the time-out of 180 minutes (``patience = 3`` in ``signoff/dmc.toml``). Its partial output in the
+build holds the second pass over 1,311 of the 1,345 ports of its first, so it was near its end. The five
+figures that ``record`` missed are the ones that audit gives; every other recorded figure was within its bound.
+In release 1.6 the same audit finished inside the time-out on a block of 107,190 timed endpoints; the new
+ingress adds 244 registers. The commit of this record raises ``patience`` to 4 (240 minutes). No whole run with
+that setting has been made, so release 1.7 is not signed off: the five checks above are open, and a whole run
+with the release bars from a clean checkout is the next step (about four and a half hours).
+
+The checks that passed give these figures. Slack: TX lane pins +1.1 ps setup and +0.8 ps hold at SS, the worst
+other setup +26.4 ps at SS (``u_bank_b.pre_cnt[11]`` to ``u_bank_b.pre_cnt[16]``), the worst hold at FF +3.9 ps
+at a TX pin and +6.0 ps elsewhere, shift mode with margin at every corner. IR drop 2.00% on VDD and 2.05% on VSS
+at 178.8 mW (estimates, SRAMs at 3 mW each). Coverage 100% of 1,165 lines and 454 branches, and all 50 mutants
+drawn were caught (30 over all modules, 20 in control logic). The rtl check proved every output (647), register
+next state (25,312), clock, reset and macro input of the final netlist equal to the RTL; the 32 compare points
+of the buffer of waiting reads that rested on random cycles in release 1.6 are now proved. ``electrical`` finds
+no port that meets logic with no buffer or pad between. The bench figures are those of release 1.6: critical
+read latency 5 cycles, streaming column gap 2 cycles over 3,200 column commands (4 cycles with every wait
+counted), write column gap 2 cycles and 5,504 workload cycles. The clock slew figure comes from ``clocks`` and
+was not measured.

@@ -5,8 +5,10 @@
 include = "signoff/dmc.limits.toml"
 design  = "design.json"
 
-# The clock audit of the flat block did not finish in the default hour
-patience = 3
+# The clock audit of the flat block did not finish in the default hour,
+# and on the release 1.7 layout not in three (stopped at 180 minutes, on
+# the last ports of its second pass)
+patience = 4
 
 [files]
 synth = "build/dmc/synth/dmc.v"

@@ -6,9 +6,11 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.7, the layout of commit d6d9c86, is built and not yet signed off: its whole sign-off run has not ended at this commit.** It mends the port's buffer of waiting reads: a read enters the buffer only when it cannot itself be taken, and a waiting read is taken as soon as it can be and no older waiting read of its port is for the same channel or has the same ID hash (DMC interface document, section 2). In release 1.6 a read of one channel could wait behind a read of the other channel held for its read-lane reset, until the buffer filled and the port held its writes. The figures below are still those of release 1.6; the run record is `runs/release_1_7.rst`.
+**Release 1.7, the layout of commit d6d9c86, is not signed off.** On a clean checkout of commit 3e3e78c (that layout with its bench parts and renewed record figures), `make final` and every project check of `make signoff` with its self-test passed, the views check with 98 of 98 items. The whole sign-off run with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) ended **SIGNOFF FAIL**: 24 checks passed, five had nothing to judge, and sdc, exceptions, constrained and clocks stopped when their shared timing audit reached its time-out of 180 minutes near its end, so record missed the five figures that audit gives. This commit raises the time-out to 240 minutes (`patience = 4`); no whole run has been made with it, so those five checks are open. The run is `release_1_7` (`runs/release_1_7.rst`).
 
-**Release 1.6, the layout of commit 090bfae, is signed off.** On a clean checkout of commit d36e385 (that layout with the pending list emptied), `make final` and every project check of `make signoff` with its self-test passed (run one by one, in the order of that target), the views check with 98 of 98 items, and the whole sign-off run with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) ended **SIGNOFF PASS**: 29 checks passed and five had nothing to judge. The pending list is empty. The run is `release_1_6` (`runs/release_1_6.rst`).
+Release 1.7 is a new layout of the whole RTL with one change, to the ingress; the flow is that of release 1.6. During a read-lane reset of one channel, the port's buffer of waiting reads of release 1.6 held reads of the other channel that no ordering rule holds back: a read that could be taken still entered the buffer in a cycle in which a waiting read left it, and only the oldest waiting read was checked, so a read of one channel that waited a short while stayed behind a read of the other held for the whole reset, until the buffer filled and the port held its writes. A read now enters the buffer only when it cannot itself be taken, and a waiting read is taken as soon as it can be and no older waiting read of its port is for the same channel or has the same ID hash (DMC interface document, section 2). Three bench parts that fail on the release 1.6 ingress check it.
+
+**Release 1.6, the layout of commit 090bfae, is the last signed-off release; it does not hold the mend of release 1.7.** On a clean checkout of commit d36e385 (that layout with the pending list emptied), `make final` and every project check of `make signoff` with its self-test passed (run one by one, in the order of that target), the views check with 98 of 98 items, and the whole sign-off run with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) ended **SIGNOFF PASS**: 29 checks passed and five had nothing to judge. The pending list is empty. The run is `release_1_6` (`runs/release_1_6.rst`).
 
 Release 1.6 is a new layout of the RTL of release 1.5 with one change to placement. Timing-driven global placement had buffered the input `core_rst_n` before the port buffers were inserted, so that input got no port buffer of its own, and placement's timing repair then left two reset-synchronizer flops on the port net; release 1.5's sign-off run failed `electrical` on it. Placement now puts a buffer back on any input that repair leaves bare and holds every input's buffer.
 
@@ -28,7 +30,7 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.7 | d6d9c86 | new layout of the RTL in which a waiting read leaves its port's buffer as soon as it can, behind only older reads of its channel or ID hash | not signed off at this commit: the whole sign-off run with the release bars has not ended, `runs/release_1_7.rst` |
+| 1.7 | d6d9c86 (checked at 3e3e78c) | new layout of the RTL in which a waiting read leaves its port's buffer as soon as it can, behind only older reads of its channel or ID hash | not signed off: project checks pass from a clean checkout; the whole sign-off run with the release bars ended SIGNOFF FAIL when the timing audit of sdc, exceptions, constrained and clocks reached its 180-minute time-out, and record missed its five figures, `runs/release_1_7.rst` |
 | 1.6 | 090bfae (checked at d36e385) | new layout of the release 1.5 RTL in which every input keeps its port buffer | SIGNOFF PASS with the release bars from a clean checkout, with every project check of `make signoff` passing, `runs/release_1_6.rst` |
 | 1.5 | a931409 (bench at c99e9dd, record at 8742ace) | new layout of the RTL with a port buffer of waiting reads, and output port buffers that no internal gate sits behind | not signed off: project checks pass from a clean checkout; the whole sign-off run with `--record` ended SIGNOFF FAIL on `electrical` (`core_rst_n` without an input buffer), `runs/release_1_5.rst` |
 | 1.4 | 0939959 (record at 18792da) | new layout of the RTL with writes kept moving through a read-lane reset and the head refill fix | SIGNOFF PASS with the release bars from a clean checkout, but `make signoff` failed its views check on three model arcs, so not signed off by the project's own rule, `runs/release_1_4.rst` |
@@ -45,39 +47,39 @@ queues and templates on the north edge.
 
 ## Targets and results
 
-The outline is fixed in `flow/settings.tcl`. The figures below come from run `release_1_6`, the layout that
-commit 090bfae builds, in place and byte-identical from a clean checkout: layout figures from `make figures`,
+The outline is fixed in `flow/settings.tcl`. The figures below come from run `release_1_7`, the layout that
+commit d6d9c86 builds, in place and byte-identical from a clean checkout: layout figures from `make figures`,
 which times the layout one corner per session on extracted parasitics with 5% derates and 25/8 ps uncertainty,
 flow figures from the flow's routed report, and verdicts and sign-off figures from the whole sign-off run with
-the release bars (`runs/release_1_6.rst`). The figures of earlier releases are in their run records and in this README at their
+the release bars (`runs/release_1_7.rst`), in which the four checks of the timing audit did not finish. The figures of earlier releases are in their run records and in this README at their
 commits. Figures that rest on the SRAM models (typical-only timing with a 10% derate, 3 mW a macro) are
 estimates.
 
-| Target | Limit | Release 1.6 (run `release_1_6`) | Status |
+| Target | Limit | Release 1.7 (run `release_1_7`) | Status |
 |---|---|---|---|
-| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +0.9 ps and hold +0.8 ps at TX lane pins at SS, other paths +16.6 ps setup at SS from `wd_valid`, worst hold at FF +4.7 ps at a TX pin, +7.2 ps elsewhere); flow report core_clk +10.1 ps setup at SS, +8.0 ps hold at FF (estimates: SRAM paths) | met |
-| `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +242.1 ps of setup slack at SS (`make views-sdc-check`); sign-off slack check passed | met |
-| TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -10.9 ps at SS, -12.2 ps at FF; worst window slack +0.6 ps at SS, +2.3 ps at FF | met |
-| TX lanes, between lanes | 100 ps | 13.9 ps at SS, 13.8 ps at FF | met |
-| RX lanes | capture spread 20 ps, insertion 100 ps | spread 6.8 / 12.4 ps, insertion 73.4 / 79.1 ps at SS; setup +346.4 ps, hold +79.3 ps | met |
-| RX domain, whole | reported, no limit | insertion 66.7 to 131.6 ps (A), 66.7 to 147.4 ps (B) at SS | -- |
-| core_clk insertion, skew | 380 ps, 60 ps | 268.0 to 305.7 ps and 37.7 ps at SS (314.8 ps with the SRAM clock pins) | met |
-| cfg_clk insertion | 450 ps | 291.0 to 301.8 ps at SS | met |
-| Clock slew | 60 ps at TT (sign-off) | 42.7 ps worst clock pin (sign-off), none over | met |
-| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 107,236 synthesized, 126,825 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
-| SLVT share | at most 32% | 7.0% of standard cells | met |
-| Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 65.0% of the core with the new RTL's cells | met |
+| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +1.1 ps and hold +0.8 ps at TX lane pins at SS, other paths +26.4 ps setup at SS, worst hold at FF +3.9 ps at a TX pin, +6.0 ps elsewhere); flow report core_clk +18.7 ps setup at SS, +6.3 ps hold at FF (estimates: SRAM paths). The sdc, constrained and exceptions checks did not finish | met in slack; constraint checks open |
+| `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +264.8 ps of setup slack at SS (`make views-sdc-check`); sign-off slack check passed | met |
+| TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -12.3 ps at SS, -13.1 ps at FF; worst window slack +0.8 ps at SS, +0.8 ps at FF | met |
+| TX lanes, between lanes | 100 ps | 16.1 ps at SS, 17.5 ps at FF | met |
+| RX lanes | capture spread 20 ps, insertion 100 ps | spread 8.1 / 13.3 ps, insertion 77.3 / 79.6 ps at SS; setup +353.6 ps, hold +78.6 ps | met |
+| RX domain, whole | reported, no limit | insertion 69.2 to 135.1 ps (A), 66.2 to 142.6 ps (B) at SS | -- |
+| core_clk insertion, skew | 380 ps, 60 ps | 271.4 to 296.9 ps and 25.5 ps at SS (318.5 ps with the SRAM clock pins) | met |
+| cfg_clk insertion | 450 ps | 272.2 to 286.6 ps at SS | met |
+| Clock slew | 60 ps at TT (sign-off) | not measured: the clocks check stopped at the audit's time-out (42.7 ps in release 1.6) | open |
+| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 109,777 synthesized, 128,810 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
+| SLVT share | at most 32% | 8.8% of standard cells | met |
+| Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 65.5% of the core with the new RTL's cells | met |
 | Signals on M1 to M7 | M1 to M7 | signals on M2 to M7, grid to M9 | met |
 | Router DRC | none | 0 after detailed routing, after the routed repair, the lane ECO and the scan input hold | met |
-| Static IR drop | 3% | VDD 2.01%, VSS 2.06% at 181.2 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
+| Static IR drop | 3% | VDD 2.00%, VSS 2.05% at 178.8 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
 | Critical read latency | 8 cycles | 5 cycles (sign-off bench run) | met |
 | Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (sign-off bench run); 4 cycles when every wait in a streaming slot is counted, a read waiting at its port included | met |
 | Write column gap, both channels writing | 2 cycles | 2 cycles (sign-off bench run) | met |
-| Coverage | 90% lines and branches | 100% of 1,156 lines and 456 branches (sign-off coverage) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (whole run from a clean checkout), every project check of `make signoff` passing | met |
+| Coverage | 90% lines and branches | 100% of 1,165 lines and 454 branches (sign-off coverage) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL with the release bars (whole run from a clean checkout): sdc, exceptions, constrained and clocks stopped at the audit's time-out, record missed the audit's five figures; every project check of `make signoff` passing | open |
 
 The planned size is corrected, not missed: the requirements estimate about 85,000 placed cells, and even at 12
-window entries, the bottom of the range, synthesis gives about 107,000. The DMC specification (section 1.1) gives
+window entries, the bottom of the range, synthesis gives about 110,000. The DMC specification (section 1.1) gives
 the synthesized cells by unit as counted for release 1.0. The locked limits hold the cell count to a ceiling of
 170,000, set at twice the planned size because synthesis settings alone move the count by half.
 
@@ -93,17 +95,20 @@ violation, GDS, the hand-off views with standalone constraints per mode and corn
 (`doc/lanes.rst`, every lane within its budget), and the project's own checks, each with a bad input that
 fails.
 
-The whole sign-off run with the release bars from a clean checkout (`runs/release_1_6.rst`, section 4) gave these
+The whole sign-off run with the release bars from a clean checkout (`runs/release_1_7.rst`, section 6) gave these
 verdicts.
 
 | Verdict | Checks |
 |---|---|
-| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals, record |
+| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical, goals |
+| ERROR | sdc, exceptions, constrained, clocks: their shared timing audit had not finished at the time-out of 180 minutes (`patience = 3`); now 240 minutes, not yet run |
+| FAIL | record: the five figures that audit gives were not measured; the other 19 items within their bounds |
 | N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed) |
 
-The record check compared the figures with `runs/signoff.csv`, which holds those of the release 1.5 layout (the
-`--record` run of `runs/release_1_5.rst`, section 6); every figure is within its bound, and a run with the release
-bars does not write the file again.
+The record check compared the figures with `runs/signoff.csv`, whose cell area, wire length, power, slacks and
+synthesized cells come from the release 1.7 layout (partial runs with `--record`, `runs/release_1_7.rst`,
+section 4) and whose other figures from the release 1.5 layout (`runs/release_1_5.rst`, section 6). The rtl
+check proved every output, register, clock, reset and macro input of the final netlist equal to the RTL.
 
 What sign-off ran and what it did not, as its notes say: the DRC deck ran on a sample of the die's windows
 (another `--seed` draws other windows), and the markers in the rules that stock blocks break too are not
@@ -114,11 +119,11 @@ left out, and power and IR drop rest on the SRAMs' stated power, so they are est
 notes that the two multicycle statements of `constraints/func.sdc` (lines 116 and 119) are not proved by
 sign-off; they have the bench's lane check, not a proof (below).
 
-Project checks from the clean checkout of commit d36e385, each with its self-test where it has one
-(`runs/release_1_6.rst`, section 3): figures (17), floorplan, equivalence, views, the views check against flat
+Project checks from the clean checkout of commit 3e3e78c, each with its self-test where it has one
+(`runs/release_1_7.rst`, section 5): figures (17), floorplan, equivalence, views, the views check against flat
 timing (98 of 98 items), reset check, scan shift simulation of all 16 chains, the bench's lane and refresh
 self-tests, the lane table and the two runs at 32 window entries passed. The views check lists the zero output
-delay that the constraints give the lane clock pins, only so that they are not unconstrained, at +11.8 ps at SS;
+delay that the constraints give the lane clock pins, only so that they are not unconstrained, at +10.2 ps at SS;
 it is not judged, sign-off does not time it, and the integration notes (section 1.4) say what it means for the
 chip.
 
@@ -156,9 +161,6 @@ Open, listed weaknesses that do not fail a check:
   older waiting read of its channel or ID hash) are checked only in a build of the bench with `--assert`, which
   ran six of the twelve runs for release 1.7 (`runs/release_1_7.rst`, section 2); `make bench` and sign-off build
   without assertions.
-- sign-off's rtl check compares the RTL with the synthesized netlist and notes that 32 of its 78,671 compare points,
-  bits of the new buffer of waiting reads (`u_ingress.aside_entry`), rest on 20,000 random cycles rather than a
-  proof.
 - after the tree is built, `flow/clock_plan.tcl` hangs each SRAM clock pin on the nearest tree net that drives
   a sequential clock pin, and the clock gate of `cfg_clk` counts as one, so a trunk net can be taken for a leaf.
   In releases 1.5 and 1.6 the clock pin of `u_q_a_cr_rd` went onto such a net, arrived 106.4 ps before the
@@ -184,7 +186,7 @@ Open, listed weaknesses that do not fail a check:
 - streaming after an all-bank refresh: a read waits in its port's buffer of waiting reads until its bursts fit in
   the 64 reorder slots of its channel and class, and the later reads of its channel wait behind it. The goal
   figure counts only gaps where a read in the window was ready (2 cycles); the figure that counts every wait in a
-  streaming slot is 4 cycles (sign-off bench run of release 1.6).
+  streaming slot is 4 cycles (sign-off bench run of release 1.7).
 - the SRAM views are typical-only, so every figure that rests on them is an estimate.
 - the tree step moves the six top-row macros 18 nm up onto the track grid, so they reach 18 nm past the core's
   top edge (inside the die). The floorplan check reads the placed database and does not see it; sign-off's
