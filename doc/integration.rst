@@ -4,13 +4,12 @@ DMC frame controller: integration notes
 
 The ``dmc`` block is handed to chip integration as a flat hard block of one level. These notes give what the
 chip must provide and what it can rely on. Ports and registers are in the DMC interface document and behaviour in
-the DMC specification. They describe release 1.7, a new layout of the whole RTL at commit d6d9c86, built by ``make
-final`` with the release flow (run ``release_1_7``). Pins, pin order, outline, floorplan and power grid are those
+the DMC specification. They describe release 1.7, a new layout of the whole RTL of commit d6d9c86, built by ``make
+final`` with the release flow of commit d29eca6 (run ``release_1_7``). Pins, pin order, outline, floorplan and power grid are those
 of release 1.0, and every cell is placed and routed anew. The timing figures of sections 1 and 2 and the scan chain
-lengths of section 6 come from this layout, as built in place from commit d6d9c86. Release 1.7 is not signed off: its whole
-sign-off run passed every check but the four that share the timing audit (sdc, exceptions, constrained and
-clocks), which stopped at the audit's time-out, and the record figures that audit gives (run ``release_1_7``).
-Release 1.6 is the last signed-off release.
+lengths of section 6 come from this layout, as built from a clean checkout of commit d29eca6. Release 1.7 is not yet signed off:
+the whole sign-off run of this layout has not ended (run ``release_1_7``). Release 1.6 is the last signed-off
+release.
 
 For the chip, release 1.7 changes the following against release 1.6 (the layout of commit 090bfae) and nothing
 else.
@@ -27,6 +26,10 @@ else.
   flops each (sections 2 and 6).
 * The earliest ``core_clk`` sink at SS is a register at 271.4 ps, and the SRAM clock pins arrive after it
   (section 2). In release 1.6 the clock pin of one SRAM macro arrived at 161.6 ps.
+* The clock pins of four SRAM macros (``u_rob_a.u_ram_st``, ``u_rob_b.u_ram_st``, ``u_wbuf_a.u_ram_odd`` and
+  ``u_q_b_st_wr``'s macro) each take a BUFx6f of their own beside the pin, fed from their leaf net, so that no
+  register clock pin has more than 60 ps of slew at TT. These four arrive 323.1 ps to 343.1 ps after ``core_clk``
+  at SS, 26.8 ps to 46.8 ps after the latest register (section 2).
 * Ports, the register map, pins, pin order, outline, floorplan, power grid, the frame template and the scan chain
   count are unchanged. Every cell is placed and routed anew, so every view, the SPEF, the netlist, the
   constraints and every layout figure are written again from the new layout (sections 1, 2 and 6).
@@ -154,8 +157,8 @@ Port                 Clock     Arc          Corner  As written  Model (ps)  Flat
 ``rx_a_rd0_dq``      rx_clk_a  hold, fall   SS      41.980      41.980      41.980     +0.000
 ``rr_valid``         core_clk  max, rise    SS      542.091     569.196     568.660    +0.536
 ``rr_valid``         core_clk  min, fall    SS      494.167     469.458     469.522    -0.064
-``tx_a_ca``          core_clk  max, rise    SS      310.737     326.273     326.009    +0.264
-``tx_a_ca``          core_clk  min, fall    SS      296.149     281.341     281.424    -0.083
+``tx_a_ca``          core_clk  max, rise    SS      310.737     326.273     326.008    +0.265
+``tx_a_ca``          core_clk  min, fall    SS      296.149     281.341     281.423    -0.082
 ``cr_req_valid``     core_clk  setup, rise  FF      22.960      22.960      22.953     +0.007
 ``cr_req_valid``     core_clk  hold, fall   FF      101.170     101.170     101.167    +0.003
 ``cr_req_desc[63]``  core_clk  setup, rise  FF      38.270      38.270      38.251     +0.019
@@ -166,8 +169,8 @@ Port                 Clock     Arc          Corner  As written  Model (ps)  Flat
 ``rx_a_rd0_dq``      rx_clk_a  hold, fall   FF      35.420      35.420      35.415     +0.005
 ``rr_valid``         core_clk  max, rise    FF      297.545     312.423     312.178    +0.245
 ``rr_valid``         core_clk  min, fall    FF      282.059     267.956     268.185    -0.229
-``tx_a_ca``          core_clk  max, fall    FF      193.183     202.842     202.672    +0.170
-``tx_a_ca``          core_clk  min, rise    FF      184.751     175.514     175.556    -0.042
+``tx_a_ca``          core_clk  max, fall    FF      193.183     202.842     202.671    +0.171
+``tx_a_ca``          core_clk  min, rise    FF      184.751     175.514     175.555    -0.041
 ===================  ========  ===========  ======  ==========  ==========  =========  ==========
 
 The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. ``cr_req_valid``, ``cr_req_desc[63]`` and
@@ -216,14 +219,14 @@ The reference registers and their arrivals are given in the following table.
 =====  ========  ======  ===========  ==========  ==========================================
 Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
 =====  ========  ======  ===========  ==========  ==========================================
-func   core_clk  SS      237.826      279.298     ``u_rob_a.head_data[492]``
+func   core_clk  SS      238.021      279.057     ``u_wd_steer.u_slice.skid_data[185]``
 func   cfg_clk   SS      239.274      281.301     ``u_cfg.axi_rdata[22]``
-func   core_clk  FF      148.103      171.761     ``u_wbuf_a.wbuf_rd_data[63]``
+func   core_clk  FF      148.122      171.713     ``u_win_b.entry_row[100]``
 func   cfg_clk   FF      150.017      174.428     ``u_cfg.axi_rdata[12]``
-shift  scan_clk  SS      306.708      356.101     ``u_bank_b.act_flag[13]``
+shift  scan_clk  SS      306.697      356.068     ``u_ingress.aside_behind[1][29]``
 shift  rx_clk_a  SS      98.383       118.487     ``u_rx_a.fifo_data[7][218]``
 shift  rx_clk_b  SS      99.073       118.660     ``u_rx_b.fifo_data[2][31]``
-shift  scan_clk  FF      174.180      201.442     ``u_win_a.st_rd_queued[41]``
+shift  scan_clk  FF      174.177      201.418     ``u_win_b.st_rd_queued[49]``
 shift  rx_clk_a  FF      64.280       76.235      ``u_rx_a.fifo_data[6][203]``
 shift  rx_clk_b  FF      63.588       75.346      ``u_rx_b.fifo_data[5][97]``
 =====  ========  ======  ===========  ==========  ==========================================
@@ -238,7 +241,7 @@ Mode   Clock             Corner  Setup flow  Setup fresh  Hold flow  Hold fresh
 =====  ================  ======  ==========  ===========  =========  ==========
 func   ``core_clk``      SS      10.224      10.224       18.503     18.503
 func   ``cfg_clk``       SS      186.333     186.333      28.219     28.219
-func   ``rx_clk_a``      SS      220.106     220.106      30.105     30.105
+func   ``rx_clk_a``      SS      220.106     220.107      30.105     30.105
 func   ``rx_clk_b``      SS      239.177     239.177      29.661     29.661
 func   ``tx_clk_a_ca``   SS      3.750       3.750        4.264      4.264
 func   ``tx_clk_a_wd0``  SS      1.442       1.442        2.264      2.264
@@ -256,10 +259,10 @@ func   ``tx_clk_a_wd1``  FF      2.596       2.596        7.206      7.206
 func   ``tx_clk_b_ca``   FF      4.171       4.171        9.620      9.620
 func   ``tx_clk_b_wd0``  FF      3.440       3.440        4.011      4.011
 func   ``tx_clk_b_wd1``  FF      2.984       2.984        5.323      5.323
-shift  ``scan_clk``      SS      828.778     828.778      16.631     16.631
+shift  ``scan_clk``      SS      828.768     828.768      16.662     16.662
 shift  ``rx_clk_a``      SS      5763.705    5763.705     30.105     30.105
 shift  ``rx_clk_b``      SS      5528.143    5528.144     29.661     29.661
-shift  ``scan_clk``      FF      870.889     870.888      6.256      6.256
+shift  ``scan_clk``      FF      870.886     870.885      6.256      6.256
 shift  ``rx_clk_a``      FF      5858.876    5858.876     8.432      8.432
 shift  ``rx_clk_b``      FF      5752.109    5752.109     9.045      9.045
 =====  ================  ======  ==========  ===========  =========  ==========
@@ -280,10 +283,10 @@ following table.
 =====  ======  ==================  =================  ====================  ===================
 Mode   Corner  Into, setup (est.)  Into, hold (est.)  Out of, setup (est.)  Out of, hold (est.)
 =====  ======  ==================  =================  ====================  ===================
-func   SS      50.0                97.1               316.7                 174.5
-func   FF      382.1               19.8               425.4                 185.0
-shift  SS      9217.0              97.0               9483.7                174.5
-shift  FF      9549.1              19.8               9592.4                185.0
+func   SS      50.0                96.3               288.2                 174.5
+func   FF      382.1               13.7               416.2                 185.0
+shift  SS      9217.0              96.3               9455.2                174.5
+shift  FF      9549.1              13.7               9583.2                185.0
 =====  ======  ==================  =================  ====================  ===================
 
 OpenROAD 26Q2 reads each file on ``dmc.v`` with no error, no unknown object and no warning on the SDC (the check's
@@ -320,7 +323,7 @@ release 1.7 layout (run ``release_1_7``), from the clock pin to the clock pins o
 =============================  ===================  ===================  ========  ==============================
 Clock                          SS (ps)              FF (ps)              Limit     Sinks
 =============================  ===================  ===================  ========  ==============================
-``core_clk``                   271.4 to 318.5       164.0 to 209.7       380       20,617 flops and 18 SRAM macros
+``core_clk``                   271.4 to 343.1       164.0 to 213.2       380       20,617 flops and 18 SRAM macros
 ``cfg_clk``                    272.2 to 286.6       168.9 to 180.0       450       277 flops
 ``rx_clk_a``, capture flops    69.2 to 77.3         42.6 to 50.1         100       145 flops
 ``rx_clk_b``, capture flops    66.2 to 79.6         40.7 to 52.2         100       145 flops
@@ -328,10 +331,12 @@ Clock                          SS (ps)              FF (ps)              Limit  
 ``rx_clk_b``, whole domain     66.2 to 142.6        40.7 to 100.8        --        2,206 flops
 =============================  ===================  ===================  ========  ==============================
 
-The register skew of ``core_clk`` is 25.5 ps at SS and 24.9 ps at FF against 60 ps. The SRAM clock pins are
-counted in the insertion but not in that skew. At SS they arrive from 294.6 ps, 23.2 ps after the earliest
-register, to 318.5 ps, 21.5 ps after the latest. Each SRAM clock pin hangs on a leaf net of the register tree, one macro
-to a leaf, driven by a BUFx16f that also drives 20 to 49 flops. The limits of the rx
+The register skew of ``core_clk`` is 24.9 ps at SS and 23.5 ps at FF against 60 ps. The SRAM clock pins are
+counted in the insertion but not in that skew. At SS they arrive from 294.7 ps, 23.3 ps after the earliest
+register, to 343.1 ps, 46.8 ps after the latest (296.3 ps). Each SRAM clock pin hangs on a leaf net of the
+register tree, one macro to a leaf, driven by a BUFx16f that also drives 20 to 50 flops. Fourteen pins are on the
+leaf net itself; the other four, whose leaves would otherwise carry a clock pin over 60 ps of slew at TT, are each
+driven by a BUFx6f of their own beside the pin, fed from the leaf net, and arrive 323.1 ps to 343.1 ps at SS. The limits of the rx
 clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
 forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 345.6 ps to 361.7 ps after ``core_clk`` at SS
 and 213.5 ps to 231.0 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
@@ -508,5 +513,5 @@ The following behaviours are known.
   slot, such waits among them, is 4 cycles against 2 for the goal figure (sign-off bench run of release 1.7).
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
-* About 6% of the standard cells are hold buffers (8,267 of 128,810 in ``dmc.v``), most of them before the SRAM
+* About 6% of the standard cells are hold buffers (8,267 of 128,814 in ``dmc.v``), most of them before the SRAM
   inputs, whose library hold time is 50 ps, and on scan links.
