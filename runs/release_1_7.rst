@@ -205,3 +205,67 @@ no port that meets logic with no buffer or pad between. The bench figures are th
 read latency 5 cycles, streaming column gap 2 cycles over 3,200 column commands (4 cycles with every wait
 counted), write column gap 2 cycles and 5,504 workload cycles. The clock slew figure comes from ``clocks`` and
 was not measured.
+
+7. Clock-pin slew at TT
+=======================
+
+``make signoff`` on a clean checkout of commit d7119b2 (the layout of section 3) failed ``clocks`` on two items,
+``slew/func/TT`` and ``slew/shift/TT``: 61.688 ps against at most 60 ps at
+``u_q_b_st_wr.rd_addr[1]$_SDFFE_PP0P_/CLK``, one of 25,306 register clock pins over. Each whole run of this
+release before that one had stopped ``clocks`` at the audit's time-out, so the figure had not been measured.
+
+7.1 Cause
+---------
+
+A session of the timer on the sign-off's own extraction of that layout, with the TT libraries and the
+functional constraints, gives the same 61.69 ps (``release_1_7/clock_slew_before.txt``). The flop is on leaf
+``clknet_leaf_317``, whose BUFx16f stands at (242.8, 166.6) um among 16 ``u_wd_steer`` flops. The same leaf
+drives the clock pin of ``u_q_b_st_wr``'s SRAM, 25 fF of the leaf's 43 fF, which lies on the macro's west edge at
+(220.5, 187.9) um, 44 um from the buffer, and the flop stands about 7 um beyond it on the same wire, 845 ohm of wire and
+cuts from the buffer. The tree attaches each macro to the leaf nearest the macro's centre, not its pin
+(``flow/clock_plan.tcl``); over the 18 macros the leaf buffer lay 19 to 71 um from the pin. With the same wires,
+a larger leaf buffer gives 59.7 ps at best in LVT (BUFx24) and 58.3 ps in SLVT, which leaves no margin.
+
+7.2 Stage
+---------
+
+``flow/clock_slew.tcl`` is the last step of ``make eco``, on the routed database after the scan input hold
+(which now writes ``5_3_scan.odb``). It times the block at TT on extracted wires, with the cut resistances of
+the platform's RC script as the sign-off's extraction uses them, and gives each SRAM clock pin whose leaf has a
+clock pin over 55 ps (the 60 ps limit less 5 ps) a BUFx6f of its own beside the pin, fed from the leaf net. Only
+the new cells move; the touched nets are routed again. On the RTL of commit d6d9c86 it found four such leaves
+(``release_1_7/project_checks_d29eca6.txt``, ``make final``; worst pin of each leaf, the macro's included, at TT):
+
+======================  ================  ===============  =========  ===================  =============
+Macro                   Worst pin before  Worst pin after  Macro pin  Buffer from its pin  Arrival at TT
+======================  ================  ===============  =========  ===================  =============
+``u_rob_b.u_ram_st``    78.4 ps           40.6 ps          29.2 ps    2.0 um               +11.5 ps
+``u_rob_a.u_ram_st``    72.4 ps           46.0 ps          29.8 ps    2.3 um               +16.8 ps
+``u_wbuf_a.u_ram_odd``  64.1 ps           38.4 ps          29.5 ps    2.0 um               +17.1 ps
+``u_q_b_st_wr``         61.7 ps           23.1 ps          28.5 ps    1.7 um               +17.1 ps
+======================  ================  ===============  =========  ===================  =============
+
+The worst clock pin, registers and macros, went from 78.4 ps (a macro pin) to 51.0 ps
+(``u_clk_rst.u_cfg_gate.u_icg/CLK``), with none of 25,331 over 60 ps. The router report of the step is empty. The
+final DEF and netlist built in place and from the clean checkout of section 7.3 are byte-identical (MD5
+``ee33ffc9...`` and ``89dc62b8...``).
+
+The layout keeps its figures but for the four macro clocks and the leaves they left. ``make figures`` (17 of 17)
+gives ``core_clk`` insertion 271.4 to 343.1 ps at SS with the SRAM pins (the four buffered ones 323.1 to
+343.1 ps) and 164.0 to 213.2 ps at FF, within 380 ps, and register skew 24.9 ps at SS and 23.5 ps at FF. The
+lane figures are unchanged. ``make views-sdc-check`` (98 of 98) gives the SRAM path estimates: into the macros
+hold +96.3 ps at SS and +13.7 ps at FF (were +97.1 and +19.8), out of them setup +288.2 ps at SS (was +316.7).
+A partial sign-off run on the layout built in place (``signoff run --only
+slack,electrical,placement,routing,power``) passed all five checks, with the slacks of section 6 unchanged to
+0.1 ps; cell area 19,067.4 um2, wire length 1,064,842 um and power 178.85 mW lie within 0.02% of the recorded
+figures. The standard cells number 128,814 (four more).
+
+7.3 Project checks
+------------------
+
+A clean checkout of commit d29eca6 with ``build/`` an empty folder ran ``make signoff CPUS=0-7`` from 19:41:
+``make final`` and the checks from ``bench-window32`` to ``scan-sim`` passed. That target was stopped in
+``scan-sim-selftest`` so that the sign-off command could start at once, on its own, at 20:12; the remaining
+checks, from ``scan-sim-selftest`` to ``equiv-selftest``, then ran one after another on ``CPUS=8-14``, and all
+passed (``release_1_7/project_checks_d29eca6.txt``): the same list and results as in section 5, with 17 figures,
+98 of 98 items of the views check and 16 chains shifted through.

@@ -6,9 +6,9 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.7, the layout of commit d6d9c86, is not signed off.** On a clean checkout of commit 3e3e78c (that layout with its bench parts and renewed record figures), `make final` and every project check of `make signoff` with its self-test passed, the views check with 98 of 98 items. The whole sign-off run with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) ended **SIGNOFF FAIL**: 24 checks passed, five had nothing to judge, and sdc, exceptions, constrained and clocks stopped when their shared timing audit reached its time-out of 180 minutes near its end, so record missed the five figures that audit gives. This commit raises the time-out to 240 minutes (`patience = 4`); no whole run has been made with it, so those five checks are open. The run is `release_1_7` (`runs/release_1_7.rst`).
+**Release 1.7, the layout of commit d29eca6 (the RTL of commit d6d9c86), is not yet signed off.** On a clean checkout of commit d29eca6, `make final` and every project check of `make signoff` with its self-test passed, the views check with 98 of 98 items (`runs/release_1_7.rst`, section 7.3), and a partial sign-off run of slack, electrical, placement, routing and power passed on the same layout built in place. The whole sign-off run of `make signoff` on that checkout (`signoff run signoff/dmc.toml -j 4`) has not ended, and no run with the release bars has been made on this layout. The run is `release_1_7` (`runs/release_1_7.rst`).
 
-Release 1.7 is a new layout of the whole RTL with one change, to the ingress; the flow is that of release 1.6. During a read-lane reset of one channel, the port's buffer of waiting reads of release 1.6 held reads of the other channel that no ordering rule holds back: a read that could be taken still entered the buffer in a cycle in which a waiting read left it, and only the oldest waiting read was checked, so a read of one channel that waited a short while stayed behind a read of the other held for the whole reset, until the buffer filled and the port held its writes. A read now enters the buffer only when it cannot itself be taken, and a waiting read is taken as soon as it can be and no older waiting read of its port is for the same channel or has the same ID hash (DMC interface document, section 2). Three bench parts that fail on the release 1.6 ingress check it.
+Release 1.7 is a new layout of the whole RTL with one change, to the ingress; the flow is that of release 1.6 with one step added on the routed block, which gives an SRAM clock pin a buffer of its own beside it where its leaf would otherwise carry a clock pin over 55 ps of slew at TT, 5 ps inside the limit (four of the 18 pins, `flow/clock_slew.tcl`). During a read-lane reset of one channel, the port's buffer of waiting reads of release 1.6 held reads of the other channel that no ordering rule holds back: a read that could be taken still entered the buffer in a cycle in which a waiting read left it, and only the oldest waiting read was checked, so a read of one channel that waited a short while stayed behind a read of the other held for the whole reset, until the buffer filled and the port held its writes. A read now enters the buffer only when it cannot itself be taken, and a waiting read is taken as soon as it can be and no older waiting read of its port is for the same channel or has the same ID hash (DMC interface document, section 2). Three bench parts that fail on the release 1.6 ingress check it.
 
 **Release 1.6, the layout of commit 090bfae, is the last signed-off release; it does not hold the mend of release 1.7.** On a clean checkout of commit d36e385 (that layout with the pending list emptied), `make final` and every project check of `make signoff` with its self-test passed (run one by one, in the order of that target), the views check with 98 of 98 items, and the whole sign-off run with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) ended **SIGNOFF PASS**: 29 checks passed and five had nothing to judge. The pending list is empty. The run is `release_1_6` (`runs/release_1_6.rst`).
 
@@ -41,7 +41,7 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.7 (commit d6d9c86), drawn by `flow/image.tcl` and reduced to 900
+The picture is the routed layout of release 1.7 (commit d29eca6), drawn by `flow/image.tcl` and reduced to 900
 pixels: reorder buffers on the west (A) and east (B) edges, write buffers over the south lanes, descriptor
 queues and templates on the north edge.
 
@@ -63,14 +63,14 @@ estimates.
 | TX lanes, between lanes | 100 ps | 16.1 ps at SS, 17.5 ps at FF | met |
 | RX lanes | capture spread 20 ps, insertion 100 ps | spread 8.1 / 13.3 ps, insertion 77.3 / 79.6 ps at SS; setup +353.6 ps, hold +78.6 ps | met |
 | RX domain, whole | reported, no limit | insertion 69.2 to 135.1 ps (A), 66.2 to 142.6 ps (B) at SS | -- |
-| core_clk insertion, skew | 380 ps, 60 ps | 271.4 to 296.9 ps and 25.5 ps at SS (318.5 ps with the SRAM clock pins) | met |
+| core_clk insertion, skew | 380 ps, 60 ps | 271.4 to 296.3 ps and 24.9 ps at SS (343.1 ps with the SRAM clock pins) | met |
 | cfg_clk insertion | 450 ps | 272.2 to 286.6 ps at SS | met |
 | Clock slew | 60 ps at TT (sign-off) | not measured: the clocks check stopped at the audit's time-out (42.7 ps in release 1.6) | open |
-| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 109,777 synthesized, 128,810 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
+| Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 109,777 synthesized, 128,814 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
 | SLVT share | at most 32% | 8.8% of standard cells | met |
 | Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 65.5% of the core with the new RTL's cells | met |
 | Signals on M1 to M7 | M1 to M7 | signals on M2 to M7, grid to M9 | met |
-| Router DRC | none | 0 after detailed routing, after the routed repair, the lane ECO and the scan input hold | met |
+| Router DRC | none | 0 after detailed routing, after the routed repair, the lane ECO, the scan input hold and the SRAM clock buffers | met |
 | Static IR drop | 3% | VDD 2.00%, VSS 2.05% at 178.8 mW (sign-off; estimates, with the SRAMs at 3 mW each) | met |
 | Critical read latency | 8 cycles | 5 cycles (sign-off bench run) | met |
 | Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (sign-off bench run); 4 cycles when every wait in a streaming slot is counted, a read waiting at its port included | met |
@@ -90,13 +90,13 @@ protocol models, the RTL of every unit at full size, the self-checking testbench
 on the synthesized and final netlists in sign-off, with the mutant check), the constraints of both modes, the
 floorplan, the supply grid with its M8/M9 mesh, 16 scan chains (shifted through in simulation of the final
 netlist), designed clock trees with matched TX lane leaves and one SRAM clock pin to a leaf,
-routing with a repair on the extracted wires, the lane ECO and the scan input hold stage with no router
-violation, GDS, the hand-off views with standalone constraints per mode and corner, the lane table
+routing with a repair on the extracted wires, the lane ECO, the scan input hold stage and the SRAM clock buffer
+stage with no router violation, GDS, the hand-off views with standalone constraints per mode and corner, the lane table
 (`doc/lanes.rst`, every lane within its budget), and the project's own checks, each with a bad input that
 fails.
 
-The whole sign-off run with the release bars from a clean checkout (`runs/release_1_7.rst`, section 6) gave these
-verdicts.
+The whole sign-off run with the release bars from a clean checkout of the layout of commit d6d9c86, before the
+SRAM clock buffer stage (`runs/release_1_7.rst`, section 6), gave these verdicts.
 
 | Verdict | Checks |
 |---|---|
@@ -165,15 +165,20 @@ Open, listed weaknesses that do not fail a check:
   a sequential clock pin, and the clock gate of `cfg_clk` counts as one, so a trunk net can be taken for a leaf.
   In releases 1.5 and 1.6 the clock pin of `u_q_a_cr_rd` went onto such a net, arrived 106.4 ps before the
   earliest register, and its 25 fF slowed the tree below it: register skew at SS 48.0 and 37.7 ps (limit 60).
-  In the release 1.7 placement every SRAM clock pin went onto a leaf, and the skew is 25.5 ps
-  (`runs/release_1_7.rst`, section 3), but the rule is unchanged, so another placement can bring it back. Taking
+  In the release 1.7 placement every SRAM clock pin went onto a leaf, and the skew is 24.9 ps
+  (`runs/release_1_7.rst`, section 7.2), but the rule is unchanged, so another placement can bring it back. Taking
   nets that drive a tree buffer or a clock gate out of the candidates mended it in a trial on the release 1.5
   placement estimates (skew 60.2 to 28.9 ps there); it was left out of releases 1.5 to 1.7, whose changes were
   limited to their own fixes (`runs/release_1_5.rst`, section 4).
+- the same step measures the distance to the macro's centre, not to its clock pin, so in release 1.7 the leaf
+  buffers lie 19 to 71 um from the pins. The routed step `flow/clock_slew.tcl` then gives four of the 18 pins a
+  buffer of their own, because their leaves carried a clock pin over 55 ps of slew at TT. Those four arrive up
+  to 46.8 ps after the latest register at SS, and the least hold slack into the SRAMs at FF is +13.7 ps
+  (estimate, `make views-sdc-check`); a tree that placed each macro pin's leaf by the pin was not tried.
 - the views check compares the model arcs of three fabric inputs, one read-lane input and two outputs. The
   AXI4-Lite inputs, whose ready outputs had the same port-buffer fault, are not compared, because their clock is
   generated inside the block and the check's wrapper times against clock ports.
-- hold buffers are 6.4% of the standard cells (8,267 of 128,810 in the final netlist of release 1.7). The two large classes
+- hold buffers are 6.4% of the standard cells (8,267 of 128,814 in the final netlist of release 1.7). The two large classes
   have causes and fixes recorded for area recovery (`runs/closure_12.rst`, `runs/release_1_0.rst`): cells before
   SRAM inputs (50 ps library hold time, macro clock pins later than their launching registers) and cells on scan
   links between flops on different clock leaves (chains stitched before the tree).
@@ -210,7 +215,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the synthesis, layout, simulation and 
 
 | Command | Result |
 |---|---|
-| `make final` | synthesis, floorplan, placement, clock trees, routing with a repair on the extracted wires, lane ECO and scan input hold on the routed block, final DEF, netlist, GDS and picture under `build/dmc/` |
+| `make final` | synthesis, floorplan, placement, clock trees, routing with a repair on the extracted wires, lane ECO, scan input hold and SRAM clock buffers on the routed block, final DEF, netlist, GDS and picture under `build/dmc/` |
 | `make figures` | the layout figures at SS and FF against their limits (`scripts/figures/README.rst`) |
 | `make lanes` | `doc/lanes.rst`, the PHY lane table at SS and FF from the routed layout (`scripts/lanes/README.rst`) |
 | `make hold-report` | the hold buffers of the routed layout by path class, with causes and savings (`scripts/hold/README.rst`) |
