@@ -7,9 +7,9 @@ chip must provide and what it can rely on. Ports and registers are in the DMC in
 the DMC specification. They describe release 1.7, a new layout of the whole RTL of commit d6d9c86, built by ``make
 final`` with the release flow of commit d29eca6 (run ``release_1_7``). Pins, pin order, outline, floorplan and power grid are those
 of release 1.0, and every cell is placed and routed anew. The timing figures of sections 1 and 2 and the scan chain
-lengths of section 6 come from this layout, as built from a clean checkout of commit d29eca6. Release 1.7 is not yet signed off:
-the whole sign-off run of this layout has not ended (run ``release_1_7``). Release 1.6 is the last signed-off
-release.
+lengths of section 6 come from this layout, as built from a clean checkout of commit d29eca6. On a clean checkout of commit
+d29eca6, ``make signoff`` passed, its whole sign-off run with SIGNOFF PASS (run ``release_1_7``); no run with the
+release bars has been made on this layout. Release 1.6 is the last release signed off with the release bars.
 
 For the chip, release 1.7 changes the following against release 1.6 (the layout of commit 090bfae) and nothing
 else.
@@ -335,8 +335,9 @@ The register skew of ``core_clk`` is 24.9 ps at SS and 23.5 ps at FF against 60 
 counted in the insertion but not in that skew. At SS they arrive from 294.7 ps, 23.3 ps after the earliest
 register, to 343.1 ps, 46.8 ps after the latest (296.3 ps). Each SRAM clock pin hangs on a leaf net of the
 register tree, one macro to a leaf, driven by a BUFx16f that also drives 20 to 50 flops. Fourteen pins are on the
-leaf net itself; the other four, whose leaves would otherwise carry a clock pin over 60 ps of slew at TT, are each
-driven by a BUFx6f of their own beside the pin, fed from the leaf net, and arrive 323.1 ps to 343.1 ps at SS. The limits of the rx
+leaf net itself; the other four, whose leaves carried a clock pin over 55 ps of slew at TT without them, are each
+driven by a BUFx6f of their own beside the pin, fed from the leaf net, and arrive 323.1 ps to 343.1 ps at SS. The
+worst register clock pin has 49.4 ps of slew at TT against 60 ps (sign-off clocks check). The limits of the rx
 clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
 forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 345.6 ps to 361.7 ps after ``core_clk`` at SS
 and 213.5 ps to 231.0 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
@@ -444,7 +445,7 @@ is judged with each SRAM at 3 mW (an estimate) and with VDD and VSS fed at assum
 rail over the block, VSS offset by half a pitch. The chip grid must land on the M9 straps at those sites. The north
 row of VSS sites lies 0.4 um beyond the core, and only the part of those pads over the core feeds the block. The
 chip's own grid drop adds to the block's, so the 3% limit per rail is shared between the levels. On the layout of
-release 1.7 (commit d6d9c86) the sign-off IR check gives 2.00% on VDD and 2.05% on VSS at 178.8 mW (run
+release 1.7 (commit d29eca6) the sign-off IR check gives 2.00% on VDD and 2.05% on VSS at 178.8 mW (run
 ``release_1_7``), which leaves about 1% of each rail to the chip grid. These figures are estimates, because the
 SRAM power is taken as 3 mW a macro.
 

@@ -269,3 +269,26 @@ A clean checkout of commit d29eca6 with ``build/`` an empty folder ran ``make si
 checks, from ``scan-sim-selftest`` to ``equiv-selftest``, then ran one after another on ``CPUS=8-14``, and all
 passed (``release_1_7/project_checks_d29eca6.txt``): the same list and results as in section 5, with 17 figures,
 98 of 98 items of the views check and 16 chains shifted through.
+
+7.4 Sign-off
+------------
+
+The whole run of ``signoff run signoff/dmc.toml -j 4``, the sign-off step of ``make signoff``, was started at
+20:12 on the clean checkout of section 7.3 and ended at 22:28 with **SIGNOFF PASS**
+(``release_1_7/signoff_d29eca6.txt``): 29 checks passed, and frozen, rebuilt, antenna, levels and faults had
+nothing to judge. The shared timing audit started at 20:45 and ended inside its time-out of 240 minutes, so
+sdc (23 items), exceptions (3), constrained (19) and clocks (19) passed, and record compared all 23 of its
+figures, each within its bound (timed endpoints 108,166 against 107,190 recorded from release 1.5).
+
+``clocks`` gives 49.356 ps of clock-pin slew at TT at the worst, at ``u_q_a_cr_wr.hold[62]$_DFFE_PP_/CLK``, with
+none of 25,306 register clock pins over 60 ps, in both modes; port register skew is within its bound at every
+corner. The other figures are those of section 6: slack at the TX lane pins +1.1 ps setup and +0.8 ps hold at
+SS, the worst other setup +26.4 ps at SS, the worst hold at FF +3.9 ps at a TX pin and +6.0 ps elsewhere; IR drop
+2.00% on VDD and 2.05% on VSS at 178.8 mW (estimates, SRAMs at 3 mW each); coverage 100% of 1,165 lines and 454
+branches; 30 of 30 and 20 of 20 mutants caught; the rtl check proved every output, register, clock, reset and
+macro input of the final netlist equal to the RTL; the bench figures unchanged (critical read latency 5 cycles,
+streaming column gap 2 cycles over 3,200 column commands, 4 with every wait counted, write column gap 2 cycles,
+5,504 workload cycles).
+
+This run was made without the release bars (``--release``), as ``make signoff`` runs it with ``SIGNOFF_ARGS``
+empty. A whole run with the release bars on this layout has not been made.

@@ -6,11 +6,11 @@ bank-interleaved streaming slots, closed-page critical slots and refresh slots, 
 source-synchronous command and write lanes, with read lanes coming back on the PHY's clocks. It is implemented
 flat on ASAP7 at 1.2 GHz with 18 SRAM macros.
 
-**Release 1.7, the layout of commit d29eca6 (the RTL of commit d6d9c86), is not yet signed off.** On a clean checkout of commit d29eca6, `make final` and every project check of `make signoff` with its self-test passed, the views check with 98 of 98 items (`runs/release_1_7.rst`, section 7.3), and a partial sign-off run of slack, electrical, placement, routing and power passed on the same layout built in place. The whole sign-off run of `make signoff` on that checkout (`signoff run signoff/dmc.toml -j 4`) has not ended, and no run with the release bars has been made on this layout. The run is `release_1_7` (`runs/release_1_7.rst`).
+**Release 1.7, the layout of commit d29eca6 (the RTL of commit d6d9c86), passes `make signoff` from a clean checkout: SIGNOFF PASS.** On a clean checkout of commit d29eca6, `make final` and every project check of `make signoff` with its self-test passed, the views check with 98 of 98 items (`runs/release_1_7.rst`, section 7.3), and the whole sign-off run (`signoff run signoff/dmc.toml -j 4`, the sign-off step of `make signoff`) ended **SIGNOFF PASS**: 29 checks passed and five had nothing to judge, with the clock-pin slew at TT at 49.4 ps against 60 ps (section 7.4). No run with the release bars (`--release`) has been made on this layout, so that step is open. The pending list is empty. The run is `release_1_7` (`runs/release_1_7.rst`).
 
 Release 1.7 is a new layout of the whole RTL with one change, to the ingress; the flow is that of release 1.6 with one step added on the routed block, which gives an SRAM clock pin a buffer of its own beside it where its leaf would otherwise carry a clock pin over 55 ps of slew at TT, 5 ps inside the limit (four of the 18 pins, `flow/clock_slew.tcl`). During a read-lane reset of one channel, the port's buffer of waiting reads of release 1.6 held reads of the other channel that no ordering rule holds back: a read that could be taken still entered the buffer in a cycle in which a waiting read left it, and only the oldest waiting read was checked, so a read of one channel that waited a short while stayed behind a read of the other held for the whole reset, until the buffer filled and the port held its writes. A read now enters the buffer only when it cannot itself be taken, and a waiting read is taken as soon as it can be and no older waiting read of its port is for the same channel or has the same ID hash (DMC interface document, section 2). Three bench parts that fail on the release 1.6 ingress check it.
 
-**Release 1.6, the layout of commit 090bfae, is the last signed-off release; it does not hold the mend of release 1.7.** On a clean checkout of commit d36e385 (that layout with the pending list emptied), `make final` and every project check of `make signoff` with its self-test passed (run one by one, in the order of that target), the views check with 98 of 98 items, and the whole sign-off run with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) ended **SIGNOFF PASS**: 29 checks passed and five had nothing to judge. The pending list is empty. The run is `release_1_6` (`runs/release_1_6.rst`).
+**Release 1.6, the layout of commit 090bfae, is the last release signed off with the release bars; it does not hold the mend of release 1.7.** On a clean checkout of commit d36e385 (that layout with the pending list emptied), `make final` and every project check of `make signoff` with its self-test passed (run one by one, in the order of that target), the views check with 98 of 98 items, and the whole sign-off run with the release bars (`signoff run signoff/dmc.toml -j 4 --release`) ended **SIGNOFF PASS**: 29 checks passed and five had nothing to judge. The pending list is empty. The run is `release_1_6` (`runs/release_1_6.rst`).
 
 Release 1.6 is a new layout of the RTL of release 1.5 with one change to placement. Timing-driven global placement had buffered the input `core_rst_n` before the port buffers were inserted, so that input got no port buffer of its own, and placement's timing repair then left two reset-synchronizer flops on the port net; release 1.5's sign-off run failed `electrical` on it. Placement now puts a buffer back on any input that repair leaves bare and holds every input's buffer.
 
@@ -30,7 +30,7 @@ eco12-final`, `make signoff-1.1` and `make signoff-1.2` build and sign off those
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.7 | d6d9c86 (checked at 3e3e78c) | new layout of the RTL in which a waiting read leaves its port's buffer as soon as it can, behind only older reads of its channel or ID hash | not signed off: project checks pass from a clean checkout; the whole sign-off run with the release bars ended SIGNOFF FAIL when the timing audit of sdc, exceptions, constrained and clocks reached its 180-minute time-out, and record missed its five figures, `runs/release_1_7.rst` |
+| 1.7 | d29eca6 (RTL of d6d9c86) | new layout of the RTL in which a waiting read leaves its port's buffer as soon as it can, behind only older reads of its channel or ID hash; SRAM clock pins over the slew target take a buffer of their own | SIGNOFF PASS from `make signoff` on a clean checkout, every project check passing; not yet run with the release bars, `runs/release_1_7.rst` |
 | 1.6 | 090bfae (checked at d36e385) | new layout of the release 1.5 RTL in which every input keeps its port buffer | SIGNOFF PASS with the release bars from a clean checkout, with every project check of `make signoff` passing, `runs/release_1_6.rst` |
 | 1.5 | a931409 (bench at c99e9dd, record at 8742ace) | new layout of the RTL with a port buffer of waiting reads, and output port buffers that no internal gate sits behind | not signed off: project checks pass from a clean checkout; the whole sign-off run with `--record` ended SIGNOFF FAIL on `electrical` (`core_rst_n` without an input buffer), `runs/release_1_5.rst` |
 | 1.4 | 0939959 (record at 18792da) | new layout of the RTL with writes kept moving through a read-lane reset and the head refill fix | SIGNOFF PASS with the release bars from a clean checkout, but `make signoff` failed its views check on three model arcs, so not signed off by the project's own rule, `runs/release_1_4.rst` |
@@ -48,16 +48,16 @@ queues and templates on the north edge.
 ## Targets and results
 
 The outline is fixed in `flow/settings.tcl`. The figures below come from run `release_1_7`, the layout that
-commit d6d9c86 builds, in place and byte-identical from a clean checkout: layout figures from `make figures`,
+commit d29eca6 builds, in place and byte-identical from a clean checkout: layout figures from `make figures`,
 which times the layout one corner per session on extracted parasitics with 5% derates and 25/8 ps uncertainty,
-flow figures from the flow's routed report, and verdicts and sign-off figures from the whole sign-off run with
-the release bars (`runs/release_1_7.rst`), in which the four checks of the timing audit did not finish. The figures of earlier releases are in their run records and in this README at their
+flow figures from the flow's routed report, and verdicts and sign-off figures from the whole sign-off run of
+`make signoff` on a clean checkout of commit d29eca6 (`runs/release_1_7.rst`, section 7.4). The figures of earlier releases are in their run records and in this README at their
 commits. Figures that rest on the SRAM models (typical-only timing with a 10% derate, 3 mW a macro) are
 estimates.
 
 | Target | Limit | Release 1.7 (run `release_1_7`) | Status |
 |---|---|---|---|
-| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +1.1 ps and hold +0.8 ps at TX lane pins at SS, other paths +26.4 ps setup at SS, worst hold at FF +3.9 ps at a TX pin, +6.0 ps elsewhere); flow report core_clk +18.7 ps setup at SS, +6.3 ps hold at FF (estimates: SRAM paths). The sdc, constrained and exceptions checks did not finish | met in slack; constraint checks open |
+| Clock | 1.2 GHz (0.833 ns) | sign-off slack passes in func and shift at SS, TT and FF (worst setup +1.1 ps and hold +0.8 ps at TX lane pins at SS, other paths +26.4 ps setup at SS, worst hold at FF +3.9 ps at a TX pin, +6.0 ps elsewhere); flow report core_clk +18.7 ps setup at SS, +6.3 ps hold at FF (estimates: SRAM paths); the sdc, constrained and exceptions checks passed | met |
 | `axi_phase` output | one core period, 375 ps outside the block against the mean `core_clk` arrival (DMC integration notes, section 2) | +264.8 ps of setup slack at SS (`make views-sdc-check`); sign-off slack check passed | met |
 | TX lanes, bit to clock | within 30 ps at SS and FF | worst skew -12.3 ps at SS, -13.1 ps at FF; worst window slack +0.8 ps at SS, +0.8 ps at FF | met |
 | TX lanes, between lanes | 100 ps | 16.1 ps at SS, 17.5 ps at FF | met |
@@ -65,7 +65,7 @@ estimates.
 | RX domain, whole | reported, no limit | insertion 69.2 to 135.1 ps (A), 66.2 to 142.6 ps (B) at SS | -- |
 | core_clk insertion, skew | 380 ps, 60 ps | 271.4 to 296.3 ps and 24.9 ps at SS (343.1 ps with the SRAM clock pins) | met |
 | cfg_clk insertion | 450 ps | 272.2 to 286.6 ps at SS | met |
-| Clock slew | 60 ps at TT (sign-off) | not measured: the clocks check stopped at the audit's time-out (42.7 ps in release 1.6) | open |
+| Clock slew | 60 ps at TT (sign-off) | 49.4 ps at TT, 0 of 25,306 register clock pins over (sign-off clocks check); 51.0 ps over the register and SRAM clock pins in the flow's SRAM clock buffer stage | met |
 | Placed cells | about 85,000 estimated; corrected to the count at `WINDOW_ENTRIES` = 12 | 109,777 synthesized, 128,814 standard cells routed (scan-flop output inverters and hold buffers) | corrected |
 | SLVT share | at most 32% | 8.8% of standard cells | met |
 | Outline | die 301.644 x 189.270 um, fixed at RTL freeze (1.6:1 at 62% of the frozen RTL's cells) | core 299.484 x 187.110 um, die 301.644 x 189.270 um, as in release 1.0; 65.5% of the core with the new RTL's cells | met |
@@ -76,7 +76,7 @@ estimates.
 | Streaming column gap | 2 cycles | 2 cycles over 3,200 column commands (sign-off bench run); 4 cycles when every wait in a streaming slot is counted, a read waiting at its port included | met |
 | Write column gap, both channels writing | 2 cycles | 2 cycles (sign-off bench run) | met |
 | Coverage | 90% lines and branches | 100% of 1,165 lines and 454 branches (sign-off coverage) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL with the release bars (whole run from a clean checkout): sdc, exceptions, constrained and clocks stopped at the audit's time-out, record missed the audit's five figures; every project check of `make signoff` passing | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS of the whole run of `make signoff` from a clean checkout of commit d29eca6, every project check passing; no run with the release bars yet on this layout | met; release bars open |
 
 The planned size is corrected, not missed: the requirements estimate about 85,000 placed cells, and even at 12
 window entries, the bottom of the range, synthesis gives about 110,000. The DMC specification (section 1.1) gives
@@ -95,20 +95,20 @@ stage with no router violation, GDS, the hand-off views with standalone constrai
 (`doc/lanes.rst`, every lane within its budget), and the project's own checks, each with a bad input that
 fails.
 
-The whole sign-off run with the release bars from a clean checkout of the layout of commit d6d9c86, before the
-SRAM clock buffer stage (`runs/release_1_7.rst`, section 6), gave these verdicts.
+The whole sign-off run of `make signoff` from a clean checkout of commit d29eca6 (`runs/release_1_7.rst`,
+section 7.4) gave these verdicts.
 
 | Verdict | Checks |
 |---|---|
-| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical, goals |
-| ERROR | sdc, exceptions, constrained, clocks: their shared timing audit had not finished at the time-out of 180 minutes (`patience = 3`); now 240 minutes, not yet run |
-| FAIL | record: the five figures that audit gives were not measured; the other 19 items within their bounds |
+| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical, clocks, sdc, constrained, exceptions, goals, record |
 | N/A | frozen (nothing frozen), rebuilt (no view listed), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed) |
 
-The record check compared the figures with `runs/signoff.csv`, whose cell area, wire length, power, slacks and
-synthesized cells come from the release 1.7 layout (partial runs with `--record`, `runs/release_1_7.rst`,
-section 4) and whose other figures from the release 1.5 layout (`runs/release_1_5.rst`, section 6). The rtl
-check proved every output, register, clock, reset and macro input of the final netlist equal to the RTL.
+The shared timing audit of sdc, exceptions, constrained and clocks ended after about 1 hour 45 minutes, inside
+its time-out of 240 minutes (`patience = 4`). The record check compared 23 figures with `runs/signoff.csv`, whose
+cell area, wire length, power, slacks and synthesized cells come from the release 1.7 layout of commit d6d9c86
+(partial runs with `--record`, `runs/release_1_7.rst`, section 4) and whose other figures from the release 1.5
+layout (`runs/release_1_5.rst`, section 6); each was within its bound. The rtl check proved every output,
+register, clock, reset and macro input of the final netlist equal to the RTL.
 
 What sign-off ran and what it did not, as its notes say: the DRC deck ran on a sample of the die's windows
 (another `--seed` draws other windows), and the markers in the rules that stock blocks break too are not
@@ -119,8 +119,8 @@ left out, and power and IR drop rest on the SRAMs' stated power, so they are est
 notes that the two multicycle statements of `constraints/func.sdc` (lines 116 and 119) are not proved by
 sign-off; they have the bench's lane check, not a proof (below).
 
-Project checks from the clean checkout of commit 3e3e78c, each with its self-test where it has one
-(`runs/release_1_7.rst`, section 5): figures (17), floorplan, equivalence, views, the views check against flat
+Project checks from the clean checkout of commit d29eca6, each with its self-test where it has one
+(`runs/release_1_7.rst`, section 7.3): figures (17), floorplan, equivalence, views, the views check against flat
 timing (98 of 98 items), reset check, scan shift simulation of all 16 chains, the bench's lane and refresh
 self-tests, the lane table and the two runs at 32 window entries passed. The views check lists the zero output
 delay that the constraints give the lane clock pins, only so that they are not unconstrained, at +10.2 ps at SS;
