@@ -533,8 +533,9 @@ that wait for the reset (DMC interface document, section 4.2). Reads of X that f
 class used up, and reads of Y whose ID hash is in flight on X, wait among their port's 8 waiting reads with the
 later reads of the port to the same channel or ID hash. Each waiting read is checked in every cycle, and the
 oldest one that can be taken and has no older waiting read of its channel or ID hash leaves the buffer, so a
-read of Y is never held behind a read of X that waits for the reset. Once a port holds 8 waiting reads, its next
-read that cannot be taken holds the port until the reset ends (DMC interface document, sections 2 and 4.4).
+read of Y waits behind a read of X only when it, or an older waiting read of Y, has the ID hash of an older
+waiting read of X. Once a port holds 8 waiting reads, its next read that cannot be taken holds the port until
+the reset ends (DMC interface document, sections 2 and 4.4).
 
 The ``cfg_clk`` logic takes ``rst_core``, which is synchronous to it. The AXI4-Lite readies are gated by a second
 reset synchronizer clocked by ``cfg_clk``, since a gate released on a ``core_clk`` edge would leave only 3 ps for
