@@ -70,15 +70,16 @@ if {[catch {
     add_line $row "core_clk insertion, with SRAM" [llength $all] [format_ps [tcl::mathfunc::min {*}$all]] \
         [format_ps $high] [format_ps $high] [format_ps $core_insertion_limit] $result
 
-    # The macros join the nearest leaves after the register tree is
-    # balanced, so the skew limit applies to the registers alone
-    set skew [spread $registers]
+    # Every sink of the tree counts: the registers and the SRAM clock pins
+    set skew [spread $all]
     set result [judge "core_clk skew" [expr {$skew <= $core_skew_limit}] \
         "[format_ps $skew] ps over [format_ps $core_skew_limit] ps"]
-    add_line $row "core_clk skew, registers" [llength $registers] [format_ps [tcl::mathfunc::min {*}$registers]] \
-        [format_ps [tcl::mathfunc::max {*}$registers]] [format_ps $skew] [format_ps $core_skew_limit] $result
     add_line $row "core_clk skew, with SRAM" [llength $all] [format_ps [tcl::mathfunc::min {*}$all]] \
-        [format_ps $high] [format_ps [spread $all]] - info
+        [format_ps $high] [format_ps $skew] [format_ps $core_skew_limit] $result
+    add_line $row "core_clk skew, registers" [llength $registers] [format_ps [tcl::mathfunc::min {*}$registers]] \
+        [format_ps [tcl::mathfunc::max {*}$registers]] [format_ps [spread $registers]] - info
+    add_line $row "core_clk skew, SRAM" [llength $srams] [format_ps [tcl::mathfunc::min {*}$srams]] \
+        [format_ps [tcl::mathfunc::max {*}$srams]] [format_ps [spread $srams]] - info
 }
 
 foreach {clock limit source} [list cfg_clk $cfg_insertion_limit register_arrivals \
