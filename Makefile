@@ -56,7 +56,7 @@ LAYOUT_COMMON     = $(SDC_FILE) constraints/common.sdc flow/settings.tcl flow/se
 CTS_INPUTS        = $(BUILD_DIR)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
 GRT_INPUTS        = $(BUILD_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl
 ROUTE_INPUTS      = $(BUILD_DIR)/5_1_grt.odb $(LAYOUT_COMMON) flow/route.tcl tools/routed_repair.tcl
-ECO_INPUTS        = $(BUILD_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/scan_hold.tcl flow/clock_slew.tcl constraints/shift.sdc
+ECO_INPUTS        = $(BUILD_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/scan_hold.tcl constraints/shift.sdc
 FINAL_INPUTS      = $(BUILD_DIR)/5_3_eco.odb flow/settings.tcl flow/final.tcl flow/gds_merge.py flow/image.tcl
 
 $(BUILD_DIR)/synth.key: FORCE
@@ -152,10 +152,8 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key
 	$(call router_clean,$(REPORTS_DIR)/5_2_route_drc.rpt)
 	$(call router_clean,$(REPORTS_DIR)/5_2_repair_drc.rpt)
 
-# Lane bits centred on the routed wires, hold cells on the paths from the
-# scan inputs, then buffers of their own for the SRAM clock pins whose
-# leaves are over the clock slew target at TT, the last changes to the
-# layout
+# Lane bits centred on the routed wires, then hold cells on the paths from
+# the scan inputs, the last changes to the layout
 eco: $(BUILD_DIR)/5_3_eco.odb
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.key
 	@mkdir -p $(LOGS_DIR)
@@ -167,10 +165,6 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.key
 	    $(RUN_LAYOUT) flow/scan_hold.tcl > $(LOGS_DIR)/5_4_scan_hold.log 2>&1 || { tail -20 $(LOGS_DIR)/5_4_scan_hold.log; exit 1; }
 	@grep "^scan hold:" $(LOGS_DIR)/5_4_scan_hold.log
 	$(call router_clean,$(REPORTS_DIR)/5_4_scan_hold_drc.rpt)
-	START_DB=$(abspath $(BUILD_DIR)/5_3_scan.odb) SDC_FILE=$(abspath $(SDC_FILE)) \
-	    $(RUN_LAYOUT) flow/clock_slew.tcl > $(LOGS_DIR)/5_5_clock_slew.log 2>&1 || { tail -20 $(LOGS_DIR)/5_5_clock_slew.log; exit 1; }
-	@grep "^clock slew:" $(LOGS_DIR)/5_5_clock_slew.log
-	$(call router_clean,$(REPORTS_DIR)/5_5_clock_slew_drc.rpt)
 
 # Stream merge: cell layouts from the platform, the SRAM macros as their
 # LEF outlines

@@ -71,11 +71,23 @@ proc detach_sram_clocks {} {
     }
 }
 
-# Each pin goes on the nearest leaf net of the same clock, that is a net
-# driven by a buffer of the new tree that reaches register clock pins
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each macro clock pin is a leaf of its own: a buffer beside the pin, fed
+# from the net that feeds the leaf buffer nearest the pin. The pin then
+# sits one buffer below the same branch as the registers of that leaf and
+# arrives with them. Hung on a register leaf instead, the pin would take
+# the macro's 25 fF at the end of that leaf's wire, and the pin and the
+# flops beside it would see a late and slow edge.
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+
 proc attach_sram_clocks {} {
+    set block [ord::get_db_block]
     set leaves {}
-    foreach net [[ord::get_db_block] getNets] {
+    foreach net [$block getNets] {
         set driver [net_driver $net]
         if {$driver eq "NULL"} {
             continue
@@ -84,46 +96,68 @@ proc attach_sram_clocks {} {
         if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
             continue
         }
+        set feed [[$inst findITerm A] getNet]
+        if {$feed eq "NULL"} {
+            continue
+        }
+
+        # A leaf drives register clock pins only. A net that also drives a
+        # tree buffer or a clock gate is a trunk, and its feed lies a level
+        # or more above the leaves.
+        set registers 0
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-                lappend leaves $net [inst_centre $inst]
+            if {$iterm eq $driver} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] ne "CLK" || ![$master isSequential] || [string match ICG* [$master getName]]} {
+                set registers 0
                 break
             }
+            incr registers
+        }
+        if {$registers > 0} {
+            lappend leaves $net $feed [inst_centre $inst]
         }
     }
-    # One macro a leaf: a small leaf that took two macro pins 50 um apart
-    # drove its flops with 83 ps of slew at TT
-    set taken {}
+    set index 0
     foreach {iterm old_net} $::sram_clock_nets {
-        lassign [inst_centre [$iterm getInst]] x y
+        lassign [iterm_centre $iterm] x y
         regsub -all {[^A-Za-z0-9_]} $old_net _ tree
         set best NULL
+        set best_feed NULL
         set best_distance inf
-        foreach {net centre} $leaves {
-            if {![string match *_$tree [$net getName]] || [lsearch -exact $taken $net] >= 0} {
+        foreach {net feed centre} $leaves {
+            if {![string match *_$tree [$net getName]]} {
                 continue
             }
             lassign $centre cx cy
             set distance [expr {abs($cx - $x) + abs($cy - $y)}]
             if {$distance < $best_distance} {
                 set best $net
+                set best_feed $feed
                 set best_distance $distance
             }
         }
         if {$best eq "NULL"} {
-            set best [[ord::get_db_block] findNet $old_net]
-        } else {
-            lappend taken $best
-
-            # The macro's pin and wire load the leaf, which was sized for
-            # its flops alone
-            set leaf [[net_driver $best] getInst]
-            $leaf swapMaster [master_of BUFx16f_ASAP7_75t_L]
+            error "sram clock: no leaf of tree $tree for [[$iterm getInst] getName]"
         }
-        $iterm connect $best
-        puts [format "sram clock: %-40s on %s (%.1f um)" [[$iterm getInst] getName] [$best getName] \
+        set buffer [odb::dbInst_create $block [master_of $::sram_clock_buffer] clkbuf_sram_$index]
+        set sram_net [odb::dbNet_create $block clknet_sram_$index]
+        $sram_net setSigType CLOCK
+        [$buffer findITerm A] connect $best_feed
+        [$buffer findITerm Y] connect $sram_net
+        $iterm connect $sram_net
+        place_at $buffer $x $y
+        incr index
+        puts [format "sram clock: %-40s on %s from %s, beside leaf %s (%.1f um from the pin)" \
+            [[$iterm getInst] getName] [$buffer getName] [$best_feed getName] [$best getName] \
             [expr {$best_distance / 1000.0}]]
     }
+    set pattern {^clkbuf_sram_[0-9]+$}
+    add_global_connection -net VDD -inst_pattern $pattern -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern $pattern -pin_pattern {^VSS$} -ground
+    global_connect
 }
 
 # ----------------------------------------------------------------------

@@ -113,4 +113,5 @@ foreach {port slack} [scan_in_slacks] {
     puts [format "scan hold: %-12s %7.1f ps after" $port $slack]
 }
 
-write_db  $results_dir/5_3_scan.odb
+write_db  $results_dir/5_3_eco.odb
+write_def $results_dir/5_3_eco.def
