@@ -31,6 +31,7 @@ release_1_5 (a931409)      GDS              127,001   +18.5      0          +0.7
 release_1_6 (090bfae)      GDS              126,825   +10.1      0          +0.6      +8.0     0         18,774
 release_1_7 (d6d9c86)      GDS              128,810   +18.7      0          +0.8      +6.3     0         19,067
 release_1_7 (d29eca6)      GDS              128,814   +18.7      0          +0.8      +6.3     0         19,067
+release_1_8 (2bf13c9)      GDS              127,896   +12.2      0          +0.7      +6.1     0         18,973
 =========================  ===============  ========  =========  =========  ========  =======  ========  ==========
 
 The routed figures of ``route_12`` are one corner per session on extracted parasitics (the one-corner report script
@@ -42,7 +43,7 @@ standard cells without taps. The ``release_1_1`` rows take WNS and hold from the
 that layout. The ``release_1_3`` rows take WNS and hold from the flow's routed report, TX from ``make figures``
 and cells and area from ``make figures`` as well; the row of commit 362abe7 is the trial of the patched RTL
 before the window change, whose TX figure is the lane ECO's own SS report and whose cells were not counted. The
-``release_1_4`` to ``release_1_7`` rows are taken in the same way; the flow's routed report of the second
+``release_1_4`` to ``release_1_8`` rows are taken in the same way; the flow's routed report of the second
 ``release_1_7`` row is that of the first, since the two layouts are the same up to the last step of the ECO
 stage.
 
@@ -75,6 +76,9 @@ Records:
   renewed record figures, the clean-checkout build with the project's checks, and the sign-off run with the
   release bars; then the SRAM clock buffer stage for the clock-pin slew at TT (layout of commit d29eca6), its
   project checks and its sign-off run (section 7).
+* ``release_1_8.rst``: the ``core_clk`` skew over every sink of the tree, a leaf buffer of its own for each SRAM
+  clock pin, the new layout from the clock tree on, the clean-checkout build with the project's checks, and the
+  sign-off run.
 
 ``signoff.csv`` holds the figures of the layout of release 1.5 (rows ``dmc``), written by the whole run of
 ``signoff run --record`` on a clean checkout of that layout (run ``release_1_5``), which ended SIGNOFF FAIL on
