@@ -4,15 +4,27 @@ DMC frame controller: integration notes
 
 The ``dmc`` block is handed to chip integration as a flat hard block of one level. These notes give what the
 chip must provide and what it can rely on. Ports and registers are in the DMC interface document and behaviour in
-the DMC specification. They describe release 1.7, a new layout of the whole RTL of commit d6d9c86, built by ``make
-final`` with the release flow of commit d29eca6 (run ``release_1_7``). Pins, pin order, outline, floorplan and power grid are those
-of release 1.0, and every cell is placed and routed anew. The timing figures of sections 1 and 2 and the scan chain
-lengths of section 6 come from this layout, as built from a clean checkout of commit d29eca6. On a clean checkout of commit
-d29eca6, ``make signoff`` passed, its whole sign-off run with SIGNOFF PASS (run ``release_1_7``); no run with the
-release bars has been made on this layout. Release 1.6 is the last release signed off with the release bars.
+the DMC specification. They describe release 1.8, a new layout of the RTL of commit d6d9c86 from the clock tree
+on, built by ``make final`` with the release flow of commit 1a17c3d (run ``release_1_8``). Pins, pin order,
+outline, floorplan and power grid are those of release 1.0, and the placement and scan chains are those of
+release 1.7. The timing figures of sections 1 and 2 come from this layout, as built from a clean checkout of
+commit 2bf13c9. On a clean checkout of commit 2bf13c9, ``make signoff`` passed, its whole sign-off run with
+SIGNOFF PASS (run ``release_1_8``); no run with the release bars has been made on this layout. Release 1.6 is the
+last release signed off with the release bars.
 
-For the chip, release 1.7 changes the following against release 1.6 (the layout of commit 090bfae) and nothing
+For the chip, release 1.8 changes the following against release 1.7 (the layout of commit d29eca6) and nothing
 else.
+
+* Each SRAM clock pin is driven by a BUFx6f of its own beside the pin, fed from the same tree net as the register
+  leaf buffer nearest the pin. The skew of ``core_clk`` over all its sinks, registers and SRAM clock pins, is
+  36.2 ps at SS and 23.5 ps at FF (section 2). In release 1.7 the SRAM clock pins hung on register leaves, and
+  four of them on a buffer below their leaf, so they arrived up to 343.1 ps at SS and the sinks spread over
+  71.7 ps, beyond the 60 ps limit.
+* RTL, ports, registers, pins, pin order, outline, floorplan, power grid, placement, the frame template and the
+  scan chains are unchanged. The clock trees, routing and every later step are made anew, so every view, the SPEF,
+  the netlist, the constraints and every timing figure are written again (sections 1 and 2).
+
+Release 1.7 changed the following against release 1.6 (the layout of commit 090bfae).
 
 * A read enters its port's buffer of 8 waiting reads only when it cannot itself be taken. A waiting read is taken
   as soon as it can be and no older waiting read of its port is for the same channel or has the same ID hash. When
@@ -24,15 +36,9 @@ else.
 * The age and order matrices of the two buffers add 244 flops (25,306 in all). Synthesis gives 109,777 cells,
   against 107,236 in release 1.6. ``core_clk`` drives 20,617 flops, and the core scan chains hold 1,490 to 1,491
   flops each (sections 2 and 6).
-* The earliest ``core_clk`` sink at SS is a register at 271.4 ps, and the SRAM clock pins arrive after it
-  (section 2). In release 1.6 the clock pin of one SRAM macro arrived at 161.6 ps.
-* The clock pins of four SRAM macros (``u_rob_a.u_ram_st``, ``u_rob_b.u_ram_st``, ``u_wbuf_a.u_ram_odd`` and
-  ``u_q_b_st_wr``'s macro) each take a BUFx6f of their own beside the pin, fed from their leaf net, so that no
-  register clock pin has more than 60 ps of slew at TT. These four arrive 323.1 ps to 343.1 ps after ``core_clk``
-  at SS, 26.8 ps to 46.8 ps after the latest register (section 2).
-* Ports, the register map, pins, pin order, outline, floorplan, power grid, the frame template and the scan chain
-  count are unchanged. Every cell is placed and routed anew, so every view, the SPEF, the netlist, the
-  constraints and every layout figure are written again from the new layout (sections 1, 2 and 6).
+* The SRAM clock pins arrived after the earliest register. In release 1.6 the clock pin of one SRAM macro
+  arrived at 161.6 ps, before every register.
+* Every cell was placed and routed anew, and every view and layout figure was written again.
 
 Release 1.6 changed the following against release 1.5 (the layout of commit a931409).
 
@@ -104,9 +110,9 @@ File                    Content
 ``dmc_shift_fast.sdc``  Shift-mode constraints after the clock tree, FF
 ======================  ===============================================================
 
-The tables of this section come from the release 1.7 layout (run ``release_1_7``), through ``make views`` and
+The tables of this section come from the release 1.8 layout (run ``release_1_8``), through ``make views`` and
 ``make views-sdc-check``. The check passed all 98 of its items. Every fresh slack is within 0.002 ps of the flow's,
-and every model arc within 0.837 ps of flat timing with the derate. Timing figures that depend on the SRAM macros
+and every model arc within 0.726 ps of flat timing with the derate. Timing figures that depend on the SRAM macros
 rest on their typical-only views with a 10% derate and are estimates. They are marked (est.) below.
 
 1.1 Abstract
@@ -147,39 +153,39 @@ arcs starts or ends at an SRAM macro.
 ===================  ========  ===========  ======  ==========  ==========  =========  ==========
 Port                 Clock     Arc          Corner  As written  Model (ps)  Flat (ps)  Difference
 ===================  ========  ===========  ======  ==========  ==========  =========  ==========
-``cr_req_valid``     core_clk  setup, rise  SS      79.640      79.640      79.644     -0.004
-``cr_req_valid``     core_clk  hold, fall   SS      140.440     140.440     140.443    -0.003
-``cr_req_desc[63]``  core_clk  setup, rise  SS      113.390     113.390     113.367    +0.023
-``cr_req_desc[63]``  core_clk  hold, fall   SS      151.430     151.430     151.425    +0.005
-``wd_valid``         core_clk  setup, rise  SS      101.560     101.560     101.563    -0.003
-``wd_valid``         core_clk  hold, rise   SS      144.040     144.040     144.036    +0.004
-``rx_a_rd0_dq``      rx_clk_a  setup, rise  SS      3.070       3.070       3.073      -0.003
-``rx_a_rd0_dq``      rx_clk_a  hold, fall   SS      41.980      41.980      41.980     +0.000
-``rr_valid``         core_clk  max, rise    SS      542.091     569.196     568.660    +0.536
-``rr_valid``         core_clk  min, fall    SS      494.167     469.458     469.522    -0.064
-``tx_a_ca``          core_clk  max, rise    SS      310.737     326.273     326.008    +0.265
-``tx_a_ca``          core_clk  min, fall    SS      296.149     281.341     281.423    -0.082
-``cr_req_valid``     core_clk  setup, rise  FF      22.960      22.960      22.953     +0.007
-``cr_req_valid``     core_clk  hold, fall   FF      101.170     101.170     101.167    +0.003
-``cr_req_desc[63]``  core_clk  setup, rise  FF      38.270      38.270      38.251     +0.019
-``cr_req_desc[63]``  core_clk  hold, fall   FF      110.350     110.350     110.352    -0.002
-``wd_valid``         core_clk  setup, rise  FF      41.620      41.620      41.622     -0.002
-``wd_valid``         core_clk  hold, rise   FF      102.610     102.610     102.612    -0.002
-``rx_a_rd0_dq``      rx_clk_a  setup, rise  FF      -8.820      -8.820      -8.822     +0.002
-``rx_a_rd0_dq``      rx_clk_a  hold, fall   FF      35.420      35.420      35.415     +0.005
-``rr_valid``         core_clk  max, rise    FF      297.545     312.423     312.178    +0.245
-``rr_valid``         core_clk  min, fall    FF      282.059     267.956     268.185    -0.229
-``tx_a_ca``          core_clk  max, fall    FF      193.183     202.842     202.671    +0.171
-``tx_a_ca``          core_clk  min, rise    FF      184.751     175.514     175.555    -0.041
+``cr_req_valid``     core_clk  setup, rise  SS      93.730      93.730      93.729     +0.001
+``cr_req_valid``     core_clk  hold, fall   SS      152.780     152.780     152.783    -0.003
+``cr_req_desc[63]``  core_clk  setup, rise  SS      92.800      92.800      92.774     +0.026
+``cr_req_desc[63]``  core_clk  hold, rise   SS      169.310     169.310     169.314    -0.004
+``wd_valid``         core_clk  setup, rise  SS      111.350     111.350     111.355    -0.005
+``wd_valid``         core_clk  hold, rise   SS      147.620     147.620     147.624    -0.004
+``rx_a_rd0_dq``      rx_clk_a  setup, rise  SS      5.860       5.860       5.860      +0.000
+``rx_a_rd0_dq``      rx_clk_a  hold, fall   SS      40.300      40.300      40.303     -0.003
+``rr_valid``         core_clk  max, rise    SS      512.414     538.034     537.308    +0.726
+``rr_valid``         core_clk  min, fall    SS      473.289     449.625     449.688    -0.063
+``tx_a_ca``          core_clk  max, rise    SS      313.228     328.890     328.812    +0.078
+``tx_a_ca``          core_clk  min, fall    SS      298.879     283.935     284.003    -0.068
+``cr_req_valid``     core_clk  setup, rise  FF      26.160      26.160      26.160     +0.000
+``cr_req_valid``     core_clk  hold, rise   FF      106.580     106.580     106.585    -0.005
+``cr_req_desc[63]``  core_clk  setup, rise  FF      25.240      25.240      25.236     +0.004
+``cr_req_desc[63]``  core_clk  hold, rise   FF      115.560     115.560     115.562    -0.002
+``wd_valid``         core_clk  setup, rise  FF      41.570      41.570      41.573     -0.003
+``wd_valid``         core_clk  hold, rise   FF      104.770     104.770     104.774    -0.004
+``rx_a_rd0_dq``      rx_clk_a  setup, rise  FF      -7.750      -7.750      -7.754     +0.004
+``rx_a_rd0_dq``      rx_clk_a  hold, fall   FF      34.480      34.480      34.481     -0.001
+``rr_valid``         core_clk  max, fall    FF      297.546     312.424     312.180    +0.244
+``rr_valid``         core_clk  min, rise    FF      279.687     265.703     265.738    -0.035
+``tx_a_ca``          core_clk  max, fall    FF      194.739     204.476     204.267    +0.209
+``tx_a_ca``          core_clk  min, rise    FF      186.449     177.127     177.130    -0.003
 ===================  ========  ===========  ======  ==========  ==========  =========  ==========
 
 The lane ports are bit 0 of ``rx_a_rd0_dq`` and ``tx_a_ca``. ``cr_req_valid``, ``cr_req_desc[63]`` and
 ``wd_valid`` are the fabric inputs that meet their port's ready inside the block. A model times its input checks
 with each output at its largest load, so the gates inside the block that read an output port are placed ahead of
 the port's buffer, where they do not see that load. Over both edges of every arc (48 values) the largest
-difference is 0.837 ps (``rr_valid``, maximum delay on the falling edge at SS), within the 1.0 ps that ``make
-views-sdc-check`` allows. Without the derate, the model's maximum delays to the outputs are 15.3 ps to 26.6 ps
-shorter than flat timing at SS, and its minimum delays 14.7 ps to 25.4 ps longer.
+difference is 0.726 ps (``rr_valid``, maximum delay on the rising edge at SS), within the 1.0 ps that ``make
+views-sdc-check`` allows. Without the derate, the model's maximum delays to the outputs are 15.3 ps to 24.9 ps
+shorter than flat timing at SS, and its minimum delays 14.9 ps to 24.0 ps longer.
 
 ``cfg_clk`` is made inside the block, so the AXI4-Lite inputs are checked against ``core_clk``. The chip
 therefore times them over one ``core_clk`` period, which is stricter than the ``cfg_clk`` relation of section 2
@@ -210,7 +216,7 @@ instead, so that a file holds for one corner only.
 * An output delay is the budget less that arrival, early for ``-max`` and late for ``-min``. The timer credits
   the clock path that a port's launching register shares with the reference register, and the number carries
   that credit too, so that every port keeps the slack it has against the reference register. The credit is up
-  to 42.0 ps at SS and 24.4 ps at FF in the functional mode, and 33.7 ps and 22.2 ps in shift.
+  to 42.0 ps at SS and 20.3 ps at FF in the functional mode, and 41.7 ps and 19.1 ps in shift.
 * The delays of the AXI4-Lite ports against ``cfg_clk`` are marked ``-source_latency_included``, because the
   arrival already holds the ``core_clk`` path up to the clock gate.
 
@@ -219,16 +225,16 @@ The reference registers and their arrivals are given in the following table.
 =====  ========  ======  ===========  ==========  ==========================================
 Mode   Clock     Corner  Early (ps)   Late (ps)   Reference register
 =====  ========  ======  ===========  ==========  ==========================================
-func   core_clk  SS      238.021      279.057     ``u_wd_steer.u_slice.skid_data[185]``
-func   cfg_clk   SS      239.274      281.301     ``u_cfg.axi_rdata[22]``
-func   core_clk  FF      148.122      171.713     ``u_win_b.entry_row[100]``
-func   cfg_clk   FF      150.017      174.428     ``u_cfg.axi_rdata[12]``
-shift  scan_clk  SS      306.697      356.068     ``u_ingress.aside_behind[1][29]``
-shift  rx_clk_a  SS      98.383       118.487     ``u_rx_a.fifo_data[7][218]``
-shift  rx_clk_b  SS      99.073       118.660     ``u_rx_b.fifo_data[2][31]``
-shift  scan_clk  FF      174.177      201.418     ``u_win_b.st_rd_queued[49]``
-shift  rx_clk_a  FF      64.280       76.235      ``u_rx_a.fifo_data[6][203]``
-shift  rx_clk_b  FF      63.588       75.346      ``u_rx_b.fifo_data[5][97]``
+func   core_clk  SS      239.748      280.588     ``u_ingress.rob_ptr[3][2]``
+func   cfg_clk   SS      239.367      281.330     ``u_cfg.axi_rdata[22]``
+func   core_clk  FF      149.365      172.867     ``u_ingress.aside_entry[0][216]``
+func   cfg_clk   FF      150.207      174.651     ``u_cfg.wr_data[30]``
+shift  scan_clk  SS      311.062      361.180     ``u_ingress.aside_entry[1][184]``
+shift  rx_clk_a  SS      98.258       118.039     ``u_rx_a.fifo_data[4][114]``
+shift  rx_clk_b  SS      99.093       118.487     ``u_rx_b.fifo_data[2][31]``
+shift  scan_clk  FF      175.370      203.229     ``u_wbuf_a.hold_data[0][308]``
+shift  rx_clk_a  FF      63.447       75.096      ``u_rx_a.fifo_data[3][112]``
+shift  rx_clk_b  FF      63.731       75.426      ``u_rx_b.fifo_data[5][97]``
 =====  ========  ======  ===========  ==========  ==========================================
 
 Each file was read once into a new session of the layout tool on ``dmc.v``, the SPEF and the Liberty of its corner
@@ -239,41 +245,40 @@ are given in the following table. No clock's worst path starts or ends at an SRA
 =====  ================  ======  ==========  ===========  =========  ==========
 Mode   Clock             Corner  Setup flow  Setup fresh  Hold flow  Hold fresh
 =====  ================  ======  ==========  ===========  =========  ==========
-func   ``core_clk``      SS      10.224      10.224       18.503     18.503
-func   ``cfg_clk``       SS      186.333     186.333      28.219     28.219
-func   ``rx_clk_a``      SS      220.106     220.107      30.105     30.105
-func   ``rx_clk_b``      SS      239.177     239.177      29.661     29.661
-func   ``tx_clk_a_ca``   SS      3.750       3.750        4.264      4.264
-func   ``tx_clk_a_wd0``  SS      1.442       1.442        2.264      2.264
-func   ``tx_clk_a_wd1``  SS      1.459       1.459        1.396      1.396
-func   ``tx_clk_b_ca``   SS      2.706       2.706        2.865      2.865
-func   ``tx_clk_b_wd0``  SS      1.254       1.254        0.846      0.846
-func   ``tx_clk_b_wd1``  SS      0.954       0.954        1.790      1.790
-func   ``core_clk``      FF      149.711     149.711      6.257      6.257
-func   ``cfg_clk``       FF      486.706     486.706      10.296     10.296
-func   ``rx_clk_a``      FF      378.439     378.439      8.432      8.432
-func   ``rx_clk_b``      FF      382.662     382.662      9.045      9.045
-func   ``tx_clk_a_ca``   FF      5.289       5.289        9.677      9.677
-func   ``tx_clk_a_wd0``  FF      0.757       0.757        9.347      9.347
-func   ``tx_clk_a_wd1``  FF      2.596       2.596        7.206      7.206
-func   ``tx_clk_b_ca``   FF      4.171       4.171        9.620      9.620
-func   ``tx_clk_b_wd0``  FF      3.440       3.440        4.011      4.011
-func   ``tx_clk_b_wd1``  FF      2.984       2.984        5.323      5.323
-shift  ``scan_clk``      SS      828.768     828.768      16.662     16.662
-shift  ``rx_clk_a``      SS      5763.705    5763.705     30.105     30.105
-shift  ``rx_clk_b``      SS      5528.143    5528.144     29.661     29.661
-shift  ``scan_clk``      FF      870.886     870.885      6.256      6.256
-shift  ``rx_clk_a``      FF      5858.876    5858.876     8.432      8.432
-shift  ``rx_clk_b``      FF      5752.109    5752.109     9.045      9.045
+func   ``core_clk``      SS      10.267      10.267       16.240     16.240
+func   ``cfg_clk``       SS      175.321     175.321      26.845     26.845
+func   ``rx_clk_a``      SS      213.697     213.697      29.633     29.633
+func   ``rx_clk_b``      SS      261.970     261.970      29.666     29.666
+func   ``tx_clk_a_ca``   SS      3.720       3.720        4.276      4.276
+func   ``tx_clk_a_wd0``  SS      1.565       1.565        2.441      2.441
+func   ``tx_clk_a_wd1``  SS      1.463       1.463        1.522      1.522
+func   ``tx_clk_b_ca``   SS      3.344       3.344        3.439      3.439
+func   ``tx_clk_b_wd0``  SS      1.218       1.218        1.531      1.531
+func   ``tx_clk_b_wd1``  SS      0.676       0.676        2.017      2.017
+func   ``core_clk``      FF      148.974     148.974      6.065      6.065
+func   ``cfg_clk``       FF      481.241     481.240      10.311     10.311
+func   ``rx_clk_a``      FF      379.161     379.161      8.879      8.879
+func   ``rx_clk_b``      FF      377.614     377.614      9.590      9.590
+func   ``tx_clk_a_ca``   FF      5.052       5.052        9.449      9.449
+func   ``tx_clk_a_wd0``  FF      4.350       4.350        5.035      5.035
+func   ``tx_clk_a_wd1``  FF      3.659       3.659        7.144      7.144
+func   ``tx_clk_b_ca``   FF      3.378       3.378        10.548     10.548
+func   ``tx_clk_b_wd0``  FF      3.376       3.376        5.545      5.545
+func   ``tx_clk_b_wd1``  FF      2.986       2.986        5.505      5.505
+shift  ``scan_clk``      SS      831.177     831.177      16.240     16.239
+shift  ``rx_clk_a``      SS      5768.191    5768.191     29.633     29.633
+shift  ``rx_clk_b``      SS      5520.629    5520.629     29.666     29.666
+shift  ``scan_clk``      FF      871.897     871.896      6.064      6.064
+shift  ``rx_clk_a``      FF      5861.480    5861.480     8.879      8.879
+shift  ``rx_clk_b``      FF      5750.380    5750.380     9.590      9.590
 =====  ================  ======  ==========  ===========  =========  ==========
 
 All slacks are in ps. The worst setup slack of ``core_clk`` is that of a forwarded lane clock pin
 (``tx_clk_b_wd1`` at both corners), which carries a zero output delay against ``core_clk`` only so that it does not
 count as unconstrained. That check times the falling edge of the lane clock at the pin against the next
-``core_clk`` edge, and its slack means nothing to the chip. It is positive at every lane clock pin, 10.224 ps at
-the worst (SS). The worst register path of ``core_clk``, timed in a session set up as the flow's, has 18.700 ps
-of setup slack at SS (ending at ``u_bank_b.pre_cnt[16]``), and the flow's routed report gives 214.4 ps for
-``core_clk`` at FF. Over every port of the netlist other than the clock pins, whose slacks the check does not
+``core_clk`` edge, and its slack means nothing to the chip. It is positive at every lane clock pin, 10.267 ps at
+the worst (SS). The worst register path of ``core_clk`` in the flow's routed report has 12.24 ps of setup slack
+at SS (ending at ``u_bank_a.ccdl_cnt[8]``), and the same report gives 217.2 ps for ``core_clk`` at FF. Over every port of the netlist other than the clock pins, whose slacks the check does not
 judge, the worst setup and hold slack of the fresh session is also within 0.002 ps of the flow's, in both modes
 and at both corners.
 
@@ -283,10 +288,10 @@ following table.
 =====  ======  ==================  =================  ====================  ===================
 Mode   Corner  Into, setup (est.)  Into, hold (est.)  Out of, setup (est.)  Out of, hold (est.)
 =====  ======  ==================  =================  ====================  ===================
-func   SS      50.0                96.3               288.2                 174.5
-func   FF      382.1               13.7               416.2                 185.0
-shift  SS      9217.0              96.3               9455.2                174.5
-shift  FF      9549.1              13.7               9583.2                185.0
+func   SS      58.1                74.1               307.3                 173.9
+func   FF      378.4               10.0               438.1                 170.6
+shift  SS      9225.1              74.1               9474.3                173.9
+shift  FF      9545.4              10.0               9605.1                170.6
 =====  ======  ==================  =================  ====================  ===================
 
 OpenROAD 26Q2 reads each file on ``dmc.v`` with no error, no unknown object and no warning on the SDC (the check's
@@ -318,40 +323,38 @@ on the south edge and are asynchronous to ``core_clk`` and to each other. ``scan
 and ``scan_clk`` and ``scan_in`` must be held low outside test, since the functional constraints hold them there.
 
 The chip's trees must balance to the insertion delays in the following table, measured by ``make figures`` on the
-release 1.7 layout (run ``release_1_7``), from the clock pin to the clock pins of the sinks.
+release 1.8 layout (run ``release_1_8``), from the clock pin to the clock pins of the sinks.
 
 =============================  ===================  ===================  ========  ==============================
 Clock                          SS (ps)              FF (ps)              Limit     Sinks
 =============================  ===================  ===================  ========  ==============================
-``core_clk``                   271.4 to 343.1       164.0 to 213.2       380       20,617 flops and 18 SRAM macros
-``cfg_clk``                    272.2 to 286.6       168.9 to 180.0       450       277 flops
-``rx_clk_a``, capture flops    69.2 to 77.3         42.6 to 50.1         100       145 flops
-``rx_clk_b``, capture flops    66.2 to 79.6         40.7 to 52.2         100       145 flops
-``rx_clk_a``, whole domain     69.2 to 135.1        42.6 to 93.1         --        2,206 flops
-``rx_clk_b``, whole domain     66.2 to 142.6        40.7 to 100.8        --        2,206 flops
+``core_clk``                   273.0 to 309.2       164.9 to 188.3       380       20,617 flops and 18 SRAM macros
+``cfg_clk``                    272.4 to 286.8       169.2 to 179.9       450       277 flops
+``rx_clk_a``, capture flops    70.6 to 77.3         43.5 to 49.1         100       145 flops
+``rx_clk_b``, capture flops    69.3 to 80.5         42.9 to 52.3         100       145 flops
+``rx_clk_a``, whole domain     70.6 to 133.4        43.5 to 90.8         --        2,206 flops
+``rx_clk_b``, whole domain     69.3 to 140.5        42.9 to 98.0         --        2,206 flops
 =============================  ===================  ===================  ========  ==============================
 
-The register skew of ``core_clk`` is 24.9 ps at SS and 23.5 ps at FF against 60 ps. The SRAM clock pins are
-counted in the insertion but not in that skew. At SS they arrive from 294.7 ps, 23.3 ps after the earliest
-register, to 343.1 ps, 46.8 ps after the latest (296.3 ps). Each SRAM clock pin hangs on a leaf net of the
-register tree, one macro to a leaf, driven by a BUFx16f that also drives 20 to 50 flops. Fourteen pins are on the
-leaf net itself; the other four, whose leaves carried a clock pin over 55 ps of slew at TT without them, are each
-driven by a BUFx6f of their own beside the pin, fed from the leaf net, and arrive 323.1 ps to 343.1 ps at SS. The
-worst register clock pin has 49.4 ps of slew at TT against 60 ps (sign-off clocks check). The limits of the rx
+The skew of ``core_clk`` over all its sinks, registers and SRAM clock pins, is 36.2 ps at SS and 23.5 ps at FF
+against 60 ps (18.0 ps and 23.5 ps over the registers alone). Each SRAM clock pin is driven by a BUFx6f of its own
+beside the pin, fed from the same tree net as the register leaf buffer nearest the pin, so it sits one buffer
+below the same branch as those registers. The SRAM clock pins arrive at 287.5 ps to 309.2 ps at SS and 171.0 ps
+to 186.1 ps at FF. The worst register clock pin has 42.3 ps of slew at TT against 60 ps (sign-off clocks check). The limits of the rx
 clocks bind the capture flops, which are timed from the clock edge at the pins (DMC specification, section 8). The
-forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 345.6 ps to 361.7 ps after ``core_clk`` at SS
-and 213.5 ps to 231.0 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
+forwarded lane clocks ``tx_clk_{a,b}_{ca,wd0,wd1}`` leave the block 347.7 ps to 362.5 ps after ``core_clk`` at SS
+and 214.4 ps to 231.4 ps at FF. The lane document (DMC PHY lanes: layout figures) gives each lane's clock
 arrival, skew and window.
 
 The AXI4-Lite master runs on ``core_clk`` and uses ``axi_phase`` to find the ``core_clk`` edges that are
 ``cfg_clk`` edges. The AXI4-Lite signals are budgeted at 830 ps against ``cfg_clk``. ``axi_phase`` is sampled at
 every ``core_clk`` edge and is budgeted as a fabric output instead, with 375 ps of output delay against the mean
 ``core_clk`` arrival at the block's registers. The block's change of ``axi_phase`` therefore reaches the pin
-within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 389.8 ps from the
-``core_clk`` pin to ``axi_phase``, or 409.3 ps with the 5% cell derate of section 1.2. That delay includes the
+within 458 ps (833 - 375) of that edge. The SS timing model (``dmc_slow.lib``) gives 387.2 ps from the
+``core_clk`` pin to ``axi_phase``, or 406.6 ps with the 5% cell derate of section 1.2. That delay includes the
 clock tree up to the launching register, while the 458 ps count from the mean clock arrival at the registers, so
-the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 264.8 ps of setup slack at
-SS (``make views-sdc-check``, run ``release_1_7``).
+the two cannot be compared directly. Timed against its output delay, ``axi_phase`` has 269.5 ps of setup slack at
+SS (``make views-sdc-check``, run ``release_1_8``).
 
 The three forwarded clocks of a channel share one enable, so the PHY sees them start and stop on the same
 ``core_clk`` cycle. The following table gives what the PHY sees at the TX pins of channel X when its run enable
@@ -445,8 +448,8 @@ is judged with each SRAM at 3 mW (an estimate) and with VDD and VSS fed at assum
 rail over the block, VSS offset by half a pitch. The chip grid must land on the M9 straps at those sites. The north
 row of VSS sites lies 0.4 um beyond the core, and only the part of those pads over the core feeds the block. The
 chip's own grid drop adds to the block's, so the 3% limit per rail is shared between the levels. On the layout of
-release 1.7 (commit d29eca6) the sign-off IR check gives 2.00% on VDD and 2.05% on VSS at 178.8 mW (run
-``release_1_7``), which leaves about 1% of each rail to the chip grid. These figures are estimates, because the
+release 1.8 (commit 2bf13c9) the sign-off IR check gives 2.00% on VDD and 2.05% on VSS at 178.8 mW (run
+``release_1_8``), which leaves about 1% of each rail to the chip grid. These figures are estimates, because the
 SRAM power is taken as 3 mW a macro.
 
 6. Test
@@ -459,8 +462,8 @@ points.
 
 The registers that releases 1.1 and 1.2 added are scan flops like every other, and the chains are stitched
 anew when ``make final`` places the block. The core chains differ in length by at most one flop. The chain
-lengths of the release 1.7 layout, as the chain report of ``make final`` gives them (run ``release_1_7``), are
-given in the following table (25,273 scan flops in all).
+lengths of the release 1.8 layout, whose placement and chains are those of release 1.7, are given in the following
+table as the chain report of ``make final`` gives them (run ``release_1_8``, 25,273 scan flops in all).
 
 =====  =================================  ============  =====================
 Chain  Ports                              Clock         Flops
@@ -511,8 +514,8 @@ The following behaviours are known.
 * After an all-bank refresh, a read can wait until its bursts fit in the 64 reorder slots of its channel and
   class. It waits among its port's 8 waiting reads, and once they are all taken the next read that must wait
   holds the port for both channels. The bench's second streaming gap figure, which counts every wait in a streaming
-  slot, such waits among them, is 4 cycles against 2 for the goal figure (sign-off bench run of release 1.7).
+  slot, such waits among them, is 4 cycles against 2 for the goal figure (sign-off bench run of release 1.8).
 * The SRAM timing views are typical-only. Every figure that depends on them carries a 10% derate and is an
   estimate, and so is the SRAM power of 3 mW a macro.
-* About 6% of the standard cells are hold buffers (8,267 of 128,814 in ``dmc.v``), most of them before the SRAM
-  inputs, whose library hold time is 50 ps, and on scan links.
+* About 5% of the standard cells are hold buffers (6,526 of 127,896 in ``dmc.v``), most of them on scan links and
+  before the SRAM inputs, whose library hold time is 50 ps.
